@@ -1,0 +1,13 @@
+# top-level make; each area keeps its rules in mk/
+BUILD      ?= build
+WRAPPERS   ?= fpga
+PYTHON     ?= python3
+
+RTL_PACKAGE := rtl/npu_pkg.sv
+RTL_UNITS   := $(sort $(filter-out $(RTL_PACKAGE),$(wildcard rtl/*.sv rtl/*/*.sv)))
+RTL_FILES    = $(RTL_PACKAGE) $(RTL_UNITS) $(sort $(wildcard rtl/wrappers/$(WRAPPERS)/*.sv))
+
+.PHONY: all test full
+all: test
+
+include $(sort $(wildcard mk/*.mk))

@@ -1,0 +1,669 @@
+=====================================
+Athenry NPU convolution subsystem
+=====================================
+
+The subsystem computes 3x3, stride-1 convolutions of 8-bit feature maps as
+Winograd F(4,3). A host on a USB FIFO loads feature maps, transformed weights
+and requantization parameters into a 32-bit SDR SDRAM, writes a layer
+descriptor into the register block and starts the layer. The engine reads
+6x6 input tiles from on-chip feature banks, transforms them, multiplies them
+element by element with the offline-transformed weights in three lanes of 36
+multipliers, accumulates over the input channels, transforms the sums back to
+4x4 output tiles, divides them exactly, requantizes them to 8 bits and writes
+them to SDRAM.
+
+The RTL is written for silicon. SRAM macros, clock-gating cells and the clock
+divider are reached only through wrappers, which have an FPGA version and a
+behavioral version with the same ports. The FPGA image adds the PLL, the I/O
+cells and the pin constraints on an LFE5U-85F, speed grade 7, in the CABGA554
+package.
+
+Arithmetic
+==========
+
+The transform matrices are those of Lavin and Gray for F(4,3). The kernel
+transform uses 24G, the smallest integer multiple of G, so the transformed
+weight V' = (24G) g (24G)^T is an integer and the output transform gives 576
+times the direct convolution.
+
+.. code-block:: text
+
+   BT = [ 4  0 -5  0  1  0 ]    24G = [  6  0  0 ]    AT = [ 1  1  1  1  1  0 ]
+        [ 0 -4 -4  1  1  0 ]          [ -4 -4 -4 ]         [ 0  1 -1  2 -2  0 ]
+        [ 0  4 -4 -1  1  0 ]          [ -4  4 -4 ]         [ 0  1  1  4  4  0 ]
+        [ 0 -2 -1  2  1  0 ]          [  1  2  4 ]         [ 0  1 -1  8 -8  1 ]
+        [ 0  2 -1 -2  1  0 ]          [  1 -2  4 ]
+        [ 0  4  0 -5  0  1 ]          [  0  0 24 ]
+
+.. list-table:: Value ranges
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+     - Bound
+   * - activation d, weight g
+     - signed 8 bit
+     - -128 to 127
+   * - transformed input U = BT d B
+     - signed 16 bit
+     - abs(U) <= 12,800 (row sums of abs(BT) are at most 10)
+   * - transformed weight V'
+     - signed 18 bit
+     - abs(V') <= 73,728 (row sums of abs(24G) are at most 24)
+   * - product U V'
+     - signed 34 bit
+     - abs <= 943,718,400, reached only at position (5,5)
+   * - accumulator Y over channels
+     - signed 40 bit
+     - abs <= 512 x 943,718,400 = 483,183,820,800 < 2^39
+   * - output transform S = AT Y A
+     - 40 bit, modulo 2^40
+     - true value is 576 times the convolution, abs < 2^36
+   * - convolution result
+     - signed 28 bit
+     - abs <= 512 x 9 x 128 x 128 = 75,497,472
+   * - requantized output
+     - signed 8 bit
+     - saturated
+
+The output transform is computed modulo 2^40 with additions, subtractions and
+shifts only, so its low 40 bits are exact. The division by 576 is an
+arithmetic shift right by 6, which is exact because 64 divides S, followed by
+a multiplication modulo 2^32 with 0x38E38E39, the inverse of 9 modulo 2^32.
+The inverse is (1 - 8)(1 + 64)(1 + 4096)(1 + 2^24) modulo 2^32, so the
+multiplication is four shift-and-add stages. The low 32 bits of the product,
+read as a signed number, are the convolution result.
+
+Requantization uses the output channel's bias b (signed 32 bit), scale m
+(unsigned 16 bit) and shift k (0 to 47)::
+
+   a = conv + b                       (signed 34 bit, exact)
+   p = a * m                          (signed 50 bit, exact)
+   r = (p + 2^(k-1)) >> k             (arithmetic shift; no rounding term when k = 0)
+   out = min(127, max(-128, r))
+
+Tiling and padding
+==================
+
+A layer has an input of H rows and W columns with C_in channels, and C_out
+output channels. The padding mask has one bit per edge (top, bottom, left,
+right). Each set bit adds one zero row or column on that edge, so
+
+* OH = H + top + bottom - 2 and OW = W + left + right - 2,
+* output pixel (y, x) uses input rows y - top to y - top + 2 and columns
+  x - left to x - left + 2,
+* input positions outside the image read as zero.
+
+Output tiles abut on a 4-pixel grid. Tile (ty, tx) covers output rows 4ty to
+4ty + 3 and columns 4tx to 4tx + 3, and reads the 6x6 input window whose top
+left corner is (4ty - top, 4tx - left). There are TY = ceil(OH / 4) tile rows
+and TX = ceil(OW / 4) tile columns. Every tile computes all 16 positions. The
+output DMA writes only positions with y < OH and x < OW.
+
+Processing order
+================
+
+Output channels are processed in groups of three, one channel per lane. Group
+g holds output channels 3g, 3g + 1 and 3g + 2, and a lane whose channel is at
+or above C_out is inactive. There are G = ceil(C_out / 3) groups. The
+descriptor's groups per pass P sets the passes: pass p holds groups pP to
+min(G, (p + 1)P) - 1, and there are ceil(G / P) passes.
+
+A non-zero block width BW (a multiple of 4) splits the output columns into
+column blocks of BW columns, the last one narrower. Block b covers output
+columns b BW to min(OW, (b + 1) BW) - 1 and reads input columns b BW - left
+to b BW - left + BW + 1, clipped to the image. A block width of zero, or one
+of at least OW, gives a single block.
+
+The engine runs this loop nest, and every stream of events below (taps,
+tiles, DMA requests) follows its order:
+
+.. code-block:: text
+
+   for pass p
+     for column block b
+       for tile row ty
+         for tile column tx in block b
+           fetch and transform channels 0 .. C_in - 1
+           for group g in pass p
+             for channel c in 0 .. C_in - 1
+               Y[lane] += U[c] * V'[g, lane, c]
+             output transform, divide, requantize, store
+
+Feature banks
+=============
+
+The feature banks are 16 banks of 2,048 words of 16 bits. A word holds one
+channel pair (channels 2q and 2q + 1, even channel in bits 7:0) of one pixel.
+The banks hold a ring of row slots. With Q = ceil(ceil(C_in / 2) / 16) and
+the block input width WB (W for a single block, min(W, BW + 2) otherwise),
+
+* a row slot takes row_words = 4 ceil(WB / 4) Q words in every bank,
+* there are R = min(256, floor(2048 / row_words)) row slots,
+* pair q of the pixel in input row r and block column c (counted from the
+  block's first input column) is in bank (4 (r mod 4) + (c mod 4) + q) mod 16
+  at address s row_words + 4 Q floor(c / 4) + 4 floor(q / 16) + (c mod 4),
+  where s is the row's slot.
+
+A 6x6 window of one pair therefore meets each bank at most four times. The
+fetch reads window columns 0 to 3 in its first cycle and columns 4 and 5 in
+its second, rows 0 to 3 on port A and rows 4 and 5 on port B, so every bank
+port serves at most one read per cycle. DMA writes use port B and win over
+the fetch, which then repeats the cycle.
+
+Rows are loaded in the order of the loop nest, every input row of the block
+once per pass and block, into slots 0, 1, ..., R - 1, 0, ... in turn. The
+fetch releases a row once no later tile of the same pass and block needs it,
+and the input DMA loads a row only into a released slot. When the whole map
+fits (one block and H <= R), rows are loaded in the first pass only and stay,
+with row r in slot r.
+
+Weight buffer and slot ring
+===========================
+
+The weight buffer holds 512 words per lane. A word is one (output channel,
+input channel) pair of V', 36 values of 18 bits. A slot holds one group for
+every input channel, C_in words per lane, so there are S = min(64,
+floor(512 / C_in)) slots. Group g goes to slot g mod S, input channel c to
+word (g mod S) C_in + c. Groups are loaded in increasing order. Group g is
+loaded only after group g - S has been used by the last tile of its pass, and
+the lanes start a group only when it is loaded. The requantization
+parameters of a group are loaded with it.
+
+SDRAM layouts
+=============
+
+The SDRAM has 64 MB, 4 banks of 8,192 rows of 512 32-bit columns. Byte
+address bits 10:2 are the column, bits 12:11 the bank and bits 25:13 the
+row. All values are little-endian.
+
+.. list-table:: Memory layouts
+   :header-rows: 1
+
+   * - Region
+     - Address of an element
+     - Notes
+   * - input feature map
+     - in_base + r in_pitch + x Cp_in + c
+     - Cp_in is C_in rounded up to even; the padding byte is read and ignored
+   * - output feature map
+     - out_base + y out_pitch + x Cp_out + o
+     - Cp_out is C_out rounded up to even; the padding byte is never written
+   * - transformed weights
+     - weight_base + 243 C_in g + 81 (n_g c + l)
+     - 81 bytes per (input channel, output channel), see below
+   * - requantization parameters
+     - param_base + 8 o
+     - 8 bytes per output channel
+
+The weights are stored group by group. Group g starts at byte 243 C_in g and
+holds, for each input channel c in turn, one 81-byte record for each active
+lane l of the group, so record (g, c, l) is at weight_base + 243 C_in g +
+81 (n_g c + l), where n_g is the number of active lanes of group g (3, except
+in the last group). The record holds V'[i][j] for output channel 3g + l and
+input channel c as 36 signed 18-bit values in a little-endian bit stream:
+value k = 6i + j takes bits 18k to 18k + 17, and byte n holds bits 8n to
+8n + 7. The layer's weights take 81 C_in C_out bytes.
+
+A parameter record holds the bias (bytes 0 to 3, signed), the scale (bytes 4
+and 5, unsigned), the shift (byte 6, 0 to 47) and a reserved byte.
+
+Bridge channels
+===============
+
+Four DMA channels share the SDRAM through the speed bridge: input (0),
+weights (1), output (2) and host (3). A channel port in the core domain
+carries requests, write data, read data and completions.
+
+.. list-table:: Bridge channel port
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - request_valid, request_ready
+     - to bridge, from bridge
+     - handshake of one burst request
+   * - request.write
+     - to bridge
+     - burst direction
+   * - request.address
+     - to bridge
+     - byte address, a multiple of 8
+   * - request.beats
+     - to bridge
+     - number of 64-bit beats minus one, at most 31 (256 bytes)
+   * - request.bytes
+     - to bridge
+     - bytes charged to the limiter, 1 to 256
+   * - write_valid, write_ready, write_data, write_mask
+     - to bridge, from bridge
+     - write beats, byte 0 in bits 7:0, mask bit n enables byte n
+   * - read_valid, read_data, read_last
+     - from bridge
+     - read beats, no back-pressure
+   * - done_valid, done_error
+     - from bridge
+     - one completion per request, in request order
+
+A channel offers the beats of a write burst after its request is accepted
+and in request order. A channel issues a read request only when it can take
+every beat of the burst on consecutive cycles. A write is complete when the
+controller has issued its last SDRAM write command. A read is complete with
+its last beat. A burst cut short by an SDRAM soft reset completes with
+done_error set, and a read burst so ended still delivers all its beats, as
+zeros.
+
+The bridge grants one request a cycle with fixed priority: output, input,
+weights, host. The limiter is a token bucket in 1/16 byte units that gains
+the LIMITER setting every core cycle, saturates at 256 bytes and pays the
+bytes of each granted engine request. An engine request is granted only
+when the bucket holds its bytes. The host channel is not metered. A setting
+of zero disables the limiter.
+
+Layer descriptor
+================
+
+The descriptor is written into shadow registers. A start copies the shadows
+into the sequencer and checks them. The host can write the next descriptor
+while a layer runs.
+
+.. list-table:: Start checks, in order
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Refused when
+   * - 0x01
+     - ZERO_SIZE
+     - W, H, C_in or C_out is zero
+   * - 0x02
+     - CHANNELS
+     - C_in or C_out is above 512
+   * - 0x03
+     - GROUPS
+     - groups per pass is zero or above S = min(64, floor(512 / C_in))
+   * - 0x04
+     - OUTPUT_EMPTY
+     - OH or OW is below one
+   * - 0x05
+     - BLOCK
+     - the block width is not a multiple of 4
+   * - 0x06
+     - STRIP
+     - R is below 6, so a six-row strip does not fit the banks
+   * - 0x07
+     - ALIGNMENT
+     - in_base, in_pitch, out_base, weight_base or param_base is not a
+       multiple of 8
+   * - 0x08
+     - RESIDENCY
+     - a resident flag does not match the residency record
+   * - 0x09
+     - BUSY
+     - a layer is running; the running layer is not disturbed
+
+Errors found while a layer runs end the layer with code 0x0A (MEMORY, a DMA
+burst completed with an error) or 0x0B (ABORTED, the host wrote abort). A
+refused or ended layer reports done with the error bit set and its code.
+
+The residency record is set at the end of a layer that completes without
+error. The input is held when the whole map fit (one block and H <= R), and
+the record keeps in_base, in_pitch, W, H and C_in. The weights are held when
+G <= S, and the record keeps weight_base, param_base, C_in and C_out. An
+input-resident start must match the input record in every kept field, and a
+weights-resident start the weights record. Any reset, abort or error clears
+the record.
+
+Register map
+============
+
+Registers are 32 bits wide at byte offsets. Unlisted offsets read as zero and
+ignore writes.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ID
+     - R
+     - 0x41544E31
+   * - 0x004
+     - SCRATCH
+     - RW
+     - free for the host, reset 0
+   * - 0x008
+     - CONTROL
+     - W
+     - bit 0 start, 1 abort, 2 clear counters, 3 clear trace, 8 core soft
+       reset, 9 SDRAM soft reset; bits act when written as one
+   * - 0x00C
+     - STATUS
+     - R
+     - bit 0 busy, 1 done, 2 error, 3 core in reset, 4 SDRAM in reset,
+       5 SDRAM ready, 15:8 error code, 31:16 completed host accesses
+   * - 0x010
+     - LIMITER
+     - RW
+     - 7:0 bytes per core cycle, unsigned 4.4 fixed point, reset 0x50
+       (5.0), zero disables
+   * - 0x014
+     - RESIDENCY
+     - R
+     - bit 0 input held, bit 1 weights held
+   * - 0x018
+     - TRACE_STATUS
+     - R
+     - 15:0 records written, 31:16 events dropped
+   * - 0x040
+     - IN_BASE
+     - RW
+     - 25:0 input map byte address
+   * - 0x044
+     - IN_PITCH
+     - RW
+     - 25:0 input row pitch in bytes
+   * - 0x048
+     - OUT_BASE
+     - RW
+     - 25:0 output map byte address
+   * - 0x04C
+     - OUT_PITCH
+     - RW
+     - 25:0 output row pitch in bytes
+   * - 0x050
+     - WEIGHT_BASE
+     - RW
+     - 25:0 transformed weight byte address
+   * - 0x054
+     - PARAM_BASE
+     - RW
+     - 25:0 requantization parameter byte address
+   * - 0x058
+     - SIZE
+     - RW
+     - 11:0 W, 27:16 H
+   * - 0x05C
+     - CHANNELS
+     - RW
+     - 9:0 C_in, 25:16 C_out
+   * - 0x060
+     - MODE
+     - RW
+     - 3:0 padding mask (bit 0 top, 1 bottom, 2 left, 3 right), 14:8 groups
+       per pass, 16 input resident, 17 weights resident
+   * - 0x064
+     - BLOCK
+     - RW
+     - 11:0 block width in output columns, 0 for one block
+   * - 0x100
+     - counters
+     - R
+     - see below
+   * - 0x2000
+     - trace window
+     - R
+     - record i at 0x2000 + 8i (low word) and 0x2004 + 8i (high word)
+
+Done and error stay set until the next start. A start clears the counters.
+
+.. list-table:: Counters, at 0x100 + 4 n
+   :header-rows: 1
+
+   * - n
+     - Name
+     - Counts, while the layer is busy
+   * - 0
+     - CYCLES
+     - core cycles
+   * - 1 to 3
+     - LANE0_BUSY to LANE2_BUSY
+     - cycles in which the lane computes products for an active channel
+   * - 4, 5
+     - TRANSFORM0_BUSY, TRANSFORM1_BUSY
+     - channels transformed by unit 0 (even) and unit 1 (odd, real channels
+       only)
+   * - 6
+     - TILES
+     - (pass, tile) pairs whose last group has left the lanes
+   * - 7
+     - STALL_BANK
+     - fetch cycles repeated because a DMA write took a port
+   * - 8
+     - STALL_WEIGHT
+     - cycles in which the lanes wait for their group's slot to be loaded
+   * - 9
+     - STALL_TILE
+     - cycles in which the slot is loaded and the lanes wait for a tile
+   * - 10
+     - STALL_OUTPUT
+     - cycles in which the lanes wait for a holding register
+   * - 11
+     - STALL_DMA
+     - cycles in which the fetch waits for an input row
+   * - 12
+     - STALL_LIMITER
+     - cycles in which an engine request is held by the limiter alone
+
+The lane counters obey CYCLES = LANE0_BUSY + STALL_WEIGHT + STALL_TILE +
+STALL_OUTPUT + D, where D is the start-up and drain time of the layer.
+
+Host protocol
+=============
+
+The host reaches the device through a byte-wide synchronous USB FIFO (FT245
+style, 60 MHz clock from the FIFO chip). In both directions the byte 0xA5 is
+an escape: 0xA5 0x00 stands for a data byte 0xA5, and 0xA5 0x01 is the
+session start. Other escape pairs are ignored. Fields are little-endian.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - Command
+     - Host sends
+     - Device answers
+   * - register write
+     - 0x01, address (2 bytes), data (4 bytes)
+     - 0x81
+   * - register read
+     - 0x02, address (2 bytes)
+     - 0x82, data (4 bytes)
+   * - SDRAM write
+     - 0x03, address (4 bytes), beats minus one (2 bytes), 8 x beats data bytes
+     - 0x83, status (1 byte)
+   * - SDRAM read
+     - 0x04, address (4 bytes), beats minus one (2 bytes)
+     - 0x84, 8 x beats data bytes, status (1 byte)
+
+SDRAM addresses are multiples of 8 and a command moves at most 512 beats
+(4,096 bytes). The status byte is 0 when every burst completed and 1 when a
+burst ended with an error. Unknown command bytes are dropped.
+
+The device runs commands one at a time in arrival order. A command is not
+taken until the one before it has completed: a register access when the
+register block has answered, an SDRAM write when the controller has issued
+its last burst or the write has ended with an error. A start written after
+an SDRAM write therefore sees the written data. Every completed command adds
+one to the host access count in STATUS.
+
+On a session start the device drops any partly received command and every
+response not yet sent, and answers 0xA5 0x01. An access already handed to
+the register block completes there and its response is dropped. A host
+should begin every session with a session start and discard what it reads
+before the answer.
+
+Clocks and resets
+=================
+
+.. list-table:: Clock domains
+   :header-rows: 1
+
+   * - Domain
+     - Frequency
+     - Source
+     - Reset
+   * - core
+     - 50 MHz
+     - PLL
+     - power-on, core soft reset
+   * - register
+     - 25 MHz
+     - divide-by-two of core in silicon, PLL output in the FPGA
+     - power-on
+   * - sdram
+     - 100 MHz
+     - PLL
+     - power-on, SDRAM soft reset
+   * - usb
+     - 60 MHz
+     - FIFO chip
+     - power-on, loss of the USB clock
+
+Power-on reset is the board reset combined with PLL lock. The register
+domain is synchronous to the core. The divider delivers the divided clock
+and, in the core domain, a phase signal that is high in the core cycle
+before each register clock edge. A core flop bound for the register domain
+loads only in a phase cycle, and the core samples register-domain signals
+only in a phase cycle, so these paths are single core cycles. In the FPGA the
+phase is a register-domain toggle sampled by the core. The divider has its
+own reset, from power-on only.
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its domain. A dual-clock FIFO reset on either side resets
+both pointers and their synchronized copies, and both of its ports stay not
+ready until both sides are out of reset.
+
+The core soft reset is a request. The bridge stops granting new bursts,
+completes every burst it has accepted and discards their read data, and only
+then the core domain and the core side of the bridge FIFOs are reset. A layer
+in progress ends, its output is incomplete and the residency record is
+cleared. The register block and its descriptor shadows keep their contents.
+
+The SDRAM soft reset is also a request. The controller finishes the burst in
+progress, precharges all banks, drives deselect and then resets with its
+domain. Bursts still queued complete with an error, so a running layer ends
+with code 0x0A. The controller then initializes the SDRAM again and SDRAM
+ready returns.
+
+When the USB clock stops for more than 16 register cycles, a watchdog in the
+register domain resets the usb domain. An SDRAM burst of a host command is
+then abandoned at a burst boundary, and a layer in progress runs on. When the
+clock returns the usb domain leaves reset, and the host can start a session
+and read STATUS without reconfiguring the device.
+
+Unit ports
+==========
+
+The subsystem is split into these units. Their ports are given in the RTL.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Module
+     - Domain
+     - Contents
+   * - front_end
+     - core
+     - input DMA, feature banks, tile fetch, two input transforms, tile buffer
+   * - back_end
+     - core
+     - weight DMA, weight buffer, lane control, three lanes, three output
+       units, output DMA
+   * - memory_system
+     - core and sdram
+     - arbiter, limiter, dual-clock FIFOs, SDRAM controller
+   * - host_interface
+     - usb, register and core
+     - USB FIFO protocol, register bus master, host DMA channel
+   * - control_block
+     - register and core
+     - register block, layer sequencer, counters, trace
+   * - reset_control
+     - all
+     - reset synchronizers, soft reset sequencing, USB clock watchdog
+
+Between front_end and back_end the tile buffer has two halves. The fetch
+fills half t mod 2 for the t-th tile of the layer and pulses tile_written
+when all channels are in. The lanes read channel c of a half with
+tile_read_enable, and the data appears two cycles later. They pulse
+tile_consumed when they no longer need the half.
+
+Test cases
+==========
+
+A case is a folder in tests/cases written by the model's generator, which
+also writes its README. The file case.txt is a script that the testbench
+runs line by line through the pins. Blank lines and text after # are
+ignored, and numbers are decimal or 0x hex.
+
+.. list-table:: Case script
+   :header-rows: 1
+
+   * - Line
+     - Action
+   * - memory FILE ADDRESS
+     - write the image FILE to SDRAM with SDRAM write commands
+   * - fill ADDRESS BYTES VALUE
+     - write BYTES bytes of VALUE (address and length multiples of 8)
+   * - register OFFSET VALUE
+     - register write
+   * - limiter VALUE
+     - register write of LIMITER
+   * - taps PREFIX
+     - compare the taps of the next layer with PREFIX_u.txt, PREFIX_v.txt,
+       PREFIX_y.txt, PREFIX_s.txt, PREFIX_q.txt and PREFIX_o.txt
+   * - start
+     - register write of CONTROL with the start bit
+   * - wait CYCLES
+     - read STATUS until done is set, failing after CYCLES core cycles
+   * - status CODE
+     - STATUS must show error code CODE, with the error bit set when CODE is
+       not zero
+   * - counter INDEX VALUE
+     - counter INDEX must read VALUE
+   * - check FILE ADDRESS PITCH PIXEL_BYTES
+     - read the region of FILE back over USB and compare it byte by byte,
+       naming the tile (y / 4, x / 4) and channel of every mismatch, with
+       y and x taken from PITCH and PIXEL_BYTES
+
+Image files (.hex) hold one 64-bit word per line as 16 hex digits, byte 0 in
+the low bits, the first word at the given address. An expected output image
+covers whole rows of the output map, and bytes that the layer must not write
+hold the value of the fill that preceded the layer.
+
+Tap files hold one line per event, in the order of the loop nest, as
+decimal fields followed by one hex word with element 0 in the low bits.
+
+.. list-table:: Tap files
+   :header-rows: 1
+
+   * - File
+     - Fields
+     - Value
+   * - _u
+     - pass block ty tx channel
+     - U of one channel, 36 x 16 bits, element 6i + j
+   * - _v
+     - group channel lane
+     - V' record as loaded, 36 x 18 bits, element 6i + j
+   * - _y
+     - pass block ty tx group lane
+     - accumulated Y, 36 x 40 bits
+   * - _s
+     - pass block ty tx group lane
+     - output transform modulo 2^40, 16 x 40 bits, element 4i + j
+   * - _q
+     - pass block ty tx group lane
+     - divided result, 16 x 32 bits
+   * - _o
+     - pass block ty tx group lane
+     - requantized tile, 16 x 8 bits, all 16 positions
+
+The _u file lists both channels of every pair that holds a real channel.
+The _v file lists the records of the groups the layer loads, in load order.
+The _y, _s, _q and _o files list active lanes only, and the testbench
+compares each lane's lines with that lane's tap in order.

@@ -1,0 +1,211 @@
+module npu_subsystem
+  import npu_pkg::*;
+(
+  input  logic        clk_core,
+  input  logic        clk_sdram,
+  input  logic        clk_register_source,
+  input  logic        clk_usb,
+  input  logic        rst_por_n,
+
+  output logic        sdram_cke,
+  output logic        sdram_cs_n,
+  output logic        sdram_ras_n,
+  output logic        sdram_cas_n,
+  output logic        sdram_we_n,
+  output logic [1:0]  sdram_ba,
+  output logic [12:0] sdram_a,
+  output logic [3:0]  sdram_dqm,
+  output logic [31:0] sdram_dq_out,
+  output logic [31:0] sdram_dq_oe,
+  input  logic [31:0] sdram_dq_in,
+
+  input  logic [7:0]  usb_data_in,
+  output logic [7:0]  usb_data_out,
+  output logic [7:0]  usb_data_oe,
+  input  logic        usb_rxf_n,
+  input  logic        usb_txe_n,
+  output logic        usb_rd_n,
+  output logic        usb_wr_n,
+  output logic        usb_oe_n,
+  output logic        usb_siwu_n
+);
+
+  // clocks and resets
+  logic clk_register, register_phase;
+  logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
+  logic core_reset_request, sdram_reset_request;
+  logic drain_request, drained, sdram_quiesce, sdram_quiet;
+  logic core_in_reset, sdram_in_reset;
+
+  clock_divider divider (
+    .clk          (clk_core),
+    .clk_source   (clk_register_source),
+    .rst_n        (rst_divider_n),
+    .clk_divided  (clk_register),
+    .phase        (register_phase)
+  );
+
+  reset_control resets (
+    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n,
+    .core_reset_request, .sdram_reset_request,
+    .drain_request, .drained,
+    .sdram_quiesce, .sdram_quiet,
+    .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
+    .core_in_reset, .sdram_in_reset
+  );
+
+  // bridge channels
+  logic [3:0]            request_valid, request_ready;
+  bridge_request_t [3:0] request;
+  logic [3:0]            write_valid, write_ready;
+  logic [3:0][63:0]      write_data;
+  logic [3:0][7:0]       write_mask;
+  logic [3:0]            read_valid;
+  logic [63:0]           read_data;
+  logic                  read_last;
+  logic [3:0]            done_valid;
+  logic                  done_error;
+
+  assign write_valid[CHANNEL_INPUT]  = 1'b0;
+  assign write_data[CHANNEL_INPUT]   = '0;
+  assign write_mask[CHANNEL_INPUT]   = '0;
+  assign write_valid[CHANNEL_WEIGHT] = 1'b0;
+  assign write_data[CHANNEL_WEIGHT]  = '0;
+  assign write_mask[CHANNEL_WEIGHT]  = '0;
+
+  // register bus
+  logic        register_valid, register_ready, register_write;
+  logic [15:0] register_address;
+  logic [31:0] register_write_data, register_read_data;
+  logic        register_response_valid;
+  logic [15:0] host_access_count;
+
+  // layer control and events
+  logic                  layer_start, layer_abort, layer_done;
+  layer_config_t         layer_config;
+  logic                  front_idle, front_memory_error, back_memory_error;
+  logic [7:0]            limiter_rate;
+  logic                  sdram_ready;
+  logic                  stall_limiter, grant_valid;
+  logic [1:0]            grant_channel;
+  logic [LANE_COUNT-1:0] lane_busy;
+  logic [1:0]            transform_busy;
+  logic                  tile_finished, pass_start;
+  logic                  stall_bank, stall_weight, stall_tile, stall_output, stall_row;
+
+  // tile buffer link
+  logic                      tile_read_enable, tile_read_half;
+  logic [9:0]                tile_read_channel;
+  logic [TILE_WORD_BITS-1:0] tile_read_data;
+  logic                      tile_written, tile_consumed;
+
+  // taps, read by the testbench
+  logic                      tap_u_valid;
+  logic [9:0]                tap_u_channel;
+  logic [TILE_WORD_BITS-1:0] tap_u_even, tap_u_odd;
+  logic                      tap_v_valid;
+  logic [7:0]                tap_v_group;
+  logic [1:0]                tap_v_lane;
+  logic [9:0]                tap_v_channel;
+  logic [WEIGHT_WORD_BITS-1:0] tap_v_value;
+  logic [LANE_COUNT-1:0]     tap_y_valid, tap_s_valid, tap_q_valid, tap_o_valid;
+  logic [LANE_COUNT-1:0][36*SUM_BITS-1:0] tap_y_value;
+  logic [LANE_COUNT-1:0][16*SUM_BITS-1:0] tap_s_value;
+  logic [LANE_COUNT-1:0][16*32-1:0]       tap_q_value;
+  logic [LANE_COUNT-1:0][16*8-1:0]        tap_o_value;
+
+  host_interface host (
+    .clk_usb, .rst_usb_n,
+    .usb_data_in, .usb_data_out, .usb_data_oe,
+    .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .clk_register, .rst_register_n,
+    .register_valid, .register_ready, .register_write, .register_address,
+    .register_write_data, .register_response_valid, .register_read_data,
+    .host_access_count,
+    .clk_core, .rst_core_n,
+    .request_valid (request_valid[CHANNEL_HOST]),
+    .request_ready (request_ready[CHANNEL_HOST]),
+    .request       (request[CHANNEL_HOST]),
+    .write_valid   (write_valid[CHANNEL_HOST]),
+    .write_ready   (write_ready[CHANNEL_HOST]),
+    .write_data    (write_data[CHANNEL_HOST]),
+    .write_mask    (write_mask[CHANNEL_HOST]),
+    .read_valid    (read_valid[CHANNEL_HOST]),
+    .read_data, .read_last,
+    .done_valid    (done_valid[CHANNEL_HOST]),
+    .done_error
+  );
+
+  control_block control (
+    .clk_core, .rst_core_n, .register_phase, .clk_register, .rst_register_n,
+    .register_valid, .register_ready, .register_write, .register_address,
+    .register_write_data, .register_response_valid, .register_read_data,
+    .host_access_count,
+    .layer_start, .layer_abort, .config_out (layer_config), .layer_done,
+    .front_idle, .memory_error (front_memory_error | back_memory_error),
+    .core_reset_request, .sdram_reset_request, .core_in_reset, .sdram_in_reset,
+    .sdram_ready, .limiter_rate,
+    .lane_busy, .transform_busy, .tile_finished, .pass_start,
+    .stall_bank, .stall_weight, .stall_tile, .stall_output, .stall_row,
+    .stall_limiter, .grant_valid, .grant_channel
+  );
+
+  front_end front (
+    .clk (clk_core), .rst_n (rst_core_n),
+    .layer_start, .layer_abort, .config_in (layer_config),
+    .front_idle, .memory_error (front_memory_error),
+    .request_valid (request_valid[CHANNEL_INPUT]),
+    .request_ready (request_ready[CHANNEL_INPUT]),
+    .request       (request[CHANNEL_INPUT]),
+    .read_valid    (read_valid[CHANNEL_INPUT]),
+    .read_data, .read_last,
+    .done_valid    (done_valid[CHANNEL_INPUT]),
+    .done_error,
+    .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_read_data,
+    .tile_written, .tile_consumed,
+    .transform_busy, .stall_bank, .stall_row,
+    .tap_u_valid, .tap_u_channel, .tap_u_even, .tap_u_odd
+  );
+
+  back_end back (
+    .clk (clk_core), .rst_n (rst_core_n),
+    .layer_start, .layer_abort, .config_in (layer_config),
+    .layer_done, .memory_error (back_memory_error),
+    .weight_request_valid (request_valid[CHANNEL_WEIGHT]),
+    .weight_request_ready (request_ready[CHANNEL_WEIGHT]),
+    .weight_request       (request[CHANNEL_WEIGHT]),
+    .weight_read_valid    (read_valid[CHANNEL_WEIGHT]),
+    .weight_read_data     (read_data),
+    .weight_read_last     (read_last),
+    .weight_done_valid    (done_valid[CHANNEL_WEIGHT]),
+    .weight_done_error    (done_error),
+    .output_request_valid (request_valid[CHANNEL_OUTPUT]),
+    .output_request_ready (request_ready[CHANNEL_OUTPUT]),
+    .output_request       (request[CHANNEL_OUTPUT]),
+    .output_write_valid   (write_valid[CHANNEL_OUTPUT]),
+    .output_write_ready   (write_ready[CHANNEL_OUTPUT]),
+    .output_write_data    (write_data[CHANNEL_OUTPUT]),
+    .output_write_mask    (write_mask[CHANNEL_OUTPUT]),
+    .output_done_valid    (done_valid[CHANNEL_OUTPUT]),
+    .output_done_error    (done_error),
+    .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_read_data,
+    .tile_written, .tile_consumed,
+    .lane_busy, .stall_weight, .stall_tile, .stall_output, .tile_finished, .pass_start,
+    .tap_v_valid, .tap_v_group, .tap_v_lane, .tap_v_channel, .tap_v_value,
+    .tap_y_valid, .tap_y_value, .tap_s_valid, .tap_s_value,
+    .tap_q_valid, .tap_q_value, .tap_o_valid, .tap_o_value
+  );
+
+  memory_system memory (
+    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
+    .request_valid, .request_ready, .request,
+    .write_valid, .write_ready, .write_data, .write_mask,
+    .read_valid, .read_data, .read_last, .done_valid, .done_error,
+    .limiter_rate, .stall_limiter, .grant_valid, .grant_channel,
+    .drain_request, .drained,
+    .sdram_reset_request (sdram_quiesce), .sdram_quiet, .sdram_ready,
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
+
+endmodule

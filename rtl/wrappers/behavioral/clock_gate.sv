@@ -1,0 +1,7 @@
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  output logic gated_clk,
+  output logic gated_enable
+);
+endmodule
