@@ -208,6 +208,50 @@ value k = 6i + j takes bits 18k to 18k + 17, and byte n holds bits 8n to
 A parameter record holds the bias (bytes 0 to 3, signed), the scale (bytes 4
 and 5, unsigned), the shift (byte 6, 0 to 47) and a reserved byte.
 
+SDRAM interface
+===============
+
+The controller drives a 32-bit SDR SDRAM of 4 banks, 8,192 rows and 512
+columns at 100 MHz with CAS latency 3 and burst length 1, so it can issue a
+read or write command to an open row on every cycle. The figures below are
+assumed for a -7 speed grade part and are the ones the testbench's SDRAM
+model checks.
+
+.. list-table:: SDRAM timing, in 10 ns cycles (assumed figures)
+   :header-rows: 1
+
+   * - Parameter
+     - Cycles
+   * - tRCD, activate to read or write
+     - 2
+   * - tRP, precharge to activate
+     - 2
+   * - tRAS, activate to precharge, minimum
+     - 5
+   * - tRC, activate to activate in one bank, and refresh to any command
+     - 7
+   * - tRRD, activate to activate in different banks
+     - 2
+   * - tWR, last write data to precharge
+     - 2
+   * - tMRD, mode register load to any command
+     - 2
+   * - refresh interval, at most
+     - 780
+   * - power-up wait with CKE high and NOP, at least
+     - 10,000
+
+Initialization is the power-up wait, a precharge of all banks, eight
+auto-refresh commands and a mode register load (CAS latency 3, burst length
+1, sequential). Every row is closed before a refresh.
+
+Commands, address and write data leave registers clocked by the rising edge
+of the 100 MHz clock. The SDRAM clock is that clock inverted in an output DDR
+cell, so the SDRAM samples them half a cycle later. Read data is captured in
+the I/O cells on the falling edge of the 100 MHz clock, the edge on which the
+SDRAM samples, and enters the controller on the next rising edge, four cycles
+after the read command left its register.
+
 Bridge channels
 ===============
 
@@ -496,6 +540,40 @@ the register block completes there and its response is dropped. A host
 should begin every session with a session start and discard what it reads
 before the answer.
 
+The device side of the FIFO follows the FT245 synchronous mode. All pins
+change and are sampled on the rising edge of the 60 MHz clock.
+
+.. list-table:: USB FIFO pins
+   :header-rows: 1
+
+   * - Pin
+     - Direction
+     - Meaning
+   * - CLKOUT
+     - in
+     - 60 MHz clock from the FIFO chip
+   * - D[7:0]
+     - inout
+     - data
+   * - RXF#
+     - in
+     - low when the FIFO chip holds a byte for the device
+   * - TXE#
+     - in
+     - low when the FIFO chip can take a byte from the device
+   * - OE#
+     - out
+     - low to let the FIFO chip drive D, one cycle before RD#
+   * - RD#
+     - out
+     - low to take a byte; a byte moves on every edge with RD# and RXF# low
+   * - WR#
+     - out
+     - low to give a byte; a byte moves on every edge with WR# and TXE# low
+   * - SIWU#
+     - out
+     - held high
+
 Clocks and resets
 =================
 
@@ -555,6 +633,51 @@ then abandoned at a burst boundary, and a layer in progress runs on. When the
 clock returns the usb domain leaves reset, and the host can start a session
 and read STATUS without reconfiguring the device.
 
+Clock crossings
+---------------
+
+.. list-table:: Crossings
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+     - Method
+   * - usb, register
+     - register requests; responses back
+     - request and response FIFOs with Gray pointers
+   * - usb, core
+     - host SDRAM commands and write data; read data and completions back
+     - dual-clock FIFOs with Gray pointers
+   * - usb, register
+     - completed host access count
+     - Gray-coded counter, two-stage synchronizer
+   * - core, sdram
+     - bridge commands and write data; read data and completions back
+     - dual-clock FIFOs with Gray pointers
+   * - sdram, core
+     - SDRAM ready, SDRAM quiet
+     - two-stage synchronizer of a level
+   * - register, core
+     - every signal
+     - synchronous, qualified by the phase signal
+   * - usb, register
+     - USB clock activity
+     - toggle through a two-stage synchronizer, watchdog counting register
+       cycles
+   * - power-on, every domain
+     - reset release
+     - two-stage synchronizer per domain
+   * - register, sdram
+     - SDRAM soft reset request
+     - two-stage synchronizer of a level
+   * - each FIFO side, the other side
+     - reset
+     - asynchronous assertion, two-stage synchronizer on release
+
+A Gray-coded pointer crossing must arrive within one period of the faster
+clock of its pair, so the routed delay of each such path is checked against
+that bound in the place-and-route record.
+
 Unit ports
 ==========
 
@@ -591,6 +714,78 @@ fills half t mod 2 for the t-th tile of the layer and pulses tile_written
 when all channels are in. The lanes read channel c of a half with
 tile_read_enable, and the data appears two cycles later. They pulse
 tile_consumed when they no longer need the half.
+
+Throughput budgets
+==================
+
+The lanes compute one input channel of one group per cycle, so a layer needs
+T G_total C_in lane cycles in all, with T tiles and G_total groups over all
+passes, plus the stalls that follow.
+
+Target layer 1
+--------------
+
+The layer has 56x56 pixels with padding 1, 64 input and 64 output channels.
+There are 196 tiles, 22 groups (the last one with one active lane) and
+S = 8 slots. With 6 groups per pass the passes hold 6, 6, 6 and 4 groups.
+
+.. list-table:: Layer 1, pass by pass, limiter at 5 bytes per cycle
+   :header-rows: 1
+
+   * - Pass
+     - Groups
+     - Lane cycles
+     - Weight loads before the first tile
+     - Weight stall
+     - Bytes moved in the pass
+   * - 0
+     - 0 to 5
+     - 75,264
+     - groups 0 to 5, 93,312 bytes
+     - 18,662
+     - input 200,704, output 56,448, weights 124,416
+   * - 1
+     - 6 to 11
+     - 75,264
+     - groups 8 to 11, 62,208 bytes
+     - 12,442
+     - input 200,704, output 56,448, weights 93,312
+   * - 2
+     - 12 to 17
+     - 75,264
+     - groups 14 to 17, 62,208 bytes
+     - 12,442
+     - input 200,704, output 56,448, weights 93,312
+   * - 3
+     - 18 to 21
+     - 50,176
+     - groups 20 and 21, 20,736 bytes
+     - 4,147
+     - input 200,704, output 31,360, weights 20,736
+
+One group of three lanes is 15,552 bytes and takes 3,110 cycles at 5 bytes
+per cycle, the last group 5,184 bytes and 1,037 cycles. Each pass prefetches
+the two groups whose slots are free before it ends. The lanes need 275,968
+cycles and the weight stalls add 47,693, so the layer needs about 323,700
+cycles before the first rows, the pass changes and the drain, against the
+limit of 380,000. The first input rows of a pass are loaded during the last
+tile row of the pass before, whose 14 tiles take 5,376 cycles, so they add
+no stall when the input DMA runs at most one tile row ahead. Inside a pass the
+bridge carries 3.83 bytes per cycle in the six-group passes and 4.63 in the
+last, both below the limiter's 5, so host traffic is kept out of this run.
+
+Target layer 2
+--------------
+
+The layer has 28x28 pixels with padding 1, 64 input and 8 output channels,
+and runs with its input and weights resident. It has 49 tiles and 3 groups
+in one pass, so 9,408 lane cycles with 8 of 9 lanes active. Multiplier busy is
+the sum of the three lane busy counters times 36, divided by 108 times
+CYCLES. At 80 percent the layer must end within 10,453 cycles, which leaves
+1,045 cycles for the first tile's fetch, the tile changes and the drain. The
+fetch supplies one tile-channel per cycle and the lanes take one every three,
+so the fetch of a tile (64 cycles) hides behind the lanes' 192 cycles on the
+tile before.
 
 Test cases
 ==========

@@ -14,4 +14,129 @@ module async_fifo #(
   input  logic             read_ready,
   output logic [WIDTH-1:0] read_data
 );
+
+  localparam int POINTER_BITS = DEPTH_LOG2 + 1;
+
+  // gray pointers one lap apart differ in their top two bits
+  localparam logic [POINTER_BITS-1:0] FULL_DIFFERENCE = POINTER_BITS'(3) << (POINTER_BITS - 2);
+
+  // register storage up to four entries, block ram above
+  localparam bit USE_REGISTERS = DEPTH_LOG2 <= 2;
+
+  // A reset on either side resets both sides. Each side leaves reset through
+  // its own two-stage synchronizer once both raw resets are released, so the
+  // local resets are clean flop outputs in their own domains.
+  logic both_rst_n;
+  logic [1:0] write_reset_sync;
+  logic [1:0] read_reset_sync;
+  logic write_local_n;
+  logic read_local_n;
+
+  assign both_rst_n = write_rst_n & read_rst_n;
+
+  always_ff @(posedge write_clk or negedge both_rst_n)
+    if (!both_rst_n) write_reset_sync <= '0;
+    else             write_reset_sync <= {write_reset_sync[0], 1'b1};
+
+  always_ff @(posedge read_clk or negedge both_rst_n)
+    if (!both_rst_n) read_reset_sync <= '0;
+    else             read_reset_sync <= {read_reset_sync[0], 1'b1};
+
+  assign write_local_n = write_reset_sync[1];
+  assign read_local_n  = read_reset_sync[1];
+
+  // pointers
+  logic [POINTER_BITS-1:0] write_binary;
+  logic [POINTER_BITS-1:0] write_gray;
+  logic [POINTER_BITS-1:0] read_gray_meta;
+  logic [POINTER_BITS-1:0] read_gray_synced;
+  logic [POINTER_BITS-1:0] write_binary_next;
+  logic full;
+  logic push;
+  logic [POINTER_BITS-1:0] read_binary;
+  logic [POINTER_BITS-1:0] read_gray;
+  logic [POINTER_BITS-1:0] write_gray_meta;
+  logic [POINTER_BITS-1:0] write_gray_synced;
+  logic [POINTER_BITS-1:0] read_binary_next;
+  logic empty;
+  logic advance;
+
+  // write side
+
+  assign full = (write_gray ^ read_gray_synced) == FULL_DIFFERENCE;
+  assign write_ready = write_local_n & ~full;
+  assign push = write_valid & write_ready;
+  assign write_binary_next = write_binary + POINTER_BITS'(1);
+
+  always_ff @(posedge write_clk or negedge write_local_n)
+    if (!write_local_n) begin
+      write_binary     <= '0;
+      write_gray       <= '0;
+      read_gray_meta   <= '0;
+      read_gray_synced <= '0;
+    end else begin
+      read_gray_meta   <= read_gray;
+      read_gray_synced <= read_gray_meta;
+      if (push) begin
+        write_binary <= write_binary_next;
+        write_gray   <= write_binary_next ^ (write_binary_next >> 1);
+      end
+    end
+
+  // read side
+  assign empty = read_gray == write_gray_synced;
+  assign read_binary_next = read_binary + POINTER_BITS'(1);
+
+  always_ff @(posedge read_clk or negedge read_local_n)
+    if (!read_local_n) begin
+      read_binary       <= '0;
+      read_gray         <= '0;
+      write_gray_meta   <= '0;
+      write_gray_synced <= '0;
+    end else begin
+      write_gray_meta   <= write_gray;
+      write_gray_synced <= write_gray_meta;
+      if (advance) begin
+        read_binary <= read_binary_next;
+        read_gray   <= read_binary_next ^ (read_binary_next >> 1);
+      end
+    end
+
+  if (USE_REGISTERS) begin : g_registers
+    logic [WIDTH-1:0] entries [2**DEPTH_LOG2];
+
+    always_ff @(posedge write_clk)
+      if (push) entries[write_binary[DEPTH_LOG2-1:0]] <= write_data;
+
+    // an entry is read only after its pointer has crossed, so it is stable
+    assign read_data  = entries[read_binary[DEPTH_LOG2-1:0]];
+    assign read_valid = read_local_n & ~empty;
+    assign advance    = read_valid & read_ready;
+  end else begin : g_block_ram
+    logic output_valid;
+    logic fetch;
+
+    // the ram output register holds the head word, so the pointer sent
+    // back to the write side already counts it as free
+    assign fetch      = ~empty & (~output_valid | read_ready);
+    assign advance    = fetch;
+    assign read_valid = output_valid;
+
+    always_ff @(posedge read_clk or negedge read_local_n)
+      if (!read_local_n)               output_valid <= 1'b0;
+      else if (fetch)                  output_valid <= 1'b1;
+      else if (read_ready)             output_valid <= 1'b0;
+
+    sram_dual_clock #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) ram (
+      .write_clk     (write_clk),
+      .write_enable  (push),
+      .write_address (write_binary[DEPTH_LOG2-1:0]),
+      .write_data    (write_data),
+      .read_clk      (read_clk),
+      .read_enable   (fetch),
+      .read_address  (read_binary[DEPTH_LOG2-1:0]),
+      .read_data     (read_data)
+    );
+  end
+
 endmodule

@@ -1,0 +1,233 @@
+==========================
+Athenry NPU interface
+==========================
+
+This manual gives what a driver, a board or a testbench sees of the
+subsystem: its pins, its host protocol, its registers, and the outcome
+wherever two requests can meet on one address or resource. Formats and
+field layouts are those of the Athenry NPU convolution subsystem
+specification, which this manual does not repeat.
+
+Pins
+====
+
+.. list-table:: FPGA top-level ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Clock
+     - Function
+   * - osc_25mhz
+     - in
+     - 
+     - 25 MHz oscillator, PLL reference
+   * - board_reset_n
+     - in
+     - asynchronous
+     - board reset, active low
+   * - sdram_clk
+     - out
+     - sdram
+     - 100 MHz clock, inverted, from an output DDR cell
+   * - sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n
+     - out
+     - sdram
+     - command, registered in the I/O cells
+   * - sdram_ba[1:0], sdram_a[12:0], sdram_dqm[3:0]
+     - out
+     - sdram
+     - bank, address, byte masks, registered in the I/O cells
+   * - sdram_dq[31:0]
+     - inout
+     - sdram
+     - data, driven from I/O-cell registers, captured in I/O cells on the
+       falling edge
+   * - usb_clkout
+     - in
+     - usb
+     - 60 MHz clock from the FIFO chip, on a primary clock pin
+   * - usb_d[7:0]
+     - inout
+     - usb
+     - FIFO data
+   * - usb_rxf_n, usb_txe_n
+     - in
+     - usb
+     - FIFO status
+   * - usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n
+     - out
+     - usb
+     - FIFO control
+
+Pin numbers, banks and I/O standards are in the pin plan.
+
+Normal operation
+================
+
+A driver opens a session, loads the layer's data and runs it:
+
+#. send a session start and discard every byte before its answer,
+#. write the input map, the transformed weights and the parameters with
+   SDRAM write commands,
+#. write the descriptor registers and, if needed, LIMITER,
+#. write CONTROL with the start bit,
+#. read STATUS until done is set, then check the error bit and code,
+#. read the counters and the trace if wanted, and read the output map with
+   SDRAM read commands.
+
+Each command is answered before the next is taken, so the driver can
+pipeline commands in the USB FIFO and match answers in order. STATUS is
+readable at any time, also while a layer runs.
+
+Start and completion
+--------------------
+
+A start is taken in the core cycle after the register write completes. Busy
+is set and done, error and the code are cleared in that cycle, or the start
+is refused and done, error and the code are set at once. Done is set when
+the last output write of the layer has been issued by the SDRAM controller,
+so an SDRAM read sent after done is seen returns the layer's output. Done and
+the code stay until the next start.
+
+Outcomes of meeting requests
+============================
+
+Registers
+---------
+
+.. list-table:: Register accesses against a running layer
+   :header-rows: 1
+
+   * - Access while busy
+     - Outcome
+   * - descriptor register write
+     - changes the shadow only; the running layer keeps the copy made at its
+       start, and the next start takes the new value
+   * - CONTROL start
+     - refused; the error bit and code 0x09 are set while the layer runs on,
+       and the layer's own result replaces them when it ends
+   * - CONTROL abort
+     - the layer stops issuing work, waits for every accepted burst, and
+       ends with code 0x0B; abort while idle has no effect
+   * - CONTROL clear counters
+     - the counters restart from zero in the next core cycle and go on
+       counting
+   * - LIMITER write
+     - the new rate applies from the next core cycle after the write; the
+       bucket keeps its content up to 256 bytes
+   * - counter read
+     - returns a value sampled in one core cycle during the access; the
+       value of each counter is consistent, the set of counters is not
+       sampled together
+   * - trace window read
+     - returns the record as it was before a drain write in the same cycle;
+       the drain waits one cycle when both address the same record
+   * - any register read or write
+     - completes within 16 register cycles, whatever the USB side and the
+       core do
+
+Two host register writes are never concurrent, because the host bridge runs
+one command at a time.
+
+Memory
+------
+
+The bridge serves one burst at a time from an ordered command stream, so
+every burst of 256 bytes or less is atomic with respect to every other
+burst.
+
+.. list-table:: Host memory access against the DMA channels
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - host SDRAM write, then start
+     - the layer reads the written data; the start command is not taken
+       until the write's last burst is issued
+   * - host SDRAM write to an area a running layer reads
+     - order free per burst; each engine burst sees each host burst
+       entirely or not at all
+   * - host SDRAM read of an area a running layer writes
+     - order free per burst; the read returns the bytes before or after each
+       engine burst
+   * - host SDRAM traffic during a layer
+     - served after every pending engine request; the limiter does not meter
+       it, so it can lengthen the layer only through SDRAM cycles
+   * - two engine channels on one address
+     - the layer never reads an area it writes in the same layer unless the
+       descriptor makes the input and output regions overlap, which gives an
+       unspecified output
+
+Resets
+------
+
+.. list-table:: Soft resets against traffic
+   :header-rows: 1
+
+   * - Reset
+     - Outcome
+   * - core soft reset during a layer
+     - the bridge completes every accepted burst (their read data is
+       discarded), then the core domain resets; the layer ends without done,
+       STATUS shows busy cleared, the residency record is cleared, the
+       register block keeps the shadows, LIMITER and SCRATCH
+   * - core soft reset during a host SDRAM command
+     - bursts already accepted complete, the command ends with status 1 and
+       the rest of its payload is read and dropped
+   * - SDRAM soft reset during a layer
+     - the controller finishes its burst, precharges, deselects and resets;
+       queued bursts complete with an error and the layer ends with code
+       0x0A; SDRAM ready returns after the initialization
+   * - SDRAM soft reset during a host SDRAM command
+     - the command ends with status 1; an SDRAM command sent while SDRAM
+       ready is low waits until it is high
+   * - any reset, first access after it ends
+     - accepted normally; a port is ready exactly when the logic behind it is
+       out of reset
+
+A register access arriving while the core is in reset completes. Registers
+held in the core domain (counters, trace, STATUS busy) read as zero, and a
+start is refused with code 0x09 until the core is out of reset.
+
+USB disconnection
+-----------------
+
+When the USB clock stops for more than 16 register cycles the usb domain is
+held in reset until the clock returns. The table gives the outcome at each
+step of an access. In every case the register bus and a running layer go on
+unaffected, and after the clock returns a session start and a STATUS read
+work without reconfiguring the device.
+
+.. list-table:: Cable pulled during an access
+   :header-rows: 1
+
+   * - Step
+     - Outcome
+   * - between commands
+     - nothing is lost
+   * - command partly received
+     - the partial command is dropped and has no effect
+   * - register access handed to the register block
+     - the access completes and is counted; its response is dropped
+   * - response partly sent
+     - the rest of the response is dropped; the access was counted
+   * - SDRAM write, payload partly received
+     - bursts whose data had fully arrived complete; the partial burst is
+       dropped; the command is not counted
+   * - SDRAM read, data partly sent
+     - bursts already requested complete and their data is dropped; the
+       command is not counted
+
+The completed host access count in STATUS tells the driver which of its
+accesses ran. A driver that sees the count unchanged repeats the access; a
+register write that was counted must not be repeated if it had a side effect
+(CONTROL).
+
+Host protocol timing
+====================
+
+The device has no idle timeout. A host may pause for any time between any
+two bytes of a command, and the command completes when its last byte
+arrives. Only a session start or a reset of the usb domain drops a partial
+command.
