@@ -1,0 +1,189 @@
+import os
+import sys
+
+import numpy as np
+
+from .counters import shape_counters
+from .descriptor import (ERROR_NONE, REG_LIMITER, Descriptor, Residency, derive,
+                         residency_after, start_check)
+from .engine import TAP_NAMES, run_layer
+from .memory import RECORD_BYTES, even, read_hex, unpack_feature_map, unpack_params, unpack_weights
+
+SDRAM_BYTES = 64 << 20
+
+# command, argument kinds: f file, n number
+COMMANDS = {
+    "memory": "fn",
+    "fill": "nnn",
+    "register": "nn",
+    "limiter": "n",
+    "taps": "f",
+    "start": "",
+    "wait": "n",
+    "status": "n",
+    "counter": "nn",
+    "check": "fnnn",
+}
+
+
+class ScriptError(Exception):
+    pass
+
+
+def parse_number(text):
+    return int(text, 16) if text.lower().startswith("0x") else int(text, 10)
+
+
+def parse(path):
+    commands = []
+    with open(path) as file:
+        for number, line in enumerate(file, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            name, arguments = words[0], words[1:]
+            kinds = COMMANDS.get(name)
+            if kinds is None or len(arguments) != len(kinds):
+                raise ScriptError(f"{path}:{number}: cannot parse {line.strip()!r}")
+            try:
+                values = [parse_number(a) if k == "n" else a for a, k in zip(arguments, kinds)]
+            except ValueError as error:
+                raise ScriptError(f"{path}:{number}: {error}") from None
+            commands.append((number, name, values))
+    return commands
+
+
+class Replay:
+    def __init__(self, directory):
+        self.directory = directory
+        self.sdram = bytearray(SDRAM_BYTES)
+        self.registers = {}
+        self.residency = Residency()
+        self.resident_input = None
+        self.resident_weights = None
+        self.taps = None
+        self.code = None
+        self.config = None
+        self.started = False
+        self.layers = 0
+
+    def path(self, name):
+        return os.path.join(self.directory, name)
+
+    def run(self, script="case.txt"):
+        for number, name, values in parse(self.path(script)):
+            try:
+                getattr(self, "do_" + name)(*values)
+            except ScriptError as error:
+                raise ScriptError(f"{self.path(script)}:{number}: {error}") from None
+
+    def do_memory(self, name, address):
+        image = read_hex(self.path(name))
+        if address % 8 or address + len(image) > SDRAM_BYTES:
+            raise ScriptError(f"image {name} at 0x{address:x} is outside the SDRAM")
+        self.sdram[address:address + len(image)] = image
+
+    def do_fill(self, address, size, value):
+        if address % 8 or size % 8 or not 0 <= value < 256:
+            raise ScriptError("fill not in whole words")
+        self.sdram[address:address + size] = bytes([value]) * size
+
+    def do_register(self, offset, value):
+        self.registers[offset] = value
+
+    def do_limiter(self, value):
+        self.registers[REG_LIMITER] = value
+
+    def do_taps(self, prefix):
+        self.taps = prefix
+
+    def do_start(self):
+        try:
+            desc = Descriptor.from_registers(self.registers)
+        except KeyError as error:
+            raise ScriptError(f"descriptor register {error} never written") from None
+        self.code = start_check(desc, self.residency)
+        self.started = True
+        if self.code != ERROR_NONE:
+            self.residency = Residency()
+            return
+        self.config = config = derive(desc)
+        self.layers += 1
+        c_in, c_out = desc.in_channels, desc.out_channels
+
+        # resident data as loaded by the layer that set the record
+        if desc.input_resident:
+            image = self.resident_input
+        else:
+            rows = self.sdram[desc.in_base:desc.in_base + desc.height * desc.in_pitch]
+            image = unpack_feature_map(bytes(rows), c_in, desc.height, desc.width, desc.in_pitch)
+        if desc.weights_resident:
+            vprime, params = self.resident_weights
+        else:
+            size = RECORD_BYTES * c_in * c_out
+            vprime = unpack_weights(bytes(self.sdram[desc.weight_base:desc.weight_base + size]),
+                                    c_in, c_out)
+            params = unpack_params(bytes(self.sdram[desc.param_base:desc.param_base + 8 * c_out]),
+                                   c_out)
+        result = run_layer(desc, image, vprime, params, loads_weights=not desc.weights_resident,
+                           with_taps=self.taps is not None)
+
+        pixel_bytes = even(c_out)
+        values = (np.transpose(result.output, (1, 2, 0)) & 0xFF).astype(np.uint8)
+        for y in range(config.out_height):
+            for x in range(config.out_width):
+                address = desc.out_base + y * desc.out_pitch + x * pixel_bytes
+                self.sdram[address:address + c_out] = values[y, x].tobytes()
+
+        if self.taps is not None:
+            for name in TAP_NAMES:
+                with open(self.path(f"{self.taps}_{name}.txt")) as file:
+                    lines = file.read().splitlines()
+                if lines != result.taps[name]:
+                    raise ScriptError(f"tap file {self.taps}_{name}.txt differs from the model")
+            self.taps = None
+        self.residency = residency_after(desc, ERROR_NONE)
+        self.resident_input = image
+        self.resident_weights = vprime, params
+
+    def do_wait(self, cycles):
+        if not self.started or cycles <= 0:
+            raise ScriptError("wait without a start")
+
+    def do_status(self, code):
+        if code != self.code:
+            raise ScriptError(f"status 0x{code:02x}, model gives 0x{self.code:02x}")
+
+    def do_counter(self, index, value):
+        expected = shape_counters(self.config).get(index) if self.code == ERROR_NONE else None
+        if expected is None:
+            raise ScriptError(f"counter {index} is not fixed by the layer shape")
+        if expected != value:
+            raise ScriptError(f"counter {index} is {value}, model gives {expected}")
+
+    def do_check(self, name, address, pitch, pixel_bytes):
+        image = read_hex(self.path(name))
+        actual = bytes(self.sdram[address:address + len(image)])
+        if actual != image:
+            offset = next(i for i in range(len(image)) if image[i] != actual[i])
+            y, x = divmod(offset, pitch)
+            x, channel = divmod(x, pixel_bytes)
+            raise ScriptError(f"{name}: byte {offset} (tile {y // 4}, {x // 4}, channel "
+                              f"{channel}) is 0x{actual[offset]:02x}, expected 0x{image[offset]:02x}")
+
+
+def main():
+    failed = 0
+    for directory in sys.argv[1:]:
+        try:
+            replay = Replay(directory)
+            replay.run()
+            print(f"{directory}: {replay.layers} layers pass")
+        except (ScriptError, OSError) as error:
+            print(f"{directory}: {error}")
+            failed += 1
+    sys.exit(1 if failed or len(sys.argv) < 2 else 0)
+
+
+if __name__ == "__main__":
+    main()

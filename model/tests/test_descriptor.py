@@ -1,0 +1,140 @@
+from dataclasses import replace
+
+import pytest
+
+from model.descriptor import (Descriptor, Residency, derive, input_key, residency_after,
+                              start_check, weights_key)
+
+TARGET = Descriptor(in_base=0x100000, in_pitch=3584, out_base=0x200000, out_pitch=3584,
+                    weight_base=0x300000, param_base=0x380000, width=56, height=56,
+                    in_channels=64, out_channels=64, pad=0xF, groups_per_pass=6)
+SMALL = replace(TARGET, width=28, height=28, in_pitch=1792, out_channels=8,
+                out_pitch=224, groups_per_pass=3)
+
+
+def test_register_values():
+    values = dict((offset, value) for offset, value, _ in TARGET.registers())
+    assert values[0x058] == 56 << 16 | 56
+    assert values[0x05C] == 64 << 16 | 64
+    assert values[0x060] == 6 << 8 | 0xF
+    assert values[0x064] == 0
+    resident = replace(SMALL, input_resident=True, weights_resident=True, block_width=8)
+    values = dict((offset, value) for offset, value, _ in resident.registers())
+    assert values[0x060] == 3 << 16 | 3 << 8 | 0xF
+    assert values[0x064] == 8
+    assert Descriptor.from_registers(values) == resident
+
+
+def test_register_field_overflow():
+    with pytest.raises(ValueError):
+        replace(TARGET, in_channels=1024).registers()
+    with pytest.raises(ValueError):
+        replace(TARGET, groups_per_pass=128).registers()
+
+
+def test_target_layers_derived():
+    config = derive(TARGET)
+    assert (config.groups, config.slots, config.passes) == (22, 8, 4)
+    assert [len(config.pass_groups(p)) for p in range(4)] == [6, 6, 6, 4]
+    assert (config.tiles_x, config.tiles_y, config.blocks, config.block_tiles) == (14, 14, 1, 14)
+    assert (config.pair_words, config.row_words, config.row_slots) == (2, 112, 18)
+    assert not config.input_fits
+    config = derive(SMALL)
+    assert (config.groups, config.passes, config.row_slots, config.input_fits) == (3, 1, 36, True)
+    assert config.group_lanes(2) == 2
+
+
+def test_column_blocks_derived():
+    config = derive(replace(TARGET, width=21, height=7, block_width=8))
+    assert (config.out_width, config.blocks, config.block_tiles, config.tiles_x) == (21, 3, 2, 6)
+    assert [list(config.block_columns(b)) for b in range(3)][2] == [16, 17, 18, 19, 20]
+    assert list(config.block_input_columns(0)) == list(range(0, 9))
+    assert list(config.block_input_columns(2)) == list(range(15, 21))
+    assert config.row_words == 4 * 3 * 2 and not config.input_fits
+    assert derive(replace(TARGET, block_width=56)).blocks == 1
+    assert derive(replace(TARGET, block_width=60)).blocks == 1
+
+
+def test_valid_starts():
+    assert start_check(TARGET) == 0
+    assert start_check(SMALL) == 0
+    assert start_check(replace(TARGET, in_channels=512, out_channels=512, width=20, height=4,
+                               groups_per_pass=1)) == 0
+    assert start_check(replace(TARGET, width=400, in_channels=1, block_width=8)) == 0
+    assert start_check(replace(TARGET, out_pitch=3)) == 0
+    assert start_check(replace(TARGET, in_channels=1, groups_per_pass=64)) == 0
+    assert start_check(replace(TARGET, in_channels=128, groups_per_pass=4)) == 0
+
+
+@pytest.mark.parametrize("code, change", [
+    (0x01, dict(width=0)), (0x01, dict(height=0)), (0x01, dict(in_channels=0)),
+    (0x01, dict(out_channels=0)),
+    (0x02, dict(in_channels=513)), (0x02, dict(out_channels=513)),
+    (0x03, dict(groups_per_pass=0)), (0x03, dict(groups_per_pass=9)),
+    (0x03, dict(in_channels=512, groups_per_pass=2)), (0x03, dict(in_channels=7, groups_per_pass=65)),
+    (0x04, dict(height=2, pad=0xC)), (0x04, dict(width=1, pad=0x4)),
+    (0x05, dict(block_width=6)), (0x05, dict(block_width=1)),
+    (0x06, dict(width=344, in_channels=1)), (0x06, dict(width=24, in_channels=512, groups_per_pass=1)),
+    (0x07, dict(in_base=4)), (0x07, dict(in_pitch=3585)), (0x07, dict(out_base=2)),
+    (0x07, dict(weight_base=1)), (0x07, dict(param_base=0x380004)),
+])
+def test_refusals(code, change):
+    assert start_check(replace(TARGET, **change)) == code
+
+
+def test_refusal_order():
+    assert start_check(replace(TARGET, width=0, in_channels=600, in_base=4)) == 0x01
+    assert start_check(replace(TARGET, in_channels=600, groups_per_pass=0)) == 0x02
+    assert start_check(replace(TARGET, groups_per_pass=0, height=1, pad=0)) == 0x03
+    assert start_check(replace(TARGET, height=1, pad=0, block_width=3)) == 0x04
+    assert start_check(replace(TARGET, block_width=22, width=400, in_channels=512,
+                               groups_per_pass=1)) == 0x05
+    assert start_check(replace(TARGET, block_width=24, width=400, in_channels=512,
+                               groups_per_pass=1)) == 0x06
+    assert start_check(replace(TARGET, width=400, in_channels=1, in_base=4)) == 0x06
+    assert start_check(replace(TARGET, in_base=4, input_resident=True)) == 0x07
+    assert start_check(replace(TARGET, input_resident=True), busy=True) == 0x08
+    assert start_check(TARGET, busy=True) == 0x09
+
+
+def test_strip_boundary():
+    assert start_check(replace(TARGET, width=340, in_channels=1)) == 0
+    assert start_check(replace(TARGET, width=341, in_channels=1)) == 0x06
+
+
+def test_residency():
+    record = residency_after(SMALL, 0)
+    assert record == Residency(input_key(SMALL), weights_key(SMALL)) and record.register == 3
+    resident = replace(SMALL, input_resident=True, weights_resident=True, pad=0, out_base=0)
+    assert start_check(resident, record) == 0
+    assert start_check(resident, Residency()) == 0x08
+    assert start_check(replace(resident, in_pitch=1800), record) == 0x08
+    assert start_check(replace(resident, height=27), record) == 0x08
+    assert start_check(replace(resident, weight_base=0x300008), record) == 0x08
+    assert start_check(replace(resident, out_channels=7), record) == 0x08
+    assert start_check(replace(resident, input_resident=False, in_base=0), record) == 0
+    # the resident rows are in the single-block layout, so more blocks are refused
+    assert start_check(replace(resident, block_width=8), record) == 0x08
+    assert start_check(replace(resident, input_resident=False, block_width=8), record) == 0
+
+    record = residency_after(TARGET, 0)
+    assert record.input is None and record.weights is None and record.register == 0
+    assert residency_after(SMALL, 0x0B) == Residency()
+
+
+CORNER = replace(TARGET, width=4095, height=4095, in_channels=1, out_channels=512,
+                 groups_per_pass=64, block_width=4, in_pitch=8192)
+
+
+def test_config_fields_mostly_fit():
+    for desc in [TARGET, SMALL, CORNER, replace(CORNER, block_width=0, width=340),
+                 replace(CORNER, in_channels=512, out_channels=512, width=20, groups_per_pass=1),
+                 replace(CORNER, in_channels=512, width=4095, block_width=16, groups_per_pass=1)]:
+        assert start_check(desc) == 0
+        assert set(derive(desc).overflowing_fields()) <= {"tiles_x", "tiles_y", "blocks"}
+
+
+@pytest.mark.xfail(strict=True, reason="layer_config_t holds tiles_x, tiles_y and blocks in 10 bits, "
+                                       "a 4095-pixel map needs 1024")
+def test_config_fields_fit():
+    assert derive(CORNER).overflowing_fields() == []
