@@ -46,16 +46,16 @@ times the direct convolution.
      - -128 to 127
    * - transformed input U = BT d B
      - signed 16 bit
-     - abs(U) <= 12,800 (row sums of abs(BT) are at most 10)
+     - abs(U) <= 12,768, reached at position (1,1)
    * - transformed weight V'
      - signed 18 bit
-     - abs(V') <= 73,728 (row sums of abs(24G) are at most 24)
+     - abs(V') <= 73,728, reached at position (5,5)
    * - product U V'
      - signed 34 bit
-     - abs <= 943,718,400, reached only at position (5,5)
+     - abs <= 940,032,000, reached only at position (5,5)
    * - accumulator Y over channels
      - signed 40 bit
-     - abs <= 512 x 943,718,400 = 483,183,820,800 < 2^39
+     - abs <= 512 x 940,032,000 = 481,296,384,000 < 2^39
    * - output transform S = AT Y A
      - 40 bit, modulo 2^40
      - true value is 576 times the convolution, abs < 2^36
@@ -65,6 +65,9 @@ times the direct convolution.
    * - requantized output
      - signed 8 bit
      - saturated
+
+Each bound is the exact maximum over all 8-bit inputs, taken position by
+position, and the model's tests reach every one of them.
 
 The output transform is computed modulo 2^40 with additions, subtractions and
 shifts only, so its low 40 bits are exact. The division by 576 is an
@@ -319,8 +322,8 @@ while a layer runs.
      - Name
      - Refused when
    * - 0x01
-     - ZERO_SIZE
-     - W, H, C_in or C_out is zero
+     - SIZE
+     - W, H, C_in or C_out is zero, or W or H is above 4,092
    * - 0x02
      - CHANNELS
      - C_in or C_out is above 512

@@ -1,6 +1,7 @@
 from dataclasses import dataclass, fields
 
 MAX_CHANNELS = 512
+MAX_SIZE = 4092
 MAX_SLOTS = 64
 BANK_COUNT = 16
 BANK_WORDS = 2048
@@ -29,7 +30,7 @@ REG_BLOCK = 0x064
 REG_COUNTER_BASE = 0x100
 
 ERROR_NONE = 0x00
-ERROR_ZERO_SIZE = 0x01
+ERROR_SIZE = 0x01
 ERROR_CHANNELS = 0x02
 ERROR_GROUPS = 0x03
 ERROR_OUTPUT_EMPTY = 0x04
@@ -259,7 +260,9 @@ def weights_key(desc):
 def start_check(desc, residency=Residency(), busy=False):
     # first failing check in table order
     if 0 in (desc.width, desc.height, desc.in_channels, desc.out_channels):
-        return ERROR_ZERO_SIZE
+        return ERROR_SIZE
+    if desc.width > MAX_SIZE or desc.height > MAX_SIZE:
+        return ERROR_SIZE
     if desc.in_channels > MAX_CHANNELS or desc.out_channels > MAX_CHANNELS:
         return ERROR_CHANNELS
     if not 1 <= desc.groups_per_pass <= slot_count(desc.in_channels):

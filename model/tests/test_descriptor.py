@@ -122,19 +122,19 @@ def test_residency():
     assert residency_after(SMALL, 0x0B) == Residency()
 
 
-CORNER = replace(TARGET, width=4095, height=4095, in_channels=1, out_channels=512,
+CORNER = replace(TARGET, width=4092, height=4092, in_channels=1, out_channels=512,
                  groups_per_pass=64, block_width=4, in_pitch=8192)
 
 
-def test_config_fields_mostly_fit():
+def test_config_fields_fit():
     for desc in [TARGET, SMALL, CORNER, replace(CORNER, block_width=0, width=340),
                  replace(CORNER, in_channels=512, out_channels=512, width=20, groups_per_pass=1),
-                 replace(CORNER, in_channels=512, width=4095, block_width=16, groups_per_pass=1)]:
+                 replace(CORNER, in_channels=512, width=4092, block_width=16, groups_per_pass=1)]:
         assert start_check(desc) == 0
-        assert set(derive(desc).overflowing_fields()) <= {"tiles_x", "tiles_y", "blocks"}
+        assert derive(desc).overflowing_fields() == []
 
 
-@pytest.mark.xfail(strict=True, reason="layer_config_t holds tiles_x, tiles_y and blocks in 10 bits, "
-                                       "a 4095-pixel map needs 1024")
-def test_config_fields_fit():
-    assert derive(CORNER).overflowing_fields() == []
+def test_size_limit():
+    for width, height in ((4093, 8), (8, 4093), (4095, 4095)):
+        assert start_check(replace(CORNER, width=width, height=height)) == 0x01
+    assert start_check(replace(CORNER, width=4092, height=4092)) == 0
