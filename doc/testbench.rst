@@ -1,0 +1,445 @@
+=====================================
+Athenry NPU top-level testbench
+=====================================
+
+The top-level testbench (``tb_top``) places the FPGA image ``npu_fpga_top``
+on a simulated board and reaches it only through its pins. A model of the
+synchronous USB FIFO chip with a host behind it runs a case script, a model
+of the SDRAM checks every command against the part's timing, and tap
+checkers compare the engine's Winograd-domain values with the reference
+model's tap files. The same testbench runs under Verilator, which is the
+main simulator, and under Icarus Verilog for a short four-state run.
+
+Structure
+=========
+
+.. list-table:: Testbench parts
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Role
+   * - ``dut``
+     - ``npu_fpga_top``
+     - the design with its PLL, I/O cells and the subsystem ``subsystem``
+   * - ``usb``
+     - ``usb_fifo_host``
+     - FIFO chip seen from its pins, the drifting 60 MHz clock, and the host
+       that sends commands and checks every response
+   * - ``sdram``
+     - ``sdram_model``
+     - 4 banks of 8,192 rows of 512 words of 32 bits, sparse storage, timing
+       and command checks
+   * - ``taps``
+     - ``tap_checker``
+     - in-order comparison of every tap stream with the case's tap files
+   * - (tasks)
+     - ``case_script.svh``
+     - the case-script interpreter, included in the top
+
+The tap checker reads the tap ports of ``front_end`` and ``back_end``
+(``dut.subsystem.front.tap_u_*``, ``dut.subsystem.back.tap_{v,y,s,q,o}_*``).
+The contention checks read the output enables ``sdram_dq_oe`` and
+``usb_data_oe`` at the subsystem's ports. The core-domain trace reads the
+bridge channel signals of ``npu_subsystem``. Nothing else inside the design
+is referenced.
+
+Clocks and reset
+================
+
+.. list-table:: Board clocks
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Behaviour
+   * - 25 MHz oscillator
+     - testbench
+     - fixed 40 ns period
+   * - board reset
+     - testbench
+     - low for the first 500 ns
+   * - 60 MHz USB clock
+     - FIFO chip model
+     - period drifts in a triangle between -1 % and +1 % of 16.667 ns over
+       40,000 cycles, starting at a phase set by ``+usb_seed``; stops while
+       the cable is pulled
+   * - SDRAM clock
+     - ``sdram_clk`` pin
+     - the design's 100 MHz clock, inverted in its output DDR cell
+
+The drift, the host pauses and every random choice come from the model's own
+generator, so a run is reproducible and the two wrapper sets see the same
+stimulus.
+
+USB FIFO model
+==============
+
+The chip side follows the FIFO pin table of the specification. Pins are
+sampled on the rising clock edge and the chip's outputs change 2 ns after
+it. RXF# is low while the chip holds a byte for the device, the chip drives D
+with the byte at the head of its queue while OE# is low, and a byte moves on
+every edge with RD# and RXF# low. TXE# is low while the chip can take a byte,
+and a byte moves on every edge with WR# and TXE# low. The chip buffer towards
+the host holds 4,096 bytes.
+
+.. list-table:: FIFO pin checks
+   :header-rows: 1
+
+   * - Check
+     - Error when
+   * - read strobe
+     - a byte moves with RD# low but OE# was not low at the edge before
+   * - write strobe
+     - WR# is low while OE# is low
+   * - write data
+     - a byte written by the device has an unknown bit
+   * - data contention
+     - mid-cycle, OE# is low and the device enables a data driver
+   * - SIWU#
+     - not high
+   * - strobes
+     - RD#, WR# or OE# unknown
+
+The pin checks start 1 us after the power-on reset of the subsystem is
+released, because the pins are undefined before the design leaves reset.
+
+The host pauses at random. At every edge, when no pause is running, a pause
+of RXF# and one of TXE# each start with probability 1/48 and last 2 to 17
+cycles. The shortest pause of two cycles is an assumed figure of the FIFO
+chip, whose buffers change state at USB packet boundaries; the
+specification's pin table does not bound it, and the device relies on it.
+The rate can be set with ``+usb_pause_rate`` (0 disables pauses) or the
+``pauses`` line, and the shortest pause with ``+usb_pause_minimum`` (1 gives
+one-cycle pauses).
+
+The host encodes every byte after the command byte with the 0xA5 escape and
+decodes the device's answers the same way. A session start sends 0xA5 0x01 and
+discards everything up to the device's 0xA5 0x01. If the cable is pulled during
+a session start, the host waits for the clock and starts again. A command
+waits for its answer and checks the answer byte (0x81, 0x82, 0x83 or 0x84),
+the data length and the status byte. A missing byte is an error after 2 ms
+of simulated time (``+usb_timeout_us``). SDRAM data moves in commands of at
+most 512 beats, fewer if the ``chunk`` line says so.
+
+Pulling the cable stops the USB clock, holds RXF# and TXE# high and empties
+both chip buffers. A command in progress when the cable is pulled is
+abandoned without error. Bytes the host sends while the cable is out are lost.
+
+SDRAM model
+===========
+
+The model samples the command pins on every rising edge of ``sdram_clk`` and
+keeps the words that have been written, with byte masks, in sparse storage.
+Read data leaves CAS latency 3 after the command. For a read on edge n the
+model drives an unknown value from 1.0 ns after edge n + 2, the data from
+5.4 ns (tAC) after edge n + 2 until 2.5 ns (tOH) after edge n + 3, and
+releases the bus 5.4 ns (tHZ) after edge n + 3 unless the next read follows.
+DQM masks a write byte on the edge of the command and a read byte with the
+part's DQM latency of two edges, so the DQM sampled on edge n + 1 masks the
+data of the read on edge n. Words never written read as a pattern derived
+from their address (unknown in the four-state run).
+
+Every timing figure of the SDRAM interface section is checked in clock
+cycles. Each violation is an error printed with the time, the cycle, the
+rule and the command.
+
+.. list-table:: SDRAM checks
+   :header-rows: 1
+
+   * - Rule
+     - Error when
+   * - power-up wait
+     - the first command follows fewer than 10,000 cycles with CKE high and
+       NOP or deselect
+   * - initialization
+     - it does not start with PRECHARGE of all banks, MODE comes before eight
+       REFRESH commands, or ACTIVE, READ or WRITE comes before MODE
+   * - mode register
+     - MODE does not select CAS latency 3, burst length 1 and sequential
+       bursts (A9 is free, since both write modes give single writes), or
+       bank or reserved bits are set
+   * - tRCD, tRP, tRAS, tRC, tRRD, tWR, tMRD
+     - fewer cycles than the specification's figure between the commands
+   * - refresh to any command
+     - fewer than 7 cycles after REFRESH
+   * - refresh interval
+     - more than 780 cycles between two REFRESH commands
+   * - bank state
+     - ACTIVE to an active bank, READ or WRITE to an idle bank, REFRESH or
+       MODE with a bank active
+   * - burst terminate
+     - any BURST TERMINATE command
+   * - CKE
+     - CKE low after the power-up wait
+   * - unknown levels
+     - a command, bank, address or DQM pin, or enabled write data, is unknown
+   * - bus contention
+     - the memory and the design drive DQ at the same time
+
+The contention check delays the design's output enable by an assumed 2.0 ns
+from clock to pad. With the read timing above, a WRITE three edges after a
+READ collides and a WRITE four edges after it does not.
+
+An SDRAM soft reset makes the controller initialize the part again. The model
+accepts the refresh gap of that initialization when the PRECHARGE of all
+banks that begins it follows at least 10,000 idle cycles, prints a note, and
+then checks the initialization sequence again. Stored data is kept, since the
+gap is far below the part's retention time.
+
+Memory can be loaded and read back through a backdoor for full-length runs.
+The backdoor works only with ``+backdoor``, which the short cases never use.
+
+Tap checkers
+============
+
+Each tap stream is compared in order with the lines of the case's tap files.
+The streams are the even and odd channel of ``tap_u``, ``tap_v``, and
+``tap_y``, ``tap_s``, ``tap_q`` and ``tap_o`` of each lane. An event is one
+clock cycle with the tap's valid bit set, sampled on the rising core clock
+edge.
+
+.. list-table:: Tap events
+   :header-rows: 1
+
+   * - Tap
+     - One event carries
+     - Compared with
+   * - ``tap_u``
+     - the U of both channels of one pair; ``tap_u_channel`` is the even
+       channel
+     - the next even and the next odd line of ``_u``, and the channel field
+   * - ``tap_v``
+     - one record as loaded, with its group, channel and lane
+     - the next line of ``_v``, and its three fields
+   * - ``tap_y``, ``tap_s``, ``tap_q``, ``tap_o``
+     - the lane's values of one tile and group
+     - the next line of that lane in ``_y``, ``_s``, ``_q`` or ``_o``
+
+A ``taps`` line arms the checker for the next layer, and the following
+``wait`` line closes it. A differing event prints the stream, the position
+from the expected line (pass, block, tile row and column, group or channel,
+lane), the number of differing elements, and each differing element as
+(i, j) with both values in signed decimal. An event beyond the end of its
+stream is an extra event, and lines left when the layer ends are missing
+events. The case fails on any mismatch, extra or missing event. Events
+outside an armed layer are not compared.
+
+Case scripts
+============
+
+The testbench runs every line kind of the specification's case-script table.
+Before the first line it starts a session and reads STATUS until SDRAM ready
+is set, failing after 200,000 core cycles (``+ready_cycles``). Cycle counts in
+script lines are core cycles of 20 ns. A ``wait`` line reads STATUS over the
+USB link until done is set, so the wait ends a register read after done.
+
+The lines below add stress and status steps for the review cases.
+
+.. list-table:: Testbench script lines
+   :header-rows: 1
+
+   * - Line
+     - Action
+   * - session
+     - session start, discarding everything received before the answer
+   * - read OFFSET VALUE [MASK]
+     - register read, which must equal VALUE in the bits set in MASK (all
+       bits by default)
+   * - until OFFSET VALUE MASK CYCLES
+     - register reads until the register equals VALUE in the bits set in
+       MASK, failing after CYCLES core cycles
+   * - ready CYCLES
+     - read STATUS until SDRAM ready is set, failing after CYCLES core cycles
+   * - idle CYCLES
+     - let CYCLES core cycles pass without host traffic
+   * - pause CYCLES
+     - hold RXF# and TXE# high for CYCLES USB cycles with the clock running
+       (180,000 cycles is 3 ms)
+   * - unplug CYCLES [BYTES]
+     - stop the USB clock for CYCLES USB cycles; with BYTES, pull the cable
+       when BYTES more bytes have crossed the pins in either direction, which
+       lands inside the next command
+   * - abort
+     - register write of CONTROL with the abort bit
+   * - core_reset
+     - register write of CONTROL with the core soft reset bit
+   * - sdram_reset
+     - register write of CONTROL with the SDRAM soft reset bit
+   * - pauses RATE
+     - start each random host pause with probability 1/RATE, 0 for none
+   * - chunk BEATS
+     - split SDRAM data into commands of at most BEATS beats (1 to 512)
+   * - host_status 0, 1 or any
+     - status byte that later SDRAM commands must return (0 by default)
+
+After an abandoned command the script goes on with its next line, which is
+normally ``session``. A line that cannot be parsed, a missing file or an
+unknown line kind is an error.
+
+Stress cases
+============
+
+``tb/stress_cases.py`` derives four stress cases from a generated case by
+wrapping its first layer in the lines above. The derived cases reuse the
+generator's images and tap files unchanged, so the layer that finally runs
+must match the model exactly. ``make tb-test`` derives them from ``cin64``
+and ``odd_5x7`` into ``build/tb/stress`` and runs them with the generated
+cases.
+
+.. list-table:: Derived stress cases
+   :header-rows: 1
+
+   * - Case
+     - Steps
+   * - ``_unplug_layer``
+     - start, cable pulled for 5,000 USB cycles 300 core cycles later, session,
+       a 3 ms host pause, then the layer must finish and match
+   * - ``_unplug_command``
+     - cable pulled 100 bytes into an SDRAM write and again inside a register
+       read, each followed by a session and the access again, then the layer
+   * - ``_core_reset``
+     - core soft reset 400 core cycles after start, a register read at once,
+       STATUS polled until the core is out of reset, the output area filled
+       again, then the layer
+   * - ``_sdram_reset``
+     - SDRAM soft reset 100 core cycles after start, the interrupted layer
+       waited for, SDRAM ready polled, the output area filled again, then the
+       layer
+
+The error code of the layer cut by the SDRAM soft reset is not checked,
+because it is MEMORY only when a burst was queued at the reset.
+
+Core-domain trace
+=================
+
+Every run writes a trace of core-domain events, one line each, stamped with
+the core cycle counted from the start of the simulation. The runs with the
+FPGA and the behavioral wrapper sets must give identical traces.
+
+.. list-table:: Trace lines
+   :header-rows: 1
+
+   * - Line
+     - Event
+   * - ``CYCLE start``, ``CYCLE done``
+     - ``layer_start``, ``layer_done``
+   * - ``CYCLE request C write W address A beats B bytes N``
+     - a request accepted on bridge channel C
+   * - ``CYCLE complete C error E``
+     - a completion on bridge channel C
+   * - ``CYCLE u CHANNEL EVEN ODD``, ``CYCLE v GROUP CHANNEL LANE VALUE``
+     - a U or V' tap event
+   * - ``CYCLE y LANE VALUE`` (and ``s``, ``q``, ``o``)
+     - a lane tap event
+
+Running
+=======
+
+``tb/run_cases.py`` builds the testbench once with ``make tb-build`` and runs
+the given case folders, by default every folder in ``tests/cases``, two at a
+time, each with a time limit (900 s by default). It prints one line per case
+and closes with the line ``N passed, N failed``. Logs and traces go to
+``build/tb/runs/WRAPPERS/CASE``, or to ``build/tb/runs/WRAPPERS_custom/CASE``
+for a run with extra simulator arguments (``--plusarg``, ``--backdoor``).
+
+``tests/known_issues.txt`` lists cases that are expected to fail, one a line
+with the case folder name and a reason; lines starting with # are comments. A
+listed case that fails is printed as a known miss and counted as failed, but
+does not fail the run. An unlisted failure fails the run, and so does a
+listed case that passes, so the list stays true.
+
+.. list-table:: Make targets
+   :header-rows: 1
+
+   * - Target
+     - Action
+   * - ``tb-build``
+     - Verilator build for ``WRAPPERS`` (``fpga`` or ``behavioral``)
+   * - ``tb-selftest``
+     - the models against each other and every checker against its planted
+       faults
+   * - ``tb-test``
+     - ``tb-selftest``, then every generated and derived stress case with the
+       FPGA wrappers
+   * - ``tb-test-behavioral``
+     - the same cases with the behavioral wrappers
+   * - ``tb-compare``
+     - compare the traces of the two runs above, case by case
+   * - ``tb-icarus``
+     - four-state Icarus run of ``tb/smoke``, failing on any unknown control
+       output of the subsystem after reset
+   * - ``tb-target``
+     - the generator's full-length layers, memory through the backdoor
+
+``TB_CASES`` selects case folders and ``TB_TRACE=1`` builds with waveform
+support, which ``+trace`` then turns on.
+
+.. list-table:: Simulator arguments
+   :header-rows: 1
+
+   * - Argument
+     - Meaning
+   * - ``+case=FOLDER``
+     - case folder to run (required)
+   * - ``+trace_file=FILE``
+     - core-domain trace
+   * - ``+timeout_us=N``
+     - fail after N us of simulated time
+   * - ``+ready_cycles=N``
+     - limit of the SDRAM ready poll at the start of a case
+   * - ``+backdoor``
+     - memory and check lines use the SDRAM backdoor
+   * - ``+usb_seed=N``, ``+usb_pause_rate=N``, ``+usb_pause_minimum=N``,
+       ``+usb_timeout_us=N``
+     - USB model settings
+
+Four-state run
+==============
+
+The Icarus run executes ``tb/smoke``, which starts a session, reads ID and
+SCRATCH and moves one SDRAM block through the link. From 1 us after the
+subsystem's power-on reset is released, the SDRAM command pins, DQM, the DQ
+output enables, the USB strobes and the USB data output enables of the
+subsystem are checked for unknown levels on every edge of their clocks.
+
+Self-test
+=========
+
+``tb_selftest`` checks the models without the design. A directed command
+sequence drives the SDRAM model, first with legal traffic whose read data is
+checked at both ends of its valid window, then with one violation of each
+rule, each of which must give exactly the expected errors and name its rule.
+Two further runs plant a short power-up wait and an initialization with
+seven refreshes. The USB model and the case interpreter run a generated case
+against a behavioral stand-in for the device, which also replays tap files
+into the tap checker. The clean run must pass, and every planted fault below
+must fail the run with the message given.
+
+.. list-table:: Planted faults of the case self-test
+   :header-rows: 1
+
+   * - Fault
+     - Reported as
+   * - wrong answer byte to a register write
+     - response byte 0x80, expected 0x81
+   * - one SDRAM byte changed on its way back
+     - check mismatch naming address, tile, pixel and channel
+   * - RD# without OE# on the edge before
+     - byte taken with RD# low but OE# not low
+   * - device drives D while OE# is low
+     - D driven by the chip and the device
+   * - data byte 0xA5 sent without its escape
+     - USB error
+   * - STATUS shows error code 3
+     - status line mismatch
+   * - done never set
+     - done not set within the wait
+   * - one Y element off by one
+     - tap mismatch with the element
+   * - one Q event dropped
+     - missing event
+   * - one O event repeated
+     - extra event
+   * - wrong channel on a U event
+     - tap mismatch on the channel field

@@ -1,0 +1,70 @@
+# top-level testbench: pin-level models, case scripts, tap checkers
+
+TB_BUILD       := $(BUILD)/tb
+TB_FPGA_FILES   = fpga/npu_fpga_top.sv $(sort $(filter-out %_tb.sv,$(wildcard tb/fpga_models/*.sv)))
+TB_MODELS      := tb/models/sdram_model.sv tb/models/usb_fifo_host.sv tb/tap_checker.sv
+TB_FILES       := $(TB_MODELS) tb/tb_top.sv
+TB_SELFTEST    := tb/selftest/usb_device_emulator.sv tb/selftest/tap_replay.sv tb/selftest/tb_selftest.sv
+TB_JOBS        ?= 2
+TB_CASES       ?=
+TB_TRACE       ?= 0
+
+# testbench code is checked by its own self-test, so only width and timescale noise is silenced
+TB_VERILATOR = verilator --binary --timing -O3 --x-assign unique --x-initial unique -j 4 \
+  -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -Itb \
+  $(if $(filter 1,$(TB_TRACE)),--trace-fst -DTB_TRACE)
+
+.PHONY: tb-build tb-selftest tb-stress-cases tb-test tb-test-behavioral tb-compare tb-icarus tb-target
+
+# a waveform build goes to its own folder, so the runner never picks it up
+TB_VARIANT = $(WRAPPERS)$(if $(filter 1,$(TB_TRACE)),_trace)
+
+tb-build: $(TB_BUILD)/$(TB_VARIANT)/tb_top
+
+$(TB_BUILD)/$(TB_VARIANT)/tb_top: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES) tb/case_script.svh mk/tb.mk
+	mkdir -p $(TB_BUILD)/$(TB_VARIANT)
+	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/$(TB_VARIANT)/obj -o ../tb_top \
+	  $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES) > $(TB_BUILD)/$(TB_VARIANT)/build.log 2>&1 \
+	  || (tail -40 $(TB_BUILD)/$(TB_VARIANT)/build.log; exit 1)
+
+$(TB_BUILD)/selftest/tb_selftest: $(RTL_PACKAGE) $(TB_MODELS) $(TB_SELFTEST) tb/case_script.svh mk/tb.mk
+	mkdir -p $(TB_BUILD)/selftest
+	$(TB_VERILATOR) --top-module tb_selftest -Mdir $(TB_BUILD)/selftest/obj -o ../tb_selftest \
+	  $(RTL_PACKAGE) $(TB_MODELS) $(TB_SELFTEST) > $(TB_BUILD)/selftest/build.log 2>&1 \
+	  || (tail -40 $(TB_BUILD)/selftest/build.log; exit 1)
+
+# the models against each other, each checker against its planted faults
+tb-selftest: $(TB_BUILD)/selftest/tb_selftest
+	$(PYTHON) tb/selftest/run_selftest.py --binary $< --work $(TB_BUILD)/selftest
+
+# cable pulls, long pauses and soft resets around the first layer of two generated cases
+TB_STRESS_SOURCES := tests/cases/cin64 tests/cases/odd_5x7
+TB_ALL_CASES       = $(or $(TB_CASES),tests/cases/*/ $(TB_BUILD)/stress/*/)
+
+tb-stress-cases:
+	rm -rf $(TB_BUILD)/stress
+	$(PYTHON) tb/stress_cases.py --out $(TB_BUILD)/stress $(TB_STRESS_SOURCES) > /dev/null
+
+tb-test: tb-selftest tb-stress-cases
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs $(TB_JOBS) $(TB_ALL_CASES)
+
+tb-test-behavioral: tb-stress-cases
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers behavioral --jobs $(TB_JOBS) $(TB_ALL_CASES)
+
+tb-compare:
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --compare $(TB_ALL_CASES)
+
+# full-length layers from the generator, memory loaded through the backdoor
+tb-target:
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs 1 --backdoor --timeout 20000 \
+	  --known none $(sort $(wildcard $(BUILD)/model/cases/target_*))
+
+# four-state run of the smoke script: no unknown control output after reset
+tb-icarus: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES)
+	mkdir -p $(TB_BUILD)/icarus
+	iverilog -g2012 -s tb_top -Itb -o $(TB_BUILD)/icarus/tb_top.vvp \
+	  $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES)
+	cd $(TB_BUILD)/icarus && vvp -n tb_top.vvp +case=$(CURDIR)/tb/smoke +usb_pause_rate=0 \
+	  +timeout_us=2000 > run.log 2>&1; status=$$?; \
+	  grep -E "ERROR|CASE" run.log | head -60; \
+	  test $$status -eq 0 && grep -q "^CASE PASS" run.log

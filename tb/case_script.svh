@@ -1,0 +1,501 @@
+localparam realtime CORE_PERIOD = 20.0;
+localparam logic [15:0] STATUS_OFFSET  = 16'h000C;
+localparam logic [15:0] CONTROL_OFFSET = 16'h0008;
+localparam logic [15:0] LIMITER_OFFSET = 16'h0010;
+
+int    script_errors = 0;
+int    tap_failures = 0;
+string case_folder;
+string script_path;
+int    script_line;
+int    chunk_beats = 512;
+int    host_status = 0;
+bit    use_backdoor = 0;
+
+function automatic void script_fail(input string text);
+  script_errors++;
+  $display("%t script ERROR %s line %0d: %s", $realtime, script_path, script_line, text);
+endfunction
+
+function automatic bit is_space(input byte c);
+  return c == " " || c == "\t" || c == "\n" || c == "\r";
+endfunction
+
+// words of the current line, text after # dropped
+string script_words [0:7];
+int    script_word_count;
+
+task automatic split_words(input string line);
+  int start;
+  int i;
+  script_word_count = 0;
+  for (int k = 0; k < 8; k++)
+    script_words[k] = "";
+  i = 0;
+  while (i < line.len() && line[i] != "#") begin
+    if (is_space(line[i])) begin
+      i++;
+      continue;
+    end
+    start = i;
+    while (i < line.len() && !is_space(line[i]) && line[i] != "#")
+      i++;
+    if (script_word_count < 8)
+      script_words[script_word_count] = line.substr(start, i - 1);
+    script_word_count++;
+  end
+endtask
+
+task automatic parse_number(input string word, output longint value, output bit ok);
+  int digit;
+  byte c;
+  bit hex;
+  int first;
+  value = 0;
+  ok = word.len() > 0;
+  hex = word.len() > 2 && word[0] == "0" && (word[1] == "x" || word[1] == "X");
+  first = hex ? 2 : 0;
+  for (int i = first; i < word.len(); i++) begin
+    c = word[i];
+    digit = 0;
+    if (c >= "0" && c <= "9")
+      digit = c - "0";
+    else if (hex && c >= "a" && c <= "f")
+      digit = c - "a" + 10;
+    else if (hex && c >= "A" && c <= "F")
+      digit = c - "A" + 10;
+    else if (c != "_")
+      ok = 0;
+    if (c != "_")
+      value = hex ? value * 16 + digit : value * 10 + digit;
+  end
+endtask
+
+function automatic string case_file(input string name);
+  if (name.len() > 0 && name[0] == "/")
+    return name;
+  return {case_folder, "/", name};
+endfunction
+
+// register access with failure reporting
+task automatic host_write(input logic [15:0] offset, input logic [31:0] value);
+  bit ok;
+  usb.register_write(offset, value, ok);
+  if (!ok && !usb.link_lost)
+    script_fail($sformatf("register write 0x%h failed", offset));
+endtask
+
+task automatic host_read(input logic [15:0] offset, output logic [31:0] value, output bit ok);
+  usb.register_read(offset, value, ok);
+  if (!ok && !usb.link_lost)
+    script_fail($sformatf("register read 0x%h failed", offset));
+endtask
+
+// one sdram write of usb.block, split into commands of at most chunk_beats
+task automatic host_block_write(input logic [31:0] address, input int beats);
+  int status;
+  bit ok;
+  usb.sdram_write(address, beats, host_status, status, ok);
+  if (!ok && !usb.link_lost)
+    script_fail($sformatf("sdram write 0x%h of %0d beats failed", address, beats));
+endtask
+
+task automatic memory_write_word(input logic [31:0] address, input logic [63:0] word, inout int beats,
+                                 inout logic [31:0] block_address);
+  if (use_backdoor) begin
+    for (int i = 0; i < 8; i++)
+      sdram.backdoor_write(26'(address + i), word[8*i +: 8]);
+    return;
+  end
+  if (beats == 0)
+    block_address = address;
+  for (int i = 0; i < 8; i++)
+    usb.block[8 * beats + i] = word[8*i +: 8];
+  beats++;
+  if (beats == chunk_beats) begin
+    host_block_write(block_address, beats);
+    beats = 0;
+  end
+endtask
+
+task automatic line_memory(input string file, input longint address);
+  int fd;
+  string text;
+  logic [63:0] word;
+  int beats;
+  logic [31:0] block_address;
+  longint offset;
+  int words;
+  fd = $fopen(case_file(file), "r");
+  if (fd == 0) begin
+    script_fail($sformatf("cannot open %s", case_file(file)));
+    return;
+  end
+  beats = 0;
+  offset = 0;
+  while (!$feof(fd)) begin
+    text = "";
+    if ($fgets(text, fd) == 0)
+      break;
+    if (text.len() <= 1)
+      continue;
+    if ($sscanf(text, "%h", word) != 1) begin
+      script_fail($sformatf("%s: bad image line", file));
+      break;
+    end
+    memory_write_word(32'(address + offset), word, beats, block_address);
+    offset += 8;
+  end
+  $fclose(fd);
+  if (beats > 0)
+    host_block_write(block_address, beats);
+  words = int'(offset / 8);
+  $display("%t memory %s: %0d words at 0x%h", $realtime, file, words, 32'(address));
+endtask
+
+task automatic line_fill(input longint address, input longint bytes, input logic [7:0] value);
+  int beats;
+  logic [31:0] block_address;
+  if (address % 8 != 0 || bytes % 8 != 0) begin
+    script_fail("fill address and length must be multiples of 8");
+    return;
+  end
+  beats = 0;
+  for (longint offset = 0; offset < bytes; offset += 8)
+    memory_write_word(32'(address + offset), {8{value}}, beats, block_address);
+  if (beats > 0)
+    host_block_write(block_address, beats);
+endtask
+
+// read back count words from address into usb.block, at most chunk_beats
+task automatic host_block_read(input logic [31:0] address, input int beats, output bit ok);
+  int status;
+  if (use_backdoor) begin
+    for (int i = 0; i < 8 * beats; i++)
+      sdram.backdoor_read(26'(address + i), usb.block[i]);
+    ok = 1;
+    return;
+  end
+  usb.sdram_read(address, beats, host_status, status, ok);
+  if (!ok && !usb.link_lost)
+    script_fail($sformatf("sdram read 0x%h of %0d beats failed", address, beats));
+endtask
+
+// expected image of a check line; module scope because the four-state
+// simulator cannot size a queue declared in an automatic task
+logic [63:0] expected [$];
+
+task automatic line_check(input string file, input longint address, input longint pitch, input longint pixel_bytes);
+  int fd;
+  string text;
+  logic [63:0] word;
+  int words;
+  int beats;
+  int mismatches;
+  bit ok;
+  longint offset;
+  longint y, x, channel;
+  if (pitch <= 0 || pixel_bytes <= 0) begin
+    script_fail("check needs a positive pitch and pixel size");
+    return;
+  end
+  fd = $fopen(case_file(file), "r");
+  if (fd == 0) begin
+    script_fail($sformatf("cannot open %s", case_file(file)));
+    return;
+  end
+  expected.delete();
+  while (!$feof(fd)) begin
+    text = "";
+    if ($fgets(text, fd) == 0)
+      break;
+    if (text.len() <= 1)
+      continue;
+    if ($sscanf(text, "%h", word) != 1) begin
+      script_fail($sformatf("%s: bad image line", file));
+      break;
+    end
+    expected.push_back(word);
+  end
+  $fclose(fd);
+  words = expected.size();
+
+  mismatches = 0;
+  for (int first = 0; first < words; first += chunk_beats) begin
+    beats = words - first < chunk_beats ? words - first : chunk_beats;
+    host_block_read(32'(address + 8 * first), beats, ok);
+    if (!ok)
+      return;
+    for (int i = 0; i < 8 * beats; i++) begin
+      logic [7:0] want;
+      word = expected[first + i / 8];
+      want = word[8 * (i % 8) +: 8];
+      if (usb.block[i] !== want) begin
+        mismatches++;
+        offset = 8 * longint'(first) + i;
+        y = offset / pitch;
+        x = (offset % pitch) / pixel_bytes;
+        channel = (offset % pitch) % pixel_bytes;
+        if (mismatches <= 1000)
+          $display("%t check %s MISMATCH at 0x%h: tile (%0d, %0d) pixel (%0d, %0d) channel %0d: got 0x%h expected 0x%h",
+                   $realtime, file, 32'(address + offset), y / 4, x / 4, y, x, channel, usb.block[i], want);
+      end
+    end
+  end
+  if (mismatches > 0)
+    script_fail($sformatf("check %s: %0d bytes differ", file, mismatches));
+  else
+    $display("%t check %s: %0d bytes match", $realtime, file, 8 * words);
+endtask
+
+task automatic line_wait(input longint cycles);
+  logic [31:0] status;
+  bit ok;
+  realtime limit;
+  int failures;
+  limit = $realtime + real'(cycles) * CORE_PERIOD;
+  forever begin
+    host_read(STATUS_OFFSET, status, ok);
+    if (ok && status[1]) begin
+      $display("%t wait: done, status 0x%h", $realtime, status);
+      break;
+    end
+    if ($realtime > limit) begin
+      script_fail($sformatf("done not set within %0d core cycles, status 0x%h", cycles, status));
+      break;
+    end
+    if (!ok && !usb.link_lost)
+      break;
+  end
+  taps.finish(failures);
+  tap_failures += failures;
+endtask
+
+task automatic poll_ready(input longint cycles);
+  logic [31:0] status;
+  bit ok;
+  realtime limit;
+  limit = $realtime + real'(cycles) * CORE_PERIOD;
+  forever begin
+    host_read(STATUS_OFFSET, status, ok);
+    if (ok && status[5])
+      break;
+    if ($realtime > limit) begin
+      script_fail($sformatf("SDRAM ready not set within %0d core cycles, status 0x%h", cycles, status));
+      break;
+    end
+    if (!ok)
+      break;
+  end
+endtask
+
+task automatic line_until(input logic [15:0] offset, input logic [31:0] expected, input logic [31:0] mask,
+                          input longint cycles);
+  logic [31:0] value;
+  bit ok;
+  realtime limit;
+  limit = $realtime + real'(cycles) * CORE_PERIOD;
+  forever begin
+    host_read(offset, value, ok);
+    if (ok && (value & mask) == (expected & mask))
+      break;
+    if ($realtime > limit) begin
+      script_fail($sformatf("register 0x%h still 0x%h after %0d core cycles, expected 0x%h under mask 0x%h",
+                            offset, value, cycles, expected, mask));
+      break;
+    end
+    if (!ok)
+      break;
+  end
+endtask
+
+task automatic line_read(input logic [15:0] offset, input logic [31:0] expected, input logic [31:0] mask,
+                         input string what);
+  logic [31:0] value;
+  bit ok;
+  host_read(offset, value, ok);
+  if (ok && (value & mask) != (expected & mask))
+    script_fail($sformatf("%s: read 0x%h, expected 0x%h under mask 0x%h", what, value, expected, mask));
+endtask
+
+task automatic run_line();
+  longint n [0:7];
+  bit ok [0:7];
+  string words [0:7];
+  string kind;
+  int count;
+  count = script_word_count;
+  for (int i = 0; i < 8; i++)
+    words[i] = script_words[i];
+  kind = words[0];
+  for (int i = 1; i < 8; i++)
+    parse_number(words[i], n[i], ok[i]);
+
+  case (kind)
+    "memory": begin
+      if (count != 3 || !ok[2]) script_fail("usage: memory FILE ADDRESS");
+      else line_memory(words[1], n[2]);
+    end
+    "fill": begin
+      if (count != 4 || !ok[1] || !ok[2] || !ok[3]) script_fail("usage: fill ADDRESS BYTES VALUE");
+      else line_fill(n[1], n[2], n[3][7:0]);
+    end
+    "register": begin
+      if (count != 3 || !ok[1] || !ok[2]) script_fail("usage: register OFFSET VALUE");
+      else host_write(n[1][15:0], n[2][31:0]);
+    end
+    "limiter": begin
+      if (count != 2 || !ok[1]) script_fail("usage: limiter VALUE");
+      else host_write(LIMITER_OFFSET, n[1][31:0]);
+    end
+    "taps": begin
+      bit armed;
+      if (count != 2) script_fail("usage: taps PREFIX");
+      else begin
+        taps.arm(case_file(words[1]), armed);
+        if (!armed)
+          script_fail($sformatf("tap files %s_*.txt cannot be read", words[1]));
+      end
+    end
+    "start": begin
+      if (count != 1) script_fail("usage: start");
+      else host_write(CONTROL_OFFSET, 32'h1);
+    end
+    "wait": begin
+      if (count != 2 || !ok[1]) script_fail("usage: wait CYCLES");
+      else line_wait(n[1]);
+    end
+    "status": begin
+      if (count != 2 || !ok[1]) script_fail("usage: status CODE");
+      else line_read(STATUS_OFFSET, {16'h0, n[1][7:0], 5'b0, n[1] != 0, 2'b0}, 32'h0000_FF04,
+                     $sformatf("status %0d", n[1]));
+    end
+    "counter": begin
+      if (count != 3 || !ok[1] || !ok[2]) script_fail("usage: counter INDEX VALUE");
+      else line_read(16'h0100 + 16'(4 * n[1]), n[2][31:0], 32'hFFFF_FFFF, $sformatf("counter %0d", n[1]));
+    end
+    "check": begin
+      if (count != 5 || !ok[2] || !ok[3] || !ok[4]) script_fail("usage: check FILE ADDRESS PITCH PIXEL_BYTES");
+      else line_check(words[1], n[2], n[3], n[4]);
+    end
+
+    // stress and status lines of the testbench
+    "session": begin
+      bit started;
+      if (count != 1) script_fail("usage: session");
+      else begin
+        usb.session_start(started);
+        if (!started)
+          script_fail("session start failed");
+      end
+    end
+    "read": begin
+      if ((count != 3 && count != 4) || !ok[1] || !ok[2] || (count == 4 && !ok[3]))
+        script_fail("usage: read OFFSET VALUE [MASK]");
+      else line_read(n[1][15:0], n[2][31:0], count == 4 ? n[3][31:0] : 32'hFFFF_FFFF,
+                     $sformatf("read 0x%h", n[1][15:0]));
+    end
+    "until": begin
+      if (count != 5 || !ok[1] || !ok[2] || !ok[3] || !ok[4])
+        script_fail("usage: until OFFSET VALUE MASK CYCLES");
+      else line_until(n[1][15:0], n[2][31:0], n[3][31:0], n[4]);
+    end
+    "ready": begin
+      if (count != 2 || !ok[1]) script_fail("usage: ready CYCLES");
+      else poll_ready(n[1]);
+    end
+    "abort": begin
+      if (count != 1) script_fail("usage: abort");
+      else host_write(CONTROL_OFFSET, 32'h2);
+    end
+    "core_reset": begin
+      if (count != 1) script_fail("usage: core_reset");
+      else host_write(CONTROL_OFFSET, 32'h100);
+    end
+    "sdram_reset": begin
+      if (count != 1) script_fail("usage: sdram_reset");
+      else host_write(CONTROL_OFFSET, 32'h200);
+    end
+    "idle": begin
+      if (count != 2 || !ok[1]) script_fail("usage: idle CYCLES");
+      else #(real'(n[1]) * CORE_PERIOD);
+    end
+    "pause": begin
+      if (count != 2 || !ok[1]) script_fail("usage: pause CYCLES");
+      else usb.long_pause(int'(n[1]));
+    end
+    "unplug": begin
+      if ((count != 2 && count != 3) || !ok[1] || (count == 3 && !ok[2]))
+        script_fail("usage: unplug CYCLES [BYTES]");
+      else usb.unplug(n[1], count == 3 ? n[2] : 0);
+    end
+    "pauses": begin
+      if (count != 2 || !ok[1]) script_fail("usage: pauses RATE");
+      else usb.pause_rate = int'(n[1]);
+    end
+    "chunk": begin
+      if (count != 2 || !ok[1] || n[1] < 1 || n[1] > 512) script_fail("usage: chunk BEATS (1 to 512)");
+      else chunk_beats = int'(n[1]);
+    end
+    "host_status": begin
+      if (count != 2) script_fail("usage: host_status 0|1|any");
+      else if (words[1] == "any") host_status = -1;
+      else if (ok[1] && n[1] <= 1) host_status = int'(n[1]);
+      else script_fail("usage: host_status 0|1|any");
+    end
+    default: script_fail($sformatf("unknown line kind '%s'", kind));
+  endcase
+endtask
+
+task automatic run_script(input string path);
+  int fd;
+  string line;
+  script_path = path;
+  script_line = 0;
+  fd = $fopen(path, "r");
+  if (fd == 0) begin
+    script_fail("cannot open the case script");
+    return;
+  end
+  while (!$feof(fd)) begin
+    line = "";
+    if ($fgets(line, fd) == 0)
+      break;
+    script_line++;
+    split_words(line);
+    if (script_word_count == 0)
+      continue;
+    if (script_word_count > 8) begin
+      script_fail("too many words");
+      continue;
+    end
+    while (line.len() > 0 && is_space(line[line.len() - 1]))
+      line = line.substr(0, line.len() - 2);
+    $display("%t line %0d: %s", $realtime, script_line, line);
+    run_line();
+  end
+  $fclose(fd);
+  script_line = 0;
+endtask
+
+// run a case folder and return the number of failures
+task automatic run_case(input string folder, input longint ready_cycles, output int failures);
+  bit started;
+  int tap_end;
+  case_folder = folder;
+  script_path = {folder, "/case.txt"};
+  use_backdoor = $test$plusargs("backdoor");
+  usb.session_start(started);
+  if (!started)
+    script_fail("first session start failed");
+  else if (ready_cycles > 0)
+    poll_ready(ready_cycles);
+  if (started)
+    run_script({folder, "/case.txt"});
+  taps.finish(tap_end);
+  tap_failures += tap_end;
+  sdram.final_check();
+  failures = script_errors + tap_failures + usb.errors + sdram.errors;
+  $display("case %s: %0d script, %0d tap, %0d usb, %0d sdram errors", folder, script_errors, tap_failures,
+           usb.errors, sdram.errors);
+endtask

@@ -1,0 +1,80 @@
+#!/usr/bin/env python3
+"""Derive stress cases from a generated case by adding pulls, pauses and resets around its first layer."""
+
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+
+def split_first_layer(lines):
+    start = next(i for i, line in enumerate(lines) if line.split()[:1] == ["start"])
+    wait = next(i for i in range(start, len(lines)) if lines[i].split()[:1] == ["wait"])
+    end = wait + 1
+    while end < len(lines) and lines[end].split()[:1] in (["status"], ["counter"], ["check"]):
+        end += 1
+    setup = lines[:start]
+    taps = [line for line in setup if line.split()[:1] == ["taps"]]
+    setup = [line for line in setup if line.split()[:1] != ["taps"]]
+    fills = [line for line in setup if line.split()[:1] == ["fill"]]
+    memories = [line for line in setup if line.split()[:1] == ["memory"]]
+    cycles = int(lines[wait].split()[1], 0)
+    results = lines[wait + 1:end]
+    return setup, taps, fills, memories, cycles, results
+
+
+def layer(taps, cycles, results):
+    return taps + ["start", "wait %d" % cycles] + results
+
+
+STRESS = {
+    "unplug_layer": "cable pulled and a 3 ms host pause while the layer runs",
+    "unplug_command": "cable pulled inside an SDRAM write and inside a register read",
+    "core_reset": "core soft reset in mid-layer, an access right after it, then the layer again",
+    "sdram_reset": "SDRAM soft reset in mid-layer, then the layer again once SDRAM is ready",
+}
+
+
+def derive(kind, setup, taps, fills, memories, cycles, results):
+    long_wait = 3 * cycles + 200000
+    body = list(setup)
+    if kind == "unplug_layer":
+        body += taps + ["start", "idle 300", "unplug 5000", "session", "pause 180000",
+                        "wait %d" % long_wait] + results
+    elif kind == "unplug_command":
+        body += ["unplug 3000 100"] + memories[:1] + ["session", "read 0x004 0"] + memories[:1]
+        body += ["unplug 3000 3", "read 0x000 0x41544E31", "session", "read 0x000 0x41544E31"]
+        body += layer(taps, long_wait, results)
+    elif kind == "core_reset":
+        body += ["start", "idle 400", "core_reset", "read 0x004 0", "until 0x00C 0 0x8 2000"] + fills
+        body += layer(taps, long_wait, results)
+    elif kind == "sdram_reset":
+        # the layer ends with MEMORY only if a burst was queued at the reset, so its code is not checked
+        body += ["start", "idle 100", "sdram_reset", "wait %d" % long_wait, "ready 40000"] + fills
+        body += layer(taps, long_wait, results)
+    return body
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("source", nargs="+", help="generated case folders")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    out = Path(args.out)
+    for source in map(Path, args.source):
+        lines = [line.split("#", 1)[0].strip() for line in (source / "case.txt").read_text().splitlines()]
+        lines = [line for line in lines if line]
+        parts = split_first_layer(lines)
+        for kind, text in STRESS.items():
+            folder = out / ("%s_%s" % (source.name, kind))
+            if folder.exists():
+                shutil.rmtree(folder)
+            shutil.copytree(source, folder)
+            body = derive(kind, *parts)
+            (folder / "case.txt").write_text("# %s, derived from %s\n" % (text, source.name) + "\n".join(body) + "\n")
+            print(folder)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
