@@ -17,7 +17,10 @@ module back_end
   output bridge_request_t         weight_request,
   input  logic                    weight_read_valid,
   input  logic [63:0]             weight_read_data,
+  // beats are counted, so the last flag is not needed
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                    weight_read_last,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                    weight_done_valid,
   input  logic                    weight_done_error,
 
@@ -63,4 +66,148 @@ module back_end
   output logic [LANE_COUNT-1:0]   tap_o_valid,
   output logic [LANE_COUNT-1:0][16*8-1:0] tap_o_value
 );
+
+  // weight DMA
+  logic [7:0]                             groups_loaded, groups_released;
+  logic                                   weight_idle;
+  logic [LANE_COUNT-1:0]                  weight_write_enable;
+  logic [8:0]                             weight_write_address;
+  logic [WEIGHT_WORD_BITS-1:0]            weight_write_data;
+  logic [LANE_COUNT-1:0]                  parameter_write_enable;
+  logic [5:0]                             parameter_write_address;
+  logic [53:0]                            parameter_write_data;
+
+  weight_dma weights (
+    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .idle                    (weight_idle),
+    .groups_loaded, .groups_released,
+    .request_valid           (weight_request_valid),
+    .request_ready           (weight_request_ready),
+    .request                 (weight_request),
+    .read_valid              (weight_read_valid),
+    .read_data               (weight_read_data),
+    .done_valid              (weight_done_valid),
+    .write_enable            (weight_write_enable),
+    .write_address           (weight_write_address),
+    .write_data              (weight_write_data),
+    .parameter_write_enable, .parameter_write_address, .parameter_write_data,
+    .tap_v_valid, .tap_v_group, .tap_v_lane, .tap_v_channel
+  );
+
+  assign tap_v_value = weight_write_data;
+
+  // weight buffer and parameter store
+  logic                                   buffer_read_enable;
+  logic [8:0]                             buffer_read_address;
+  logic [LANE_COUNT-1:0][WEIGHT_WORD_BITS-1:0] buffer_read_data;
+  logic                                   parameter_read_enable;
+  logic [5:0]                             parameter_read_address;
+  logic [LANE_COUNT-1:0][53:0]            parameter_read_data;
+
+  weight_buffer buffer (
+    .clk,
+    .write_enable            (weight_write_enable),
+    .write_address           (weight_write_address),
+    .write_data              (weight_write_data),
+    .read_enable             (buffer_read_enable),
+    .read_address            (buffer_read_address),
+    .read_data               (buffer_read_data),
+    .parameter_write_enable, .parameter_write_address, .parameter_write_data,
+    .parameter_read_enable, .parameter_read_address, .parameter_read_data
+  );
+
+  // lane control
+  logic [LANE_COUNT-1:0]                  lane_enable;
+  logic                                   accumulate, first, last;
+  logic [LANE_COUNT-1:0]                  hold_full, hold_active, hold_take;
+  logic [5:0]                             hold_group;
+  logic                                   hold_tile_last;
+  logic [LANE_COUNT-1:0][53:0]            hold_parameters;
+
+  lane_control control (
+    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .groups_loaded, .groups_released,
+    .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_written, .tile_consumed,
+    .weight_read_enable (buffer_read_enable), .weight_read_address (buffer_read_address),
+    .parameter_read_enable, .parameter_read_address, .parameter_read_data,
+    .lane_enable, .accumulate, .first, .last,
+    .hold_full, .hold_active, .hold_group, .hold_tile_last, .hold_parameters, .hold_take,
+    .lane_busy, .stall_weight, .stall_tile, .stall_output, .tile_finished, .pass_start,
+    .tap_y_valid
+  );
+
+  // lanes and output units
+  logic [LANE_COUNT-1:0][1:0]             unit_tiles;
+  logic [1:0]                             tiles_written;
+  logic                                   bank_read_enable;
+  logic [10:0]                            bank_read_address;
+  logic [LANE_COUNT-1:0][7:0]             bank_read_data;
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : slice
+    logic                   gated_clk, gated_enable;
+    logic [36*SUM_BITS-1:0] sums;
+
+    clock_gate gate (
+      .clk,
+      .enable       (lane_enable[l]),
+      .gated_clk,
+      .gated_enable
+    );
+
+    lane multiplier (
+      .clk          (gated_clk),
+      .enable       (gated_enable),
+      .tile_data    (tile_read_data),
+      .weight_data  (buffer_read_data[l]),
+      .accumulate, .first, .last,
+      .sums
+    );
+
+    assign tap_y_value[l] = sums;
+
+    output_unit unit (
+      .clk, .rst_n, .layer_start, .layer_abort,
+      .hold_full         (hold_full[l]),
+      .hold_active       (hold_active[l]),
+      .hold_group,
+      .hold_tile_last,
+      .hold_parameters   (hold_parameters[l]),
+      .hold_sums         (sums),
+      .hold_take         (hold_take[l]),
+      .tiles_written,
+      .tiles_done        (unit_tiles[l]),
+      .bank_read_enable, .bank_read_address,
+      .bank_read_data    (bank_read_data[l]),
+      .tap_s_valid       (tap_s_valid[l]),
+      .tap_s_value       (tap_s_value[l]),
+      .tap_q_valid       (tap_q_valid[l]),
+      .tap_q_value       (tap_q_value[l]),
+      .tap_o_valid       (tap_o_valid[l]),
+      .tap_o_value       (tap_o_value[l])
+    );
+  end
+
+  // output DMA
+  output_dma writer (
+    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .weight_idle, .layer_done,
+    .unit_tiles, .tiles_written,
+    .bank_read_enable, .bank_read_address, .bank_read_data,
+    .request_valid     (output_request_valid),
+    .request_ready     (output_request_ready),
+    .request           (output_request),
+    .write_valid       (output_write_valid),
+    .write_ready       (output_write_ready),
+    .write_data        (output_write_data),
+    .write_mask        (output_write_mask),
+    .done_valid        (output_done_valid)
+  );
+
+  // completions with an error on either channel
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) memory_error <= 1'b0;
+    else memory_error <= (weight_done_valid && weight_done_error) || (output_done_valid && output_done_error);
+  end
+
 endmodule
+

@@ -1,0 +1,298 @@
+module lane_control
+  import npu_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        layer_start,
+  input  logic                        layer_abort,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  layer_config_t               config_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  // slot ring
+  input  logic [7:0]                  groups_loaded,
+  output logic [7:0]                  groups_released,
+
+  // tile buffer
+  output logic                        tile_read_enable,
+  output logic                        tile_read_half,
+  output logic [9:0]                  tile_read_channel,
+  input  logic                        tile_written,
+  output logic                        tile_consumed,
+
+  // weight buffer and parameter store
+  output logic                        weight_read_enable,
+  output logic [8:0]                  weight_read_address,
+  output logic                        parameter_read_enable,
+  output logic [5:0]                  parameter_read_address,
+  input  logic [LANE_COUNT-1:0][53:0] parameter_read_data,
+
+  // lanes
+  output logic [LANE_COUNT-1:0]       lane_enable,
+  output logic                        accumulate,
+  output logic                        first,
+  output logic                        last,
+
+  // holding registers
+  output logic [LANE_COUNT-1:0]       hold_full,
+  output logic [LANE_COUNT-1:0]       hold_active,
+  output logic [5:0]                  hold_group,
+  output logic                        hold_tile_last,
+  output logic [LANE_COUNT-1:0][53:0] hold_parameters,
+  input  logic [LANE_COUNT-1:0]       hold_take,
+
+  // events
+  output logic [LANE_COUNT-1:0]       lane_busy,
+  output logic                        stall_weight,
+  output logic                        stall_tile,
+  output logic                        stall_output,
+  output logic                        tile_finished,
+  output logic                        pass_start,
+  output logic [LANE_COUNT-1:0]       tap_y_valid
+);
+
+  typedef struct packed {
+    logic                  valid;
+    logic                  first;
+    logic                  last;
+    logic                  tile_end;
+    logic                  release_slot;
+    logic [LANE_COUNT-1:0] active;
+    logic [5:0]            slot;
+    logic [5:0]            group;
+  } stage_t;
+
+  logic       running, pass_fresh;
+  logic [7:0] group, pass_first_group;
+  logic [6:0] pass_groups;
+  logic [5:0] group_index;
+  logic [5:0] slot, pass_first_slot;
+  logic [8:0] slot_base, pass_first_base;
+  logic [9:0] remaining, pass_first_remaining;
+  logic [9:0] channel;
+  logic       half;
+  logic [1:0] tiles_pending;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [9:0] tile_x, tile_y;
+  logic       last_column, last_row, last_block;
+
+  logic       last_channel, last_group, last_tile, last_pass;
+  logic       slot_loaded, tile_ready, hold_ready, issue;
+  logic [LANE_COUNT-1:0] active;
+  logic [5:0] next_slot;
+  logic [8:0] next_base;
+  logic [7:0] next_pass_first;
+  logic [7:0] groups_left;
+
+  stage_t s0, s1, s2, s3, s4;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic   last_in_flight;
+
+  // loop position
+  assign last_channel = (channel == config_in.desc.in_channels - 10'd1);
+  assign last_group   = (7'(group_index) + 7'd1 == pass_groups);
+  assign last_tile    = last_column && last_row && last_block;
+  assign next_pass_first = pass_first_group + 8'(pass_groups);
+  assign last_pass    = (next_pass_first == config_in.groups);
+  assign groups_left  = config_in.groups - next_pass_first;
+
+  assign active[0] = 1'b1;
+  assign active[1] = (remaining > 10'd1);
+  assign active[2] = (remaining > 10'd2);
+
+  assign next_slot = (7'(slot) + 7'd1 == config_in.slots) ? '0 : slot + 6'd1;
+  assign next_base = (7'(slot) + 7'd1 == config_in.slots) ? '0 : slot_base + config_in.desc.in_channels[8:0];
+
+  // issue conditions
+  assign last_in_flight = (s1.valid && s1.last) || (s2.valid && s2.last) ||
+                          (s3.valid && s3.last) || (s4.valid && s4.last);
+  assign slot_loaded = (group < groups_loaded);
+  assign tile_ready  = (tiles_pending != 2'd0);
+  assign hold_ready  = !last_channel || (hold_full == '0 && !last_in_flight);
+  assign issue       = running && slot_loaded && tile_ready && hold_ready;
+
+  assign stall_weight = running && !slot_loaded;
+  assign stall_tile   = running && slot_loaded && !tile_ready;
+  assign stall_output = running && slot_loaded && tile_ready && !hold_ready;
+  assign lane_busy    = issue ? active : '0;
+  assign pass_start   = issue && pass_fresh;
+
+  assign tile_read_enable  = issue;
+  assign tile_read_half    = half;
+  assign tile_read_channel = channel;
+
+  tile_walker walker (
+    .clk, .rst_n,
+    .restart     (layer_start),
+    .advance     (issue && last_channel && last_group),
+    .tiles_x     (config_in.tiles_x),
+    .tiles_y     (config_in.tiles_y),
+    .block_tiles (config_in.block_tiles),
+    .tile_x, .tile_y, .last_column, .last_row, .last_block
+  );
+
+  // loop nest
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running              <= 1'b0;
+      pass_fresh           <= 1'b0;
+      group                <= '0;
+      pass_first_group     <= '0;
+      pass_groups          <= '0;
+      group_index          <= '0;
+      slot                 <= '0;
+      pass_first_slot      <= '0;
+      slot_base            <= '0;
+      pass_first_base      <= '0;
+      remaining            <= '0;
+      pass_first_remaining <= '0;
+      channel              <= '0;
+      half                 <= 1'b0;
+    end else if (layer_abort) begin
+      running <= 1'b0;
+    end else if (layer_start) begin
+      running              <= 1'b1;
+      pass_fresh           <= 1'b1;
+      group                <= '0;
+      pass_first_group     <= '0;
+      pass_groups          <= (8'(config_in.desc.groups_per_pass) > config_in.groups) ?
+                              config_in.groups[6:0] : config_in.desc.groups_per_pass;
+      group_index          <= '0;
+      slot                 <= '0;
+      pass_first_slot      <= '0;
+      slot_base            <= '0;
+      pass_first_base      <= '0;
+      remaining            <= config_in.desc.out_channels;
+      pass_first_remaining <= config_in.desc.out_channels;
+      channel              <= '0;
+      half                 <= 1'b0;
+    end else if (issue) begin
+      pass_fresh <= 1'b0;
+      channel    <= last_channel ? '0 : channel + 10'd1;
+      if (last_channel) begin
+        if (!last_group) begin
+          group       <= group + 8'd1;
+          group_index <= group_index + 6'd1;
+          slot        <= next_slot;
+          slot_base   <= next_base;
+          remaining   <= remaining - 10'd3;
+        end else if (!last_tile) begin
+          group       <= pass_first_group;
+          group_index <= '0;
+          slot        <= pass_first_slot;
+          slot_base   <= pass_first_base;
+          remaining   <= pass_first_remaining;
+          half        <= !half;
+        end else if (!last_pass) begin
+          pass_fresh           <= 1'b1;
+          group                <= next_pass_first;
+          pass_first_group     <= next_pass_first;
+          pass_groups          <= (8'(config_in.desc.groups_per_pass) > groups_left) ?
+                                  groups_left[6:0] : config_in.desc.groups_per_pass;
+          group_index          <= '0;
+          slot                 <= next_slot;
+          pass_first_slot      <= next_slot;
+          slot_base            <= next_base;
+          pass_first_base      <= next_base;
+          remaining            <= remaining - 10'd3;
+          pass_first_remaining <= remaining - 10'd3;
+          half                 <= !half;
+        end else begin
+          running <= 1'b0;
+          half    <= !half;
+        end
+      end
+    end
+  end
+
+  // tiles written and not yet started
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tiles_pending <= '0;
+    end else if (layer_start || layer_abort) begin
+      tiles_pending <= '0;
+    end else begin
+      tiles_pending <= tiles_pending + 2'(tile_written) - 2'(issue && last_channel && last_group);
+    end
+  end
+
+  // read pipeline
+  assign s0.valid        = issue;
+  assign s0.first        = (channel == '0);
+  assign s0.last         = last_channel;
+  assign s0.tile_end     = last_channel && last_group;
+  assign s0.release_slot = last_channel && last_tile;
+  assign s0.active       = active;
+  assign s0.slot         = slot;
+  assign s0.group        = group_index;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
+      s4 <= '0;
+      weight_read_address <= '0;
+    end else if (layer_abort) begin
+      s1 <= '0;
+      s2 <= '0;
+      s3 <= '0;
+      s4 <= '0;
+    end else begin
+      s1 <= s0;
+      s2 <= s1;
+      s3 <= s2;
+      s4 <= s3;
+      if (issue) weight_read_address <= slot_base + channel[8:0];
+    end
+  end
+
+  assign weight_read_enable     = s1.valid;
+  assign tile_consumed          = s2.valid && s2.tile_end;
+  assign parameter_read_enable  = s3.valid && s3.last;
+  assign parameter_read_address = s3.slot;
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : gate
+    assign lane_enable[l] = (s2.valid && s2.active[l]) || (s3.valid && s3.active[l]) ||
+                            (s4.valid && s4.active[l]);
+  end
+
+  assign accumulate    = s4.valid;
+  assign first         = s4.first;
+  assign last          = s4.last;
+  assign tile_finished = s4.valid && s4.tile_end;
+
+  // slots whose group has finished its last tile
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) groups_released <= '0;
+    else if (layer_start) groups_released <= '0;
+    else if (s3.valid && s3.release_slot) groups_released <= groups_released + 8'd1;
+  end
+
+  // holding registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_full       <= '0;
+      hold_active     <= '0;
+      hold_group      <= '0;
+      hold_tile_last  <= 1'b0;
+      hold_parameters <= '0;
+      tap_y_valid     <= '0;
+    end else if (layer_abort || layer_start) begin
+      hold_full   <= '0;
+      tap_y_valid <= '0;
+    end else begin
+      tap_y_valid <= '0;
+      hold_full   <= hold_full & ~hold_take;
+      if (s4.valid && s4.last) begin
+        hold_full       <= '1;
+        hold_active     <= s4.active;
+        hold_group      <= s4.group;
+        hold_tile_last  <= s4.tile_end;
+        hold_parameters <= parameter_read_data;
+        tap_y_valid     <= s4.active;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,177 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import shutil
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+
+# name, file, original text, planted text, case, and the message the bench must print
+FAULTS = [
+    ("realigner_offset", "rtl/back/weight_dma.sv",
+     "if (offset == 3'(n)) aligned = window[8*n +: 64];", "if (offset == 3'(n)) aligned = window[8*n + 8 +: 64];",
+     "c3_o5_blocks", "V' record"),
+    ("load_first", "rtl/back/lane.sv",
+     "(first ? '0 : accumulator)", "accumulator",
+     "c3_o5_blocks", "tap y"),
+    ("inverse_row", "rtl/back/output_unit.sv",
+     "result[1*SUM_BITS +: SUM_BITS] = b + {d[SUM_BITS-2:0], 1'b0};",
+     "result[1*SUM_BITS +: SUM_BITS] = b + {d[SUM_BITS-3:0], 2'b0};",
+     "c3_o5_blocks", "tap s"),
+    ("divide_stage", "rtl/back/output_unit.sv",
+     "{divide_2[19:0], 12'b0}", "{divide_2[20:0], 11'b0}",
+     "c3_o5_blocks", "tap q"),
+    ("saturate_low", "rtl/back/output_unit.sv",
+     "saturated <= 8'h80;", "saturated <= 8'h81;",
+     "c3_o5_blocks", "tap o"),
+    ("rounding", "rtl/back/output_unit.sv",
+     "(51'sd1 <<< (shift - 6'd1))", "(51'sd1 <<< shift)",
+     "c64_o8_resident", "tap o"),
+    ("byte_order", "rtl/back/output_dma.sv",
+     "placed_data[8*position +: 8] = bank_read_data[n];", "placed_data[8*position +: 8] = bank_read_data[2 - n];",
+     "c3_o5_blocks", "output byte tile"),
+    ("run_address", "rtl/back/output_dma.sv",
+     "assign request.address = {pixel_address[ADDRESS_BITS-1:3], 3'b0};",
+     "assign request.address = {pixel_address[ADDRESS_BITS-1:3], 3'b0} + 26'd8;",
+     "c1_o1", "output byte tile"),
+    ("clip_height", "rtl/back/output_dma.sv",
+     "(pixel_y < config_in.out_height)", "(pixel_y <= config_in.out_height)",
+     "c3_o5_blocks", "outside every output map"),
+    ("flush_mask", "rtl/back/output_dma.sv",
+     "push_beat = {pack_mask[7:0], pack_data[63:0]};", "push_beat = {8'hFF, pack_data[63:0]};",
+     "c3_o5_blocks", "enabled"),
+    ("busy_inactive", "rtl/back/lane_control.sv",
+     "assign lane_busy    = issue ? active : '0;", "assign lane_busy    = issue ? 3'b111 : '0;",
+     "c3_o5_blocks", "lane busy"),
+    ("stall_overlap", "rtl/back/lane_control.sv",
+     "assign stall_tile   = running && slot_loaded && !tile_ready;",
+     "assign stall_tile   = running && !tile_ready;",
+     "c5_o7_slow", "two stall causes"),
+    ("tile_finished", "rtl/back/lane_control.sv",
+     "assign tile_finished = s4.valid && s4.tile_end;", "assign tile_finished = s4.valid && s4.last;",
+     "c3_o5_blocks", "tiles finished"),
+    ("pass_start", "rtl/back/lane_control.sv",
+     "assign pass_start   = issue && pass_fresh;", "assign pass_start   = issue && last_channel && pass_fresh;",
+     "c3_o64_wide_pass", "pass starts"),
+    ("bubble", "rtl/back/lane_control.sv",
+     "assign issue       = running && slot_loaded && tile_ready && hold_ready;",
+     "assign issue       = running && slot_loaded && tile_ready && hold_ready && !s1.valid;",
+     "perf_28x28", "limit 10453"),
+    ("early_release", "rtl/back/lane_control.sv",
+     "assign s0.release_slot = last_channel && last_tile;", "assign s0.release_slot = last_channel && last_group;",
+     "c37_o64_ring", "tap y"),
+    ("early_read", "rtl/back/lane_control.sv",
+     "assign tile_ready  = (tiles_pending != 2'd0);", "assign tile_ready  = 1'b1;",
+     "c5_o7_slow", "half that holds no tile"),
+    ("weight_error", "rtl/back_end.sv",
+     "else memory_error <= (weight_done_valid && weight_done_error) ||",
+     "else memory_error <= 1'b0 &&",
+     "weight_error", "memory_error pulses"),
+    ("abort_ignored", "rtl/back/weight_dma.sv",
+     "    end else if (layer_abort) begin\n      running       <= 1'b0;\n      request_state <= REQUEST_IDLE;\n",
+     "    end else if (layer_abort) begin\n",
+     "abort", "outside a running layer"),
+    ("request_bytes", "rtl/back/weight_dma.sv",
+     "assign request.bytes   = {6'(burst_beats) + 6'd1, 3'b0};", "assign request.bytes   = {1'b0, burst_beats, 3'b0};",
+     "c1_o1", "weight request bytes"),
+    ("buffer_room", "rtl/back/weight_dma.sv",
+     "+ 1) <= (1 << BUFFER_LOG2);", "+ 1) <= (2 << BUFFER_LOG2);",
+     "c64_o64_passes", "simulation did not finish"),
+    ("resident_slots", "rtl/back/weight_dma.sv",
+     "groups_loaded     <= config_in.desc.weights_resident ? config_in.groups : '0;",
+     "groups_loaded     <= '0;",
+     "c64_o8_resident", "timed out"),
+    ("consumed_per_group", "rtl/back/lane_control.sv",
+     "assign tile_consumed          = s2.valid && s2.tile_end;", "assign tile_consumed          = s2.valid && s2.last;",
+     "c3_o5_blocks", "half that holds no tile"),
+    ("channel_range", "rtl/back/lane_control.sv",
+     "assign tile_read_channel = channel;", "assign tile_read_channel = channel + 10'd1;",
+     "c3_o5_blocks", "channel beyond C_in"),
+    ("request_dropped", "rtl/back/output_dma.sv",
+     "REQUEST: if (request_ready) state <= READ;", "REQUEST: state <= READ;",
+     "c3_o5_blocks", "without an accepted request"),
+    ("run_gap", "rtl/back/output_dma.sv",
+     "placed_mask[position] = 1'b1;", "placed_mask[position] = (n != 1);",
+     "c3_o5_blocks", "not one run"),
+    ("done_early", "rtl/back/output_dma.sv",
+     "if (beats_owed == '0 && outstanding == '0 && weight_idle) begin",
+     "if (beats_owed == '0 && weight_idle) begin",
+     "c5_o7_slow", "traffic still outstanding"),
+    ("unaligned_run", "rtl/back/output_dma.sv",
+     "assign request.address = {pixel_address[ADDRESS_BITS-1:3], 3'b0};",
+     "assign request.address = pixel_address;",
+     "c3_o5_blocks", "unaligned output request"),
+    ("done_repeats", "rtl/back/output_dma.sv",
+     "              state      <= IDLE;\n              layer_done <= 1'b1;",
+     "              layer_done <= 1'b1;",
+     "c3_o5_blocks", "activity outside a layer"),
+]
+
+
+def run(command, log):
+    with open(log, "w") as f:
+        return subprocess.run(command, cwd=ROOT, stdout=f, stderr=subprocess.STDOUT).returncode
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("build")
+    parser.add_argument("--wrappers", required=True)
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args()
+    build = os.path.abspath(args.build)
+    missed = 0
+    for name, path, original, planted, case, message in FAULTS:
+        if args.only and name not in args.only:
+            continue
+        directory = os.path.join(build, name)
+        shutil.rmtree(directory, ignore_errors=True)
+        os.makedirs(os.path.join(directory, "rtl", "back"))
+        sources = ["rtl/npu_pkg.sv", "rtl/back_end.sv"] + \
+                  sorted(os.path.join("rtl/back", f) for f in os.listdir(os.path.join(ROOT, "rtl/back")))
+        copies = []
+        for source in sources:
+            target = os.path.join(directory, source)
+            with open(os.path.join(ROOT, source)) as f:
+                text = f.read()
+            if source == path:
+                if text.count(original) != 1:
+                    print(f"{name}: the line to change is not found exactly once in {path}")
+                    missed += 1
+                    break
+                text = text.replace(original, planted)
+            with open(target, "w") as f:
+                f.write(text)
+            copies.append(target)
+        else:
+            models = [os.path.join(args.wrappers, "sram_two_port.sv"), os.path.join(args.wrappers, "clock_gate.sv")]
+            sim = os.path.join(directory, "sim")
+            code = run(["verilator", "--binary", "--timing", "-j", "2", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                        "--top-module", "back_tb", "-Mdir", sim, "-o", "Vback_tb"] + copies + models +
+                       ["tb/unit/back/back_tb.sv"], os.path.join(directory, "build.log"))
+            if code != 0:
+                print(f"{name}: does not build")
+                missed += 1
+                continue
+            case_directory = os.path.join(directory, "case")
+            os.makedirs(os.path.join(case_directory, "out"))
+            model = os.path.join(HERE, "back_model.py")
+            run([sys.executable, model, "generate", case, case_directory], os.path.join(directory, "generate.log"))
+            run([os.path.join(sim, "Vback_tb"), f"+case={case_directory}", f"+out={case_directory}/out"],
+                os.path.join(directory, "sim.log"))
+            code = run([sys.executable, model, "check", case, case_directory], os.path.join(directory, "check.log"))
+            with open(os.path.join(directory, "check.log")) as f:
+                checked = f.read()
+            with open(os.path.join(directory, "sim.log")) as f:
+                simulated = f.read()
+            caught = code != 0 and (message in checked or message in simulated)
+            print(f"{name}: {'caught' if caught else 'MISSED'} ({case}, expecting '{message}')")
+            if not caught:
+                missed += 1
+    return 1 if missed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
