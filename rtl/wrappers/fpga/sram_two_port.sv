@@ -1,0 +1,25 @@
+module sram_two_port #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH_LOG2 = 9
+) (
+  input  logic                  clk,
+  input  logic                  write_enable,
+  input  logic [DEPTH_LOG2-1:0] write_address,
+  input  logic [WIDTH-1:0]      write_data,
+  input  logic                  read_enable,
+  input  logic [DEPTH_LOG2-1:0] read_address,
+  output logic [WIDTH-1:0]      read_data
+);
+
+  // the RTL never reads and writes one address in a cycle, so no bypass is needed
+  (* no_rw_check *)
+  logic [WIDTH-1:0] memory [2**DEPTH_LOG2];
+
+  always_ff @(posedge clk) begin
+    if (write_enable)
+      memory[write_address] <= write_data;
+    if (read_enable)
+      read_data <= memory[read_address];
+  end
+
+endmodule

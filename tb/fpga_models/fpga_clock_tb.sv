@@ -1,0 +1,131 @@
+`timescale 1ns / 1ps
+
+module fpga_clock_tb;
+
+  logic        oscillator_clk = 1'b0;
+  logic        board_reset_n = 1'b0;
+  logic        usb_clkout = 1'b0;
+  wire  [31:0] sdram_dq;
+  wire  [7:0]  usb_data;
+  logic        sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n;
+  logic [1:0]  sdram_ba;
+  logic [12:0] sdram_a;
+  logic [3:0]  sdram_dqm;
+  logic        usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
+
+  npu_fpga_top top (
+    .oscillator_clk, .board_reset_n,
+    .sdram_clk, .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq,
+    .usb_clkout, .usb_data, .usb_rxf_n (1'b1), .usb_txe_n (1'b1),
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n
+  );
+
+  always #20 oscillator_clk = ~oscillator_clk;
+  always #8.333 usb_clkout = ~usb_clkout;
+
+  int passed = 0, failed = 0;
+
+  task automatic expect_true(input logic condition, input string what);
+    if (condition === 1'b1)
+      passed++;
+    else begin
+      failed++;
+      $display("FAIL at %0t: %s", $time, what);
+    end
+  endtask
+
+  // rising edge times of every clock
+  realtime sdram_rise = 0.0, core_rise = 0.0, register_rise = 0.0, oscillator_rise = 0.0;
+  realtime sdram_period = 0.0, core_period = 0.0, register_period = 0.0;
+  always @(posedge top.clk_sdram) begin
+    sdram_period = $realtime - sdram_rise;
+    sdram_rise = $realtime;
+  end
+  always @(posedge top.clk_core) begin
+    core_period = $realtime - core_rise;
+    core_rise = $realtime;
+  end
+  always @(posedge top.clk_register_source) begin
+    register_period = $realtime - register_rise;
+    register_rise = $realtime;
+  end
+  always @(posedge oscillator_clk)
+    oscillator_rise = $realtime;
+
+  // the power-on release must end in a core cycle followed by a register edge
+  realtime release_time = -1.0, divider_release_time = -1.0;
+  always @(posedge top.rst_por_n)
+    release_time = $realtime;
+  always @(posedge top.subsystem.rst_divider_n)
+    divider_release_time = $realtime;
+
+  initial begin
+    expect_true(top.pll_locked !== 1'b1, "lock before the reference runs");
+    #200 board_reset_n = 1'b1;
+
+    wait (top.pll_locked === 1'b1);
+    expect_true($realtime > 1000.0, "lock after some reference cycles");
+    expect_true(top.rst_por_n === 1'b0, "reset held in the lock cycle");
+
+    repeat (20) @(posedge top.clk_register_source);
+    #1;
+    expect_true(sdram_period > 9.999 && sdram_period < 10.001, "sdram clock period 10 ns");
+    expect_true(core_period > 19.999 && core_period < 20.001, "core clock period 20 ns");
+    expect_true(register_period > 39.999 && register_period < 40.001, "register clock period 40 ns");
+    expect_true(register_rise == core_rise && core_rise == sdram_rise,
+                "register, core and sdram clocks rise together");
+    expect_true(register_rise == oscillator_rise, "feedback output aligned with the reference");
+
+    // forwarded sdram clock is the 100 MHz clock inverted
+    repeat (16) begin
+      @(posedge top.clk_sdram);
+      #2.5 expect_true(sdram_clk === 1'b0, "sdram clock low in the high half");
+      #5.0 expect_true(sdram_clk === 1'b1, "sdram clock high in the low half");
+    end
+
+    expect_true(release_time > 0.0, "power-on reset released");
+    expect_true(release_time == core_rise - 20.0 * $floor((core_rise - release_time) / 20.0 + 0.5),
+                "release on a core edge");
+    expect_true(release_time != register_rise - 40.0 * $floor((register_rise - release_time) / 40.0 + 0.5),
+                "release not on a register edge");
+
+    // the divider reset must end likewise, for the silicon divider to match
+    expect_true(divider_release_time > release_time, "divider reset released after power-on reset");
+    expect_true(divider_release_time != register_rise - 40.0 * $floor((register_rise - divider_release_time) / 40.0 + 0.5),
+                "divider reset release not on a register edge");
+
+    // a board reset drops the power-on reset at once, and a release just
+    // before a register edge still ends in the right core cycle
+    @(posedge top.clk_register_source);
+    #5 board_reset_n = 1'b0;
+    #1 expect_true(top.rst_por_n === 1'b0, "board reset asserts power-on reset");
+    #33 board_reset_n = 1'b1;
+    wait (top.subsystem.rst_divider_n === 1'b1);
+    #1;
+    expect_true(release_time != register_rise - 40.0 * $floor((register_rise - release_time) / 40.0 + 0.5),
+                "release after board reset not on a register edge");
+    expect_true(divider_release_time != register_rise - 40.0 * $floor((register_rise - divider_release_time) / 40.0 + 0.5),
+                "divider release after board reset not on a register edge");
+
+    // losing the reference drops the lock
+    #500;
+    force oscillator_clk = 1'b0;
+    #200 expect_true(top.pll_locked === 1'b0, "lock lost without reference");
+    expect_true(top.rst_por_n === 1'b0, "power-on reset asserted without lock");
+    release oscillator_clk;
+    wait (top.pll_locked === 1'b1);
+    repeat (4) @(posedge top.clk_core);
+    #1 expect_true(core_period > 19.999 && core_period < 20.001, "core clock back after relock");
+
+    $display("fpga clock: %0d passed, %0d failed", passed, failed);
+    if (failed != 0)
+      $fatal(1, "fpga clock check failed");
+    $finish;
+  end
+
+  initial begin
+    #50000 $fatal(1, "fpga clock check timed out");
+  end
+
+endmodule
