@@ -40,4 +40,100 @@ module front_end
   output logic [TILE_WORD_BITS-1:0] tap_u_even,
   output logic [TILE_WORD_BITS-1:0] tap_u_odd
 );
+
+  logic                        dma_idle, fetch_idle;
+  logic [31:0]                 rows_loaded, rows_released;
+  logic [BANK_COUNT-1:0]       write_enable, read_a_enable, read_b_enable;
+  logic [BANK_COUNT-1:0][10:0] write_address, read_a_address, read_b_address;
+  logic [BANK_COUNT-1:0][15:0] write_data, a_data, b_data;
+
+  // bursts end on the beat count, so the last flag is not needed
+  logic unused_read_last;
+  assign unused_read_last = read_last;
+
+  input_dma dma (
+    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .dma_idle, .memory_error,
+    .request_valid, .request_ready, .request,
+    .read_valid, .read_data, .done_valid, .done_error,
+    .rows_released, .rows_loaded,
+    .write_enable, .write_address, .write_data
+  );
+
+  feature_banks banks (
+    .clk, .rst_n,
+    .read_a_enable, .read_a_address, .read_b_enable, .read_b_address,
+    .write_enable, .write_address, .write_data,
+    .a_data, .b_data
+  );
+
+  logic         window_valid, window_odd_real, window_half, window_last;
+  logic [287:0] window_even, window_odd;
+  logic [7:0]   window_pair;
+
+  tile_fetch fetch (
+    .clk, .rst_n, .layer_start, .layer_abort, .config_in, .fetch_idle,
+    .rows_loaded, .rows_released,
+    .write_claim (write_enable),
+    .read_a_enable, .read_a_address, .read_b_enable, .read_b_address, .a_data, .b_data,
+    .tile_consumed,
+    .window_valid, .window_even, .window_odd, .window_odd_real,
+    .window_pair, .window_half, .window_last,
+    .stall_bank, .stall_row
+  );
+
+  // two transforms, even and odd channel of the pair
+  logic                      even_valid, odd_valid;
+  logic [TILE_WORD_BITS-1:0] even_tile, odd_tile;
+
+  input_transform even_transform (
+    .clk, .rst_n, .in_valid (window_valid), .tile_in (window_even),
+    .out_valid (even_valid), .tile_out (even_tile)
+  );
+
+  input_transform odd_transform (
+    .clk, .rst_n, .in_valid (window_valid), .tile_in (window_odd),
+    .out_valid (odd_valid), .tile_out (odd_tile)
+  );
+
+  assign transform_busy = {window_valid & window_odd_real, window_valid};
+
+  // pair tags alongside the transforms
+  logic [1:0]       tag_valid;
+  logic [1:0][7:0]  tag_pair;
+  logic [1:0]       tag_half, tag_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_pair  <= '0;
+      tag_half  <= '0;
+      tag_last  <= '0;
+    end else begin
+      tag_valid <= layer_abort ? 2'b00 : {tag_valid[0], window_valid};
+      tag_pair  <= {tag_pair[0], window_pair};
+      tag_half  <= {tag_half[0], window_half};
+      tag_last  <= {tag_last[0], window_last};
+    end
+  end
+
+  logic unused_odd_valid;
+  assign unused_odd_valid = odd_valid ^ even_valid;
+
+  tile_buffer buffer (
+    .clk, .rst_n, .flush (layer_abort),
+    .write_valid (tag_valid[1]), .write_half (tag_half[1]), .write_pair (tag_pair[1]),
+    .write_last (tag_last[1]), .write_even (even_tile), .write_odd (odd_tile),
+    .tile_written,
+    .read_enable (tile_read_enable), .read_half (tile_read_half),
+    .read_channel (tile_read_channel), .read_data (tile_read_data)
+  );
+
+  assign tap_u_valid   = tag_valid[1];
+  assign tap_u_channel = {1'b0, tag_pair[1], 1'b0};
+  assign tap_u_even    = even_tile;
+  assign tap_u_odd     = odd_tile;
+
+  assign front_idle = dma_idle && fetch_idle && (tag_valid == 2'b00);
+
 endmodule
