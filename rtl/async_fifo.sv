@@ -113,19 +113,52 @@ module async_fifo #(
     assign read_valid = read_local_n & ~empty;
     assign advance    = read_valid & read_ready;
   end else begin : g_block_ram
-    logic output_valid;
-    logic fetch;
+    logic [WIDTH-1:0] ram_data;
+    logic [WIDTH-1:0] head_data;
+    logic [WIDTH-1:0] spare_data;
+    logic             ram_valid;
+    logic             head_valid;
+    logic             spare_valid;
+    logic             fetch;
+    logic             move;
+    logic             pop;
 
-    // the ram output register holds the head word, so the pointer sent
-    // back to the write side already counts it as free
-    assign fetch      = ~empty & (~output_valid | read_ready);
+    // The ram output feeds a two-word register buffer. A fetch is decided on
+    // registered state alone, so the pop never reaches the ram enable, and the
+    // buffer still lets one word out per cycle. Words held past the ram are
+    // already free on the write side.
+    assign pop        = head_valid & read_ready;
+    assign move       = ram_valid & (~spare_valid | pop);
+    assign fetch      = ~empty & (~ram_valid | ~spare_valid);
     assign advance    = fetch;
-    assign read_valid = output_valid;
+    assign read_valid = head_valid;
+    assign read_data  = head_data;
 
     always_ff @(posedge read_clk or negedge read_local_n)
-      if (!read_local_n)               output_valid <= 1'b0;
-      else if (fetch)                  output_valid <= 1'b1;
-      else if (read_ready)             output_valid <= 1'b0;
+      if (!read_local_n) begin
+        ram_valid   <= 1'b0;
+        head_valid  <= 1'b0;
+        spare_valid <= 1'b0;
+      end else begin
+        ram_valid <= fetch | (ram_valid & ~move);
+        if (pop) begin
+          if (!spare_valid && !move) head_valid <= 1'b0;
+          if (spare_valid && !move) spare_valid <= 1'b0;
+        end else if (move) begin
+          if (head_valid) spare_valid <= 1'b1;
+          else head_valid <= 1'b1;
+        end
+      end
+
+    always_ff @(posedge read_clk)
+      if (pop) begin
+        if (spare_valid) head_data <= spare_data;
+        else if (move) head_data <= ram_data;
+        if (spare_valid && move) spare_data <= ram_data;
+      end else if (move) begin
+        if (head_valid) spare_data <= ram_data;
+        else head_data <= ram_data;
+      end
 
     sram_dual_clock #(.WIDTH(WIDTH), .DEPTH_LOG2(DEPTH_LOG2)) ram (
       .write_clk     (write_clk),
@@ -135,7 +168,7 @@ module async_fifo #(
       .read_clk      (read_clk),
       .read_enable   (fetch),
       .read_address  (read_binary[DEPTH_LOG2-1:0]),
-      .read_data     (read_data)
+      .read_data     (ram_data)
     );
   end
 

@@ -48,4 +48,340 @@ module memory_system
   output logic [31:0]             sdram_dq_oe,
   input  logic [31:0]             sdram_dq_in
 );
+
+  localparam int COMMAND_DEPTH_LOG2     = 2;
+  localparam int WRITE_DEPTH_LOG2       = 6;
+  localparam int RETURN_DEPTH_LOG2      = 6;
+  localparam int OUTSTANDING_DEPTH_LOG2 = 4;
+
+  // the return fifo holds three words past its ram, which stay spare
+  localparam logic [6:0]  RETURN_CREDITS = 7'(2 ** RETURN_DEPTH_LOG2);
+  localparam logic [12:0] BUCKET_FULL    = 13'd4096;
+
+  typedef struct packed {
+    logic [1:0] channel;
+    logic       write;
+    logic [4:0] beats;
+  } outstanding_t;
+
+  // The controller's initialized flag falls with the sdram reset and stays low
+  // through the power-up wait. Its synchronized copy drops no later than the
+  // fifo core ports leave that reset, and every push waits for it, so nothing
+  // follows the entries the reset threw away. Its falling edge starts the
+  // flush of the outstanding requests.
+  logic       initialized;
+  logic [1:0] ready_sync;
+  logic       ready_core;
+  logic       ready_previous;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      ready_sync     <= '0;
+      ready_previous <= 1'b0;
+    end else begin
+      ready_sync     <= {ready_sync[0], initialized};
+      ready_previous <= ready_sync[1];
+    end
+
+  assign ready_core  = ready_sync[1];
+  assign sdram_ready = ready_core;
+
+  // fifo core ports
+  logic        command_fifo_ready;
+  logic        command_push;
+  logic [28:0] command_word;
+  logic        write_fifo_ready;
+  logic        write_fifo_push;
+  logic [71:0] write_fifo_word;
+  logic        return_fifo_valid;
+  logic        return_fifo_pop;
+  logic [63:0] return_fifo_data;
+
+  // state shared by the stages
+  logic         flushing;
+  logic [6:0]   credits;
+  logic [12:0]  bucket;
+  logic         issue_valid;
+  logic [1:0]   issue_channel;
+  logic         issue_write;
+  logic [25:3]  issue_address;
+  logic [4:0]   issue_beats;
+  logic [4:0]   issue_count;
+  logic         issue_data_done;
+  logic         issue_leave;
+  logic         issue_free;
+  logic [OUTSTANDING_DEPTH_LOG2:0] outstanding_count;
+  logic         outstanding_full;
+
+  // arbitration
+  logic [1:0]  engine_choice;
+  logic        engine_pending;
+  logic [12:0] engine_units;
+  logic        limiter_pass;
+  logic        winner_valid;
+  logic [1:0]  winner;
+  logic [6:0]  winner_cost;
+  logic        accepting;
+  logic        grant;
+
+  always_comb begin
+    engine_choice = 2'(CHANNEL_INPUT);
+    if (request_valid[CHANNEL_OUTPUT])      engine_choice = 2'(CHANNEL_OUTPUT);
+    else if (request_valid[CHANNEL_INPUT])  engine_choice = 2'(CHANNEL_INPUT);
+    else if (request_valid[CHANNEL_WEIGHT]) engine_choice = 2'(CHANNEL_WEIGHT);
+  end
+
+  // bucket and credit checks for every channel side by side, then selected
+  logic [3:0] bucket_ok;
+  logic [3:0] credit_ok;
+
+  always_comb
+    for (int c = 0; c < 4; c++) begin
+      bucket_ok[c] = bucket >= {request[c].bytes, 4'b0000};
+      credit_ok[c] = credits >= (request[c].write ? 7'd1 : 7'(request[c].beats) + 7'd1);
+    end
+
+  assign engine_pending = request_valid[CHANNEL_OUTPUT] | request_valid[CHANNEL_INPUT]
+                          | request_valid[CHANNEL_WEIGHT];
+  assign engine_units   = {request[engine_choice].bytes, 4'b0000};
+  assign limiter_pass   = limiter_rate == 8'd0 || bucket_ok[engine_choice];
+
+  // A limited engine request holds back the other engine channels too, so a
+  // long burst is never starved by shorter ones behind it. The host is not
+  // metered and may go.
+  always_comb begin
+    winner_valid = 1'b0;
+    winner       = 2'(CHANNEL_HOST);
+    if (engine_pending && limiter_pass) begin
+      winner_valid = 1'b1;
+      winner       = engine_choice;
+    end else if (request_valid[CHANNEL_HOST]) begin
+      winner_valid = 1'b1;
+    end
+  end
+
+  assign winner_cost = request[winner].write ? 7'd1 : 7'(request[winner].beats) + 7'd1;
+  assign accepting   = ready_core && command_fifo_ready && !drain_request && !flushing && issue_free
+                       && !outstanding_full;
+  assign grant       = winner_valid && accepting && credit_ok[winner];
+
+  always_comb begin
+    request_ready = '0;
+    request_ready[winner] = grant;
+  end
+
+  // limiter
+  logic [13:0] bucket_sum;
+
+  assign bucket_sum = {1'b0, bucket} + 14'(limiter_rate)
+                      - ((grant && winner != 2'(CHANNEL_HOST)) ? {1'b0, engine_units} : 14'd0);
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      bucket        <= BUCKET_FULL;
+      stall_limiter <= 1'b0;
+      grant_valid   <= 1'b0;
+      grant_channel <= '0;
+    end else begin
+      if (limiter_rate == 8'd0 || bucket_sum >= {1'b0, BUCKET_FULL}) bucket <= BUCKET_FULL;
+      else bucket <= bucket_sum[12:0];
+      stall_limiter <= engine_pending && !limiter_pass && accepting && credit_ok[engine_choice];
+      grant_valid   <= grant;
+      grant_channel <= winner;
+    end
+
+  // issue stage, holds a write until all its beats are in the fifo
+  logic beat_path_open;
+  logic beat_accept;
+  logic data_complete;
+
+  assign beat_path_open = flushing || (write_fifo_ready && ready_core);
+  assign beat_accept    = issue_valid && issue_write && !issue_data_done
+                          && write_valid[issue_channel] && beat_path_open;
+  assign data_complete  = issue_data_done || (beat_accept && issue_count == issue_beats);
+  assign command_push   = issue_valid && data_complete && !flushing && ready_core && command_fifo_ready;
+  assign issue_leave    = command_push || (flushing && issue_valid && data_complete);
+  assign issue_free     = !issue_valid || issue_leave;
+
+  assign write_fifo_push = beat_accept && !flushing;
+  assign write_fifo_word = {write_mask[issue_channel], write_data[issue_channel]};
+  assign command_word    = {issue_write, issue_address, issue_beats};
+
+  always_comb begin
+    write_ready = '0;
+    write_ready[issue_channel] = issue_valid && issue_write && !issue_data_done && beat_path_open;
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      issue_valid     <= 1'b0;
+      issue_channel   <= '0;
+      issue_write     <= 1'b0;
+      issue_address   <= '0;
+      issue_beats     <= '0;
+      issue_count     <= '0;
+      issue_data_done <= 1'b0;
+    end else begin
+      if (beat_accept) issue_count <= issue_count + 5'd1;
+      if (data_complete) issue_data_done <= 1'b1;
+      if (issue_leave) issue_valid <= 1'b0;
+      if (grant) begin
+        issue_valid     <= 1'b1;
+        issue_channel   <= winner;
+        issue_write     <= request[winner].write;
+        issue_address   <= request[winner].address[25:3];
+        issue_beats     <= request[winner].beats;
+        issue_count     <= '0;
+        issue_data_done <= !request[winner].write;
+      end
+    end
+
+  // outstanding requests in grant order
+  outstanding_t outstanding [2**OUTSTANDING_DEPTH_LOG2];
+  logic [OUTSTANDING_DEPTH_LOG2-1:0] outstanding_head;
+  logic [OUTSTANDING_DEPTH_LOG2-1:0] outstanding_tail;
+  outstanding_t head;
+  logic         head_valid;
+  logic [4:0]   head_count;
+  logic         head_step;
+  logic         head_last;
+  logic         head_done;
+
+  assign outstanding_full = outstanding_count == (OUTSTANDING_DEPTH_LOG2 + 1)'(2 ** OUTSTANDING_DEPTH_LOG2);
+  assign head       = outstanding[outstanding_head];
+  assign head_valid = outstanding_count != 0;
+
+  // During a flush the write still in the issue stage completes only after
+  // its remaining beats have been taken from the channel and dropped.
+  assign return_fifo_pop = head_valid && !flushing && return_fifo_valid;
+  assign head_step = flushing ? head_valid && !(issue_valid && issue_write && outstanding_count == 1)
+                              : return_fifo_pop;
+  assign head_last = head.write || head_count == head.beats;
+  assign head_done = head_step && head_last;
+
+  always_ff @(posedge clk_core)
+    if (grant) outstanding[outstanding_tail] <= {winner, request[winner].write, request[winner].beats};
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      outstanding_head  <= '0;
+      outstanding_tail  <= '0;
+      outstanding_count <= '0;
+      head_count        <= '0;
+      credits           <= RETURN_CREDITS;
+      flushing          <= 1'b0;
+      drained           <= 1'b0;
+    end else begin
+      if (grant) outstanding_tail <= outstanding_tail + 1'b1;
+      if (head_done) outstanding_head <= outstanding_head + 1'b1;
+      outstanding_count <= outstanding_count + {OUTSTANDING_DEPTH_LOG2'(0), grant} - {OUTSTANDING_DEPTH_LOG2'(0), head_done};
+
+      if (head_done) head_count <= '0;
+      else if (head_step) head_count <= head_count + 5'd1;
+
+      credits <= credits - (grant ? winner_cost : 7'd0) + (return_fifo_pop ? 7'd1 : 7'd0);
+
+      // the sdram side was reset, so every outstanding request ends in error
+      if (ready_previous && !ready_core) flushing <= 1'b1;
+      if (flushing && outstanding_count == 0) begin
+        flushing <= 1'b0;
+        credits  <= RETURN_CREDITS;
+      end
+
+      drained <= drain_request && outstanding_count == 0 && !issue_valid;
+    end
+
+  // channel completions, dropped while draining
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      read_valid <= '0;
+      read_last  <= 1'b0;
+      done_valid <= '0;
+      done_error <= 1'b0;
+    end else begin
+      read_valid <= '0;
+      done_valid <= '0;
+      read_valid[head.channel] <= head_step && !head.write && !drain_request;
+      done_valid[head.channel] <= head_done && !drain_request;
+      read_last  <= head_last;
+      done_error <= flushing;
+    end
+
+  always_ff @(posedge clk_core)
+    if (head_step) read_data <= flushing ? 64'd0 : return_fifo_data;
+
+  // clock crossings
+  logic        command_valid_sdram;
+  logic        command_ready_sdram;
+  logic [28:0] command_sdram;
+  logic        write_valid_sdram;
+  logic        write_ready_sdram;
+  logic [71:0] write_sdram;
+  logic        return_valid_sdram;
+  logic [63:0] return_data_sdram;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic        return_ready_sdram;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  async_fifo #(.WIDTH(29), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
+    .write_clk   (clk_core),
+    .write_rst_n (rst_core_n),
+    .write_valid (command_push),
+    .write_ready (command_fifo_ready),
+    .write_data  (command_word),
+    .read_clk    (clk_sdram),
+    .read_rst_n  (rst_sdram_n),
+    .read_valid  (command_valid_sdram),
+    .read_ready  (command_ready_sdram),
+    .read_data   (command_sdram)
+  );
+
+  async_fifo #(.WIDTH(72), .DEPTH_LOG2(WRITE_DEPTH_LOG2)) write_fifo (
+    .write_clk   (clk_core),
+    .write_rst_n (rst_core_n),
+    .write_valid (write_fifo_push),
+    .write_ready (write_fifo_ready),
+    .write_data  (write_fifo_word),
+    .read_clk    (clk_sdram),
+    .read_rst_n  (rst_sdram_n),
+    .read_valid  (write_valid_sdram),
+    .read_ready  (write_ready_sdram),
+    .read_data   (write_sdram)
+  );
+
+  // credits keep this fifo from filling, so its ready is not needed
+  async_fifo #(.WIDTH(64), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) return_fifo (
+    .write_clk   (clk_sdram),
+    .write_rst_n (rst_sdram_n),
+    .write_valid (return_valid_sdram),
+    .write_ready (return_ready_sdram),
+    .write_data  (return_data_sdram),
+    .read_clk    (clk_core),
+    .read_rst_n  (rst_core_n),
+    .read_valid  (return_fifo_valid),
+    .read_ready  (return_fifo_pop),
+    .read_data   (return_fifo_data)
+  );
+
+  sdram_controller controller (
+    .clk             (clk_sdram),
+    .rst_n           (rst_sdram_n),
+    .command_valid   (command_valid_sdram),
+    .command_ready   (command_ready_sdram),
+    .command_write   (command_sdram[28]),
+    .command_address (command_sdram[27:5]),
+    .command_beats   (command_sdram[4:0]),
+    .write_valid     (write_valid_sdram),
+    .write_ready     (write_ready_sdram),
+    .write_data      (write_sdram[63:0]),
+    .write_mask      (write_sdram[71:64]),
+    .return_valid    (return_valid_sdram),
+    .return_data     (return_data_sdram),
+    .reset_request   (sdram_reset_request),
+    .quiet           (sdram_quiet),
+    .initialized     (initialized),
+    .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
+    .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
+
 endmodule
