@@ -524,17 +524,20 @@ module sdram_controller (
 
   assign next_word = next_upper ? beat_data[63:32] : beat_data[31:0];
 
-  // Pin registers are placed in the i/o cells and reset synchronously, so a
-  // reset never cuts a command short. They are kept from being merged or
-  // recoded, and every DQ bit has its own output enable flop. CKE is low in
-  // reset, with every bank idle, and rises for the power-up wait.
+  // Pin registers are placed in the i/o cells. Command, address and mask
+  // registers reset synchronously, so a reset never cuts a command short.
+  // Every DQ bit has its own output register and its own release register,
+  // which holds the inverted enable and has no reset: an i/o cell packs an
+  // enable register only in that sense, and the registers of one pin must
+  // share a reset with the capture register, which has none. The release
+  // registers load 1 on the first clock of reset, since no write issues then.
   (* syn_useioff *) logic        cke_q;
   (* syn_useioff, fsm_encoding = "none" *) logic [3:0] command_q;
   (* syn_useioff *) logic [1:0]  ba_q;
   (* syn_useioff *) logic [12:0] a_q;
   (* syn_useioff *) logic [3:0]  dqm_q;
   (* syn_useioff *) logic [31:0] dq_out_q;
-  logic [31:0] dq_oe_q;
+  logic [31:0] dq_release_q;
 
   /* verilator lint_off SYNCASYNCNET */
   (* keep *)
@@ -545,27 +548,28 @@ module sdram_controller (
       ba_q      <= '0;
       a_q       <= '0;
       dqm_q     <= '0;
-      dq_out_q  <= '0;
     end else begin
       cke_q     <= 1'b1;
       command_q <= next_command;
       ba_q      <= issue_mode ? 2'd0 : bank;
       a_q       <= next_a;
       dqm_q     <= issue_write ? ~(next_upper ? beat_mask[7:4] : beat_mask[3:0]) : 4'b0000;
-      dq_out_q  <= next_word;
     end
+  /* verilator lint_on SYNCASYNCNET */
 
-  for (genvar i = 0; i < 32; i++) begin : g_dq_oe
-    (* syn_useioff *) logic enable_q;
+  (* keep *)
+  always_ff @(posedge clk)
+    dq_out_q <= next_word;
+
+  for (genvar i = 0; i < 32; i++) begin : g_dq_release
+    (* syn_useioff *) logic release_q;
 
     (* keep *)
     always_ff @(posedge clk)
-      if (!rst_n) enable_q <= 1'b0;
-      else enable_q <= issue_write;
+      release_q <= ~issue_write;
 
-    assign dq_oe_q[i] = enable_q;
+    assign dq_release_q[i] = release_q;
   end
-  /* verilator lint_on SYNCASYNCNET */
 
   assign sdram_cke    = cke_q;
   assign sdram_cs_n   = command_q[3];
@@ -576,6 +580,6 @@ module sdram_controller (
   assign sdram_a      = a_q;
   assign sdram_dqm    = dqm_q;
   assign sdram_dq_out = dq_out_q;
-  assign sdram_dq_oe  = dq_oe_q;
+  assign sdram_dq_oe  = ~dq_release_q;
 
 endmodule
