@@ -42,4 +42,142 @@ module host_interface
   input  logic                    done_valid,
   input  logic                    done_error
 );
+
+  localparam int RESULT_DEPTH_LOG2 = 6;
+
+  // read bursts end with their completion, so the last-beat flag is not needed
+  logic unused_read_last;
+  assign unused_read_last = read_last;
+
+  // domain states seen from the other side
+  logic core_ready_usb, usb_ready_register, usb_ready_core;
+
+  host_ready_sync core_seen_by_usb (
+    .clk (clk_usb), .both_rst_n (rst_core_n & rst_usb_n), .ready (core_ready_usb)
+  );
+
+  host_ready_sync usb_seen_by_register (
+    .clk (clk_register), .both_rst_n (rst_usb_n & rst_register_n), .ready (usb_ready_register)
+  );
+
+  host_ready_sync usb_seen_by_core (
+    .clk (clk_core), .both_rst_n (rst_usb_n & rst_core_n), .ready (usb_ready_core)
+  );
+
+  // usb domain
+  logic        receive_valid, receive_ready, session_start;
+  logic [7:0]  receive_data;
+  logic        transmit_valid, transmit_escape, transmit_ready;
+  logic [7:0]  transmit_data;
+
+  host_usb_port port (
+    .clk (clk_usb), .rst_n (rst_usb_n),
+    .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
+    .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
+    .receive_valid, .receive_data, .receive_ready, .session_start,
+    .transmit_valid, .transmit_escape, .transmit_data, .transmit_ready
+  );
+
+  logic        request_push_valid, request_push_ready;
+  logic [49:0] request_push_entry;
+  logic        request_pop_valid, request_pop_ready;
+  logic [49:0] request_pop_entry;
+  logic        response_push_valid, response_push_ready;
+  logic [31:0] response_push_data;
+  logic        response_pop_valid, response_pop_ready;
+  logic [31:0] response_pop_data;
+  logic        command_push_valid, command_push_ready;
+  logic [64:0] command_push_entry;
+  logic        command_pop_valid, command_pop_ready;
+  logic [64:0] command_pop_entry;
+  logic        result_push_valid, result_push_ready;
+  logic [64:0] result_push_entry;
+  logic        result_pop_valid, result_pop_ready;
+  logic [64:0] result_pop_entry;
+
+  host_command_engine #(.RESULT_DEPTH(2 ** RESULT_DEPTH_LOG2)) engine (
+    .clk (clk_usb), .rst_n (rst_usb_n),
+    .receive_valid, .receive_data, .receive_ready, .session_start,
+    .transmit_valid, .transmit_escape, .transmit_data, .transmit_ready,
+    .request_valid  (request_push_valid),
+    .request_entry  (request_push_entry),
+    .request_ready  (request_push_ready),
+    .response_valid (response_pop_valid),
+    .response_data  (response_pop_data),
+    .response_ready (response_pop_ready),
+    .command_valid  (command_push_valid),
+    .command_entry  (command_push_entry),
+    .command_ready  (command_push_ready),
+    .result_valid   (result_pop_valid),
+    .result_entry   (result_pop_entry),
+    .result_ready   (result_pop_ready),
+    .core_ready     (core_ready_usb)
+  );
+
+  // usb and register crossings
+  async_fifo #(.WIDTH(50), .DEPTH_LOG2(2)) request_fifo (
+    .write_clk (clk_usb), .write_rst_n (rst_usb_n),
+    .write_valid (request_push_valid), .write_ready (request_push_ready),
+    .write_data (request_push_entry),
+    .read_clk (clk_register), .read_rst_n (rst_register_n),
+    .read_valid (request_pop_valid), .read_ready (request_pop_ready),
+    .read_data (request_pop_entry)
+  );
+
+  async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) response_fifo (
+    .write_clk (clk_register), .write_rst_n (rst_register_n),
+    .write_valid (response_push_valid), .write_ready (response_push_ready),
+    .write_data (response_push_data),
+    .read_clk (clk_usb), .read_rst_n (rst_usb_n),
+    .read_valid (response_pop_valid), .read_ready (response_pop_ready),
+    .read_data (response_pop_data)
+  );
+
+  // register domain
+  host_register_master register_master (
+    .clk (clk_register), .rst_n (rst_register_n), .usb_ready (usb_ready_register),
+    .request_valid  (request_pop_valid),
+    .request_entry  (request_pop_entry),
+    .request_ready  (request_pop_ready),
+    .response_valid (response_push_valid),
+    .response_data  (response_push_data),
+    .response_ready (response_push_ready),
+    .register_valid, .register_ready, .register_write, .register_address,
+    .register_write_data, .register_response_valid, .register_read_data,
+    .host_access_count
+  );
+
+  // usb and core crossings
+  async_fifo #(.WIDTH(65), .DEPTH_LOG2(5)) command_fifo (
+    .write_clk (clk_usb), .write_rst_n (rst_usb_n),
+    .write_valid (command_push_valid), .write_ready (command_push_ready),
+    .write_data (command_push_entry),
+    .read_clk (clk_core), .read_rst_n (rst_core_n),
+    .read_valid (command_pop_valid), .read_ready (command_pop_ready),
+    .read_data (command_pop_entry)
+  );
+
+  async_fifo #(.WIDTH(65), .DEPTH_LOG2(RESULT_DEPTH_LOG2)) result_fifo (
+    .write_clk (clk_core), .write_rst_n (rst_core_n),
+    .write_valid (result_push_valid), .write_ready (result_push_ready),
+    .write_data (result_push_entry),
+    .read_clk (clk_usb), .read_rst_n (rst_usb_n),
+    .read_valid (result_pop_valid), .read_ready (result_pop_ready),
+    .read_data (result_pop_entry)
+  );
+
+  // core domain
+  host_memory_channel memory_channel (
+    .clk (clk_core), .rst_n (rst_core_n), .usb_ready (usb_ready_core),
+    .command_valid (command_pop_valid),
+    .command_entry (command_pop_entry),
+    .command_ready (command_pop_ready),
+    .result_valid  (result_push_valid),
+    .result_entry  (result_push_entry),
+    .result_ready  (result_push_ready),
+    .request_valid, .request_ready, .request,
+    .write_valid, .write_ready, .write_data, .write_mask,
+    .read_valid, .read_data, .done_valid, .done_error
+  );
+
 endmodule

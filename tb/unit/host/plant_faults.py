@@ -1,0 +1,247 @@
+#!/usr/bin/env python3
+"""Planted faults for the host bridge testbench."""
+
+import argparse
+import concurrent.futures
+import pathlib
+import re
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[3]
+
+RTL = [
+    "rtl/npu_pkg.sv",
+    "rtl/async_fifo.sv",
+    "rtl/host/host_command_engine.sv",
+    "rtl/host/host_memory_channel.sv",
+    "rtl/host/host_ready_sync.sv",
+    "rtl/host/host_register_master.sv",
+    "rtl/host/host_usb_port.sv",
+    "rtl/host_interface.sv",
+    "rtl/wrappers/fpga/sram_two_port.sv",
+    "rtl/wrappers/fpga/sram_dual_clock.sv",
+]
+TB = [
+    "tb/unit/host/usb_fifo_chip.sv",
+    "tb/unit/host/register_slave.sv",
+    "tb/unit/host/bridge_channel_model.sv",
+    "tb/unit/host/host_interface_tb.sv",
+]
+
+PORT = "rtl/host/host_usb_port.sv"
+ENGINE = "rtl/host/host_command_engine.sv"
+MASTER = "rtl/host/host_register_master.sv"
+CHANNEL = "rtl/host/host_memory_channel.sv"
+TOP = "rtl/host_interface.sv"
+
+# name, [(file, old, new)]
+FAULTS = [
+    ("drive_under_oe", [(PORT, "else        data_release_q[i] <= ~drive_next;",
+                         "else        data_release_q[i] <= ~(drive_next | ~oe_n_next);")]),
+    ("drive_half_bus", [(PORT, "else        data_release_q[i] <= ~drive_next;",
+                         "else        data_release_q[i] <= ~drive_next | (i >= 4);")]),
+    ("read_without_oe", [(PORT, "          oe_n_next = 1'b0;\n          mode_next = MODE_READ_ENABLE;",
+                          "          oe_n_next = 1'b0;\n          rd_n_next = ~receive_room;\n"
+                          "          mode_next = MODE_READ_ENABLE;")]),
+    ("read_in_write", [(PORT, "          data_out_next = send_byte;\n        end else if (leave_write",
+                        "          data_out_next = send_byte;\n          rd_n_next     = 1'b0;\n"
+                        "        end else if (leave_write")]),
+    ("no_turn_when_full", [(PORT, "leave_write = receive_wanted & (~send_available | txe_n_q | (burst_count == 6'(BURST_LIMIT)));",
+                            "leave_write = receive_wanted & ~send_available;")]),
+    ("session_lost_in_wait", [(ENGINE, "      if (session_start) begin\n        state         <= STATE_SESSION_DRAIN;",
+                               "      if (session_start & (state != STATE_REGISTER_WAIT)) begin\n"
+                               "        state         <= STATE_SESSION_DRAIN;")]),
+    ("siwu_low", [(PORT, "      siwu_n_q          <= 1'b1;\n      read_strobe       <= ~rd_n_next;",
+                   "      siwu_n_q          <= 1'b0;\n      read_strobe       <= ~rd_n_next;")]),
+    ("no_resend", [(PORT, "        send_index <= head_index;\n        send_half  <= head_half;",
+                    "        send_index <= send_index;\n        send_half  <= send_half;")]),
+    ("escape_decode", [(PORT, "        receive_push_data = ESCAPE;", "        receive_push_data = data_in_q;")]),
+    ("no_session_start", [(PORT, "        session_start     = data_in_q == 8'h01;",
+                           "        session_start     = 1'b0;")]),
+    ("burst_crosses", [(ENGINE, "assign to_boundary = 6'd32 - {1'b0, beat_address[7:3]};",
+                        "assign to_boundary = 6'd32;")]),
+    ("request_bytes", [(CHANNEL, "request.bytes   <= {command_beats, 3'd0};",
+                        "request.bytes   <= {1'b0, command_beats, 2'd0};")]),
+    ("write_mask", [(CHANNEL, "assign write_mask  = 8'hFF;", "assign write_mask  = 8'h7F;")]),
+    ("request_address", [(CHANNEL, "request.address <= command_entry[25:0];",
+                          "request.address <= command_entry[25:0] | 26'd4;")]),
+    ("early_beat", [(CHANNEL, "assign write_valid = beat_ready;", "assign write_valid = beat_ready | buffer_write;")]),
+    ("late_beats", [(CHANNEL, "(~beat_ready | beat_sent);", "(beat_ready & beat_sent);")]),
+    ("unstable_request", [(MASTER, "      if (~usb_ready)\n        answer_lost <= 1'b1;",
+                           "      if (~usb_ready)\n        answer_lost <= 1'b1;\n"
+                           "      register_write_data <= register_write_data + {31'd0, state == STATE_REQUEST};")]),
+    ("stale_answer", [(ENGINE, "                         + {2'd0, register_pending_next};",
+                       "                         + 3'd0;")]),
+    ("no_abort", [(ENGINE, "assign abort_needed = burst_fill != 6'd0;", "assign abort_needed = 1'b0;")]),
+    ("count_missing", [(MASTER, "        STATE_WAIT:\n          if (register_response_valid) begin\n"
+                                "            response_data     <= register_read_data;\n"
+                                "            host_access_count <= host_access_count + 16'd1;",
+                        "        STATE_WAIT:\n          if (register_response_valid) begin\n"
+                        "            response_data     <= register_read_data;")]),
+    ("count_lost_answers", [(MASTER, "        STATE_WAIT:\n          if (register_response_valid) begin\n"
+                                     "            response_data     <= register_read_data;\n"
+                                     "            host_access_count <= host_access_count + 16'd1;",
+                             "        STATE_WAIT:\n          if (register_response_valid) begin\n"
+                             "            response_data     <= register_read_data;\n"
+                             "            host_access_count <= host_access_count + {15'd0, ~answer_lost & usb_ready};")]),
+    ("count_marker_twice", [(MASTER, "            if (request_marker) begin\n"
+                                     "              host_access_count <= host_access_count + 16'd1;",
+                             "            if (request_marker) begin\n"
+                             "              host_access_count <= host_access_count + 16'd2;")]),
+    ("answer_kept", [(MASTER, "assign response_valid = (state == STATE_RESPOND) & ~answer_lost & usb_ready;",
+                      "assign response_valid = state == STATE_RESPOND;"),
+                     (MASTER, "if (answer_lost | ~usb_ready | response_ready)", "if (response_ready)")]),
+    ("early_write_answer", [(ENGINE, "          if (memory_failed | (outstanding == 6'd0))\n            state <= STATE_COUNT;",
+                             "          if (1'b1)\n            state <= STATE_COUNT;")]),
+    ("too_many_credits", [(TOP, ".RESULT_DEPTH(2 ** RESULT_DEPTH_LOG2)", ".RESULT_DEPTH(4 * 2 ** RESULT_DEPTH_LOG2)")]),
+    ("core_reset_ignored", [(TOP, ".core_ready     (core_ready_usb)", ".core_ready     (1'b1)")]),
+    ("read_address", [(ENGINE, "request_entry = {1'b0, 1'b0, header[47:32], 32'd0};",
+                       "request_entry = {1'b0, 1'b0, header[15:0], 32'd0};")]),
+    ("unknown_byte", [(ENGINE, "8'h01: begin header_left <= 3'd6;", "8'h01, 8'h81: begin header_left <= 3'd6;")]),
+    ("short_header", [(ENGINE, "8'h01: begin header_left <= 3'd6;", "8'h01: begin header_left <= 3'd3;")]),
+    ("long_answer", [(ENGINE, "response_left  <= 3'd5;", "response_left  <= 3'd6;")]),
+    ("short_answer", [(ENGINE, "response_left  <= 3'd5;", "response_left  <= 3'd4;")]),
+    ("short_transfer", [(ENGINE, "transfer_left <= {receive_data[0], header[47:40], 3'd0} + 13'd8;",
+                         "transfer_left <= {receive_data[0], header[47:40], 3'd0} + 13'd0;")]),
+    ("read_word_swap", [(ENGINE, "        beat        <= result_entry[63:0];",
+                         "        beat        <= {result_entry[31:0], result_entry[63:32]};")]),
+    ("write_byte_order", [(ENGINE, "request_entry = {1'b0, opcode == OPCODE_REGISTER_WRITE, header[15:0], header[47:16]};",
+                           "request_entry = {1'b0, opcode == OPCODE_REGISTER_WRITE, header[15:0], header[39:16], header[47:40]};")]),
+    ("answer_waits_register", [(ENGINE, "        register_pending <= 1'b0;\n        issue_left    <= '0;",
+                                "        issue_left    <= '0;"),
+                               (ENGINE, "if (~abort_needed & (~core_ready | (outstanding == 6'd0)))",
+                                "if (~abort_needed & ~register_pending & (~core_ready | (outstanding == 6'd0)))")]),
+    # faults in the testbench's own inputs, for checks no device fault reaches alone
+    ("bridge_skips_bursts", [("tb/unit/host/bridge_channel_model.sv",
+                              "          memory[current.address + beat_index] = write_data;",
+                              "          if (current.address % 64 >= 32) memory[current.address + beat_index] = write_data;")]),
+    ("chip_never_pauses", [("tb/unit/host/usb_fifo_chip.sv", "int txe_pause_percent = 2;", "int txe_pause_percent = 0;"),
+                           ("tb/unit/host/usb_fifo_chip.sv", "int tx_capacity       = 64;", "int tx_capacity       = 1000000;")]),
+    ("chip_rxf_stuck_low", [("tb/unit/host/usb_fifo_chip.sv", "rxf_n     <= to_device.size() == 0 || rxf_pause_left > 0;",
+                             "rxf_n     <= rxf_pause_left > 0;")]),
+]
+
+# every check of the testbench and the models, as it appears in the log
+CHECKS = [
+    r"chip: device drives D while OE# is low",
+    r"chip: device drives part of D",
+    r"chip: RD# low without OE# low one cycle before",
+    r"chip: RD# and WR# low together",
+    r"chip: WR# low while D is not driven",
+    r"chip: SIWU# low",
+    r"chip: chip model read from an empty buffer",
+    r"register slave: request changed or withdrawn before it was accepted",
+    r"bridge: request address not a multiple of 8",
+    r"bridge: burst crosses a 256-byte boundary",
+    r"bridge: request bytes do not match beats",
+    r"bridge: write beat outside a write burst",
+    r"bridge: write mask not all ones",
+    r"bridge: write burst stalled: beats were not all buffered",
+    r"FAIL: read data dropped by a full buffer toward usb",
+    r"FAIL: .*: received -?\d+, expected \d+",
+    r"FAIL: no answer to a session start$",
+    r"FAIL: register read data missing",
+    r"FAIL: register 0x[0-9a-f]+ read 0x",
+    r"FAIL: .*: access count \d+, expected",
+    r"FAIL: .*: beat 0x[0-9a-f]+ holds 0x",
+    r"FAIL: .*: \d+ beats differ",
+    r"FAIL: memory read data byte \d+ missing",
+    r"FAIL: memory read answer stopped",
+    r"FAIL: memory read byte 0x",
+    r"FAIL: .*holds neither old nor new data",
+    r"FAIL: .*written in part",
+    r"FAIL: .*written after a skipped one",
+    r"FAIL: .*still busy after",
+    r"FAIL: pipelined register read",
+    r"FAIL: pipelined ID read",
+    r"FAIL: partial register write reached the register bus",
+    r"FAIL: no answer to a session start with the host not reading",
+    r"FAIL: no answer to a session start in a memory read",
+    r"FAIL: \d+ bytes of a cut answer still sent before the session answer",
+    r"FAIL: bytes after the answer to a register read",
+    r"FAIL: no answer to a session start after a register read",
+    r"FAIL: session answer did not come before the held access ended",
+    r"FAIL: no answer to a session start with queued requests",
+    r"FAIL: disconnect \d+ at \d+: count \d+, expected \d+$",
+    r"FAIL: register write before a disconnect has the wrong data",
+    r"FAIL: disconnect \d+ at \d+: count \d+, expected \d+ or one more",
+    r"FAIL: memory write counted as complete but not all bursts written",
+    r"FAIL: final access count",
+    r"FAIL: a hazard the checks rely on never occurred",
+    r"FAIL: simulation time limit",
+]
+
+
+def run_fault(build, name, edits):
+    work = build / name
+    if work.exists():
+        shutil.rmtree(work)
+    for path in RTL + TB:
+        target = work / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        shutil.copy(ROOT / path, target)
+    for path, old, new in edits:
+        target = work / path
+        text = target.read_text()
+        if text.count(old) != 1:
+            return name, None, f"edit does not apply once in {path}: {old[:60]!r}"
+        target.write_text(text.replace(old, new))
+    compile_log = work / "compile.log"
+    command = ["verilator", "--binary", "--timing", "-j", "1", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+               "--timescale", "1ns/1ps", "--top-module", "host_interface_tb", "-Mdir", str(work / "sim"),
+               "-o", "Vhost_interface_tb"] + [str(work / path) for path in RTL + TB]
+    with compile_log.open("w") as log:
+        if subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode != 0:
+            return name, None, "does not build"
+    run_log = work / "run.log"
+    try:
+        with run_log.open("w") as log:
+            subprocess.run([str(work / "sim" / "Vhost_interface_tb"), "+verilator+seed+1"],
+                           stdout=log, stderr=subprocess.STDOUT, timeout=900)
+    except subprocess.TimeoutExpired:
+        pass
+    return name, run_log.read_text(errors="replace"), None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default=str(ROOT / "build/host/faults"))
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--only", nargs="*")
+    arguments = parser.parse_args()
+    build = pathlib.Path(arguments.build)
+    build.mkdir(parents=True, exist_ok=True)
+
+    faults = [fault for fault in FAULTS if not arguments.only or fault[0] in arguments.only]
+    fired = {check: [] for check in CHECKS}
+    problems = []
+    with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
+        for name, log, error in pool.map(lambda fault: run_fault(build, *fault), faults):
+            if error:
+                problems.append(f"{name}: {error}")
+                print(f"{name:24s} ERROR {error}", flush=True)
+                continue
+            lines = log.splitlines()
+            caught = "PASS" not in lines
+            hits = [check for check in CHECKS if any(re.search(check, line) for line in lines)]
+            for check in hits:
+                fired[check].append(name)
+            print(f"{name:24s} {'caught' if caught else 'MISSED'}  {len(hits)} checks fired", flush=True)
+            if not caught:
+                problems.append(f"{name}: not caught")
+
+    if not arguments.only:
+        for check, names in fired.items():
+            print(f"  {check:75s} {', '.join(names[:4]) if names else 'NEVER FIRED'}")
+            if not names:
+                problems.append(f"check never fired: {check}")
+    for problem in problems:
+        print("problem:", problem)
+    print("planted faults: %d, problems: %d" % (len(faults), len(problems)))
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

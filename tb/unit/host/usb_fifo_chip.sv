@@ -1,0 +1,94 @@
+// FT245 synchronous FIFO chip as seen from its device side
+module usb_fifo_chip (
+  input  logic       clk,
+  output logic [7:0] data_to_device,
+  input  logic [7:0] data_from_device,
+  input  logic [7:0] data_oe,
+  output logic       rxf_n,
+  output logic       txe_n,
+  input  logic       rd_n,
+  input  logic       wr_n,
+  input  logic       oe_n,
+  input  logic       siwu_n
+);
+
+  logic [7:0] to_device [$];
+  logic [7:0] to_host [$];
+  logic [7:0] received [$];
+
+  // behaviour knobs, set by the testbench
+  int tx_capacity       = 64;
+  int txe_pause_percent = 2;
+  int rxf_pause_percent = 2;
+  int drain_percent     = 80;
+  bit host_reading      = 1'b1;
+
+  int errors;
+  int bytes_in, bytes_out;
+
+  int         txe_pause_left, rxf_pause_left, txe_high_edges;
+  logic       oe_n_last;
+  logic [7:0] head_byte, noise;
+
+  initial begin
+    rxf_n     = 1'b1;
+    txe_n     = 1'b1;
+    oe_n_last = 1'b1;
+    head_byte = 8'h00;
+    noise     = 8'h00;
+  end
+
+  // D carries the chip byte while OE# is low, otherwise the device byte or noise
+  assign data_to_device = !oe_n ? head_byte : (data_oe == 8'hFF ? data_from_device : noise);
+
+  task automatic protocol_error(string message);
+    errors++;
+    $display("%t chip: %s", $realtime, message);
+  endtask
+
+  task automatic purge();
+    to_device.delete();
+    to_host.delete();
+    received.delete();
+  endtask
+
+  always @(posedge clk) begin
+    // pins as they stand at this edge
+    if (data_oe != 8'h00 && !oe_n) protocol_error("device drives D while OE# is low");
+    if (data_oe != 8'h00 && data_oe != 8'hFF) protocol_error("device drives part of D");
+    if (!rd_n && oe_n_last) protocol_error("RD# low without OE# low one cycle before");
+    if (!rd_n && !wr_n) protocol_error("RD# and WR# low together");
+    if (!wr_n && data_oe != 8'hFF) protocol_error("WR# low while D is not driven");
+    if (!siwu_n) protocol_error("SIWU# low");
+
+    if (!rd_n && !rxf_n) begin
+      if (to_device.size() == 0) protocol_error("chip model read from an empty buffer");
+      else begin
+        void'(to_device.pop_front());
+        bytes_in++;
+      end
+    end
+    if (!wr_n && !txe_n) begin
+      to_host.push_back(data_from_device);
+      bytes_out++;
+    end
+    oe_n_last = oe_n;
+
+    if (host_reading && to_host.size() != 0 && $urandom_range(99) < drain_percent)
+      received.push_back(to_host.pop_front());
+
+    // TXE# pauses last at least two edges, as between packets of the real chip
+    if (txe_pause_left > 0) txe_pause_left--;
+    else if ($urandom_range(999) < 10 * txe_pause_percent) txe_pause_left = 1 + $urandom_range(8);
+    if (txe_n) txe_high_edges++;
+    else       txe_high_edges = 0;
+    txe_n <= (to_host.size() >= tx_capacity) || txe_pause_left > 0 || (txe_n && txe_high_edges < 2);
+
+    if (rxf_pause_left > 0) rxf_pause_left--;
+    else if ($urandom_range(999) < 10 * rxf_pause_percent) rxf_pause_left = 1 + $urandom_range(5);
+    rxf_n     <= to_device.size() == 0 || rxf_pause_left > 0;
+    head_byte <= to_device.size() != 0 ? to_device[0] : 8'($urandom);
+    noise     <= 8'($urandom);
+  end
+
+endmodule
