@@ -246,6 +246,9 @@ The lines below add stress and status steps for the review cases.
    * - read OFFSET VALUE [MASK]
      - register read, which must equal VALUE in the bits set in MASK (all
        bits by default)
+   * - record OFFSET NAME
+     - register read whose value is printed as ``record NAME VALUE`` for the
+       run record, without a comparison
    * - until OFFSET VALUE MASK CYCLES
      - register reads until the register equals VALUE in the bits set in
        MASK, failing after CYCLES core cycles

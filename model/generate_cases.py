@@ -97,6 +97,7 @@ class Case:
         self.layers = 0
         self.last = None
         self.limiter = 0x50
+        self.record_counters = False
         self.regions = set()
         os.makedirs(self.directory)
 
@@ -198,6 +199,9 @@ class Case:
         self.write("status 0x00")
         for index, value in shape_counters(config).items():
             self.write(f"counter {index} {value}  # {COUNTER_NAMES[index]}")
+        if self.record_counters:
+            for index, name in COUNTER_NAMES.items():
+                self.write(f"record 0x{0x100 + 4 * index:03x} {name}")
 
         name = f"{prefix}_output.hex"
         if not repeat:
@@ -404,6 +408,7 @@ def target_cases(root):
     cases = []
     name = "target_56x56"
     case = Case(name, "56x56, 64 to 64 channels, six groups per pass, limiter 5.0", root)
+    case.record_counters = True
     desc = descriptor(56, 56, 64, 64, 0xF, 6, 0x0100000)
     assert [len(derive(desc).pass_groups(p)) for p in range(4)] == [6, 6, 6, 4]
     case.layer(desc, random_data(case_rng(name), desc), "four passes of 6, 6, 6 and 4 groups")
@@ -412,6 +417,7 @@ def target_cases(root):
     name = "target_28x28_resident"
     case = Case(name, "28x28, 64 to 8 channels, run again with input and weights resident",
                 root)
+    case.record_counters = True
     first = descriptor(28, 28, 64, 8, 0xF, 3, 0x0100000)
     data = random_data(case_rng(name), first)
     case.layer(first, data, "loads input and weights")

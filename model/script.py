@@ -23,6 +23,7 @@ COMMANDS = {
     "status": "n",
     "counter": "nn",
     "check": "fnnn",
+    "record": "nf",
 }
 
 
@@ -160,6 +161,11 @@ class Replay:
             raise ScriptError(f"counter {index} is not fixed by the layer shape")
         if expected != value:
             raise ScriptError(f"counter {index} is {value}, model gives {expected}")
+
+    def do_record(self, offset, name):
+        # a value for the run record, not predicted here
+        if not 0x100 <= offset < 0x100 + 4 * 13 or offset % 4:
+            raise ScriptError(f"record of 0x{offset:x} is not a counter")
 
     def do_check(self, name, address, pitch, pixel_bytes):
         image = read_hex(self.path(name))

@@ -395,6 +395,15 @@ task automatic run_line();
       else line_read(n[1][15:0], n[2][31:0], count == 4 ? n[3][31:0] : 32'hFFFF_FFFF,
                      $sformatf("read 0x%h", n[1][15:0]));
     end
+    "record": begin
+      if (count != 3 || !ok[1]) script_fail("usage: record OFFSET NAME");
+      else begin
+        logic [31:0] value;
+        bit read_ok;
+        host_read(n[1][15:0], value, read_ok);
+        if (read_ok) $display("record %s %0d", words[2], value);
+      end
+    end
     "until": begin
       if (count != 5 || !ok[1] || !ok[2] || !ok[3] || !ok[4])
         script_fail("usage: until OFFSET VALUE MASK CYCLES");
