@@ -18,7 +18,7 @@ Pins
      - Direction
      - Clock
      - Function
-   * - osc_25mhz
+   * - oscillator_clk
      - in
      - 
      - 25 MHz oscillator, PLL reference
@@ -47,7 +47,7 @@ Pins
      - in
      - usb
      - 60 MHz clock from the FIFO chip, on a primary clock pin
-   * - usb_d[7:0]
+   * - usb_data[7:0]
      - inout
      - usb
      - FIFO data

@@ -32,12 +32,18 @@ STRESS = {
     "unplug_command": "cable pulled inside an SDRAM write and inside a register read",
     "core_reset": "core soft reset in mid-layer, an access right after it, then the layer again",
     "sdram_reset": "SDRAM soft reset in mid-layer, then the layer again once SDRAM is ready",
+    "init_load": "images cleared, SDRAM soft reset, images written while the controller initializes, "
+                 "start right after the last write",
 }
 
 
-def derive(kind, setup, taps, fills, memories, cycles, results):
+def derive(kind, setup, taps, fills, memories, cycles, results, sizes=None):
     long_wait = 3 * cycles + 200000
     body = list(setup)
+    if kind == "init_load":
+        # the start must see every image written before it, though the bridge is not ready
+        clears = ["fill %s %d 0" % (line.split()[2], sizes[line.split()[1]]) for line in memories]
+        return clears + ["sdram_reset"] + body + layer(taps, long_wait, results)
     if kind == "unplug_layer":
         body += taps + ["start", "idle 300", "unplug 5000", "session", "pause 180000",
                         "wait %d" % long_wait] + results
@@ -70,7 +76,9 @@ def main():
             if folder.exists():
                 shutil.rmtree(folder)
             shutil.copytree(source, folder)
-            body = derive(kind, *parts)
+            sizes = {line.split()[1]: 8 * len((source / line.split()[1]).read_text().split())
+                     for line in parts[3]}
+            body = derive(kind, *parts, sizes=sizes)
             (folder / "case.txt").write_text("# %s, derived from %s\n" % (text, source.name) + "\n".join(body) + "\n")
             print(folder)
     return 0

@@ -543,7 +543,7 @@ module sdram_controller (
   (* keep *)
   always_ff @(posedge clk)
     if (!rst_n) begin
-      cke_q     <= 1'b0;
+      cke_q     <= 1'b1;
       command_q <= COMMAND_DESELECT;
       ba_q      <= '0;
       a_q       <= '0;
