@@ -283,7 +283,7 @@ unknown line kind is an error.
 Stress cases
 ============
 
-``tb/stress_cases.py`` derives four stress cases from a generated case by
+``tb/stress_cases.py`` derives five stress cases from a generated case by
 wrapping its first layer in the lines above. The derived cases reuse the
 generator's images and tap files unchanged, so the layer that finally runs
 must match the model exactly. ``make tb-test`` derives them from ``cin64``
@@ -309,6 +309,10 @@ cases.
      - SDRAM soft reset 100 core cycles after start, the interrupted layer
        waited for, SDRAM ready polled, the output area filled again, then the
        layer
+   * - ``_init_load``
+     - every image region cleared, SDRAM soft reset, every image written while
+       the controller initializes, then the layer started right after the last
+       write, so a start that overtook a write would compute on cleared data
 
 The error code of the layer cut by the SDRAM soft reset is not checked,
 because it is MEMORY only when a burst was queued at the reset.
