@@ -47,4 +47,130 @@ module control_block
   input  logic                    grant_valid,
   input  logic [1:0]              grant_channel
 );
+
+  // register domain
+  descriptor_t shadow;
+  logic [7:0]  limiter;
+  logic        command_start, command_abort, command_clear_counters, command_clear_trace;
+  logic        core_request;
+  logic [15:0] core_address;
+  logic [31:0] core_read_data;
+  logic        core_checking;
+
+  control_registers registers (
+    .clk (clk_register), .rst_n (rst_register_n),
+    .register_valid, .register_ready, .register_write, .register_address,
+    .register_write_data, .register_response_valid, .register_read_data,
+    .host_access_count,
+    .shadow, .limiter,
+    .command_start, .command_abort, .command_clear_counters, .command_clear_trace,
+    .core_reset_request, .sdram_reset_request,
+    .core_in_reset, .sdram_in_reset, .sdram_ready,
+    .core_request, .core_address, .core_read_data, .core_checking
+  );
+
+  // register-domain signals are sampled by the core only in a phase cycle
+  logic start_request, abort_request, clear_counters, clear_trace;
+
+  assign start_request  = register_phase && command_start;
+  assign abort_request  = register_phase && command_abort;
+  assign clear_counters = register_phase && command_clear_counters;
+  assign clear_trace    = register_phase && command_clear_trace;
+
+  // sequencer
+  logic       checking, launching, running;
+  logic       status_done, status_error;
+  logic [7:0] status_code;
+  logic       input_held, weights_held;
+  logic       event_launch, event_end, event_error, event_refused;
+  logic [7:0] event_end_code, event_error_code, event_refused_code;
+
+  layer_sequencer sequencer (
+    .clk (clk_core), .rst_n (rst_core_n),
+    .start_request, .abort_request, .shadow,
+    .layer_start, .layer_abort, .config_out, .layer_done, .front_idle, .memory_error,
+    .checking, .launching, .running, .status_done, .status_error, .status_code,
+    .input_held, .weights_held,
+    .event_launch, .event_end, .event_end_code, .event_error, .event_error_code,
+    .event_refused, .event_refused_code
+  );
+
+  // counters
+  logic [5:0]  stall;
+  logic        counter_read;
+  logic [3:0]  counter_select;
+  logic [31:0] counter_value;
+
+  assign stall = {stall_limiter, stall_row, stall_output, stall_tile, stall_weight, stall_bank};
+
+  event_counters counters (
+    .clk (clk_core), .rst_n (rst_core_n),
+    .clear (clear_counters || launching),
+    .running, .lane_busy, .transform_busy, .tile_finished, .stall,
+    .select (counter_select), .value (counter_value)
+  );
+
+  // trace
+  logic        read_pending;
+  logic [15:0] read_address;
+  logic        trace_window, trace_read;
+  logic [63:0] trace_data;
+  logic [15:0] records_written, events_dropped;
+
+  assign trace_window = read_address[15:13] == 3'b001 && read_address[1:0] == 2'd0;
+  assign trace_read   = read_pending && trace_window;
+
+  trace_capture trace (
+    .clk (clk_core), .rst_n (rst_core_n), .clear (clear_trace), .running,
+    .layer_launch (event_launch),
+    .layer_launch_data ({config_out.passes, config_out.groups, config_out.blocks[7:0]}),
+    .layer_end (event_end), .layer_end_code (event_end_code),
+    .layer_error (event_error), .layer_error_code (event_error_code),
+    .start_refused (event_refused), .start_refused_code (event_refused_code),
+    .pass_start, .tile_finished, .stall, .grant_valid, .grant_channel,
+    .read_enable (trace_read), .read_record (read_address[12:3]), .read_data (trace_data),
+    .records_written, .events_dropped
+  );
+
+  // core read port
+  logic [31:0] core_value;
+
+  assign counter_read   = read_address[15:6] == REG_COUNTER_BASE[15:6] && read_address[1:0] == 2'd0;
+  assign counter_select = read_address[5:2];
+
+  always_comb begin
+    core_value = '0;
+    if (trace_window)
+      core_value = read_address[2] ? trace_data[63:32] : trace_data[31:0];
+    else if (counter_read)
+      core_value = counter_value;
+    else
+      case (read_address)
+        REG_STATUS:       core_value = {16'd0, status_code, 5'd0, status_error, status_done,
+                                        checking || running};
+        REG_RESIDENCY:    core_value = {30'd0, weights_held, input_held};
+        REG_TRACE_STATUS: core_value = {events_dropped, records_written};
+        default:          core_value = '0;
+      endcase
+  end
+
+  // core flops bound for the register domain load only in a phase cycle
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      read_pending   <= 1'b0;
+      read_address   <= '0;
+      core_read_data <= '0;
+      core_checking  <= 1'b0;
+      limiter_rate   <= LIMITER_RESET;
+    end else begin
+      read_pending <= register_phase && core_request;
+      if (register_phase) begin
+        if (core_request)
+          read_address <= core_address;
+        core_read_data <= core_value;
+        core_checking  <= checking;
+        limiter_rate   <= limiter;
+      end
+    end
+
 endmodule

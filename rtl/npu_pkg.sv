@@ -58,15 +58,14 @@ package npu_pkg;
     COUNTER_STALL_TILE      = 4'd9,
     COUNTER_STALL_OUTPUT    = 4'd10,
     COUNTER_STALL_DMA       = 4'd11,
-    COUNTER_STALL_LIMITER   = 4'd12,
-    COUNTER_HOST_BYTES      = 4'd13
+    COUNTER_STALL_LIMITER   = 4'd12
   } counter_t;
-  localparam int COUNTER_COUNT = 14;
+  localparam int COUNTER_COUNT = 13;
 
   // layer error codes
   typedef enum logic [7:0] {
     ERROR_NONE         = 8'h00,
-    ERROR_ZERO_SIZE    = 8'h01,
+    ERROR_SIZE         = 8'h01,
     ERROR_CHANNELS     = 8'h02,
     ERROR_GROUPS       = 8'h03,
     ERROR_OUTPUT_EMPTY = 8'h04,

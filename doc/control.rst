@@ -1,0 +1,413 @@
+=====================================
+Control block and reset controller
+=====================================
+
+The control block holds the register file, the layer sequencer, the busy and
+stall counters and the trace capture. The register file and the descriptor
+shadows run in the register domain (25 MHz). The sequencer, counters and
+trace run in the core domain (50 MHz). The reset controller generates the
+reset of every domain, sequences the two soft resets and watches the USB
+clock. This document completes the specification where it leaves timing and
+encodings open. Field layouts, start checks and error codes are those of the
+specification and are not repeated here.
+
+Register access
+===============
+
+The register bus master in the host interface presents one request at a
+time. A request is accepted on a register clock edge at which
+register_valid and register_ready are both high. The block answers every
+request, read or write, with register_response_valid high for exactly one
+register cycle, asserted on the third register clock edge after the edge
+that accepted the request. Write responses carry zero data. The latency does
+not depend on the address, on the core or on the reset state of the core.
+
+register_ready is low from the accepting edge until the response edge, so a
+new request is accepted at the earliest on the fourth edge after the
+previous one. It is also low while the sequencer checks a start (see Layer
+start) and while the register domain is in reset.
+
+.. list-table:: Register access timing, in register cycles
+   :header-rows: 1
+
+   * - Event
+     - Register edge
+   * - request accepted, register-domain write performed
+     - E0
+   * - core samples the read address (phase-qualified)
+     - E1
+   * - core loads the read data (phase-qualified)
+     - E2
+   * - register_response_valid asserted with the read data
+     - E3
+
+Registers held in the register domain (ID, SCRATCH, CONTROL, LIMITER, the
+descriptor shadows and STATUS bits 3, 4, 5 and 31:16) read the same whatever
+the core does. Core-side values (STATUS bits 0, 1, 2 and 15:8, RESIDENCY,
+TRACE_STATUS, the counters and the trace window) read as zero while STATUS
+bit 3 (core in reset) is set. Offsets must be multiples of four. Any other
+offset, and offsets 0x134 to 0x1FFC, read as zero and ignore writes.
+
+STATUS bit 5 (SDRAM ready) is taken from the SDRAM domain through a
+two-stage synchronizer and lags the controller by up to three register
+cycles. STATUS bits 31:16 show the host access count as the host interface
+delivers it.
+
+Crossing between the register and core domains
+-----------------------------------------------
+
+The register clock is derived from the core clock, so the crossing is
+synchronous and uses no synchronizer. The core samples register-domain
+signals only at the end of a phase cycle (register_phase high), which is
+also a register clock edge. Every core flop read by the register domain
+loads only at the end of a phase cycle. Each path therefore has a full
+register cycle.
+
+.. list-table:: Signals that cross
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Rule
+   * - CONTROL command pulses
+     - register to core
+     - high for one register cycle, seen by the core in exactly one core
+       cycle
+   * - descriptor shadows
+     - register to core
+     - copied by the core at the edge that samples the start pulse
+   * - read request and address
+     - register to core
+     - one register cycle
+   * - LIMITER
+     - register to core
+     - copied into limiter_rate at every phase edge, reset value 0x50
+   * - read data
+     - core to register
+     - loaded at every phase edge from the address of the last read
+   * - start being checked
+     - core to register
+     - loaded at every phase edge, holds register_ready low
+
+Layer start
+===========
+
+A write of CONTROL with bit 0 set produces a start. The core samples it at
+E1, copies the descriptor shadows and clears STATUS done, error and code.
+The sequencer then derives the layer configuration (G, S, the row words and
+R, the block count and the pass count) with one serial divider and runs the
+start checks of the specification in table order. The outcome takes effect
+at the core edge 83 core cycles after E1, whatever the descriptor.
+
+* An accepted start asserts layer_start for one core cycle, at the same
+  edge loads config_out, clears the counters and starts counting. config_out
+  holds until the next accepted start.
+* A refused start sets STATUS done, error and the code in the same cycle.
+  It raises no layer_start, leaves config_out unchanged and clears the
+  residency record.
+
+While a layer runs, a start goes through the same checks. The BUSY check is
+last, so a start that fails an earlier check reports that check's code. A
+refusal while a layer runs sets done, error and the code while busy stays
+set. The running layer is not disturbed, and its own end overwrites done,
+error and the code.
+
+register_ready stays low while a start is checked, so no second start, abort
+or descriptor write can reach the sequencer before the outcome. The request
+after a start is accepted at the earliest 44 register cycles after the
+start.
+
+STATUS bit 0 (busy) is set while a start is checked or a layer runs.
+
+Layer end and abort
+===================
+
+A layer ends in the first core cycle in which layer_done has been seen
+(in that cycle or earlier in the layer) and front_idle is high. At the end
+of that cycle STATUS busy clears, done is set, and error and the code give
+the layer's result.
+
+A memory_error pulse or an abort (CONTROL bit 1) during a layer asserts
+layer_abort for one core cycle, the cycle after the error was seen. Only the
+first error of a layer does so, and its code (0x0A for memory_error, 0x0B
+for an abort) is the layer's result. When memory_error and an abort are seen
+in one cycle the code is 0x0A. layer_abort is not asserted when the error is
+seen in the layer's last cycle, but the code still applies. The layer then
+ends as above, after the back end's layer_done and front_idle.
+
+An abort with no layer running has no effect except clearing the residency
+record. memory_error outside a layer is ignored.
+
+Residency record
+================
+
+The record and its two RESIDENCY flags are set and cleared as follows. A
+resident start is checked against the record, and an input-resident start
+must also fit the banks in one block with H <= R.
+
+.. list-table:: Residency record
+   :header-rows: 1
+
+   * - Event
+     - Input flag
+     - Weights flag
+   * - layer ends with code 0
+     - one block and H <= R
+     - G <= S
+   * - layer ends with code 0x0A or 0x0B, or an error is seen in it
+     - cleared
+     - cleared
+   * - start refused, any code
+     - cleared
+     - cleared
+   * - abort written, with or without a layer
+     - cleared
+     - cleared
+   * - core reset, power-on or soft
+     - cleared
+     - cleared
+
+Counters
+========
+
+The thirteen counters of the specification are 32 bits wide and wrap. A
+counter increases in every core cycle in which a layer runs and its input is
+high. The counting window starts with the cycle in which layer_start is
+asserted and ends with the layer's last cycle, so CYCLES is the length of
+the layer including both. Counters hold their value outside the window.
+
+.. list-table:: Counter inputs
+   :header-rows: 1
+
+   * - n
+     - Input
+   * - 0
+     - every core cycle
+   * - 1 to 3
+     - lane_busy[0] to lane_busy[2]
+   * - 4, 5
+     - transform_busy[0], transform_busy[1]
+   * - 6
+     - tile_finished
+   * - 7 to 12
+     - stall_bank, stall_weight, stall_tile, stall_output, stall_row,
+       stall_limiter
+
+All counters are set to zero by an accepted start, by CONTROL bit 2 and by
+a core reset. A clear by CONTROL takes effect at the phase edge E1 after its
+write, and an increment due in the cycle before that edge is lost. A read
+returns the count held in the core cycle that ends at E2.
+
+Trace
+=====
+
+Trace capture writes a 64-bit record for each event into a RAM of 1,024
+records. A record is read as two registers.
+
+.. list-table:: Trace record
+   :header-rows: 1
+
+   * - Offset
+     - Bits
+     - Field
+   * - 0x2000 + 8 i
+     - 31:0
+     - timestamp, core cycles since the core reset ended
+   * - 0x2004 + 8 i
+     - 7:0
+     - event code
+   * - 0x2004 + 8 i
+     - 31:8
+     - event data
+
+.. list-table:: Event codes, in write order within one core cycle
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - Data
+     - Timestamp
+   * - 0x01
+     - layer start
+     - passes in 23:16, groups in 15:8, blocks (low 8 bits) in 7:0
+     - the cycle in which layer_start is asserted
+   * - 0x02
+     - layer done
+     - result code
+     - the cycle after the layer's last cycle
+   * - 0x03
+     - layer error in a running layer
+     - 0x0A or 0x0B
+     - the cycle after the error was seen
+   * - 0x03
+     - start refused
+     - error code 0x01 to 0x09
+     - the cycle in which STATUS first shows the refusal
+   * - 0x04
+     - pass start
+     - pass number within the layer, from 0
+     - the cycle of the pass_start pulse
+   * - 0x05
+     - tile finished
+     - tile number within the layer, from 0
+     - the cycle of the tile_finished pulse
+   * - 0x10 + c
+     - stall of cause c begins
+     - 0
+     - the first cycle with the stall input high
+   * - 0x18 + c
+     - stall of cause c ends
+     - 0
+     - the first cycle with the stall input low, or the cycle after the
+       layer's last cycle
+   * - 0x20
+     - DMA grant
+     - channel, 0 input, 1 weights, 2 output, 3 host
+     - the cycle of the grant
+
+The stall causes c are 0 bank, 1 weight, 2 tile, 3 output, 4 DMA (input
+row) and 5 limiter, in counter order. Events 0x04 to 0x20 are recorded only
+while a layer runs, so every stall begin inside a layer has its end record.
+The done timestamp of a layer minus its start timestamp equals its CYCLES
+count.
+
+Events reach the RAM through a FIFO of four entries. One entry holds all
+events of one core cycle. A cycle with events enters the FIFO when fewer
+than four entries are held. Otherwise all its events are dropped and
+TRACE_STATUS bits 31:16 increase by their number, saturating at 0xFFFF. The
+core never waits. The FIFO drains one record per core cycle.
+
+TRACE_STATUS bits 15:0 count records written and wrap at 2^16. Record n is
+written at index n mod 1,024, so the RAM keeps the last 1,024 records and the
+next record goes to index (bits 15:0) mod 1,024.
+
+A register read of the trace window reads the RAM in the core cycle after
+E1. When the drain would write the record being read in that cycle, the
+drain waits one cycle. The read then returns the record's previous content,
+and the new record is written in the next cycle.
+
+CONTROL bit 3 sets both TRACE_STATUS fields to zero and empties the FIFO. It
+leaves the RAM and the timestamp unchanged, and events of the cycle in which
+it takes effect are discarded. A core reset does the same and also restarts
+the timestamp.
+
+Resets
+======
+
+Each domain has its own reset, asserted asynchronously and released through
+a two-stage synchronizer clocked by the domain.
+
+.. list-table:: Domain resets
+   :header-rows: 1
+
+   * - Reset
+     - Clock of the synchronizer
+     - Asserted by
+   * - rst_divider_n
+     - core
+     - power-on
+   * - rst_register_n
+     - register
+     - power-on
+   * - rst_core_n
+     - core
+     - power-on, core soft reset hold
+   * - rst_sdram_n
+     - sdram
+     - power-on, SDRAM soft reset hold
+   * - rst_usb_n
+     - usb
+     - power-on, USB clock watchdog
+
+Both soft resets are sequenced in the register domain, so the register
+clock and the register block keep running through them. Each request is a
+CONTROL bit written as one. The register block holds the request until the
+reset controller reports the reset in STATUS, and a request made while the
+same reset is in progress is merged into it.
+
+.. list-table:: Soft reset sequence, in register cycles
+   :header-rows: 1
+
+   * - Step
+     - Core soft reset (CONTROL bit 8)
+     - SDRAM soft reset (CONTROL bit 9)
+   * - request seen, status bit set
+     - STATUS bit 3 set
+     - STATUS bit 4 set
+   * - quiesce request
+     - drain_request, through a two-stage synchronizer into the core
+       domain
+     - sdram_quiesce, through a two-stage synchronizer into the sdram
+       domain
+   * - wait
+     - drained, synchronized into the register domain
+     - sdram_quiet, synchronized into the register domain
+   * - hold
+     - rst_core_n asserted for 4 cycles, drain_request dropped
+     - rst_sdram_n asserted for 4 cycles, sdram_quiesce dropped
+   * - release
+     - rst_core_n released by its synchronizer within one cycle
+     - rst_sdram_n released by its synchronizer within one cycle
+   * - status bit cleared
+     - 2 cycles after the hold ends
+     - 2 cycles after the hold ends
+
+The domain is out of reset when its status bit clears, and a request in the
+first register cycle after that is served normally. A CONTROL start, abort
+or clear written while STATUS bit 3 is set can be lost. The wait has no time
+limit, because resetting the core side of the bridge with bursts in flight
+would leave stale FIFO entries.
+
+The USB clock watchdog uses a flop in the usb domain that toggles every
+fourth USB cycle, slower than the register clock samples it, so no change is
+lost to aliasing. It has its own power-on reset and keeps toggling while the
+usb domain is in reset. Its copy passes a two-stage synchronizer into the
+register domain, where a counter counts register cycles without a change.
+After 16 such cycles the usb reset is asserted asynchronously. The first
+change seen afterwards removes the assertion, and rst_usb_n is released by
+its synchronizer two USB edges later. With the clock stopped the reset is
+asserted between 16.75 and 19 register cycles after the last USB edge, and
+after a restart it is released within 10 register cycles.
+
+Verification
+============
+
+The unit testbench (tb/unit/control) drives the register bus, a fake back
+and front end, a fake bridge drain and a fake SDRAM controller around the
+control block, the reset controller and the clock divider. It is run by
+make control-test with the behavioral and the FPGA wrappers, with an
+identical stimulus, and the target fails unless both runs pass and their
+logs of core-domain events and register responses are identical. make
+control-faults plants one fault at a time in a copy of the RTL (or of the
+behavioral clock divider), reruns the test and fails unless every fault is
+caught by the check aimed at it.
+
+.. list-table:: Unit test coverage
+   :header-rows: 1
+
+   * - Area
+     - Checked
+   * - register access
+     - reset values, field masks, unlisted offsets, one response per
+       request on the third edge, register_ready low in reset
+   * - start checks
+     - every code alone, codes in table order, 160 random descriptors
+       against a reference of the checks and of layer_config_t, the start
+       latency, BUSY with a running layer, the next valid layer after a
+       refusal
+   * - residency
+     - set, match and mismatch, clearing by refusal, error, abort and reset
+   * - layer end
+     - memory_error in either core cycle of a register cycle, abort, end
+       delayed by front_idle
+   * - counters
+     - every counter against the driven inputs, no counting outside a
+       layer, the lane identity, clear in mid-layer at the phase edge
+   * - trace
+     - exact record sequence for sparse events, whole-cycle drops counted
+       exactly for dense events, the read and drain collision swept over
+       14 relative timings
+   * - resets
+     - each soft reset in mid-layer, core-side registers reading zero,
+       an access in the first register cycle after each reset, the USB
+       watchdog with the clock stopped and restarted

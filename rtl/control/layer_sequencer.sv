@@ -1,0 +1,410 @@
+module layer_sequencer
+  import npu_pkg::*;
+(
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // commands, one-cycle pulses already qualified by the register phase
+  input  logic          start_request,
+  input  logic          abort_request,
+  input  descriptor_t   shadow,
+
+  output logic          layer_start,
+  output logic          layer_abort,
+  output layer_config_t config_out,
+  input  logic          layer_done,
+  input  logic          front_idle,
+  input  logic          memory_error,
+
+  // status
+  output logic          checking,
+  output logic          launching,
+  output logic          running,
+  output logic          status_done,
+  output logic          status_error,
+  output logic [7:0]    status_code,
+  output logic          input_held,
+  output logic          weights_held,
+
+  // trace events, one-cycle pulses
+  output logic          event_launch,
+  output logic          event_end,
+  output logic [7:0]    event_end_code,
+  output logic          event_error,
+  output logic [7:0]    event_error_code,
+  output logic          event_refused,
+  output logic [7:0]    event_refused_code
+);
+
+  typedef enum logic [3:0] {
+    STEP_IDLE,
+    STEP_GROUPS,
+    STEP_SLOTS,
+    STEP_ROW_WORDS,
+    STEP_ROW_SLOTS,
+    STEP_BLOCKS,
+    STEP_PASSES,
+    STEP_CHECK,
+    STEP_DECIDE
+  } step_t;
+
+  step_t       step;
+  descriptor_t work;
+  logic [7:0]  result;
+
+  // shape of the work descriptor
+  logic        top, bottom, left, right;
+  logic [13:0] out_height, out_width;
+  logic [9:0]  tiles_x, tiles_y;
+  logic        single_block;
+  logic [11:0] block_input_width;
+  logic [10:0] block_input_quads;
+  logic [9:0]  in_pairs;
+  logic [5:0]  pair_words;
+
+  assign {right, left, bottom, top} = work.pad;
+  assign out_height = 14'(work.height) + 14'(top) + 14'(bottom) - 14'd2;
+  assign out_width  = 14'(work.width) + 14'(left) + 14'(right) - 14'd2;
+  assign tiles_x    = 10'((out_width + 14'd3) >> 2);
+  assign tiles_y    = 10'((out_height + 14'd3) >> 2);
+  assign single_block = work.block_width == 12'd0 || 14'(work.block_width) >= out_width;
+  assign in_pairs   = 10'((11'(work.in_channels) + 11'd1) >> 1);
+  assign pair_words = 6'((11'(in_pairs) + 11'd15) >> 4);
+
+  always_comb begin
+    block_input_width = work.width;
+    if (!single_block && 13'(work.block_width) + 13'd2 < 13'(work.width))
+      block_input_width = work.block_width + 12'd2;
+  end
+
+  assign block_input_quads = 11'((13'(block_input_width) + 13'd3) >> 2);
+
+  // derived values
+  logic [8:0]  groups;
+  logic [6:0]  slots;
+  logic [17:0] row_words;
+  logic [8:0]  row_slots;
+  logic [10:0] blocks;
+  logic [7:0]  passes;
+  logic [2:0]  multiply_bit;
+
+  // shared divider
+  logic        divide_start, divide_done;
+  logic [12:0] dividend, quotient;
+  logic [11:0] divisor;
+
+  control_divider divider (
+    .clk, .rst_n,
+    .start (divide_start), .dividend, .divisor,
+    .done (divide_done), .quotient
+  );
+
+  always_comb begin
+    dividend = '0;
+    divisor  = '0;
+    case (step)
+      STEP_GROUPS: begin
+        dividend = 13'(work.out_channels) + 13'd2;
+        divisor  = 12'd3;
+      end
+      STEP_SLOTS: begin
+        dividend = 13'd512;
+        divisor  = 12'(work.in_channels);
+      end
+      STEP_ROW_SLOTS: begin
+        dividend = 13'd2048;
+        divisor  = row_words[11:0];
+      end
+      STEP_BLOCKS: begin
+        dividend = 13'(out_width) + 13'(work.block_width) - 13'd1;
+        divisor  = work.block_width;
+      end
+      STEP_PASSES: begin
+        dividend = 13'(groups) + 13'(work.groups_per_pass) - 13'd1;
+        divisor  = 12'(work.groups_per_pass);
+      end
+      default: ;
+    endcase
+  end
+
+  // start checks in table order
+  logic       input_mismatch, weights_mismatch;
+  logic [7:0] check_code;
+
+  typedef struct packed {
+    logic [ADDRESS_BITS-1:0] in_base;
+    logic [ADDRESS_BITS-1:0] in_pitch;
+    logic [11:0]             width;
+    logic [11:0]             height;
+    logic [9:0]              in_channels;
+  } input_record_t;
+
+  typedef struct packed {
+    logic [ADDRESS_BITS-1:0] weight_base;
+    logic [ADDRESS_BITS-1:0] param_base;
+    logic [9:0]              in_channels;
+    logic [9:0]              out_channels;
+  } weights_record_t;
+
+  input_record_t   input_record, input_key;
+  weights_record_t weights_record, weights_key;
+  logic            input_fits;
+
+  assign input_key   = {work.in_base, work.in_pitch, work.width, work.height, work.in_channels};
+  assign weights_key = {work.weight_base, work.param_base, work.in_channels, work.out_channels};
+  assign input_fits  = blocks == 11'd1 && {5'd0, work.height} <= 17'(row_slots);
+
+  assign input_mismatch   = work.input_resident && !(input_held && input_record == input_key && input_fits);
+  assign weights_mismatch = work.weights_resident && !(weights_held && weights_record == weights_key);
+
+  always_comb begin
+    if (work.width == '0 || work.height == '0 || work.in_channels == '0 || work.out_channels == '0
+        || work.width > 12'd4092 || work.height > 12'd4092)
+      check_code = ERROR_SIZE;
+    else if (work.in_channels > 10'd512 || work.out_channels > 10'd512)
+      check_code = ERROR_CHANNELS;
+    else if (work.groups_per_pass == '0 || work.groups_per_pass > slots)
+      check_code = ERROR_GROUPS;
+    else if ($signed(out_height) < 14'sd1 || $signed(out_width) < 14'sd1)
+      check_code = ERROR_OUTPUT_EMPTY;
+    else if (work.block_width[1:0] != 2'd0)
+      check_code = ERROR_BLOCK;
+    else if (row_slots < 9'd6)
+      check_code = ERROR_STRIP;
+    else if (|{work.in_base[2:0], work.in_pitch[2:0], work.out_base[2:0],
+               work.weight_base[2:0], work.param_base[2:0]})
+      check_code = ERROR_ALIGNMENT;
+    else if (input_mismatch || weights_mismatch)
+      check_code = ERROR_RESIDENCY;
+    else if (running)
+      check_code = ERROR_BUSY;
+    else
+      check_code = ERROR_NONE;
+  end
+
+  // derivation steps
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      step         <= STEP_IDLE;
+      work         <= '0;
+      groups       <= '0;
+      slots        <= '0;
+      row_words    <= '0;
+      row_slots    <= '0;
+      blocks       <= '0;
+      passes       <= '0;
+      multiply_bit <= '0;
+      divide_start <= 1'b0;
+      result       <= ERROR_NONE;
+    end else begin
+      divide_start <= 1'b0;
+      case (step)
+        STEP_IDLE:
+          if (start_request) begin
+            work         <= shadow;
+            step         <= STEP_GROUPS;
+            divide_start <= 1'b1;
+          end
+
+        STEP_GROUPS:
+          if (divide_done) begin
+            groups       <= quotient[8:0];
+            step         <= STEP_SLOTS;
+            divide_start <= 1'b1;
+          end
+
+        STEP_SLOTS:
+          if (divide_done) begin
+            slots        <= quotient > 13'd64 ? 7'd64 : quotient[6:0];
+            row_words    <= '0;
+            multiply_bit <= '0;
+            step         <= STEP_ROW_WORDS;
+          end
+
+        // row_words = 4 ceil(WB / 4) Q, by shift and add over the bits of Q
+        STEP_ROW_WORDS: begin
+          if (pair_words[multiply_bit])
+            row_words <= row_words + (18'(block_input_quads) << (multiply_bit + 3'd2));
+          multiply_bit <= multiply_bit + 3'd1;
+          if (multiply_bit == 3'd5) begin
+            step         <= STEP_ROW_SLOTS;
+            divide_start <= 1'b1;
+          end
+        end
+
+        STEP_ROW_SLOTS:
+          if (divide_done) begin
+            if (row_words > 18'd2048)
+              row_slots <= '0;
+            else
+              row_slots <= quotient > 13'd256 ? 9'd256 : quotient[8:0];
+            step         <= STEP_BLOCKS;
+            divide_start <= 1'b1;
+          end
+
+        STEP_BLOCKS:
+          if (divide_done) begin
+            blocks       <= single_block ? 11'd1 : quotient[10:0];
+            step         <= STEP_PASSES;
+            divide_start <= 1'b1;
+          end
+
+        STEP_PASSES:
+          if (divide_done) begin
+            passes <= quotient[7:0];
+            step   <= STEP_CHECK;
+          end
+
+        // the code is registered to keep the checks off the launch fan-out
+        STEP_CHECK: begin
+          result <= check_code;
+          step   <= STEP_DECIDE;
+        end
+
+        default:
+          step <= STEP_IDLE;
+      endcase
+    end
+
+  assign checking = step != STEP_IDLE;
+
+  // layer run
+  logic       deciding, launch, done_seen, layer_end;
+  logic [7:0] error_pending, error_now_code, end_code;
+  logic       error_now;
+
+  assign deciding = step == STEP_DECIDE;
+  assign launch   = deciding && result == ERROR_NONE;
+  assign launching = launch;
+
+  assign error_now      = running && (memory_error || abort_request);
+  assign error_now_code = memory_error ? ERROR_MEMORY : ERROR_ABORTED;
+  assign layer_end      = running && (done_seen || layer_done) && front_idle;
+
+  always_comb begin
+    end_code = error_pending;
+    if (end_code == ERROR_NONE && error_now)
+      end_code = error_now_code;
+  end
+
+  layer_config_t next_config;
+
+  always_comb begin
+    next_config.desc            = work;
+    next_config.in_pairs        = in_pairs;
+    next_config.in_pixel_bytes  = 11'(work.in_channels) + 11'(work.in_channels[0]);
+    next_config.out_pixel_bytes = 11'(work.out_channels) + 11'(work.out_channels[0]);
+    next_config.out_width       = out_width[11:0];
+    next_config.out_height      = out_height[11:0];
+    next_config.tiles_x         = tiles_x;
+    next_config.tiles_y         = tiles_y;
+    next_config.block_tiles     = single_block ? tiles_x : work.block_width[11:2];
+    next_config.blocks          = blocks[9:0];
+    next_config.groups          = groups[7:0];
+    next_config.passes          = passes;
+    next_config.slots           = slots;
+    next_config.pair_words      = pair_words[4:0];
+    next_config.row_words       = row_words[11:0];
+    next_config.row_slots       = row_slots;
+    next_config.input_fits      = input_fits;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      running       <= 1'b0;
+      done_seen     <= 1'b0;
+      error_pending <= ERROR_NONE;
+      layer_start   <= 1'b0;
+      layer_abort   <= 1'b0;
+      config_out    <= '0;
+    end else begin
+      layer_start <= 1'b0;
+      layer_abort <= 1'b0;
+
+      if (launch) begin
+        running       <= 1'b1;
+        done_seen     <= 1'b0;
+        error_pending <= ERROR_NONE;
+        layer_start   <= 1'b1;
+        config_out    <= next_config;
+      end
+
+      if (running) begin
+        if (layer_done)
+          done_seen <= 1'b1;
+        if (error_now && error_pending == ERROR_NONE) begin
+          error_pending <= error_now_code;
+          layer_abort   <= !layer_end;
+        end
+        if (layer_end)
+          running <= 1'b0;
+      end
+    end
+
+  // status and residency record
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      status_done    <= 1'b0;
+      status_error   <= 1'b0;
+      status_code    <= ERROR_NONE;
+      input_held     <= 1'b0;
+      weights_held   <= 1'b0;
+      input_record   <= '0;
+      weights_record <= '0;
+    end else begin
+      if (start_request && step == STEP_IDLE) begin
+        status_done  <= 1'b0;
+        status_error <= 1'b0;
+        status_code  <= ERROR_NONE;
+      end
+
+      if (layer_end) begin
+        status_done  <= 1'b1;
+        status_error <= end_code != ERROR_NONE;
+        status_code  <= end_code;
+        if (end_code == ERROR_NONE) begin
+          input_held     <= config_out.input_fits;
+          weights_held   <= config_out.groups <= 8'(config_out.slots);
+          input_record   <= {config_out.desc.in_base, config_out.desc.in_pitch,
+                              config_out.desc.width, config_out.desc.height,
+                              config_out.desc.in_channels};
+          weights_record <= {config_out.desc.weight_base, config_out.desc.param_base,
+                              config_out.desc.in_channels, config_out.desc.out_channels};
+        end
+      end
+
+      // a refusal reports done at once, even while an earlier layer runs on
+      if (deciding && result != ERROR_NONE) begin
+        status_done  <= 1'b1;
+        status_error <= 1'b1;
+        status_code  <= result;
+      end
+
+      if ((deciding && result != ERROR_NONE) || error_now || abort_request
+          || (layer_end && end_code != ERROR_NONE)) begin
+        input_held   <= 1'b0;
+        weights_held <= 1'b0;
+      end
+    end
+
+  // trace events
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      event_launch       <= 1'b0;
+      event_end          <= 1'b0;
+      event_end_code     <= '0;
+      event_error        <= 1'b0;
+      event_error_code   <= '0;
+      event_refused      <= 1'b0;
+      event_refused_code <= '0;
+    end else begin
+      event_launch       <= launch;
+      event_end          <= layer_end;
+      event_end_code     <= end_code;
+      event_error        <= error_now && error_pending == ERROR_NONE;
+      event_error_code   <= error_now_code;
+      event_refused      <= deciding && result != ERROR_NONE;
+      event_refused_code <= result;
+    end
+
+endmodule
