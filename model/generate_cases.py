@@ -355,8 +355,10 @@ def resident_case(root):
 def refused_cases(root):
     cases = []
     plans = [
-        (0x01, "zero_size", descriptor(6, 6, 3, 2, 0xF, 1, 0x1100000), [
+        (0x01, "size", descriptor(6, 6, 3, 2, 0xF, 1, 0x1100000), [
             ("output channels zero", dict(out_channels=0)),
+            ("width 4,093", dict(width=4093)),
+            ("height 4,095", dict(height=4095)),
             ("width zero", dict(width=0)),
             ("input channels zero", dict(in_channels=0)),
             ("height zero and a misaligned base, the first check wins", dict(height=0, in_base=0x1100004)),

@@ -22,7 +22,7 @@ The two target layers are written into build/model/cases by `make model-target-c
 | limiter_max | 11 | 24362 | limiter at its largest setting, small values |
 | cin512_extreme | 11 | 1095969 | 512 input channels at the accumulator and convolution bounds, two passes through a single weight slot |
 | resident_sequence | 35 | 250750 | input and weights loaded, then reused together and one at a time, then mismatching resident starts refused |
-| refused_01_zero_size | 11 | 15832 | descriptors refused with code 0x01, then a valid layer |
+| refused_01_size | 11 | 18087 | descriptors refused with code 0x01, then a valid layer |
 | refused_02_channels | 11 | 29492 | descriptors refused with code 0x02, then a valid layer |
 | refused_03_groups | 11 | 25140 | descriptors refused with code 0x03, then a valid layer |
 | refused_04_output_empty | 11 | 13083 | descriptors refused with code 0x04, then a valid layer |
