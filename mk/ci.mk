@@ -8,6 +8,17 @@ lint:
 
 unit-test: front-test back-test memory-test host-test control-test
 
-test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack
+test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack faults
 
 full: test tb-test-behavioral tb-compare tb-icarus tb-target fpga-seeds
+
+# planted faults: each row of tests/faults.tsv in its own copy of the project
+.PHONY: faults fault-check-rtl fault-check-constraints
+
+faults:
+	$(PYTHON) flow/faults/run.py --work $(BUILD)/faults --jobs 3
+
+fault-check-rtl:
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs 4 --known none tests/cases/*/
+
+fault-check-constraints: fpga-pins-check
