@@ -681,6 +681,19 @@ A Gray-coded pointer crossing must arrive within one period of the faster
 clock of its pair, so the routed delay of each such path is checked against
 that bound in the place-and-route record.
 
+Pins and banks
+==============
+
+Every port uses LVCMOS33, so every bank in use has VCCIO at 3.3 V. The SDRAM
+and its forwarded clock take 57 plain user pins of banks 6 and 7 on the left
+edge, with the clock on the middle pin of the group. The 25 MHz oscillator
+enters on C2, the input of the upper left PLL. The USB FIFO takes 15 pins of
+bank 3 on the right edge, with its clock on H25 (PCLKT3_0). The board reset
+is on C23 in bank 2. The pin of every port is listed in the Pin plan, which
+flow/pin_plan.py writes from the Trellis package database together with
+the constraint file. The timing budget of the SDRAM pins is given in SDRAM
+interface timing.
+
 Unit ports
 ==========
 
