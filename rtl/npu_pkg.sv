@@ -1,16 +1,12 @@
 package npu_pkg;
 
   // sizes
-  localparam int MAX_CHANNELS     = 512;
-  localparam int MAX_SLOTS        = 64;
   localparam int BANK_COUNT       = 16;
-  localparam int BANK_WORDS       = 2048;
   localparam int TILE_WORD_BITS   = 576;
   localparam int WEIGHT_WORD_BITS = 648;
   localparam int LANE_COUNT       = 3;
   localparam int SUM_BITS         = 40;
   localparam int ADDRESS_BITS     = 26;
-  localparam int MAX_BURST_BEATS  = 32;
 
   // register map, byte offsets
   localparam logic [15:0] REG_ID             = 16'h0000;
@@ -31,7 +27,6 @@ package npu_pkg;
   localparam logic [15:0] REG_MODE           = 16'h0060;
   localparam logic [15:0] REG_BLOCK          = 16'h0064;
   localparam logic [15:0] REG_COUNTER_BASE   = 16'h0100;
-  localparam logic [15:0] REG_TRACE_BASE     = 16'h2000;
 
   localparam logic [31:0] DEVICE_ID          = 32'h4154_4E31;
   localparam logic [7:0]  LIMITER_RESET      = 8'h50;
@@ -60,7 +55,6 @@ package npu_pkg;
     COUNTER_STALL_DMA       = 4'd11,
     COUNTER_STALL_LIMITER   = 4'd12
   } counter_t;
-  localparam int COUNTER_COUNT = 13;
 
   // layer error codes
   typedef enum logic [7:0] {

@@ -99,7 +99,8 @@ module npu_subsystem
   logic [TILE_WORD_BITS-1:0] tile_read_data;
   logic                      tile_written, tile_consumed;
 
-  // taps, read by the testbench
+  // taps, read by the testbench through the hierarchy
+  /* verilator lint_off UNUSEDSIGNAL */
   logic                      tap_u_valid;
   logic [9:0]                tap_u_channel;
   logic [TILE_WORD_BITS-1:0] tap_u_even, tap_u_odd;
@@ -113,6 +114,7 @@ module npu_subsystem
   logic [LANE_COUNT-1:0][16*SUM_BITS-1:0] tap_s_value;
   logic [LANE_COUNT-1:0][16*32-1:0]       tap_q_value;
   logic [LANE_COUNT-1:0][16*8-1:0]        tap_o_value;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   host_interface host (
     .clk_usb, .rst_usb_n,
