@@ -12,6 +12,7 @@ back-lint:
 	verilator --lint-only -Wall tb/unit/back/lint.vlt $(BACK_RTL) $(BACK_MODELS) --top-module back_end
 
 $(BACK_SIM): $(BACK_RTL) $(BACK_MODELS) tb/unit/back/back_tb.sv
+	mkdir -p $(BACK_BUILD)
 	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module back_tb \
 	  -Mdir $(BACK_BUILD)/sim -o Vback_tb $(BACK_RTL) $(BACK_MODELS) tb/unit/back/back_tb.sv > $(BACK_BUILD)/verilator.log
 
