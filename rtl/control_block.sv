@@ -117,7 +117,7 @@ module control_block
   logic [63:0] trace_data;
   logic [15:0] records_written, events_dropped;
 
-  assign trace_window = read_address[15:13] == 3'b001 && read_address[1:0] == 2'd0;
+  assign trace_window = read_address[15:13] == REG_TRACE_BASE[15:13] && read_address[1:0] == 2'd0;
   assign trace_read   = read_pending && trace_window;
 
   trace_capture trace (

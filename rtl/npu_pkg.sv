@@ -27,6 +27,7 @@ package npu_pkg;
   localparam logic [15:0] REG_MODE           = 16'h0060;
   localparam logic [15:0] REG_BLOCK          = 16'h0064;
   localparam logic [15:0] REG_COUNTER_BASE   = 16'h0100;
+  localparam logic [15:0] REG_TRACE_BASE     = 16'h2000;
 
   localparam logic [31:0] DEVICE_ID          = 32'h4154_4E31;
   localparam logic [7:0]  LIMITER_RESET      = 8'h50;
