@@ -123,6 +123,63 @@ def report_crossings(folder, fmax):
     return failed
 
 
+def short_clock(net):
+    return net.replace("$glbnet$", "").split(".")[-1]
+
+
+def flop_delays(report):
+    # clock-to-output and setup of the logic flops, taken from the routed paths
+    clock_to_q, setup = [], []
+    for path in section(report, "critical_paths", "report.json"):
+        for segment in path["path"]:
+            if "TRELLIS_FF" not in segment["from"]["cell"]:
+                continue
+            if segment["type"] == "clk-to-q":
+                clock_to_q.append(segment["delay"])
+            elif segment["type"] == "setup":
+                setup.append(segment["delay"])
+    if not clock_to_q or not setup:
+        raise ReportError("report.json has no flop clock-to-output or setup delay")
+    return max(clock_to_q), max(setup)
+
+
+def report_gray(folder, report):
+    # Every gray pointer bit must go straight from its flop to the first
+    # synchronizer flop and arrive within one period of the faster clock.
+    periods = {clock: 1000.0 / float(entry["constraint"])
+               for clock, entry in section(report, "fmax", "report.json").items()}
+    connections = load_json(folder / "crossings.json")
+    clock_to_q, setup = flop_delays(report)
+    gray = [c for c in connections if "gray" in c["net"] or "gray" in c["sink"]]
+    if not gray:
+        raise ReportError("crossings.json lists no gray pointer connection")
+    failed = []
+    print(f"gray pointer paths (clock to output {clock_to_q:.2f} ns and setup {setup:.2f} ns added)")
+    print(f"{'sink flop':64} {'from':>12} {'to':>12} {'route':>6} {'path':>6} {'bound':>6}")
+    for connection in sorted(gray, key=lambda c: c["sink"]):
+        source_clock = connection["source_clock"]
+        sink_clock = connection["sink_clock"]
+        if source_clock not in periods or sink_clock not in periods:
+            raise ReportError(f"gray path to {connection['sink']} names an unknown clock")
+        bound = min(periods[source_clock], periods[sink_clock])
+        path = clock_to_q + connection["route_ns"] + setup
+        direct = connection["sink_type"] == "TRELLIS_FF" and "gray_meta" in connection["sink"]
+        if path > bound or not direct:
+            failed.append(connection["sink"])
+        print(f"{connection['sink'][:64]:64} {short_clock(source_clock):>12} "
+              f"{short_clock(sink_clock):>12} {connection['route_ns']:6.2f} {path:6.2f} {bound:6.2f}"
+              f"{'' if direct else '  through logic'}")
+    others = collections.defaultdict(list)
+    for connection in connections:
+        if connection not in gray:
+            others[(clock_name(connection["source_clock"]), clock_name(connection["sink_clock"]))].append(
+                connection["route_ns"])
+    print("other flop to flop connections between clocks (reset synchronizers, phase-qualified paths)")
+    for (source_clock, sink_clock), delays in sorted(others.items()):
+        print(f"{source_clock:28} {sink_clock:28} {len(delays):5d} connections, longest route {max(delays):6.2f} ns")
+    return [f"gray path to {sink}" for sink in failed]
+
+
 def unit_counts(netlist_path):
     netlist = load_json(netlist_path)
     modules = section(netlist, "modules", netlist_path)
@@ -258,6 +315,7 @@ def report_pnr(folder, synth):
     print(f"place and route {folder}")
     failed = report_timing(folder)
     failed += report_crossings(folder, load_json(folder / "report.json")["fmax"])
+    failed += report_gray(folder, load_json(folder / "report.json"))
     table = log_utilisation(folder / "pnr.log")
     print_device_table(table)
     check_fit(table)

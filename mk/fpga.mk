@@ -8,7 +8,7 @@ FPGA_MODELS  := tb/fpga_models/EHXPLLL.sv tb/fpga_models/ODDRX1F.sv tb/fpga_mode
 FPGA_DEVICE  := --85k --package CABGA554 --speed 7
 FPGA_SEEDS   ?= 1 2 3 4
 SEED         ?= 1
-FPGA_ROUTER  ?= router1
+FPGA_ROUTER  ?= router2
 TOP          ?= front_end
 FPGA_TIME     = /usr/bin/time -f %e -o
 
@@ -96,18 +96,23 @@ fpga-pack: $(FPGA_PACK)/pack.log
 	$(PYTHON) flow/report.py pack $(FPGA_PACK) --synth $(FPGA_SYNTH)
 
 # place and route, bitstream
-FPGA_PNR_OPTIONS := $(FPGA_DEVICE) --placer static --router $(FPGA_ROUTER) --seed $(SEED)
-FPGA_PNR_HASH    := $(call fpga_hash,$(FPGA_LPF),$(FPGA_SYNTH_HASH) $(FPGA_PNR_OPTIONS))
+FPGA_FLOORPLAN   := flow/floorplan.py
+FPGA_PNR_OPTIONS := $(FPGA_DEVICE) --placer static --router $(FPGA_ROUTER) --seed $(SEED) \
+                    --pre-place $(FPGA_FLOORPLAN) --pre-route flow/placement_dump.py \
+                    --post-route flow/crossings.py
+FPGA_PNR_HASH    := $(call fpga_hash,$(FPGA_LPF) $(FPGA_FLOORPLAN),$(FPGA_SYNTH_HASH) $(FPGA_PNR_OPTIONS))
 FPGA_PNR         := $(FPGA_BUILD)/pnr/seed$(SEED)-$(FPGA_PNR_HASH)
 
 $(FPGA_PNR)/npu.bit: $(FPGA_SYNTH)/netlist.json
 	rm -rf $(FPGA_PNR).partial
 	mkdir -p $(FPGA_PNR).partial
-	$(FPGA_TIME) $(FPGA_PNR).partial/seconds \
+	PLACEMENT_JSON=$(FPGA_PNR).partial/placed.json CROSSINGS_JSON=$(FPGA_PNR).partial/crossings.json \
+	  $(FPGA_TIME) $(FPGA_PNR).partial/seconds \
 	  nextpnr-ecp5 $(FPGA_PNR_OPTIONS) --json $< --lpf $(FPGA_LPF) \
 	  --report $(FPGA_PNR).partial/report.json --write $(FPGA_PNR).partial/routed.json \
 	  --textcfg $(FPGA_PNR).partial/npu.config -l $(FPGA_PNR).partial/pnr.log -q \
-	  || { $(PYTHON) flow/report.py pnr $(FPGA_PNR).partial --synth $(FPGA_SYNTH); exit 1; }
+	  || { $(PYTHON) flow/placement_png.py $(FPGA_PNR).partial/placed.json $(FPGA_PNR).partial/placement.png; \
+	       $(PYTHON) flow/report.py pnr $(FPGA_PNR).partial --synth $(FPGA_SYNTH); exit 1; }
 	ecppack --compress $(FPGA_PNR).partial/npu.config $(FPGA_PNR).partial/npu.bit
 	mv $(FPGA_PNR).partial $(FPGA_PNR)
 

@@ -66,8 +66,10 @@ module output_unit
   logic [15:0] scale;
   logic [5:0]  shift;
 
-  logic [6*SUM_BITS-1:0]  column_in, row_in;
+  logic [6*SUM_BITS-1:0]  column_in, column_held, row_in;
   logic [4*SUM_BITS-1:0]  column_out, row_out;
+  logic                   column_held_valid;
+  logic [2:0]             column_held_index;
   sum_t                   partial [24];
   sum_t                   transformed [16];
   logic                   space;
@@ -91,7 +93,14 @@ module output_unit
     end
   end
 
-  assign column_out = inverse_row(column_in);
+  // The column gather spans the whole lane, so it is registered before the
+  // adders and the column pass takes one more cycle.
+  always_ff @(posedge clk) begin
+    column_held       <= column_in;
+    column_held_index <= column;
+  end
+
+  assign column_out = inverse_row(column_held);
   assign row_out    = inverse_row(row_in);
 
   // sequencing
@@ -117,6 +126,7 @@ module output_unit
       scale       <= '0;
       shift       <= '0;
       tap_s_valid <= 1'b0;
+      column_held_valid <= 1'b0;
     end else if (layer_abort || layer_start) begin
       state       <= IDLE;
       hold_take   <= 1'b0;
@@ -124,9 +134,11 @@ module output_unit
       half        <= 1'b0;
       drain       <= 1'b0;
       tap_s_valid <= 1'b0;
+      column_held_valid <= 1'b0;
     end else begin
       hold_take   <= 1'b0;
       tap_s_valid <= 1'b0;
+      column_held_valid <= (state == COLUMNS) && (column != 3'd6);
       case (state)
         IDLE: begin
           if (hold_full && !hold_take && space) begin
@@ -149,10 +161,10 @@ module output_unit
         end
         COLUMNS: begin
           column <= column + 3'd1;
-          if (column == 3'd5) begin
-            hold_take <= 1'b1;
-            state     <= ROWS;
-            row       <= '0;
+          if (column == 3'd5) hold_take <= 1'b1;
+          if (column == 3'd6) begin
+            state <= ROWS;
+            row   <= '0;
           end
         end
         ROWS: begin
@@ -184,7 +196,7 @@ module output_unit
   // intermediate and final transform registers
   always_ff @(posedge clk) begin
     for (int j = 0; j < 6; j++) begin
-      if (state == COLUMNS && column == 3'(j)) begin
+      if (column_held_valid && column_held_index == 3'(j)) begin
         for (int i = 0; i < 4; i++) partial[6*i + j] <= column_out[i*SUM_BITS +: SUM_BITS];
       end
     end

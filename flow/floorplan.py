@@ -1,0 +1,130 @@
+# nextpnr --pre-place script for the full image
+import collections
+import re
+
+# device grid
+sites = collections.defaultdict(list)
+for bel in ctx.getBels():
+    kind = ctx.getBelType(bel)
+    if kind in ("MULT18X18D", "DP16KD", "TRELLIS_COMB"):
+        location = ctx.getBelLocation(bel)
+        sites[kind].append((location.y, location.x, location.z, str(bel)))
+
+multiplier_rows = sorted({y for y, _, _, _ in sites["MULT18X18D"]})
+ram_rows = sorted({y for y, _, _, _ in sites["DP16KD"]})
+left = min(x for _, x, _, _ in sites["TRELLIS_COMB"])
+right = max(x for _, x, _, _ in sites["TRELLIS_COMB"])
+print(f"floorplan: multiplier rows {multiplier_rows}, ram rows {ram_rows}, logic columns {left} to {right}")
+if len(multiplier_rows) != 3 or len(ram_rows) != 4:
+    raise RuntimeError("floorplan: expected three multiplier rows and four ram rows")
+if not multiplier_rows[0] < ram_rows[0] < multiplier_rows[1] < ram_rows[1] < multiplier_rows[2] < ram_rows[2]:
+    raise RuntimeError("floorplan: multiplier and ram rows are not interleaved")
+
+
+def row_sites(kind, y):
+    return [(x, name) for row, x, _, name in sorted(sites[kind]) if row == y]
+
+
+cells = {}
+for name, cell in ctx.cells:
+    cells[name] = cell
+hard_blocks = {name: cell.type for name, cell in cells.items() if cell.type in ("MULT18X18D", "DP16KD")}
+bound = set()
+
+
+def cell_named(pattern, kind):
+    found = [name for name, cell_type in hard_blocks.items() if cell_type == kind and re.fullmatch(pattern, name)]
+    if len(found) != 1:
+        raise RuntimeError(f"floorplan: {len(found)} {kind} cells match {pattern}")
+    return found[0]
+
+
+def bind(name, bel):
+    ctx.bindBel(bel, cells[name], STRENGTH_USER)
+    bound.add(name)
+
+
+class RamRow:
+    def __init__(self, y):
+        self.y = y
+        self.free = row_sites("DP16KD", y)
+
+    def take(self, name, target_x):
+        if not self.free:
+            raise RuntimeError(f"floorplan: ram row {self.y} is full")
+        site = min(self.free, key=lambda s: (abs(s[0] - target_x), s[0]))
+        self.free.remove(site)
+        bind(name, site[1])
+
+
+ram_row = {y: RamRow(y) for y in ram_rows}
+
+# Element k of every lane sits in the same column, so each tile word bit runs
+# straight down from the tile buffer to all three lanes. The output unit takes
+# the multiplier pair nearest the middle of the row, because its column pass
+# gathers the sums of all 36 elements.
+ELEMENTS = 36
+middle = (left + right) / 2
+element_x = []
+for lane in range(3):
+    row = row_sites("MULT18X18D", multiplier_rows[lane])
+    pair = min(range(0, len(row), 2), key=lambda i: abs((row[i][0] + row[i + 1][0]) / 2 - middle))
+    unit_sites = row[pair:pair + 2]
+    element_sites = row[:pair] + row[pair + 2:]
+    for element in range(ELEMENTS):
+        x, bel = element_sites[round(element * (len(element_sites) - 1) / (ELEMENTS - 1))]
+        bind(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.multiplier\.element\[{element}\]\..*", "MULT18X18D"), bel)
+        if lane == 0:
+            element_x.append(x)
+    for site, suffix in zip(unit_sites, ("A9", "B9")):
+        bind(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.scale_MULT18X18D_{suffix}", "MULT18X18D"), site[1])
+unit_x = unit_sites[0][0]
+
+# weight bank m beside elements 2m and 2m + 1 of its lane
+weight_row = {0: ram_row[ram_rows[0]], 1: ram_row[ram_rows[0]], 2: ram_row[ram_rows[2]]}
+for bank in range(18):
+    target = (element_x[2 * bank] + element_x[2 * bank + 1]) / 2
+    for lane in range(3):
+        weight_row[lane].take(
+            cell_named(rf"subsystem\.back\.buffer\.lane\[{lane}\]\.bank\[{bank}\]\.ram\..*", "DP16KD"), target)
+
+# parameters and output bank beside the output unit
+for lane in range(3):
+    for name in sorted(hard_blocks):
+        if name.startswith(f"subsystem.back.buffer.lane[{lane}].parameters."):
+            weight_row[lane].take(name, unit_x)
+    weight_row[lane].take(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.bank\..*", "DP16KD"), unit_x)
+
+# tile buffer slice s above the elements of its 36 bits
+for slice_index in range(16):
+    target = element_x[min(ELEMENTS - 1, (36 * slice_index + 18) // 16)]
+    for half in ("even", "odd"):
+        ram_row[ram_rows[1]].take(
+            cell_named(rf"subsystem\.front\.buffer\.g_slice\[{slice_index}\]\.{half}_ram\..*", "DP16KD"), target)
+
+# feature banks in the middle of the last row
+bank_names = sorted((name for name in hard_blocks if name.startswith("subsystem.front.banks.g_bank")),
+                    key=lambda n: [int(t) if t.isdigit() else t for t in re.split(r"(\d+)", n)])
+pitch = (right - left) / len(row_sites("DP16KD", ram_rows[3]))
+for index, name in enumerate(bank_names):
+    ram_row[ram_rows[3]].take(name, middle + (index - len(bank_names) / 2) * pitch)
+
+# Interface FIFO RAMs go to the row ends beside their pins and pull the
+# interface logic to the edges. Region constraints would do the same, but the
+# static placer spreads without them and its legaliser then takes far too long.
+for name in sorted(hard_blocks):
+    if name.startswith(("subsystem.memory.write_fifo.", "subsystem.memory.return_fifo.")):
+        ram_row[ram_rows[1]].take(name, left)
+    elif name.startswith("subsystem.host.result_fifo."):
+        ram_row[ram_rows[2]].take(name, right)
+
+# The trace RAMs go to the right end of the last row. They pull the control
+# block out of the band between the tile buffer and lane 2, which the first
+# bound placements left as the last congested area.
+for name in sorted(hard_blocks):
+    if name.startswith("subsystem.control.trace."):
+        ram_row[ram_rows[3]].take(name, right)
+
+print(f"floorplan: {len(bound)} multipliers and block rams bound")
+for y in ram_rows:
+    print(f"floorplan: ram row {y} has {len(ram_row[y].free)} free sites")
