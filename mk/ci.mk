@@ -18,7 +18,12 @@ full: test tb-test-behavioral tb-compare tb-icarus tb-target fpga-seeds
 faults:
 	$(PYTHON) flow/faults/run.py --work $(BUILD)/faults --jobs 3
 
+# a planted fault usually hangs a layer, so the cases get a short timeout
+FAULT_CASES := odd_5x7 cin37_cout7 groups_multi_pass column_blocks resident_sequence \
+               refused_03_groups limiter_min pad_top_left
+
 fault-check-rtl:
-	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs 4 --known none tests/cases/*/
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs 4 --timeout 90 --known none \
+	  $(addprefix tests/cases/,$(FAULT_CASES))
 
 fault-check-constraints: fpga-pins-check

@@ -26,7 +26,7 @@ def copy_project(destination):
 
 
 def plant(row, work):
-    copy = work / f"fault_{row['id']}"
+    copy = (work / f"fault_{row['id']}").resolve()
     copy_project(copy)
     path = copy / row["file"]
     lines = path.read_text().splitlines(keepends=True)
