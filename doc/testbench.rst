@@ -105,13 +105,12 @@ The pin checks start 1 us after the power-on reset of the subsystem is
 released, because the pins are undefined before the design leaves reset.
 
 The host pauses at random. At every edge, when no pause is running, a pause
-of RXF# and one of TXE# each start with probability 1/48 and last 2 to 17
-cycles. The shortest pause of two cycles is an assumed figure of the FIFO
-chip, whose buffers change state at USB packet boundaries; the
-specification's pin table does not bound it, and the device relies on it.
-The rate can be set with ``+usb_pause_rate`` (0 disables pauses) or the
-``pauses`` line, and the shortest pause with ``+usb_pause_minimum`` (1 gives
-one-cycle pauses).
+of RXF# and one of TXE# each start with probability 1/48 and last 1 to 16
+cycles. The specification's pin table does not bound the length of a pause,
+so the model uses the shortest one the chip can make, a single cycle, and the
+device must move every byte in order for any pattern of RXF# and TXE#. The
+rate can be set with ``+usb_pause_rate`` (0 disables pauses) or the
+``pauses`` line, and the shortest pause with ``+usb_pause_minimum``.
 
 The host encodes every byte after the command byte with the 0xA5 escape and
 decodes the device's answers the same way. A session start sends 0xA5 0x01 and

@@ -303,7 +303,7 @@ module memory_system
       done_valid <= '0;
       read_valid[head.channel] <= head_step && !head.write && !drain_request;
       done_valid[head.channel] <= head_done && !drain_request;
-      read_last  <= head_last;
+      read_last  <= head_step && head_last;
       done_error <= flushing;
     end
 

@@ -18,7 +18,7 @@ function automatic void script_fail(input string text);
 endfunction
 
 function automatic bit is_space(input byte c);
-  return c == " " || c == "\t" || c == "\n" || c == "\r";
+  return c == " " || c == "\t" || c == "\n" || c == 8'd13;
 endfunction
 
 // words of the current line, text after # dropped
@@ -328,27 +328,33 @@ task automatic run_line();
   for (int i = 0; i < 8; i++)
     words[i] = script_words[i];
   kind = words[0];
-  for (int i = 1; i < 8; i++)
-    parse_number(words[i], n[i], ok[i]);
+  // Icarus 13 drops the outputs of a task called with array elements
+  for (int i = 1; i < 8; i++) begin
+    longint value;
+    bit good;
+    parse_number(words[i], value, good);
+    n[i] = value;
+    ok[i] = good;
+  end
 
-  case (kind)
-    "memory": begin
+  // an if chain, because Icarus 13 mis-selects a case on a string
+    if (kind == "memory") begin
       if (count != 3 || !ok[2]) script_fail("usage: memory FILE ADDRESS");
       else line_memory(words[1], n[2]);
     end
-    "fill": begin
+    else if (kind == "fill") begin
       if (count != 4 || !ok[1] || !ok[2] || !ok[3]) script_fail("usage: fill ADDRESS BYTES VALUE");
       else line_fill(n[1], n[2], n[3][7:0]);
     end
-    "register": begin
+    else if (kind == "register") begin
       if (count != 3 || !ok[1] || !ok[2]) script_fail("usage: register OFFSET VALUE");
       else host_write(n[1][15:0], n[2][31:0]);
     end
-    "limiter": begin
+    else if (kind == "limiter") begin
       if (count != 2 || !ok[1]) script_fail("usage: limiter VALUE");
       else host_write(LIMITER_OFFSET, n[1][31:0]);
     end
-    "taps": begin
+    else if (kind == "taps") begin
       bit armed;
       if (count != 2) script_fail("usage: taps PREFIX");
       else begin
@@ -357,30 +363,30 @@ task automatic run_line();
           script_fail($sformatf("tap files %s_*.txt cannot be read", words[1]));
       end
     end
-    "start": begin
+    else if (kind == "start") begin
       if (count != 1) script_fail("usage: start");
       else host_write(CONTROL_OFFSET, 32'h1);
     end
-    "wait": begin
+    else if (kind == "wait") begin
       if (count != 2 || !ok[1]) script_fail("usage: wait CYCLES");
       else line_wait(n[1]);
     end
-    "status": begin
+    else if (kind == "status") begin
       if (count != 2 || !ok[1]) script_fail("usage: status CODE");
       else line_read(STATUS_OFFSET, {16'h0, n[1][7:0], 5'b0, n[1] != 0, 2'b0}, 32'h0000_FF04,
                      $sformatf("status %0d", n[1]));
     end
-    "counter": begin
+    else if (kind == "counter") begin
       if (count != 3 || !ok[1] || !ok[2]) script_fail("usage: counter INDEX VALUE");
       else line_read(16'h0100 + 16'(4 * n[1]), n[2][31:0], 32'hFFFF_FFFF, $sformatf("counter %0d", n[1]));
     end
-    "check": begin
+    else if (kind == "check") begin
       if (count != 5 || !ok[2] || !ok[3] || !ok[4]) script_fail("usage: check FILE ADDRESS PITCH PIXEL_BYTES");
       else line_check(words[1], n[2], n[3], n[4]);
     end
 
     // stress and status lines of the testbench
-    "session": begin
+    else if (kind == "session") begin
       bit started;
       if (count != 1) script_fail("usage: session");
       else begin
@@ -389,13 +395,13 @@ task automatic run_line();
           script_fail("session start failed");
       end
     end
-    "read": begin
+    else if (kind == "read") begin
       if ((count != 3 && count != 4) || !ok[1] || !ok[2] || (count == 4 && !ok[3]))
         script_fail("usage: read OFFSET VALUE [MASK]");
       else line_read(n[1][15:0], n[2][31:0], count == 4 ? n[3][31:0] : 32'hFFFF_FFFF,
                      $sformatf("read 0x%h", n[1][15:0]));
     end
-    "record": begin
+    else if (kind == "record") begin
       if (count != 3 || !ok[1]) script_fail("usage: record OFFSET NAME");
       else begin
         logic [31:0] value;
@@ -404,56 +410,55 @@ task automatic run_line();
         if (read_ok) $display("record %s %0d", words[2], value);
       end
     end
-    "until": begin
+    else if (kind == "until") begin
       if (count != 5 || !ok[1] || !ok[2] || !ok[3] || !ok[4])
         script_fail("usage: until OFFSET VALUE MASK CYCLES");
       else line_until(n[1][15:0], n[2][31:0], n[3][31:0], n[4]);
     end
-    "ready": begin
+    else if (kind == "ready") begin
       if (count != 2 || !ok[1]) script_fail("usage: ready CYCLES");
       else poll_ready(n[1]);
     end
-    "abort": begin
+    else if (kind == "abort") begin
       if (count != 1) script_fail("usage: abort");
       else host_write(CONTROL_OFFSET, 32'h2);
     end
-    "core_reset": begin
+    else if (kind == "core_reset") begin
       if (count != 1) script_fail("usage: core_reset");
       else host_write(CONTROL_OFFSET, 32'h100);
     end
-    "sdram_reset": begin
+    else if (kind == "sdram_reset") begin
       if (count != 1) script_fail("usage: sdram_reset");
       else host_write(CONTROL_OFFSET, 32'h200);
     end
-    "idle": begin
+    else if (kind == "idle") begin
       if (count != 2 || !ok[1]) script_fail("usage: idle CYCLES");
       else #(real'(n[1]) * CORE_PERIOD);
     end
-    "pause": begin
+    else if (kind == "pause") begin
       if (count != 2 || !ok[1]) script_fail("usage: pause CYCLES");
       else usb.long_pause(int'(n[1]));
     end
-    "unplug": begin
+    else if (kind == "unplug") begin
       if ((count != 2 && count != 3) || !ok[1] || (count == 3 && !ok[2]))
         script_fail("usage: unplug CYCLES [BYTES]");
       else usb.unplug(n[1], count == 3 ? n[2] : 0);
     end
-    "pauses": begin
+    else if (kind == "pauses") begin
       if (count != 2 || !ok[1]) script_fail("usage: pauses RATE");
       else usb.pause_rate = int'(n[1]);
     end
-    "chunk": begin
+    else if (kind == "chunk") begin
       if (count != 2 || !ok[1] || n[1] < 1 || n[1] > 512) script_fail("usage: chunk BEATS (1 to 512)");
       else chunk_beats = int'(n[1]);
     end
-    "host_status": begin
+    else if (kind == "host_status") begin
       if (count != 2) script_fail("usage: host_status 0|1|any");
       else if (words[1] == "any") host_status = -1;
       else if (ok[1] && n[1] <= 1) host_status = int'(n[1]);
       else script_fail("usage: host_status 0|1|any");
     end
-    default: script_fail($sformatf("unknown line kind '%s'", kind));
-  endcase
+    else script_fail($sformatf("unknown line kind '%s'", kind));
 endtask
 
 task automatic run_script(input string path);

@@ -438,8 +438,12 @@ module host_command_engine #(
           end
 
         STATE_RESPOND:
-          if (response_push & (response_left == 3'd1))
-            state <= stream_after_response ? STATE_READ_DATA : STATE_IDLE;
+          if (response_push & (response_left == 3'd1)) begin
+            if (stream_after_response)
+              state <= STATE_READ_DATA;
+            else
+              state <= STATE_IDLE;
+          end
 
         STATE_SESSION_DRAIN:
           if (~abort_needed & (~core_ready | (outstanding == 6'd0)))

@@ -138,7 +138,10 @@ module host_memory_channel
             read_pointer <= '0;
             done_seen    <= 1'b0;
             error_seen   <= 1'b0;
-            state        <= request.write ? STATE_SEND : STATE_RECEIVE;
+            if (request.write)
+              state <= STATE_SEND;
+            else
+              state <= STATE_RECEIVE;
           end
 
         STATE_SEND:

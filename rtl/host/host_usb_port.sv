@@ -136,69 +136,73 @@ module host_usb_port (
   always_ff @(posedge clk)
     if (receive_push) receive_entries[receive_tail] <= receive_push_data;
 
-  // transmit ring with a resend window
-  // Pointers count pin bytes as an entry index and a half, the half being
-  // the second byte of an escaped entry. Bytes from head to send are on
-  // their way to the chip, and send returns to head when one was refused.
+  // transmit ring
+  // A byte goes to the pins only while no earlier byte is still waiting for
+  // its TXE# sample. The result of an edge is known two clocks after the
+  // byte was chosen, so a byte after a refused one could otherwise be taken
+  // first whenever TXE# rises for a single clock.
   logic [8:0] transmit_entries [TRANSMIT_DEPTH];
   logic [3:0] transmit_tail;
-  logic [3:0] head_index, send_index;
-  logic       head_half, send_half;
-  logic [8:0] send_entry;
+  logic [3:0] head_index, next_index;
+  logic       head_half, next_half;
   logic       head_escape;
+  logic [8:0] next_entry;
   logic [7:0] send_byte;
   logic       send_available;
-  logic       present, confirm, refuse;
+  logic       present, confirm, refuse, retry_wait;
   logic       transmit_push;
 
-  assign send_entry     = transmit_entries[send_index[2:0]];
-  assign head_escape    = transmit_entries[head_index[2:0]][8];
-  assign send_byte      = (send_entry[8] & ~send_half) ? ESCAPE : send_entry[7:0];
-  assign send_available = send_index != transmit_tail;
-  assign transmit_ready = (transmit_tail - head_index) != 4'(TRANSMIT_DEPTH);
-  assign transmit_push  = transmit_valid & transmit_ready & ~session_start;
-
-  // A byte refused at one edge is followed by the byte already committed
-  // for the next edge. Order holds because TXE# stays high for at least two
-  // clocks once it rises (the chip pauses for ten or more between packets).
   assign confirm = write_strobe_seen & ~txe_n_q;
   assign refuse  = write_strobe_seen & txe_n_q;
+
+  // first byte the chip has not taken, this edge included
+  assign head_escape = transmit_entries[head_index[2:0]][8];
+
+  always_comb begin
+    next_index = head_index;
+    next_half  = head_half;
+    if (confirm) begin
+      if (head_escape & ~head_half) begin
+        next_half = 1'b1;
+      end else begin
+        next_half  = 1'b0;
+        next_index = head_index + 4'd1;
+      end
+    end
+  end
+
+  assign next_entry     = transmit_entries[next_index[2:0]];
+  assign send_byte      = (next_entry[8] & ~next_half) ? ESCAPE : next_entry[7:0];
+  assign send_available = next_index != transmit_tail;
+  assign transmit_ready = (transmit_tail - head_index) != 4'(TRANSMIT_DEPTH);
+  assign transmit_push  = transmit_valid & transmit_ready & ~session_start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       transmit_tail <= '0;
       head_index    <= '0;
       head_half     <= 1'b0;
-      send_index    <= '0;
-      send_half     <= 1'b0;
     end else begin
-      if (confirm) begin
-        if (head_escape & ~head_half) begin
-          head_half <= 1'b1;
-        end else begin
-          head_half  <= 1'b0;
-          head_index <= head_index + 4'd1;
-        end
-      end
+      head_index <= next_index;
+      head_half  <= next_half;
 
-      if (refuse) begin
-        send_index <= head_index;
-        send_half  <= head_half;
-      end else if (present) begin
-        if (send_entry[8] & ~send_half) begin
-          send_half <= 1'b1;
-        end else begin
-          send_half  <= 1'b0;
-          send_index <= send_index + 4'd1;
-        end
-      end
-
-      // a session start keeps an escape pair whole
+      // A session start keeps an escape pair whole. No byte is on its way
+      // then, because a read begins only after the last write was sampled.
       if (session_start)
-        transmit_tail <= send_index + {3'd0, send_half};
+        transmit_tail <= next_index + {3'd0, next_half};
       else if (transmit_push)
         transmit_tail <= transmit_tail + 4'd1;
     end
+
+  // Every second refused byte is offered again one clock later, so a
+  // periodic TXE# pause cannot meet every retry.
+  logic retry_late;
+
+  assign retry_wait = refuse & retry_late;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n)      retry_late <= 1'b0;
+    else if (refuse) retry_late <= ~retry_late;
 
   always_ff @(posedge clk)
     if (transmit_push) transmit_entries[transmit_tail[2:0]] <= {transmit_escape, transmit_data};
@@ -222,7 +226,7 @@ module host_usb_port (
 
     unique case (mode)
       MODE_IDLE: begin
-        if (send_available & ~txe_n_q & ~refuse & ~(receive_wanted & last_was_write)) begin
+        if (send_available & ~txe_n_q & ~write_strobe & ~(receive_wanted & last_was_write)) begin
           present       = 1'b1;
           wr_n_next     = 1'b0;
           drive_next    = 1'b1;
@@ -256,7 +260,7 @@ module host_usb_port (
 
       MODE_WRITE: begin
         leave_write = receive_wanted & (~send_available | txe_n_q | (burst_count == 6'(BURST_LIMIT)));
-        if (send_available & ~txe_n_q & ~refuse & ~leave_write) begin
+        if (send_available & ~write_strobe & ~retry_wait & ~leave_write) begin
           present       = 1'b1;
           wr_n_next     = 1'b0;
           drive_next    = 1'b1;

@@ -71,7 +71,7 @@ module usb_fifo_host #(
     drift_cycles = 40000;
     pause_rate = 48;
     pause_length = 16;
-    pause_minimum = 2;
+    pause_minimum = 1;
     timeout_ns = 2_000_000;
     seed = 1;
     void'($value$plusargs("usb_seed=%d", seed));

@@ -96,8 +96,8 @@ module host_interface_tb;
     $display("  engine %0d, bytes left %0d, beats to issue %0d, bursts out %0d, credits %0d, failed %0d",
              dut.engine.state, dut.engine.transfer_left, dut.engine.issue_left, dut.engine.outstanding,
              dut.engine.credits, dut.engine.memory_failed);
-    $display("  port mode %0d, received %0d, ring %0d/%0d/%0d, channel %0d, register master %0d",
-             dut.port.mode, dut.port.receive_count, dut.port.head_index, dut.port.send_index,
+    $display("  port mode %0d, received %0d, ring head %0d.%0d tail %0d, channel %0d, register master %0d",
+             dut.port.mode, dut.port.receive_count, dut.port.head_index, dut.port.head_half,
              dut.port.transmit_tail, dut.memory_channel.state, dut.register_master.state);
   endtask
 
@@ -108,10 +108,11 @@ module host_interface_tb;
 
   // events that the checks above depend on, counted so a run shows it met them
   int refused_bytes, direction_switches, orphans_dropped, drains_waited;
+  bit directed_pauses;
   int beats_while_stopped, beats_dropped, register_answers_dropped;
 
   always @(posedge clk_usb) begin
-    if (dut.port.refuse) refused_bytes++;
+    if (dut.port.write_strobe_seen && dut.port.txe_n_q && !directed_pauses) refused_bytes++;
     if (dut.port.leave_write) direction_switches++;
     if (dut.response_pop_valid && dut.engine.orphans != 0) orphans_dropped++;
     if (dut.engine.session_start && dut.engine.outstanding_next != 0) drains_waited++;
@@ -628,6 +629,43 @@ module host_interface_tb;
     expect_idle_after(20000, "session start after a register read");
     completed += slave.accepted - accepted;
     register_check(16'h0004, 32'h3322_11A5);
+
+    // a session start at every phase of an answer half made of escape pairs;
+    // what comes before the session answer must continue the cut answer in order
+    address = 32'h0058_0000;
+    make_payload(64, 50);
+    memory_write(address, 64);
+    for (int phase = 0; phase < 24; phase++) begin
+      int position;
+      send_memory_header(8'h04, address, 64);
+      expect_token(8'h84, "memory read answer");
+      for (position = 0; position < 40; position++) begin
+        receive_token(token);
+        if (token != int'(reference_byte(address + position)))
+          fail($sformatf("memory read byte %0d is %0d before a session start", position, token));
+      end
+      wait_usb(phase);
+      chip.txe_single = chip.edge_count + 2 + phase % 5;
+      send_raw(8'hA5);
+      send_raw(8'h01);
+      forever begin
+        receive_token(token);
+        if (token == TOKEN_SESSION) break;
+        if (token == TOKEN_TIMEOUT) begin
+          fail($sformatf("session start at phase %0d: no answer", phase));
+          break;
+        end
+        if (position < 8 * 64 && token == int'(reference_byte(address + position))) begin
+          position++;
+        end else begin
+          fail($sformatf("session start at phase %0d: byte %0d of the cut answer is %0d, expected %0d",
+                         phase, position, token, reference_byte(address + position)));
+          break;
+        end
+      end
+      expect_idle_after(20000, "session start at a phase of an answer");
+    end
+    register_check(16'h0004, 32'h3322_11A5);
     status_check("after session starts in answers");
   endtask
 
@@ -691,6 +729,94 @@ module host_interface_tb;
     expect_memory_read(address, 100, 1, 1'b0);
     memory_read(address, 100);
     status_check("after burst errors");
+  endtask
+
+  // TXE# and RXF# pauses of one edge at every phase of the byte stream: at
+  // each offset from the start of a command, then every period-th edge
+  task automatic test_short_pauses();
+    int address, saved_txe_percent, saved_rxf_percent, saved_minimum;
+    saved_txe_percent = chip.txe_pause_percent;
+    saved_rxf_percent = chip.rxf_pause_percent;
+    chip.txe_pause_percent = 0;
+    chip.rxf_pause_percent = 0;
+    saved_minimum = chip.txe_pause_minimum;
+    chip.txe_pause_minimum = 1;
+    directed_pauses = 1'b1;
+    address = 32'h0090_0000;
+    write_register(16'h0004, 32'hA5A5_00A5);
+    make_payload(4, 30);
+    memory_write(address, 4);
+
+    for (int offset = 0; offset < 120; offset++) begin
+      chip.txe_single = chip.edge_count + offset;
+      register_check(16'h0004, 32'hA5A5_00A5);
+      chip.txe_single = chip.edge_count + offset;
+      memory_read(address, 4);
+      chip.rxf_single = chip.edge_count + offset;
+      write_register(16'h0004, 32'hA5A5_00A5);
+      chip.rxf_single = chip.edge_count + offset;
+      make_changed_payload(address, 4);
+      memory_write(address, 4);
+    end
+    chip.txe_single = -1;
+    chip.rxf_single = -1;
+
+    for (int period = 2; period <= 7; period++)
+      for (int phase = 0; phase < period; phase++) begin
+        chip.txe_period = period;
+        chip.txe_phase  = phase;
+        chip.rxf_period = 0;
+        make_changed_payload(address, 20);
+        memory_write(address, 20);
+        memory_read(address, 20);
+        register_check(16'h0004, 32'hA5A5_00A5);
+        chip.txe_period = 0;
+        chip.rxf_period = period;
+        chip.rxf_phase  = phase;
+        make_changed_payload(address, 20);
+        memory_write(address, 20);
+        memory_read(address, 20);
+        write_register(16'h0004, 32'hA5A5_00A5);
+        chip.txe_period = period;
+        chip.txe_phase  = (phase + 1) % period;
+        make_changed_payload(address, 20);
+        memory_write(address, 20);
+        memory_read(address, 20);
+      end
+    chip.txe_period = 0;
+    chip.rxf_period = 0;
+
+    // a period-2 pause whose phase flips once in an answer, after which
+    // retries two clocks apart would all land on the paused phase
+    make_changed_payload(address, 64);
+    memory_write(address, 64);
+    chip.txe_period = 2;
+    chip.txe_phase  = 0;
+    fork
+      begin
+        wait_usb(300);
+        chip.txe_phase = 1;
+      end
+    join_none
+    memory_read(address, 64);
+    chip.txe_period = 0;
+
+    // random pauses from one edge up, with a full chip buffer now and then
+    chip.txe_pause_percent = 20;
+    chip.rxf_pause_percent = 20;
+    chip.drain_percent = 30;
+    make_payload(512, 30);
+    memory_write(address, 512);
+    memory_read(address, 512);
+    chip.drain_percent = 80;
+    chip.txe_pause_percent = saved_txe_percent;
+    chip.rxf_pause_percent = saved_rxf_percent;
+    chip.txe_pause_minimum = saved_minimum;
+    directed_pauses = 1'b0;
+    write_register(16'h0004, 32'h3322_11A5);
+    status_check("after one-edge pauses");
+    $display("one-edge pauses: %0d bytes refused, %0d reads missed", chip.short_txe_refusals,
+             chip.short_rxf_misses);
   endtask
 
   // the cable is pulled at every step of one access
@@ -817,6 +943,8 @@ module host_interface_tb;
     test_session_in_flight();
     $display("%t burst errors", $realtime);
     test_memory_errors();
+    $display("%t one-edge pauses", $realtime);
+    test_short_pauses();
     $display("%t disconnects", $realtime);
     test_disconnect(0, 80, 1);
     test_disconnect(1, 80, 1);
@@ -836,7 +964,8 @@ module host_interface_tb;
     $display("beats with the usb clock stopped %0d, read beats dropped %0d, register answers dropped %0d",
              beats_while_stopped, beats_dropped, register_answers_dropped);
     if (refused_bytes == 0 || direction_switches == 0 || orphans_dropped == 0 || drains_waited == 0 ||
-        beats_while_stopped == 0 || beats_dropped == 0 || register_answers_dropped == 0)
+        beats_while_stopped == 0 || beats_dropped == 0 || register_answers_dropped == 0 ||
+        chip.short_txe_refusals == 0 || chip.short_rxf_misses == 0)
       fail("a hazard the checks rely on never occurred");
     if (failures + seed_errors == 0) $display("PASS");
     else $display("FAIL");

@@ -22,12 +22,22 @@ module usb_fifo_chip (
   int rxf_pause_percent = 2;
   int drain_percent     = 80;
   bit host_reading      = 1'b1;
+  int txe_pause_minimum = 1;
+
+  // single-edge pauses on demand: every period-th edge from phase, or one edge
+  int     txe_period = 0, txe_phase = 0, rxf_period = 0, rxf_phase = 0;
+  longint txe_single = -1, rxf_single = -1;
+  longint edge_count = 0;
+
+  // single-edge pauses that met a strobe
+  int short_txe_refusals, short_rxf_misses;
 
   int errors;
   int bytes_in, bytes_out;
 
   int         txe_pause_left, rxf_pause_left, txe_high_edges;
   logic       oe_n_last;
+  logic [1:0] txe_history, rxf_history, refused_history, missed_history;
   logic [7:0] head_byte, noise;
 
   initial begin
@@ -36,7 +46,16 @@ module usb_fifo_chip (
     oe_n_last = 1'b1;
     head_byte = 8'h00;
     noise     = 8'h00;
+    void'($value$plusargs("txe_pause_minimum=%d", txe_pause_minimum));
+    txe_history     = 2'b11;
+    rxf_history     = 2'b11;
+    refused_history = 2'b00;
+    missed_history  = 2'b00;
   end
+
+  function automatic bit pulse(longint count, int period, int phase, longint single);
+    return count == single || (period > 0 && int'(count % longint'(period)) == phase);
+  endfunction
 
   // D carries the chip byte while OE# is low, otherwise the device byte or noise
   assign data_to_device = !oe_n ? head_byte : (data_oe == 8'hFF ? data_from_device : noise);
@@ -53,6 +72,8 @@ module usb_fifo_chip (
   endtask
 
   always @(posedge clk) begin
+    edge_count++;
+
     // pins as they stand at this edge
     if (data_oe != 8'h00 && !oe_n) protocol_error("device drives D while OE# is low");
     if (data_oe != 8'h00 && data_oe != 8'hFF) protocol_error("device drives part of D");
@@ -74,19 +95,28 @@ module usb_fifo_chip (
     end
     oe_n_last = oe_n;
 
+    // a strobe met a pause of one edge, judged one edge later
+    if (refused_history[0] && !txe_n && !txe_history[1]) short_txe_refusals++;
+    if (missed_history[0] && !rxf_n && !rxf_history[1]) short_rxf_misses++;
+    refused_history = {refused_history[0], !wr_n && txe_n};
+    missed_history  = {missed_history[0], !rd_n && rxf_n};
+    txe_history     = {txe_history[0], txe_n};
+    rxf_history     = {rxf_history[0], rxf_n};
+
     if (host_reading && to_host.size() != 0 && $urandom_range(99) < drain_percent)
       received.push_back(to_host.pop_front());
 
-    // TXE# pauses last at least two edges, as between packets of the real chip
+    // TXE# stays high for txe_pause_minimum edges once it rises
     if (txe_pause_left > 0) txe_pause_left--;
     else if ($urandom_range(999) < 10 * txe_pause_percent) txe_pause_left = 1 + $urandom_range(8);
     if (txe_n) txe_high_edges++;
     else       txe_high_edges = 0;
-    txe_n <= (to_host.size() >= tx_capacity) || txe_pause_left > 0 || (txe_n && txe_high_edges < 2);
+    txe_n <= (to_host.size() >= tx_capacity) || txe_pause_left > 0 || (txe_n && txe_high_edges < txe_pause_minimum)
+             || pulse(edge_count + 1, txe_period, txe_phase, txe_single);
 
     if (rxf_pause_left > 0) rxf_pause_left--;
     else if ($urandom_range(999) < 10 * rxf_pause_percent) rxf_pause_left = 1 + $urandom_range(5);
-    rxf_n     <= to_device.size() == 0 || rxf_pause_left > 0;
+    rxf_n     <= to_device.size() == 0 || rxf_pause_left > 0 || pulse(edge_count + 1, rxf_period, rxf_phase, rxf_single);
     head_byte <= to_device.size() != 0 ? to_device[0] : 8'($urandom);
     noise     <= 8'($urandom);
   end
