@@ -10,7 +10,7 @@ unit-test: front-test back-test memory-test host-test control-test
 
 test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack faults
 
-full: test tb-test-behavioral tb-compare tb-icarus tb-target fpga-seeds
+full: test model-target-cases tb-test-behavioral tb-compare tb-icarus tb-target coverage netlist-smoke fpga-seeds
 
 # planted faults: each row of tests/faults.tsv in its own copy of the project
 .PHONY: faults fault-check-rtl fault-check-constraints
