@@ -449,3 +449,27 @@ must fail the run with the message given.
      - extra event
    * - wrong channel on a U event
      - tap mismatch on the channel field
+
+Coverage and netlist runs
+=========================
+
+``make coverage`` builds the testbench with line coverage of the RTL alone,
+runs every short and stress case with its own coverage file, merges them and
+fails when the line coverage of rtl/ is below 90 %, or when a coverage file
+is missing or cannot be read. The wrappers and the FPGA top are reported
+apart. At commit adab795 the 34 cases covered 2,644 of the 2,697 lines of
+rtl/ (98.0 %). Most of the lines missed are a trace clear, the RESIDENCY and
+TRACE_STATUS reads, a second SDRAM soft reset during initialization and the
+abort paths of a host command cut by a core soft reset.
+
+``make netlist-smoke`` converts the synthesized image into a Verilog netlist,
+builds it into the testbench with the ECP5 cell models installed with Yosys
+(read from the installation at build time) and the models of tb/fpga_models
+and tb/netlist, and runs odd_5x7 without its taps, which synthesis removes.
+The output bytes, the status and the counters are checked through the pins.
+The netlist build takes about 7 minutes with Verilator at -O1.
+
+The four-state run, ``make tb-icarus``, runs tb/smoke in Icarus Verilog and
+fails on any unknown or floating level on a subsystem control output after
+reset. Icarus keeps a 2^18-word window of SDRAM storage, so only cases whose
+images fall in separate windows can run there.
