@@ -1,11 +1,13 @@
 Target layers at full length in Verilator
 =========================================
 
-Both target layers ran through the top-level testbench at commit 3cd0d54 with
-the FPGA wrapper set (``make model-target-cases tb-target`` in a clean
-worktree). The images were loaded and the output read back through the
-SDRAM model's backdoor, and every tap stream and every output byte matched
-the model. The counters were read over the register bus after done.
+Both target layers ran through the top-level testbench with the FPGA wrapper
+set (``make model-target-cases tb-target`` in a clean worktree), first at
+commit 3cd0d54 and again at d891ef4, after the output unit gained its column
+register and the USB port its new write rule. The figures below are those of
+d891ef4. At 3cd0d54 the layers took 345,923, 28,072 and 9,651 cycles. The
+images were loaded and the output read back through the SDRAM model's
+backdoor, and every tap stream and every output byte matched the model. The counters were read over the register bus after done.
 
 Results
 -------
@@ -19,19 +21,19 @@ Results
      - Multiplier busy
      - Result
    * - 56x56, 64 to 64, limiter 5.0
-     - 345,923
+     - 345,930
      - 380,000
      - 77.4 %
      - met, 9.0 % margin
    * - 28x28, 64 to 8, loading run
-     - 28,072
+     - 28,067
      - none
      - 29.8 %
      - not a target
    * - 28x28, 64 to 8, input and weights resident
-     - 9,651
+     - 9,652
      - 80 % busy (10,453 cycles)
-     - 86.7 %
+     - 86.6 %
      - met
 
 Multiplier busy is 36 times the sum of the three lane busy counters, divided
@@ -53,10 +55,10 @@ by 108 times CYCLES.
      - 784
      - 49
    * - STALL_BANK
-     - 17,715
+     - 17,925
      - 0
    * - STALL_WEIGHT
-     - 69,771
+     - 69,777
      - 0
    * - STALL_TILE
      - 0
@@ -65,24 +67,24 @@ by 108 times CYCLES.
      - 0
      - 0
    * - STALL_DMA
-     - 3,686
+     - 3,685
      - 0
    * - STALL_LIMITER
-     - 177,726
+     - 177,755
      - 0
 
 Cause and margin
 ----------------
 
-The 56x56 layer spends 69,771 cycles waiting for weight slots against
+The 56x56 layer spends 69,777 cycles waiting for weight slots against
 47,693 in the budget of the specification. The input DMA has priority over
 the weight DMA at the bridge and fills the free row slots of the next pass
 first, so at each pass change the weights of the new pass wait behind up to
-a ring of input rows. The layer still ends 34,077 cycles inside its limit.
+a ring of input rows. The layer still ends 34,070 cycles inside its limit.
 Bounding the input DMA to one tile row ahead would recover most of the
 difference; it was not tried.
 
-The resident 28x28 layer has 168 cycles of start-up and drain and 75 cycles
+The resident 28x28 layer has 169 cycles of start-up and drain and 75 cycles
 of tile stall at its first tile, against a budget of 1,045.
 
 Not checked here: the layers ran with the backdoor load, so host traffic was
