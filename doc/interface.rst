@@ -124,8 +124,9 @@ Registers
      - returns the record as it was before a drain write in the same cycle;
        the drain waits one cycle when both address the same record
    * - any register read or write
-     - completes within 16 register cycles, whatever the USB side and the
-       core do
+     - answered three register cycles after it is accepted; it waits at
+       most 44 register cycles to be accepted, while a start is checked,
+       whatever the USB side and the core do
 
 Two host register writes are never concurrent, because the host bridge runs
 one command at a time.
