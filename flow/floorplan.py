@@ -60,15 +60,21 @@ class RamRow:
 ram_row = {y: RamRow(y) for y in ram_rows}
 
 # Element k of every lane sits in the same column, so each tile word bit runs
-# straight down from the tile buffer to all three lanes. The output unit takes
-# the multiplier pair nearest the middle of the row, because its column pass
-# gathers the sums of all 36 elements.
+# straight down from the tile buffer to all three lanes. The output unit of
+# lane 2 takes the multiplier pair nearest the middle of the row, because its
+# column pass gathers the sums of all 36 elements. Lanes 0 and 1 share the ram
+# row between them, so their output units take pairs a sixth of the row either
+# side of the middle. With both in the middle their parameter and output banks
+# meet in that row, and the router never clears the spot where the two units
+# gather.
 ELEMENTS = 36
 middle = (left + right) / 2
+unit_target = {0: middle - (right - left) / 6, 1: middle + (right - left) / 6, 2: middle}
 element_x = []
+unit_x = {}
 for lane in range(3):
     row = row_sites("MULT18X18D", multiplier_rows[lane])
-    pair = min(range(0, len(row), 2), key=lambda i: abs((row[i][0] + row[i + 1][0]) / 2 - middle))
+    pair = min(range(0, len(row), 2), key=lambda i: abs((row[i][0] + row[i + 1][0]) / 2 - unit_target[lane]))
     unit_sites = row[pair:pair + 2]
     element_sites = row[:pair] + row[pair + 2:]
     for element in range(ELEMENTS):
@@ -78,7 +84,7 @@ for lane in range(3):
             element_x.append(x)
     for site, suffix in zip(unit_sites, ("A9", "B9")):
         bind(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.scale_MULT18X18D_{suffix}", "MULT18X18D"), site[1])
-unit_x = unit_sites[0][0]
+    unit_x[lane] = unit_sites[0][0]
 
 # weight bank m beside elements 2m and 2m + 1 of its lane
 weight_row = {0: ram_row[ram_rows[0]], 1: ram_row[ram_rows[0]], 2: ram_row[ram_rows[2]]}
@@ -92,8 +98,8 @@ for bank in range(18):
 for lane in range(3):
     for name in sorted(hard_blocks):
         if name.startswith(f"subsystem.back.buffer.lane[{lane}].parameters."):
-            weight_row[lane].take(name, unit_x)
-    weight_row[lane].take(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.bank\..*", "DP16KD"), unit_x)
+            weight_row[lane].take(name, unit_x[lane])
+    weight_row[lane].take(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.bank\..*", "DP16KD"), unit_x[lane])
 
 # tile buffer slice s above the elements of its 36 bits
 for slice_index in range(16):
@@ -128,3 +134,21 @@ for name in sorted(hard_blocks):
 print(f"floorplan: {len(bound)} multipliers and block rams bound")
 for y in ram_rows:
     print(f"floorplan: ram row {y} has {len(ram_row[y].free)} free sites")
+
+# The reset synchronizers of the SDRAM clock otherwise settle beside the reset
+# control in the middle of the die, and their outputs then cross it within one
+# 10 ns SDRAM cycle. A region beside the SDRAM logic holds every flop that the
+# netlist names under the reset control and that runs on the SDRAM clock.
+sdram_box = (left, ram_rows[1] - 8, left + 14, ram_rows[1] + 8)
+ctx.createRectangularRegion("sdram_resets", *sdram_box)
+held = 0
+for name, cell in cells.items():
+    if cell.type != "TRELLIS_FF" or not name.startswith("subsystem.resets."):
+        continue
+    clock = cell.ports["CLK"].net if "CLK" in cell.ports else None
+    if clock is not None and clock.name.endswith("clk_sdram"):
+        ctx.constrainCellToRegion(name, "sdram_resets")
+        held += 1
+if held == 0:
+    raise RuntimeError("floorplan: no reset flop of the sdram clock found")
+print(f"floorplan: {held} sdram reset flops held in columns {sdram_box[0]} to {sdram_box[2]}, rows {sdram_box[1]} to {sdram_box[3]}")
