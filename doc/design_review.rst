@@ -102,7 +102,8 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - Nearest-row placement can put 53 RAMs in a row of 52.
      - minor
      - Each RAM row is assigned in the floorplan.
-     - runs/003-bound-hard-blocks binds every RAM to a row
+     - runs/003-bound-hard-blocks binds every RAM to a row;
+       runs/010-output-units-apart routes with it
      - covered
    * - M4
      - Pixel-major output writes are runs of up to 18 bytes, not 64-byte
@@ -127,8 +128,9 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - An 800 MHz VCO sits at the top of its range.
      - minor
      - 600 MHz VCO with dividers 6, 12 and 24.
-     - fpga-clock-test; the image has not yet routed
-     - open
+     - fpga-clock-test; the routed image of runs/012-sdram-reset-region
+       meets the 25 MHz register clock
+     - covered
    * - M8
      - A forwarded SDRAM clock that is not inverted fails the hold time.
      - minor
