@@ -19,19 +19,19 @@ all cross the middle of the die, where the overuse peaks (y 24 to 48). The
 host bridge lands at the left edge, 120 columns from its USB pins, which
 explains the 54.9 MHz USB estimate.
 
-========================  ===============================  =====
-unit                      sites after placement            rows
-========================  ===============================  =====
-lane 0 multipliers        25 in row 10, 11 in row 34
-lane 1 multipliers        19 in row 34, 17 in row 58
-lane 2 multipliers        13 in row 10, 22 in row 34, 1 in 58
-output unit multipliers   all 6 in row 58
-weight RAMs, lane 0       12 / 6 / 2 in rows 22 / 46 / 70
-weight RAMs, lane 1       3 / 3 / 14 in rows 22 / 46 / 70
-weight RAMs, lane 2       15 / 3 / 2 in rows 22 / 46 / 70
-tile buffer RAMs          14 / 13 / 5 in rows 22 / 46 / 70
-feature bank RAMs         1 / 27 / 4 in rows 22 / 46 / 70
-========================  ===============================  =====
+=======================  ===================================  ====
+unit                     sites after placement                rows
+=======================  ===================================  ====
+lane 0 multipliers       25 in row 10, 11 in row 34
+lane 1 multipliers       19 in row 34, 17 in row 58
+lane 2 multipliers       13 in row 10, 22 in row 34, 1 in 58
+output unit multipliers  all 6 in row 58
+weight RAMs, lane 0      12 / 6 / 2 in rows 22 / 46 / 70
+weight RAMs, lane 1      3 / 3 / 14 in rows 22 / 46 / 70
+weight RAMs, lane 2      15 / 3 / 2 in rows 22 / 46 / 70
+tile buffer RAMs         14 / 13 / 5 in rows 22 / 46 / 70
+feature bank RAMs        1 / 27 / 4 in rows 22 / 46 / 70
+=======================  ===================================  ====
 
 Router2 congestion, first pass, grouped by net (share of all overuse)::
 
@@ -46,19 +46,19 @@ Router2 congestion, first pass, grouped by net (share of all overuse)::
 Results
 -------
 
-=====================  ==========  ==========  ==========
-figure                 target      estimate    routed
-=====================  ==========  ==========  ==========
-core                   50 MHz      42.46 MHz   not routed
-register               25 MHz      102.92 MHz  not routed
-sdram                  100 MHz     107.02 MHz  not routed
-usb                    60 MHz      54.87 MHz   not routed
-overused wires         0           79,077, 58,542 and 48,248 after passes 1 to 3
-TRELLIS_COMB           83,640      45,649 (54%)
-TRELLIS_FF             83,640      32,521 (38%)
-DP16KD                 208         141 (67%)
-MULT18X18D             156         114 (73%)
-=====================  ==========  ==========  ==========
+==============  =======  =============================================  ==========
+figure          target   estimate                                       routed
+==============  =======  =============================================  ==========
+core            50 MHz   42.46 MHz                                      not routed
+register        25 MHz   102.92 MHz                                     not routed
+sdram           100 MHz  107.02 MHz                                     not routed
+usb             60 MHz   54.87 MHz                                      not routed
+overused wires  0        79,077, 58,542 and 48,248 after passes 1 to 3
+TRELLIS_COMB    83,640   45,649 (54%)
+TRELLIS_FF      83,640   32,521 (38%)
+DP16KD          208      141 (67%)
+MULT18X18D      156      114 (73%)
+==============  =======  =============================================  ==========
 
 Fix: the floorplan in flow/floorplan.py, recorded in the following runs.
 

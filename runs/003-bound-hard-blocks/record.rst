@@ -32,18 +32,18 @@ Placement estimate of run r06 (seed 1)::
     Max frequency for clock '$glbnet$clk_register_source': 116.96 MHz (PASS at 25.00 MHz)
     Max frequency for clock '$glbnet$clk_core': 35.07 MHz (FAIL at 50.00 MHz)
 
-=====================  ===========  ============  ==============
-figure                 baseline     this run      seed 3
-=====================  ===========  ============  ==============
-core estimate          42.46 MHz    35.07 MHz     32.88 MHz
-usb estimate           54.87 MHz    79.10 MHz     75.88 MHz
-sdram estimate         107.02 MHz   102.23 MHz    107.67 MHz
-register estimate      102.92 MHz   116.96 MHz    120.98 MHz
-HPWL after legalising  635,978      479,247
-router2 overuse        48,248 at    26,603 at
-                       pass 3       pass 3, 1,166
-                                    at pass 24
-=====================  ===========  ============  ==============
+=====================  ==========  =============  ==========
+figure                 baseline    this run       seed 3
+=====================  ==========  =============  ==========
+core estimate          42.46 MHz   35.07 MHz      32.88 MHz
+usb estimate           54.87 MHz   79.10 MHz      75.88 MHz
+sdram estimate         107.02 MHz  102.23 MHz     107.67 MHz
+register estimate      102.92 MHz  116.96 MHz     120.98 MHz
+HPWL after legalising  635,978     479,247
+router2 overuse        48,248 at   26,603 at
+                       pass 3      pass 3, 1,166
+                                   at pass 24
+=====================  ==========  =============  ==========
 
 Utilisation is unchanged from the baseline (45,649 TRELLIS_COMB, 32,521
 TRELLIS_FF, 141 DP16KD, 114 MULT18X18D).

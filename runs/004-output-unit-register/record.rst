@@ -25,17 +25,17 @@ that limits it. The overuse fell further than in run 003 but again did not
 clear: router2 reached 804 and 771 overused wires at pass 30 and then rose
 to 2,287 and 2,779 by passes 59 and 52, where both runs were stopped.
 
-=====================  ===========  ===========  ===========
-figure                 run 003      seed 1       seed 2
-=====================  ===========  ===========  ===========
-core estimate          35.07 MHz    32.15 MHz    31.15 MHz
-usb estimate           79.10 MHz    60.70 MHz    65.80 MHz
-sdram estimate         102.23 MHz   102.23 MHz   111.04 MHz
-register estimate      116.96 MHz   109.37 MHz   111.92 MHz
-HPWL after legalising  479,247      478,526      478,067
-router2 overuse        1,166        804 (pass    771 (pass
-(least)                (pass 24)    30)          30)
-=====================  ===========  ===========  ===========
+=====================  ==========  ==========  ==========
+figure                 run 003     seed 1      seed 2
+=====================  ==========  ==========  ==========
+core estimate          35.07 MHz   32.15 MHz   31.15 MHz
+usb estimate           79.10 MHz   60.70 MHz   65.80 MHz
+sdram estimate         102.23 MHz  102.23 MHz  111.04 MHz
+register estimate      116.96 MHz  109.37 MHz  111.92 MHz
+HPWL after legalising  479,247     478,526     478,067
+router2 overuse        1,166       804 (pass   771 (pass
+(least)                (pass 24)   30)         30)
+=====================  ==========  ==========  ==========
 
 Router2 overuse by pass, seed 1::
 

@@ -18,15 +18,15 @@ seed 2 fell below its target. Seed 1 reached 4,104 overused wires at router2
 pass 11 (run 004: 3,573 at pass 10) when both runs were stopped to free the
 machine for the next variant.
 
-=====================  ===========  ===========  ===========
-figure                 run 004 s1   seed 1       seed 2
-=====================  ===========  ===========  ===========
-core estimate          32.15 MHz    32.68 MHz    32.01 MHz
-usb estimate           60.70 MHz    70.16 MHz    66.20 MHz
-sdram estimate         102.23 MHz   117.69 MHz   97.87 MHz
-register estimate      109.37 MHz   108.53 MHz   87.25 MHz
-HPWL after legalising  478,526      459,028      460,205
-=====================  ===========  ===========  ===========
+=====================  ==========  ==========  =========
+figure                 run 004 s1  seed 1      seed 2
+=====================  ==========  ==========  =========
+core estimate          32.15 MHz   32.68 MHz   32.01 MHz
+usb estimate           60.70 MHz   70.16 MHz   66.20 MHz
+sdram estimate         102.23 MHz  117.69 MHz  97.87 MHz
+register estimate      109.37 MHz  108.53 MHz  87.25 MHz
+HPWL after legalising  478,526     459,028     460,205
+=====================  ==========  ==========  =========
 
 Unchecked: routing was not completed, so there are no routed timing, hold or
 crossing figures.

@@ -21,16 +21,16 @@ overuse fell to 471 and 448 wires and then rose again, to 1,984 and 1,414
 wires at passes 84 and 74, where both runs were stopped after about 25
 minutes of routing.
 
-=====================  ===========  ===========  ===========  ===========
-figure                 run 004 s1   seed 1       seed 2       swap, s1
-=====================  ===========  ===========  ===========  ===========
-core estimate          32.15 MHz    43.37 MHz    42.38 MHz    40.27 MHz
-usb estimate           60.70 MHz    83.63 MHz    79.24 MHz    100.84 MHz
-sdram estimate         102.23 MHz   80.75 MHz    99.59 MHz    91.80 MHz
-register estimate      109.37 MHz   113.79 MHz   103.03 MHz   100.92 MHz
-router2 overuse        804          471          448          1,793
-(least)                (pass 30)    (pass 50)    (pass 40)    (pass 20)
-=====================  ===========  ===========  ===========  ===========
+=================  ==========  ==========  ==========  ==========
+figure             run 004 s1  seed 1      seed 2      swap, s1
+=================  ==========  ==========  ==========  ==========
+core estimate      32.15 MHz   43.37 MHz   42.38 MHz   40.27 MHz
+usb estimate       60.70 MHz   83.63 MHz   79.24 MHz   100.84 MHz
+sdram estimate     102.23 MHz  80.75 MHz   99.59 MHz   91.80 MHz
+register estimate  109.37 MHz  113.79 MHz  103.03 MHz  100.92 MHz
+router2 overuse    804         471         448         1,793
+(least)            (pass 30)   (pass 50)   (pass 40)   (pass 20)
+=================  ==========  ==========  ==========  ==========
 
 Router2 overuse by pass, seed 1::
 

@@ -17,16 +17,16 @@ of the same top level with the front and back ends empty (seed 1, run in
 the fpga build area before this work), by loading its routed netlist with
 ``nextpnr-ecp5 --run flow/crossings.py``. Every clock met its target there.
 
-=====================  =====  ===========  ===========
-pair (from, to)        bits   longest      bound
-=====================  =====  ===========  ===========
-core to sdram          17     1.68 ns      10.00 ns
-sdram to core          17     1.66 ns      10.00 ns
-core to usb            13     1.66 ns      16.67 ns
-usb to core            13     1.63 ns      16.67 ns
-register to usb        6      1.44 ns      16.67 ns
-usb to register        6      1.67 ns      16.67 ns
-=====================  =====  ===========  ===========
+===============  ====  =======  ========
+pair (from, to)  bits  longest  bound
+===============  ====  =======  ========
+core to sdram    17    1.68 ns  10.00 ns
+sdram to core    17    1.66 ns  10.00 ns
+core to usb      13    1.66 ns  16.67 ns
+usb to core      13    1.63 ns  16.67 ns
+register to usb  6     1.44 ns  16.67 ns
+usb to register  6     1.67 ns  16.67 ns
+===============  ====  =======  ========
 
 The remaining flop-to-flop crossings are the phase-qualified register and
 core paths (104 from register to core, longest route 1.58 ns, and 2 from

@@ -25,15 +25,15 @@ of its cells), next to the output unit of lane 0 (rows 3 to 19, columns 43
 to 75). Both units' parameter and output bank
 RAMs sit in the middle of row 22, which the two lanes share.
 
-======================  ===============  ===============
-figure                  timing-driven    congestion only
-======================  ===============  ===============
-least overuse           21 (pass 158)    242 (pass 37)
-overuse when stopped    676 (pass 292)   1,258 (pass 65)
-share of the least      86%              78%
+======================  ==============  ===============
+figure                  timing-driven   congestion only
+======================  ==============  ===============
+least overuse           21 (pass 158)   242 (pass 37)
+overuse when stopped    676 (pass 292)  1,258 (pass 65)
+share of the least      86%             78%
 overuse on output unit
 nets of lanes 0 and 1
-======================  ===============  ===============
+======================  ==============  ===============
 
 Router2 overuse of the timing-driven run::
 

@@ -20,18 +20,18 @@ The overuse was spread over the left half of the die (columns 10 to 50,
 rows 20 to 70) on the output unit sums, the element products and the input
 transform results. HeAP was not pursued further.
 
-=====================  ===========  ===========
-figure                 run 008      HeAP
-=====================  ===========  ===========
-core estimate          40.89 MHz    47.27 MHz
-sdram estimate         79.66 MHz    72.82 MHz
-usb estimate           76.04 MHz    90.51 MHz
-register estimate      104.79 MHz   85.14 MHz
-HPWL, SA start         469,307      569,386
-HPWL, SA end           443,931      502,972
-router2 overuse        2,153        6,937
+=================  ==========  =========
+figure             run 008     HeAP
+=================  ==========  =========
+core estimate      40.89 MHz   47.27 MHz
+sdram estimate     79.66 MHz   72.82 MHz
+usb estimate       76.04 MHz   90.51 MHz
+register estimate  104.79 MHz  85.14 MHz
+HPWL, SA start     469,307     569,386
+HPWL, SA end       443,931     502,972
+router2 overuse    2,153       6,937
 (pass 10)
-=====================  ===========  ===========
+=================  ==========  =========
 
 Unchecked: routing was stopped at pass 17, so there are no routed figures,
 and a lower HeAP density (``--placer-heap-beta``) was not tried.

@@ -26,26 +26,26 @@ configuration. No run used ``--timing-allow-fail``.
 Result
 ------
 
-=====================  ===========  ===========  ===========
-figure                 target       placement    routed
-=====================  ===========  ===========  ===========
-core                   50 MHz       38.86 MHz    43.22 MHz
-sdram                  100 MHz      69.58 MHz    98.81 MHz
-usb                    60 MHz       80.33 MHz    74.88 MHz
-register               25 MHz       111.98 MHz   74.97 MHz
-TRELLIS_COMB           83,640                    45,764 (54.7%)
-TRELLIS_FF             83,640                    33,253 (39.8%)
-DP16KD                 208                       141 (67.8%)
-MULT18X18D             156                       114 (73.1%)
-=====================  ===========  ===========  ===========
+============  =======  ==========  ==============
+figure        target   placement   routed
+============  =======  ==========  ==============
+core          50 MHz   38.86 MHz   43.22 MHz
+sdram         100 MHz  69.58 MHz   98.81 MHz
+usb           60 MHz   80.33 MHz   74.88 MHz
+register      25 MHz   111.98 MHz  74.97 MHz
+TRELLIS_COMB  83,640               45,764 (54.7%)
+TRELLIS_FF    83,640               33,253 (39.8%)
+DP16KD        208                  141 (67.8%)
+MULT18X18D    156                  114 (73.1%)
+============  =======  ==========  ==============
 
-=====================  ===========  ===========  ===========
-figure                 run 006      run 008      this run
-=====================  ===========  ===========  ===========
-least overuse          448 to 471   21           0
-core estimate          43.37 MHz    40.89 MHz    38.86 MHz
-sdram estimate         80.75 MHz    79.66 MHz    69.58 MHz
-=====================  ===========  ===========  ===========
+==============  ==========  =========  =========
+figure          run 006     run 008    this run
+==============  ==========  =========  =========
+least overuse   448 to 471  21         0
+core estimate   43.37 MHz   40.89 MHz  38.86 MHz
+sdram estimate  80.75 MHz   79.66 MHz  69.58 MHz
+==============  ==========  =========  =========
 
 The core path runs in the tile fetch of the front end, seventeen levels
 from the bank pair register through the bank read enables and the

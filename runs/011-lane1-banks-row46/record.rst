@@ -28,19 +28,19 @@ routing from column 6 to 77). The core critical path is a different one in
 each run, each about 23 ns: the input DMA of the front end here, the weight
 DMA of the back end in the combination, and the tile fetch in run 010.
 
-=====================  ===========  ===========  ===========
-figure                 run 010      this run     combination
-=====================  ===========  ===========  ===========
-core                   43.22 MHz    43.08 MHz    43.67 MHz
-sdram                  98.81 MHz    89.24 MHz    86.36 MHz
-usb                    74.88 MHz    71.39 MHz    66.10 MHz
-register               74.97 MHz    80.87 MHz    61.54 MHz
-router2 passes,        80           85           76
+===============  =========  =========  ===========
+figure           run 010    this run   combination
+===============  =========  =========  ===========
+core             43.22 MHz  43.08 MHz  43.67 MHz
+sdram            98.81 MHz  89.24 MHz  86.36 MHz
+usb              74.88 MHz  71.39 MHz  66.10 MHz
+register         74.97 MHz  80.87 MHz  61.54 MHz
+router2 passes,  80         85         76
 default targets
-router2 passes,        193          119          159
+router2 passes,  193        119        159
 constrained
-placement, s           592          653          608
-=====================  ===========  ===========  ===========
+placement, s     592        653        608
+===============  =========  =========  ===========
 
 flow/report.py passes the Gray pointer paths of both runs and fails both on
 the core and SDRAM clocks. Hold was not checked, as in run 010.

@@ -31,18 +31,18 @@ tile fetch's ``column_phase`` register through the bank read enables to the
 control block at column 115 and back to the fetch at column 59
 (3.58 ns logic, 18.83 ns routing).
 
-=====================  ===========  ===========  ===========
-figure                 target       run 010      this run
-=====================  ===========  ===========  ===========
-core                   50 MHz       43.22 MHz    44.62 MHz
-sdram                  100 MHz      98.81 MHz    90.83 MHz
-usb                    60 MHz       74.88 MHz    68.91 MHz
-register               25 MHz       74.97 MHz    70.21 MHz
-sdram estimate         100 MHz      69.58 MHz    106.02 MHz
-core estimate          50 MHz       38.86 MHz    37.22 MHz
-router2 passes                      80 and 193   71
-longest Gray bit path                2.11 ns      1.92 ns
-=====================  ===========  ===========  ===========
+=====================  =======  ==========  ==========
+figure                 target   run 010     this run
+=====================  =======  ==========  ==========
+core                   50 MHz   43.22 MHz   44.62 MHz
+sdram                  100 MHz  98.81 MHz   90.83 MHz
+usb                    60 MHz   74.88 MHz   68.91 MHz
+register               25 MHz   74.97 MHz   70.21 MHz
+sdram estimate         100 MHz  69.58 MHz   106.02 MHz
+core estimate          50 MHz   38.86 MHz   37.22 MHz
+router2 passes                  80 and 193  71
+longest Gray bit path           2.11 ns     1.92 ns
+=====================  =======  ==========  ==========
 
 Report lines::
 
@@ -68,14 +68,14 @@ passes, 412 s) and converged, and the whole run took 995 s. nextpnr and
 make end with an error on the two failing clocks, after flow/report.py has
 printed the report. The critical paths are the two described above.
 
-=====================  ===========  ===========
-figure                 target       make flow
-=====================  ===========  ===========
-core                   50 MHz       46.62 MHz
-sdram                  100 MHz      91.36 MHz
-usb                    60 MHz       64.25 MHz
-register               25 MHz       88.44 MHz
-=====================  ===========  ===========
+========  =======  =========
+figure    target   make flow
+========  =======  =========
+core      50 MHz   46.62 MHz
+sdram     100 MHz  91.36 MHz
+usb       60 MHz   64.25 MHz
+register  25 MHz   88.44 MHz
+========  =======  =========
 
 The same make run with seed 2 did not converge. Router2 came down to 214
 overused wires at pass 50 and then rose to 1,175 by pass 116, where it was
