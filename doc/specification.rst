@@ -173,6 +173,113 @@ loaded only after group g - S has been used by the last tile of its pass, and
 the lanes start a group only when it is loaded. The requantization
 parameters of a group are loaded with it.
 
+F(2,3) mode
+===========
+
+A layer can run as Winograd F(2,3) instead of F(4,3), chosen by the F(2,3)
+bit of the MODE register. The mode pays on small maps with many channels,
+whose time is set by the weight traffic (see Throughput budgets). It uses the
+same feature banks, input transforms, tile buffer, weight buffer, lanes and
+output units, and F(4,3) layers are computed exactly as without it.
+
+.. code-block:: text
+
+   BT = [ 1  0 -1  0 ]    2G = [ 2  0  0 ]    AT = [ 1  1  1  0 ]
+        [ 0  1  1  0 ]         [ 1  1  1 ]         [ 0  1 -1 -1 ]
+        [ 0 -1  1  0 ]         [ 1 -1  1 ]
+        [ 0  1  0 -1 ]         [ 0  0  2 ]
+
+An engine tile is a 4x4 input window d whose top left corner is (2ty - top,
+2tx - left), with an output block of 2x2 pixels. Blocks abut, the last row
+and column of blocks are clipped, and there are TY = ceil(OH / 2) tile rows
+and TX = ceil(OW / 2) tile columns. A column block of BW columns holds BW / 2
+tile columns.
+
+The 4x4 window is transformed by the F(4,3) adder network. The fetch spreads
+it over the 6x6 input of the transform with the row and column order
+(0, 1, 2, 1, 2, 3), so the transform input is X[r][s] = d[p(r)][p(s)] with
+p = (0, 1, 2, 1, 2, 3). Rows 0, 1, 2 and 5 of BT (F(4,3)) applied to that
+order are the rows of BT (F(2,3)) times 4, -3, -3 and -1, and rows 3 and 4
+give zero. The transform output therefore holds
+
+   U[P(i)][P(j)] = s(i) s(j) U2[i][j],  with P = (0, 1, 2, 5) and s = (4, -3, -3, -1),
+
+where U2 = BT d B is the F(2,3) transform, and zero in rows and columns 3
+and 4. The weights are transformed offline as V2 = (2G) g (2G)^T and packed
+with each slot's scale divided out:
+
+   V'[i][j] = V2[i][j] x 144 t(i) t(j) / (s(i) s(j)),  with t = (1, 1, 1, -1).
+
+Every quotient is an integer (144 is the least common multiple of the
+products s(i) s(j)), and abs(V') <= 73,728, reached at i = j = 3. A product
+U V' is 144 t(i) t(j) U2 V2, so the sum Y over the input channels is 144
+t(i) t(j) times the F(2,3) sum. The output unit applies AT (F(4,3)) to
+positions P of a row or column with positions 3 and 4 zero, and its rows 0
+and 3 there are the rows of AT (F(2,3)) with the sign t on position 5. The
+output transform is then 144 x 4 = 576 times the direct convolution, the same
+factor as in F(4,3), and the exact division by 576 and the requantization
+follow unchanged. The bounds of the F(4,3) value ranges hold: abs(U) <= 16 x
+512, abs(U V') <= 144 x 512 x 1,152, and the sum over 512 channels stays
+below 2^36.
+
+Group g holds output channels 6g to 6g + 5. Lane l of the group takes
+channels 6g + 2l (its first channel, half 0) and 6g + 2l + 1 (its second
+channel, half 1), so G = ceil(C_out / 6). A lane whose first channel is at or
+above C_out is inactive. A lane whose second channel is at or above C_out has
+zero weights and zero requantization parameters in half 1, so every value of
+that half is zero.
+
+The lane word carries the tile twice. Half 0 is the 16 values at positions
+(P(i), P(j)), as the transform writes them. The tile buffer's write port
+copies them into the 16 slots of half 1 below, and the four slots (3, 4),
+(3, 5), (4, 4) and (4, 5) stay zero. The V' of the lane's first channel goes
+in the slots of half 0 and that of its second channel in the slots of half
+1, so the sums of half 1 are those of the second channel in the same layout.
+
+.. list-table:: Slots of half 1, as (row, column) of the 6x6 word
+   :header-rows: 1
+
+   * - Value (i, j)
+     - j = 0
+     - j = 1
+     - j = 2
+     - j = 3
+   * - i = 0
+     - (3, 0)
+     - (3, 1)
+     - (0, 3)
+     - (0, 4)
+   * - i = 1
+     - (1, 3)
+     - (1, 4)
+     - (3, 2)
+     - (3, 3)
+   * - i = 2
+     - (4, 0)
+     - (4, 1)
+     - (2, 3)
+     - (2, 4)
+   * - i = 3
+     - (5, 3)
+     - (5, 4)
+     - (4, 2)
+     - (4, 3)
+
+A slot (r, c) of the word is element 6r + c, as in F(4,3). Half 1 is placed
+so that the output unit can gather each of its columns j, as positions P(i)
+of a 6-element vector, from row P(i) of the sums or from rows 3 and 4 in
+column j, with no other source than those the F(4,3) column gather uses for
+rows 3 and 4.
+
+Processing follows the loop nest of F(4,3), with 2x2 output blocks and
+groups of six channels. The output unit transforms half 0 and then half 1,
+divides and requantizes each with its own channel's parameters, and the
+output DMA writes each pixel of the block as a run of up to six channels per
+group. The feature banks keep their layout. A 4x4 window meets every bank
+exactly once, so the fetch reads the window of one channel pair in a single
+cycle on port A, and DMA writes on port B never repeat a read. A tile row
+needs a strip of 4 input rows, so the STRIP check takes R below 4.
+
 SDRAM layouts
 =============
 
@@ -207,6 +314,14 @@ in the last group). The record holds V'[i][j] for output channel 3g + l and
 input channel c as 36 signed 18-bit values in a little-endian bit stream:
 value k = 6i + j takes bits 18k to 18k + 17, and byte n holds bits 8n to
 8n + 7. The layer's weights take 81 C_in C_out bytes.
+
+In F(2,3) the same addresses hold one record for each active lane, with n_g
+the active lanes of group g (lane l is active when 6g + 2l < C_out). The
+record holds the V' of the lane's first channel 6g + 2l in the slots of half
+0 and of its second channel in the slots of half 1, zero when that channel is
+at or above C_out, and zero in the four unused slots. The layer's weights take
+81 C_in ceil(C_out / 2) bytes. Parameter records are the same, and a group
+loads those of its channels 6g to min(6g + 6, C_out) - 1.
 
 A parameter record holds the bias (bytes 0 to 3, signed), the scale (bytes 4
 and 5, unsigned), the shift (byte 6, 0 to 47) and a reserved byte.
@@ -338,7 +453,8 @@ while a layer runs.
      - the block width is not a multiple of 4
    * - 0x06
      - STRIP
-     - R is below 6, so a six-row strip does not fit the banks
+     - R is below 6 in F(4,3) or below 4 in F(2,3), so a tile row's strip
+       does not fit the banks
    * - 0x07
      - ALIGNMENT
      - in_base, in_pitch, out_base, weight_base or param_base is not a
@@ -359,7 +475,10 @@ not done, and the running layer's own result replaces them when it ends.
 The residency record is set at the end of a layer that completes without
 error. The input is held when the whole map fit (one block and H <= R), and
 the record keeps in_base, in_pitch, W, H and C_in. The weights are held when
-G <= S, and the record keeps weight_base, param_base, C_in and C_out. An
+G <= S, and the record keeps weight_base, param_base, C_in, C_out and the
+mode, so a weights-resident start in the other mode is refused. The input
+record does not keep the mode, because the feature banks hold the same rows
+in both modes. An
 input-resident start must match the input record in every kept field, and a
 weights-resident start the weights record. Any reset, abort or error clears
 the record.
@@ -444,7 +563,7 @@ ignore writes.
      - MODE
      - RW
      - 3:0 padding mask (bit 0 top, 1 bottom, 2 left, 3 right), 14:8 groups
-       per pass, 16 input resident, 17 weights resident
+       per pass, 16 input resident, 17 weights resident, 18 F(2,3)
    * - 0x064
      - BLOCK
      - RW
@@ -810,6 +929,48 @@ The lanes compute one input channel of one group per cycle, so a layer needs
 T G_total C_in lane cycles in all, with T tiles and G_total groups over all
 passes, plus the stalls that follow.
 
+The mode is chosen per layer. With T4 = ceil(OH / 4) ceil(OW / 4) and T2 =
+ceil(OH / 2) ceil(OW / 2) tiles, an F(4,3) layer needs T4 ceil(C_out / 3)
+C_in lane cycles and 81 C_in C_out bytes of weights, and an F(2,3) layer T2
+ceil(C_out / 6) C_in lane cycles and 81 C_in ceil(C_out / 2) bytes. Every
+weight byte crosses the limiter once per layer, and every input row once per
+pass unless the map fits the banks. A layer takes about the larger of its
+lane cycles and its bridge bytes divided by the LIMITER setting. F(2,3)
+halves the weight bytes and, on a large map, about doubles the lane cycles,
+so it pays where the weights set the time.
+
+.. list-table:: Lane cycles and weight traffic by mode
+   :header-rows: 1
+
+   * - Layer
+     - F(4,3) lane cycles
+     - F(4,3) weight bytes
+     - F(2,3) lane cycles
+     - F(2,3) weight bytes
+   * - 56x56, padding 1, 64 to 64
+     - 275,968
+     - 331,776
+     - 551,936
+     - 165,888
+   * - 28x28, padding 1, 64 to 8, resident
+     - 9,408
+     - none
+     - 25,088
+     - none
+   * - 7x7, padding 1, 128 to 128
+     - 22,016
+     - 1,327,104
+     - 45,056
+     - 663,552
+   * - 2x2 output (4x4 input, no padding), 64 to 64
+     - 1,408
+     - 331,776
+     - 704
+     - 165,888
+
+At 5 bytes per cycle the 7x7 layer needs about 265,000 cycles in F(4,3) and
+133,000 in F(2,3), both set by the weights.
+
 Target layer 1
 --------------
 
@@ -1171,3 +1332,8 @@ The _u file lists both channels of every pair that holds a real channel.
 The _v file lists the records of the groups the layer loads, in load order.
 The _y, _s, _q and _o files list active lanes only, and the testbench
 compares each lane's lines with that lane's tap in order.
+
+In an F(2,3) layer the _u, _v and _y lines keep their format, the _u word
+being the tile buffer word with both halves. An _s, _q or _o line holds
+eight elements, element 4h + 2y + x being pixel (y, x) of the block for the
+lane's channel of half h, and the testbench compares those eight.

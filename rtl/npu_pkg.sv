@@ -90,6 +90,7 @@ package npu_pkg;
     logic        input_resident;
     logic        weights_resident;
     logic [11:0] block_width;       // output columns, 0 = whole width
+    logic        f23;               // winograd F(2,3) in place of F(4,3)
   } descriptor_t;
 
   // derived at start, held for the layer
@@ -100,11 +101,11 @@ package npu_pkg;
     logic [10:0] out_pixel_bytes;
     logic [11:0] out_width;
     logic [11:0] out_height;
-    logic [9:0]  tiles_x;
+    logic [9:0]  tiles_x;           // ceil(out_width / 4), or / 2 in F(2,3)
     logic [9:0]  tiles_y;
     logic [9:0]  block_tiles;       // tiles per column block
     logic [9:0]  blocks;
-    logic [7:0]  groups;            // ceil(out_channels / 3)
+    logic [7:0]  groups;            // ceil(out_channels / 3), or / 6 in F(2,3)
     logic [7:0]  passes;
     logic [6:0]  slots;             // min(floor(512 / in_channels), 64)
     logic [4:0]  pair_words;        // ceil(in_pairs / 16)
