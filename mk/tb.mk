@@ -40,8 +40,8 @@ $(TB_BUILD)/selftest/tb_selftest: $(RTL_PACKAGE) $(TB_MODELS) $(TB_SELFTEST) tb/
 tb-selftest: $(TB_BUILD)/selftest/tb_selftest
 	$(PYTHON) tb/selftest/run_selftest.py --binary $< --work $(TB_BUILD)/selftest
 
-# cable pulls, long pauses and soft resets around the first layer of two generated cases
-TB_STRESS_SOURCES := tests/cases/cin64 tests/cases/odd_5x7
+# cable pulls, long pauses and soft resets around the first layer of three generated cases
+TB_STRESS_SOURCES := tests/cases/cin64 tests/cases/odd_5x7 tests/cases/f23_cin64_cout13
 TB_ALL_CASES       = $(or $(TB_CASES),tests/cases/*/ $(TB_BUILD)/stress/*/)
 
 tb-stress-cases:
@@ -61,6 +61,7 @@ tb-compare:
 tb-target:
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers $(WRAPPERS) --jobs 1 --backdoor --timeout 20000 \
 	  --known none $(sort $(wildcard $(BUILD)/model/cases/target_*))
+	$(PYTHON) -m model.script --cycle-ratio $(BUILD)/tb/runs/$(WRAPPERS)_custom/target_7x7_modes/log.txt
 
 # a copy of the rtl that charges the weight-slot wait to the limiter must fail the counter comparison
 COUNTER_FAULT_CASES := tests/cases/limiter_off tests/cases/groups_multi_pass

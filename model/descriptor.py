@@ -8,6 +8,7 @@ BANK_WORDS = 2048
 WEIGHT_WORDS = 512
 MAX_ROW_SLOTS = 256
 STRIP_ROWS = 6
+STRIP_ROWS_F23 = 4
 ALIGNMENT = 8
 
 REG_ID = 0x000
@@ -50,6 +51,7 @@ DESCRIPTOR_BITS = {
     "out_pitch": ADDRESS_BITS, "weight_base": ADDRESS_BITS, "param_base": ADDRESS_BITS,
     "width": 12, "height": 12, "in_channels": 10, "out_channels": 10, "pad": 4,
     "groups_per_pass": 7, "input_resident": 1, "weights_resident": 1, "block_width": 12,
+    "f23": 1,
 }
 
 # derived field widths, as in layer_config_t
@@ -82,6 +84,7 @@ class Descriptor:
     input_resident: bool = False
     weights_resident: bool = False
     block_width: int = 0
+    f23: bool = False
 
     @property
     def top(self):
@@ -108,7 +111,7 @@ class Descriptor:
     def registers(self):
         self.check_widths()
         mode = (self.pad | self.groups_per_pass << 8 | int(self.input_resident) << 16
-                | int(self.weights_resident) << 17)
+                | int(self.weights_resident) << 17 | int(self.f23) << 18)
         return [
             (REG_IN_BASE, self.in_base, "IN_BASE"),
             (REG_IN_PITCH, self.in_pitch, "IN_PITCH"),
@@ -142,6 +145,7 @@ class Descriptor:
             input_resident=bool(mode >> 16 & 1),
             weights_resident=bool(mode >> 17 & 1),
             block_width=values[REG_BLOCK] & 0xFFF,
+            f23=bool(mode >> 18 & 1),
         )
 
 
@@ -170,23 +174,43 @@ class LayerConfig:
         return [field.name for field in fields(self) if field.name != "desc"
                 and not 0 <= int(getattr(self, field.name)) < 1 << CONFIG_BITS[field.name]]
 
+    @property
+    def tile(self):
+        return tile_size(self.desc)
+
+    @property
+    def lane_channels(self):
+        return 2 if self.desc.f23 else 1
+
+    @property
+    def records(self):
+        # weight records per input channel, one for each lane of every group
+        return ceil_div(self.desc.out_channels, self.lane_channels)
+
+    def lane_active(self, group, lane):
+        return 3 * group + lane < self.records
+
     def group_lanes(self, group):
-        return min(3, self.desc.out_channels - 3 * group)
+        return min(3, self.records - 3 * group)
+
+    def lane_outputs(self, group, lane):
+        first = self.lane_channels * (3 * group + lane)
+        return range(first, min(self.desc.out_channels, first + self.lane_channels))
 
     def pass_groups(self, pass_index):
         first = pass_index * self.desc.groups_per_pass
         return range(first, min(self.groups, first + self.desc.groups_per_pass))
 
     def block_columns(self, block):
-        width = self.block_tiles * 4
+        width = self.block_tiles * self.tile
         return range(block * width, min(self.out_width, (block + 1) * width))
 
     def block_tile_columns(self, block):
         return range(block * self.block_tiles, min(self.tiles_x, (block + 1) * self.block_tiles))
 
     def block_input_columns(self, block):
-        first = block * self.block_tiles * 4 - self.desc.left
-        last = first + self.block_tiles * 4 + 1
+        first = block * self.block_tiles * self.tile - self.desc.left
+        last = first + self.block_tiles * self.tile + 1
         return range(max(0, first), min(self.desc.width, last + 1))
 
 
@@ -194,13 +218,20 @@ def slot_count(in_channels):
     return min(MAX_SLOTS, WEIGHT_WORDS // in_channels) if in_channels else 0
 
 
+def tile_size(desc):
+    # output pixels per tile side
+    return 2 if desc.f23 else 4
+
+
 def block_layout(desc):
     # tiles per block, block count and block input width WB
     out_width = desc.width + desc.left + desc.right - 2
-    tiles_x = ceil_div(max(out_width, 0), 4)
+    tile = tile_size(desc)
+    tiles_x = ceil_div(max(out_width, 0), tile)
     if desc.block_width == 0 or desc.block_width >= out_width:
         return tiles_x, 1, desc.width
-    return desc.block_width // 4, ceil_div(out_width, desc.block_width), min(desc.width, desc.block_width + 2)
+    return (desc.block_width // tile, ceil_div(out_width, desc.block_width),
+            min(desc.width, desc.block_width + 2))
 
 
 def row_layout(desc):
@@ -215,7 +246,8 @@ def row_layout(desc):
 def derive(desc):
     out_height = desc.height + desc.top + desc.bottom - 2
     out_width = desc.width + desc.left + desc.right - 2
-    groups = ceil_div(desc.out_channels, 3)
+    tile = tile_size(desc)
+    groups = ceil_div(desc.out_channels, 6 if desc.f23 else 3)
     block_tiles, blocks, _ = block_layout(desc)
     pair_words, row_words, row_slots = row_layout(desc)
     return LayerConfig(
@@ -225,8 +257,8 @@ def derive(desc):
         out_pixel_bytes=desc.out_channels + (desc.out_channels & 1),
         out_width=out_width,
         out_height=out_height,
-        tiles_x=ceil_div(out_width, 4),
-        tiles_y=ceil_div(out_height, 4),
+        tiles_x=ceil_div(out_width, tile),
+        tiles_y=ceil_div(out_height, tile),
         block_tiles=block_tiles,
         blocks=blocks,
         groups=groups,
@@ -254,7 +286,8 @@ def input_key(desc):
 
 
 def weights_key(desc):
-    return desc.weight_base, desc.param_base, desc.in_channels, desc.out_channels
+    # the records of the two modes differ, so the weights keep the mode and the input does not
+    return desc.weight_base, desc.param_base, desc.in_channels, desc.out_channels, desc.f23
 
 
 def start_check(desc, residency=Residency(), busy=False):
@@ -272,7 +305,7 @@ def start_check(desc, residency=Residency(), busy=False):
         return ERROR_OUTPUT_EMPTY
     if desc.block_width % 4:
         return ERROR_BLOCK
-    if config.row_slots < STRIP_ROWS:
+    if config.row_slots < (STRIP_ROWS_F23 if desc.f23 else STRIP_ROWS):
         return ERROR_STRIP
     if any(value % ALIGNMENT for value in (desc.in_base, desc.in_pitch, desc.out_base,
                                            desc.weight_base, desc.param_base)):

@@ -9,12 +9,16 @@ import numpy as np
 from . import arithmetic as ar
 from .counters import COUNTER_NAMES, shape_counters
 from .descriptor import ERROR_NONE, Descriptor, Residency, derive, residency_after, start_check
-from .engine import run_layer, write_taps
+from .engine import run_layer, weight_records, write_taps
 from .memory import (even, output_image, pack_feature_map, pack_params, pack_weights, write_hex,
                      unpack_feature_map, unpack_params, unpack_weights, RECORD_BYTES)
 
 SDRAM_BYTES = 64 << 20
 REFUSED_WAIT = 5000
+OUTPUT_CYCLES_F23 = 100
+
+# the 25,088 lane cycles of the resident 28x28 F(2,3) layer and 21.3 cycles a tile
+F23_RESIDENT_BOUND = 29_268
 
 
 def align(value, step=8):
@@ -132,7 +136,7 @@ class Case:
         # a refused start ends with an error, which clears the residency record
         self.residency = Residency()
 
-    def layer(self, desc, data, note, fill=0xA5, repeat=False):
+    def layer(self, desc, data, note, fill=0xA5, repeat=False, bound=None):
         # a repeat runs the previous layer again from the images already in SDRAM
         assert start_check(desc, self.residency) == ERROR_NONE, (self.name, note)
         config = derive(desc)
@@ -146,17 +150,19 @@ class Case:
             self.layers += 1
             self.last = desc, fill
             self.write(f"# {prefix}: {note}")
-            self.write(f"# {desc.height}x{desc.width}, {c_in} to {c_out} channels, "
+            mode = ", F(2,3)" if desc.f23 else ""
+            self.write(f"# {desc.height}x{desc.width}, {c_in} to {c_out} channels{mode}, "
                        f"pad 0x{desc.pad:x}, {desc.groups_per_pass} groups per pass, "
                        f"block {desc.block_width}: {config.passes} passes, "
                        f"{config.blocks} blocks, {config.tiles_y}x{config.tiles_x} tiles")
 
         # output rows and a guard band that catches stores of clipped rows
-        guard = 4 * config.tiles_y - config.out_height + 1
+        guard = config.tile * config.tiles_y - config.out_height + 1
         out_rows = config.out_height + guard
         out_bytes = align(out_rows * desc.out_pitch)
         self.region(desc.in_base, desc.height * desc.in_pitch)
-        self.region(desc.weight_base, RECORD_BYTES * c_in * c_out)
+        weight_bytes = RECORD_BYTES * c_in * config.records
+        self.region(desc.weight_base, weight_bytes)
         self.region(desc.param_base, 8 * c_out)
         self.region(desc.out_base, out_bytes)
         self.write(f"fill 0x{desc.out_base:07x} {out_bytes} 0x{fill:02x}")
@@ -167,9 +173,9 @@ class Case:
             padding, gap = (int(value) for value in rng.integers(0, 256, 2))
             feature_map = pack_feature_map(data.image, desc.in_pitch, fill=gap, padding=padding)
             self.image(f"{prefix}_input.hex", desc.in_base, feature_map)
+        records = weight_records(data.weights, desc.f23)
         if not desc.weights_resident and not repeat:
-            self.image(f"{prefix}_weights.hex", desc.weight_base,
-                       pack_weights(ar.transform_weight(data.weights)))
+            self.image(f"{prefix}_weights.hex", desc.weight_base, pack_weights(records))
             self.image(f"{prefix}_params.hex", desc.param_base,
                        pack_params(*zip(*data.params)))
         self.write(f"limiter 0x{self.limiter:02x}")
@@ -178,13 +184,12 @@ class Case:
         # expected results from the SDRAM contents, which checks the packer on the way
         image = unpack_feature_map(self.sdram.read(desc.in_base, desc.height * desc.in_pitch),
                                    c_in, desc.height, desc.width, desc.in_pitch)
-        vprime = unpack_weights(self.sdram.read(desc.weight_base, RECORD_BYTES * c_in * c_out),
-                                c_in, c_out)
+        vprime = unpack_weights(self.sdram.read(desc.weight_base, weight_bytes), c_in, config.records)
         params = unpack_params(self.sdram.read(desc.param_base, 8 * c_out), c_out)
-        assert np.array_equal(vprime, ar.transform_weight(data.weights)) and params == data.params
+        assert np.array_equal(vprime, records) and params == data.params
         assert np.array_equal(image, data.image)
         result = run_layer(desc, image, vprime, params,
-                           loads_weights=not desc.weights_resident)
+                           loads_weights=not desc.weights_resident, weights=data.weights)
         conv = ar.direct_conv(image, data.weights, desc.pad)
         assert np.array_equal(result.conv, conv), (self.name, prefix)
         expected = np.stack([ar.requantize_array(conv[o], *params[o]) for o in range(c_out)])
@@ -195,7 +200,7 @@ class Case:
             self.files += [f"{prefix}_{name}.txt" for name in result.taps]
         self.write(f"taps {prefix}")
         self.write("start")
-        self.write(f"wait {cycle_bound(config, self.limiter)}")
+        self.write(f"wait {bound or cycle_bound(config, self.limiter)}")
         self.write("status 0x00")
         for index, value in shape_counters(config).items():
             self.write(f"counter {index} {value}  # {COUNTER_NAMES[index]}")
@@ -226,32 +231,36 @@ def cycle_bound(config, limiter):
     desc = config.desc
     tiles = config.tiles_x * config.tiles_y
     compute = tiles * desc.in_channels * config.groups + 4 * config.passes * tiles * config.in_pairs
+    if desc.f23:
+        # few input channels leave the output units, which take both halves, as the limit
+        compute += OUTPUT_CYCLES_F23 * tiles * config.groups
     traffic = 2 * config.out_height * config.out_width * config.out_pixel_bytes
     if not desc.input_resident:
         loads = 1 if config.input_fits else config.passes
         columns = sum(len(config.block_input_columns(b)) + 8 for b in range(config.blocks))
         traffic += loads * desc.height * columns * config.in_pixel_bytes
     if not desc.weights_resident:
-        traffic += RECORD_BYTES * desc.in_channels * desc.out_channels + 8 * desc.out_channels + 256
+        traffic += RECORD_BYTES * desc.in_channels * config.records + 8 * desc.out_channels + 256
     rate = limiter / 16 if limiter else 2
     bound = 2 * (compute + int(traffic / rate)) + 20000
     return align(bound, 1000)
 
 
 def descriptor(height, width, c_in, c_out, pad, groups, base, block=0, in_pitch=None,
-               out_pitch=None):
+               out_pitch=None, f23=False):
     out_height = height + (pad & 1) + (pad >> 1 & 1) - 2
     out_width = width + (pad >> 2 & 1) + (pad >> 3 & 1) - 2
     in_pitch = in_pitch or align(width * even(c_in))
     out_pitch = out_pitch or out_width * even(c_out)
     in_base = base
     weight_base = align(in_base + height * in_pitch + 64, 64)
-    param_base = align(weight_base + RECORD_BYTES * c_in * c_out + 64, 64)
+    records = -(-c_out // 2) if f23 else c_out
+    param_base = align(weight_base + RECORD_BYTES * c_in * records + 64, 64)
     out_base = align(param_base + 8 * c_out + 64, 64)
     return Descriptor(in_base=in_base, in_pitch=in_pitch, out_base=out_base, out_pitch=out_pitch,
                       weight_base=weight_base, param_base=param_base, width=width,
                       height=height, in_channels=c_in, out_channels=c_out, pad=pad,
-                      groups_per_pass=groups, block_width=block)
+                      groups_per_pass=groups, block_width=block, f23=f23)
 
 
 def case_rng(name):
@@ -317,6 +326,7 @@ def short_cases(root):
     cases.append(resident_case(root))
     cases.append(status_case(root))
     cases += refused_cases(root)
+    cases += f23_cases(root)
     return cases
 
 
@@ -432,6 +442,122 @@ def refused_cases(root):
     return cases
 
 
+def f23_cases(root):
+    cases = []
+
+    def add(name, title, *args, **kwargs):
+        cases.append(simple_case(root, name, title, *args, **kwargs))
+
+    def layer(*args, **kwargs):
+        return descriptor(*args, f23=True, **kwargs)
+
+    add("f23_odd_5x7", "F(2,3), odd size, all edges padded, partial edge blocks",
+        layer(5, 7, 3, 4, 0xF, 1, 0x2000000))
+    add("f23_odd_7x7", "F(2,3), 7x7 with padding, two passes, the second group with one lane",
+        layer(7, 7, 5, 8, 0xF, 1, 0x2040000))
+    add("f23_odd_9x13_nopad", "F(2,3), odd size without padding, a lane with one channel, padded pitches",
+        layer(9, 13, 4, 5, 0x0, 1, 0x2080008, in_pitch=56, out_pitch=70), fill=0x00)
+    add("f23_pad_top", "F(2,3), top padding only",
+        layer(6, 7, 2, 3, 0x1, 1, 0x20C0000))
+    add("f23_pad_bottom", "F(2,3), bottom padding only",
+        layer(7, 7, 3, 2, 0x2, 1, 0x2100000), fill=0xFF)
+    add("f23_pad_left", "F(2,3), left padding only, one full group",
+        layer(6, 8, 2, 6, 0x4, 1, 0x2140000))
+    add("f23_pad_right", "F(2,3), right padding only, one input channel",
+        layer(9, 5, 1, 3, 0x8, 1, 0x2180000), fill=0x5A)
+    add("f23_cin37_cout7", "F(2,3), 37 input channels to 7, two passes, the last lane with one channel",
+        layer(6, 9, 37, 7, 0xF, 1, 0x21C0000))
+    add("f23_cin3_cout1", "F(2,3), one output channel, so half 1 of the only lane is empty",
+        layer(5, 6, 3, 1, 0xF, 1, 0x2200000))
+    add("f23_cin64_cout13", "F(2,3), 64 input channels to 13 in one pass of three groups",
+        layer(7, 7, 64, 13, 0xF, 3, 0x2240000))
+    add("f23_column_blocks", "F(2,3), three column blocks of 8, 8 and 5 output columns, two passes",
+        layer(7, 21, 6, 8, 0xF, 1, 0x2280000, block=8))
+    add("f23_column_blocks_nopad", "F(2,3), four column blocks of four output columns, no padding",
+        layer(9, 18, 3, 3, 0x0, 1, 0x22C0000, block=4))
+    add("f23_groups_multi_pass", "F(2,3), seven groups in passes of three, three and one, the last "
+        "with one channel", layer(6, 10, 4, 37, 0xF, 3, 0x2300000))
+    add("f23_limiter_off", "F(2,3), limiter disabled",
+        layer(12, 12, 8, 6, 0xF, 1, 0x2340000), limiter=0x00)
+    add("f23_limiter_min", "F(2,3), limiter at its smallest step of 1/16 byte per cycle",
+        layer(4, 4, 2, 3, 0xF, 1, 0x2380000), limiter=0x01)
+
+    cases.append(f23_strip_case(root))
+    cases.append(f23_resident_case(root))
+    cases.append(mode_sequence_case(root))
+    return cases
+
+
+def f23_strip_case(root):
+    name = "f23_strip"
+    case = Case(name, "F(2,3) with four row slots, refused in F(4,3), and refused with three", root)
+    desc = descriptor(5, 412, 1, 2, 0x0, 1, 0x2400000, f23=True)
+    config = derive(desc)
+    assert config.row_slots == 4 and not config.input_fits
+    narrow = descriptor(5, 520, 1, 2, 0x0, 1, 0x2400000, f23=True)
+    assert derive(narrow).row_slots == 3
+    case.refused(replace(desc, f23=False), 0x06, "the same layer in F(4,3), whose strip takes six rows")
+    case.refused(narrow, 0x06, "520 columns of one channel, three row slots")
+    case.layer(desc, random_data(case_rng(name), desc), "four row slots, so the ring wraps at each tile row")
+    return case
+
+
+def f23_resident_case(root):
+    name = "f23_resident_sequence"
+    case = Case(name, "F(2,3) input and weights loaded, then reused together and one at a time, "
+                "then a weights-resident start in F(4,3) refused", root)
+    rng = case_rng(name)
+    first = descriptor(8, 10, 8, 7, 0xF, 2, 0x2500000, f23=True)
+    data = random_data(rng, first)
+    case.layer(first, data, "loads input and weights")
+    assert case.residency.input and case.residency.weights
+
+    second = replace(first, pad=0x0, groups_per_pass=1, out_pitch=8 * 8,
+                     out_base=align(first.out_base + 16 * first.out_pitch + 256, 64),
+                     input_resident=True, weights_resident=True)
+    case.layer(second, data, "both resident, no padding, two passes")
+
+    third = replace(second, weights_resident=False, out_channels=11, pad=0x5, groups_per_pass=2,
+                    out_pitch=9 * 12, weight_base=second.out_base + 0x1000,
+                    param_base=second.out_base + 0x3000, out_base=second.out_base + 0x3100)
+    third_data = random_data(rng, third, image=data.image)
+    case.layer(third, third_data, "input resident, new weights")
+
+    fourth = replace(third, input_resident=False, weights_resident=True, pad=0xA,
+                     out_base=third.out_base + 0x400)
+    case.layer(fourth, third_data, "weights resident, input loaded again")
+
+    case.refused(replace(fourth, f23=False), 0x08, "the same weights resident in F(4,3)")
+    return case
+
+
+def mode_sequence_case(root):
+    name = "f23_mode_sequence"
+    case = Case(name, "F(4,3), F(2,3) and F(4,3) back to back on the resident input, then an F(2,3) "
+                "start with the F(4,3) weights resident refused", root)
+    rng = case_rng(name)
+    first = descriptor(8, 9, 6, 7, 0xF, 3, 0x2600000)
+    data = random_data(rng, first)
+    case.layer(first, data, "F(4,3), loads input and weights")
+
+    second = replace(first, f23=True, input_resident=True, out_channels=10, groups_per_pass=2,
+                     out_pitch=9 * 10, weight_base=first.out_base + 0x1000,
+                     param_base=first.out_base + 0x3000, out_base=first.out_base + 0x3100)
+    case.layer(second, random_data(rng, second, image=data.image),
+               "F(2,3) on the resident input, new weights")
+
+    third = replace(second, f23=False, out_channels=5, pad=0x6, groups_per_pass=1, out_pitch=8 * 6,
+                    weight_base=second.out_base + 0x1000, param_base=second.out_base + 0x3000,
+                    out_base=second.out_base + 0x3100)
+    case.layer(third, random_data(rng, third, image=data.image),
+               "F(4,3) on the resident input, new weights")
+    assert case.residency.input and case.residency.weights
+
+    case.refused(replace(third, f23=True, weights_resident=True), 0x08,
+                 "the F(4,3) weights resident in F(2,3), the input record matching")
+    return case
+
+
 def target_cases(root):
     cases = []
     name = "target_56x56"
@@ -452,6 +578,34 @@ def target_cases(root):
     second = replace(first, out_base=align(first.out_base + 40 * first.out_pitch, 4096),
                      input_resident=True, weights_resident=True)
     case.layer(second, data, "input and weights resident")
+    cases.append(case)
+
+    # The F(2,3) layer is judged against the F(4,3) one by model.script --cycle-ratio. Two groups
+    # a pass leave two of the four slots free, so the weights of the next pass load while the
+    # lanes run, as the throughput budget of both modes assumes.
+    name = "target_7x7_modes"
+    case = Case(name, "7x7, 128 to 128 channels, limiter 5.0, in F(4,3) and then in F(2,3) on the "
+                "same data", root)
+    case.record_counters = True
+    first = descriptor(7, 7, 128, 128, 0xF, 2, 0x0100000)
+    data = random_data(case_rng(name), first)
+    case.layer(first, data, "F(4,3), 22 passes of up to two groups")
+    second = replace(first, f23=True, weight_base=align(first.out_base + 16 * first.out_pitch, 4096),
+                     out_base=0x0400000)
+    assert derive(second).passes == 11 and derive(second).slots == 4
+    case.layer(second, data, "F(2,3), 11 passes of two groups")
+    cases.append(case)
+
+    name = "target_28x28_f23_resident"
+    case = Case(name, "28x28, 64 to 8 channels, F(2,3), run again with input and weights resident",
+                root)
+    case.record_counters = True
+    first = descriptor(28, 28, 64, 8, 0xF, 2, 0x0100000, f23=True)
+    data = random_data(case_rng(name), first)
+    case.layer(first, data, "loads input and weights")
+    second = replace(first, out_base=align(first.out_base + 40 * first.out_pitch, 4096),
+                     input_resident=True, weights_resident=True)
+    case.layer(second, data, "input and weights resident", bound=F23_RESIDENT_BOUND)
     cases.append(case)
     return cases
 
@@ -498,9 +652,9 @@ def main():
     else:
         cases = short_cases(args.directory)
         command = "make model-cases"
-        note = ("The two target layers are written into build/model/cases by "
+        note = ("The target layers are written into build/model/cases by "
                 "`make model-target-cases` and are not committed, because with their taps they "
-                "take about 21 MB.")
+                "take about 41 MB.")
     for case in cases:
         case.sizes = case.finish()
         print(f"{case.name:28s} {sum(case.sizes.values()):9d} bytes")

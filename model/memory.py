@@ -26,30 +26,34 @@ def weight_record(v):
     return pack_bits(np.ravel(v), V_BITS).to_bytes(RECORD_BYTES, "little")
 
 
-def weight_record_offset(in_channels, out_channels, group, channel, lane):
-    lanes = min(3, out_channels - 3 * group)
+# Record k holds the V' of lane k mod 3 of group k // 3: output channel k in F(4,3),
+# channels 2k and 2k + 1 in F(2,3). Both modes share the layout below.
+
+def weight_record_offset(in_channels, records, group, channel, lane):
+    lanes = min(3, records - 3 * group)
     return 243 * in_channels * group + RECORD_BYTES * (lanes * channel + lane)
 
 
 def pack_weights(vprime):
-    out_channels, in_channels = vprime.shape[:2]
+    # vprime (records, C_in, 6, 6)
+    records, in_channels = vprime.shape[:2]
     image = bytearray()
-    for group in range(-(-out_channels // 3)):
-        lanes = min(3, out_channels - 3 * group)
+    for group in range(-(-records // 3)):
+        lanes = min(3, records - 3 * group)
         for channel in range(in_channels):
             for lane in range(lanes):
                 image += weight_record(vprime[3 * group + lane, channel])
     return bytes(image)
 
 
-def unpack_weights(image, in_channels, out_channels):
-    vprime = np.zeros((out_channels, in_channels, 6, 6), dtype=np.int64)
-    for output in range(out_channels):
-        group, lane = divmod(output, 3)
+def unpack_weights(image, in_channels, records):
+    vprime = np.zeros((records, in_channels, 6, 6), dtype=np.int64)
+    for record in range(records):
+        group, lane = divmod(record, 3)
         for channel in range(in_channels):
-            offset = weight_record_offset(in_channels, out_channels, group, channel, lane)
+            offset = weight_record_offset(in_channels, records, group, channel, lane)
             word = int.from_bytes(image[offset:offset + RECORD_BYTES], "little")
-            vprime[output, channel] = np.array(unpack_bits(word, V_BITS, 36)).reshape(6, 6)
+            vprime[record, channel] = np.array(unpack_bits(word, V_BITS, 36)).reshape(6, 6)
     return vprime
 
 

@@ -1,3 +1,4 @@
+import argparse
 import os
 import sys
 
@@ -10,6 +11,9 @@ from .engine import TAP_NAMES, run_layer
 from .memory import RECORD_BYTES, even, read_hex, unpack_feature_map, unpack_params, unpack_weights
 
 SDRAM_BYTES = 64 << 20
+
+# design figure of the 7x7 layer of 128 to 128 channels: F(2,3) cycles over F(4,3) cycles
+MODE_CYCLE_RATIO = 0.60
 
 # command, argument kinds: f file, n number
 COMMANDS = {
@@ -127,9 +131,9 @@ class Replay:
         if desc.weights_resident:
             vprime, params = self.resident_weights
         else:
-            size = RECORD_BYTES * c_in * c_out
+            size = RECORD_BYTES * c_in * config.records
             vprime = unpack_weights(bytes(self.sdram[desc.weight_base:desc.weight_base + size]),
-                                    c_in, c_out)
+                                    c_in, config.records)
             params = unpack_params(bytes(self.sdram[desc.param_base:desc.param_base + 8 * c_out]),
                                    c_out)
         result = run_layer(desc, image, vprime, params, loads_weights=not desc.weights_resident,
@@ -199,9 +203,39 @@ class Replay:
                               f"{channel}) is 0x{actual[offset]:02x}, expected 0x{image[offset]:02x}")
 
 
+def cycle_ratio(log):
+    # the run records CYCLES of the F(4,3) layer, then of the F(2,3) layer
+    cycles = [int(line.split()[2]) for line in log.splitlines()
+              if line.split()[:2] == ["record", "CYCLES"] and len(line.split()) == 3]
+    if len(cycles) != 2 or not cycles[0]:
+        raise ScriptError(f"expected CYCLES of two layers, the run recorded {cycles}")
+    return cycles[1] / cycles[0], cycles
+
+
+def check_cycle_ratio(path):
+    try:
+        with open(path) as file:
+            ratio, cycles = cycle_ratio(file.read())
+    except (OSError, ScriptError) as error:
+        print(f"{path}: {error}")
+        return False
+    verdict = "met" if ratio <= MODE_CYCLE_RATIO else "missed"
+    print(f"{path}: F(2,3) {cycles[1]} cycles against F(4,3) {cycles[0]}, ratio {ratio:.3f}, "
+          f"bar {MODE_CYCLE_RATIO:.2f} {verdict}")
+    return ratio <= MODE_CYCLE_RATIO
+
+
 def main():
+    parser = argparse.ArgumentParser(description="Replay case scripts on the model.")
+    parser.add_argument("cases", nargs="*", help="case folders")
+    parser.add_argument("--cycle-ratio", metavar="LOG",
+                        help="testbench log of the 7x7 layer in both modes, judged against its bar")
+    args = parser.parse_args()
+    if args.cycle_ratio:
+        sys.exit(0 if check_cycle_ratio(args.cycle_ratio) and not args.cases else 1)
+
     failed = 0
-    for directory in sys.argv[1:]:
+    for directory in args.cases:
         try:
             replay = Replay(directory)
             replay.run()
@@ -209,7 +243,7 @@ def main():
         except (ScriptError, OSError) as error:
             print(f"{directory}: {error}")
             failed += 1
-    sys.exit(1 if failed or len(sys.argv) < 2 else 0)
+    sys.exit(1 if failed or not args.cases else 0)
 
 
 if __name__ == "__main__":

@@ -46,8 +46,20 @@ STRESS = {
                    "then the layer",
 }
 
+# an F(2,3) source gets these in place of the kinds above
+STRESS_F23 = {
+    "abort": "abort in mid-layer, a register read at once, then the layer",
+    "core_reset": "core soft reset in mid-layer, a register read at once, then the layer",
+    "sdram_reset": "SDRAM soft reset in mid-layer, a register read at once, then the layer once SDRAM is ready",
+    "board_reset": "board reset in mid-layer, a session and a register read at once, everything loaded again, "
+                   "then the layer",
+    "unplug": "cable pulled in mid-layer, a session and a register read at once, then the layer must finish "
+              "and match",
+}
+
 # host traffic of the stress cases goes to the top megabyte, which no generated case uses
 SCRATCH = "0x3f00000"
+MODE_F23 = 1 << 18
 
 
 def derive(kind, setup, taps, fills, memories, cycles, results, sizes=None):
@@ -109,6 +121,32 @@ def derive(kind, setup, taps, fills, memories, cycles, results, sizes=None):
     return body
 
 
+def is_f23(setup):
+    modes = [int(line.split()[2], 0) for line in setup if line.split()[:2] == ["register", "0x060"]]
+    return bool(modes and modes[-1] & MODE_F23)
+
+
+def derive_f23(kind, setup, taps, fills, memories, cycles, results, sizes=None):
+    # every reset comes 100 to 400 cycles after the start, while the DMA channels are busy
+    long_wait = 3 * cycles + 200000
+    body = list(setup)
+    read_id = "read 0x000 0x41544E31"
+    if kind == "abort":
+        body += ["start", "idle 200", "abort", read_id, "wait %d" % long_wait, "status 0x0b"] + fills
+    elif kind == "core_reset":
+        body += ["start", "idle 400", "core_reset", "read 0x004 0", "until 0x00C 0 0x8 2000"] + fills
+    elif kind == "sdram_reset":
+        # whether the layer ends with MEMORY depends on the bursts queued at the reset
+        body += ["start", "idle 100", "sdram_reset", read_id, "wait %d" % long_wait, "ready 40000"] + fills
+    elif kind == "board_reset":
+        # the registers are cleared, so the whole setup is written again
+        body += ["start", "idle 300", "board_reset 2000", "session", read_id, "ready 60000"] + setup
+    elif kind == "unplug":
+        return body + taps + ["start", "idle 300", "unplug 5000", "session", read_id,
+                              "wait %d" % long_wait] + results
+    return body + layer(taps, long_wait, results)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", nargs="+", help="generated case folders")
@@ -119,14 +157,15 @@ def main():
         lines = [line.split("#", 1)[0].strip() for line in (source / "case.txt").read_text().splitlines()]
         lines = [line for line in lines if line]
         parts = split_first_layer(lines)
-        for kind, text in STRESS.items():
+        f23 = is_f23(parts[0])
+        for kind, text in (STRESS_F23 if f23 else STRESS).items():
             folder = out / ("%s_%s" % (source.name, kind))
             if folder.exists():
                 shutil.rmtree(folder)
             shutil.copytree(source, folder)
             sizes = {line.split()[1]: 8 * len((source / line.split()[1]).read_text().split())
                      for line in parts[3]}
-            body = derive(kind, *parts, sizes=sizes)
+            body = (derive_f23 if f23 else derive)(kind, *parts, sizes=sizes)
             (folder / "case.txt").write_text("# %s, derived from %s\n" % (text, source.name) + "\n".join(body) + "\n")
             print(folder)
     return 0

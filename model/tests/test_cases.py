@@ -6,7 +6,9 @@ import sys
 
 import pytest
 
-from model.script import Replay, ScriptError, parse
+from model.counters import shape_counters
+from model.descriptor import Descriptor, derive
+from model.script import Replay, ScriptError, check_cycle_ratio, parse
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 COMMITTED = os.path.join(ROOT, "tests", "cases")
@@ -133,3 +135,119 @@ def test_replay_catches_a_missing_register(cases, tmp_path):
                                 if "# BLOCK" not in line))
     with pytest.raises(ScriptError, match="never written"):
         mutate(cases, tmp_path, "odd_5x7", change).run()
+
+
+def layer_descriptors(script):
+    # descriptor at every start of a parsed script, with the status line that follows it
+    registers, layers, started = {}, [], None
+    for _, command, values in script:
+        if command == "register":
+            registers[values[0]] = values[1]
+        elif command == "start":
+            started = Descriptor.from_registers(registers)
+        elif command == "status" and started is not None:
+            layers.append((started, values[0]))
+            started = None
+    return layers
+
+
+def test_f23_scripts_cover_the_plan(cases):
+    names = [name for name in case_names(cases) if name.startswith("f23_")]
+    scripts = {name: parse(os.path.join(cases, name, "case.txt")) for name in names}
+    layers = {name: layer_descriptors(script) for name, script in scripts.items()}
+    run = [(desc, derive(desc)) for entries in layers.values() for desc, code in entries
+           if code == 0 and desc.f23]
+
+    # sizes, padding, channels, blocks, passes and residency
+    shapes = {(desc.height, desc.width) for desc, _ in run}
+    assert {(5, 7), (7, 7), (9, 13)} <= shapes
+    assert {0x1, 0x2, 0x4, 0x8, 0xF} <= {desc.pad for desc, _ in run}
+    assert any(config.out_height % 2 and config.out_width % 2 for _, config in run)
+    channels = {(desc.in_channels, desc.out_channels) for desc, _ in run}
+    assert {(37, 7), (3, 1), (64, 13)} <= channels
+    assert any(config.blocks > 1 for _, config in run)
+    assert any(config.passes > 2 for _, config in run)
+    assert any(desc.input_resident and not desc.weights_resident for desc, _ in run)
+    assert any(desc.weights_resident and not desc.input_resident for desc, _ in run)
+    assert any(desc.input_resident and desc.weights_resident for desc, _ in run)
+    assert any(config.row_slots == 4 and not config.input_fits for _, config in run)
+
+    # a lane with one channel, and a half without one
+    assert any(desc.out_channels % 2 for desc, _ in run)
+
+    limiters = {values[0] for script in scripts.values() for _, command, values in script
+                if command == "limiter"}
+    assert {0x00, 0x01} <= limiters
+
+    modes = [(desc.f23, desc.input_resident, code) for desc, code in layers["f23_mode_sequence"]]
+    assert modes[:3] == [(False, False, 0), (True, True, 0), (False, True, 0)]
+    refusals = [(desc, code) for entries in layers.values() for desc, code in entries if code]
+    assert any(code == 0x06 and not desc.f23 for desc, code in refusals)
+    assert any(code == 0x06 and desc.f23 for desc, code in refusals)
+    assert any(code == 0x08 and desc.f23 and desc.weights_resident for desc, code in refusals)
+    assert any(code == 0x08 and not desc.f23 and desc.weights_resident for desc, code in refusals)
+
+
+def test_replay_catches_a_wrong_f23_tap(cases, tmp_path):
+    # the last element of an _s line, the second half's lower right pixel
+    def change(folder):
+        path = folder / "layer0_s.txt"
+        lines = path.read_text().splitlines()
+        words = lines[3].split()
+        words[-1] = f"{int(words[-1], 16) ^ 1 << 300:080x}"
+        lines[3] = " ".join(words)
+        path.write_text("\n".join(lines) + "\n")
+    with pytest.raises(ScriptError, match="layer0_s"):
+        mutate(cases, tmp_path, "f23_odd_5x7", change).run()
+
+
+def test_replay_catches_a_wrong_f23_output_byte(cases, tmp_path):
+    def change(folder):
+        path = folder / "layer0_output.hex"
+        lines = path.read_text().splitlines()
+        lines[2] = f"{int(lines[2], 16) ^ 0x10000:016x}"
+        path.write_text("\n".join(lines) + "\n")
+    with pytest.raises(ScriptError, match="tile"):
+        mutate(cases, tmp_path, "f23_odd_7x7", change).run()
+
+
+def test_replay_catches_a_mode_bit(cases, tmp_path):
+    def change(folder):
+        replace_line(folder / "case.txt", "register 0x060 0x0004010f", "register 0x060 0x0000010f")
+    with pytest.raises(ScriptError):
+        mutate(cases, tmp_path, "f23_odd_5x7", change).run()
+
+
+@pytest.mark.parametrize("first, second, passed", [(265_000, 133_000, True), (100_000, 60_000, True),
+                                                   (100_000, 60_001, False), (100_000, 90_000, False)])
+def test_cycle_ratio_bar(tmp_path, first, second, passed):
+    log = tmp_path / "log.txt"
+    log.write_text(f"record CYCLES {first}\nrecord LANE0_BUSY 5\nrecord CYCLES {second}\nCASE PASS\n")
+    assert check_cycle_ratio(str(log)) is passed
+
+
+@pytest.mark.parametrize("text", ["record CYCLES 100\nCASE PASS\n", "record CYCLES 0\nrecord CYCLES 0\n", ""])
+def test_cycle_ratio_needs_both_layers(tmp_path, text):
+    log = tmp_path / "log.txt"
+    log.write_text(text)
+    assert check_cycle_ratio(str(log)) is False
+    assert check_cycle_ratio(str(tmp_path / "missing.txt")) is False
+
+
+def f23_lane_counts(config):
+    counts = {}
+    for lane in range(3):
+        groups = sum(1 for group in range(config.groups) if config.lane_active(group, lane))
+        counts[1 + lane] = config.tiles_x * config.tiles_y * config.desc.in_channels * groups
+    return counts
+
+
+@pytest.mark.xfail(strict=True, reason="shape_counters takes lane l of group g as active when 3g + l is "
+                   "below C_out, and in F(2,3) it is active when 6g + 2l is")
+def test_f23_lane_counters_follow_the_lane_rule(cases):
+    for name in case_names(cases):
+        for desc, code in layer_descriptors(parse(os.path.join(cases, name, "case.txt"))):
+            if code == 0 and desc.f23:
+                config = derive(desc)
+                counters = shape_counters(config)
+                assert {index: counters[index] for index in (1, 2, 3)} == f23_lane_counts(config), name

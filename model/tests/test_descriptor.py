@@ -138,3 +138,100 @@ def test_size_limit():
     for width, height in ((4093, 8), (8, 4093), (4095, 4095)):
         assert start_check(replace(CORNER, width=width, height=height)) == 0x01
     assert start_check(replace(CORNER, width=4092, height=4092)) == 0
+
+
+F23_SMALL = replace(SMALL, f23=True, groups_per_pass=2)
+
+
+def test_f23_register_bit():
+    values = dict((offset, value) for offset, value, _ in F23_SMALL.registers())
+    assert values[0x060] == 1 << 18 | 2 << 8 | 0xF
+    assert Descriptor.from_registers(values) == F23_SMALL
+    values[0x060] &= ~(1 << 18)
+    assert not Descriptor.from_registers(values).f23
+
+
+def test_f23_layers_derived():
+    config = derive(F23_SMALL)
+    assert (config.tiles_x, config.tiles_y, config.groups, config.passes) == (14, 14, 2, 1)
+    assert (config.records, config.group_lanes(0), config.group_lanes(1)) == (4, 3, 1)
+    assert [config.lane_active(1, lane) for lane in range(3)] == [True, False, False]
+    assert list(config.lane_outputs(0, 2)) == [4, 5] and list(config.lane_outputs(1, 0)) == [6, 7]
+    assert config.tiles_x * config.tiles_y * config.groups * 64 == 25_088
+    config = derive(replace(TARGET, f23=True))
+    assert (config.groups, config.passes, config.tiles_x) == (11, 2, 28)
+    assert config.tiles_x * config.tiles_y * config.groups * 64 == 551_936
+    config = derive(replace(TARGET, f23=True, out_channels=7, groups_per_pass=1))
+    assert (config.records, config.group_lanes(1), list(config.lane_outputs(1, 0))) == (4, 1, [6])
+    seven = replace(TARGET, width=7, height=7, in_channels=128, out_channels=128, groups_per_pass=4)
+    assert derive(seven).tiles_x * derive(seven).tiles_y * derive(seven).groups * 128 == 22_016
+    config = derive(replace(seven, f23=True))
+    assert config.tiles_x * config.tiles_y * config.groups * 128 == 45_056
+
+
+def test_f23_column_blocks_derived():
+    config = derive(replace(TARGET, width=21, height=7, block_width=8, f23=True))
+    assert (config.out_width, config.blocks, config.block_tiles, config.tiles_x) == (21, 3, 4, 11)
+    assert [list(config.block_tile_columns(b)) for b in range(3)][2] == [8, 9, 10]
+    assert list(config.block_columns(2)) == [16, 17, 18, 19, 20]
+    assert list(config.block_input_columns(0)) == list(range(0, 9))
+    assert list(config.block_input_columns(1)) == list(range(7, 17))
+    assert list(config.block_input_columns(2)) == list(range(15, 21))
+    assert config.row_words == derive(replace(TARGET, width=21, height=7, block_width=8)).row_words
+
+
+def test_f23_strip_boundary():
+    # four row slots run in F(2,3) only, three in neither
+    four = replace(TARGET, width=412, in_channels=1)
+    assert derive(four).row_slots == 4
+    assert start_check(four) == 0x06 and start_check(replace(four, f23=True)) == 0
+    five = replace(TARGET, width=344, in_channels=1)
+    assert derive(five).row_slots == 5
+    assert start_check(five) == 0x06 and start_check(replace(five, f23=True)) == 0
+    three = replace(TARGET, width=513, in_channels=1, f23=True)
+    assert derive(three).row_slots == 3 and start_check(three) == 0x06
+    assert start_check(replace(TARGET, width=412, in_channels=1, f23=True, in_base=4)) == 0x07
+
+
+def test_f23_groups_check_is_the_slot_count():
+    assert start_check(replace(TARGET, in_channels=128, groups_per_pass=4, f23=True)) == 0
+    assert start_check(replace(TARGET, in_channels=128, groups_per_pass=5, f23=True)) == 0x03
+
+
+def test_f23_residency():
+    record = residency_after(F23_SMALL, 0)
+    assert record.register == 3 and record.weights == weights_key(F23_SMALL)
+    resident = replace(F23_SMALL, input_resident=True, weights_resident=True, out_base=0)
+    assert start_check(resident, record) == 0
+    assert start_check(replace(resident, f23=False, groups_per_pass=3), record) == 0x08
+    assert start_check(replace(resident, f23=False, groups_per_pass=3, weights_resident=False), record) == 0
+
+    # the weights record of an F(4,3) layer refuses an F(2,3) start, its input record does not
+    record = residency_after(SMALL, 0)
+    assert start_check(replace(resident, weights_resident=False), record) == 0
+    assert start_check(resident, record) == 0x08
+
+    # the weights are held when the groups of the layer's own mode fit the slots
+    wide = replace(TARGET, width=28, height=28, in_channels=128, out_channels=24, groups_per_pass=4)
+    assert derive(wide).groups == 8 and residency_after(wide, 0).weights is None
+    assert derive(replace(wide, f23=True)).groups == 4
+    assert residency_after(replace(wide, f23=True), 0).weights is not None
+
+
+def test_f23_config_fields_fit():
+    for desc in [F23_SMALL, replace(CORNER, f23=True, block_width=0, width=412, height=20),
+                 replace(CORNER, f23=True, in_channels=512, out_channels=512, width=20, height=2046,
+                         groups_per_pass=1),
+                 replace(CORNER, f23=True, block_width=508, width=2046, height=1024)]:
+        assert start_check(desc) == 0
+        assert derive(desc).overflowing_fields() == [], desc
+
+
+@pytest.mark.xfail(strict=True, reason="layer_config_t holds 10 bits of tiles_x and tiles_y, and an F(2,3) "
+                   "layer of 4,092 columns or rows has 2,046 tiles in that direction")
+@pytest.mark.parametrize("change", [dict(), dict(width=8, in_pitch=16, block_width=0),
+                                    dict(height=8, in_channels=512, block_width=16, groups_per_pass=1)])
+def test_f23_config_fields_fit_at_the_largest_map(change):
+    desc = replace(CORNER, f23=True, **change)
+    assert start_check(desc) == 0
+    assert derive(desc).overflowing_fields() == [], desc

@@ -79,3 +79,26 @@ def test_hex_files(tmp_path):
     mem.write_hex(path, bytes(range(1, 12)))
     assert path.read_text() == "0807060504030201\n00000000000b0a09\n"
     assert mem.read_hex(path) == bytes(range(1, 12)) + bytes(5)
+
+
+@pytest.mark.parametrize("c_in, c_out", [(1, 1), (3, 2), (2, 7), (5, 12), (37, 13)])
+def test_f23_weight_image_layout(c_in, c_out):
+    rng = np.random.default_rng(c_in * 100 + c_out + 7)
+    vprime = ar.transform_weight_f23(rng.integers(-128, 128, (c_out, c_in, 3, 3)))
+    image = mem.pack_weights(ar.lane_records(vprime))
+    assert len(image) == 81 * c_in * -(-c_out // 2)
+    groups = -(-c_out // 6)
+    for group in range(groups):
+        active = sum(1 for lane in range(3) if 6 * group + 2 * lane < c_out)
+        for lane in range(active):
+            for c in range(c_in):
+                offset = 243 * c_in * group + 81 * (active * c + lane)
+                word = int.from_bytes(image[offset:offset + 81], "little")
+                values = np.array(mem.unpack_bits(word, ar.V_BITS, 36))
+                for half in range(2):
+                    channel = 6 * group + 2 * lane + half
+                    expected = vprime[channel, c] if channel < c_out else np.zeros((4, 4))
+                    assert np.array_equal(values[ar.HALF_ELEMENTS[half]], expected)
+                assert not np.any(values[[22, 23, 28, 29]])
+    records = mem.unpack_weights(image, c_in, -(-c_out // 2))
+    assert np.array_equal(records, ar.lane_records(vprime))

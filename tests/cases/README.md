@@ -1,7 +1,7 @@
 These cases are generated, so edit the generator and never a case.
 They are written by `make model-cases`, which runs model/generate_cases.py.
 The script format and the tap files are described in the specification, section Test cases.
-The two target layers are written into build/model/cases by `make model-target-cases` and are not committed, because with their taps they take about 21 MB.
+The target layers are written into build/model/cases by `make model-target-cases` and are not committed, because with their taps they take about 41 MB.
 
 | Case | Files | Bytes | Contents |
 |---|---|---|---|
@@ -32,3 +32,21 @@ The two target layers are written into build/model/cases by `make model-target-c
 | refused_05_block | 11 | 31402 | descriptors refused with code 0x05, then a valid layer |
 | refused_06_strip | 11 | 49151 | descriptors refused with code 0x06, then a valid layer |
 | refused_07_alignment | 11 | 50530 | descriptors refused with code 0x07, then a valid layer |
+| f23_odd_5x7 | 11 | 25165 | F(2,3), odd size, all edges padded, partial edge blocks |
+| f23_odd_7x7 | 11 | 76262 | F(2,3), 7x7 with padding, two passes, the second group with one lane |
+| f23_odd_9x13_nopad | 11 | 63815 | F(2,3), odd size without padding, a lane with one channel, padded pitches |
+| f23_pad_top | 11 | 16068 | F(2,3), top padding only |
+| f23_pad_bottom | 11 | 13478 | F(2,3), bottom padding only |
+| f23_pad_left | 11 | 20106 | F(2,3), left padding only, one full group |
+| f23_pad_right | 11 | 14077 | F(2,3), right padding only, one input channel |
+| f23_cin37_cout7 | 11 | 269199 | F(2,3), 37 input channels to 7, two passes, the last lane with one channel |
+| f23_cin3_cout1 | 11 | 13345 | F(2,3), one output channel, so half 1 of the only lane is empty |
+| f23_cin64_cout13 | 11 | 386754 | F(2,3), 64 input channels to 13 in one pass of three groups |
+| f23_column_blocks | 11 | 197212 | F(2,3), three column blocks of 8, 8 and 5 output columns, two passes |
+| f23_column_blocks_nopad | 11 | 62277 | F(2,3), four column blocks of four output columns, no padding |
+| f23_groups_multi_pass | 11 | 224827 | F(2,3), seven groups in passes of three, three and one, the last with one channel |
+| f23_limiter_off | 11 | 120200 | F(2,3), limiter disabled |
+| f23_limiter_min | 11 | 8592 | F(2,3), limiter at its smallest step of 1/16 byte per cycle |
+| f23_strip | 11 | 385142 | F(2,3) with four row slots, refused in F(4,3), and refused with three |
+| f23_resident_sequence | 35 | 356006 | F(2,3) input and weights loaded, then reused together and one at a time, then a weights-resident start in F(4,3) refused |
+| f23_mode_sequence | 29 | 177961 | F(4,3), F(2,3) and F(4,3) back to back on the resident input, then an F(2,3) start with the F(4,3) weights resident refused |
