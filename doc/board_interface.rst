@@ -23,14 +23,24 @@ that value is stable.
 Figures
 ~~~~~~~
 
-Every figure below is assumed. The FIFO chip figures are those of the FT232H
-data sheet (FT245 synchronous FIFO interface signal timings), and an FT2232H
-in the same mode is taken to match them. The data sheet gives no time for
-the chip to release D after OE# rises, so the OE# to data time stands in for
-it. The FPGA I/O register figures are those of the assumed table in SDRAM
-interface timing. The clock insertion delay and the flight times are estimates. All
-must be replaced by the chosen part's data sheet, the routed design's I/O
-timing report and the board's trace lengths before the board is released.
+Every figure below is assumed except the least t_ck. The FIFO chip figures
+are those of the FT232H data sheet (FT245 synchronous FIFO interface signal
+timings), and an FT2232H in the same mode is taken to match them. The data
+sheet gives no time for the chip to release D after OE# rises, so the OE# to
+data time stands in for it. The FPGA I/O register figures are those of the
+assumed table in SDRAM interface timing. The greatest t_ck and the flight
+times are estimates. All must be replaced by the chosen part's data sheet,
+the routed design's I/O timing report and the board's trace lengths before
+the board is released.
+
+The least t_ck, 1.51 ns, is the least routed clock delay from H25 to the
+clock pins of the 13 USB I/O registers on seed 1 of release 1.0, whose
+delays run from 1.506 to 1.605 ns (Clock and reset plan, Clock delays after
+routing). It counts the pad buffer from the Trellis timing database and nextpnr's default
+delay for each pip of the clock network, which leaves out the network's
+buffers, so it is a least figure. It cannot bound the delay from above, and
+the greatest t_ck stays the estimate. The place-and-route report computes
+the input budget below from the routed figure of every run.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -61,8 +71,8 @@ timing report and the board's trace lengths before the board is released.
      - 9.0
    * - t_ck
      - H25 pad to the clock input of a bank 3 I/O register, primary clock
-       network without PLL (assumed)
-     - 3.0
+       network without PLL (least routed, greatest assumed)
+     - 1.51
      - 4.5
    * - t_co, t_off, t_in, t_su, t_h
      - FPGA I/O register figures, as in SDRAM interface timing (assumed)
@@ -74,14 +84,14 @@ timing report and the board's trace lengths before the board is released.
      - 0.5
 
 Times below are measured from a rising edge of CLKOUT at the chip. The FPGA
-rising edge reaches the I/O registers t_fl + t_ck later, between 3.4 and
-5.0 ns, and its falling edge another t_hi later, between 10.9 and 14.2 ns.
+rising edge reaches the I/O registers t_fl + t_ck later, between 1.9 and
+5.0 ns, and its falling edge another t_hi later, between 9.4 and 14.2 ns.
 
 Outputs to the chip
 ~~~~~~~~~~~~~~~~~~~
 
 D, WR#, RD# and OE# launched on an FPGA rising edge change at the chip
-between t_fl + t_ck + t_co + t_fl, 5.3 ns at the least and 8.5 ns at the
+between t_fl + t_ck + t_co + t_fl, 3.8 ns at the least and 8.5 ns at the
 most, after the chip edge that clocked the FPGA. The chip samples them one
 period later.
 
@@ -95,8 +105,8 @@ period later.
      - T - (t_fl + t_ck + t_co + t_fl) - t_s = 16.67 - (0.5 + 4.5 + 3.0 + 0.5) - 7.5
      - 0.7
    * - hold
-     - (t_fl + t_ck + t_co + t_fl) - t_hd = (0.4 + 3.0 + 1.5 + 0.4) - 0
-     - 5.3
+     - (t_fl + t_ck + t_co + t_fl) - t_hd = (0.4 + 1.51 + 1.5 + 0.4) - 0
+     - 3.8
 
 Setup is the narrow side. It closes only if t_ck + t_co is at most 8.17 ns at
 the slow corner.
@@ -115,25 +125,26 @@ change after edge 1, T + 0.9 = 17.57 ns.
      - Arithmetic
      - Slack (ns)
    * - setup, falling edge
-     - (t_fl + t_ck + t_hi) - (t_cq + t_fl + t_in) - t_su = (0.4 + 3.0 + 7.5) - (9.0 + 0.5 + 1.0) - 0.3
-     - 0.1
+     - (t_fl + t_ck + t_hi) - (t_cq + t_fl + t_in) - t_su = (0.4 + 1.51 + 7.5) - (9.0 + 0.5 + 1.0) - 0.3
+     - -1.4
    * - hold, falling edge
      - (T + t_fl + t_in) - (t_fl + t_ck + t_hi) - t_h = (16.67 + 0.4 + 0.5) - (0.5 + 4.5 + 9.17) - 0.3
      - 3.1
    * - setup, rising edge, for comparison
-     - (T + t_fl + t_ck) - (t_cq + t_fl + t_in) - t_su = (16.67 + 0.4 + 3.0) - (9.0 + 0.5 + 1.0) - 0.3
-     - 9.3
+     - (T + t_fl + t_ck) - (t_cq + t_fl + t_in) - t_su = (16.67 + 0.4 + 1.51) - (9.0 + 0.5 + 1.0) - 0.3
+     - 7.8
    * - hold, rising edge, for comparison
      - (T + t_fl + t_in) - (T + t_fl + t_ck) - t_h = (16.67 + 0.4 + 0.5) - (16.67 + 0.5 + 4.5) - 0.3
      - -4.4
 
 The rising edge fails hold by 4.4 ns, because the chip may change its
 outputs at its own edge while the FPGA clock is still on its way. The
-falling edge closes with 0.1 ns of setup and 3.1 ns of hold. It stays closed
-for any t_ck from 2.9 to 7.6 ns. If the routed design's report shows a
-clock insertion delay below 2.9 ns at the fast corner, the inputs must be
-captured on a PLL output locked to CLKOUT, about a quarter period after the
-falling edge.
+falling edge has 3.1 ns of hold, but with the routed t_ck it fails setup by
+1.4 ns, so the budget does not close. The falling-edge capture closes for
+any t_ck from 2.9 to 7.6 ns. The routed figure leaves out the clock
+network's buffers, and no figure at hand shows that the real delay reaches
+2.9 ns at the fast corner. Until one does, the inputs must be captured on a
+PLL output locked to CLKOUT, about a quarter period after the falling edge.
 
 The falling-edge registers of RXF# and D feed rising-edge flops with no
 logic between, and the TXE# register feeds the select of the next byte and
@@ -149,13 +160,13 @@ Bus turnaround
 From write to read, the port releases D on the edge at which it raises
 WR# and drives OE# low one edge later. The pads are released t_ck + t_off after
 the FPGA edge, at most 9.5 ns after the chip edge at the chip pins, and OE#
-reaches the chip no sooner than T + 5.3 = 21.97 ns, so the chip cannot
-drive D sooner than 12.4 ns after the release.
+reaches the chip no sooner than T + 3.81 = 20.48 ns, so the chip cannot
+drive D sooner than 11.0 ns after the release.
 
 From read to write, the port raises OE# on an edge and drives D from the
 next one. OE# reaches the chip by 8.5 ns and the chip releases D by 17.5 ns,
 18.0 ns at the FPGA pins. The port's drive reaches its pins no sooner than
-T + t_fl + t_ck + t_co = 21.57 ns, which leaves 3.5 ns.
+T + t_fl + t_ck + t_co = 20.08 ns, which leaves 2.1 ns.
 
 The unit testbench's FIFO chip model changes its outputs at its clock edge
 and the top-level model 2 ns after it. Both check the cycle-level rules,

@@ -65,6 +65,89 @@ The USB clock stops while the cable is pulled. Nothing but the usb domain
 runs on it, and the loss is detected in the register domain, so the rest of
 the image never waits on it.
 
+Clock delays after routing
+==========================
+
+nextpnr times every clock as ideal, so its reports give no delay from a
+clock source to the clock pins. The post-route script flow/route_delays.py
+traces every clock pin of the routed image back to its source, the PLL
+output pin or the USB clock pad, and writes the least and the greatest
+delay of each pin into the run's route_delays.json. The place-and-route
+report reads them and fails the run when a clock pin of a global clock was
+not traced, or when the core, register or USB clock has no delays.
+
+nextpnr routes a global clock in pieces. The branch wire of a tile, the tap
+that drives the branch, the spine that drives the tap and the quadrant clock
+that drives the spine are fixed connections of the primary clock network,
+so the router binds them to the net with no pip between them. The script
+joins the pieces through the tap, spine and quadrant table of the Trellis
+database for the device and counts each join as zero, as nextpnr does.
+
+The delays are those of the timing model that nextpnr uses. An input clock
+pad adds the PAD to PADDI delay of its I/O type from the Trellis timing
+database of speed grade 7, 0.956 to 1.055 ns for LVCMOS33. The DCC buffer
+adds nothing. The database has no delay class for the pips of the primary
+clock network, so nextpnr gives each of them its default of 50 ps. The
+figures therefore leave out the buffers of the clock network and are least
+delays, not silicon figures.
+
+.. list-table:: Clock delays of release 1.0, seed 1 (ns from the source)
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Clock pins
+     - Least
+     - Greatest
+     - Path
+   * - ``clk_core``
+     - PLL CLKOS
+     - 32,428
+     - 0.400
+     - 0.486
+     - three pips to its DCC on the top edge, two to the quadrant clock, one
+       each at the spine and the tap, then two or three in the tile
+   * - ``clk_register_source``
+     - PLL CLKOS2
+     - 521
+     - 0.427
+     - 0.486
+     - as ``clk_core``
+   * - ``clk_sdram``
+     - PLL CLKOP
+     - 762
+     - 0.400
+     - 0.486
+     - as ``clk_core``
+   * - ``clk_usb``, the 13 USB I/O registers
+     - pad H25
+     - 13
+     - 1.506
+     - 1.605
+     - pad buffer, five pips to its DCC on the right edge, two to the
+       quadrant clock, one each at the spine and the tap, then two in the
+       I/O tile
+   * - ``clk_usb``, every pin
+     - pad H25
+     - 753
+     - 1.456
+     - 1.641
+     - as above
+
+The figures were taken from the routed netlist of seed 1 of the release 1.0
+run (runs/025-release-1.0, RTL of 3d991c8), which was read back into
+nextpnr and traced by the same script (``nextpnr-ecp5 --json routed.json
+--run flow/route_delays.py``). The routed data delays that it wrote equal
+those that the run itself had written. Seed 4 gives the same clock delays.
+
+Two checks use the figures. The report adds the clock skew of each register
+and core path to its hold bound, as the specification gives it (Clock
+crossings). On seeds 1 and 4 every such path ends on a slice flop, where the
+capturing clock is at most 0.009 ns later than the launching clock, and the
+least margin is 0.23 ns on seed 1 and 0.35 ns on seed 4. The least delay to
+the USB I/O registers is the least t_ck of the USB input budget in Board
+interface timing, which the report computes for every routed run.
+
 Resets
 ======
 

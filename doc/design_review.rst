@@ -7,7 +7,8 @@ work began, by working concrete cases through it and recomputing its budgets,
 and a second reading of the plan added R1 to R5. The changes to the SDRAM
 capture, the USB input capture, the event timing, the counter model, the
 first access after each reset and the crossing list were reviewed the same
-way from the documents alone, which added R6 to R15. Each row gives the failing
+way from the documents alone, which added R6 to R15. The F(2,3) mode and the
+closure plan that followed the first release added F1 to F9. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A finding whose cover has not yet run or has not passed is marked open.
 
@@ -308,3 +309,86 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
        the 2.708 ns lag is the first PLL step above it.
      - memory-test with the lag at 2.2 ns fails
      - covered
+   * - F1
+     - The first F(2,3) form, two tiles side by side in a 4x6 window, gives
+       ceil(OH / 2) ceil(OW / 4) tiles at the lane cycles and weight traffic
+       of F(4,3), so a 7x7 layer of 37 to 7 channels takes 888 lane cycles
+       against 444 and no small map gains.
+     - serious
+     - One 4x4 tile is held twice in the lane word against the V' of two
+       output channels, so a group covers six channels, the 81-byte record
+       holds two and the weight traffic halves.
+     - target_7x7 layers in both modes at full length, F(2,3) within 60 %
+       of the F(4,3) cycles
+     - open
+   * - F2
+     - A two-entry skid buffer on a handshake registered at both ends loses
+       two words, or halves the rate, when the receiver drops ready, because
+       the round trip is four cycles.
+     - serious
+     - Credits in the sender or a receiving buffer sized to the four-cycle
+       round trip, its depth in the specification.
+     - receiver stalls of one to eight cycles on every registered link
+     - open
+   * - F3
+     - Words held in boundary registers in front of a dual-clock FIFO
+       survive a one-sided reset and enter the FIFO first after it, which
+       shifts every later output burst.
+     - serious
+     - Boundary registers and buffers in front of a dual-clock FIFO port are
+       cleared with that port's reset status.
+     - each one-sided reset with the buffers full, then a correct layer;
+       port-in-reset assertions on the buffers
+     - open
+   * - F4
+     - The F(2,3) figure was stated three ways (lanes issuing, per lane,
+       multipliers busy), and the last cannot be met with 32 of 36 slots in
+       use.
+     - serious
+     - One cycle bar, 29,268 cycles for the resident 28x28 layer of 64 to 8
+       channels.
+     - target_28x28_f23 at full length
+     - open
+   * - F5
+     - The tile count of F(2,3) is not twice that of F(4,3) for every OH,
+       so a fixed ratio misleads the choice of mode.
+     - minor
+     - The specification gives the lane cycles and weight bytes of both
+       modes per layer shape.
+     - LANE0_BUSY to LANE2_BUSY equal to the shape on every F(2,3) case
+     - open
+   * - F6
+     - Registering both ends of a link adds two cycles each way, and a
+       signal bound for the register domain must still change at the end of
+       a phase cycle.
+     - minor
+     - Two cycles each way in the counter timing, with the phase qualifier
+       delayed with the signal.
+     - counters equal to the schedule model on every case
+     - open
+   * - F7
+     - Growth measured against the first release would count registers
+       added for closure against the mode.
+     - minor
+     - Growth is measured against the last commit before the F(2,3) logic,
+       and the figure against the first release is given too.
+     - make fpga-unit-size
+     - open
+   * - F8
+     - Signs and scales moved into the weights can make the two copies of a
+       slot differ and change the output shift.
+     - minor
+     - The specification gives the input order, the slot map, the scale of
+       every slot and the weight factor once; the output transform is 576
+       times the convolution in both modes, so the division is shared.
+     - model tests against the F(2,3) formula and every bound; every tap
+       of the F(2,3) cases
+     - open
+   * - F9
+     - An output burst held in boundary registers is seen neither as output
+       DMA activity nor in the bridge count, so done can come early.
+     - minor
+     - Done waits until the completed output bursts equal the count that the
+       layer shape gives.
+     - cases with the output channel stalled at the end of a layer
+     - open

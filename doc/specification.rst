@@ -856,7 +856,9 @@ nextpnr does not relate, so the report bounds the paths between them itself.
 The longest path each way must fit in one core period. The shortest path
 into every register or core flop or block RAM from a flop of the other clock
 must exceed the phase error between two PLL outputs (t_pll in SDRAM
-interface timing, 0.2 ns, assumed) plus the hold time of the capturing cell.
+interface timing, 0.2 ns, assumed), plus the routed clock delay of the
+capturing cell less that of the launching cell (Clock and reset plan, Clock
+delays after routing), plus the hold time of the capturing cell.
 The hold times are the largest of any data, enable or address input in the
 Trellis timing database for speed grade 7, 0.27 ns for a slice flop and
 0.36 ns for a block RAM (assumed). The shortest path is built from the least

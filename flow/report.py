@@ -167,16 +167,28 @@ UNTIMED_REASONS = {
 }
 
 # Hold between the register and core clocks, which nextpnr does not relate.
-# Both are outputs of one PLL on global networks, so the bound is the phase
-# error between two PLL outputs of SDRAM interface timing (t_pll, assumed)
-# plus the largest hold time of any data, enable or address input of the
-# capturing cell in the Trellis timing database of speed grade 7.
-PLL_SKEW = 0.2
+# The bound of a path is the phase error between two PLL outputs of SDRAM
+# interface timing (t_pll, assumed), plus the skew of the two routed clock
+# trees from the PLL to the launching and the capturing cell, plus the
+# largest hold time of any data, enable or address input of the capturing
+# cell in the Trellis timing database of speed grade 7. The routed clock
+# delays start at the PLL output pins, so they do not contain t_pll.
+PLL_PHASE_ERROR = 0.2
 HOLD_TIME = {"TRELLIS_FF": 0.27, "DP16KD": 0.36}
 # least clock to output of a slice flop in the same database; other cells
 # are given none, which can only shorten a path
 CLOCK_TO_OUTPUT = {"TRELLIS_FF": 0.378}
 HOLD_ROWS = ("phase", "level")
+
+# USB FIFO figures of Board interface timing, all assumed, as (least,
+# greatest): period T, high time t_hi, chip clock to output t_cq, flight time
+# t_fl, pad to I/O register t_in, and I/O register setup t_su and hold t_h.
+# The routed clock delay to the I/O registers leaves out the buffers of the
+# primary clock network, which the timing database does not give, so it is
+# a least figure. The greatest figure stays the assumed t_ck of that budget.
+USB_FIGURES = {"T": (16.67, 16.67), "t_hi": (7.5, 9.17), "t_cq": (0.0, 9.0), "t_fl": (0.4, 0.5),
+               "t_in": (0.5, 1.0), "t_su": (0.3, 0.3), "t_h": (0.3, 0.3)}
+USB_CLOCK_DELAY_ASSUMED = 4.5
 
 # Least low time of the USB FIFO clock, t_lo of Board interface timing
 # (assumed). A PLL output is low for half its period.
@@ -415,10 +427,12 @@ def log_pair_delays(path):
     return delays
 
 
-def shortest_paths(netlist, sinks, launch, targets):
-    # The least delay from any sequential cell of the launching clock to each
-    # target input: the least clock to output, the least routed delay of each
-    # net and no delay through logic, so no path is longer than this.
+def shortest_paths(netlist, sinks, launch, targets, clocks):
+    # The earliest arrival from any sequential cell of the launching clock at
+    # each target input: the least routed delay of its clock, the least clock
+    # to output, the least routed delay of each net and no delay through
+    # logic, so no path is shorter than this. Each arrival keeps its path
+    # delay without the clock and the cell that launched it.
     cone, starts, stack, seen = set(), set(), [], set()
     for cell, port in targets:
         stack.extend(netlist.cells[cell]["connections"].get(port, []))
@@ -444,29 +458,96 @@ def shortest_paths(netlist, sinks, launch, targets):
             raise ReportError(f"route_delays.json has no delay for {cell}.{port}")
         return sinks[cell][port][0]
 
-    arrival, done = {}, set()
-    heap = [(CLOCK_TO_OUTPUT.get(netlist.kind(cell), 0.0), cell, port) for cell, port in starts]
+    arrival, done, heap = {}, set(), []
+    for cell, port in starts:
+        clock = clock_arrival(clocks, launch, cell, netlist.clock_port(cell, port))[0]
+        path = CLOCK_TO_OUTPUT.get(netlist.kind(cell), 0.0)
+        heap.append((clock + path, path, cell, port, (cell, port)))
     heapq.heapify(heap)
     while heap:
-        delay, cell, port = heapq.heappop(heap)
+        delay, path, cell, port, origin = heapq.heappop(heap)
         if (cell, port) in done:
             continue
         done.add((cell, port))
         for bit in netlist.cells[cell]["connections"].get(port, []):
             for user, user_port in netlist.users[bit]:
+                step = routed(user, user_port)
                 if (user, user_port) in targets:
-                    reached = delay + routed(user, user_port)
-                    if reached < arrival.get((user, user_port), (float("inf"),))[0]:
-                        arrival[(user, user_port)] = (reached, cell)
+                    if delay + step < arrival.get((user, user_port), (float("inf"),))[0]:
+                        arrival[(user, user_port)] = (delay + step, path + step, origin)
                 if user in cone and user_port in netlist.passes(user):
-                    reached = delay + routed(user, user_port)
                     for output, direction in netlist.cells[user]["port_directions"].items():
                         if direction == "output" and (user, output) not in done:
-                            heapq.heappush(heap, (reached, user, output))
+                            heapq.heappush(heap, (delay + step, path + step, user, output, origin))
     return arrival
 
 
-def report_phase_hold(folder, crossings, netlist):
+def read_clock_trees(folder):
+    # the routed delay from the PLL output or the pad to every clock pin of
+    # each clock domain, every pin traced
+    path = folder / "route_delays.json"
+    trees = load_json(path).get("clocks")
+    if not trees:
+        raise ReportError(f"{path} has no clock delays, so clock insertion and skew cannot be measured")
+    clocks = {}
+    print(f"{'clock':12} {'source':28} {'pins':>6} {'least':>6} {'greatest':>8}  (ns from the source)")
+    for net, tree in sorted(trees.items()):
+        domain = domain_of_event("posedge " + net)
+        if tree.get("missing") or not tree.get("sinks"):
+            raise ReportError(f"{path}: {tree.get('missing')} clock pins of {net} not traced to their source")
+        delays = [delay for ports in tree["sinks"].values() for delay in ports.values()]
+        print(f"{domain:12} {str(tree['source']):28} {len(delays):6d} {min(delay[0] for delay in delays):6.3f} "
+              f"{max(delay[1] for delay in delays):8.3f}")
+        clocks[domain] = tree
+    for domain in ("core", "register", "usb"):
+        if domain not in clocks:
+            raise ReportError(f"{path}: no routed delays of the {domain} clock")
+    return clocks
+
+
+def clock_arrival(clocks, domain, cell, port):
+    delay = clocks[domain]["sinks"].get(cell, {}).get(port)
+    if delay is None:
+        raise ReportError(f"no routed {domain} clock delay to {cell}.{port}")
+    return delay
+
+
+def report_usb_budget(clocks, netlist):
+    # The falling-edge capture of RXF#, TXE# and D, Board interface timing,
+    # with the routed clock delay to the USB I/O registers as the least t_ck.
+    # The budget is printed for that document and is no fault of the routed
+    # image, whose verdict covers the paths inside the device.
+    registers = []
+    for name, cell in sorted(netlist.cells.items()):
+        bits = cell["connections"].get("CLK", [])
+        if cell["type"] == "IOLOGIC" and bits and bits[0] in netlist.net_of_bit:
+            if domain_of_event("posedge " + netlist.net_of_bit[bits[0]]) == "usb":
+                registers.append(name)
+    if not registers:
+        raise ReportError("no I/O register on the USB clock")
+    delays = [clock_arrival(clocks, "usb", name, "CLK") for name in registers]
+    least, greatest = min(delay[0] for delay in delays), max(delay[1] for delay in delays)
+    figure = USB_FIGURES
+    clock_delay = (least, max(greatest, USB_CLOCK_DELAY_ASSUMED))
+    setup = ((figure["t_fl"][0] + clock_delay[0] + figure["t_hi"][0])
+             - (figure["t_cq"][1] + figure["t_fl"][1] + figure["t_in"][1]) - figure["t_su"][1])
+    hold = ((figure["T"][0] + figure["t_fl"][0] + figure["t_in"][0])
+            - (figure["t_fl"][1] + clock_delay[1] + figure["t_hi"][1]) - figure["t_h"][1])
+    print(f"usb clock, pad to {len(registers)} I/O registers: {least:.3f} to {greatest:.3f} ns routed")
+    print(f"usb input budget, falling edge: setup {setup:.2f} ns with t_ck {clock_delay[0]:.2f} ns routed, "
+          f"hold {hold:.2f} ns with t_ck {clock_delay[1]:.2f} ns")
+    if min(setup, hold) < 0:
+        print("usb input budget does not close, see Board interface timing")
+
+
+def capture_clock_port(netlist, name, port):
+    # the clock pin that samples an input of a flop or block RAM
+    if netlist.kind(name) == "DP16KD":
+        return "CLK" + port.rstrip("0123456789")[-1]
+    return "CLK"
+
+
+def report_phase_hold(folder, crossings, netlist, clocks):
     # the shortest path of every register and core crossing against its bound
     sinks = section(load_json(folder / "route_delays.json"), "sinks", folder / "route_delays.json")
     failed, results = [], []
@@ -475,31 +556,37 @@ def report_phase_hold(folder, crossings, netlist):
                    if (endpoint["launch"], endpoint["capture"]) == (launch, capture)}
         if not targets:
             raise ReportError(f"no {launch} to {capture} crossing to check for hold")
-        arrival = shortest_paths(netlist, sinks, launch, targets)
+        arrival = shortest_paths(netlist, sinks, launch, targets, clocks)
         for key, endpoint in sorted(targets.items()):
             if key not in arrival:
                 raise ReportError(f"no {launch} flop reaches {key[0]}.{key[1]} in the netlist")
-            delay, source = arrival[key]
+            delay, path, (source, _) = arrival[key]
             # nextpnr's own minimum takes the greatest delay of every route,
             # so a shortest path above it means the walk above is wrong
-            if endpoint["delay"] is not None and delay > endpoint["delay"][0] + 0.001:
-                raise ReportError(f"{key[0]}.{key[1]}: shortest path {delay:.3f} ns exceeds "
+            if endpoint["delay"] is not None and path > endpoint["delay"][0] + 0.001:
+                raise ReportError(f"{key[0]}.{key[1]}: shortest path {path:.3f} ns exceeds "
                                   f"nextpnr's minimum {endpoint['delay'][0]:.3f} ns")
             kind = netlist.kind(key[0])
             if kind not in HOLD_TIME:
                 raise ReportError(f"{key[0]}.{key[1]}: no hold time for a {kind}")
-            bound = PLL_SKEW + HOLD_TIME[kind]
-            results.append((delay - bound, delay, bound, launch, capture, source, key))
-            if delay < bound:
-                failed.append(f"{source} -> {key[0]}.{key[1]} {delay:.2f} ns under {bound:.2f} ns")
+            captured = clock_arrival(clocks, capture, key[0], capture_clock_port(netlist, *key))[1]
+            skew = captured - (delay - path)
+            bound = PLL_PHASE_ERROR + skew + HOLD_TIME[kind]
+            results.append((path - bound, path, bound, skew, launch, capture, source, key))
+            if path < bound:
+                failed.append(f"{source} -> {key[0]}.{key[1]} {path:.2f} ns under {bound:.2f} ns")
     results.sort()
-    print(f"hold between register and core (t_pll {PLL_SKEW:.2f} ns assumed plus hold time)")
+    print(f"hold between register and core (t_pll {PLL_PHASE_ERROR:.2f} ns assumed, routed clock skew "
+          f"and hold time)")
     for launch, capture in (("register", "core"), ("core", "register")):
-        pair = [result for result in results if result[3:5] == (launch, capture)]
-        print(f"hold {launch} to {capture}: {len(pair)} endpoints, shortest path {pair[0][1]:.2f} ns, "
+        pair = [result for result in results if result[4:6] == (launch, capture)]
+        print(f"hold {launch} to {capture}: {len(pair)} endpoints, "
+              f"shortest path {min(result[1] for result in pair):.2f} ns, "
+              f"clock skew {min(result[3] for result in pair):.3f} to {max(result[3] for result in pair):.3f} ns, "
               f"least margin {pair[0][0]:.2f} ns")
-    for margin, delay, bound, launch, capture, source, (cell, port) in results[:5]:
-        print(f"hold path {delay:5.2f} ns, bound {bound:.2f} ns: {source} -> {cell}.{port}")
+    for margin, path, bound, skew, launch, capture, source, (cell, port) in results[:5]:
+        print(f"hold path {path:5.2f} ns, bound {bound:.2f} ns with clock skew {skew:.3f} ns: "
+              f"{source} -> {cell}.{port}")
     for fault in failed[:20]:
         print(f"hold fault: {fault}")
     return [f"register and core hold ({len(failed)} short paths)"] if failed else []
@@ -612,7 +699,7 @@ def report_falling_edge(folder, report, netlist):
     return [f"falling-edge paths ({len(failed)} over the low time)"] if failed else []
 
 
-def report_crossings(folder, report, netlist):
+def report_crossings(folder, report, netlist, clocks):
     periods = {domain_of_event("posedge " + clock): 1000.0 / float(entry["constraint"])
                for clock, entry in section(report, "fmax", "report.json").items()}
     setup = flop_setup(report)
@@ -676,7 +763,7 @@ def report_crossings(folder, report, netlist):
     for fault in failed[:40]:
         print(f"crossing fault: {fault}")
     faults = [f"crossings ({len(failed)} faults)"] if failed else []
-    return faults + report_phase_hold(folder, held, netlist)
+    return faults + report_phase_hold(folder, held, netlist, clocks)
 
 
 def flop_setup(report):
@@ -902,8 +989,10 @@ def check_pnr(folder, synth=None, verbose=True):
     failed = report_timing(folder, report)
     failed += report_hold(folder)
     netlist = Netlist(folder / "routed.json")
-    failed += report_crossings(folder, report, netlist)
+    clocks = read_clock_trees(folder)
+    failed += report_crossings(folder, report, netlist, clocks)
     failed += report_falling_edge(folder, report, netlist)
+    report_usb_budget(clocks, netlist)
     if verbose:
         table = log_utilisation(folder / "pnr.log")
         print_device_table(table)

@@ -210,3 +210,42 @@ fpga-units:
 	$(PYTHON) flow/report.py units $(foreach unit,$(FPGA_UNITS),$(unit)=$(call fpga_unit_folder,$(unit)):"$(call fpga_unit_clocks,$(unit))")
 
 fpga-test: fpga-lint fpga-wrapper-test fpga-wrapper-netlist-test fpga-pins-check fpga-clock-test fpga-hold-check
+
+# unit size against the figures before the F(2,3) mode
+# Each unit is synthesized alone by the unit synthesis of the tree it comes
+# from, as the units-alone rule does it, and compared with the committed
+# baseline. The baseline is written the same way from a copy of the commit
+# named, taken with git archive, so no work in the checkout reaches it.
+FPGA_SIZE_UNITS    ?= input_transform output_unit tile_buffer
+FPGA_SIZE_JUDGED   ?= input_transform output_unit
+FPGA_SIZE_BASELINE := flow/unit_size_baseline.tsv
+FPGA_SIZE_ROOT     ?= $(CURDIR)
+FPGA_SIZE_COMMIT   ?= e144632
+FPGA_SIZE          := $(abspath $(FPGA_BUILD))/size
+# The sources are listed when the recipe runs, because the baseline tree
+# does not exist when make reads this file. The order is that of FPGA_RTL.
+fpga_size_rtl       = rtl/npu_pkg.sv $$(ls rtl/*.sv rtl/*/*.sv | grep -vx rtl/npu_pkg.sv | LC_ALL=C sort) \
+                      $$(ls rtl/wrappers/fpga/*.sv | LC_ALL=C sort)
+fpga_size_synth     = for unit in $(FPGA_SIZE_UNITS); do \
+                        mkdir -p $(2)/$$unit && \
+                        (cd $(1) && FPGA_TOP=$$unit FPGA_CONTEXT=unit FPGA_OUTPUT=$(2)/$$unit \
+                          FPGA_SOURCES="$(fpga_size_rtl)" \
+                          yosys -q -l $(2)/$$unit/synth.log -c flow/synth_unit.tcl) || exit 1; \
+                      done
+
+.PHONY: fpga-unit-size fpga-unit-size-baseline
+
+fpga-unit-size:
+	rm -rf $(FPGA_SIZE)/now
+	$(call fpga_size_synth,$(FPGA_SIZE_ROOT),$(FPGA_SIZE)/now)
+	$(PYTHON) flow/unit_size.py $(FPGA_SIZE)/now --units "$(FPGA_SIZE_UNITS)" --judged "$(FPGA_SIZE_JUDGED)" \
+	  --baseline $(FPGA_SIZE_BASELINE)
+
+fpga-unit-size-baseline:
+	rm -rf $(FPGA_SIZE)/baseline
+	mkdir -p $(FPGA_SIZE)/baseline/tree
+	git archive -o $(FPGA_SIZE)/baseline/tree.tar $(FPGA_SIZE_COMMIT)
+	tar -x -f $(FPGA_SIZE)/baseline/tree.tar -C $(FPGA_SIZE)/baseline/tree
+	$(call fpga_size_synth,$(FPGA_SIZE)/baseline/tree,$(FPGA_SIZE)/baseline)
+	$(PYTHON) flow/unit_size.py $(FPGA_SIZE)/baseline --units "$(FPGA_SIZE_UNITS)" \
+	  --baseline $(FPGA_SIZE_BASELINE) --write $(FPGA_SIZE_COMMIT)

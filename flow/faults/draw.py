@@ -2,6 +2,7 @@
 import argparse
 import pathlib
 import random
+import re
 
 from operators import RTL_OPERATORS, CONSTRAINT_OPERATORS
 
@@ -10,11 +11,13 @@ TABLE = ROOT / "tests" / "faults.tsv"
 HEADER = "id\tfile\tline\toperator\ttext\n"
 
 
-def candidates(path, operators):
+def candidates(path, operators, within=None):
     rows = []
     for number, text in enumerate(path.read_text().splitlines(), start=1):
         stripped = text.strip()
         if not stripped or stripped.startswith("//") or stripped.startswith("#"):
+            continue
+        if within and not within.search(text):
             continue
         for name, operator in operators.items():
             if operator(text) is not None:
@@ -27,7 +30,9 @@ def main():
     parser.add_argument("--seed", type=int, required=True)
     parser.add_argument("--rtl", type=int, default=2)
     parser.add_argument("--constraints", type=int, default=1)
+    parser.add_argument("--within", help="draw only lines of rtl/ that match this expression")
     arguments = parser.parse_args()
+    within = re.compile(arguments.within) if arguments.within else None
 
     generator = random.Random(arguments.seed)
     new_table = not TABLE.exists()
@@ -40,7 +45,8 @@ def main():
     rows = []
     for files, operators, count in ((rtl_files, RTL_OPERATORS, arguments.rtl),
                                     (constraint_files, CONSTRAINT_OPERATORS, arguments.constraints)):
-        pool = [(path, *candidate) for path in files for candidate in candidates(path, operators)]
+        pool = [(path, *candidate) for path in files
+                for candidate in candidates(path, operators, within if operators is RTL_OPERATORS else None)]
         if len(pool) < count:
             raise SystemExit(f"only {len(pool)} candidate lines for {count} faults")
         while count:
