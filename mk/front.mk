@@ -24,7 +24,7 @@ front-test: front-lint $(FRONT_SIM)
 	rm -rf $(FRONT_BUILD)/cases
 	$(PYTHON) tb/unit/front/front_cases.py $(FRONT_BUILD)/cases --seed $(FRONT_SEED) --random-layers $(FRONT_LAYERS)
 	@failed=0; \
-	for session in directed random; do \
+	for session in directed random f23 f23-random; do \
 	  log=$(FRONT_BUILD)/cases/$$session/sim.log; \
 	  $(FRONT_SIM) +case=$(FRONT_BUILD)/cases/$$session > $$log 2>&1 || failed=1; \
 	  grep -E "^(ERROR|PASS|FAIL)|rate:" $$log; \

@@ -118,19 +118,21 @@ module front_end
   logic unused_odd_valid;
   assign unused_odd_valid = odd_valid ^ even_valid;
 
+  logic [TILE_WORD_BITS-1:0] stored_even, stored_odd;
+
   tile_buffer buffer (
-    .clk, .rst_n, .flush (layer_abort),
+    .clk, .rst_n, .flush (layer_abort), .f23 (config_in.desc.f23),
     .write_valid (tag_valid[1]), .write_half (tag_half[1]), .write_pair (tag_pair[1]),
     .write_last (tag_last[1]), .write_even (even_tile), .write_odd (odd_tile),
-    .tile_written,
+    .stored_even, .stored_odd, .tile_written,
     .read_enable (tile_read_enable), .read_half (tile_read_half),
     .read_channel (tile_read_channel), .read_data (tile_read_data)
   );
 
   assign tap_u_valid   = tag_valid[1];
   assign tap_u_channel = {1'b0, tag_pair[1], 1'b0};
-  assign tap_u_even    = even_tile;
-  assign tap_u_odd     = odd_tile;
+  assign tap_u_even    = stored_even;
+  assign tap_u_odd     = stored_odd;
 
   // The idle flag and the transform events leave from flops. The flag is
   // loaded with the idle state of the next cycle, so it is high in exactly the

@@ -52,7 +52,7 @@ module input_dma
 
   logic signed [13:0] block_width;
   logic [1:0]         left;
-  assign block_width = 14'(config_in.block_tiles) <<< 2;
+  assign block_width = desc.f23 ? 14'(config_in.block_tiles) <<< 1 : 14'(config_in.block_tiles) <<< 2;
   assign left        = {1'b0, desc.pad[2]};
 
   // request side

@@ -4,6 +4,7 @@ module tile_buffer
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      flush,
+  input  logic                      f23,
 
   // transform side, one channel pair per write
   input  logic                      write_valid,
@@ -12,6 +13,8 @@ module tile_buffer
   input  logic                      write_last,
   input  logic [TILE_WORD_BITS-1:0] write_even,
   input  logic [TILE_WORD_BITS-1:0] write_odd,
+  output logic [TILE_WORD_BITS-1:0] stored_even,
+  output logic [TILE_WORD_BITS-1:0] stored_odd,
   output logic                      tile_written,
 
   // lane side
@@ -35,13 +38,50 @@ module tile_buffer
   assign read_select[0] = read_enable & ~read_channel[0];
   assign read_select[1] = read_enable &  read_channel[0];
 
+  // F(2,3) copies the 16 values of half 0 into the slots of half 1, slot
+  // (r, c) being element 6r + c. In that mode the transform leaves these
+  // slots zero, and (3, 4), (3, 5), (4, 4) and (4, 5) too, so those four
+  // need no select.
+  function automatic int copy_source(input int slot);
+    case (slot)
+      6 * 3 + 0: return 6 * 0 + 0;
+      6 * 3 + 1: return 6 * 0 + 1;
+      6 * 0 + 3: return 6 * 0 + 2;
+      6 * 0 + 4: return 6 * 0 + 5;
+      6 * 1 + 3: return 6 * 1 + 0;
+      6 * 1 + 4: return 6 * 1 + 1;
+      6 * 3 + 2: return 6 * 1 + 2;
+      6 * 3 + 3: return 6 * 1 + 5;
+      6 * 4 + 0: return 6 * 2 + 0;
+      6 * 4 + 1: return 6 * 2 + 1;
+      6 * 2 + 3: return 6 * 2 + 2;
+      6 * 2 + 4: return 6 * 2 + 5;
+      6 * 5 + 3: return 6 * 5 + 0;
+      6 * 5 + 4: return 6 * 5 + 1;
+      6 * 4 + 2: return 6 * 5 + 2;
+      6 * 4 + 3: return 6 * 5 + 5;
+      default:   return -1;
+    endcase
+  endfunction
+
+  for (genvar slot = 0; slot < 36; slot++) begin : g_copy
+    localparam int SOURCE = copy_source(slot);
+    if (SOURCE < 0) begin : g_kept
+      assign stored_even[16*slot +: 16] = write_even[16*slot +: 16];
+      assign stored_odd[16*slot +: 16]  = write_odd[16*slot +: 16];
+    end else begin : g_copied
+      assign stored_even[16*slot +: 16] = f23 ? write_even[16*SOURCE +: 16] : write_even[16*slot +: 16];
+      assign stored_odd[16*slot +: 16]  = f23 ? write_odd[16*SOURCE +: 16] : write_odd[16*slot +: 16];
+    end
+  end
+
   // even and odd sub-buffers
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
     sram_two_port #(.WIDTH(36), .DEPTH_LOG2(9)) even_ram (
       .clk,
       .write_enable  (write_valid),
       .write_address (write_address),
-      .write_data    (write_even[36*slice +: 36]),
+      .write_data    (stored_even[36*slice +: 36]),
       .read_enable   (read_select[0]),
       .read_address  (read_address),
       .read_data     (even_data[slice])
@@ -50,7 +90,7 @@ module tile_buffer
       .clk,
       .write_enable  (write_valid),
       .write_address (write_address),
-      .write_data    (write_odd[36*slice +: 36]),
+      .write_data    (stored_odd[36*slice +: 36]),
       .read_enable   (read_select[1]),
       .read_address  (read_address),
       .read_data     (odd_data[slice])

@@ -48,16 +48,18 @@ module tile_fetch
   logic unused_config;
   assign unused_config = ^{config_in, desc};
 
-  logic               top, left, fits;
+  logic               top, left, fits, f23;
   logic [10:0]        quad_words;
-  logic signed [13:0] height, width, block_columns;
+  logic signed [13:0] height, width, block_columns, tile_step;
   assign top           = desc.pad[0];
   assign left          = desc.pad[2];
   assign fits          = config_in.input_fits;
+  assign f23           = desc.f23;
   assign quad_words    = {4'd0, config_in.pair_words, 2'b00};
   assign height        = $signed({2'b00, desc.height});
   assign width         = $signed({2'b00, desc.width});
-  assign block_columns = 14'(config_in.block_tiles) <<< 2;
+  assign tile_step     = f23 ? 14'sd2 : 14'sd4;
+  assign block_columns = f23 ? 14'(config_in.block_tiles) <<< 1 : 14'(config_in.block_tiles) <<< 2;
 
   fetch_state_t       state;
   logic [7:0]         passes_left;
@@ -85,6 +87,12 @@ module tile_fetch
     return valid;
   endfunction
 
+  // F(2,3) reads window rows 0 to 3 only, so port B is never used
+  function automatic logic [5:0] row_span(input logic signed [13:0] first,
+                                          input logic signed [13:0] size, input logic four_rows);
+    return span_valid(first, size) & {~four_rows, ~four_rows, 4'b1111};
+  endfunction
+
   function automatic logic [19:0] ring_step(input logic [8:0] slot, input logic [10:0] base,
                                             input logic [8:0] slots, input logic [10:0] words);
     if (slot == slots - 9'd1) return '0;
@@ -106,14 +114,19 @@ module tile_fetch
   end
 
   // last row each tile row needs, and rows free after it
-  logic [13:0] first_need, next_need, row_release;
+  logic signed [13:0] strip_rows;
+  logic [13:0]        first_need, next_need, row_release;
   always_comb begin
-    first_need  = 14'((height < 14'sd6 - 14'(top)) ? height - 14'sd1 : 14'sd5 - 14'(top));
-    next_need   = 14'((row_y + 14'sd9 < height) ? row_y + 14'sd9 : height - 14'sd1);
-    row_release = 14'((row_y + 14'sd4 < height) ? row_y + 14'sd4 : height);
+    strip_rows  = f23 ? 14'sd4 : 14'sd6;
+    first_need  = 14'((height < strip_rows - 14'(top)) ? height - 14'sd1 : strip_rows - 14'sd1 - 14'(top));
+    next_need   = 14'((row_y + tile_step + strip_rows - 14'sd1 < height)
+                      ? row_y + tile_step + strip_rows - 14'sd1 : height - 14'sd1);
+    row_release = 14'((row_y + tile_step < height) ? row_y + tile_step : height);
   end
 
-  // port reads of each half window by logical bank, the bank minus the pair
+  // port reads of each half window by logical bank, the bank minus the pair.
+  // An F(2,3) window is read whole in the slot of the second half, so in that
+  // mode every read completes a pair and the phase stays at 1.
   logic [1:0][BANK_COUNT-1:0] a_logical, b_logical;
   logic [2*BANK_COUNT-1:0]    a_flat, b_flat;
 
@@ -127,8 +140,8 @@ module tile_fetch
         logic       column_ok;
         row_index    = 2'(logical / 4) - row_phase;
         column_index = 2'(logical) - column_phase;
-        column_ok    = (half == 1) ? (!column_index[1] && column_valid[4 + 32'(column_index[0])])
-                                   : column_valid[{1'b0, column_index}];
+        column_ok    = (half == 1 && !f23) ? (!column_index[1] && column_valid[4 + 32'(column_index[0])])
+                                           : column_valid[{1'b0, column_index}];
         a_flat[half * BANK_COUNT + logical] = row_valid[{1'b0, row_index}] && column_ok;
         b_flat[half * BANK_COUNT + logical] = !row_index[1] && row_valid[4 + 32'(row_index[0])] && column_ok;
       end
@@ -266,7 +279,8 @@ module tile_fetch
           tile_column  <= '0;
           tile_row     <= '0;
           row_y        <= -$signed({13'd0, top});
-          row_valid    <= span_valid(-$signed({13'd0, top}), height);
+          row_valid    <= row_span(-$signed({13'd0, top}), height, f23);
+          row_phase    <= top ? 2'd3 : 2'd0;
           need_row     <= block_base + {18'd0, first_need};
           row_slot[5]  <= cursor_slot;
           row_base[5]  <= cursor_base;
@@ -289,7 +303,7 @@ module tile_fetch
           if (start_tile) begin
             state     <= FETCH_RUN;
             pair      <= '0;
-            phase     <= 1'b0;
+            phase     <= f23;
             word_low  <= column_word;
             word_high <= column_word + quad_words;
             run_half  <= next_half;
@@ -303,26 +317,29 @@ module tile_fetch
             word_low  <= word_low + quad_words;
             word_high <= word_high + quad_words;
           end else if (issue && !last_pair) begin
-            phase     <= 1'b0;
+            phase     <= f23;
             pair      <= pair + 8'd1;
             word_low  <= column_word + {1'b0, 8'(pair + 8'd1) >> 4, 2'b00};
             word_high <= column_word + {1'b0, 8'(pair + 8'd1) >> 4, 2'b00} + quad_words;
           end else if (issue && !last_tile) begin
             state        <= FETCH_WAIT;
             tile_column  <= tile_column + 10'd1;
-            column_x     <= column_x + 14'sd4;
-            column_valid <= span_valid(column_x + 14'sd4, width);
-            column_word  <= column_word + quad_words;
+            column_x     <= column_x + tile_step;
+            column_valid <= span_valid(column_x + tile_step, width);
+            column_word  <= column_word + ((f23 && !column_phase[1]) ? 11'd0 : quad_words);
+            column_phase <= column_phase + {f23, 1'b0};
           end else if (issue && !last_row) begin
             state        <= FETCH_SHIFT;
-            shift_count  <= 3'd4;
+            shift_count  <= f23 ? 3'd2 : 3'd4;
             tile_column  <= '0;
             column_x     <= block_x;
             column_valid <= span_valid(block_x, width);
             column_word  <= block_word;
+            column_phase <= (block == 10'd0 && left) ? 2'd3 : 2'd0;
             tile_row     <= tile_row + 10'd1;
-            row_y        <= row_y + 14'sd4;
-            row_valid    <= span_valid(row_y + 14'sd4, height);
+            row_y        <= row_y + tile_step;
+            row_valid    <= row_span(row_y + tile_step, height, f23);
+            row_phase    <= row_phase + {f23, 1'b0};
             need_row     <= block_base + {18'd0, next_need};
             if (!fits) rows_released <= block_base + {18'd0, row_release};
           end else if (issue) begin
@@ -395,6 +412,8 @@ module tile_fetch
   end
 
   // data stage: bank outputs back to window positions
+  // An F(2,3) read turns the window columns by two, so that its columns 2 and
+  // 3 arrive where the second half of an F(4,3) window has columns 4 and 5.
   logic [5:0][3:0][3:0] p_select;
   logic [5:0][3:0]      p_mask;
   for (genvar row = 0; row < 6; row++) begin : g_select_row
@@ -402,8 +421,9 @@ module tile_fetch
       logic [1:0] row_field, column_field;
       logic       column_ok;
       assign row_field    = p_row_phase + 2'(row);
-      assign column_field = p_column_phase + 2'(column);
-      assign column_ok    = p_phase ? (column < 2 && p_column_valid[4 + column % 2])
+      assign column_field = p_column_phase + 2'(column) + {f23, 1'b0};
+      assign column_ok    = f23     ? p_column_valid[(column + 2) % 4]
+                          : p_phase ? (column < 2 && p_column_valid[4 + column % 2])
                                     : p_column_valid[column];
       assign p_select[row][column] = {row_field, 2'b00} + {2'b00, column_field} + p_pair[3:0];
       assign p_mask[row][column]   = p_row_valid[row] && column_ok;
@@ -456,10 +476,14 @@ module tile_fetch
     else if (r_valid && !r_phase) held <= gathered;
   end
 
+  // F(2,3) spreads its 4x4 window with the row and column order (0, 1, 2, 1, 2, 3)
   for (genvar row = 0; row < 6; row++) begin : g_window_row
     for (genvar column = 0; column < 6; column++) begin : g_window_column
+      localparam int SPREAD_ROW    = (row < 3) ? row : row - 2;
+      localparam int SPREAD_COLUMN = ((column < 3) ? column + 2 : column) % 4;
       logic [15:0] word;
-      assign word = (column < 4) ? held[row][column % 4] : gathered[row][column % 4];
+      assign word = f23          ? gathered[SPREAD_ROW][SPREAD_COLUMN]
+                  : (column < 4) ? held[row][column % 4] : gathered[row][column % 4];
       assign window_even[8 * (6 * row + column) +: 8] = word[7:0];
       assign window_odd[8 * (6 * row + column) +: 8]  = word[15:8];
     end

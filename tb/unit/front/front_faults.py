@@ -17,8 +17,8 @@ FAULTS = [
     ("bank conflict ignored", "rtl/front/tile_fetch.sv",
      "conflict      = |(b_want & write_claim);", "conflict      = 1'b0;", "U mismatch"),
     ("port B reads turned the wrong way", "rtl/front/tile_fetch.sv",
-     "b_rotated[half] <= {b_rotated[half][BANK_COUNT-2:0], b_rotated[half][BANK_COUNT-1]};",
-     "b_rotated[half] <= {b_rotated[half][0], b_rotated[half][BANK_COUNT-1:1]};", "U mismatch"),
+     "b_rotated[0] <= {b_rotated[0][BANK_COUNT-2:0], b_rotated[0][BANK_COUNT-1]};",
+     "b_rotated[0] <= {b_rotated[0][0], b_rotated[0][BANK_COUNT-1:1]};", "U mismatch"),
     ("edge not zeroed", "rtl/front/tile_fetch.sv",
      "(r_mask[row][column] && !r_pad) ? word[15:8] : 8'd0,\n"
      "                                      r_mask[row][column] ? word[7:0] : 8'd0}",
@@ -92,6 +92,45 @@ FAULTS = [
     ("taps after abort", "rtl/front_end.sv",
      "tag_valid <= layer_abort ? 2'b00 : {tag_valid[0], window_valid};",
      "tag_valid <= {tag_valid[0], window_valid};", "tap after abort"),
+    ("slot loaded before its release", "rtl/front/input_dma.sv",
+     "row_limit   = rows_released + 32'(config_in.row_slots);",
+     "row_limit   = rows_released + 32'(config_in.row_slots) + 32'd1;", "rows loaded with"),
+    ("F(2,3) spread rows", "rtl/front/tile_fetch.sv",
+     "localparam int SPREAD_ROW    = (row < 3) ? row : row - 2;",
+     "localparam int SPREAD_ROW    = (row < 4) ? row : row - 2;", "U mismatch"),
+    ("F(2,3) spread columns", "rtl/front/tile_fetch.sv",
+     "localparam int SPREAD_COLUMN = ((column < 3) ? column + 2 : column) % 4;",
+     "localparam int SPREAD_COLUMN = ((column < 4) ? column + 2 : column) % 4;", "U mismatch"),
+    ("F(2,3) read columns not turned", "rtl/front/tile_fetch.sv",
+     "assign column_field = p_column_phase + 2'(column) + {f23, 1'b0};",
+     "assign column_field = p_column_phase + 2'(column);", "U mismatch"),
+    ("F(2,3) half 1 slot", "rtl/front/tile_buffer.sv",
+     "6 * 3 + 3: return 6 * 1 + 5;", "6 * 3 + 3: return 6 * 1 + 2;", ("U mismatch", "tile buffer read")),
+    ("F(2,3) even half 1 not copied", "rtl/front/tile_buffer.sv",
+     "assign stored_even[16*slot +: 16] = f23 ? write_even[16*SOURCE +: 16] : write_even[16*slot +: 16];",
+     "assign stored_even[16*slot +: 16] = write_even[16*slot +: 16];", "U mismatch"),
+    ("F(2,3) rows released early", "rtl/front/tile_fetch.sv",
+     "row_release = 14'((row_y + tile_step < height) ? row_y + tile_step : height);",
+     "row_release = 14'((row_y + 14'sd4 < height) ? row_y + 14'sd4 : height);", "rows released up to"),
+    ("F(2,3) strip one row short", "rtl/front/tile_fetch.sv",
+     "strip_rows  = f23 ? 14'sd4 : 14'sd6;", "strip_rows  = f23 ? 14'sd3 : 14'sd6;", "sram_dual_port"),
+    ("F(2,3) port B read", "rtl/front/tile_fetch.sv",
+     "return span_valid(first, size) & {~four_rows, ~four_rows, 4'b1111};", "return span_valid(first, size);",
+     "port B read in F(2,3)"),
+    ("F(2,3) column word step", "rtl/front/tile_fetch.sv",
+     "column_word  <= column_word + ((f23 && !column_phase[1]) ? 11'd0 : quad_words);",
+     "column_word  <= column_word + quad_words;", "U mismatch"),
+    ("F(2,3) tile row shift", "rtl/front/tile_fetch.sv",
+     "shift_count  <= f23 ? 3'd2 : 3'd4;", "shift_count  <= f23 ? 3'd3 : 3'd4;", "U mismatch"),
+    ("F(2,3) row phase held", "rtl/front/tile_fetch.sv",
+     "row_phase    <= row_phase + {f23, 1'b0};", "row_phase    <= row_phase;", "U mismatch"),
+    ("F(2,3) block width in the DMA", "rtl/front/input_dma.sv",
+     "assign block_width = desc.f23 ? 14'(config_in.block_tiles) <<< 1 : 14'(config_in.block_tiles) <<< 2;",
+     "assign block_width = 14'(config_in.block_tiles) <<< 2;", "request at"),
+    ("F(2,3) half fetch rate", "rtl/front/tile_fetch.sv",
+     "issue         = (state == FETCH_RUN) && !conflict;",
+     "issue         = (state == FETCH_RUN) && !conflict && !(f23 && p_valid);",
+     ("resident layer took", "cycles apart")),
 ]
 
 SOURCES = ["rtl/npu_pkg.sv", *sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/front").glob("*.sv")),
@@ -122,7 +161,7 @@ def build(folder, wrappers, changes=None):
 def run(binary, cases):
     output = []
     passed = True
-    for session in ("directed", "random"):
+    for session in ("directed", "random", "f23", "f23-random"):
         result = subprocess.run([str(binary), f"+case={cases / session}"], capture_output=True, text=True,
                                 timeout=900)
         text = result.stdout + result.stderr

@@ -40,7 +40,7 @@ module tb_front;
 
   // layer under test
   int          layer_index;
-  int          tap_total, row_total, tile_total, pairs, odd_pairs;
+  int          tap_total, row_total, release_total, tile_total, pairs, odd_pairs;
   int          abort_after, error_request, perf, latency, spread, gap, ready_percent;
   int          consume_delay, partial_read;
   int          done_lag;
@@ -51,6 +51,7 @@ module tb_front;
   logic [TILE_WORD_BITS-1:0]     tap_even[$], tap_odd[$];
   logic [25:0]                   row_address[$];
   int                            row_beats[$];
+  int                            release_value[$];
 
   int data_errors = 0;
 
@@ -101,6 +102,31 @@ module tb_front;
       bank_stalls    += int'(stall_bank);
       row_stalls     += int'(stall_row);
     end
+  end
+
+  // row release values in order, and never a row loaded into a slot not yet released
+  int          releases_seen;
+  logic [31:0] last_released;
+  always @(posedge clk) begin
+    if (layer_running) begin
+      if (dut.rows_released != last_released && dut.rows_released != 0) begin
+        if (releases_seen >= release_total)
+          fail($sformatf("rows released up to %0d, beyond the expected releases", dut.rows_released));
+        else if (dut.rows_released != 32'(release_value[releases_seen]))
+          fail($sformatf("rows released up to %0d, expected %0d", dut.rows_released,
+                         release_value[releases_seen]));
+        releases_seen++;
+      end
+      if (cycle > start_cycle && dut.rows_loaded > dut.rows_released + 32'(config_in.row_slots))
+        fail($sformatf("%0d rows loaded with %0d released and %0d slots", dut.rows_loaded,
+                       dut.rows_released, config_in.row_slots));
+    end
+    last_released = dut.rows_released;
+  end
+
+  // F(2,3) reads the whole window on port A
+  always @(posedge clk) begin
+    if (layer_running && config_in.desc.f23 && dut.read_b_enable != '0) fail("port B read in F(2,3)");
   end
 
   // bridge channel 0
@@ -290,15 +316,16 @@ module tb_front;
 
   task automatic read_layer(input int fd);
     logic [$bits(layer_config_t)-1:0] packed_config;
-    int count, tap_fd, row_fd;
-    count = $fscanf(fd, "%h %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", packed_config,
-                    tap_total, row_total, tile_total, pairs, odd_pairs, abort_after, error_request,
-                    perf, latency, spread, gap, ready_percent, consume_delay, partial_read, done_lag);
-    if (count != 16) $fatal(1, "session line %0d unreadable", layer_index);
+    int count, tap_fd, row_fd, release_fd;
+    count = $fscanf(fd, "%h %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d %d", packed_config,
+                    tap_total, row_total, release_total, tile_total, pairs, odd_pairs, abort_after,
+                    error_request, perf, latency, spread, gap, ready_percent, consume_delay, partial_read,
+                    done_lag);
+    if (count != 17) $fatal(1, "session line %0d unreadable", layer_index);
     config_in = layer_config_t'(packed_config);
 
     tap_pass.delete(); tap_block.delete(); tap_ty.delete(); tap_tx.delete(); tap_channel.delete();
-    tap_even.delete(); tap_odd.delete(); row_address.delete(); row_beats.delete();
+    tap_even.delete(); tap_odd.delete(); row_address.delete(); row_beats.delete(); release_value.delete();
     tap_fd = $fopen($sformatf("%s/taps_%0d.txt", folder, layer_index), "r");
     if (tap_fd == 0) $fatal(1, "no tap file for layer %0d", layer_index);
     for (int k = 0; k < tap_total; k++) begin
@@ -319,6 +346,14 @@ module tb_front;
       row_address.push_back(address); row_beats.push_back(beats);
     end
     $fclose(row_fd);
+    release_fd = $fopen($sformatf("%s/releases_%0d.txt", folder, layer_index), "r");
+    if (release_fd == 0) $fatal(1, "no release file for layer %0d", layer_index);
+    for (int k = 0; k < release_total; k++) begin
+      int value;
+      if ($fscanf(release_fd, "%d", value) != 1) $fatal(1, "release file of layer %0d short", layer_index);
+      release_value.push_back(value);
+    end
+    $fclose(release_fd);
   endtask
 
   // stimulus changes on the falling edge, away from the sampling edge
@@ -327,7 +362,7 @@ module tb_front;
     string  ending;
     taps_seen = 0; taps_extra = 0; transform_even = 0; transform_odd = 0; bank_stalls = 0; row_stalls = 0;
     requests_accepted = 0; requests_done = 0; row_left = 0; errors_sent = 0; errors_seen = 0;
-    rows_overrun = 1'b0;
+    rows_overrun = 1'b0; releases_seen = 0;
     tiles_written = 0; tiles_consumed = 0; read_tile = -1; longest_gap = 0;
     layer_aborted = 1'b0;
     ended_early = (abort_after != 0) || (error_request >= 0);
@@ -377,6 +412,8 @@ module tb_front;
     if (taps_extra != 0) fail($sformatf("%0d extra taps", taps_extra));
     if (!ended_early) begin
       if (row_address.size() != 0 || row_left != 0) fail($sformatf("%0d rows never requested", row_address.size()));
+      if (releases_seen != release_total)
+        fail($sformatf("%0d row releases seen, expected %0d", releases_seen, release_total));
       if (transform_even != tile_total * pairs) fail($sformatf("TRANSFORM0_BUSY %0d, expected %0d", transform_even, tile_total * pairs));
       if (transform_odd != tile_total * odd_pairs) fail($sformatf("TRANSFORM1_BUSY %0d, expected %0d", transform_odd, tile_total * odd_pairs));
       if (tiles_written != tile_total) fail($sformatf("%0d tiles written, expected %0d", tiles_written, tile_total));
@@ -384,23 +421,27 @@ module tb_front;
         if (bank_stalls != 0 || row_stalls != 0) fail("stalls in an input-resident layer");
       end else if (row_stalls == 0) fail("no row stall recorded while the first rows loaded");
     end
+    if (config_in.desc.f23 && bank_stalls != 0) fail($sformatf("%0d bank stalls in F(2,3)", bank_stalls));
     if (errors_seen != errors_sent) fail($sformatf("%0d memory errors reported, %0d sent", errors_seen, errors_sent));
     if (error_request >= 0 && errors_sent != 1) fail("error burst never completed");
     if (perf != 0) begin
       longint budget;
-      budget = longint'(tile_total) * (2 * pairs + 1) + longint'(config_in.tiles_y) * 6 + 24;
+      int     reads;
+      reads  = config_in.desc.f23 ? pairs : 2 * pairs;
+      budget = longint'(tile_total) * (reads + 1) + longint'(config_in.tiles_y) * 6 + 24;
       if (last_written - start_cycle > budget)
         fail($sformatf("resident layer took %0d cycles, budget %0d", last_written - start_cycle, budget));
-      if (longest_gap > 2 * pairs + 8)
-        fail($sformatf("tiles %0d cycles apart, limit %0d", longest_gap, 2 * pairs + 8));
+      if (longest_gap > reads + 8)
+        fail($sformatf("tiles %0d cycles apart, limit %0d", longest_gap, reads + 8));
       $display("layer %0d rate: %0d tiles of %0d channels in %0d cycles from start, first after %0d, longest gap %0d",
                layer_index, tile_total, 2 * pairs, last_written - start_cycle, first_written - start_cycle, longest_gap);
     end
     ending = "";
     if (abort_after != 0) ending = ", aborted";
     else if (error_request >= 0) ending = ", ended on memory error";
-    $display("layer %0d: W %0d H %0d C_in %0d pad %b blocks %0d passes %0d fits %0d resident %0d: %0d taps, %0d requests, stall_bank %0d, stall_row %0d%s",
-             layer_index, config_in.desc.width, config_in.desc.height, config_in.desc.in_channels,
+    $display("layer %0d: %s W %0d H %0d C_in %0d pad %b blocks %0d passes %0d fits %0d resident %0d: %0d taps, %0d requests, stall_bank %0d, stall_row %0d%s",
+             layer_index, config_in.desc.f23 ? "F(2,3)" : "F(4,3)",
+             config_in.desc.width, config_in.desc.height, config_in.desc.in_channels,
              config_in.desc.pad, config_in.blocks, config_in.passes, config_in.input_fits,
              config_in.desc.input_resident, taps_seen, requests_accepted, bank_stalls, row_stalls, ending);
   endtask
