@@ -97,7 +97,14 @@ E1, copies the descriptor shadows and clears STATUS done, error and code.
 The sequencer then derives the layer configuration (G, S, the row words and
 R, the block count and the pass count) with one serial divider and runs the
 start checks of the specification in table order. The outcome takes effect
-at the core edge 83 core cycles after E1, whatever the descriptor.
+at the core edge 83 core cycles after E1, whatever the descriptor and its
+mode.
+
+The copied F(2,3) bit selects the divisor of G (6 in place of 3), the tile
+counts (ceil(OW / 2) and ceil(OH / 2) in place of a quarter), the tiles of a
+column block (BW / 2 in place of BW / 4) and the limits of the SIZE and
+STRIP checks. The divider takes the same number of cycles for every divisor,
+so the start latency does not depend on the mode.
 
 * An accepted start asserts layer_start for one core cycle, at the same
   edge loads config_out, clears the counters and starts counting. config_out
@@ -145,7 +152,11 @@ Residency record
 
 The record and its two RESIDENCY flags are set and cleared as follows. A
 resident start is checked against the record, and an input-resident start
-must also fit the banks in one block with H <= R.
+must also fit the banks in one block with H <= R. G is the group count of
+the layer's own mode. The weights record keeps the F(2,3) bit of the
+layer's copied descriptor, so it never matches a start in the other mode,
+and a MODE write while the layer runs does not change it. The input record
+keeps no mode.
 
 .. list-table:: Residency record
    :header-rows: 1
@@ -347,7 +358,7 @@ a two-stage synchronizer clocked by the domain.
      - power-on, SDRAM soft reset hold
    * - rst_usb_n
      - usb
-     - power-on, USB clock watchdog
+     - power-on, USB clock watchdog, usb_clock_ready low
 
 Both soft resets are sequenced in the register domain, so the register
 clock and the register block keep running through them. Each request is a
@@ -421,12 +432,18 @@ caught by the check aimed at it.
      - reset values, field masks, unlisted offsets, one response per
        request on the third edge, register_ready low in reset
    * - start checks
-     - every code alone, codes in table order, 160 random descriptors
-       against a reference of the checks and of layer_config_t, the start
-       latency, BUSY with a running layer, the next valid layer after a
-       refusal
+     - every code alone, codes in table order, 200 random descriptors in
+       either mode against a reference of the checks and of layer_config_t,
+       the start latency, BUSY with a running layer, the next valid layer
+       after a refusal
    * - residency
      - set, match and mismatch, clearing by refusal, error, abort and reset
+   * - F(2,3)
+     - MODE bit 18, derived values against figures worked by hand in both
+       modes, the SIZE and STRIP limits of each mode, weights-resident starts
+       refused across a mode change and accepted in the same mode, the input
+       record across a mode change, weights held by the G of the layer's
+       mode, MODE written while a layer runs
    * - layer end
      - memory_error in either core cycle of a register cycle, abort, end
        delayed by front_idle

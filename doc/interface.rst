@@ -91,6 +91,86 @@ the last output write of the layer has been issued by the SDRAM controller,
 so an SDRAM read sent after done is seen returns the layer's output. Done and
 the code stay until the next start.
 
+F(2,3) layers
+-------------
+
+MODE bit 18 selects F(2,3) for the next start, and MODE reads the bit back
+as written. The bit is copied at the start with the rest of the descriptor,
+so the driver can change it while a layer runs, and the running layer keeps
+the mode that it started in. An F(2,3) layer is loaded, started and read back
+in the same way as an F(4,3) layer, with the weight and parameter layouts
+that the specification gives for the mode.
+
+.. list-table:: Values that follow the mode
+   :header-rows: 1
+
+   * - Value
+     - F(4,3)
+     - F(2,3)
+   * - groups G, in the trace start record and the residency rule
+     - ceil(C_out / 3)
+     - ceil(C_out / 6)
+   * - tiles of one pass, counted by TILES
+     - ceil(OH / 4) ceil(OW / 4)
+     - ceil(OH / 2) ceil(OW / 2)
+   * - output pixels of one tile
+     - 4 by 4
+     - 2 by 2
+
+The slot count S, the pass count ceil(G / P) and the column blocks follow
+from these values as in F(4,3). Three start checks depend on the mode. The
+others, GROUPS included, are the same in both modes.
+
+.. list-table:: Start checks that depend on the mode
+   :header-rows: 1
+
+   * - Code
+     - Refused in F(4,3) when
+     - Refused in F(2,3) when
+   * - 0x01 SIZE
+     - W or H is above 4,092
+     - W or H is above 2,046
+   * - 0x06 STRIP
+     - R is below 6
+     - R is below 4
+   * - 0x08 RESIDENCY
+     - the weights are resident and the weights record was not set by an
+       F(4,3) layer with the same weight_base, param_base, C_in and C_out
+     - the weights are resident and the weights record was not set by an
+       F(2,3) layer with the same fields
+
+The F(2,3) size limit keeps ceil(OW / 2) and ceil(OH / 2) within the tile
+counts that the sequencer hands to the engine, which hold at most 1,023, in
+the same way as the limit of 4,092 does for F(4,3). The input record does
+not keep the mode, because the feature banks hold the same rows in both
+modes.
+
+.. list-table:: Resident starts across a mode change
+   :header-rows: 1
+
+   * - Last layer that completed
+     - Next start
+     - Outcome
+   * - F(4,3), weights held
+     - F(2,3), weights resident
+     - refused with 0x08; done, error and the code are set and both
+       RESIDENCY flags clear
+   * - F(2,3), weights held
+     - F(4,3), weights resident
+     - refused with 0x08, as above
+   * - either mode, input held
+     - the other mode, input resident with the same input fields
+     - accepted when the layer has one block and H <= R; the rows in the
+       feature banks are used as they are
+   * - F(2,3) with ceil(C_out / 6) <= S
+     - F(2,3), weights resident with the same fields
+     - accepted, and no weight is loaded; in F(4,3) the same layer keeps its
+       weights only when ceil(C_out / 3) <= S
+   * - either mode, MODE written while it ran
+     - weights resident in the mode that the layer started in
+     - accepted; the record keeps the mode of the start, not the value that
+       MODE holds when the layer ends
+
 Outcomes of meeting requests
 ============================
 

@@ -2,6 +2,7 @@ from dataclasses import dataclass, fields
 
 MAX_CHANNELS = 512
 MAX_SIZE = 4092
+MAX_SIZE_F23 = 2046
 MAX_SLOTS = 64
 BANK_COUNT = 16
 BANK_WORDS = 2048
@@ -295,6 +296,8 @@ def start_check(desc, residency=Residency(), busy=False):
     if 0 in (desc.width, desc.height, desc.in_channels, desc.out_channels):
         return ERROR_SIZE
     if desc.width > MAX_SIZE or desc.height > MAX_SIZE:
+        return ERROR_SIZE
+    if desc.f23 and (desc.width > MAX_SIZE_F23 or desc.height > MAX_SIZE_F23):
         return ERROR_SIZE
     if desc.in_channels > MAX_CHANNELS or desc.out_channels > MAX_CHANNELS:
         return ERROR_CHANNELS

@@ -2,7 +2,7 @@ from dataclasses import replace
 
 import pytest
 
-from model.descriptor import (Descriptor, Residency, derive, input_key, residency_after,
+from model.descriptor import (ERROR_SIZE, Descriptor, Residency, derive, input_key, residency_after,
                               start_check, weights_key)
 
 TARGET = Descriptor(in_base=0x100000, in_pitch=3584, out_base=0x200000, out_pitch=3584,
@@ -227,11 +227,11 @@ def test_f23_config_fields_fit():
         assert derive(desc).overflowing_fields() == [], desc
 
 
-@pytest.mark.xfail(strict=True, reason="layer_config_t holds 10 bits of tiles_x and tiles_y, and an F(2,3) "
-                   "layer of 4,092 columns or rows has 2,046 tiles in that direction")
 @pytest.mark.parametrize("change", [dict(), dict(width=8, in_pitch=16, block_width=0),
                                     dict(height=8, in_channels=512, block_width=16, groups_per_pass=1)])
-def test_f23_config_fields_fit_at_the_largest_map(change):
+def test_f23_refuses_maps_beyond_the_tile_fields(change):
     desc = replace(CORNER, f23=True, **change)
-    assert start_check(desc) == 0
-    assert derive(desc).overflowing_fields() == [], desc
+    assert start_check(desc) == ERROR_SIZE
+    widest = replace(desc, width=min(desc.width, 2046), height=min(desc.height, 2046))
+    assert start_check(widest) == 0
+    assert derive(widest).overflowing_fields() == [], widest

@@ -70,8 +70,9 @@ module control_registers
       REG_PARAM_BASE:  local_data = 32'(shadow.param_base);
       REG_SIZE:        local_data = {4'd0, shadow.height, 4'd0, shadow.width};
       REG_CHANNELS:    local_data = {6'd0, shadow.out_channels, 6'd0, shadow.in_channels};
-      REG_MODE:        local_data = {14'd0, shadow.weights_resident, shadow.input_resident,
-                                     1'b0, shadow.groups_per_pass, 4'd0, shadow.pad};
+      REG_MODE:        local_data = {13'd0, shadow.f23, shadow.weights_resident,
+                                     shadow.input_resident, 1'b0, shadow.groups_per_pass, 4'd0,
+                                     shadow.pad};
       REG_BLOCK:       local_data = {20'd0, shadow.block_width};
       default:         local_data = '0;
     endcase
@@ -160,6 +161,7 @@ module control_registers
             shadow.groups_per_pass  <= register_write_data[14:8];
             shadow.input_resident   <= register_write_data[16];
             shadow.weights_resident <= register_write_data[17];
+            shadow.f23              <= register_write_data[18];
           end
           REG_BLOCK:       shadow.block_width <= register_write_data[11:0];
           REG_CONTROL: begin

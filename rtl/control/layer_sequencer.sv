@@ -65,8 +65,18 @@ module layer_sequencer
   assign {right, left, bottom, top} = work.pad;
   assign out_height = 14'(work.height) + 14'(top) + 14'(bottom) - 14'd2;
   assign out_width  = 14'(work.width) + 14'(left) + 14'(right) - 14'd2;
-  assign tiles_x    = 10'((out_width + 14'd3) >> 2);
-  assign tiles_y    = 10'((out_height + 14'd3) >> 2);
+
+  // tiles of 4 output pixels a side, or of 2 in F(2,3)
+  always_comb begin
+    if (work.f23) begin
+      tiles_x = 10'((out_width + 14'd1) >> 1);
+      tiles_y = 10'((out_height + 14'd1) >> 1);
+    end else begin
+      tiles_x = 10'((out_width + 14'd3) >> 2);
+      tiles_y = 10'((out_height + 14'd3) >> 2);
+    end
+  end
+
   assign single_block = work.block_width == 12'd0 || 14'(work.block_width) >= out_width;
   assign in_pairs   = 10'((11'(work.in_channels) + 11'd1) >> 1);
   assign pair_words = 6'((11'(in_pairs) + 11'd15) >> 4);
@@ -104,8 +114,8 @@ module layer_sequencer
     divisor  = '0;
     case (step)
       STEP_GROUPS: begin
-        dividend = 13'(work.out_channels) + 13'd2;
-        divisor  = 12'd3;
+        dividend = 13'(work.out_channels) + (work.f23 ? 13'd5 : 13'd2);
+        divisor  = work.f23 ? 12'd6 : 12'd3;
       end
       STEP_SLOTS: begin
         dividend = 13'd512;
@@ -144,22 +154,31 @@ module layer_sequencer
     logic [ADDRESS_BITS-1:0] param_base;
     logic [9:0]              in_channels;
     logic [9:0]              out_channels;
+    logic                    f23;
   } weights_record_t;
 
   input_record_t   input_record, input_key;
   weights_record_t weights_record, weights_key;
   logic            input_fits;
+  logic [11:0]     size_limit;
+  logic [8:0]      strip_rows;
 
   assign input_key   = {work.in_base, work.in_pitch, work.width, work.height, work.in_channels};
-  assign weights_key = {work.weight_base, work.param_base, work.in_channels, work.out_channels};
+  assign weights_key = {work.weight_base, work.param_base, work.in_channels, work.out_channels,
+                        work.f23};
   assign input_fits  = blocks == 11'd1 && {5'd0, work.height} <= 17'(row_slots);
 
   assign input_mismatch   = work.input_resident && !(input_held && input_record == input_key && input_fits);
   assign weights_mismatch = work.weights_resident && !(weights_held && weights_record == weights_key);
 
+  // The F(2,3) limit keeps ceil(OW / 2) and ceil(OH / 2) within the 10-bit
+  // tile counts of the configuration.
+  assign size_limit = work.f23 ? 12'd2046 : 12'd4092;
+  assign strip_rows = work.f23 ? 9'd4 : 9'd6;
+
   always_comb begin
     if (work.width == '0 || work.height == '0 || work.in_channels == '0 || work.out_channels == '0
-        || work.width > 12'd4092 || work.height > 12'd4092)
+        || work.width > size_limit || work.height > size_limit)
       check_code = ERROR_SIZE;
     else if (work.in_channels > 10'd512 || work.out_channels > 10'd512)
       check_code = ERROR_CHANNELS;
@@ -169,7 +188,7 @@ module layer_sequencer
       check_code = ERROR_OUTPUT_EMPTY;
     else if (work.block_width[1:0] != 2'd0)
       check_code = ERROR_BLOCK;
-    else if (row_slots < 9'd6)
+    else if (row_slots < strip_rows)
       check_code = ERROR_STRIP;
     else if (|{work.in_base[2:0], work.in_pitch[2:0], work.out_base[2:0],
                work.weight_base[2:0], work.param_base[2:0]})
@@ -298,7 +317,8 @@ module layer_sequencer
     next_config.out_height      = out_height[11:0];
     next_config.tiles_x         = tiles_x;
     next_config.tiles_y         = tiles_y;
-    next_config.block_tiles     = single_block ? tiles_x : work.block_width[11:2];
+    next_config.block_tiles     = single_block ? tiles_x
+                                : work.f23 ? work.block_width[10:1] : work.block_width[11:2];
     next_config.blocks          = blocks[9:0];
     next_config.groups          = groups[7:0];
     next_config.passes          = passes;
@@ -369,7 +389,8 @@ module layer_sequencer
                               config_out.desc.width, config_out.desc.height,
                               config_out.desc.in_channels};
           weights_record <= {config_out.desc.weight_base, config_out.desc.param_base,
-                              config_out.desc.in_channels, config_out.desc.out_channels};
+                              config_out.desc.in_channels, config_out.desc.out_channels,
+                              config_out.desc.f23};
         end
       end
 

@@ -8,6 +8,7 @@ package control_reference;
     bit                      weights_valid;
     logic [ADDRESS_BITS-1:0] weight_base, param_base;
     int                      weight_in_channels, out_channels;
+    bit                      weights_f23;
   } record_t;
 
   typedef struct {
@@ -28,8 +29,9 @@ package control_reference;
 
   function automatic shape_t shape(descriptor_t d);
     shape_t s;
-    int top, bottom, left, right, block_width;
+    int top, bottom, left, right, block_width, tile_side;
     bit single;
+    tile_side = d.f23 ? 2 : 4;
     top    = d.pad[0];
     bottom = d.pad[1];
     left   = d.pad[2];
@@ -39,14 +41,14 @@ package control_reference;
     s.out_pixel_bytes = int'(d.out_channels) + int'(d.out_channels) % 2;
     s.out_height      = int'(d.height) + top + bottom - 2;
     s.out_width       = int'(d.width) + left + right - 2;
-    s.tiles_x         = s.out_width > 0 ? ceil_div(s.out_width, 4) : 0;
-    s.tiles_y         = s.out_height > 0 ? ceil_div(s.out_height, 4) : 0;
-    s.groups          = ceil_div(int'(d.out_channels), 3);
+    s.tiles_x         = s.out_width > 0 ? ceil_div(s.out_width, tile_side) : 0;
+    s.tiles_y         = s.out_height > 0 ? ceil_div(s.out_height, tile_side) : 0;
+    s.groups          = ceil_div(int'(d.out_channels), d.f23 ? 6 : 3);
     s.slots           = d.in_channels == 0 ? 0 : min2(64, 512 / int'(d.in_channels));
     s.passes          = d.groups_per_pass == 0 ? 0 : ceil_div(s.groups, int'(d.groups_per_pass));
     single            = d.block_width == 0 || int'(d.block_width) >= s.out_width;
     block_width       = int'(d.block_width);
-    s.block_tiles     = single ? s.tiles_x : block_width / 4;
+    s.block_tiles     = single ? s.tiles_x : block_width / tile_side;
     s.blocks          = single ? 1 : ceil_div(s.out_width, block_width);
     s.pair_words      = ceil_div(s.in_pairs, 16);
     s.row_words       = 4 * ceil_div(single ? int'(d.width) : min2(int'(d.width), block_width + 2), 4)
@@ -58,8 +60,10 @@ package control_reference;
 
   function automatic logic [7:0] check_code(descriptor_t d, record_t r, bit busy);
     shape_t s;
+    int     size_limit;
+    size_limit = d.f23 ? 2046 : 4092;
     if (d.width == 0 || d.height == 0 || d.in_channels == 0 || d.out_channels == 0
-        || d.width > 4092 || d.height > 4092)
+        || d.width > size_limit || d.height > size_limit)
       return ERROR_SIZE;
     if (d.in_channels > 512 || d.out_channels > 512)
       return ERROR_CHANNELS;
@@ -70,7 +74,7 @@ package control_reference;
       return ERROR_OUTPUT_EMPTY;
     if (d.block_width % 4 != 0)
       return ERROR_BLOCK;
-    if (s.row_slots < 6)
+    if (s.row_slots < (d.f23 ? 4 : 6))
       return ERROR_STRIP;
     if (d.in_base % 8 != 0 || d.in_pitch % 8 != 0 || d.out_base % 8 != 0
         || d.weight_base % 8 != 0 || d.param_base % 8 != 0)
@@ -81,7 +85,7 @@ package control_reference;
       return ERROR_RESIDENCY;
     if (d.weights_resident && !(r.weights_valid && r.weight_base == d.weight_base
         && r.param_base == d.param_base && r.weight_in_channels == int'(d.in_channels)
-        && r.out_channels == int'(d.out_channels)))
+        && r.out_channels == int'(d.out_channels) && r.weights_f23 == d.f23))
       return ERROR_RESIDENCY;
     if (busy)
       return ERROR_BUSY;
@@ -103,6 +107,7 @@ package control_reference;
     r.param_base         = d.param_base;
     r.weight_in_channels = d.in_channels;
     r.out_channels       = d.out_channels;
+    r.weights_f23        = d.f23;
     return r;
   endfunction
 

@@ -48,7 +48,7 @@ module control_tb;
   );
 
   reset_control resets (
-    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n,
+    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready (1'b1),
     .core_reset_request, .sdram_reset_request,
     .drain_request, .drained, .sdram_quiesce, .sdram_quiet,
     .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
@@ -363,7 +363,7 @@ module control_tb;
     write_register(REG_PARAM_BASE, 32'(d.param_base));
     write_register(REG_SIZE, {4'd0, d.height, 4'd0, d.width});
     write_register(REG_CHANNELS, {6'd0, d.out_channels, 6'd0, d.in_channels});
-    write_register(REG_MODE, {14'd0, d.weights_resident, d.input_resident, 1'b0,
+    write_register(REG_MODE, {13'd0, d.f23, d.weights_resident, d.input_resident, 1'b0,
                               d.groups_per_pass, 4'd0, d.pad});
     write_register(REG_BLOCK, {20'd0, d.block_width});
   endtask
@@ -448,6 +448,37 @@ module control_tb;
     expect_residency(what);
   endtask
 
+  // a start whose code is worked out by hand, which the reference must agree with
+  task automatic run_expect(descriptor_t d, string what, logic [7:0] code);
+    check(check_code(d, record, 1'b0) == code,
+          $sformatf("%s: reference gives code %h, by hand %h", what, check_code(d, record, 1'b0), code));
+    run_start(d, what);
+  endtask
+
+  // derived values of the accepted layer by hand
+  task automatic expect_shape(string what, int tiles_x, int tiles_y, int block_tiles, int blocks,
+                              int groups, int passes);
+    check(int'(config_out.tiles_x) == tiles_x,
+          $sformatf("%s: tiles_x %0d, by hand %0d", what, config_out.tiles_x, tiles_x));
+    check(int'(config_out.tiles_y) == tiles_y,
+          $sformatf("%s: tiles_y %0d, by hand %0d", what, config_out.tiles_y, tiles_y));
+    check(int'(config_out.block_tiles) == block_tiles,
+          $sformatf("%s: block_tiles %0d, by hand %0d", what, config_out.block_tiles, block_tiles));
+    check(int'(config_out.blocks) == blocks,
+          $sformatf("%s: blocks %0d, by hand %0d", what, config_out.blocks, blocks));
+    check(int'(config_out.groups) == groups,
+          $sformatf("%s: groups %0d, by hand %0d", what, config_out.groups, groups));
+    check(int'(config_out.passes) == passes,
+          $sformatf("%s: passes %0d, by hand %0d", what, config_out.passes, passes));
+  endtask
+
+  task automatic expect_flags(string what, bit weights, bit input_flag);
+    logic [31:0] value;
+    read_value(REG_RESIDENCY, value);
+    check(value == {30'd0, weights, input_flag},
+          $sformatf("%s: RESIDENCY %h, by hand %0d%0d", what, value, weights, input_flag));
+  endtask
+
   // random descriptors near the check boundaries
   function automatic int pick(int choices[]);
     return choices[$urandom_range(0, choices.size() - 1)];
@@ -457,15 +488,17 @@ module control_tb;
     descriptor_t d;
     int          slots;
     d = good_descriptor();
-    d.width        = 12'(pick('{0, 1, 2, 3, 4, 5, 6, 9, 28, 56, 85, 86, 170, 171, 340, 341, 342,
-                                600, 2000, 4092, $urandom_range(1, 400)}));
-    d.height       = 12'(pick('{0, 1, 2, 3, 6, 7, 28, 56, 100, 255, 256, 257, 1000,
+    d.width        = 12'(pick('{0, 1, 2, 3, 4, 5, 6, 9, 28, 56, 85, 86, 170, 171, 256, 257, 340,
+                                341, 342, 512, 513, 600, 2000, 2046, 2047, 4092,
+                                $urandom_range(1, 400)}));
+    d.height       = 12'(pick('{0, 1, 2, 3, 6, 7, 28, 56, 100, 255, 256, 257, 1000, 2046, 2047,
                                 $urandom_range(1, 300)}));
     d.in_channels  = 10'(pick('{0, 1, 2, 3, 8, 16, 17, 32, 33, 64, 100, 128, 256, 257, 511, 512,
                                 513, 1023, $urandom_range(1, 512)}));
     d.out_channels = 10'(pick('{0, 1, 2, 3, 4, 8, 64, 192, 193, 512, 513, 1023,
                                 $urandom_range(1, 512)}));
     d.pad          = 4'($urandom_range(0, 15));
+    d.f23          = 1'($urandom_range(0, 1));
     slots          = d.in_channels == 0 ? 64 : min2(64, 512 / int'(d.in_channels));
     d.groups_per_pass = 7'(pick('{0, 1, slots, slots + 1, 127, $urandom_range(1, slots)}));
     d.block_width  = 12'(pick('{0, 0, 0, 4, 8, 12, 16, 64, 6, 13, 4092, 4095,
@@ -493,6 +526,8 @@ module control_tb;
         d.param_base   = record.param_base;
         d.in_channels  = 10'(record.weight_in_channels);
         d.out_channels = 10'(record.out_channels);
+        if ($urandom_range(0, 3) != 0)
+          d.f23 = record.weights_f23;
       end
     end
     return d;
@@ -803,7 +838,7 @@ module control_tb;
       logic [31:0] mask;
       address = 16'(REG_IN_BASE + 16'(4 * n));
       mask = n < 6 ? 32'h03FF_FFFF : n == 6 ? 32'h0FFF_0FFF : n == 7 ? 32'h03FF_03FF
-           : n == 8 ? 32'h0003_7F0F : 32'h0000_0FFF;
+           : n == 8 ? 32'h0007_7F0F : 32'h0000_0FFF;
       write_register(address, 32'hFFFF_FFFF);
       read_value(address, value);
       check(value == mask, $sformatf("shadow %h keeps its fields, reads %h", address, value));
@@ -888,9 +923,92 @@ module control_tb;
     d.block_width = 12;                   run_start(d, "resident input needs one block");
     d.block_width = 0;                    run_start(d, "resident start after a refusal finds none");
 
+    // F(2,3): derived values, each mode-dependent check, residency across mode changes
+    section = "f23";
+    d = good_descriptor();
+    d.f23 = 1'b1;                         run_expect(d, "F(2,3) 28x28, 64 to 64", ERROR_NONE);
+    expect_shape("F(2,3) 28x28, 64 to 64", 14, 14, 14, 1, 11, 2);
+    check(config_out.desc.f23, "F(2,3) bit copied into config_out");
+    d.width = 9; d.height = 13; d.pad = 4'h0; d.in_channels = 37; d.out_channels = 7;
+    d.groups_per_pass = 2;                run_expect(d, "F(2,3) 9x13, 37 to 7", ERROR_NONE);
+    expect_shape("F(2,3) 9x13, 37 to 7", 4, 6, 4, 1, 2, 1);
+    d.f23 = 1'b0;                         run_expect(d, "F(4,3) 9x13, 37 to 7", ERROR_NONE);
+    expect_shape("F(4,3) 9x13, 37 to 7", 2, 3, 2, 1, 3, 2);
+    check(!config_out.desc.f23, "F(2,3) bit clear in config_out");
+    d = good_descriptor();
+    d.width = 40; d.height = 20; d.block_width = 12; d.f23 = 1'b1;
+                                          run_expect(d, "F(2,3) column blocks", ERROR_NONE);
+    expect_shape("F(2,3) column blocks", 20, 10, 6, 4, 11, 2);
+    d.f23 = 1'b0;                         run_expect(d, "F(4,3) column blocks", ERROR_NONE);
+    expect_shape("F(4,3) column blocks", 10, 5, 3, 4, 22, 4);
+    d = good_descriptor();
+    d.f23 = 1'b1; d.out_channels = 12;    run_expect(d, "F(2,3) pass of fewer groups", ERROR_NONE);
+    expect_shape("F(2,3) pass of fewer groups", 14, 14, 14, 1, 2, 1);
+
+    d = good_descriptor();
+    d.f23 = 1'b1; d.height = 2047;        run_expect(d, "F(2,3) height 2047", ERROR_SIZE);
+    d.height = 28; d.width = 2047;        run_expect(d, "F(2,3) width 2047", ERROR_SIZE);
+    d.width = 28; d.height = 2046;        run_expect(d, "F(2,3) height 2046", ERROR_NONE);
+    expect_shape("F(2,3) height 2046", 14, 1023, 14, 1, 11, 2);
+    d.f23 = 1'b0; d.height = 2047;        run_expect(d, "F(4,3) height 2047", ERROR_NONE);
+    expect_shape("F(4,3) height 2047", 7, 512, 7, 1, 22, 4);
+    d = good_descriptor();
+    d.f23 = 1'b1; d.groups_per_pass = 9;  run_expect(d, "F(2,3) groups above slots", ERROR_GROUPS);
+    d = good_descriptor();
+    d.f23 = 1'b1; d.width = 180;          run_expect(d, "F(2,3) strip with five row slots", ERROR_NONE);
+    d.width = 256;                        run_expect(d, "F(2,3) strip with four row slots", ERROR_NONE);
+    d.f23 = 1'b0;                         run_expect(d, "F(4,3) strip with four row slots", ERROR_STRIP);
+    d.f23 = 1'b1; d.width = 257;          run_expect(d, "F(2,3) strip with three row slots", ERROR_STRIP);
+
+    d = good_descriptor();
+    d.out_channels = 24; d.groups_per_pass = 8;
+                                          run_expect(d, "F(4,3) layer that keeps both", ERROR_NONE);
+    expect_flags("F(4,3) layer that keeps both", 1'b1, 1'b1);
+    d.f23 = 1'b1; d.weights_resident = 1'b1;
+    run_expect(d, "weights resident in F(2,3) after an F(4,3) layer", ERROR_RESIDENCY);
+    d.f23 = 1'b0; d.weights_resident = 1'b0;
+                                          run_expect(d, "F(4,3) layer loads again", ERROR_NONE);
+    d.f23 = 1'b1; d.input_resident = 1'b1;
+    run_expect(d, "input resident across a mode change", ERROR_NONE);
+    expect_flags("F(2,3) layer that keeps both", 1'b1, 1'b1);
+    d.weights_resident = 1'b1;            run_expect(d, "both resident in F(2,3)", ERROR_NONE);
+    d.f23 = 1'b0;
+    run_expect(d, "weights resident in F(4,3) after an F(2,3) layer", ERROR_RESIDENCY);
+    d = good_descriptor();
+    d.out_channels = 30; d.groups_per_pass = 8;
+    run_expect(d, "F(4,3) 30 channels, 10 groups in 8 slots", ERROR_NONE);
+    expect_flags("F(4,3) 30 channels, 10 groups in 8 slots", 1'b0, 1'b1);
+    d.f23 = 1'b1;
+    run_expect(d, "F(2,3) 30 channels, 5 groups in 8 slots", ERROR_NONE);
+    expect_flags("F(2,3) 30 channels, 5 groups in 8 slots", 1'b1, 1'b1);
+    d.weights_resident = 1'b1; d.input_resident = 1'b1;
+    run_expect(d, "F(2,3) resident start after it", ERROR_NONE);
+
+    // MODE written while a layer runs reaches the shadow only, and the record
+    // keeps the mode the layer started with
+    d.weights_resident = 1'b0; d.input_resident = 1'b0;
+    write_descriptor(d);
+    back_hold = 1'b1;
+    start_layer();
+    register_cycles(60);
+    write_register(REG_MODE, {13'd0, 1'b0, d.weights_resident, d.input_resident, 1'b0,
+                              d.groups_per_pass, 4'd0, d.pad});
+    read_value(REG_MODE, value);
+    check(value[18] == 1'b0, $sformatf("MODE written while running reads %h", value));
+    check(config_out.desc.f23 && int'(config_out.groups) == 5 && int'(config_out.tiles_x) == 14,
+          "running layer keeps its F(2,3) copy");
+    back_hold = 1'b0;
+    wait_done(status);
+    check(status == status_word(1'b0, 1'b1, 8'd0, 1'b0, 1'b0),
+          $sformatf("layer with MODE changed under it completes, STATUS %h", status));
+    record = record_after(d);
+    expect_flags("layer with MODE changed under it", 1'b1, 1'b1);
+    d.weights_resident = 1'b1;
+    run_expect(d, "F(2,3) weights resident after MODE changed under the last layer", ERROR_NONE);
+
     // random descriptors against the reference
     section = "random starts";
-    for (int n = 0; n < 160; n++) begin
+    for (int n = 0; n < 200; n++) begin
       done_delay = $urandom_range(3, 50);
       front_lag  = $urandom_range(0, 3) == 0 ? $urandom_range(1, 20) : 0;
       run_start(random_descriptor(), $sformatf("random start %0d", n));
@@ -916,6 +1034,7 @@ module control_tb;
       running_config = config_out;
       starts_before  = layer_starts;
       other = good_descriptor();
+      other.f23 = 1'b1;
       write_descriptor(other);
       start_layer();
       register_cycles(60);
