@@ -417,11 +417,16 @@ done_error set, and a read burst so ended still delivers all its beats, as
 zeros.
 
 The bridge grants one request a cycle with fixed priority: output, input,
-weights, host. The limiter is a token bucket in 1/16 byte units that gains
-the LIMITER setting every core cycle, saturates at 256 bytes and pays the
-bytes of each granted engine request. An engine request is granted only
-when the bucket holds its bytes. The host channel is not metered. A setting
-of zero disables the limiter.
+weights, host. The limiter is a token bucket in 1/16 byte units that gains the
+LIMITER setting every core cycle and pays the bytes of each granted engine
+request. An engine request is granted only when the bucket holds its bytes.
+The bucket holds the longest burst of 256 bytes while no engine request waits
+and up to 512 bytes while one waits, so a request held back by host beats,
+credits or the command queue loses none of the setting. A layer whose engine
+traffic asks for more than the setting therefore moves the setting, with or
+without host traffic. The host channel is not metered and has the lowest
+priority, so it uses what the limiter leaves. A setting of zero disables the
+limiter.
 
 Layer descriptor
 ================
@@ -438,7 +443,8 @@ while a layer runs.
      - Refused when
    * - 0x01
      - SIZE
-     - W, H, C_in or C_out is zero, or W or H is above 4,092
+     - W, H, C_in or C_out is zero, or W or H is above 4,092, or above
+       2,046 in F(2,3)
    * - 0x02
      - CHANNELS
      - C_in or C_out is above 512
@@ -747,8 +753,8 @@ Clocks and resets
      - power-on, SDRAM soft reset
    * - usb
      - 60 MHz
-     - FIFO chip
-     - power-on, loss of the USB clock
+     - FIFO chip, through a PLL locked to it in the FPGA
+     - power-on, loss of the USB clock, USB clock not ready
 
 Power-on reset is the board reset combined with PLL lock. The register
 domain is synchronous to the core. The divider delivers the divided clock
@@ -781,6 +787,11 @@ register domain resets the usb domain. An SDRAM burst of a host command is
 then abandoned at a burst boundary, and a layer in progress runs on. When the
 clock returns the usb domain leaves reset, and the host can start a session
 and read STATUS without reconfiguring the device.
+
+The subsystem input usb_clock_ready holds the usb domain in reset while it is
+low, with the same asynchronous assertion and synchronized release. The FPGA
+drives it from the lock of the PLL that makes the usb clock from the chip's
+clock, and silicon ties it high or drives it from the pad cell of that clock.
 
 Clock crossings
 ---------------
@@ -830,6 +841,9 @@ Clock crossings
      - asynchronous assertion, two-stage synchronizer on release
    * - register, usb
      - USB watchdog reset
+     - asynchronous assertion, two-stage synchronizer on release
+   * - usb_clock_ready, usb
+     - USB clock not ready
      - asynchronous assertion, two-stage synchronizer on release
    * - core, register
      - divider reset of the phase toggle, in the FPGA
@@ -1046,12 +1060,12 @@ Counter timing
 ==============
 
 The busy and stall counters are predicted by a cycle-level model of the
-engine's schedule, which takes the memory timing from the bridge events of
-the run. This section gives the rules of that model. A cycle is a core cycle.
-A unit decides in cycle t from its state at the start of t, and the result
-is seen from t + 1.
+engine's schedule, which takes the memory timing and the register-side events
+from a record of the run. This section gives the rules of that model. A cycle
+is a core cycle. A unit decides in cycle t from its state at the start of t,
+and the result is seen from t + 1.
 
-.. list-table:: Bridge events taken from the run
+.. list-table:: Events taken from the run
    :header-rows: 1
 
    * - Event
@@ -1063,26 +1077,58 @@ is seen from t + 1.
    * - write beat
      - write_valid and write_ready are both high on a channel
    * - completion
-     - done_valid is high on a channel
+     - done_valid is high on a channel, with done_error
    * - queue
      - the bridge's command queue toward the SDRAM controller changes between
        having room and being full
+   * - SDRAM ready
+     - the bridge's first synchronizer stage of the SDRAM controller's
+       initialized flag changes
+   * - LIMITER
+     - the setting that the bridge uses changes from the reset value 0x50 or
+       from the setting before
+   * - counter clear
+     - the control block takes a clear of the counters from the register
+       domain
+   * - abort
+     - the sequencer takes an abort from the register domain
+   * - core reset
+     - the core reset is asserted
 
 The counters count from the cycle S of the layer_start pulse to the cycle E
-of the layer end, both included. Every unit leaves idle at the end of S. E
-is the first cycle at or after the output DMA's done pulse in which the
-front end is idle, that is, the input DMA holds no row, burst, beat or bank
-write and the last half-window read of the fetch lies more than 4 cycles
-back.
+of the layer end, both included. Every unit leaves idle at the end of S. E is
+the first cycle at or after the output DMA's first done pulse of the layer in
+which the front end is idle, that is, the input DMA holds no row, burst, beat
+or bank write and the last read of the fetch lies more than 4 cycles back. A
+read is a half window in F(4,3) and a whole window in F(2,3).
 
-The bridge must be empty at S, and the limiter bucket full, which holds when
-the last engine grant before S lies at least 4,096 divided by the lowest
-LIMITER setting used so far cycles back. The bench records no register-side
-event, so a layer during which the counters are cleared or LIMITER is written
-is not predicted, and a case that compares its counters fails. A grant to a channel that offers no request or offers
-another address or length, a beat or completion with no request open, and a
-completion with an error all contradict the schedule, and no counter is
-predicted for such a layer.
+A counter clear in cycle c, with c at or after S, leaves the counts of the
+cycles from c + 1 to E, and none when c is E or later. A core reset after S
+sets every counter to zero, and they stay zero until the next start.
+
+The bridge must be empty at S, and the limiter bucket full. The bucket is
+taken as empty after the last engine grant before S, and as full after a core
+reset or in a cycle with a setting of zero. In every other cycle it gains the
+setting in force then, and it is full at S when that gain reaches 4,096 by
+S. A grant to a channel that offers no request or offers another address or
+length, and a beat or completion with no request open, contradict the
+schedule, and no counter is predicted for such a layer.
+
+An abort taken by the sequencer in cycle a, at or after S, or the first
+completion with an error on an engine channel in cycle c stops the layer's
+work in cycle L = a + 1 or L = c + 2, whichever comes first, unless the layer
+has ended before L. In cycle L every unit works as in any other cycle, and its events count.
+From L + 1 on, the fetch, the lanes, the output units and the three engine
+DMA channels start nothing and offer no request, the read pipeline counts no
+tile, no tile_written pulse follows, and the transforms count no pair in L or
+later. Bursts granted up to L still return. The input and weight DMA drop
+their read beats, and the output DMA sends the beats owed to its granted
+requests with no byte enabled. The output DMA then pulses done in the cycle
+after the first one from L + 1 in which every owed beat has been taken, every
+output completion has returned and the weight DMA has no request open. From
+L + 1 the fetch counts as idle at once, and the input DMA once it expects no
+beat and has no burst open. E follows from these as for any other layer, and a
+done pulse before L remains the layer's first.
 
 Input DMA
 ---------
@@ -1116,6 +1162,11 @@ row r goes to bank (4 (r mod 4) + (c mod 4) + q) mod 16. The banks written
 in cycle t take port B from the fetch in cycle t + 1. The loaded row count
 rises in the second cycle after the last write cycle of a row's last beat.
 
+In F(2,3) the input DMA follows the same rules. A column block of BW output
+columns then holds BW / 2 tile columns and reads the same input columns
+(b BW - left to b BW - left + BW + 1, clipped to the image), so its rows
+have the same bursts as in F(4,3).
+
 Tile fetch
 ----------
 
@@ -1143,6 +1194,23 @@ so a read is never repeated when both rows lie outside the map. The tile
 buffer pulses tile_written 5 cycles after the tile's last read, and the
 transforms count each pair 2 cycles after its second half-window read.
 
+In F(2,3) the fetch sets up a column block and moves the row slots for 5
+cycles, or 4 with top padding, as in F(4,3). After the last tile of a tile
+row it moves the slots for 2 cycles, and after any other tile it waits at
+once. The tile's last row is min(H, 4 - top) - 1 for the first tile row of a
+block and min(y + 5, H - 1) for a later one, with y the first input row of
+the tile row before. When the map does not fit, the fetch releases the rows
+below min(y + 2, H) at each tile row change and every row of the block at
+its end. Both releases are made in the cycle of the last read of the tile
+row or block and are seen by the input DMA from the next cycle, as in
+F(4,3).
+
+A started F(2,3) tile reads ceil(C_in / 2) windows, one a cycle from the
+cycle after the start, each the whole 4x4 window of one channel pair on port
+A. A read is never repeated, so STALL_BANK stays zero in F(2,3). The tile
+buffer pulses tile_written 5 cycles after the tile's last read, and the
+transforms count each pair 2 cycles after its read.
+
 Lanes and output units
 ----------------------
 
@@ -1152,7 +1220,9 @@ which the group is loaded (its number is below the groups loaded), a tile is
 pending, and, for the last input channel of the group, all three holding
 registers are empty and no last input channel is in the 4-stage read
 pipeline. A tile is pending from the cycle after the tile_written pulse
-until the issue of the last input channel of its last group.
+until the issue of the last input channel of its last group. Lane l is active
+in group g when its channel 3g + l is below C_out, and in F(2,3) when its
+first channel 6g + 2l is.
 
 The read pipeline pulses tile_consumed 2 cycles after the issue of the last
 input channel of a tile's last group, and counts the tile 4 cycles after it.
@@ -1166,36 +1236,49 @@ tiles ahead of the output DMA. For an inactive lane the register is released
 in the next cycle and the unit's tile count rises then if the group ends a
 tile. For an active lane the register is released 7 cycles after the take,
 and the unit is idle again 39 cycles after it, when its tile count rises if
-the group ends a tile.
+the group ends a tile. In F(2,3) the register of an active lane is released
+24 cycles after the take, and the unit is idle again 38 cycles after it.
 
 Output DMA
 ----------
 
 The output DMA takes tiles in the order of the loop nest. A tile starts in a
 cycle in which every output unit is ahead of the DMA's tile count, and its
-pixels follow in row-major order. A pixel takes one cycle, and a pixel
-outside the output map moves on to the next one. For a pixel inside it, the
-request is offered from the next cycle until granted, and then each group of
-the pass is read in a cycle in which the 4-beat queue and a read in flight
-hold fewer than 4 beats. A read adds up to 3 bytes to the packer in the next
-cycle, which pushes a beat when it reaches 8 bytes, starting from the byte
-offset of the pixel's address. The cycle after the last read is followed
-by a flush cycle, which pushes a partial beat when the queue has room and is
-repeated otherwise, and then by the next pixel. Beats leave the queue with the write beats of
-the run. After the last pixel the DMA pulses done in the cycle after the
-first one in which every beat has been taken, every output completion has
+pixels follow in row-major order, 16 pixels of a tile or 4 of an F(2,3)
+block. A pixel takes one cycle, and a pixel outside the output map moves on
+to the next one. For a pixel inside it, the request is offered from the next
+cycle until granted, and then each group of the pass is read in a cycle in
+which the 4-beat queue and a read in flight hold fewer than 4 beats. In
+F(2,3) each group is read twice in this way, half 0 and then half 1. A read
+adds up to 3 bytes to the packer in the next cycle, which pushes a beat when
+it reaches 8 bytes, starting from the byte offset of the pixel's address. In
+F(2,3) the read of half 0 adds no byte and the read of half 1 adds the up to
+6 bytes of the group. The cycle after the last read is followed by a flush
+cycle, which pushes a partial beat when the queue has room and is repeated
+otherwise, and then by the next pixel. Beats leave the queue with the write
+beats of the run. After the last pixel the DMA pulses done in the cycle after
+the first one in which every beat has been taken, every output completion has
 returned and the weight DMA has no request open.
+
+The run of a pixel is the pass's channels of that pixel, and its request
+covers them in beats from the pixel's address rounded down to 8 bytes. A run
+of more than 32 beats is requested as a burst of 32 beats, which carries 256
+bytes less the address's offset within 8 bytes, and then a burst of the
+remaining beats and bytes. The second request is offered from the cycle after
+the first one's grant until granted, and the reads follow its grant. Only
+F(2,3) layers have such runs.
 
 Weight DMA
 ----------
 
 For each group the weight DMA spends a setup cycle, from S + 1 on, and then
 offers the bursts of the group's record stream, 32 beats at most each from
-the stream's start rounded down to 8 bytes, and one parameter burst of one
-beat per active lane. A burst is offered in every cycle in which the group's
-slot is free (the group's number minus the slots released is below S) and
-the beats reserved by granted bursts and not yet moved out of the burst
-buffer, plus the burst, come to 64 or fewer.
+the stream's start rounded down to 8 bytes, and one parameter burst. The
+parameter burst has one beat per active lane, and in F(2,3) one beat per
+channel of the group, that is min(6, C_out - 6g). A burst is offered in
+every cycle in which the group's slot is free (the group's number minus the
+slots released is below S) and the beats reserved by granted bursts and not
+yet moved out of the burst buffer, plus the burst, come to 64 or fewer.
 
 A read beat enters the 64-beat burst buffer in the cycle after it returns. A
 word moves from the buffer to a 4-word queue in a cycle in which the queue
@@ -1206,20 +1289,27 @@ lane, as 10 words and a byte, one a cycle. A word needs one queue word when
 the stream's byte offset is zero and two otherwise. The byte frees its word
 when it is the word's last byte or the record is the group's last. The
 offset starts at the group's address modulo 8 and rises by one with each
-record. One parameter word a cycle per active lane follows, and the group is
-loaded from the cycle after its last parameter word.
+record. One parameter word a cycle per beat of the parameter burst follows,
+and the group is loaded from the cycle after its last parameter word. When
+the last lane of an F(2,3) group has one channel, its parameter word is
+followed by one more cycle, which writes zeros and takes no word, and the
+group is loaded from the cycle after that one.
 
 Limiter
 -------
 
-The bucket gains the LIMITER setting, in 1/16 bytes, every cycle, saturates
-at 4,096 and pays 16 times the bytes of an engine grant in its cycle. The
-bridge considers the output, input and weight requests in that order and
-holds back all three when the first one offered does not fit the bucket. A
-cycle counts in STALL_LIMITER when the cycle before it had an engine request
-held by the bucket alone, that is, the bridge would otherwise have taken a
-request:
+The bucket gains the LIMITER setting, in 1/16 bytes, every cycle and pays 16
+times the bytes of an engine grant in its cycle. After the gain and the
+payment it holds at most 8,191 in a cycle in which an engine request is
+offered, and at most 4,096 in any other cycle. A setting of zero holds it at
+4,096 and lets every request pass. The bridge considers the output, input and
+weight requests in that order and holds back all three when the first one
+offered does not fit the bucket. A cycle counts in STALL_LIMITER when the
+cycle before it had an engine request held by the bucket alone, that is, the
+bridge would otherwise have taken a request:
 
+* the SDRAM ready event showed the SDRAM side ready in the cycle before, and
+  the bridge was not flushing,
 * fewer than 16 requests were outstanding, each counting from the cycle
   after its grant to the cycle before its completion,
 * no write in the bridge's issue stage was waiting for a beat other than the
@@ -1229,8 +1319,14 @@ request:
   returning in the cycle of each read beat and each write completion,
 * the command queue toward the SDRAM controller had room.
 
-The bridge channel ports do not show the command queue, so the bench also
-records the cycles in which its readiness changes (the queue event below).
+When the SDRAM ready event falls in cycle f, the bridge flushes from f + 2 to
+the first cycle in which no request is outstanding. Every request still open
+ends with a completion with an error, a read after all its beats. A read beat
+or write completion in a cycle that follows a flushing cycle returns no
+credit, and the credits are 64 again from the cycle after the flush.
+
+The bridge channel ports show neither the command queue nor the readiness of
+the SDRAM side, so the bench records both (the queue and SDRAM ready events).
 
 .. list-table:: Counter conditions, every cycle from S to E
    :header-rows: 1
@@ -1240,7 +1336,7 @@ records the cycles in which its readiness changes (the queue event below).
    * - CYCLES
      - always
    * - LANE0_BUSY to LANE2_BUSY
-     - the lanes issue and the lane's channel is below C_out
+     - the lanes issue and the lane is active in the group
    * - TRANSFORM0_BUSY, TRANSFORM1_BUSY
      - a pair is transformed, for unit 1 only when its odd channel is real
    * - TILES
@@ -1292,10 +1388,16 @@ ignored, and numbers are decimal or 0x hex.
        not zero
    * - counter INDEX VALUE
      - counter INDEX must read VALUE
+   * - rate CHANNEL
+     - the engine bytes granted from the start of the layer before to its last
+       grant on CHANNEL (0 input, 1 weights, 2 output), divided by the cycles
+       of that span, must be within 1 % of the LIMITER setting, which must
+       not change over the span
    * - check FILE ADDRESS PITCH PIXEL_BYTES
      - read the region of FILE back over USB and compare it byte by byte,
-       naming the tile (y / 4, x / 4) and channel of every mismatch, with
-       y and x taken from PITCH and PIXEL_BYTES
+       naming the tile (y / 4, x / 4), or (y / 2, x / 2) after an F(2,3)
+       layer, and channel of every mismatch, with y and x taken from PITCH
+       and PIXEL_BYTES
 
 Image files (.hex) hold one 64-bit word per line as 16 hex digits, byte 0 in
 the low bits, the first word at the given address. An expected output image

@@ -225,6 +225,16 @@ stream is an extra event, and lines left when the layer ends are missing
 events. The case fails on any mismatch, extra or missing event. Events
 outside an armed layer are not compared.
 
+The checker takes the mode of a layer from the script. It follows MODE bit
+18 through the register writes, clears it at a board reset, and takes its
+value at each CONTROL write with the start bit. At every layer_start the mode
+so taken applies to the layer, and the F(2,3) bit of the configuration that
+the sequencer copied must agree with it, or the case fails. In an F(2,3)
+layer the ``tap_s``, ``tap_q`` and ``tap_o`` events are compared in their
+elements 0 to 7, element 4h + 2y + x, and a differing element is printed as
+its half and pixel (y, x). A ``check`` line after an F(2,3) layer names the
+tile of a mismatch as (y / 2, x / 2).
+
 Case scripts
 ============
 
@@ -301,7 +311,7 @@ unknown line kind is an error.
 Stress cases
 ============
 
-``tb/stress_cases.py`` derives 13 stress cases from a generated case by
+``tb/stress_cases.py`` derives 14 stress cases from a generated case by
 wrapping its first layer in the lines above. The derived cases reuse the
 generator's images and tap files unchanged, so the layer that finally runs
 must match the model exactly. ``make tb-test`` derives them from ``cin64``
@@ -356,6 +366,10 @@ cases.
    * - ``_abort``
      - abort 200 core cycles after start, which must end the layer with code
        0x0B, the output area filled again, then the layer
+   * - ``_limiter_clear``
+     - start, LIMITER written with 3.0, the counters cleared and LIMITER
+       written with 5.0 while the layer runs, then the layer must finish and
+       match, with every counter compared but no shape counter
    * - ``_session_cut``
      - an unknown command byte, a read of ID, a session start 100 bytes into
        the payload of an SDRAM write and another behind a register read, a
@@ -368,6 +382,10 @@ burst was queued at the reset, so its status is not checked.
 
 The error code of the layer cut by the SDRAM soft reset is not checked,
 because it is MEMORY only when a burst was queued at the reset.
+
+Every layer that an abort, a reset or an error cuts short is followed by a
+``counters`` line, so its counters are compared like those of any other
+layer. After a core soft reset or a board reset they read zero.
 
 Reset assertions
 ================
@@ -548,6 +566,17 @@ FPGA and the behavioral wrapper sets must give identical traces.
    * - ``CYCLE queue R``
      - the bridge's command queue toward the SDRAM side has room (R = 1) or
        is full (R = 0) from this cycle on
+   * - ``CYCLE sdram R``
+     - the bridge's first synchronizer stage of the SDRAM controller's
+       initialized flag is R from this cycle on
+   * - ``CYCLE limiter V``
+     - the bridge uses the LIMITER setting V from this cycle on; only a change
+       from the reset value 0x50 or from the setting traced before, made
+       while the register domain is out of reset, is traced
+   * - ``CYCLE clear``, ``CYCLE abort``
+     - a clear of the counters or an abort taken from the register domain
+   * - ``CYCLE reset``
+     - the first cycle of a core reset
    * - ``CYCLE u CHANNEL EVEN ODD``, ``CYCLE v GROUP CHANNEL LANE VALUE``
      - a U or V' tap event
    * - ``CYCLE y LANE VALUE`` (and ``s``, ``q``, ``o``)
@@ -558,23 +587,38 @@ Counter comparison
 
 The generator ends every layer with a ``counters`` line, and the stress cases
 keep it. After a run, ``tb/run_cases.py`` takes from the case script the
-descriptor and the LIMITER setting in force at the start before each
-``counters`` line, and from the trace the bridge events from the last
-``start`` line before the cycle of the read. The schedule model of
+descriptor started last before each ``counters`` line, and from the trace the
+bridge events, LIMITER settings, counter clears, aborts and resets around the
+last ``start`` line before the cycle of the read. The schedule model of
 model/schedule.py predicts the 13 counters from them by the rules of the
 specification's section Counter timing, and each one must equal the value
-read. A mismatch fails the case with a line such as ``COUNTER MISMATCH
-counter STALL_WEIGHT of line 31: model 437, read 0`` in its log. A missing
-trace, a line of it that cannot be parsed, fewer counter reads than
-``counters`` lines and a record that contradicts the schedule fail the case
-too. The ``counter`` lines of the shape counters are checked by the bench as
-before.
+read. A layer whose counters are cleared, whose LIMITER setting changes, or
+which an abort, an error or a reset cuts short is predicted too. A mismatch
+fails the case with a line such as ``COUNTER MISMATCH counter STALL_WEIGHT of
+line 31: model 437, read 0`` in its log. A missing trace, a line of it that
+cannot be parsed, fewer counter reads than ``counters`` lines and a record
+that contradicts the schedule fail the case too. The ``counter`` lines of the
+shape counters are checked by the bench as before.
+
+A ``rate`` line prints ``rate CYCLE CHANNEL``. After the run,
+``tb/run_cases.py`` adds the bytes of the engine grants from the last layer
+start before that cycle to the last grant on the channel, divides them by the
+cycles of that span and compares the result with the LIMITER setting, which
+must not change over the span. The log receives a line such as ``RATE engine
+rate from cycle 113461 to 132279: 94112 bytes, 5.0009 per cycle against the
+setting 5.0000 (+0.02 %)``, and a difference above 1 % fails the case with
+``RATE MISMATCH`` and the same text.
 
 The model is only checked against the RTL through the pins, so
 ``make counter-fault`` copies rtl/ into ``build/tb/counter-fault``, makes the
 counters there charge the weight-slot wait to STALL_LIMITER, builds the copy
-and runs ``limiter_off`` and ``groups_multi_pass`` on it. It passes only when
-the runs fail with mismatches of both STALL_WEIGHT and STALL_LIMITER.
+and runs ``limiter_off`` and ``groups_multi_pass`` on it. It then builds the
+unchanged RTL and runs the stress cases ``cin64_abort``, ``cin64_sdram_reset``
+and ``cin64_limiter_clear`` with the project's model and with two copies of
+it, one in which an abort reaches the units a cycle late and one in which a
+counter clear drops a cycle too many. It passes only when the copy of the RTL
+fails with mismatches of both STALL_WEIGHT and STALL_LIMITER, the project's
+model passes, and each faulty model fails with a counter mismatch.
 
 Running
 =======
@@ -693,6 +737,15 @@ must fail the run with the message given.
      - extra event
    * - wrong channel on a U event
      - tap mismatch on the channel field
+   * - one S element of an F(4,3) layer off by one in elements 8 to 15
+     - tap mismatch with the element
+   * - one S, Q or O element of an F(2,3) layer off by one, in element 0,
+       4 or 7, with elements 8 to 15 of every F(2,3) event filled with noise
+     - tap mismatch with the half and pixel
+   * - layer started in a mode other than the one the script set
+     - mode error naming both modes
+   * - one SDRAM byte changed after an F(2,3) layer
+     - check mismatch naming the tile of the F(2,3) layer
 
 Coverage and netlist runs
 =========================

@@ -63,11 +63,14 @@ tb-target:
 	  --known none $(sort $(wildcard $(BUILD)/model/cases/target_*))
 	$(PYTHON) -m model.script --cycle-ratio $(BUILD)/tb/runs/$(WRAPPERS)_custom/target_7x7_modes/log.txt
 
-# a copy of the rtl that charges the weight-slot wait to the limiter must fail the counter comparison
-COUNTER_FAULT_CASES := tests/cases/limiter_off tests/cases/groups_multi_pass
+# a copy of the rtl that charges the weight-slot wait to the limiter must fail the counter comparison,
+# and so must copies of the model that mistime an abort or a counter clear
+COUNTER_FAULT_CASES       := tests/cases/limiter_off tests/cases/groups_multi_pass
+COUNTER_FAULT_INTERRUPTED  = $(addprefix $(TB_BUILD)/stress/,cin64_abort cin64_sdram_reset cin64_limiter_clear)
 
-counter-fault:
-	$(PYTHON) tb/counter_fault.py --build $(TB_BUILD)/counter-fault $(COUNTER_FAULT_CASES)
+counter-fault: tb-stress-cases
+	$(PYTHON) tb/counter_fault.py --build $(TB_BUILD)/counter-fault $(COUNTER_FAULT_CASES) \
+	  --interrupted $(COUNTER_FAULT_INTERRUPTED)
 
 # four-state run of the smoke script: no unknown control output after reset
 tb-icarus: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES)

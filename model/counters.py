@@ -24,7 +24,7 @@ def shape_counters(config):
 
     # every group runs in exactly one pass, one cycle per input channel and tile
     for lane, index in enumerate(COUNTER_LANE_BUSY):
-        active_groups = sum(1 for group in range(config.groups) if 3 * group + lane < desc.out_channels)
+        active_groups = sum(1 for group in range(config.groups) if config.lane_active(group, lane))
         counters[index] = tiles * desc.in_channels * active_groups
 
     # the fetch transforms the whole tile again in every pass
@@ -32,7 +32,7 @@ def shape_counters(config):
     counters[COUNTER_TRANSFORM1_BUSY] = config.passes * tiles * (desc.in_channels // 2)
     counters[COUNTER_TILES] = config.passes * tiles
 
-    # only input DMA writes take a bank port
-    if desc.input_resident:
+    # only input DMA writes take a bank port, and an F(2,3) window needs none of the ports they use
+    if desc.input_resident or desc.f23:
         counters[COUNTER_STALL_BANK] = 0
     return counters

@@ -323,11 +323,46 @@ def short_cases(root):
     case.layer(desc, extreme_data(case_rng(name), desc), "extreme values", fill=0x81)
     cases.append(case)
 
+    cases.append(limiter_traffic_case(root))
     cases.append(resident_case(root))
     cases.append(status_case(root))
     cases += refused_cases(root)
     cases += f23_cases(root)
     return cases
+
+
+def limiter_traffic_case(root):
+    # The weights alone ask for more than the setting, so the limiter sets the pace. They are zero
+    # and written by a fill, which keeps the case small, and the outputs are the biases.
+    name = "limiter_host_traffic"
+    case = Case(name, "limiter 5.0 on a layer bound by its weights, host SDRAM writes and reads "
+                "while it runs, engine bytes per cycle within 1 % of the setting", root)
+    desc = descriptor(4, 4, 32, 36, 0xF, 12, 0x1900000)
+    rng = case_rng(name)
+    params = [(int(bias), 1, 0) for bias in rng.integers(-120, 121, desc.out_channels)]
+    data = LayerData(rng.integers(-128, 128, (desc.in_channels, desc.height, desc.width)),
+                     np.zeros((desc.out_channels, desc.in_channels, 3, 3), dtype=np.int64), params)
+    case.layer(desc, data, "zero weights, traffic above the setting")
+    weights = case.lines.index(f"memory layer0_weights.hex 0x{desc.weight_base:07x}")
+    case.lines[weights] = f"fill 0x{desc.weight_base:07x} {RECORD_BYTES * desc.in_channels * desc.out_channels} 0x00"
+    case.lines.remove("taps layer0")
+    for file in ["layer0_weights.hex"] + [f"layer0_{tap}.txt" for tap in "uvysqo"]:
+        os.remove(os.path.join(case.directory, file))
+        case.files.remove(file)
+
+    # host traffic between the start and the wait, checked after the layer
+    scratch = 0x1980000
+    case.region(scratch, 2048)
+    write_hex(os.path.join(case.directory, "host.hex"), rng.integers(0, 256, 2048).astype(np.uint8).tobytes())
+    case.files.append("host.hex")
+    start = case.lines.index("start")
+    traffic = ["# host traffic while the layer runs"]
+    for _ in range(8):
+        traffic += [f"memory host.hex 0x{scratch:07x}", f"check host.hex 0x{scratch:07x} 2048 8"]
+    case.lines[start + 1:start + 1] = traffic
+    wait = next(i for i in range(start, len(case.lines)) if case.lines[i].startswith("wait "))
+    case.lines.insert(wait + 1, "rate 1  # engine bytes per cycle up to the last weight grant")
+    return case
 
 
 def status_case(root):

@@ -12,6 +12,7 @@ CHANNEL_HOST = 3
 ENGINE_CHANNELS = (CHANNEL_INPUT, CHANNEL_WEIGHT, CHANNEL_OUTPUT)
 
 BUCKET_FULL = 4096
+BUCKET_LIMIT = 8191
 RETURN_CREDITS = 64
 OUTSTANDING_LIMIT = 16
 INPUT_BUFFER_BEATS = 64
@@ -25,6 +26,8 @@ TILE_WRITTEN_DELAY = 5
 FRONT_DRAIN_CYCLES = 4
 UNIT_TAKE_DELAY = 7
 UNIT_BUSY_CYCLES = 39
+F23_UNIT_TAKE_DELAY = 24
+F23_UNIT_BUSY_CYCLES = 38
 MAX_BURST_BEATS = 32
 
 
@@ -51,7 +54,7 @@ class Offer:
 
 @dataclass
 class Record:
-    """Bridge events of one run, in core cycles of the trace."""
+    """Bridge and register-side events of one run, in core cycles of the trace."""
     starts: list = field(default_factory=list)
     dones: list = field(default_factory=list)
     requests: dict = field(default_factory=lambda: {c: [] for c in range(4)})
@@ -60,6 +63,17 @@ class Record:
     completions: dict = field(default_factory=lambda: {c: [] for c in range(4)})
     errors: set = field(default_factory=set)
     queue: list = field(default_factory=list)
+    clears: list = field(default_factory=list)
+    aborts: list = field(default_factory=list)
+    resets: list = field(default_factory=list)
+    limiters: list = field(default_factory=list)
+    sdram: list = field(default_factory=list)
+
+
+def changes(events, name):
+    if any(later[0] <= earlier[0] for earlier, later in zip(events, events[1:])):
+        raise ScheduleError("%s changes are not in cycle order" % name)
+    return [cycle for cycle, _ in events], [value for _, value in events]
 
 
 class Timeline:
@@ -71,15 +85,17 @@ class Timeline:
         self.beats = {channel: set() for channel in range(4)}
         self.completions = {channel: set() for channel in range(4)}
         self.errors = set()
-        self.queue_changes = []
-        self.queue_ready_after = []
+        self.queue_changes, self.queue_ready_after = [], []
+        self.rate_changes, self.rates = [], []
+        self.sdram_changes, self.sdram_ready_after = [], []
+        self.aborts = set()
         if record is None:
             return
         self.errors = set(record.errors)
-        if any(later[0] <= earlier[0] for earlier, later in zip(record.queue, record.queue[1:])):
-            raise ScheduleError("command queue changes are not in cycle order")
-        self.queue_changes = [cycle for cycle, _ in record.queue]
-        self.queue_ready_after = [ready for _, ready in record.queue]
+        self.aborts = set(record.aborts)
+        self.queue_changes, self.queue_ready_after = changes(record.queue, "command queue")
+        self.rate_changes, self.rates = changes(record.limiters, "LIMITER")
+        self.sdram_changes, self.sdram_ready_after = changes(record.sdram, "SDRAM ready")
         for channel in range(4):
             for request in record.requests[channel]:
                 self.grants[channel][request.cycle] = request
@@ -93,6 +109,19 @@ class Timeline:
         # the queue is ready from reset until its first recorded change
         index = bisect.bisect_right(self.queue_changes, t)
         return True if index == 0 else self.queue_ready_after[index - 1]
+
+    def sdram_ready(self, t):
+        index = bisect.bisect_right(self.sdram_changes, t)
+        return True if index == 0 else self.sdram_ready_after[index - 1]
+
+    def rate(self, t, default=None):
+        """LIMITER as the bridge sees it in cycle t, or the default when the record has no setting."""
+        index = bisect.bisect_right(self.rate_changes, t)
+        if index == 0:
+            if default is None:
+                raise ScheduleError("cycle %d: the record gives no LIMITER setting" % t)
+            return default
+        return self.rates[index - 1]
 
 
 TAP_LINES = {"u", "v", "y", "s", "q", "o"}
@@ -126,6 +155,16 @@ def read_record(lines):
                 record.beats[int(words[2])].append(cycle)
             elif kind == "queue" and len(words) == 3 and words[2] in ("0", "1"):
                 record.queue.append((cycle, words[2] == "1"))
+            elif kind == "clear" and len(words) == 2:
+                record.clears.append(cycle)
+            elif kind == "abort" and len(words) == 2:
+                record.aborts.append(cycle)
+            elif kind == "reset" and len(words) == 2:
+                record.resets.append(cycle)
+            elif kind == "limiter" and len(words) == 3 and 0 <= int(words[2]) < 256:
+                record.limiters.append((cycle, int(words[2])))
+            elif kind == "sdram" and len(words) == 3 and words[2] in ("0", "1"):
+                record.sdram.append((cycle, words[2] == "1"))
             else:
                 raise ValueError
         except (ValueError, IndexError, KeyError):
@@ -182,7 +221,7 @@ class InputDma:
         self.rows = []
         if not desc.input_resident:
             loads = 1 if config.input_fits else config.passes
-            block_width = 4 * config.block_tiles
+            block_width = config.tile * config.block_tiles
             for _ in range(loads):
                 for block in range(config.blocks):
                     block_x = block * block_width - desc.left
@@ -212,6 +251,21 @@ class InputDma:
         self.claim = 0
         self.claim_row_end = False
         self.rows_loaded = desc.height if desc.input_resident else 0
+        self.aborted = False
+
+    def abort(self):
+        # bursts already granted still return, and their beats are dropped
+        self.aborted = True
+        self.state = "idle"
+        self.request_valid = False
+        self.queue.clear()
+        self.buffer_count = 0
+        self.stream = None
+        self.carried = None
+        self.stage = ()
+        self.stage_row_end = False
+        self.claim = 0
+        self.claim_row_end = False
 
     def row_beats(self, row_index):
         row, address, row_bytes = self.rows[row_index]
@@ -240,6 +294,10 @@ class InputDma:
         read = t in self.reads
         if read and self.beats_expected == 0:
             raise ScheduleError("cycle %d: input beat returned but none expected" % t)
+        if self.aborted:
+            self.beats_expected -= int(read)
+            self.requests_open -= int(t in self.completions)
+            return
 
         # decisions on the state at the start of the cycle
         stage_clears = len(self.stage) <= 1
@@ -324,6 +382,10 @@ class Fetch:
         self.fits = config.input_fits
         self.pairs = config.in_pairs
         self.row_phase = 3 if desc.top else 0
+        self.f23 = desc.f23
+        self.tile = config.tile
+        # rows of a tile row's strip, slot moves after a tile row, and the next tile row's reach
+        self.strip, self.row_shift, self.reach, self.release = (4, 2, 5, 2) if desc.f23 else (6, 4, 9, 4)
         self.state = "block"
         self.wait_until = start + 1
         self.pass_index = 0
@@ -340,9 +402,15 @@ class Fetch:
         self.tiles_written = deque()
         self.last_issue = None
         self.masks = (0, 0)
+        self.aborted = False
+
+    def abort(self):
+        self.aborted = True
+        self.state = "idle"
+        self.tiles_written.clear()
 
     def first_need(self):
-        return self.height - 1 if self.height < 6 - self.top else 5 - self.top
+        return min(self.height, self.strip - self.top) - 1
 
     def window_masks(self):
         # port B banks of the two half windows, before the pair offset
@@ -367,8 +435,9 @@ class Fetch:
         self.need_row = self.block_base + self.first_need()
 
     def step(self, t, rows_loaded, claim, consumed):
-        """Returns (issue, stall_bank, stall_row)."""
-        issue = stall_bank = stall_row = False
+        """Returns (pair transformed by the read, or None, stall_bank, stall_row)."""
+        stall_bank = stall_row = False
+        transformed = None
         rows_ok = rows_loaded > self.need_row
         started = False
         if self.state == "block":
@@ -386,23 +455,33 @@ class Fetch:
                 self.pair = 0
                 self.phase = 0
                 self.masks = self.window_masks()
+        elif self.state == "run" and self.f23:
+            # a whole window of one pair a cycle on port A, which DMA writes never take
+            self.last_issue = t
+            transformed = self.pair
+            if self.pair + 1 < self.pairs:
+                self.pair += 1
+            else:
+                self.tiles_written.append(t + TILE_WRITTEN_DELAY)
+                self.next_tile(t)
         elif self.state == "run":
             wanted = rotate(self.masks[self.phase], self.pair)
             if wanted & claim:
                 stall_bank = True
             else:
-                issue = True
                 self.last_issue = t
                 if self.phase == 0:
                     self.phase = 1
-                elif self.pair + 1 < self.pairs:
-                    self.phase = 0
-                    self.pair += 1
                 else:
-                    self.tiles_written.append(t + TILE_WRITTEN_DELAY)
-                    self.next_tile(t)
+                    transformed = self.pair
+                    if self.pair + 1 < self.pairs:
+                        self.phase = 0
+                        self.pair += 1
+                    else:
+                        self.tiles_written.append(t + TILE_WRITTEN_DELAY)
+                        self.next_tile(t)
         self.halves_used += int(started) - int(consumed and self.halves_used != 0)
-        return issue, stall_bank, stall_row
+        return transformed, stall_bank, stall_row
 
     def next_tile(self, t):
         config = self.config
@@ -411,14 +490,14 @@ class Fetch:
             self.state = "wait"
             return
         if self.tile_row + 1 < config.tiles_y:
-            row_y = 4 * self.tile_row - self.top
+            row_y = self.tile * self.tile_row - self.top
             self.tile_row += 1
             self.tile_column = 0
-            self.need_row = self.block_base + min(row_y + 9, self.height - 1)
+            self.need_row = self.block_base + min(row_y + self.reach, self.height - 1)
             if not self.fits:
-                self.rows_released = self.block_base + min(row_y + 4, self.height)
+                self.rows_released = self.block_base + min(row_y + self.release, self.height)
             self.state = "shift"
-            self.wait_until = t + 1 + 4
+            self.wait_until = t + 1 + self.row_shift
             return
         if not self.fits:
             self.rows_released = self.block_base + self.height
@@ -434,7 +513,8 @@ class Fetch:
             self.state = "idle"
 
     def idle(self, t):
-        return self.state == "idle" and (self.last_issue is None or t > self.last_issue + FRONT_DRAIN_CYCLES)
+        return self.state == "idle" and (self.aborted or self.last_issue is None
+                                         or t > self.last_issue + FRONT_DRAIN_CYCLES)
 
 
 class WeightDma:
@@ -471,12 +551,31 @@ class WeightDma:
         self.lane = 0
         self.channel = 0
 
+    def abort(self):
+        # granted bursts still complete, and their beats are dropped
+        self.running = False
+        self.request_state = "idle"
+        self.consume_state = "idle"
+        self.buffer_words = 0
+        self.pending = False
+        self.queue_words = 0
+        self.reserved = 0
+
     def lanes(self, group):
-        return min(3, self.config.desc.out_channels - 3 * group)
+        return self.config.group_lanes(group)
+
+    def parameters(self, group):
+        # one parameter beat a lane, or in F(2,3) one for each of the group's channels
+        if not self.config.desc.f23:
+            return self.lanes(group)
+        return min(6, self.config.desc.out_channels - 6 * group)
+
+    def parameter_address(self, group):
+        return self.config.desc.param_base + 8 * (6 if self.config.desc.f23 else 3) * group
 
     def burst(self):
         if self.request_state == "parameters":
-            return self.lanes(self.request_group)
+            return self.parameters(self.request_group)
         return min(MAX_BURST_BEATS, self.beats_left)
 
     def request_valid(self, groups_released):
@@ -489,7 +588,7 @@ class WeightDma:
         if not self.request_valid(groups_released):
             return None
         if self.request_state == "parameters":
-            address = self.config.desc.param_base + 24 * self.request_group
+            address = self.parameter_address(self.request_group)
         else:
             address = self.request_address
         return Offer(8 * self.burst(), False, self.burst(), address)
@@ -540,15 +639,23 @@ class WeightDma:
                 self.consume_state = "parameters"
                 self.offset = 0
         elif take_parameter:
-            if self.lane == self.lanes(self.consume_group) - 1:
-                self.consume_state = "setup"
-                loaded = True
-                self.consume_group += 1
+            if self.lane == self.parameters(self.consume_group) - 1:
+                # the zero parameters of a last lane with one channel take a cycle of their own
+                if self.parameters(self.consume_group) % 2 and self.config.desc.f23:
+                    self.consume_state = "zero"
+                else:
+                    self.consume_state = "setup"
+                    loaded = True
+                    self.consume_group += 1
             self.lane += 1
+        elif self.consume_state == "zero":
+            self.consume_state = "setup"
+            loaded = True
+            self.consume_group += 1
 
         self.queue_words += int(self.pending) - int(pop)
         self.pending = buffer_read
-        self.buffer_words += int(t in self.reads) - int(buffer_read)
+        self.buffer_words += int(t in self.reads and self.running) - int(buffer_read)
         self.reserved -= int(buffer_read)
         if loaded:
             self.groups_loaded += 1
@@ -567,7 +674,7 @@ class WeightDma:
             beats = self.burst()
             request = self.grants[t]
             if self.request_state == "parameters":
-                address = desc.param_base + 24 * self.request_group
+                address = self.parameter_address(self.request_group)
             else:
                 address = self.request_address
             if (request.address, request.beats + 1) != (address, beats):
@@ -593,7 +700,6 @@ class Lanes:
         desc = config.desc
         self.config = config
         self.in_channels = desc.in_channels
-        self.out_channels = desc.out_channels
         self.tiles = config.tiles_x * config.tiles_y
         self.running = False
         self.pass_first = 0
@@ -608,8 +714,14 @@ class Lanes:
         self.hold_tile_end = False
         self.groups_released = 0
 
+    def abort(self):
+        self.running = False
+        self.pipeline = deque([None] * 4)
+        self.hold_full = 0
+        self.tiles_pending = 0
+
     def active(self, group):
-        return sum(1 << lane for lane in range(3) if 3 * group + lane < self.out_channels)
+        return sum(1 << lane for lane in range(3) if self.config.lane_active(group, lane))
 
     def step(self, t, groups_loaded, tile_written, takes):
         """Returns (issue mask, stall weight, stall tile, stall output, tile finished)."""
@@ -669,11 +781,18 @@ class Lanes:
 
 
 class OutputUnit:
-    def __init__(self, lane):
+    def __init__(self, lane, f23=False):
         self.bit = 1 << lane
+        self.take_delay = F23_UNIT_TAKE_DELAY if f23 else UNIT_TAKE_DELAY
+        self.busy_cycles = F23_UNIT_BUSY_CYCLES if f23 else UNIT_BUSY_CYCLES
         self.tiles_done = 0
         self.busy_until = None
         self.tile_last = False
+        self.take_at = None
+
+    def abort(self):
+        self.tiles_done = 0
+        self.busy_until = None
         self.take_at = None
 
     def step(self, t, lanes, tiles_written):
@@ -690,8 +809,8 @@ class OutputUnit:
                 self.take_at = t + 1
                 self.tiles_done += int(lanes.hold_tile_end)
             else:
-                self.take_at = t + UNIT_TAKE_DELAY
-                self.busy_until = t + UNIT_BUSY_CYCLES
+                self.take_at = t + self.take_delay
+                self.busy_until = t + self.busy_cycles
                 self.tile_last = lanes.hold_tile_end
         return take
 
@@ -710,55 +829,76 @@ class OutputDma:
                 for ty in range(config.tiles_y):
                     for tx in config.block_tile_columns(block):
                         self.tiles.append((pass_index, ty, tx))
+        self.tile = config.tile
+        # channels of a group, and its reads: one, or in F(2,3) one for each half, the first adding no byte
+        self.channels, self.reads = (6, 2) if desc.f23 else (3, 1)
         self.tiles_written = 0
         self.pass_base = desc.out_base
         self.pass_index = 0
         self.pass_groups, self.run_bytes = self.pass_shape(0)
         self.pixel = 0
-        self.group_index = 0
+        self.read_index = 0
+        self.requests = []
         self.fifo = 0
         self.read_pending = 0
+        self.read_flight = False
         self.fill = 0
         self.owed = 0
         self.outstanding = 0
         self.done_at = None
+        self.aborting = False
+
+    def abort(self):
+        # the beats owed to granted requests still go out, with no byte enabled
+        self.state = "finish"
+        self.aborting = True
+        self.fifo = 0
+        self.read_pending = 0
+        self.read_flight = False
+        self.fill = 0
 
     def pass_shape(self, pass_index):
         desc = self.config.desc
         first = pass_index * desc.groups_per_pass
         groups = min(desc.groups_per_pass, self.config.groups - first)
-        return groups, min(3 * desc.groups_per_pass, desc.out_channels - 3 * first)
+        return groups, min(self.channels * desc.groups_per_pass, desc.out_channels - self.channels * first)
 
     def position(self):
         pass_index, ty, tx = self.tiles[self.tiles_written]
-        y = 4 * ty + self.pixel // 4
-        x = 4 * tx + self.pixel % 4
+        y = self.tile * ty + self.pixel // self.tile
+        x = self.tile * tx + self.pixel % self.tile
         inside = y < self.config.out_height and x < self.config.out_width
         desc = self.config.desc
         return inside, self.pass_base + y * desc.out_pitch + x * self.config.out_pixel_bytes
 
-    def request_valid(self):
-        return self.state == "request"
+    def pixel_requests(self, address):
+        # a run of more than 32 beats goes as a burst of 32 beats and a burst of the rest
+        offset = address & 7
+        beats = (offset + self.run_bytes - 1 >> 3) + 1
+        if beats <= MAX_BURST_BEATS:
+            return [Offer(self.run_bytes, True, beats, address - offset)]
+        first = 8 * MAX_BURST_BEATS - offset
+        return [Offer(first, True, MAX_BURST_BEATS, address - offset),
+                Offer(self.run_bytes - first, True, beats - MAX_BURST_BEATS, address - offset + 8 * MAX_BURST_BEATS)]
 
     def offer(self):
         if self.state != "request":
             return None
-        _, address = self.position()
-        beats = ((address & 7) + self.run_bytes - 1 >> 3) + 1
-        return Offer(self.run_bytes, True, beats, address & ~7)
+        return self.requests[0]
 
     def step(self, t, units, weight_idle):
         granted = t in self.grants
         if granted and self.state != "request":
             raise ScheduleError("cycle %d: output burst granted but none requested" % t)
         pop = t in self.pops
-        if pop and self.fifo == 0:
+        if pop and (self.owed == 0 if self.aborting else self.fifo == 0):
             raise ScheduleError("cycle %d: output beat taken from an empty queue" % t)
 
         room = self.fifo != OUTPUT_FIFO_BEATS
         push = False
         step_pixel = False
         next_read = 0
+        read = False
         if self.read_pending:
             placed = self.fill + self.read_pending
             if placed >= 8:
@@ -777,25 +917,31 @@ class OutputDma:
             self.fill = address & 7
             if inside:
                 self.state = "request"
-                self.group_index = 0
+                self.read_index = 0
+                self.requests = self.pixel_requests(address)
             else:
                 step_pixel = True
         elif state == "request":
             if granted:
-                inside, address = self.position()
                 request = self.grants[t]
-                beats = ((address & 7) + self.run_bytes - 1 >> 3) + 1
-                if (request.address, request.beats + 1, request.bytes) != (address & ~7, beats, self.run_bytes):
-                    raise ScheduleError("cycle %d: output burst 0x%x of %d beats granted, 0x%x of %d expected"
-                                        % (t, request.address, request.beats + 1, address & ~7, beats))
-                self.owed += beats
+                wanted = self.requests.pop(0)
+                granted_burst = (request.address, request.beats + 1, request.bytes)
+                if granted_burst != (wanted.address, wanted.beats, wanted.bytes):
+                    raise ScheduleError("cycle %d: output burst 0x%x of %d beats and %d bytes granted, 0x%x of %d "
+                                        "and %d expected" % (t, request.address, request.beats + 1, request.bytes,
+                                                             wanted.address, wanted.beats, wanted.bytes))
+                self.owed += wanted.beats
                 self.outstanding += 1
-                self.state = "read"
+                if not self.requests:
+                    self.state = "read"
         elif state == "read":
-            if self.fifo + int(self.read_pending != 0) < OUTPUT_FIFO_BEATS:
-                next_read = min(3, self.run_bytes - 3 * self.group_index)
-                self.group_index += 1
-                if self.group_index == self.pass_groups:
+            if self.fifo + int(self.read_flight) < OUTPUT_FIFO_BEATS:
+                read = True
+                group, half = divmod(self.read_index, self.reads)
+                if half == self.reads - 1:
+                    next_read = min(self.channels, self.run_bytes - self.channels * group)
+                self.read_index += 1
+                if self.read_index == self.reads * self.pass_groups:
                     self.state = "drain"
         elif state == "drain":
             self.state = "flush"
@@ -809,12 +955,15 @@ class OutputDma:
                 self.state = "pixel"
         elif state == "finish":
             if self.owed == 0 and self.outstanding == 0 and weight_idle:
+                # the sequencer keeps the first done, an abort after it gives another
                 self.state = "idle"
-                self.done_at = t + 1
+                if self.done_at is None:
+                    self.done_at = t + 1
         self.read_pending = next_read
+        self.read_flight = read
 
         if step_pixel:
-            if self.pixel == 15:
+            if self.pixel == self.tile * self.tile - 1:
                 self.tiles_written += 1
                 if self.tiles_written == len(self.tiles):
                     self.state = "finish"
@@ -827,7 +976,8 @@ class OutputDma:
             else:
                 self.pixel += 1
 
-        self.fifo += int(push) - int(pop)
+        if not self.aborting:
+            self.fifo += int(push) - int(pop)
         self.owed -= int(pop)
         self.outstanding -= int(t in self.completions)
 
@@ -843,7 +993,7 @@ class Bridge:
         self.open = {channel: deque() for channel in range(4)}
         self.outstanding = 0
         self.issue_write = None
-        self.queue_entries = {}
+        self.flushing = False
 
     def returns(self, t):
         # every read beat and every write completion returns a credit, usable from its own cycle
@@ -857,9 +1007,6 @@ class Bridge:
                 opened[0][1] += 1
                 credits += 1
             if t in timeline.completions[channel]:
-                if (channel, t) in timeline.errors:
-                    raise ScheduleError("cycle %d: a burst on channel %d ended with an error, which ends "
-                                        "the layer outside the schedule" % (t, channel))
                 if not opened:
                     raise ScheduleError("cycle %d: completion on channel %d with no request open" % (t, channel))
                 request, seen = opened.popleft()
@@ -874,6 +1021,7 @@ class Bridge:
     def step(self, t, offers):
         """Returns True when an engine request is held by the limiter alone in cycle t."""
         timeline = self.timeline
+        count = self.outstanding
 
         # the issue stage holds a write until its last beat is taken
         writer = self.issue_write
@@ -896,8 +1044,8 @@ class Bridge:
         held = False
         if choice is not None and self.rate != 0:
             passing = self.bucket >= 16 * choice.bytes
-            accepting = (self.outstanding < OUTSTANDING_LIMIT and not issue_busy
-                         and timeline.queue_ready(t))
+            accepting = (count < OUTSTANDING_LIMIT and not issue_busy and timeline.queue_ready(t)
+                         and timeline.sdram_ready(t - 1) and not self.flushing)
             credit_ok = self.credits >= (1 if choice.write else choice.beats)
             held = not passing and accepting and credit_ok
 
@@ -918,12 +1066,22 @@ class Bridge:
             self.open[channel].append([request, 0])
             if request.write:
                 self.issue_write = (channel, request.beats + 1)
+
+        # an offered engine request keeps the gain up to the limit, otherwise the bucket stops at full
         if self.rate == 0:
             self.bucket = BUCKET_FULL
         else:
-            self.bucket = min(BUCKET_FULL, self.bucket + self.rate - paid)
+            self.bucket = min(BUCKET_FULL if choice is None else BUCKET_LIMIT, self.bucket + self.rate - paid)
+
+        # A flush starts when the SDRAM side leaves ready and ends in error every open request. It
+        # returns no credit, and the credits are whole again once nothing is open.
         credits, completions = self.returns(t + 1)
-        self.credits += credits
+        if not self.flushing:
+            self.credits += credits
+        elif count == 0:
+            self.credits = RETURN_CREDITS
+        falling = timeline.sdram_ready(t - 2) and not timeline.sdram_ready(t - 1)
+        self.flushing = (self.flushing or falling) and not (self.flushing and count == 0)
         self.outstanding -= completions
         return held
 
@@ -933,43 +1091,62 @@ class Prediction:
     counters: dict
     end: int
     done: int
+    aborted: int = None
 
 
-def bucket_full_at(record, start, rates):
-    """Raises unless the bucket has refilled since the last engine grant before start."""
+def bucket_full_at(record, timeline, start, limiter=None):
+    """Raises unless the bucket has refilled since the last engine grant or core reset before start.
+
+    The bucket is taken as empty after the grant and gains the setting in force in every later cycle."""
     earlier = [request.cycle for channel in ENGINE_CHANNELS for request in record.requests[channel]
                if request.cycle < start]
-    slowest = min((rate for rate in rates if rate), default=0)
-    if not earlier or not slowest:
+    if not earlier or any(max(earlier) < reset < start for reset in record.resets):
         return
-    refill = -(-BUCKET_FULL // slowest)
-    if start - max(earlier) < refill:
+    bucket = 0
+    cycle = max(earlier) + 1
+    changes = [change for change in timeline.rate_changes if cycle < change < start] + [start]
+    for change in changes:
+        rate = timeline.rate(cycle, limiter)
+        bucket = BUCKET_FULL if rate == 0 else min(BUCKET_FULL, bucket + rate * (change - cycle))
+        cycle = change
+    if bucket < BUCKET_FULL:
         raise ScheduleError("cycle %d: the limiter bucket may not be full, the last engine grant was "
                             "%d cycles before the start" % (start, start - max(earlier)))
 
 
-def predict(desc, limiter, record, start, earlier_rates=(), limit=50_000_000, memory=None):
-    """Every counter of the layer started in cycle start, from its shape and the record.
+def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memory=None):
+    """Every counter of the layer started in cycle start, as read in cycle read, from its shape
+    and the record.
 
-    A memory stand-in, when given, adds the bridge's answers to the record as the layer runs."""
-    bucket_full_at(record, start, (limiter,) + tuple(earlier_rates))
-    config = derive(desc)
+    The record's LIMITER settings take precedence over limiter, which serves a record without
+    them. A memory stand-in, when given, adds the bridge's answers to the record as the layer runs."""
     timeline = Timeline(record)
+    if read is not None and any(start < reset <= read for reset in record.resets):
+        # a core reset clears the counters, and no layer has started since
+        return Prediction(dict.fromkeys(COUNTER_NAMES, 0), None, None)
+    bucket_full_at(record, timeline, start, limiter)
+
+    # counts from the cycle after the last clear before the read
+    clears = [clear for clear in record.clears if clear >= start and (read is None or clear < read)]
+    counted = max([start] + [clear + 1 for clear in clears])
+
+    config = derive(desc)
     input_dma = InputDma(config, start, timeline)
     fetch = Fetch(config, start)
     weights = WeightDma(config, start, timeline)
     lanes = Lanes(config)
-    units = [OutputUnit(lane) for lane in range(3)]
+    units = [OutputUnit(lane, desc.f23) for lane in range(3)]
     output = OutputDma(config, timeline)
-    bridge = Bridge(timeline, limiter)
+    bridge = Bridge(timeline, timeline.rate(start, limiter))
     odd_pairs = config.desc.in_channels // 2
 
     counts = dict.fromkeys(COUNTER_NAMES, 0)
     transforms = deque()
     limiter_held = False
+    aborted = None
 
     # the start cycle itself is counted, and every unit leaves idle at its end
-    counts[0] += 1
+    counts[0] += int(start >= counted)
     bridge.step(start, {})
     lanes.running = True
     t = start + 1
@@ -978,7 +1155,15 @@ def predict(desc, limiter, record, start, earlier_rates=(), limit=50_000_000, me
         if t > start + limit:
             raise ScheduleError("no layer end within %d cycles of the start" % limit)
 
+        # an abort, or an engine burst that ended in error, reaches the units two cycles later
+        if aborted is None and ((t - 1) in timeline.aborts
+                                or any((channel, t - 2) in timeline.errors for channel in ENGINE_CHANNELS)):
+            aborted = t
+        aborting = aborted == t
+        live = t >= counted
+
         # values every unit sees at the start of the cycle
+        bridge.rate = timeline.rate(t, limiter)
         offers = {
             CHANNEL_INPUT: input_dma.offer(),
             CHANNEL_WEIGHT: weights.offer(lanes.groups_released),
@@ -999,22 +1184,23 @@ def predict(desc, limiter, record, start, earlier_rates=(), limit=50_000_000, me
         end = (output.done_at is not None and t >= output.done_at and input_dma.idle()
                and fetch.idle(t))
 
-        counts[0] += 1
-        counts[12] += int(limiter_held)
+        counts[0] += int(live)
+        counts[12] += int(limiter_held and live)
+        if aborting:
+            transforms.clear()
         while transforms and transforms[0][0] == t:
             _, pair = transforms.popleft()
-            counts[4] += 1
-            counts[5] += int(pair < odd_pairs)
+            counts[4] += int(live)
+            counts[5] += int(pair < odd_pairs and live)
 
         limiter_held = bridge.step(t, offers)
         takes = 0
         for index, unit in enumerate(units):
             if unit.step(t, lanes, tiles_written):
                 takes |= 1 << index
-        pair, phase = fetch.pair, fetch.phase
-        issue, stall_bank, stall_row = fetch.step(t, rows_loaded, claim, consumed)
-        if issue and phase == 1:
-            transforms.append((t + 2, pair))
+        transformed, stall_bank, stall_row = fetch.step(t, rows_loaded, claim, consumed)
+        if transformed is not None:
+            transforms.append((t + 2, transformed))
         if tile_written:
             fetch.tiles_written.popleft()
         busy, stall_weight, stall_tile, stall_output, finished = lanes.step(
@@ -1023,14 +1209,21 @@ def predict(desc, limiter, record, start, earlier_rates=(), limit=50_000_000, me
         weights.step(t, groups_released)
         output.step(t, unit_tiles, weight_idle)
 
-        for lane in range(3):
-            counts[1 + lane] += (busy >> lane) & 1
-        counts[6] += int(finished)
-        counts[7] += int(stall_bank)
-        counts[8] += int(stall_weight)
-        counts[9] += int(stall_tile)
-        counts[10] += int(stall_output)
-        counts[11] += int(stall_row)
+        # every unit ends the abort cycle as usual and then drops its work
+        if aborting:
+            transforms.clear()
+            for unit in [input_dma, fetch, weights, lanes, output] + units:
+                unit.abort()
+
+        if live:
+            for lane in range(3):
+                counts[1 + lane] += (busy >> lane) & 1
+            counts[6] += int(finished)
+            counts[7] += int(stall_bank)
+            counts[8] += int(stall_weight)
+            counts[9] += int(stall_tile)
+            counts[10] += int(stall_output)
+            counts[11] += int(stall_row)
         if end:
-            return Prediction(counts, t, output.done_at)
+            return Prediction(counts, t, output.done_at, aborted if aborted is not None and aborted <= t else None)
         t += 1

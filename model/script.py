@@ -29,6 +29,7 @@ COMMANDS = {
     "check": "fnnn",
     "record": "nf",
     "counters": "",
+    "rate": "n",
     "read": "nn",
 }
 
@@ -181,6 +182,11 @@ class Replay:
         # judged after the run from the bridge record, by the schedule model
         if not self.started:
             raise ScriptError("counters without a start")
+
+    def do_rate(self, channel):
+        # judged after the run from the bridge record
+        if not self.started or channel not in (0, 1, 2):
+            raise ScriptError("rate without a start or with no engine channel")
 
     def do_read(self, offset, value):
         # registers the model knows while idle; after a trace clear, record 0 is the next layer's start

@@ -74,7 +74,7 @@ module back_end
   logic [8:0]                             weight_write_address;
   logic [WEIGHT_WORD_BITS-1:0]            weight_write_data;
   logic [LANE_COUNT-1:0]                  parameter_write_enable;
-  logic [5:0]                             parameter_write_address;
+  logic [6:0]                             parameter_write_address;
   logic [53:0]                            parameter_write_data;
 
   weight_dma weights (
@@ -101,7 +101,7 @@ module back_end
   logic [8:0]                             buffer_read_address;
   logic [LANE_COUNT-1:0][WEIGHT_WORD_BITS-1:0] buffer_read_data;
   logic                                   parameter_read_enable;
-  logic [5:0]                             parameter_read_address;
+  logic [6:0]                             parameter_read_address;
   logic [LANE_COUNT-1:0][53:0]            parameter_read_data;
 
   weight_buffer buffer (
@@ -122,7 +122,7 @@ module back_end
   logic                                   tile_finished_now, pass_start_now;
   logic [LANE_COUNT-1:0]                  lane_enable;
   logic                                   accumulate, first, last;
-  logic [LANE_COUNT-1:0]                  hold_full, hold_active, hold_take;
+  logic [LANE_COUNT-1:0]                  hold_full, hold_active, hold_take, hold_second;
   logic [5:0]                             hold_group;
   logic                                   hold_tile_last;
   logic [LANE_COUNT-1:0][53:0]            hold_parameters;
@@ -134,7 +134,7 @@ module back_end
     .weight_read_enable (buffer_read_enable), .weight_read_address (buffer_read_address),
     .parameter_read_enable, .parameter_read_address, .parameter_read_data,
     .lane_enable, .accumulate, .first, .last,
-    .hold_full, .hold_active, .hold_group, .hold_tile_last, .hold_parameters, .hold_take,
+    .hold_full, .hold_active, .hold_group, .hold_tile_last, .hold_parameters, .hold_take, .hold_second,
     .lane_busy (lane_busy_now), .stall_weight (stall_weight_now), .stall_tile (stall_tile_now),
     .stall_output (stall_output_now), .tile_finished (tile_finished_now), .pass_start (pass_start_now),
     .tap_y_valid
@@ -191,6 +191,7 @@ module back_end
 
     output_unit unit (
       .clk, .rst_n, .layer_start, .layer_abort,
+      .f23               (config_in.desc.f23),
       .hold_full         (hold_full[l]),
       .hold_active       (hold_active[l]),
       .hold_group,
@@ -198,6 +199,7 @@ module back_end
       .hold_parameters   (hold_parameters[l]),
       .hold_sums         (sums),
       .hold_take         (hold_take[l]),
+      .hold_second       (hold_second[l]),
       .tiles_written,
       .tiles_done        (unit_tiles[l]),
       .bank_read_enable, .bank_read_address,

@@ -2,6 +2,7 @@ localparam realtime CORE_PERIOD = 20.0;
 localparam logic [15:0] STATUS_OFFSET  = 16'h000C;
 localparam logic [15:0] CONTROL_OFFSET = 16'h0008;
 localparam logic [15:0] LIMITER_OFFSET = 16'h0010;
+localparam logic [15:0] MODE_OFFSET    = 16'h0060;
 
 int    script_errors = 0;
 int    tap_failures = 0;
@@ -11,6 +12,9 @@ int    script_line;
 int    chunk_beats = 512;
 int    host_status = 0;
 bit    use_backdoor = 0;
+
+// MODE bit 18 as the device's shadow holds it; a board reset clears it
+bit    mode_f23 = 0;
 
 function automatic void script_fail(input string text);
   script_errors++;
@@ -80,6 +84,10 @@ endfunction
 // register access with failure reporting
 task automatic host_write(input logic [15:0] offset, input logic [31:0] value);
   bit ok;
+  if (offset == MODE_OFFSET)
+    mode_f23 = value[18];
+  if (offset == CONTROL_OFFSET && value[0])
+    taps.script_f23 = mode_f23;
   usb.register_write(offset, value, ok);
   if (!ok && !usb.link_lost)
     script_fail($sformatf("register write 0x%h failed", offset));
@@ -195,6 +203,8 @@ task automatic line_check(input string file, input longint address, input longin
   bit ok;
   longint offset;
   longint y, x, channel;
+  longint side;
+  side = taps.layer_mode_f23 ? 2 : 4;
   if (pitch <= 0 || pixel_bytes <= 0) begin
     script_fail("check needs a positive pitch and pixel size");
     return;
@@ -238,7 +248,7 @@ task automatic line_check(input string file, input longint address, input longin
         channel = (offset % pitch) % pixel_bytes;
         if (mismatches <= 1000)
           $display("%t check %s MISMATCH at 0x%h: tile (%0d, %0d) pixel (%0d, %0d) channel %0d: got 0x%h expected 0x%h",
-                   $realtime, file, 32'(address + offset), y / 4, x / 4, y, x, channel, usb.block[i], want);
+                   $realtime, file, 32'(address + offset), y / side, x / side, y, x, channel, usb.block[i], want);
       end
     end
   end
@@ -324,6 +334,7 @@ task automatic pull_board_reset(input longint cycles);
 `ifdef CASE_BOARD_RESET
   $display("%t board reset for %0d core cycles", $realtime, cycles);
   `CASE_BOARD_RESET = 1'b0;
+  mode_f23 = 0;
   usb.link_lost = 1;
   usb.to_device.delete();
   usb.from_device.delete();
@@ -508,6 +519,18 @@ task automatic run_line();
         else script_fail("counters: a counter read failed");
       end
     end
+    else if (kind == "rate") begin
+      if (count != 2 || !ok[1] || n[1] > 2) script_fail("usage: rate CHANNEL (0 to 2)");
+      else begin
+        longint cycle;
+`ifdef CASE_CORE_CYCLE
+        cycle = `CASE_CORE_CYCLE;
+`else
+        cycle = 0;
+`endif
+        $display("rate %0d %0d", cycle, n[1]);
+      end
+    end
     else if (kind == "until") begin
       if (count != 5 || !ok[1] || !ok[2] || !ok[3] || !ok[4])
         script_fail("usage: until OFFSET VALUE MASK CYCLES");
@@ -634,7 +657,7 @@ task automatic run_case(input string folder, input longint ready_cycles, output 
   taps.finish(tap_end);
   tap_failures += tap_end;
   sdram.final_check();
-  failures = script_errors + tap_failures + usb.errors + sdram.errors;
-  $display("case %s: %0d script, %0d tap, %0d usb, %0d sdram errors", folder, script_errors, tap_failures,
-           usb.errors, sdram.errors);
+  failures = script_errors + tap_failures + taps.mode_errors + usb.errors + sdram.errors;
+  $display("case %s: %0d script, %0d tap, %0d usb, %0d sdram errors", folder, script_errors,
+           tap_failures + taps.mode_errors, usb.errors, sdram.errors);
 endtask

@@ -13,8 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT))
 
 from model.counters import COUNTER_NAMES  # noqa: E402
-from model.descriptor import REG_CONTROL, REG_LIMITER, Descriptor  # noqa: E402
-from model.schedule import ScheduleError, predict, read_record  # noqa: E402
+from model.descriptor import Descriptor  # noqa: E402
+from model.schedule import ENGINE_CHANNELS, ScheduleError, Timeline, predict, read_record  # noqa: E402
 
 
 def read_known(path):
@@ -52,42 +52,30 @@ def last_error(log):
     return ""
 
 
-CONTROL_CLEAR_COUNTERS = 0x4
+# the trace gives the LIMITER settings that differ from the reset value
+LIMITER_RESET = 0x50
 
 
 def script_layers(case):
-    """Descriptor and limiter setting at the start before each counters line of the script."""
-    registers = {REG_LIMITER: 0x50}
+    """Descriptor started last before each counters line of the script, and the line's number.
+
+    The counter clears, LIMITER writes, aborts and resets that follow the start are taken from the
+    record of the run, so the script only names the layer."""
+    registers = {}
     started = None
     layers = []
-    rates = {0x50}
-    unpredicted = []
     for number, line in enumerate((case / "case.txt").read_text().splitlines(), 1):
         words = line.split("#", 1)[0].split()
         if not words:
             continue
         if words[0] == "register" and len(words) == 3:
-            offset, value = int(words[1], 0), int(words[2], 0)
-            registers[offset] = value
-            if offset == REG_LIMITER or (offset == REG_CONTROL and value & CONTROL_CLEAR_COUNTERS):
-                unpredicted.append(number)
-        elif words[0] == "limiter" and len(words) == 2:
-            registers[REG_LIMITER] = int(words[1], 0)
-            unpredicted.append(number)
+            registers[int(words[1], 0)] = int(words[2], 0)
         elif words[0] == "start":
             started = dict(registers)
-            unpredicted = []
         elif words[0] == "counters":
             if started is None:
                 raise ScheduleError("case.txt line %d: counters before any start" % number)
-            # the bench records no register-side event, so the model has no counter clear or rate change
-            if unpredicted:
-                raise ScheduleError("case.txt line %d: the counters are cleared or LIMITER is written at "
-                                    "line %d after the start, which the model does not predict"
-                                    % (number, unpredicted[0]))
-            layers.append((Descriptor.from_registers(started), started[REG_LIMITER] & 0xFF,
-                           tuple(sorted(rates)), number))
-        rates.add(registers[REG_LIMITER] & 0xFF)
+            layers.append((Descriptor.from_registers(started), number))
     return layers
 
 
@@ -107,7 +95,7 @@ def check_counters(case, log, trace):
     failures = []
     try:
         record = read_record(trace.read_text().splitlines())
-        for (desc, limiter, rates, number), words in zip(layers, reads):
+        for (desc, number), words in zip(layers, reads):
             values = [int(word) for word in words[1:]]
             if len(values) != 1 + len(COUNTER_NAMES):
                 failures.append("counters: line %d read %d values" % (number, len(values) - 1))
@@ -118,7 +106,7 @@ def check_counters(case, log, trace):
                 failures.append("counters: line %d has no layer start before it" % number)
                 continue
             # the layer ended before its counters were read, which bounds the model's run
-            prediction = predict(desc, limiter, record, starts[-1], earlier_rates=rates,
+            prediction = predict(desc, record, starts[-1], limiter=LIMITER_RESET, read=cycle,
                                  limit=cycle - starts[-1])
             for index, name in COUNTER_NAMES.items():
                 if prediction.counters[index] != values[index]:
@@ -127,6 +115,52 @@ def check_counters(case, log, trace):
     except (ValueError, ScheduleError) as error:
         failures.append("counters: %s" % error)
     return failures
+
+
+RATE_TOLERANCE = 0.01
+
+
+
+def check_rates(log, trace):
+    """Engine bytes per cycle of each rate line against the LIMITER setting; returns notes and failures."""
+    lines = [line.split() for line in log.splitlines() if line.startswith("rate ")]
+    if not lines:
+        return [], []
+    if not trace.exists():
+        return [], ["rate: no trace to take the bridge record from"]
+    notes, failures = [], []
+    try:
+        record = read_record(trace.read_text().splitlines())
+        timeline = Timeline(record)
+        for words in lines:
+            cycle, channel = int(words[1]), int(words[2])
+            starts = [start for start in record.starts if start < cycle]
+            if not starts:
+                failures.append("rate: no layer start before cycle %d" % cycle)
+                continue
+            start = starts[-1]
+            # from the start to the channel's last grant, with the setting unchanged over it
+            grants = [request for engine in ENGINE_CHANNELS for request in record.requests[engine]
+                      if start <= request.cycle < cycle]
+            last = max((request.cycle for request in grants if request in record.requests[channel]), default=None)
+            if last is None:
+                failures.append("rate: channel %d has no grant in the layer started at %d" % (channel, start))
+                continue
+            setting = timeline.rate(start, LIMITER_RESET)
+            if setting == 0 or any(start < change <= last for change in timeline.rate_changes):
+                failures.append("rate: the layer started at %d has no single LIMITER setting" % start)
+                continue
+            moved = sum(request.bytes for request in grants if request.cycle <= last)
+            achieved = moved / (last - start + 1)
+            wanted = setting / 16
+            text = ("engine rate from cycle %d to %d: %d bytes, %.4f per cycle against the setting %.4f (%+.2f %%)"
+                    % (start, last, moved, achieved, wanted, 100 * (achieved / wanted - 1)))
+            notes.append(text)
+            if abs(achieved - wanted) > RATE_TOLERANCE * wanted:
+                failures.append(text)
+    except (ValueError, ScheduleError) as error:
+        failures.append("rate: %s" % error)
+    return notes, failures
 
 
 def run_case(binary, case, output, timeout, extra):
@@ -142,10 +176,14 @@ def run_case(binary, case, output, timeout, extra):
         passed = result.returncode == 0 and "\nCASE PASS" in "\n" + log
         reason = "" if passed else (last_error(log) or "exit code %d, no CASE PASS" % result.returncode)
 
-        # counters judged after the run, from the bridge record in the trace
+        # counters and engine rate judged after the run, from the bridge record in the trace
         failures = check_counters(case, log, trace)
+        log += "".join("COUNTER MISMATCH %s\n" % failure for failure in failures)
+        notes, rate_failures = check_rates(log, trace)
+        log += "".join("RATE %s\n" % note for note in notes)
+        log += "".join("RATE MISMATCH %s\n" % failure for failure in rate_failures)
+        failures += rate_failures
         if failures:
-            log += "".join("COUNTER MISMATCH %s\n" % failure for failure in failures)
             if passed:
                 reason = failures[0]
             passed = False

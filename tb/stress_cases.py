@@ -41,6 +41,7 @@ STRESS = {
     "sdram_reset_twice": "a second SDRAM soft reset while the controller initializes, then the layer",
     "unplug_traffic": "cable pulled inside a host SDRAM write while the layer runs, which must finish and match",
     "abort": "abort in mid-layer, then the layer",
+    "limiter_clear": "LIMITER lowered and raised again and the counters cleared while the layer runs",
     "busy_start": "a second start while the layer runs, refused with BUSY and done still clear",
     "session_cut": "unknown command byte, session starts inside an SDRAM write and behind a register read, "
                    "then the layer",
@@ -81,37 +82,41 @@ def derive(kind, setup, taps, fills, memories, cycles, results, sizes=None):
         body += taps + ["start", "idle 100", "register 0x008 0x1", "read 0x00C 0x00000905 0x0000FF07",
                         "wait %d" % long_wait] + results
     elif kind == "core_reset":
-        body += ["start", "idle 400", "core_reset", "read 0x004 0", "until 0x00C 0 0x8 2000"] + fills
+        body += ["start", "idle 400", "core_reset", "read 0x004 0", "until 0x00C 0 0x8 2000", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "sdram_reset":
         # the layer ends with MEMORY only if a burst was queued at the reset, so its code is not checked
-        body += ["start", "idle 100", "sdram_reset", "wait %d" % long_wait, "ready 40000"] + fills
+        body += ["start", "idle 100", "sdram_reset", "wait %d" % long_wait, "ready 40000", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "board_reset":
         # the board reset clears the registers, so the whole setup is written again
         body += ["start", "idle 300", "board_reset 2000 60", "fill %s 2048 0x3c" % SCRATCH, "session",
-                 "ready 60000"] + setup
+                 "ready 60000", "counters"] + setup
         body += layer(taps, long_wait, results)
     elif kind in ("core_reset_write", "core_reset_read"):
         # the command runs into the drain and the reset, so it ends with status 1
         body += ["start", "idle 300", "cut core %s %s 64 1" % (kind.split("_")[-1], SCRATCH),
-                 "until 0x00C 0 0x8 2000"] + fills
+                 "until 0x00C 0 0x8 2000", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "sdram_reset_write":
         # a burst queued at the reset ends in error, one sent later waits for SDRAM ready
         body += ["start", "idle 100", "cut sdram write %s 64 any" % SCRATCH, "wait %d" % long_wait,
-                 "ready 40000"] + fills
+                 "ready 40000", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "sdram_reset_twice":
         # the second request lands in the 5,000 core cycles of the power-up wait
         body += ["start", "idle 100", "sdram_reset", "idle 2000", "sdram_reset", "wait %d" % long_wait,
-                 "ready 60000"] + fills
+                 "ready 60000", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "unplug_traffic":
         body += taps + ["start", "idle 300", "unplug 5000 60", "fill %s 2048 0x3c" % SCRATCH, "session",
                         "wait %d" % long_wait] + results
+    elif kind == "limiter_clear":
+        # the shape counters no longer hold after the clear, the schedule model still gives every counter
+        kept = [line for line in results if line.split()[:1] != ["counter"]]
+        body += taps + ["start", "limiter 0x30", "register 0x008 0x4", "limiter 0x50", "wait %d" % long_wait] + kept
     elif kind == "abort":
-        body += ["start", "idle 200", "abort", "wait %d" % long_wait, "status 0x0b"] + fills
+        body += ["start", "idle 200", "abort", "wait %d" % long_wait, "status 0x0b", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "session_cut":
         body += ["send 0x07", "read 0x000 0x41544E31",
@@ -132,15 +137,15 @@ def derive_f23(kind, setup, taps, fills, memories, cycles, results, sizes=None):
     body = list(setup)
     read_id = "read 0x000 0x41544E31"
     if kind == "abort":
-        body += ["start", "idle 200", "abort", read_id, "wait %d" % long_wait, "status 0x0b"] + fills
+        body += ["start", "idle 200", "abort", read_id, "wait %d" % long_wait, "status 0x0b", "counters"] + fills
     elif kind == "core_reset":
-        body += ["start", "idle 400", "core_reset", "read 0x004 0", "until 0x00C 0 0x8 2000"] + fills
+        body += ["start", "idle 400", "core_reset", "read 0x004 0", "until 0x00C 0 0x8 2000", "counters"] + fills
     elif kind == "sdram_reset":
         # whether the layer ends with MEMORY depends on the bursts queued at the reset
-        body += ["start", "idle 100", "sdram_reset", read_id, "wait %d" % long_wait, "ready 40000"] + fills
+        body += ["start", "idle 100", "sdram_reset", read_id, "wait %d" % long_wait, "ready 40000", "counters"] + fills
     elif kind == "board_reset":
         # the registers are cleared, so the whole setup is written again
-        body += ["start", "idle 300", "board_reset 2000", "session", read_id, "ready 60000"] + setup
+        body += ["start", "idle 300", "board_reset 2000", "session", read_id, "ready 60000", "counters"] + setup
     elif kind == "unplug":
         return body + taps + ["start", "idle 300", "unplug 5000", "session", read_id,
                               "wait %d" % long_wait] + results

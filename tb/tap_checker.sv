@@ -4,6 +4,8 @@ module tap_checker
   import npu_pkg::*;
 (
   input  logic                                    clk,
+  input  logic                                    layer_start,
+  input  logic                                    layer_f23,
   input  logic                                    u_valid,
   input  logic [9:0]                              u_channel,
   input  logic [TILE_WORD_BITS-1:0]               u_even,
@@ -49,12 +51,42 @@ module tap_checker
   int    baseline;
   int    events [STREAMS];
 
+  // The mode of a layer comes from the script, as MODE stood when the start
+  // was written, so a device that copies the wrong mode fails the layer
+  // instead of steering its own comparison.
+  bit    script_f23;
+  bit    layer_mode_f23;
+  int    mode_errors;
+
   initial begin
     armed = 0;
     mismatches = 0;
     missing = 0;
     extra = 0;
+    script_f23 = 0;
+    layer_mode_f23 = 0;
+    mode_errors = 0;
   end
+
+  function automatic string mode_name(input logic f23);
+    string name;
+    name = "an unknown mode";
+    if (f23 === 1'b1)
+      name = "F(2,3)";
+    else if (f23 === 1'b0)
+      name = "F(4,3)";
+    return name;
+  endfunction
+
+  always @(posedge clk)
+    if (layer_start === 1'b1) begin
+      layer_mode_f23 = script_f23;
+      if (layer_f23 !== script_f23) begin
+        mode_errors++;
+        $display("%t tap ERROR: the layer started in %s, the script started it in %s", $realtime,
+                 mode_name(layer_f23), mode_name(script_f23));
+      end
+    end
 
   function automatic string stream_name(input int stream);
     case (stream)
@@ -66,8 +98,19 @@ module tap_checker
     endcase
   endfunction
 
+  // an F(2,3) output line holds element 4h + 2y + x of the lane's two 2x2 blocks
   function automatic int element_count(input int stream);
-    return stream < S ? 36 : 16;
+    if (stream < S)
+      return 36;
+    return layer_mode_f23 ? 8 : 16;
+  endfunction
+
+  function automatic string position(input int stream, input int index);
+    if (stream >= S && layer_mode_f23)
+      return $sformatf("half %0d (%0d,%0d)", index / 4, (index % 4) / 2, index % 2);
+    if (stream < S)
+      return $sformatf("(%0d,%0d)", index / 6, index % 6);
+    return $sformatf("(%0d,%0d)", index / 4, index % 4);
   endfunction
 
   function automatic int element_bits(input int stream);
@@ -202,7 +245,7 @@ module tap_checker
     int bits;
     int differing;
     longint got, expected;
-    int side;
+    string mode_note;
 
     events[stream]++;
     entry = cursor[stream];
@@ -216,7 +259,6 @@ module tap_checker
     remaining[stream]--;
 
     bits = element_bits(stream);
-    side = element_count(stream) == 36 ? 6 : 4;
     differing = 0;
     for (int i = 0; i < element_count(stream); i++)
       if (element(value, i, bits) != element(entry_value[entry], i, bits))
@@ -225,13 +267,16 @@ module tap_checker
       return;
 
     mismatches++;
-    $display("%t tap %s MISMATCH at %s: %0d of %0d elements differ%s", $realtime, stream_name(stream),
-             label(entry), differing, element_count(stream), label_error);
+    mode_note = "";
+    if (stream >= S && layer_mode_f23)
+      mode_note = " (F(2,3))";
+    $display("%t tap %s MISMATCH at %s: %0d of %0d elements differ%s%s", $realtime, stream_name(stream),
+             label(entry), differing, element_count(stream), label_error, mode_note);
     for (int i = 0; i < element_count(stream); i++) begin
       got = element(value, i, bits);
       expected = element(entry_value[entry], i, bits);
       if (got != expected)
-        $display("    (%0d,%0d) got %0d expected %0d", i / side, i % side, got, expected);
+        $display("    %s got %0d expected %0d", position(stream, i), got, expected);
     end
   endfunction
 

@@ -46,24 +46,26 @@ module tb_top;
   );
 
   tap_checker taps (
-    .clk       (`SUBSYSTEM.clk_core),
-    .u_valid   (`SUBSYSTEM.front.tap_u_valid),
-    .u_channel (`SUBSYSTEM.front.tap_u_channel),
-    .u_even    (`SUBSYSTEM.front.tap_u_even),
-    .u_odd     (`SUBSYSTEM.front.tap_u_odd),
-    .v_valid   (`SUBSYSTEM.back.tap_v_valid),
-    .v_group   (`SUBSYSTEM.back.tap_v_group),
-    .v_lane    (`SUBSYSTEM.back.tap_v_lane),
-    .v_channel (`SUBSYSTEM.back.tap_v_channel),
-    .v_value   (`SUBSYSTEM.back.tap_v_value),
-    .y_valid   (`SUBSYSTEM.back.tap_y_valid),
-    .y_value   (`SUBSYSTEM.back.tap_y_value),
-    .s_valid   (`SUBSYSTEM.back.tap_s_valid),
-    .s_value   (`SUBSYSTEM.back.tap_s_value),
-    .q_valid   (`SUBSYSTEM.back.tap_q_valid),
-    .q_value   (`SUBSYSTEM.back.tap_q_value),
-    .o_valid   (`SUBSYSTEM.back.tap_o_valid),
-    .o_value   (`SUBSYSTEM.back.tap_o_value)
+    .clk         (`SUBSYSTEM.clk_core),
+    .layer_start (`SUBSYSTEM.layer_start),
+    .layer_f23   (`SUBSYSTEM.layer_config.desc.f23),
+    .u_valid     (`SUBSYSTEM.front.tap_u_valid),
+    .u_channel   (`SUBSYSTEM.front.tap_u_channel),
+    .u_even      (`SUBSYSTEM.front.tap_u_even),
+    .u_odd       (`SUBSYSTEM.front.tap_u_odd),
+    .v_valid     (`SUBSYSTEM.back.tap_v_valid),
+    .v_group     (`SUBSYSTEM.back.tap_v_group),
+    .v_lane      (`SUBSYSTEM.back.tap_v_lane),
+    .v_channel   (`SUBSYSTEM.back.tap_v_channel),
+    .v_value     (`SUBSYSTEM.back.tap_v_value),
+    .y_valid     (`SUBSYSTEM.back.tap_y_valid),
+    .y_value     (`SUBSYSTEM.back.tap_y_value),
+    .s_valid     (`SUBSYSTEM.back.tap_s_valid),
+    .s_value     (`SUBSYSTEM.back.tap_s_value),
+    .q_valid     (`SUBSYSTEM.back.tap_q_valid),
+    .q_value     (`SUBSYSTEM.back.tap_q_value),
+    .o_valid     (`SUBSYSTEM.back.tap_o_valid),
+    .o_value     (`SUBSYSTEM.back.tap_o_value)
   );
 
   // counter reads are stamped with the core cycle of the trace
@@ -75,10 +77,13 @@ module tb_top;
   int     trace_file = 0;
   longint core_cycle = 0;
 
-  // The bridge's command queue toward the SDRAM side is the one part of its
-  // readiness that the channel ports do not show, and the limiter counter
-  // depends on it.
+  // The bridge's command queue toward the SDRAM side and its view of the
+  // SDRAM side's readiness are the parts of its readiness that the channel
+  // ports do not show, and the limiter counter depends on them.
   logic   command_queue_ready = 1'b1;
+  logic   core_reset_seen = 1'bx;
+  logic   sdram_ready_seen = 1'bx;
+  logic [7:0] limiter_seen = 8'h50;
 
   always @(posedge `SUBSYSTEM.clk_core) begin
     core_cycle++;
@@ -102,6 +107,24 @@ module tb_top;
       if (`SUBSYSTEM.memory.command_fifo_ready !== command_queue_ready)
         $fdisplay(trace_file, "%0d queue %0d", core_cycle, `SUBSYSTEM.memory.command_fifo_ready);
       command_queue_ready = `SUBSYSTEM.memory.command_fifo_ready;
+
+      // register-side events that end or reshape a layer, and the bridge's view of the SDRAM side
+      if (`SUBSYSTEM.control.clear_counters === 1'b1)
+        $fdisplay(trace_file, "%0d clear", core_cycle);
+      if (`SUBSYSTEM.control.abort_request === 1'b1)
+        $fdisplay(trace_file, "%0d abort", core_cycle);
+      if (`SUBSYSTEM.rst_core_n === 1'b0 && core_reset_seen !== 1'b0)
+        $fdisplay(trace_file, "%0d reset", core_cycle);
+      core_reset_seen = `SUBSYSTEM.rst_core_n;
+      // The setting is traced from its reset value on, and only while the register domain is out of
+      // reset, because before that the core can sample a register flop that has not yet seen its reset.
+      if (`SUBSYSTEM.rst_register_n === 1'b1 && `SUBSYSTEM.memory.limiter_rate !== limiter_seen) begin
+        $fdisplay(trace_file, "%0d limiter %0d", core_cycle, `SUBSYSTEM.memory.limiter_rate);
+        limiter_seen = `SUBSYSTEM.memory.limiter_rate;
+      end
+      if (`SUBSYSTEM.memory.ready_sync[0] !== sdram_ready_seen)
+        $fdisplay(trace_file, "%0d sdram %0d", core_cycle, `SUBSYSTEM.memory.ready_sync[0]);
+      sdram_ready_seen = `SUBSYSTEM.memory.ready_sync[0];
       if (`SUBSYSTEM.front.tap_u_valid === 1'b1)
         $fdisplay(trace_file, "%0d u %0d %h %h", core_cycle, `SUBSYSTEM.front.tap_u_channel,
                   `SUBSYSTEM.front.tap_u_even, `SUBSYSTEM.front.tap_u_odd);

@@ -242,8 +242,6 @@ def f23_lane_counts(config):
     return counts
 
 
-@pytest.mark.xfail(strict=True, reason="shape_counters takes lane l of group g as active when 3g + l is "
-                   "below C_out, and in F(2,3) it is active when 6g + 2l is")
 def test_f23_lane_counters_follow_the_lane_rule(cases):
     for name in case_names(cases):
         for desc, code in layer_descriptors(parse(os.path.join(cases, name, "case.txt"))):

@@ -5,8 +5,9 @@ import pytest
 from model.counters import (COUNTER_CYCLES, COUNTER_LANE_BUSY, COUNTER_STALL_BANK, COUNTER_STALL_LIMITER,
                             COUNTER_STALL_OUTPUT, COUNTER_STALL_TILE, COUNTER_STALL_WEIGHT, shape_counters)
 from model.descriptor import derive
-from model.schedule import (CHANNEL_HOST, CHANNEL_INPUT, CHANNEL_OUTPUT, CHANNEL_WEIGHT, Record, Request,
-                            ScheduleError, beat_writes, predict, read_record)
+from model.schedule import (BUCKET_FULL, BUCKET_LIMIT, CHANNEL_HOST, CHANNEL_INPUT, CHANNEL_OUTPUT,
+                            CHANNEL_WEIGHT, Bridge, Offer, OutputDma, Record, Request, ScheduleError, Timeline,
+                            WeightDma, beat_writes, bucket_full_at, predict, read_record)
 from model.tests.test_counters import BASE
 
 START = 1000
@@ -16,11 +17,12 @@ class Memory:
     """A bridge stand-in: one grant a cycle by priority, read beats after a fixed latency on one
     return bus, write beats whenever the output queue holds one."""
 
-    def __init__(self, read_latency=12, write_latency=6, outstanding=8):
+    def __init__(self, read_latency=12, write_latency=6, outstanding=8, record=None, error_at=None):
         self.read_latency = read_latency
         self.write_latency = write_latency
         self.outstanding = outstanding
-        self.record = Record()
+        self.record = record or Record()
+        self.error_at = error_at
         self.open = 0
         self.bus_free = 0
         self.writing = None
@@ -66,6 +68,10 @@ class Memory:
 
     def finish(self, timeline, channel, cycle):
         self.add(timeline.completions, "completions", channel, cycle)
+        if self.error_at is not None and len(self.record.completions[channel]) == self.error_at[1] \
+                and channel == self.error_at[0]:
+            timeline.errors.add((channel, cycle))
+            self.record.errors.add((channel, cycle))
         self.endings[cycle + 1] = self.endings.get(cycle + 1, 0) + 1
 
 
@@ -75,21 +81,25 @@ def small(**changes):
     return replace(layer, **changes)
 
 
-def run(desc, limiter=0x50, **memory):
-    stand_in = Memory(**memory)
-    prediction = predict(desc, limiter, Record(), START, memory=stand_in)
+def run(desc, limiter=0x50, record=None, **memory):
+    stand_in = Memory(record=record, **memory)
+    prediction = predict(desc, record or Record(), START, limiter=limiter, memory=stand_in)
     return prediction, stand_in.record
 
 
 def trace_lines(record):
     lines = ["%d start" % START]
+    lines += ["%d clear" % cycle for cycle in record.clears] + ["%d abort" % cycle for cycle in record.aborts]
+    lines += ["%d reset" % cycle for cycle in record.resets]
+    lines += ["%d limiter %d" % change for change in record.limiters]
     for channel in range(4):
         for request in record.requests[channel]:
             lines.append("%d request %d write %d address %07x beats %d bytes %d"
                          % (request.cycle, channel, request.write, request.address, request.beats, request.bytes))
         lines += ["%d read %d" % (cycle, channel) for cycle in record.reads[channel]]
         lines += ["%d beat %d" % (cycle, channel) for cycle in record.beats[channel]]
-        lines += ["%d complete %d error 0" % (cycle, channel) for cycle in record.completions[channel]]
+        lines += ["%d complete %d error %d" % (cycle, channel, (channel, cycle) in record.errors)
+                  for cycle in record.completions[channel]]
     return sorted(lines, key=lambda line: int(line.split()[0]))
 
 
@@ -98,6 +108,11 @@ def trace_lines(record):
     dict(block_width=4, groups_per_pass=2),
     dict(in_channels=37, out_channels=7, pad=0x0),
     dict(in_channels=1, out_channels=3, pad=0x6),
+    dict(f23=True),
+    dict(f23=True, block_width=4, groups_per_pass=2),
+    dict(f23=True, in_channels=37, out_channels=13, pad=0x0),
+    dict(f23=True, in_channels=1, out_channels=3, pad=0x6),
+    dict(f23=True, height=20, width=60, in_channels=2, out_channels=8),
 ])
 def test_shape_counters_and_identity(changes):
     desc = small(**changes)
@@ -115,7 +130,7 @@ def test_shape_counters_and_identity(changes):
 def test_record_round_trip():
     desc = small()
     prediction, record = run(desc)
-    again = predict(desc, 0x50, read_record(trace_lines(record)), START)
+    again = predict(desc, read_record(trace_lines(record)), START, limiter=0x50)
     assert again.counters == prediction.counters
     assert again.end == prediction.end
 
@@ -151,7 +166,7 @@ def test_grant_without_request_fails():
     lines = trace_lines(record)
     lines.insert(1, "%d request 1 write 0 address 0010000 beats 31 bytes 256" % (START + 1))
     with pytest.raises(ScheduleError, match="weight burst granted but none requested"):
-        predict(desc, 0x50, read_record(lines), START)
+        predict(desc, read_record(lines), START, limiter=0x50)
 
 
 def test_beat_from_before_the_start_fails():
@@ -159,7 +174,7 @@ def test_beat_from_before_the_start_fails():
     _, record = run(desc)
     lines = trace_lines(record) + ["%d read %d" % (START + 1, CHANNEL_HOST)]
     with pytest.raises(ScheduleError, match="no read open"):
-        predict(desc, 0x50, read_record(sorted(lines, key=lambda line: int(line.split()[0]))), START)
+        predict(desc, read_record(sorted(lines, key=lambda line: int(line.split()[0]))), START, limiter=0x50)
 
 
 def test_unparsed_line_fails():
@@ -179,7 +194,7 @@ def test_bucket_not_refilled_fails():
     record = read_record(["%d request 0 write 0 address 0000000 beats 31 bytes 256" % (START - 10),
                           "%d start" % START])
     with pytest.raises(ScheduleError, match="bucket may not be full"):
-        predict(desc, 0x50, record, START)
+        predict(desc, record, START, limiter=0x50)
 
 
 def test_beat_writes_one_cycle_per_bank():
@@ -189,3 +204,151 @@ def test_beat_writes_one_cycle_per_bank():
     assert all(len(cycles) == 1 for cycles in beat_writes(1, 0, 64, 16))
     # a row starting at the third lane fills two lanes of its first beat
     assert beat_writes(0, 2, 4, 4)[0] == (0b0011,)
+
+
+def test_register_side_events_parse():
+    record = read_record(["3 limiter 80", "5 clear", "6 abort", "7 reset", "8 limiter 4", "9 sdram 1",
+                          "12 sdram 0"])
+    assert record.clears == [5] and record.aborts == [6] and record.resets == [7]
+    assert record.limiters == [(3, 80), (8, 4)] and record.sdram == [(9, True), (12, False)]
+    timeline = Timeline(record)
+    assert [timeline.rate(t) for t in (3, 7, 8, 100)] == [80, 80, 4, 4]
+    assert [timeline.sdram_ready(t) for t in (8, 9, 11, 12)] == [True, True, True, False]
+    with pytest.raises(ScheduleError, match="no LIMITER setting"):
+        timeline.rate(2)
+    for line in ("8 limiter 256", "9 sdram 2", "5 clear 1"):
+        with pytest.raises(ScheduleError, match="cannot be parsed"):
+            read_record([line])
+
+
+def test_counter_clear_drops_the_cycles_up_to_it():
+    desc = small()
+    prediction, record = run(desc)
+    end = prediction.end
+    record.clears = [START - 20, START + 900]
+    cleared = predict(desc, record, START, limiter=0x50, read=end + 50)
+    assert cleared.counters[COUNTER_CYCLES] == end - (START + 900)
+    assert cleared.counters[COUNTER_LANE_BUSY[0]] < prediction.counters[COUNTER_LANE_BUSY[0]]
+    record.clears = [end]
+    assert set(predict(desc, record, START, limiter=0x50, read=end + 50).counters.values()) == {0}
+
+    # a clear after the read belongs to the next read
+    assert predict(desc, record, START, limiter=0x50, read=end).counters == prediction.counters
+
+
+def test_core_reset_after_the_start_reads_zero():
+    desc = small()
+    prediction, record = run(desc)
+    record.resets = [START + 60]
+    assert set(predict(desc, record, START, limiter=0x50, read=prediction.end + 9).counters.values()) == {0}
+    record.resets = [START - 60]
+    assert predict(desc, record, START, limiter=0x50, read=prediction.end + 9).counters == prediction.counters
+
+
+def test_limiter_setting_follows_the_record():
+    desc = small(in_channels=16)
+    steady, _ = run(desc)
+    record = Record(limiters=[(0, 0x50), (START + 400, 0x08), (START + 3000, 0x50)])
+    slowed, recorded = run(desc, limiter=None, record=record)
+    assert slowed.counters[COUNTER_STALL_LIMITER] > steady.counters[COUNTER_STALL_LIMITER] + 1000
+    assert predict(desc, read_record(trace_lines(recorded)), START).counters == slowed.counters
+
+
+@pytest.mark.parametrize("delay", [5, 300, 1500])
+def test_abort_stops_the_layer(delay):
+    desc = small(in_channels=16)
+    full, _ = run(desc)
+    record = Record(aborts=[START + delay])
+    aborted, recorded = run(desc, record=record)
+    counters = aborted.counters
+    assert aborted.aborted == START + delay + 1
+    assert counters[COUNTER_CYCLES] == aborted.end - START + 1
+    assert counters[COUNTER_LANE_BUSY[0]] < full.counters[COUNTER_LANE_BUSY[0]]
+    assert counters[COUNTER_CYCLES] < full.counters[COUNTER_CYCLES]
+    again = predict(desc, read_record(trace_lines(recorded)), START, limiter=0x50)
+    assert again.counters == counters and again.end == aborted.end
+
+
+def test_abort_after_the_end_is_ignored():
+    desc = small()
+    full, _ = run(desc)
+    aborted, _ = run(desc, record=Record(aborts=[full.end + 5]))
+    assert aborted.aborted is None and aborted.counters == full.counters
+
+
+def test_engine_burst_ending_in_error_aborts_two_cycles_later():
+    desc = small(in_channels=16)
+    full, _ = run(desc)
+    failed, record = run(desc, error_at=(CHANNEL_WEIGHT, 3))
+    (channel, cycle), = record.errors
+    assert channel == CHANNEL_WEIGHT and failed.aborted == cycle + 2
+    assert failed.counters[COUNTER_CYCLES] < full.counters[COUNTER_CYCLES]
+
+
+def bridge_at(record, rate=0x50):
+    return Bridge(Timeline(record), rate)
+
+
+def test_bucket_keeps_its_gain_while_a_request_waits():
+    # the command queue is full for ten cycles while a full burst is offered
+    record = Record(queue=[(START, False), (START + 10, True)])
+    bridge = bridge_at(record)
+    burst = Offer(256, False, 32, 0)
+    for t in range(START, START + 10):
+        assert not bridge.step(t, {CHANNEL_INPUT: burst})
+    assert bridge.bucket == BUCKET_FULL + 10 * 0x50
+    bridge.step(START + 10, {})
+    assert bridge.bucket == BUCKET_FULL
+
+    # the last step to a full burst keeps its whole gain
+    bridge.bucket = BUCKET_FULL - 16
+    assert bridge.step(START + 11, {CHANNEL_INPUT: burst})
+    assert bridge.bucket == BUCKET_FULL - 16 + 0x50
+
+    # and the bucket never passes its limit
+    bridge.bucket = BUCKET_LIMIT - 10
+    bridge.step(START + 12, {CHANNEL_INPUT: Offer(256, False, 32, 0)})
+    assert bridge.bucket == BUCKET_LIMIT
+
+
+def test_bucket_refill_follows_the_recorded_settings():
+    grant = "%d request 0 write 0 address 0000000 beats 31 bytes 256" % (START - 100)
+    record = read_record(["0 limiter 80", grant, "%d start" % START])
+    bucket_full_at(record, Timeline(record), START)
+    slowed = read_record(["0 limiter 80", grant, "%d limiter 2" % (START - 90), "%d start" % START])
+    with pytest.raises(ScheduleError, match="bucket may not be full"):
+        bucket_full_at(slowed, Timeline(slowed), START)
+    slowed.resets.append(START - 50)
+    bucket_full_at(slowed, Timeline(slowed), START)
+    disabled = read_record(["0 limiter 80", grant, "%d limiter 0" % (START - 90), "%d limiter 2" % (START - 5),
+                            "%d start" % START])
+    bucket_full_at(disabled, Timeline(disabled), START)
+
+
+def test_f23_windows_never_repeat():
+    desc = small(f23=True, in_channels=16)
+    prediction, record = run(desc)
+    assert record.requests[CHANNEL_INPUT] and prediction.counters[COUNTER_STALL_BANK] == 0
+    f43, _ = run(small(in_channels=16))
+    assert f43.counters[COUNTER_STALL_BANK] > 0
+
+
+def test_f23_long_run_is_two_bursts():
+    # 300 channels a pass from a pixel 6 bytes into its word: 39 beats, as 32 and 7
+    desc = small(f23=True, in_channels=8, out_channels=300, groups_per_pass=50)
+    output = OutputDma(derive(desc), Timeline())
+    assert output.run_bytes == 300
+    first, second = output.pixel_requests(0x30006)
+    assert (first.address, first.beats, first.bytes) == (0x30000, 32, 250)
+    assert (second.address, second.beats, second.bytes) == (0x30100, 7, 50)
+    assert output.pixel_requests(0x30000) == [Offer(256, True, 32, 0x30000), Offer(44, True, 6, 0x30100)]
+    short = OutputDma(derive(small(f23=True, out_channels=13)), Timeline())
+    assert short.pixel_requests(0x30003) == [Offer(6, True, 2, 0x30000)]
+
+
+def test_f23_parameter_bursts_follow_the_channels():
+    config = derive(small(f23=True, out_channels=13, param_base=0x20000))
+    weights = WeightDma(config, START, Timeline())
+    assert [weights.lanes(group) for group in range(config.groups)] == [3, 3, 1]
+    assert [weights.parameters(group) for group in range(config.groups)] == [6, 6, 1]
+    assert [weights.parameter_address(group) for group in range(config.groups)] == [0x20000, 0x20030, 0x20060]

@@ -23,7 +23,7 @@ module lane_control
   output logic                        weight_read_enable,
   output logic [8:0]                  weight_read_address,
   output logic                        parameter_read_enable,
-  output logic [5:0]                  parameter_read_address,
+  output logic [6:0]                  parameter_read_address,
   input  logic [LANE_COUNT-1:0][53:0] parameter_read_data,
 
   // lanes
@@ -38,7 +38,7 @@ module lane_control
   output logic [5:0]                  hold_group,
   output logic                        hold_tile_last,
   output logic [LANE_COUNT-1:0][53:0] hold_parameters,
-  input  logic [LANE_COUNT-1:0]       hold_take,
+  input  logic [LANE_COUNT-1:0]       hold_take, hold_second,
 
   // events
   output logic [LANE_COUNT-1:0]       lane_busy,
@@ -67,7 +67,7 @@ module lane_control
   logic [5:0] group_index;
   logic [5:0] slot, pass_first_slot;
   logic [8:0] slot_base, pass_first_base;
-  logic [9:0] remaining, pass_first_remaining;
+  logic [9:0] remaining, pass_first_remaining, lanes;
   logic [9:0] channel;
   logic       half;
   logic [1:0] tiles_pending;
@@ -77,7 +77,7 @@ module lane_control
   logic       last_column, last_row, last_block;
 
   logic       last_channel, last_group, last_tile, last_pass;
-  logic       slot_loaded, tile_ready, hold_ready, issue;
+  logic       slot_loaded, tile_ready, hold_ready, issue, second_read;
   logic [LANE_COUNT-1:0] active;
   logic [5:0] next_slot;
   logic [8:0] next_base;
@@ -162,8 +162,8 @@ module lane_control
       pass_first_slot      <= '0;
       slot_base            <= '0;
       pass_first_base      <= '0;
-      remaining            <= config_in.desc.out_channels;
-      pass_first_remaining <= config_in.desc.out_channels;
+      remaining            <= lanes;
+      pass_first_remaining <= lanes;
       channel              <= '0;
       half                 <= 1'b0;
     end else if (issue) begin
@@ -249,8 +249,8 @@ module lane_control
 
   assign weight_read_enable     = s1.valid;
   assign tile_consumed          = s2.valid && s2.tile_end;
-  assign parameter_read_enable  = s3.valid && s3.last;
-  assign parameter_read_address = s3.slot;
+  assign parameter_read_enable  = (s3.valid && s3.last) || second_read;
+  assign parameter_read_address = {second_read ? s4.slot : s3.slot, second_read};
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : gate
     assign lane_enable[l] = (s2.valid && s2.active[l]) || (s3.valid && s3.active[l]) ||
@@ -269,6 +269,15 @@ module lane_control
     else if (s3.valid && s3.release_slot) groups_released <= groups_released + 8'd1;
   end
 
+  // channels left for F(4,3), channel pairs left for F(2,3)
+  assign lanes = config_in.desc.f23 ? 10'((11'(config_in.desc.out_channels) + 11'd1) >> 1) :
+                                      config_in.desc.out_channels;
+
+  // In F(2,3) the second channel's parameters are read a cycle after the
+  // first. The store's output holds them until the units ask for them,
+  // because no other read comes before every holding register is released.
+  assign second_read = config_in.desc.f23 && s4.valid && s4.last;
+
   // holding registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -284,6 +293,9 @@ module lane_control
     end else begin
       tap_y_valid <= '0;
       hold_full   <= hold_full & ~hold_take;
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        if (hold_second[l]) hold_parameters[l] <= parameter_read_data[l];
+      end
       if (s4.valid && s4.last) begin
         hold_full       <= '1;
         hold_active     <= s4.active;

@@ -5,6 +5,7 @@ module output_unit
   input  logic                       rst_n,
   input  logic                       layer_start,
   input  logic                       layer_abort,
+  input  logic                       f23,
 
   // holding register of the lane
   input  logic                       hold_full,
@@ -14,6 +15,7 @@ module output_unit
   input  logic [53:0]                hold_parameters,
   input  logic [36*SUM_BITS-1:0]     hold_sums,
   output logic                       hold_take,
+  output logic                       hold_second,
 
   // tile handshake with the output DMA
   input  logic [1:0]                 tiles_written,
@@ -59,6 +61,9 @@ module output_unit
   logic [1:0]  row;
   logic [3:0]  element;
   logic        drain;
+  logic        second, early;
+  logic [5:0]  own_even, own_odd, own_low;
+  logic [1:0]  cross_even, cross_odd;
   logic [5:0]  group;
   logic        tile_last;
   logic        half;
@@ -67,7 +72,7 @@ module output_unit
   logic [5:0]  shift;
 
   logic [6*SUM_BITS-1:0]  column_in, column_held, row_in;
-  logic [4*SUM_BITS-1:0]  column_out, row_out;
+  logic [4*SUM_BITS-1:0]  column_out, row_out, row_value;
   logic                   column_held_valid;
   logic [2:0]             column_held_index;
   sum_t                   partial [24];
@@ -77,12 +82,61 @@ module output_unit
   // the bank half of tile n is free once the DMA has finished tile n - 2
   assign space = (tiles_done - tiles_written) != 2'd2;
 
+  // column plan
+  // Rows 0 and 2 of the gather take their own row of one column, rows 1 and 5
+  // theirs of another, and rows 3 and 4 theirs of a third. In the F(2,3) pass
+  // over half 1, rows 0 and 2 or rows 1 and 5 instead take the values of rows
+  // 3 and 4 in column c, the sources the F(4,3) gather has for rows 3 and 4.
+  typedef struct packed {
+    logic [5:0] own_even, own_odd, own_low;
+    logic [1:0] cross_even, cross_odd;
+  } plan_t;
+
+  function automatic plan_t gather_plan(input logic [2:0] next, input logic half_1, input logic mode);
+    plan_t plan;
+    logic [5:0] one_hot;
+    plan = '0;
+    one_hot = (next < 3'd6) ? 6'(1) << next : '0;
+    if (!mode) begin
+      plan.own_even = one_hot;
+      plan.own_odd  = one_hot;
+      plan.own_low  = one_hot;
+    end else if (!half_1) begin
+      plan.own_even = one_hot & 6'b100111;
+      plan.own_odd  = one_hot & 6'b100111;
+    end else begin
+      case (next)
+        3'd0: begin plan.own_odd  = 6'b001000; plan.cross_even = 2'b01; end
+        3'd1: begin plan.own_odd  = 6'b010000; plan.cross_even = 2'b10; end
+        3'd2: begin plan.own_even = 6'b001000; plan.cross_odd  = 2'b01; end
+        3'd5: begin plan.own_even = 6'b010000; plan.cross_odd  = 2'b10; end
+        default: ;
+      endcase
+    end
+    return plan;
+  endfunction
+
+  function automatic sum_t sum_at(input int i, input int j);
+    return hold_sums[(6*i + j)*SUM_BITS +: SUM_BITS];
+  endfunction
+
   // column pass reads the holding register, row pass the first partial row
   always_comb begin
     column_in = '0;
     for (int j = 0; j < 6; j++) begin
-      if (column == 3'(j)) begin
-        for (int i = 0; i < 6; i++) column_in[i*SUM_BITS +: SUM_BITS] = hold_sums[(6*i + j)*SUM_BITS +: SUM_BITS];
+      for (int i = 0; i < 6; i++) begin
+        if ((i == 3 || i == 4) ? own_low[j] : (i == 1 || i == 5) ? own_odd[j] : own_even[j])
+          column_in[i*SUM_BITS +: SUM_BITS] |= sum_at(i, j);
+      end
+    end
+    for (int c = 0; c < 2; c++) begin
+      if (cross_even[c]) begin
+        column_in[0*SUM_BITS +: SUM_BITS] |= sum_at(3, c);
+        column_in[2*SUM_BITS +: SUM_BITS] |= sum_at(4, c);
+      end
+      if (cross_odd[c]) begin
+        column_in[1*SUM_BITS +: SUM_BITS] |= sum_at(3, c + 2);
+        column_in[5*SUM_BITS +: SUM_BITS] |= sum_at(4, c + 2);
       end
     end
     for (int k = 0; k < 6; k++) row_in[k*SUM_BITS +: SUM_BITS] = partial[k];
@@ -98,12 +152,44 @@ module output_unit
   assign column_out = inverse_row(column_held);
   assign row_out    = inverse_row(row_in);
 
+  // F(2,3) keeps columns 0 and 3 of a row result, as x = 0 and 1 of
+  // elements 4h + 2y + x, so places 1 and 2 of each row take them
+  assign row_value[0*SUM_BITS +: SUM_BITS] = row_out[0*SUM_BITS +: SUM_BITS];
+  assign row_value[1*SUM_BITS +: SUM_BITS] = row_out[(f23 ? 3 : 1)*SUM_BITS +: SUM_BITS];
+  assign row_value[2*SUM_BITS +: SUM_BITS] = row_out[(f23 ? 0 : 2)*SUM_BITS +: SUM_BITS];
+  assign row_value[3*SUM_BITS +: SUM_BITS] = row_out[3*SUM_BITS +: SUM_BITS];
+
   // sequencing
   logic       issue;
   logic [9:0] issued_valid;
   logic [3:0] issued_element [10];
 
-  assign issue = (state == SERIAL) && !drain;
+  assign issue = ((state == SERIAL) && !drain) || early;
+
+  // next column and pass, which the gather plan follows
+  logic [2:0] column_next;
+  logic       second_next;
+
+  always_comb begin
+    column_next = column;
+    second_next = second;
+    if (!(layer_abort || layer_start)) begin
+      if (state == IDLE && hold_full && !hold_take && space && hold_active) begin
+        column_next = '0;
+        second_next = 1'b0;
+      end else if (state == COLUMNS) begin
+        column_next = column + 3'd1;
+      end else if (state == ROWS && row == 2'd3 && f23 && !second) begin
+        column_next = '0;
+        second_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) {own_even, own_odd, own_low, cross_even, cross_odd} <= '0;
+    else {own_even, own_odd, own_low, cross_even, cross_odd} <= gather_plan(column_next, second_next, f23);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -112,7 +198,10 @@ module output_unit
       row         <= '0;
       element     <= '0;
       drain       <= 1'b0;
+      second      <= 1'b0;
+      early       <= 1'b0;
       hold_take   <= 1'b0;
+      hold_second <= 1'b0;
       tiles_done  <= '0;
       group       <= '0;
       tile_last   <= 1'b0;
@@ -125,15 +214,27 @@ module output_unit
     end else if (layer_abort || layer_start) begin
       state       <= IDLE;
       hold_take   <= 1'b0;
+      hold_second <= 1'b0;
       tiles_done  <= '0;
       half        <= 1'b0;
       drain       <= 1'b0;
+      early       <= 1'b0;
       tap_s_valid <= 1'b0;
       column_held_valid <= 1'b0;
     end else begin
       hold_take   <= 1'b0;
+      hold_second <= 1'b0;
       tap_s_valid <= 1'b0;
+      column      <= column_next;
+      second      <= second_next;
       column_held_valid <= (state == COLUMNS) && (column != 3'd6);
+
+      // F(2,3) results of half 0 leave while half 1 is gathered
+      if (early) begin
+        element <= element + 4'd1;
+        if (element == 4'd3) early <= 1'b0;
+      end
+
       case (state)
         IDLE: begin
           if (hold_full && !hold_take && space) begin
@@ -144,19 +245,20 @@ module output_unit
                 half       <= !half;
               end
             end else begin
-              state     <= COLUMNS;
-              column    <= '0;
-              group     <= hold_group;
-              tile_last <= hold_tile_last;
-              bias      <= hold_parameters[31:0];
-              scale     <= hold_parameters[47:32];
-              shift     <= hold_parameters[53:48];
+              state       <= COLUMNS;
+
+              // the holding register then shows the second channel's parameters
+              hold_second <= f23;
+              group       <= hold_group;
+              tile_last   <= hold_tile_last;
+              bias        <= hold_parameters[31:0];
+              scale       <= hold_parameters[47:32];
+              shift       <= hold_parameters[53:48];
             end
           end
         end
         COLUMNS: begin
-          column <= column + 3'd1;
-          if (column == 3'd5) hold_take <= 1'b1;
+          if (column == 3'd5 && !f23) hold_take <= 1'b1;
           if (column == 3'd6) begin
             state <= ROWS;
             row   <= '0;
@@ -165,16 +267,31 @@ module output_unit
         ROWS: begin
           row <= row + 2'd1;
           if (row == 2'd3) begin
-            state       <= SERIAL;
-            element     <= '0;
-            drain       <= 1'b0;
-            tap_s_valid <= 1'b1;
+            if (f23 && !second) begin
+              state   <= COLUMNS;
+              early   <= 1'b1;
+              element <= '0;
+            end else begin
+              state       <= SERIAL;
+              element     <= f23 ? 4'd4 : 4'd0;
+              drain       <= 1'b0;
+              tap_s_valid <= 1'b1;
+            end
           end
         end
         SERIAL: begin
           if (!drain) begin
             element <= element + 4'd1;
-            if (element == 4'd15) drain <= 1'b1;
+            if (element == (f23 ? 4'd7 : 4'd15)) drain <= 1'b1;
+
+            // The second channel's parameters replace the first ones only once
+            // the last result of half 0 has been shifted.
+            if (f23 && element == 4'd4) begin
+              hold_take <= 1'b1;
+              bias      <= hold_parameters[31:0];
+              scale     <= hold_parameters[47:32];
+              shift     <= hold_parameters[53:48];
+            end
           end else if (issued_valid == '0) begin
             state <= IDLE;
             drain <= 1'b0;
@@ -209,8 +326,9 @@ module output_unit
       for (int k = 0; k < 18; k++) partial[k] <= partial[k + 6];
     end
     for (int i = 0; i < 4; i++) begin
-      if (state == ROWS && row == 2'(i)) begin
-        for (int j = 0; j < 4; j++) transformed[4*i + j] <= row_out[j*SUM_BITS +: SUM_BITS];
+      for (int j = 0; j < 4; j++) begin
+        if (state == ROWS && (f23 ? (i < 2 && second == 1'(i) && row == ((j < 2) ? 2'd0 : 2'd3)) : row == 2'(i)))
+          transformed[4*i + j] <= row_value[j*SUM_BITS +: SUM_BITS];
       end
     end
   end
@@ -226,7 +344,8 @@ module output_unit
   logic signed [17:0] biased_high, biased_low, scale_operand;
   logic signed [35:0] product_high, product_low;
   logic signed [50:0] scaled;
-  logic signed [50:0] shifted;
+  logic signed [51:0] shifted;
+  logic [7:0]         rounded;
   logic [7:0]         saturated;
   /* verilator lint_off UNUSEDSIGNAL */
   sum_t               selected;
@@ -238,6 +357,10 @@ module output_unit
       if (element == 4'(e)) selected = transformed[e];
     end
   end
+
+  // The rounded shift (p + 2^(k-1)) >> k equals ((2p >> k) + 1) >> 1 for
+  // every k, k = 0 included, so no rounding constant is decoded from k.
+  assign rounded = 8'((shifted[8:0] + 9'd1) >> 1);
 
   // a 34 x 16 product as two 18 x 18 products
   assign biased_high   = {biased[33], biased[33:17]};
@@ -253,12 +376,11 @@ module output_unit
     biased       <= 34'(quotient) + 34'(bias);
     product_high <= biased_high * scale_operand;
     product_low  <= biased_low * scale_operand;
-    scaled       <= (51'(product_high) <<< 17) + 51'(product_low) +
-                    ((shift == '0) ? 51'sd0 : (51'sd1 <<< (shift - 6'd1)));
-    shifted      <= scaled >>> shift;
-    if (shifted > 51'sd127)       saturated <= 8'h7F;
-    else if (shifted < -51'sd128) saturated <= 8'h80;
-    else                          saturated <= shifted[7:0];
+    scaled       <= (51'(product_high) <<< 17) + 51'(product_low);
+    shifted      <= $signed({scaled, 1'b0}) >>> shift;
+    if (shifted >= 52'sd255)       saturated <= 8'h7F;
+    else if (shifted <= -52'sd258) saturated <= 8'h80;
+    else                           saturated <= rounded;
   end
 
   // element index follows the arithmetic pipeline
@@ -288,8 +410,8 @@ module output_unit
       tap_q_valid <= 1'b0;
       tap_o_valid <= 1'b0;
     end else begin
-      tap_q_valid <= issued_valid[4] && issued_element[4] == 4'd15;
-      tap_o_valid <= issued_valid[9] && issued_element[9] == 4'd15;
+      tap_q_valid <= issued_valid[4] && issued_element[4] == (f23 ? 4'd7 : 4'd15);
+      tap_o_valid <= issued_valid[9] && issued_element[9] == (f23 ? 4'd7 : 4'd15);
     end
   end
 

@@ -13,10 +13,10 @@ module weight_buffer
 
   // requantization parameters
   input  logic [LANE_COUNT-1:0]                   parameter_write_enable,
-  input  logic [5:0]                              parameter_write_address,
+  input  logic [6:0]                              parameter_write_address,
   input  logic [53:0]                             parameter_write_data,
   input  logic                                    parameter_read_enable,
-  input  logic [5:0]                              parameter_read_address,
+  input  logic [6:0]                              parameter_read_address,
   output logic [LANE_COUNT-1:0][53:0]             parameter_read_data
 );
 
@@ -33,7 +33,7 @@ module weight_buffer
       );
     end
 
-    sram_two_port #(.WIDTH(54), .DEPTH_LOG2(6)) parameters (
+    sram_two_port #(.WIDTH(54), .DEPTH_LOG2(7)) parameters (
       .clk,
       .write_enable  (parameter_write_enable[l]),
       .write_address (parameter_write_address),

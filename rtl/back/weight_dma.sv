@@ -27,7 +27,7 @@ module weight_dma
   output logic [8:0]                  write_address,
   output logic [WEIGHT_WORD_BITS-1:0] write_data,
   output logic [LANE_COUNT-1:0]       parameter_write_enable,
-  output logic [5:0]                  parameter_write_address,
+  output logic [6:0]                  parameter_write_address,
   output logic [53:0]                 parameter_write_data,
 
   // tap
@@ -42,6 +42,16 @@ module weight_dma
   logic                    running;
   logic [16:0]             group_stride;
   logic [15:0]             record_bytes;
+  logic [9:0]              lanes;
+  logic                    single_last;
+
+  // records of a group are one per lane, and an F(2,3) lane holds two
+  // channels, so the group geometry counts channel pairs there
+  assign lanes = config_in.desc.f23 ? 10'((11'(config_in.desc.out_channels) + 11'd1) >> 1) :
+                                      config_in.desc.out_channels;
+
+  // with an odd C_out the last lane of an F(2,3) layer has one channel
+  assign single_last = config_in.desc.f23 && config_in.desc.out_channels[0];
 
   // 81 bytes per record, 243 per channel of a full group
   logic [15:0] records_per_channel;
@@ -57,6 +67,12 @@ module weight_dma
 
   function automatic logic [1:0] active_lanes(input logic [9:0] remaining);
     return (remaining >= 10'd3) ? 2'd3 : remaining[1:0];
+  endfunction
+
+  function automatic logic [2:0] parameter_beats(input logic [9:0] remaining);
+    if (!config_in.desc.f23) return 3'(active_lanes(remaining));
+    if (remaining > 10'd3) return 3'd6;
+    return 3'({active_lanes(remaining), 1'b0}) - 3'(single_last);
   endfunction
 
   function automatic logic [4:0] weight_burst(input logic [13:0] beats_left);
@@ -114,7 +130,7 @@ module weight_dma
       group_stride       <= 17'(records_per_channel) + 17'({records_per_channel, 1'b0});
       record_bytes       <= records_per_channel;
       request_group      <= '0;
-      request_remaining  <= config_in.desc.out_channels;
+      request_remaining  <= lanes;
       request_stream     <= config_in.desc.weight_base;
       request_parameters <= config_in.desc.param_base;
     end else begin
@@ -136,7 +152,7 @@ module weight_dma
             burst_beats        <= weight_burst(request_beats_left - 14'(burst_beats) - 14'd1);
             if (request_beats_left == 14'(burst_beats) + 14'd1) begin
               request_state <= REQUEST_PARAMETERS;
-              burst_beats   <= 5'(active_lanes(request_remaining) - 2'd1);
+              burst_beats   <= 5'(parameter_beats(request_remaining) - 3'd1);
             end
           end
         end
@@ -146,7 +162,7 @@ module weight_dma
             request_group      <= request_group + 8'd1;
             request_remaining  <= request_remaining - 10'd3;
             request_stream     <= request_stream + ADDRESS_BITS'(group_stride);
-            request_parameters <= request_parameters + ADDRESS_BITS'(24);
+            request_parameters <= request_parameters + ADDRESS_BITS'(config_in.desc.f23 ? 48 : 24);
           end
         end
         default: ;
@@ -184,8 +200,9 @@ module weight_dma
   logic [2:0]              offset;
   logic [3:0]              word;
   logic [1:0]              lane;
+  logic                    parameter_half;
   logic [9:0]              channel;
-  logic                    last_record;
+  logic                    last_record, last_lane;
 
   logic [63:0]             queue [4];
   logic [1:0]              queue_head;
@@ -193,7 +210,7 @@ module weight_dma
   logic [63:0]             current, following;
   logic [127:0]            window;
   logic [63:0]             aligned;
-  logic                    take_word, take_byte, take_parameter, pop;
+  logic                    take_word, take_byte, take_parameter, zero_parameter, pop;
 
   logic [WEIGHT_WORD_BITS-1:0] record;
   logic                    record_done;
@@ -212,13 +229,13 @@ module weight_dma
     end
   end
 
-  assign last_record = (lane == active_lanes(consume_remaining) - 2'd1) &&
-                       (channel == config_in.desc.in_channels - 10'd1);
+  assign last_lane   = (lane == active_lanes(consume_remaining) - 2'd1);
+  assign last_record = last_lane && (channel == config_in.desc.in_channels - 10'd1);
 
   assign take_word      = (consume_state == CONSUME_WEIGHTS) && word != 4'd10 &&
                           queue_count != '0 && (offset == '0 || queue_count >= 3'd2);
   assign take_byte      = (consume_state == CONSUME_WEIGHTS) && word == 4'd10 && queue_count != '0;
-  assign take_parameter = (consume_state == CONSUME_PARAMETERS) && queue_count != '0;
+  assign take_parameter = (consume_state == CONSUME_PARAMETERS) && queue_count != '0 && !zero_parameter;
   assign pop            = take_word || take_parameter || (take_byte && (offset == 3'd7 || last_record));
 
   // a pop needs a held word, so the sum cannot wrap
@@ -271,6 +288,8 @@ module weight_dma
       offset            <= '0;
       word              <= '0;
       lane              <= '0;
+      parameter_half    <= 1'b0;
+      zero_parameter    <= 1'b0;
       channel           <= '0;
       groups_loaded     <= '0;
       record_done       <= 1'b0;
@@ -279,14 +298,16 @@ module weight_dma
       record_channel    <= '0;
       record_group      <= '0;
     end else if (layer_abort) begin
-      consume_state <= CONSUME_IDLE;
-      record_done   <= 1'b0;
+      consume_state  <= CONSUME_IDLE;
+      record_done    <= 1'b0;
+      zero_parameter <= 1'b0;
     end else if (layer_start) begin
       consume_state     <= CONSUME_SETUP;
+      zero_parameter    <= 1'b0;
       if (config_in.desc.weights_resident) consume_state <= CONSUME_IDLE;
       groups_loaded     <= config_in.desc.weights_resident ? config_in.groups : '0;
       consume_group     <= '0;
-      consume_remaining <= config_in.desc.out_channels;
+      consume_remaining <= lanes;
       consume_stream    <= config_in.desc.weight_base;
       consume_slot      <= '0;
       consume_base      <= '0;
@@ -305,11 +326,12 @@ module weight_dma
           if (consume_group == config_in.groups) begin
             consume_state <= CONSUME_IDLE;
           end else begin
-            consume_state <= CONSUME_WEIGHTS;
-            offset        <= consume_stream[2:0];
-            word          <= '0;
-            lane          <= '0;
-            channel       <= '0;
+            consume_state  <= CONSUME_WEIGHTS;
+            offset         <= consume_stream[2:0];
+            word           <= '0;
+            lane           <= '0;
+            parameter_half <= 1'b0;
+            channel        <= '0;
           end
         end
         CONSUME_WEIGHTS: begin
@@ -330,9 +352,15 @@ module weight_dma
           end
         end
         CONSUME_PARAMETERS: begin
-          if (take_parameter) begin
-            lane <= lane + 2'd1;
-            if (lane == active_lanes(consume_remaining) - 2'd1) begin
+          // a lane's missing second channel gets zero parameters, with no word taken
+          if (config_in.desc.f23 && !parameter_half && take_parameter) begin
+            parameter_half <= 1'b1;
+            zero_parameter <= last_lane && single_last && consume_remaining <= 10'd3;
+          end else if (take_parameter || zero_parameter) begin
+            lane           <= lane + 2'd1;
+            parameter_half <= 1'b0;
+            zero_parameter <= 1'b0;
+            if (last_lane) begin
               consume_state     <= CONSUME_SETUP;
               groups_loaded     <= groups_loaded + 8'd1;
               consume_group     <= consume_group + 8'd1;
@@ -364,9 +392,9 @@ module weight_dma
   assign write_address = record_address;
   assign write_data    = record;
 
-  assign parameter_write_enable  = take_parameter ? (LANE_COUNT'(1) << lane) : '0;
-  assign parameter_write_address = consume_slot;
-  assign parameter_write_data    = current[53:0];
+  assign parameter_write_enable  = (take_parameter || zero_parameter) ? (LANE_COUNT'(1) << lane) : '0;
+  assign parameter_write_address = {consume_slot, parameter_half};
+  assign parameter_write_data    = zero_parameter ? '0 : current[53:0];
 
   assign tap_v_valid   = record_done;
   assign tap_v_group   = record_group;

@@ -93,6 +93,7 @@ module netlist_subsystem
 
   // core-domain trace, not kept by synthesis
   logic                  layer_start = 1'b0;
+  layer_config_t         layer_config = '0;
   logic                  layer_done = 1'b0;
   logic [3:0]            request_valid = '0;
   logic [3:0]            request_ready = '0;

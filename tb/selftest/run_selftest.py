@@ -45,6 +45,21 @@ def write_case(folder):
     for kind, lines in taps.items():
         (folder / ("small_%s.txt" % kind)).write_text("".join(lines))
 
+    # an F(2,3) layer: output lines of 8 elements, element 4h + 2y + x
+    taps = {"u": [], "v": [], "y": [], "s": [], "q": [], "o": []}
+    for channel in range(2):
+        taps["u"].append(tap_line([0, 0, 0, 0, channel], [rng.randrange(-8192, 8193) for _ in range(36)], 16))
+    for lane in range(3):
+        taps["v"].append(tap_line([0, 0, lane], [rng.randrange(-73728, 73729) for _ in range(36)], 18))
+    for lane in range(3):
+        fields = [0, 0, 0, 0, 0, lane]
+        taps["y"].append(tap_line(fields, [rng.randrange(-2**39, 2**39) for _ in range(36)], 40))
+        taps["s"].append(tap_line(fields, [rng.randrange(-2**39, 2**39) for _ in range(8)], 40))
+        taps["q"].append(tap_line(fields, [rng.randrange(-2**31, 2**31) for _ in range(8)], 32))
+        taps["o"].append(tap_line(fields, [rng.randrange(-128, 128) for _ in range(8)], 8))
+    for kind, lines in taps.items():
+        (folder / ("f23_%s.txt" % kind)).write_text("".join(lines))
+
     (folder / "case.txt").write_text("""\
 # bench self-check through the emulated device
 pauses 16
@@ -70,12 +85,20 @@ register 0x004 0x11111111
 session
 pause 20000
 read 0x000 0x41544E31
+register 0x060 0x00040000
+read 0x060 0x00040000
+taps f23
+start
+wait 100000
+status 0
+register 0x060 0x00000000
 chunk 100
 check image.hex 0x2000 64 4
 """)
 
 
-# planted faults: plusarg, pattern that must appear in the log
+# planted faults: plusarg, pattern that must appear in the log, and a log name
+# where one plusarg is checked twice
 FAULTS = [
     ("+device_fault=response", r"response byte 0x80, expected 0x81"),
     ("+device_fault=data", r"check image\.hex MISMATCH at 0x0000200d: tile \(0, 0\) pixel \(0, 3\) channel 1"),
@@ -88,6 +111,17 @@ FAULTS = [
     ("+tap_fault=drop", r"tap q lane 1 ERROR: 1 events missing"),
     ("+tap_fault=extra", r"tap o lane 0 ERROR: extra event 2"),
     ("+tap_fault=label", r"tap u even MISMATCH at pass 0 block 0 tile row 0 column 0 channel 0: 0 of 36 elements differ, tap channel 2"),
+    ("+tap_fault=s_upper", r"tap s lane 1 MISMATCH at pass 0 block 0 tile row 0 column 0 group 0 lane 1: 1 of 16 "
+     r"elements differ\n    \(3,0\) got"),
+    ("+tap_fault=f23_s_first", r"tap s lane 0 MISMATCH at pass 0 block 0 tile row 0 column 0 group 0 lane 0: 1 of 8 "
+     r"elements differ \(F\(2,3\)\)\n    half 0 \(0,0\) got"),
+    ("+tap_fault=f23_q_half", r"tap q lane 1 MISMATCH at pass 0 block 0 tile row 0 column 0 group 0 lane 1: 1 of 8 "
+     r"elements differ \(F\(2,3\)\)\n    half 1 \(0,0\) got"),
+    ("+tap_fault=f23_o_last", r"tap o lane 2 MISMATCH at pass 0 block 0 tile row 0 column 0 group 0 lane 2: 1 of 8 "
+     r"elements differ \(F\(2,3\)\)\n    half 1 \(1,1\) got"),
+    ("+device_fault=mode", r"tap ERROR: the layer started in F\(4,3\), the script started it in F\(2,3\)"),
+    ("+device_fault=data", r"check image\.hex MISMATCH at 0x0000200d: tile \(0, 1\) pixel \(0, 3\) channel 1",
+     "data_f23"),
 ]
 
 
@@ -106,7 +140,7 @@ def main():
     work = Path(args.work).resolve()
     case = work / "case"
     write_case(case)
-    replay = "+replay=%s" % (case / "small")
+    replay = "+replay=%s,%s" % (case / "small", case / "f23")
     failures = 0
 
     def report(name, ok, log, log_name):
@@ -125,10 +159,12 @@ def main():
     log = run(binary, ["+test=case", "+case=%s" % case, replay], 300)
     report("case clean", "CASE PASS" in log, log, "case_clean.log")
 
-    for plusarg, pattern in FAULTS:
+    for plusarg, pattern, *name in FAULTS:
         log = run(binary, ["+test=case", "+case=%s" % case, replay, plusarg], 300)
         caught = "CASE FAIL" in log and re.search(pattern, log) is not None
-        report("case with " + plusarg.lstrip("+"), caught, log, "case_%s.log" % plusarg.split("=")[1])
+        label = name[0] if name else plusarg.split("=")[1]
+        report("case with " + plusarg.lstrip("+") + (" (%s)" % label if name else ""), caught, log,
+               "case_%s.log" % label)
 
     print("%d passed, %d failed" % (3 + 1 + len(FAULTS) - failures, failures))
     return 1 if failures else 0

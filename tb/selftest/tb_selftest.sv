@@ -39,7 +39,7 @@ module tb_selftest;
   wire       usb_clk, usb_rxf_n, usb_txe_n, usb_rd_n, usb_wr_n, usb_oe_n, usb_siwu_n;
   wire [7:0] usb_d;
   wire [7:0] usb_data_oe;
-  logic      layer_start, layer_finished;
+  logic      layer_start, layer_f23, layer_finished;
 
   usb_fifo_host usb (
     .clkout (usb_clk), .d (usb_d), .rxf_n (usb_rxf_n), .txe_n (usb_txe_n), .rd_n (usb_rd_n), .wr_n (usb_wr_n),
@@ -48,7 +48,8 @@ module tb_selftest;
 
   usb_device_emulator device (
     .clk (usb_clk), .d (usb_d), .rxf_n (usb_rxf_n), .txe_n (usb_txe_n), .rd_n (usb_rd_n), .wr_n (usb_wr_n),
-    .oe_n (usb_oe_n), .siwu_n (usb_siwu_n), .data_oe (usb_data_oe), .layer_start, .layer_finished
+    .oe_n (usb_oe_n), .siwu_n (usb_siwu_n), .data_oe (usb_data_oe), .layer_start, .layer_f23,
+    .layer_finished
   );
 
   // taps replayed from files into the checker
@@ -74,7 +75,7 @@ module tb_selftest;
   );
 
   tap_checker taps (
-    .clk (core_clk),
+    .clk (core_clk), .layer_start, .layer_f23,
     .u_valid, .u_channel, .u_even, .u_odd, .v_valid, .v_group, .v_lane, .v_channel, .v_value,
     .y_valid, .y_value, .s_valid, .s_value, .q_valid, .q_value, .o_valid, .o_value
   );

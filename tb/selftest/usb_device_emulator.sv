@@ -11,6 +11,7 @@ module usb_device_emulator (
   output logic       siwu_n,
   output logic [7:0] data_oe,
   output logic       layer_start,
+  output logic       layer_f23,
   input  logic       layer_finished
 );
 
@@ -29,6 +30,7 @@ module usb_device_emulator (
     data_oe = '0;
     data_out = '0;
     layer_start = 1'b0;
+    layer_f23 = 1'b0;
   end
 
   logic [7:0] received [$];
@@ -95,6 +97,7 @@ module usb_device_emulator (
   // registers and memory
   logic [31:0] scratch = 0;
   logic [31:0] limiter = 32'h50;
+  logic [31:0] mode_register = 0;
   logic [15:0] completed = 0;
   bit          busy = 0;
   bit          done = 0;
@@ -112,6 +115,7 @@ module usb_device_emulator (
       16'h0004: return scratch;
       16'h000C: return {completed, error_code, 2'b0, sdram_ready, 2'b0, error_code != 0, done, busy};
       16'h0010: return limiter;
+      16'h0060: return mode_register;
       default:  return address >= 16'h0100 && address < 16'h0140 ? 32'(1000 + (address - 16'h0100) / 4) : 0;
     endcase
   endfunction
@@ -167,7 +171,9 @@ module usb_device_emulator (
         data = {command[6], command[5], command[4], command[3]};
         if (address == 16'h0004) scratch = data;
         if (address == 16'h0010) limiter = data;
+        if (address == 16'h0060) mode_register = data & 32'h0007_7F0F;
         if (address == 16'h0008 && data[0]) begin
+          layer_f23 = fault == "mode" ? !mode_register[18] : mode_register[18];
           busy = 1;
           done = 0;
           error_code = 0;

@@ -22,6 +22,90 @@ AT = np.array([[1, 1, 1, 1, 1, 0],
                [0, 1, 1, 4, 4, 0],
                [0, 1, -1, 8, -8, 1]], dtype=np.int64)
 INVERSE_9 = 0x38E38E39
+
+# F(2,3): transform matrices, the slot map of the lane word and its scales
+BT2 = np.array([[1, 0, -1, 0],
+                [0, 1, 1, 0],
+                [0, -1, 1, 0],
+                [0, 1, 0, -1]], dtype=np.int64)
+G2 = np.array([[2, 0, 0],
+               [1, 1, 1],
+               [1, -1, 1],
+               [0, 0, 2]], dtype=np.int64)
+AT2 = np.array([[1, 1, 1, 0],
+                [0, 1, -1, -1]], dtype=np.int64)
+SPREAD = (0, 1, 2, 1, 2, 3)
+P = (0, 1, 2, 5)
+SLOT_SCALE = (4, -3, -3, -1)
+SLOT_SIGN = (1, 1, 1, -1)
+HALF_1_SLOTS = [[(3, 0), (3, 1), (0, 3), (0, 4)],
+                [(1, 3), (1, 4), (3, 2), (3, 3)],
+                [(4, 0), (4, 1), (2, 3), (2, 4)],
+                [(5, 3), (5, 4), (4, 2), (4, 3)]]
+UNUSED_SLOTS = [(3, 4), (3, 5), (4, 4), (4, 5)]
+
+
+def half_slots(half):
+    """Element 6r + c of the lane word that holds value (i, j) of a half."""
+    if half == 0:
+        return [[6 * P[i] + P[j] for j in range(4)] for i in range(4)]
+    return [[6 * r + c for (r, c) in row] for row in HALF_1_SLOTS]
+
+
+def f23_tile_word(dtile):
+    """Tile buffer word of one channel: the F(4,3) transform of the spread window, half 1 copied in."""
+    spread = dtile[np.ix_(SPREAD, SPREAD)]
+    u = BT @ spread @ BT.T
+    u2 = BT2 @ dtile @ BT2.T
+    scale = np.outer(SLOT_SCALE, SLOT_SCALE)
+    if not np.array_equal(u[np.ix_(P, P)], scale * u2) or u[3:5, :].any() or u[:, 3:5].any():
+        raise SystemExit("model error: the spread window does not give the F(2,3) transform")
+    word = u.reshape(36).copy()
+    for i in range(4):
+        for j in range(4):
+            word[half_slots(1)[i][j]] = u[P[i], P[j]]
+    assert not any(word[6 * r + c] for (r, c) in UNUSED_SLOTS)
+    return word
+
+
+def f23_weight_values(g):
+    """V' of one channel in the slots of half 0, as (i, j)."""
+    v2 = G2 @ g @ G2.T
+    values = np.zeros((4, 4), dtype=np.int64)
+    for i in range(4):
+        for j in range(4):
+            numerator = v2[i, j] * 144 * SLOT_SIGN[i] * SLOT_SIGN[j]
+            denominator = SLOT_SCALE[i] * SLOT_SCALE[j]
+            assert numerator % denominator == 0
+            values[i, j] = numerator // denominator
+    return values
+
+
+def f23_lane_word(first, second):
+    """Lane word with the 4x4 values of the first channel in half 0 and of the second in half 1."""
+    word = np.zeros(36, dtype=np.int64)
+    for half, values in ((0, first), (1, second)):
+        for i in range(4):
+            for j in range(4):
+                word[half_slots(half)[i][j]] = values[i, j]
+    return word
+
+
+def f23_output_transform(y):
+    """AT (F(4,3)) on positions P of each half with positions 3 and 4 zero, rows and columns 0 and 3 kept."""
+    if not np.array_equal(AT[np.ix_((0, 3), P)] * np.array(SLOT_SIGN), AT2):
+        raise SystemExit("model error: rows 0 and 3 of AT (F(4,3)) are not AT (F(2,3)) with the slot signs")
+    result = []
+    for half in range(2):
+        z = np.zeros((6, 6), dtype=np.int64)
+        for i in range(4):
+            for j in range(4):
+                z[P[i], P[j]] = y[half_slots(half)[i][j]]
+        full = AT @ z @ AT.T
+        result.extend(full[np.ix_((0, 3), (0, 3))].reshape(4))
+    return np.array(result, dtype=object)
+
+
 MEMORY_BYTES = 1 << 21
 
 # layer fields in the order the testbench reads them
@@ -32,7 +116,7 @@ CONFIG_FIELDS = [
     "in_pairs", "in_pixel_bytes", "out_pixel_bytes", "out_width", "out_height",
     "tiles_x", "tiles_y", "block_tiles", "blocks", "groups", "passes", "slots",
     "pair_words", "row_words", "row_slots", "input_fits",
-    "abort_at", "error_channel", "error_at", "tile_delay", "ready_percent", "read_latency",
+    "abort_at", "error_channel", "error_at", "tile_delay", "ready_percent", "read_latency", "f23",
 ]
 
 # test cases as lists of layers, where a resident layer reuses the weights of the layer before it
@@ -58,6 +142,26 @@ CASES = {
     "perf_28x28": [dict(width=28, height=28, cin=64, cout=8, pad=15, ppass=3, tile_delay=64),
                    dict(width=28, height=28, cin=64, cout=8, pad=15, ppass=3, tile_delay=64,
                         resident=True, perf=True)],
+    "f23_c1_o1": [dict(f23=True, width=5, height=6, cin=1, cout=1, pad=15, ppass=1)],
+    "f23_c3_o7_blocks": [dict(f23=True, width=9, height=7, cin=3, cout=7, pad=5, ppass=1, block=4)],
+    "f23_c3_o13_edges": [dict(f23=True, width=8, height=5, cin=3, cout=13, pad=10, ppass=3),
+                         dict(f23=True, width=6, height=9, cin=3, cout=13, pad=5, ppass=2, block=4)],
+    "f23_c37_o128_ring": [dict(f23=True, width=5, height=6, cin=37, cout=128, pad=15, ppass=5, ready=100)],
+    "f23_c64_o8_resident": [dict(f23=True, width=9, height=10, cin=64, cout=8, pad=15, ppass=2),
+                            dict(f23=True, width=7, height=6, cin=64, cout=8, pad=10, ppass=1, resident=True)],
+    "f23_c1_o128_wide": [dict(f23=True, width=6, height=5, cin=1, cout=128, pad=15, ppass=22)],
+    "f23_c4_o300_split": [dict(f23=True, width=4, height=3, cin=4, cout=300, pad=15, ppass=50)],
+    "f23_c64_o7_raw": [dict(f23=True, width=8, height=7, cin=64, cout=7, pad=0, ppass=1, raw=True, ready=50)],
+    "f23_c5_o13_slow": [dict(f23=True, width=11, height=6, cin=5, cout=13, pad=3, ppass=2, block=8, ready=30,
+                             latency=40, tile_delay=300)],
+    "f23_modes": [dict(width=7, height=6, cin=8, cout=7, pad=15, ppass=2),
+                  dict(f23=True, width=7, height=6, cin=8, cout=7, pad=15, ppass=1),
+                  dict(width=6, height=7, cin=8, cout=5, pad=15, ppass=1)],
+    "f23_abort": [dict(f23=True, width=7, height=7, cin=37, cout=64, pad=15, ppass=5, abort_at=2500),
+                  dict(f23=True, width=6, height=5, cin=3, cout=9, pad=15, ppass=1)],
+    "f23_perf_28x28": [dict(f23=True, width=28, height=28, cin=64, cout=8, pad=15, ppass=2, tile_delay=32),
+                       dict(f23=True, width=28, height=28, cin=64, cout=8, pad=15, ppass=2, tile_delay=32,
+                            resident=True, perf=True)],
 }
 DEFAULT_CASES = list(CASES)
 
@@ -87,17 +191,19 @@ def derive(layer):
     oh = layer["height"] + top + bottom - 2
     ow = layer["width"] + left + right - 2
     cin, cout = layer["cin"], layer["cout"]
-    tiles_x, tiles_y = ceil_div(ow, 4), ceil_div(oh, 4)
+    size = 2 if layer.get("f23") else 4
+    tiles_x, tiles_y = ceil_div(ow, size), ceil_div(oh, size)
     block = layer.get("block", 0)
     if block == 0 or block >= ow:
         block_tiles, blocks = tiles_x, 1
     else:
-        block_tiles, blocks = block // 4, ceil_div(ow, block)
-    groups = ceil_div(cout, 3)
+        block_tiles, blocks = block // size, ceil_div(ow, block)
+    groups = ceil_div(cout, 6 if layer.get("f23") else 3)
     slots = min(64, 512 // cin)
     assert 1 <= layer["ppass"] <= slots
-    return dict(out_height=oh, out_width=ow, tiles_x=tiles_x, tiles_y=tiles_y, block_tiles=block_tiles,
-                blocks=blocks, groups=groups, slots=slots, passes=ceil_div(groups, layer["ppass"]),
+    return dict(f23=bool(layer.get("f23")), out_height=oh, out_width=ow, tiles_x=tiles_x, tiles_y=tiles_y,
+                block_tiles=block_tiles, blocks=blocks, groups=groups, slots=slots,
+                passes=ceil_div(groups, layer["ppass"]),
                 out_pixel_bytes=cout + (cout & 1), in_pixel_bytes=cin + (cin & 1), in_pairs=ceil_div(cin, 2))
 
 
@@ -113,6 +219,17 @@ def tile_order(d):
 
 def pass_groups(d, ppass):
     return [list(range(p * ppass, min(d["groups"], (p + 1) * ppass))) for p in range(d["passes"])]
+
+
+def lane_channels(d, g, lane):
+    """Output channels of a lane, its first channel in half 0 for F(2,3)."""
+    if d["f23"]:
+        return [6 * g + 2 * lane, 6 * g + 2 * lane + 1]
+    return [3 * g + lane]
+
+
+def active_lanes(d, cout, g):
+    return [lane for lane in range(3) if lane_channels(d, g, lane)[0] < cout]
 
 
 def inverse_division(s):
@@ -143,10 +260,14 @@ class Layer:
 
         if weights is None:
             if self.raw:
-                self.vt = rng.integers(-(1 << 17), 1 << 17, size=(cout, cin, 36), dtype=np.int64)
                 self.g = None
             else:
                 self.g = rng.integers(-128, 128, size=(cout, cin, 3, 3), dtype=np.int64)
+            if d["f23"]:
+                self.vt = self.f23_words(rng)
+            elif self.raw:
+                self.vt = rng.integers(-(1 << 17), 1 << 17, size=(cout, cin, 36), dtype=np.int64)
+            else:
                 self.vt = np.einsum("ik,ockl,jl->ocij", G24, self.g, G24).reshape(cout, cin, 36)
             self.bias = rng.integers(-(1 << 20), 1 << 20, size=cout, dtype=np.int64)
             self.bias[0] = -(1 << 31)
@@ -171,11 +292,41 @@ class Layer:
             if self.raw:
                 u = rng.integers(-(1 << 15), 1 << 15, size=(cin, 36), dtype=np.int64)
                 per_tile[(ty, tx)] = (None, u)
+            elif d["f23"]:
+                dtile = rng.integers(-128, 128, size=(cin, 4, 4), dtype=np.int64)
+                u = np.stack([f23_tile_word(dtile[c]) for c in range(cin)])
+                per_tile[(ty, tx)] = (dtile, u)
             else:
                 dtile = rng.integers(-128, 128, size=(cin, 6, 6), dtype=np.int64)
                 u = np.einsum("ik,ckl,jl->cij", BT, dtile, BT).reshape(cin, 36)
                 per_tile[(ty, tx)] = (dtile, u)
         self.tiles = per_tile
+
+    def f23_words(self, rng):
+        """Lane words as (group, lane, channel, 36); the second channel is zero at or above C_out."""
+        d, cin, cout = self.d, self.spec["cin"], self.spec["cout"]
+        words = np.zeros((d["groups"], 3, cin, 36), dtype=np.int64)
+        for g in range(d["groups"]):
+            for lane in active_lanes(d, cout, g):
+                first, second = lane_channels(d, g, lane)
+                for c in range(cin):
+                    if self.raw:
+                        words[g, lane, c] = rng.integers(-(1 << 17), 1 << 17, size=36, dtype=np.int64)
+                        continue
+                    values = [f23_weight_values(self.g[o, c]) if o < cout else np.zeros((4, 4), dtype=np.int64)
+                              for o in (first, second)]
+                    words[g, lane, c] = f23_lane_word(*values)
+        return words
+
+    def record(self, g, lane, c):
+        if self.d["f23"]:
+            return self.vt[g, lane, c]
+        return self.vt[3 * g + lane, c]
+
+    def parameters(self, ch):
+        if ch >= self.spec["cout"]:
+            return 0, 0, 0
+        return int(self.bias[ch]), int(self.scale[ch]), int(self.shift[ch])
 
     def weights(self):
         return (self.g, self.vt, self.bias, self.scale, self.shift)
@@ -193,13 +344,60 @@ class Layer:
             groups=d["groups"], passes=d["passes"], slots=d["slots"], pair_words=0, row_words=0, row_slots=0,
             input_fits=0, abort_at=s.get("abort_at", 0), error_channel=s.get("error_channel", 0),
             error_at=s.get("error_at", 0), tile_delay=s.get("tile_delay", 3), ready_percent=s.get("ready", 80),
-            read_latency=s.get("latency", 12))
+            read_latency=s.get("latency", 12), f23=int(d["f23"]))
         return [values[f] for f in CONFIG_FIELDS]
+
+    def f23_reference(self):
+        """Taps of an F(2,3) layer, S, Q and O as eight elements 4h + 2y + x."""
+        d, s = self.d, self.spec
+        cout = s["cout"]
+        taps = {"y": [[], [], []], "s": [[], [], []], "q": [[], [], []], "o": [[], [], []]}
+        outputs = {}
+        cache = {}
+        for (p, b, ty, tx) in self.sequence:
+            dtile, u = self.tiles[(ty, tx)]
+            for g in pass_groups(d, s["ppass"])[p]:
+                for lane in active_lanes(d, cout, g):
+                    channels = lane_channels(d, g, lane)
+                    key = (ty, tx, g, lane)
+                    if key not in cache:
+                        y = np.einsum("ck,ck->k", u, self.vt[g, lane])
+                        sm = np.array([int(v) for v in f23_output_transform(y)], dtype=np.int64)
+                        sm = np.where(sm & (1 << 39), (sm & ((1 << 40) - 1)) - (1 << 40), sm & ((1 << 40) - 1))
+                        q = inverse_division(sm)
+                        if dtile is not None:
+                            for half, ch in enumerate(channels):
+                                direct = np.zeros((2, 2), dtype=np.int64)
+                                if ch < cout:
+                                    for i in range(3):
+                                        for j in range(3):
+                                            direct += np.einsum("cyx,c->yx", dtile[:, i:i + 2, j:j + 2],
+                                                                self.g[ch, :, i, j])
+                                if not np.array_equal(direct.reshape(4), q[4 * half:4 * half + 4]) or \
+                                        not np.array_equal(sm[4 * half:4 * half + 4], 576 * direct.reshape(4)):
+                                    raise SystemExit("model error: F(2,3) path differs from direct convolution")
+                        o = np.concatenate([requantize(q[4 * half:4 * half + 4], *self.parameters(ch))
+                                            for half, ch in enumerate(channels)])
+                        cache[key] = (y, sm, q, o)
+                    y, sm, q, o = cache[key]
+                    where = (p, b, ty, tx, g, lane)
+                    taps["y"][lane].append((where, list(y)))
+                    taps["s"][lane].append((where, list(sm)))
+                    taps["q"][lane].append((where, list(q)))
+                    taps["o"][lane].append((where, list(o)))
+                    for half, ch in enumerate(channels):
+                        for pos in range(4):
+                            yy, xx = 2 * ty + pos // 2, 2 * tx + pos % 2
+                            if ch < cout and yy < d["out_height"] and xx < d["out_width"]:
+                                outputs[(yy, xx, ch)] = int(o[4 * half + pos]) & 0xFF
+        return taps, outputs
 
     def reference(self):
         """Taps per lane in loop order and the output bytes."""
         d, s = self.d, self.spec
         cout = s["cout"]
+        if d["f23"]:
+            return self.f23_reference()
         taps = {"y": [[], [], []], "s": [[], [], []], "q": [[], [], []], "o": [[], [], []]}
         outputs = {}
         cache = {}
@@ -264,11 +462,11 @@ def generate(case, directory, seed):
             weight_base = next_free
             blob = bytearray()
             for g in range(d["groups"]):
-                n = min(3, cout - 3 * g)
+                assert len(blob) == 243 * cin * g
                 for c in range(cin):
-                    for lane in range(n):
-                        blob += record_bytes(layer.vt[3 * g + lane, c])
-            assert len(blob) == 81 * cin * cout
+                    for lane in active_lanes(d, cout, g):
+                        blob += record_bytes(layer.record(g, lane, c))
+            assert len(blob) == 81 * cin * (ceil_div(cout, 2) if d["f23"] else cout)
             memory[weight_base:weight_base + len(blob)] = blob
             param_base = (weight_base + len(blob) + 64) & ~7
             params = bytearray()
@@ -375,8 +573,8 @@ def check(case, directory, seed):
         if not layer.resident:
             for g in range(d["groups"]):
                 for c in range(s["cin"]):
-                    for lane in range(min(3, s["cout"] - 3 * g)):
-                        expected_v.append((g, c, lane, pack(layer.vt[3 * g + lane, c], 18)))
+                    for lane in active_lanes(d, s["cout"], g):
+                        expected_v.append((g, c, lane, pack(layer.record(g, lane, c), 18)))
         got_v = vtaps.get(i, [])
         if layer.aborted:
             got_v = got_v[:len(expected_v)]
@@ -394,6 +592,8 @@ def check(case, directory, seed):
             for lane in range(3):
                 exp = tap_ref[name][lane]
                 got = taps[name].get((i, lane), [])
+                if d["f23"] and name != "y":
+                    got = [row[:8] for row in got]
                 if name == "o":
                     got = [[v & 0xFF for v in row] for row in got]
                     exp = [(w, [v & 0xFF for v in row]) for (w, row) in exp]
@@ -411,7 +611,7 @@ def check(case, directory, seed):
         for p, groups in enumerate(pass_groups(d, s["ppass"])):
             for g in groups:
                 for lane in range(3):
-                    if 3 * g + lane < s["cout"]:
+                    if lane_channels(d, g, lane)[0] < s["cout"]:
                         expected_busy[lane] += s["cin"] * len(tile_order(d))
         if [busy0, busy1, busy2] != expected_busy:
             report(f"layer {i}: lane busy {[busy0, busy1, busy2]}, expected {expected_busy}")
@@ -426,7 +626,9 @@ def check(case, directory, seed):
             share = products / (108 * cycles)
             print(f"  layer {i}: {cycles} cycles, lane busy {busy0}, multipliers {100 * share:.1f}% busy, "
                   f"stalls weight {stall_w} tile {stall_t} output {stall_o}")
-            if cycles > 10453 or share < 0.8:
+            if d["f23"] and cycles > 29268:
+                report(f"layer {i}: {cycles} cycles, limit 29268")
+            elif not d["f23"] and (cycles > 10453 or share < 0.8):
                 report(f"layer {i}: {cycles} cycles, {100 * share:.1f}% busy, limit 10453 cycles and 80%")
 
         # output bytes, and nothing else in the region

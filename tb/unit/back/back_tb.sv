@@ -2,8 +2,8 @@ module back_tb;
   import npu_pkg::*;
 
   localparam int MEMORY_BYTES = 1 << 21;
-  localparam int MAX_WORDS    = 8192;
-  localparam int FIELDS       = 37;
+  localparam int MAX_WORDS    = 16384;
+  localparam int FIELDS       = 38;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -69,7 +69,7 @@ module back_tb;
       "input_fits": return fields[30];    "abort_at": return fields[31];
       "error_channel": return fields[32]; "error_at": return fields[33];
       "tile_delay": return fields[34];    "ready_percent": return fields[35];
-      "read_latency": return fields[36];
+      "read_latency": return fields[36];  "f23": return fields[37];
       default: $fatal(1, "unknown field %s", name);
     endcase
     return 0;
@@ -324,6 +324,7 @@ module back_tb;
     config_in.desc.groups_per_pass  = 7'(field("groups_per_pass"));
     config_in.desc.weights_resident = 1'(field("weights_resident"));
     config_in.desc.block_width      = 12'(field("block_width"));
+    config_in.desc.f23              = 1'(field("f23"));
     config_in.in_pairs              = 10'(field("in_pairs"));
     config_in.in_pixel_bytes        = 11'(field("in_pixel_bytes"));
     config_in.out_pixel_bytes       = 11'(field("out_pixel_bytes"));
