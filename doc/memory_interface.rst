@@ -13,6 +13,16 @@ sdram clock and enters the controller on the next rising edge. A READ
 launched on rising edge n is therefore captured on edge n + 4 and sampled by
 the controller on edge n + 5, which is the controller's READ_LATENCY of 5.
 
+The controller decides at most one command in a cycle and none in the cycle
+after it. That cycle issues the upper word of a beat whose two words are both
+needed, so a burst in an open row reads or writes a word on every cycle. After
+a burst's last beat the same cycle starts the next burst, whose first command
+can then follow without a gap. The cycle after each command gives tRCD, tRRD,
+tRP and tMRD their two cycles. No PRECHARGE is issued in the cycle after the
+upper word of a write, which gives tWR. A write beat with one half masked
+takes two cycles for its single WRITE, and a beat with every byte masked is
+skipped in two cycles without a command.
+
 Because the forwarded clock and the command pins leave through the same kind
 of I/O register in the same banks, their output delays largely cancel at the
 SDRAM, and the lag moves the sampling point later in the command's valid
@@ -183,9 +193,11 @@ t_lag + t_pll + t_co + 2 t_fl + tHZ = 12.3 ns after rising edge n + 3.5, that is
 2.7 ns before rising edge n + 5. A WRITE on edge n + 5 would drive the pins
 no sooner than t_co = 1.5 ns after that edge, which leaves 4.2 ns, so five
 cycles from READ to WRITE would be enough for the bus. The controller waits
-six, READ_LATENCY + 1, because a write completion must not reach the return
-path in the cycle of a read's last word. The WRITE then drives DQ 14.2 ns
-after the SDRAM has released it.
+six, READ_LATENCY + 1, to keep a cycle of margin on these assumed figures,
+and the WRITE then drives DQ 14.2 ns after the SDRAM has released it. A write
+completion leaves the controller two cycles after the burst's last beat is
+decided, so with five cycles it would still follow the read's last word on
+the return path.
 
 In the other direction, the pins release DQ within t_off = 4.0 ns of the edge
 after a WRITE on edge w. A READ can follow on edge w + 1, and the SDRAM drives

@@ -330,10 +330,13 @@ SDRAM interface
 ===============
 
 The controller drives a 32-bit SDR SDRAM of 4 banks, 8,192 rows and 512
-columns at 100 MHz with CAS latency 3 and burst length 1, so it can issue a
-read or write command to an open row on every cycle. The figures below are
-assumed for a -7 speed grade part and are the ones the testbench's SDRAM
-model checks.
+columns at 100 MHz with CAS latency 3 and burst length 1. The two 32-bit
+words of a beat are read or written on consecutive cycles, so a burst in an
+open row moves a word on every cycle. No command is decided in the cycle
+after a command, which carries only the upper word of a beat, so a write beat
+with one half masked takes two cycles and a beat with no byte enabled is
+skipped in two. The figures below are assumed for a -7 speed grade part and
+are the ones the testbench's SDRAM model checks.
 
 .. list-table:: SDRAM timing, in 10 ns cycles (assumed figures)
    :header-rows: 1

@@ -52,6 +52,7 @@ memory-test: memory-lint memory-fifo-test memory-model-check $(MEMORY_BUILD)/beh
 # Out of context the design has no i/o cells, so the attribute that packs the
 # pin registers into them is removed for this run only. Both clocks are
 # constrained to a third above their own, and the first seed must meet that.
+# The seeds run side by side, as nextpnr uses one core.
 MEMORY_TIMING := $(MEMORY_BUILD)/timing
 
 memory-timing:
@@ -61,11 +62,11 @@ memory-timing:
 	  --top memory_system; synth_ecp5 -nowidelut -top memory_system; setattr -unset syn_useioff c:* w:*; \
 	  write_json $(MEMORY_TIMING)/memory_system.json; stat"
 	for seed in $(MEMORY_PNR_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(MEMORY_TIMING)/memory_system.json \
-	    --out-of-context --placer static --pre-pack $(MEMORY_TIMING)/clocks.py --seed $$seed \
-	    --report $(MEMORY_TIMING)/report_$$seed.json > $(MEMORY_TIMING)/nextpnr_$$seed.log 2>&1; \
-	  echo "rc $$?" >> $(MEMORY_TIMING)/nextpnr_$$seed.log; \
-	done
+	  { nextpnr-ecp5 --85k --package CABGA554 --speed 7 --json $(MEMORY_TIMING)/memory_system.json \
+	      --out-of-context --placer static --pre-pack $(MEMORY_TIMING)/clocks.py --seed $$seed \
+	      --report $(MEMORY_TIMING)/report_$$seed.json > $(MEMORY_TIMING)/nextpnr_$$seed.log 2>&1; \
+	    echo "rc $$?" >> $(MEMORY_TIMING)/nextpnr_$$seed.log; } & \
+	done; wait
 	$(PYTHON) tb/unit/memory/timing_summary.py $(MEMORY_TIMING) $(MEMORY_PNR_SEEDS)
 
 memory-faults: memory-model-check

@@ -57,6 +57,7 @@ module memory_system
   // the return fifo holds three words past its ram, which stay spare
   localparam logic [6:0]  RETURN_CREDITS = 7'(2 ** RETURN_DEPTH_LOG2);
   localparam logic [12:0] BUCKET_FULL    = 13'd4096;
+  localparam logic [12:0] BUCKET_LIMIT   = 13'd8191;
 
   typedef struct packed {
     logic [1:0] channel;
@@ -179,18 +180,24 @@ module memory_system
   // limiter
   // Both sums are formed before the grant is known and the grant only selects
   // between them, so it stays off the carry chains.
+  // While an engine request is offered the bucket fills up to BUCKET_LIMIT, not
+  // BUCKET_FULL. A request held behind host beats, credits or the command queue
+  // then loses no gain, and neither does the last step towards a full burst.
   logic [13:0] bucket_refill;
   logic [13:0] bucket_charged;
   logic        bucket_charge;
   logic        bucket_full;
   logic [12:0] bucket_sum;
+  logic [12:0] bucket_top;
 
   assign bucket_refill  = {1'b0, bucket} + 14'(limiter_rate);
   assign bucket_charged = bucket_refill - {1'b0, engine_units};
   assign bucket_charge  = grant && winner != 2'(CHANNEL_HOST);
-  assign bucket_full    = bucket_charge ? bucket_charged >= {1'b0, BUCKET_FULL}
-                                        : bucket_refill >= {1'b0, BUCKET_FULL};
   assign bucket_sum     = bucket_charge ? bucket_charged[12:0] : bucket_refill[12:0];
+  assign bucket_full    = bucket_charge  ? bucket_charged > {1'b0, BUCKET_LIMIT}
+                        : engine_pending ? bucket_refill > {1'b0, BUCKET_LIMIT}
+                                         : bucket_refill >= {1'b0, BUCKET_FULL};
+  assign bucket_top     = engine_pending ? BUCKET_LIMIT : BUCKET_FULL;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
@@ -199,7 +206,8 @@ module memory_system
       grant_valid   <= 1'b0;
       grant_channel <= '0;
     end else begin
-      if (limiter_rate == 8'd0 || bucket_full) bucket <= BUCKET_FULL;
+      if (limiter_rate == 8'd0) bucket <= BUCKET_FULL;
+      else if (bucket_full) bucket <= bucket_top;
       else bucket <= bucket_sum;
       stall_limiter <= engine_pending && !limiter_pass && accepting && credit_ok[engine_choice];
       grant_valid   <= grant;

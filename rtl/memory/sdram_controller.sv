@@ -38,18 +38,15 @@ module sdram_controller (
   // cas latency 3, the rising-edge capture in the i/o cell and its register here
   localparam int READ_LATENCY = 5;
 
-  // timing in cycles
-  localparam int T_RCD = 2;
-  localparam int T_RP  = 2;
+  // Timing in cycles. No command is decided in the cycle after a command, so
+  // tRCD, tRRD, tRP and tMRD, two cycles each, need no timer of their own.
+  // Neither does tWR, two cycles, as the precharge flags drop for the cycle
+  // after a second write word.
   localparam int T_RAS = 5;
   localparam int T_RC  = 7;
-  localparam int T_RRD = 2;
-  localparam int T_WR  = 2;
-  localparam int T_MRD = 2;
 
-  // A write completion must not meet the read's last word on the return path,
-  // so a WRITE follows a READ by READ_LATENCY + 1 cycles. The bus turnaround
-  // alone needs five.
+  // A WRITE follows a READ by READ_LATENCY + 1 cycles. The bus turnaround needs
+  // five, and the sixth is margin on its assumed figures.
   localparam int READ_TO_WRITE = READ_LATENCY + 1;
 
   // refresh within 780 cycles, leaving room to close an open row first
@@ -88,22 +85,22 @@ module sdram_controller (
   logic [9:0]  refresh_count;
   logic        refresh_due;
 
-  // bank table
+  // Bank table. Bank 0's row is also kept less one, so that the lookup of the
+  // next 2 KB block, which lies in the next row after bank 3, needs no adder.
   logic [3:0]       bank_open;
   logic [3:0][12:0] bank_row;
+  logic [12:0]      bank0_row_before;
 
-  // Timers, each with a registered flag that is high once it has run out.
-  // The flag drops for the cycle after a load, so no timer holds a command
-  // back for fewer than two cycles, which every figure here allows.
-  logic [3:0][2:0] access_wait;
+  // Timers, each with a registered flag that is high once it has run out. A
+  // flag is formed from the count alone, so it misses a load by the command
+  // just decided, which is harmless as nothing is decided in the next cycle.
+  // The second word of a beat, issued in that cycle, holds its flags low itself.
   logic [3:0][2:0] precharge_wait;
   logic [3:0][2:0] activate_wait;
   logic [3:0]      precharge_ok;
   logic [3:0]      activate_ok;
-  logic [2:0]      rrd_wait;
   logic [2:0]      command_wait;
   logic [2:0]      write_wait;
-  logic            rrd_ok;
   logic            command_ok;
   logic            write_ok;
 
@@ -112,7 +109,6 @@ module sdram_controller (
   logic        burst_write;
   logic [25:3] beat_address;
   logic [4:0]  beats_left;
-  logic        word_high;
 
   // next burst, staged so the fifo pop stays off the command decision
   logic        stage_valid;
@@ -122,8 +118,7 @@ module sdram_controller (
   logic        stage_load;
 
   // Write beats, two held ahead in a ring with their masks summarized. A
-  // consumed beat only moves the read pointer, to keep the fan-out of the
-  // command decision small.
+  // consumed beat only moves the read pointer.
   logic [1:0][63:0] slot_data;
   logic [1:0][7:0]  slot_mask;
   logic [1:0]       slot_low;
@@ -140,13 +135,14 @@ module sdram_controller (
   logic             beat_consume;
 
   // Row status of the current beat, of the next 2 KB block and of the next
-  // burst. The last two are looked up a cycle ahead and are stale after a
-  // bank table change or an address change, which the fresh flags track.
+  // burst, the last two looked up a cycle ahead. The next burst's status is
+  // stale after a bank table change, which head_fresh tracks. The block status
+  // is read only in the cycle after a beat is decided, when no table change
+  // can have come between.
   logic current_open;
   logic current_hit;
   logic block_open;
   logic block_hit;
-  logic block_fresh;
   logic head_open;
   logic head_hit;
   logic head_fresh;
@@ -154,31 +150,35 @@ module sdram_controller (
   logic [1:0] bank;
   logic       last_in_block;
   logic       last_beat;
-  logic       beat_may_end;
   logic       all_precharge_ok;
   logic       all_activate_ok;
 
   // Timer flags of the current bank, kept in their own registers so that no
   // bank multiplexer sits in the command decision. After a block crossing they
   // hold the old bank's flags for a cycle, and no command issues in it.
-  logic current_access_ok;
   logic current_precharge_ok;
   logic current_activate_ok;
-  logic current_fresh;
 
   assign bank             = beat_address[12:11];
-  assign beat_may_end     = !last_in_block || block_fresh || last_beat;
   assign all_precharge_ok = &(~bank_open | precharge_ok);
   assign all_activate_ok  = &activate_ok;
 
+  // Every command or beat decided in a cycle is followed by one cycle in which
+  // nothing is decided. That cycle issues the upper word of a two-word beat
+  // from registers and moves the burst on to its next beat, so the decision
+  // drives only the pin, timer and bank table registers.
+  logic follow;
+  logic follow_read;
+  logic follow_write;
+  logic beat_taken;
+  logic burst_done;
+
   // command decision, one flat term per command
-  logic burst_go;
-  logic run_ok;
+  logic go;
   logic engaged;
+  logic init_ok;
   logic closing;
   logic masked_beat;
-  logic write_ending;
-  logic skip_beat;
   logic issue_activate;
   logic issue_precharge;
   logic issue_precharge_all;
@@ -186,109 +186,92 @@ module sdram_controller (
   logic issue_write;
   logic issue_refresh;
   logic issue_mode;
+  logic skip_beat;
   logic next_upper;
-  logic beat_done;
-  logic burst_done;
   logic take_command;
   logic table_change;
   logic quiet_enter;
-  logic running_next;
-  logic refresh_due_next;
-  logic command_ok_next;
 
-  assign run_ok       = running && command_ok;
-  assign engaged      = burst_go && active && current_fresh;
-  assign closing      = run_ok && (refresh_due || (reset_request && !active));
-  assign masked_beat  = burst_write && beat_valid && !low_needed && !high_needed;
-  assign write_ending = word_high || !low_needed || !high_needed;
+  assign engaged     = go && !follow;
+  assign init_ok     = command_ok && !follow;
+  assign closing     = running && init_ok && (refresh_due || (reset_request && !active));
+  assign masked_beat = burst_write && beat_valid && !low_needed && !high_needed;
 
-  assign skip_beat       = engaged && masked_beat && write_ok && beat_may_end;
-  assign issue_activate  = engaged && !masked_beat && !current_open && current_activate_ok && rrd_ok;
+  assign skip_beat       = engaged && masked_beat && write_ok;
+  assign issue_activate  = engaged && !masked_beat && !current_open && current_activate_ok;
   assign issue_precharge = engaged && !masked_beat && current_open && !current_hit && current_precharge_ok;
-  assign issue_read      = engaged && !burst_write && current_hit && current_access_ok
-                           && (!word_high || beat_may_end);
-  assign issue_write     = engaged && burst_write && beat_valid && !masked_beat && current_hit
-                           && current_access_ok && write_ok && (!write_ending || beat_may_end);
+  assign issue_read      = engaged && !burst_write && current_hit;
+  assign issue_write     = engaged && burst_write && beat_valid && !masked_beat && current_hit && write_ok;
   assign issue_precharge_all = (closing && bank_open != 0 && all_precharge_ok)
-                               || (state == STATE_INIT_PRECHARGE && command_ok);
+                               || (state == STATE_INIT_PRECHARGE && init_ok);
   assign issue_refresh   = (closing && bank_open == 0 && refresh_due && all_activate_ok)
-                           || (state == STATE_INIT_REFRESH && command_ok);
-  assign issue_mode      = state == STATE_INIT_MODE && command_ok;
+                           || (state == STATE_INIT_REFRESH && init_ok);
+  assign issue_mode      = state == STATE_INIT_MODE && init_ok;
 
-  // a word whose bytes are all masked is skipped
-  assign next_upper = word_high || (burst_write && !low_needed);
+  // the lower word goes first, and a write skips a word whose bytes are all masked
+  assign next_upper = follow || (burst_write && !low_needed);
 
-  assign beat_done    = skip_beat || (issue_read && word_high) || (issue_write && write_ending);
-  assign burst_done   = beat_done && last_beat;
-  // A burst starts only after the last one has ended, so the start never
-  // waits on the command decision. No command issues in the cycle of a start.
-  assign take_command = running && !refresh_due && !reset_request && stage_valid && head_fresh && !active;
+  assign burst_done   = beat_taken && last_beat;
+  // A burst starts in the idle cycle after its predecessor's last beat at the
+  // earliest, so the start never waits on the command decision. No command is
+  // decided in the cycle of a start.
+  assign take_command = running && !refresh_due && !reset_request && stage_valid && head_fresh
+                        && (!active || burst_done);
   assign table_change = issue_activate || issue_precharge || issue_precharge_all;
 
   assign stage_load    = !stage_valid && command_valid;
   assign command_ready = stage_load;
   assign beat_refill   = !(slot_valid[0] && slot_valid[1]) && write_valid;
-  assign beat_consume  = burst_write && beat_done;
+  assign beat_consume  = burst_write && beat_taken;
   assign write_ready   = beat_refill;
 
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      follow       <= 1'b0;
+      follow_read  <= 1'b0;
+      follow_write <= 1'b0;
+      beat_taken   <= 1'b0;
+    end else begin
+      follow       <= table_change || issue_read || issue_write || skip_beat || issue_refresh || issue_mode;
+      follow_read  <= issue_read;
+      follow_write <= issue_write && low_needed && high_needed;
+      beat_taken   <= issue_read || issue_write || skip_beat;
+    end
+
   // timer loads
-  logic [3:0] access_load;
-  logic [3:0] precharge_load;
   logic [3:0] activate_load;
-  logic [3:0][2:0] precharge_value;
-  logic [3:0][2:0] activate_value;
-  logic       rrd_load;
   logic       command_load;
-  logic [2:0] command_value;
   logic       write_load;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      access_load[b]     = issue_activate && bank == 2'(b);
-      precharge_load[b]  = access_load[b]
-                           || (issue_write && bank == 2'(b) && precharge_wait[b] < 3'(T_WR));
-      precharge_value[b] = access_load[b] ? 3'(T_RAS - 1) : 3'(T_WR - 1);
-      activate_load[b]   = access_load[b]
-                           || ((issue_precharge_all || (issue_precharge && bank == 2'(b)))
-                               && activate_wait[b] < 3'(T_RP));
-      activate_value[b]  = access_load[b] ? 3'(T_RC - 1) : 3'(T_RP - 1);
-    end
-    rrd_load      = issue_activate;
-    write_load    = issue_read;
-    command_load  = issue_refresh || issue_mode || (issue_precharge_all && state == STATE_INIT_PRECHARGE);
-    command_value = issue_refresh ? 3'(T_RC - 1) : issue_mode ? 3'(T_MRD - 1) : 3'(T_RP - 1);
+    for (int b = 0; b < 4; b++) activate_load[b] = issue_activate && bank == 2'(b);
+    write_load   = issue_read || follow_read;
+    command_load = issue_refresh;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      access_wait    <= '0;
       precharge_wait <= '0;
       activate_wait  <= '0;
       precharge_ok   <= '1;
       activate_ok    <= '1;
-      rrd_wait       <= '0;
       command_wait   <= '0;
       write_wait     <= '0;
-      rrd_ok         <= 1'b1;
       command_ok     <= 1'b1;
       write_ok       <= 1'b1;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        access_wait[b]    <= access_load[b] ? 3'(T_RCD - 1)
-                           : access_wait[b] - {2'b00, access_wait[b] != 0};
-        precharge_wait[b] <= precharge_load[b] ? precharge_value[b]
+        precharge_wait[b] <= activate_load[b] ? 3'(T_RAS - 1)
                            : precharge_wait[b] - {2'b00, precharge_wait[b] != 0};
-        precharge_ok[b]   <= !precharge_load[b] && precharge_wait[b] <= 3'd1;
-        activate_wait[b]  <= activate_load[b] ? activate_value[b]
+        precharge_ok[b]   <= !follow_write && precharge_wait[b] <= 3'd1;
+        activate_wait[b]  <= activate_load[b] ? 3'(T_RC - 1)
                            : activate_wait[b] - {2'b00, activate_wait[b] != 0};
-        activate_ok[b]    <= !activate_load[b] && activate_wait[b] <= 3'd1;
+        activate_ok[b]    <= activate_wait[b] <= 3'd1;
       end
-      rrd_wait     <= rrd_load ? 3'(T_RRD - 1) : rrd_wait - {2'b00, rrd_wait != 0};
-      rrd_ok       <= !rrd_load && rrd_wait <= 3'd1;
-      command_wait <= command_load ? command_value : command_wait - {2'b00, command_wait != 0};
-      command_ok   <= command_ok_next;
+      command_wait <= command_load ? 3'(T_RC - 1) : command_wait - {2'b00, command_wait != 0};
+      command_ok   <= command_wait <= 3'd1;
       write_wait   <= write_load ? 3'(READ_TO_WRITE - 1) : write_wait - {2'b00, write_wait != 0};
-      write_ok     <= !write_load && write_wait <= 3'd1;
+      write_ok     <= !follow_read && write_wait <= 3'd1;
     end
 
   // current bank flags, from the head's bank when a burst starts
@@ -298,47 +281,44 @@ module sdram_controller (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      current_access_ok    <= 1'b1;
       current_precharge_ok <= 1'b1;
       current_activate_ok  <= 1'b1;
-      current_fresh        <= 1'b1;
+    end else if (take_command) begin
+      current_precharge_ok <= !follow_write && precharge_wait[head_flag_bank] <= 3'd1;
+      current_activate_ok  <= activate_wait[head_flag_bank] <= 3'd1;
     end else begin
-      if (take_command) begin
-        current_access_ok    <= access_wait[head_flag_bank] <= 3'd1;
-        current_precharge_ok <= precharge_wait[head_flag_bank] <= 3'd1;
-        current_activate_ok  <= activate_wait[head_flag_bank] <= 3'd1;
-      end else begin
-        current_access_ok    <= !issue_activate && access_wait[bank] <= 3'd1;
-        current_precharge_ok <= !issue_activate && !issue_write && precharge_wait[bank] <= 3'd1;
-        current_activate_ok  <= !issue_activate && !issue_precharge && !issue_precharge_all
-                                && activate_wait[bank] <= 3'd1;
-      end
-      current_fresh <= !(beat_done && last_in_block);
+      current_precharge_ok <= !follow_write && precharge_wait[bank] <= 3'd1;
+      current_activate_ok  <= activate_wait[bank] <= 3'd1;
     end
 
-  // Running, no command timer pending and no refresh due, formed one cycle
-  // ahead from terms that the column commands do not change.
-  assign quiet_enter      = reset_request && !active && bank_open == 0 && all_activate_ok && !refresh_due
-                            && command_ok;
-  assign running_next     = (running && !quiet_enter) || issue_mode
-                            || (state == STATE_QUIET && !reset_request && initialized);
-  assign refresh_due_next = !issue_refresh && refresh_count >= 10'(REFRESH_INTERVAL - 1) && initialized;
-  assign command_ok_next  = !command_load && command_wait <= 3'd1;
-
+  // A burst may go on with no command timer pending, no refresh due and its
+  // bank flags current, which is formed one cycle ahead from registers and
+  // misses a command just decided, like the timer flags.
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) burst_go <= 1'b0;
-    else        burst_go <= running_next && command_ok_next && !refresh_due_next;
+    if (!rst_n) go <= 1'b0;
+    else        go <= (take_command || (active && !(beat_taken && (last_beat || last_in_block))))
+                      && command_wait <= 3'd1 && refresh_count < 10'(REFRESH_INTERVAL - 1);
 
-  // row status lookups, a cycle ahead
+  assign quiet_enter = reset_request && !active && bank_open == 0 && all_activate_ok && !refresh_due
+                       && init_ok;
+
+  // row status lookups, a cycle ahead, every bank's row compared before the select
   logic [1:0]  head_bank;
   logic [12:0] head_row;
   logic [1:0]  block_bank;
-  logic [12:0] block_row;
+  logic [3:0]  head_match;
+  logic [3:0]  block_match;
 
   assign head_bank  = stage_address[12:11];
   assign head_row   = stage_address[25:13];
   assign block_bank = bank + 2'd1;
-  assign block_row  = beat_address[25:13] + {12'd0, bank == 2'd3};
+
+  always_comb
+    for (int b = 0; b < 4; b++) begin
+      head_match[b]  = head_bank == 2'(b) && bank_row[b] == head_row;
+      block_match[b] = block_bank == 2'(b)
+                       && (b == 0 ? bank0_row_before : bank_row[b]) == beat_address[25:13];
+    end
 
   // sequencing, bank table and burst progress
   always_ff @(posedge clk or negedge rst_n)
@@ -353,18 +333,17 @@ module sdram_controller (
       quiet              <= 1'b0;
       bank_open          <= '0;
       bank_row           <= '0;
+      bank0_row_before   <= '1;
       active             <= 1'b0;
       burst_write        <= 1'b0;
       beat_address       <= '0;
       beats_left         <= '0;
-      word_high          <= 1'b0;
       last_in_block      <= 1'b0;
       last_beat          <= 1'b0;
       current_open       <= 1'b0;
       current_hit        <= 1'b0;
       block_open         <= 1'b0;
       block_hit          <= 1'b0;
-      block_fresh        <= 1'b0;
       head_open          <= 1'b0;
       head_hit           <= 1'b0;
       head_fresh         <= 1'b0;
@@ -373,14 +352,16 @@ module sdram_controller (
       stage_address      <= '0;
       stage_beats        <= '0;
     end else begin
+      // refresh_due stays high for the idle cycle after the refresh
       if (state != STATE_POWER_UP && state != STATE_QUIET && refresh_count != 10'(REFRESH_INTERVAL))
         refresh_count <= refresh_count + 10'd1;
-      refresh_due <= refresh_due_next;
+      refresh_due <= refresh_count >= 10'(REFRESH_INTERVAL - 1) && initialized;
       if (issue_refresh) refresh_count <= '0;
 
       if (issue_activate) begin
         bank_open[bank] <= 1'b1;
         bank_row[bank]  <= beat_address[25:13];
+        if (bank == 2'd0) bank0_row_before <= beat_address[25:13] - 13'd1;
       end
       if (issue_precharge) bank_open[bank] <= 1'b0;
       if (issue_precharge_all) bank_open <= '0;
@@ -395,15 +376,16 @@ module sdram_controller (
           end else begin
             power_up_count <= power_up_count + 14'd1;
           end
+        // No burst runs during initialization, so init_ok alone issues each command.
         STATE_INIT_PRECHARGE:
-          if (issue_precharge_all) state <= STATE_INIT_REFRESH;
+          if (init_ok) state <= STATE_INIT_REFRESH;
         STATE_INIT_REFRESH:
-          if (issue_refresh) begin
+          if (init_ok) begin
             init_refresh_count <= init_refresh_count + 4'd1;
             if (init_refresh_count == 4'(INIT_REFRESHES - 1)) state <= STATE_INIT_MODE;
           end
         STATE_INIT_MODE:
-          if (issue_mode) begin
+          if (init_ok) begin
             state       <= STATE_RUN;
             running     <= 1'b1;
             initialized <= 1'b1;
@@ -428,23 +410,20 @@ module sdram_controller (
         default: state <= STATE_POWER_UP;
       endcase
 
-      // Burst progress. While idle the registers follow the staged burst, so
-      // a start only sets the active flag.
-      if (!active) begin
+      // Burst progress, a cycle after the beat is decided. While idle and at
+      // the last beat the registers load the staged burst, so a start only
+      // sets the active flag.
+      if (!active || burst_done) begin
         burst_write   <= stage_write;
         beat_address  <= stage_address;
         beats_left    <= stage_beats;
-        word_high     <= 1'b0;
         last_in_block <= &stage_address[10:3];
         last_beat     <= stage_beats == 5'd0;
-      end else if (beat_done) begin
-        word_high     <= 1'b0;
+      end else if (beat_taken) begin
         beat_address  <= beat_address + 23'd1;
         beats_left    <= beats_left - 5'd1;
         last_in_block <= beat_address[10:3] == 8'hFE;
         last_beat     <= beats_left == 5'd1;
-      end else if (issue_read || issue_write) begin
-        word_high <= 1'b1;
       end
       if (burst_done) active <= 1'b0;
       if (take_command) begin
@@ -460,16 +439,15 @@ module sdram_controller (
 
       // row status
       head_open   <= bank_open[head_bank];
-      head_hit    <= bank_open[head_bank] && bank_row[head_bank] == head_row;
+      head_hit    <= |(bank_open & head_match);
       head_fresh  <= stage_valid && !take_command && !table_change;
       block_open  <= bank_open[block_bank];
-      block_hit   <= bank_open[block_bank] && bank_row[block_bank] == block_row;
-      block_fresh <= !take_command && !table_change && !(beat_done && last_in_block);
+      block_hit   <= |(bank_open & block_match);
 
       if (take_command) begin
         current_open <= head_open;
         current_hit  <= head_hit;
-      end else if (beat_done && last_in_block) begin
+      end else if (beat_taken && last_in_block) begin
         current_open <= block_open;
         current_hit  <= block_hit;
       end else if (issue_activate) begin
@@ -503,8 +481,7 @@ module sdram_controller (
       if (beat_consume) slot_read <= !slot_read;
       if (beat_refill) slot_write <= !slot_write;
 
-      // Head flags for the next cycle, the head being the slot read next. Both
-      // outcomes are formed from registers, and the decision only selects one.
+      // head flags for the next cycle, the head being the slot read next
       beat_valid  <= beat_consume ? slot_valid[!slot_read] || beat_refill : beat_valid || beat_refill;
       low_needed  <= beat_consume ? (slot_valid[!slot_read] ? slot_low[!slot_read] : |write_mask[3:0])
                                   : (beat_valid ? low_needed : |write_mask[3:0]);
@@ -534,8 +511,8 @@ module sdram_controller (
       read_upper   <= '0;
       return_valid <= 1'b0;
     end else begin
-      read_pending <= {read_pending[READ_LATENCY-2:0], issue_read};
-      read_upper   <= {read_upper[READ_LATENCY-2:0], next_upper};
+      read_pending <= {read_pending[READ_LATENCY-2:0], issue_read || follow_read};
+      read_upper   <= {read_upper[READ_LATENCY-2:0], follow_read};
       return_valid <= (read_pending[READ_LATENCY-1] && read_upper[READ_LATENCY-1])
                       || (burst_done && burst_write);
     end
@@ -550,21 +527,24 @@ module sdram_controller (
   command_t    next_command;
   logic [12:0] next_a;
   logic [31:0] next_word;
+  logic        write_word;
+
+  assign write_word = issue_write || follow_write;
 
   always_comb begin
     next_command = COMMAND_NOP;
     if (issue_activate)                         next_command = COMMAND_ACTIVE;
     if (issue_precharge || issue_precharge_all) next_command = COMMAND_PRECHARGE;
-    if (issue_read)                             next_command = COMMAND_READ;
-    if (issue_write)                            next_command = COMMAND_WRITE;
+    if (issue_read || follow_read)              next_command = COMMAND_READ;
+    if (write_word)                             next_command = COMMAND_WRITE;
     if (issue_refresh)                          next_command = COMMAND_REFRESH;
     if (issue_mode)                             next_command = COMMAND_MODE;
     if (state == STATE_QUIET || state == STATE_POWER_UP) next_command = COMMAND_DESELECT;
 
-    next_a = {2'b00, issue_precharge_all, 10'd0};
-    if (issue_activate)            next_a = beat_address[25:13];
-    if (issue_read || issue_write) next_a = {4'b0000, beat_address[10:3], next_upper};
-    if (issue_mode)                next_a = MODE_REGISTER;
+    // the column address with A10 low serves READ, WRITE and a one-bank PRECHARGE
+    next_a = {2'b00, issue_precharge_all, 1'b0, beat_address[10:3], next_upper};
+    if (issue_activate) next_a = beat_address[25:13];
+    if (issue_mode)     next_a = MODE_REGISTER;
   end
 
   assign next_word = next_upper ? beat_data[63:32] : beat_data[31:0];
@@ -598,7 +578,7 @@ module sdram_controller (
       command_q <= next_command;
       ba_q      <= issue_mode ? 2'd0 : bank;
       a_q       <= next_a;
-      dqm_q     <= issue_write ? ~(next_upper ? beat_mask[7:4] : beat_mask[3:0]) : 4'b0000;
+      dqm_q     <= write_word ? ~(next_upper ? beat_mask[7:4] : beat_mask[3:0]) : 4'b0000;
     end
   /* verilator lint_on SYNCASYNCNET */
 
@@ -611,7 +591,7 @@ module sdram_controller (
 
     (* keep *)
     always_ff @(posedge clk)
-      release_q <= ~issue_write;
+      release_q <= ~write_word;
 
     assign dq_release_q[i] = release_q;
   end

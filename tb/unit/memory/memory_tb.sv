@@ -293,7 +293,7 @@ module memory_tb;
       if (limiter_rate == 0) bucket_model = 4096;
       else begin
         bucket_model = bucket_model - paid + int'(limiter_rate);
-        if (bucket_model > 4096) bucket_model = 4096;
+        if (bucket_model > (top >= 0 ? 8191 : 4096)) bucket_model = top >= 0 ? 8191 : 4096;
       end
 
       // write beats
@@ -545,10 +545,8 @@ module memory_tb;
       unlimited_rate = measured / window;
       if (stall_cycles != stall_start) fail("stall_limiter with the limiter off");
     end else if (expected < 0.9 * unlimited_rate * window) begin
-      // Never above the setting plus the initial bucket. Below it only by the
-      // tokens lost while a waiting burst is held by something else, which
-      // the 256-byte bucket cannot keep.
-      if (measured > expected + 512.0 || measured < 0.95 * expected - 256.0)
+      // never more than the setting plus a full bucket, never less than the setting less one
+      if (measured > expected + 512.0 || measured < 0.99 * expected - 512.0)
         fail($sformatf("limiter %0d moved %0.0f bytes, expected %0.0f", rate, measured, expected));
       if (rate == 1 && stall_cycles - stall_start < 0.8 * window) fail("limiter stall count too low");
       if (host_bytes_granted == host_start) fail("host starved under the limiter");
