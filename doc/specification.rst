@@ -280,6 +280,14 @@ exactly once, so the fetch reads the window of one channel pair in a single
 cycle on port A, and DMA writes on port B never repeat a read. A tile row
 needs a strip of 4 input rows, so the STRIP check takes R below 4.
 
+The parameter store holds two entries per lane and slot. The first holds the
+parameters of the lane's channel, or in F(2,3) of its first channel, and the
+second those of its second channel in F(2,3). The weight DMA writes zeros into
+the second entry of a lane whose second channel is at or above C_out. A
+pixel's run can pass 32 beats in F(2,3), because a pass can hold up to 64
+groups of six channels. Such a run is written as a burst of its first 32
+beats and a burst of the rest, each charged with its own bytes.
+
 SDRAM layouts
 =============
 
@@ -1258,18 +1266,26 @@ it reaches 8 bytes, starting from the byte offset of the pixel's address. In
 F(2,3) the read of half 0 adds no byte and the read of half 1 adds the up to
 6 bytes of the group. The cycle after the last read is followed by a flush
 cycle, which pushes a partial beat when the queue has room and is repeated
-otherwise, and then by the next pixel. Beats leave the queue with the write
-beats of the run. After the last pixel the DMA pulses done in the cycle after
-the first one in which every beat has been taken, every output completion has
-returned and the weight DMA has no request open.
+otherwise, and then by the next pixel. Beats leave the queue as the write
+beats of the run, and the queue offers a beat only while a granted burst owes
+one. After the last pixel the DMA pulses done in the cycle after the first
+one in which every beat has been taken, every output completion has returned
+and the weight DMA has no request open.
 
 The run of a pixel is the pass's channels of that pixel, and its request
 covers them in beats from the pixel's address rounded down to 8 bytes. A run
 of more than 32 beats is requested as a burst of 32 beats, which carries 256
 bytes less the address's offset within 8 bytes, and then a burst of the
-remaining beats and bytes. The second request is offered from the cycle after
-the first one's grant until granted, and the reads follow its grant. Only
-F(2,3) layers have such runs.
+remaining beats and bytes. The reads follow the first grant, and the first 32
+beats that the packer pushes are those of the first burst. The second request
+is offered from the cycle after the first grant until granted, while the
+reads go on, and its beats wait in the queue until it is granted. The bridge
+takes no request while a granted write waits for a beat other than the one
+taken in that cycle (see Limiter), so the second grant comes at the earliest
+in the cycle that takes the last beat of the first burst. The cycle after the
+last read is repeated as long as the second request is offered in it, and
+only then is it followed by the flush cycle. An abort drops a second request
+that has not been granted. Only F(2,3) layers have such runs.
 
 Weight DMA
 ----------

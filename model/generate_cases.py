@@ -520,6 +520,40 @@ def f23_cases(root):
     cases.append(f23_strip_case(root))
     cases.append(f23_resident_case(root))
     cases.append(mode_sequence_case(root))
+    cases += f23_limit_cases(root)
+    return cases
+
+
+def f23_limit_cases(root):
+    cases = []
+
+    # Pixels start 0, 2, 4 and 6 bytes into their word, so the first burst of a run carries 250
+    # to 256 bytes and the second 17 to 23 bytes in 3 beats. At limiter 0x02 the bucket holds the
+    # second request until after the last read of the run, and only a resident layer stays short
+    # at that setting.
+    name = "f23_long_run"
+    case = Case(name, "F(2,3), 273 output channels in one pass of 46 groups, so every pixel is a run of "
+                "35 beats written as two bursts, then again resident at limiter 0x02", root)
+    first = descriptor(3, 3, 1, 273, 0xF, 46, 0x2700000, f23=True)
+    config = derive(first)
+    assert config.slots == 64 and config.passes == 1 and config.out_pixel_bytes == 274
+    assert {(first.out_pitch * y + 274 * x) % 8 for y in range(3) for x in range(3)} == {0, 2, 4, 6}
+    data = random_data(case_rng(name), first)
+    case.layer(first, data, "loads input and weights")
+    second = replace(first, out_base=align(first.out_base + 8 * first.out_pitch, 64),
+                     input_resident=True, weights_resident=True)
+    case.limiter = 0x02
+    case.layer(second, data, "input and weights resident, the second request of a run held by the bucket")
+    cases.append(case)
+
+    # Five row slots hold the strip of a tile row and one row more, so the input DMA waits for the
+    # release at each tile row change and the release sets the row stall.
+    name = "f23_ring_tight"
+    desc = descriptor(11, 350, 2, 2, 0x5, 1, 0x2780000, f23=True)
+    config = derive(desc)
+    assert config.row_slots == 5 and not config.input_fits and config.tiles_y == 5
+    cases.append(simple_case(root, name, "F(2,3), rows of 350 pixels in five row slots, so the ring "
+                             "wraps every two or three tile rows", desc))
     return cases
 
 

@@ -852,6 +852,7 @@ class OutputDma:
         # the beats owed to granted requests still go out, with no byte enabled
         self.state = "finish"
         self.aborting = True
+        self.requests = []
         self.fifo = 0
         self.read_pending = 0
         self.read_flight = False
@@ -872,7 +873,8 @@ class OutputDma:
         return inside, self.pass_base + y * desc.out_pitch + x * self.config.out_pixel_bytes
 
     def pixel_requests(self, address):
-        # a run of more than 32 beats goes as a burst of 32 beats and a burst of the rest
+        # a run of more than 32 beats goes as a burst of 32 beats and a burst of the rest, the second
+        # offered from the cycle after the first grant while the reads go on
         offset = address & 7
         beats = (offset + self.run_bytes - 1 >> 3) + 1
         if beats <= MAX_BURST_BEATS:
@@ -882,17 +884,28 @@ class OutputDma:
                 Offer(self.run_bytes - first, True, beats - MAX_BURST_BEATS, address - offset + 8 * MAX_BURST_BEATS)]
 
     def offer(self):
-        if self.state != "request":
-            return None
-        return self.requests[0]
+        return self.requests[0] if self.requests else None
 
     def step(self, t, units, weight_idle):
         granted = t in self.grants
-        if granted and self.state != "request":
+        offered = bool(self.requests)
+        if granted and not offered:
             raise ScheduleError("cycle %d: output burst granted but none requested" % t)
         pop = t in self.pops
         if pop and (self.owed == 0 if self.aborting else self.fifo == 0):
             raise ScheduleError("cycle %d: output beat taken from an empty queue" % t)
+
+        # the first grant of a run starts the reads, and a second one only adds its beats
+        if granted:
+            request = self.grants[t]
+            wanted = self.requests.pop(0)
+            granted_burst = (request.address, request.beats + 1, request.bytes)
+            if granted_burst != (wanted.address, wanted.beats, wanted.bytes):
+                raise ScheduleError("cycle %d: output burst 0x%x of %d beats and %d bytes granted, 0x%x of %d "
+                                    "and %d expected" % (t, request.address, request.beats + 1, request.bytes,
+                                                         wanted.address, wanted.beats, wanted.bytes))
+            self.owed += wanted.beats
+            self.outstanding += 1
 
         room = self.fifo != OUTPUT_FIFO_BEATS
         push = False
@@ -923,17 +936,7 @@ class OutputDma:
                 step_pixel = True
         elif state == "request":
             if granted:
-                request = self.grants[t]
-                wanted = self.requests.pop(0)
-                granted_burst = (request.address, request.beats + 1, request.bytes)
-                if granted_burst != (wanted.address, wanted.beats, wanted.bytes):
-                    raise ScheduleError("cycle %d: output burst 0x%x of %d beats and %d bytes granted, 0x%x of %d "
-                                        "and %d expected" % (t, request.address, request.beats + 1, request.bytes,
-                                                             wanted.address, wanted.beats, wanted.bytes))
-                self.owed += wanted.beats
-                self.outstanding += 1
-                if not self.requests:
-                    self.state = "read"
+                self.state = "read"
         elif state == "read":
             if self.fifo + int(self.read_flight) < OUTPUT_FIFO_BEATS:
                 read = True
@@ -944,7 +947,9 @@ class OutputDma:
                 if self.read_index == self.reads * self.pass_groups:
                     self.state = "drain"
         elif state == "drain":
-            self.state = "flush"
+            # repeated while the run's second request is offered
+            if not offered:
+                self.state = "flush"
         elif state == "flush":
             # the fill seen here is the one before this cycle
             if self.fill == 0 or room:

@@ -63,7 +63,7 @@ def test_short_case_budget(cases):
         folder = os.path.join(cases, name)
         images += sum(os.path.getsize(os.path.join(folder, f)) for f in os.listdir(folder)
                       if f.endswith(".hex"))
-    assert images < 1 << 20
+    assert images < 5 << 18
 
 
 def test_scripts_cover_the_plan(cases):

@@ -1,16 +1,21 @@
+import os
 from dataclasses import replace
 
 import pytest
 
-from model.counters import (COUNTER_CYCLES, COUNTER_LANE_BUSY, COUNTER_STALL_BANK, COUNTER_STALL_LIMITER,
-                            COUNTER_STALL_OUTPUT, COUNTER_STALL_TILE, COUNTER_STALL_WEIGHT, shape_counters)
-from model.descriptor import derive
+from model import schedule
+from model.counters import (COUNTER_CYCLES, COUNTER_LANE_BUSY, COUNTER_STALL_BANK, COUNTER_STALL_DMA,
+                            COUNTER_STALL_LIMITER, COUNTER_STALL_OUTPUT, COUNTER_STALL_TILE, COUNTER_STALL_WEIGHT,
+                            shape_counters)
+from model.descriptor import Descriptor, derive
 from model.schedule import (BUCKET_FULL, BUCKET_LIMIT, CHANNEL_HOST, CHANNEL_INPUT, CHANNEL_OUTPUT,
                             CHANNEL_WEIGHT, Bridge, Offer, OutputDma, Record, Request, ScheduleError, Timeline,
                             WeightDma, beat_writes, bucket_full_at, predict, read_record)
+from model.script import parse
 from model.tests.test_counters import BASE
 
 START = 1000
+CASES = os.path.join(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))), "tests", "cases")
 
 
 class Memory:
@@ -81,9 +86,9 @@ def small(**changes):
     return replace(layer, **changes)
 
 
-def run(desc, limiter=0x50, record=None, **memory):
+def run(desc, limiter=0x50, record=None, limit=1_000_000, **memory):
     stand_in = Memory(record=record, **memory)
-    prediction = predict(desc, record or Record(), START, limiter=limiter, memory=stand_in)
+    prediction = predict(desc, record or Record(), START, limiter=limiter, memory=stand_in, limit=limit)
     return prediction, stand_in.record
 
 
@@ -352,3 +357,62 @@ def test_f23_parameter_bursts_follow_the_channels():
     assert [weights.lanes(group) for group in range(config.groups)] == [3, 3, 1]
     assert [weights.parameters(group) for group in range(config.groups)] == [6, 6, 1]
     assert [weights.parameter_address(group) for group in range(config.groups)] == [0x20000, 0x20030, 0x20060]
+
+
+def first_layer(name):
+    # the descriptor written before the first start of a committed case
+    registers = {}
+    for _, command, values in parse(os.path.join(CASES, name, "case.txt")):
+        if command == "start":
+            return Descriptor.from_registers(registers)
+        if command == "register":
+            registers[values[0]] = values[1]
+    raise AssertionError("%s starts no layer" % name)
+
+
+def test_f23_long_runs_read_before_the_second_grant():
+    # The stand-in, as the bridge, grants nothing while a write waits for its beats, so the layer
+    # only ends when the reads follow the first grant of a run.
+    desc = first_layer("f23_long_run")
+    assert derive(desc).out_pixel_bytes == 274
+    prediction, record = run(desc, limit=100_000)
+    for index, value in shape_counters(derive(desc)).items():
+        assert prediction.counters[index] == value, index
+
+    requests = record.requests[CHANNEL_OUTPUT]
+    beats = record.beats[CHANNEL_OUTPUT]
+    assert len(requests) == 18
+    for first, second in zip(requests[::2], requests[1::2]):
+        assert (first.beats, second.beats) == (31, 2)
+        assert second.address == first.address + 256 and first.bytes + second.bytes == 273
+        assert sum(first.cycle < beat < second.cycle for beat in beats) == 32
+
+
+def test_f23_output_beat_before_its_grant_fails():
+    desc = first_layer("f23_long_run")
+    _, record = run(desc, limit=100_000)
+    second = record.requests[CHANNEL_OUTPUT][1]
+    lines = trace_lines(record)
+    # the first beat of the second burst taken in the cycle of its grant
+    lines.remove("%d beat 2" % min(beat for beat in record.beats[CHANNEL_OUTPUT] if beat > second.cycle))
+    lines.append("%d beat 2" % second.cycle)
+    with pytest.raises(ScheduleError, match="write beat on channel 2 with no write waiting"):
+        predict(desc, read_record(sorted(lines, key=lambda line: int(line.split()[0]))), START, limiter=0x50)
+
+
+@pytest.mark.parametrize("release", [1, 3])
+def test_f23_row_release_sets_the_ring_stalls(monkeypatch, release):
+    # the tight ring of the case makes the input DMA wait for every release
+    desc = first_layer("f23_ring_tight")
+    assert derive(desc).row_slots == 5
+    right, _ = run(desc)
+    initialize = schedule.Fetch.__init__
+
+    def released(self, config, start):
+        initialize(self, config, start)
+        self.release = release
+
+    monkeypatch.setattr(schedule.Fetch, "__init__", released)
+    wrong, _ = run(desc)
+    for index in (COUNTER_CYCLES, COUNTER_STALL_TILE, COUNTER_STALL_DMA):
+        assert wrong.counters[index] != right.counters[index], index

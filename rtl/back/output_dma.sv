@@ -59,7 +59,8 @@ module output_dma
   logic [2:0]  fifo_count;
   logic        fifo_room, push, pop;
   logic [71:0] push_beat;
-  logic [9:0]  beats_owed;
+  logic [9:0]  beats_owed, beats_owed_next;
+  logic        beats_owing;
   logic [9:0]  outstanding;
   logic        read_pending, read_pending_half;
   logic [2:0]  read_bytes;
@@ -117,7 +118,9 @@ module output_dma
   logic                    run_long;
 
   // An F(2,3) run can pass 32 beats. It is then written as a burst of 32
-  // beats and a burst of the rest, the second requested after the first.
+  // beats and a burst of the rest. The reads start after the first grant and
+  // the second request waits beside them, because the bridge takes no request
+  // while a granted write waits for its beats.
   assign run_end  = 10'(pixel_address[2:0]) + 10'(run_bytes) - 10'd1;
   assign run_long = (run_end[9:8] != 2'd0);
 
@@ -283,14 +286,15 @@ module output_dma
             end
           end
           REQUEST: begin
-            if (request_ready && request_split) begin
-              request_valid   <= 1'b1;
-              request_address <= request_address + ADDRESS_BITS'(256);
-              request_split   <= 1'b0;
-              request_beats   <= run_end[7:3];
-              request_bytes   <= 9'(run_end - 10'd255);
-            end else if (request_ready) begin
+            if (request_ready) begin
               state <= READ;
+              if (request_split) begin
+                request_valid   <= 1'b1;
+                request_address <= request_address + ADDRESS_BITS'(256);
+                request_split   <= 1'b0;
+                request_beats   <= run_end[7:3];
+                request_bytes   <= 9'(run_end - 10'd255);
+              end
             end
           end
           READ: begin
@@ -302,7 +306,9 @@ module output_dma
               end
             end
           end
-          DRAIN: state <= FLUSH;
+          // A second request still waiting holds the pixel here, so the next
+          // pixel's request cannot replace it.
+          DRAIN: if (!request_valid) state <= FLUSH;
           FLUSH: if (pack_fill == '0 || fifo_room) state <= PIXEL;
           FINISH: begin
             if (beats_owed == '0 && outstanding == '0 && weight_idle) begin
@@ -361,10 +367,16 @@ module output_dma
 
   // beat FIFO
   // after an abort the owed beats of accepted requests still go out, with no byte enabled, so the bridge never waits
+  // Beats of a second burst can be queued before its grant, so only owed beats
+  // are offered. The owed count is compared ahead of its flop, which keeps the
+  // compare off the bridge's grant path.
   assign pop         = write_valid && write_ready && !aborting;
-  assign write_valid = aborting ? (beats_owed != '0) : (fifo_count != '0);
+  assign write_valid = beats_owing && (aborting || fifo_count != '0);
   assign write_data  = aborting ? '0 : fifo[fifo_head][63:0];
   assign write_mask  = aborting ? '0 : fifo[fifo_head][71:64];
+
+  assign beats_owed_next = beats_owed + ((request_valid && request_ready) ? 10'(request.beats) + 10'd1 : 10'd0) -
+                           10'(write_valid && write_ready);
 
   always_ff @(posedge clk) begin
     if (push) fifo[fifo_tail] <= push_beat;
@@ -376,6 +388,7 @@ module output_dma
       fifo_tail   <= '0;
       fifo_count  <= '0;
       beats_owed  <= '0;
+      beats_owing <= 1'b0;
       outstanding <= '0;
     end else begin
       if (layer_abort || layer_start) begin
@@ -387,8 +400,8 @@ module output_dma
         if (pop) fifo_head <= fifo_head + 2'd1;
         fifo_count <= fifo_count + 3'(push) - 3'(pop);
       end
-      beats_owed  <= beats_owed + ((request_valid && request_ready) ? 10'(request.beats) + 10'd1 : 10'd0) -
-                     10'(write_valid && write_ready);
+      beats_owed  <= beats_owed_next;
+      beats_owing <= (beats_owed_next != '0);
       outstanding <= outstanding + 10'(request_valid && request_ready) - 10'(done_valid);
     end
   end

@@ -209,7 +209,8 @@ module back_tb;
   int           empty_beats;
 
   always @(posedge clk) begin
-    output_request_ready <= ($urandom_range(99) < 32'(field("ready_percent")));
+    int request_draw;
+    request_draw = 32'($urandom_range(99));
     output_write_ready   <= ($urandom_range(99) < 32'(field("ready_percent")));
     output_done_valid    <= 1'b0;
     output_done_error    <= 1'b0;
@@ -257,6 +258,9 @@ module back_tb;
       output_done_valid <= 1'b1;
       output_done_error <= (field("error_channel") == 2 && write_completions == field("error_at"));
     end
+
+    // as in the bridge, no request is taken while a granted write waits for its beats
+    output_request_ready <= (request_draw < field("ready_percent")) && write_queue.size() == 0;
   end
 
   // taps

@@ -51,3 +51,5 @@ The target layers are written into build/model/cases by `make model-target-cases
 | f23_strip | 11 | 385166 | F(2,3) with four row slots, refused in F(4,3), and refused with three |
 | f23_resident_sequence | 35 | 356056 | F(2,3) input and weights loaded, then reused together and one at a time, then a weights-resident start in F(4,3) refused |
 | f23_mode_sequence | 29 | 177961 | F(4,3), F(2,3) and F(4,3) back to back on the resident input, then an F(2,3) start with the F(4,3) weights resident refused |
+| f23_long_run | 18 | 703998 | F(2,3), 273 output channels in one pass of 46 groups, so every pixel is a run of 35 beats written as two bursts, then again resident at limiter 0x02 |
+| f23_ring_tight | 11 | 813679 | F(2,3), rows of 350 pixels in five row slots, so the ring wraps every two or three tile rows |
