@@ -20,7 +20,7 @@ faults:
 	$(PYTHON) flow/faults/run.py --work $(BUILD)/faults --jobs 3
 
 # a planted fault usually hangs a layer, so the cases get a short timeout
-FAULT_CASES := odd_5x7 cin37_cout7 groups_multi_pass column_blocks resident_sequence \
+FAULT_CASES := odd_5x7 cin37_cout7 groups_multi_pass column_blocks resident_sequence f23_odd_5x7 \
                refused_03_groups limiter_min pad_top_left
 
 # the host bench follows the session and escape paths that no case reaches
