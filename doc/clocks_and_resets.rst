@@ -2,9 +2,10 @@
 Clock and reset plan
 =====================
 
-The FPGA image has five clocks. Four come from one PLL fed by the 25 MHz
-board oscillator, and the fifth is the USB clock that the FIFO chip drives.
-The behaviour of each clock domain and of each reset is given in the
+The FPGA image has six clock nets from two PLLs. Four come from the upper
+left PLL, the core PLL, fed by the 25 MHz board oscillator. The other two
+come from the lower right PLL, the USB PLL, which locks to the 60 MHz clock
+that the USB FIFO chip drives. The behaviour of each clock domain and of each reset is given in the
 specification (Clocks and resets). This document gives how the FPGA image
 builds them, where each reset is synchronized, and the order in which the
 domains leave reset.
@@ -20,29 +21,33 @@ Clocks
      - Frequency
      - Used by
    * - ``clk_sdram``
-     - PLL CLKOP, also the PLL feedback
+     - core PLL CLKOP, also its feedback
      - 100 MHz
      - SDRAM controller, SDRAM side of the bridge FIFOs, SDRAM I/O registers
    * - ``clk_sdram_forward``
-     - PLL CLKOS3, late by one and five eighths VCO periods
+     - core PLL CLKOS3, late by one and five eighths VCO periods
      - 100 MHz
      - only the output DDR cell of the ``sdram_clk`` pin
    * - ``clk_core``
-     - PLL CLKOS
+     - core PLL CLKOS
      - 50 MHz
      - engine, bridge, core side of every FIFO, layer sequencer, counters,
        trace
    * - ``clk_register_source``
-     - PLL CLKOS2
+     - core PLL CLKOS2
      - 25 MHz
      - register block, through the clock divider wrapper
    * - ``clk_usb``
-     - pin H25 (PCLKT3_0), from the FIFO chip's CLKOUT, no PLL
+     - USB PLL CLKOS, 2.5 ns after CLKOP
      - 60 MHz
      - USB port, usb side of the host FIFOs, USB I/O registers
+   * - ``clk_usb_feedback``
+     - USB PLL CLKOP, through the clock buffer ``usb_feedback_buffer``
+     - 60 MHz
+     - only CLKFB of the USB PLL
 
-The PLL's input, VCO and dividers are listed in the Pin plan, which
-flow/pin_plan.py checks against npu_fpga_top.
+The inputs, VCOs and dividers of both PLLs are listed in the Pin plan,
+which flow/pin_plan.py checks against npu_fpga_top.
 
 CLKOP, CLKOS and CLKOS2 have the same phase settings, so the rising
 edges of the 100, 50 and 25 MHz clocks line up. The core and register paths
@@ -61,18 +66,30 @@ each lane passes the clock unchanged in the FPGA version and returns its
 enable as a clock enable, so the lanes run on ``clk_core`` with a clock
 enable.
 
-The USB clock stops while the cable is pulled. Nothing but the usb domain
-runs on it, and the loss is detected in the register domain, so the rest of
-the image never waits on it.
+The FIFO chip's CLKOUT enters on H25 and reaches the USB PLL's reference
+input by a dedicated path. CLKOP returns to CLKFB through a buffer of the
+primary clock network, so the PLL takes out the network delay that CLKOS
+also sees, and CLKOS lags CLKOP by the phase that Board interface timing
+derives for the USB budget. nextpnr would place the PLL at the upper right,
+which it finds nearer to H25 but can reach only through the fabric, so
+npu_fpga_top places it at the lower right by its BEL attribute. nextpnr also
+keeps a feedback input off the clock network that it builds for a net, so
+the feedback buffer is instantiated in npu_fpga_top.
+
+While the cable is pulled CLKOUT stops and the USB PLL loses lock. The usb
+clock then runs on from the PLL's idle VCO, unrelated to the chip. Nothing
+but the usb domain runs on it, and the lock holds that domain in reset, so
+the rest of the image never waits on it.
 
 Clock delays after routing
 ==========================
 
 nextpnr times every clock as ideal, so its reports give no delay from a
 clock source to the clock pins. The post-route script flow/route_delays.py
-traces every clock pin of the routed image back to its source, the PLL
-output pin or the USB clock pad, and writes the least and the greatest
-delay of each pin into the run's route_delays.json. The place-and-route
+traces every clock pin of the routed image back to its source, a PLL output
+pin or a clock pad, and writes the least and the greatest delay of each pin
+into the run's route_delays.json. For a PLL fed from a pad it also writes
+the delay of the reference path, the pad buffer and the route to CLKI. The place-and-route
 report reads them and fails the run when a clock pin of a global clock was
 not traced, or when the core, register or USB clock has no delays.
 
@@ -140,18 +157,64 @@ nextpnr and traced by the same script (``nextpnr-ecp5 --json routed.json
 --run flow/route_delays.py``). The routed data delays that it wrote equal
 those that the run itself had written. Seed 4 gives the same clock delays.
 
+The usb rows above are those of release 1.0, where the port ran on CLKOUT
+without a PLL. With the USB PLL the usb clock starts at a PLL output like
+the others, and the report also reads the feedback clock and the reference
+path of the PLL.
+
+.. list-table:: USB PLL delays, seed 1 (ns from the source)
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Clock pins
+     - Least
+     - Greatest
+     - Path
+   * - ``clk_usb``, the 13 USB I/O registers
+     - USB PLL CLKOS
+     - 13
+     - 0.450
+     - 0.450
+     - three pips to its DCC on the right edge, two to the quadrant clock,
+       one each at the spine and the tap, then two in the I/O tile
+   * - ``clk_usb``, every pin
+     - USB PLL CLKOS
+     - 753
+     - 0.400
+     - 0.486
+     - as above
+   * - ``clk_usb_feedback``
+     - USB PLL CLKOP
+     - 1
+     - 0.550
+     - 0.550
+     - as ``clk_usb`` to the tap beside the PLL, then four pips to CLKFB
+   * - reference of the USB PLL
+     - pad H25
+     - 1
+     - 1.206
+     - 1.305
+     - pad buffer, then five pips of the dedicated route to CLKI
+
+These figures come from the place-and-route run of seed 1 on the RTL of
+e240bdf with the USB PLL. The core, register and SDRAM clocks gave the same
+delays as in release 1.0.
+
 Two checks use the figures. The report adds the clock skew of each register
 and core path to its hold bound, as the specification gives it (Clock
 crossings). On seeds 1 and 4 every such path ends on a slice flop, where the
 capturing clock is at most 0.009 ns later than the launching clock, and the
-least margin is 0.23 ns on seed 1 and 0.35 ns on seed 4. The least delay to
-the USB I/O registers is the least t_ck of the USB input budget in Board
-interface timing, which the report computes for every routed run.
+least margin is 0.23 ns on seed 1 and 0.35 ns on seed 4. The delays of the
+usb clock to the USB I/O registers, of its feedback clock to CLKFB and of
+the reference path into the USB PLL enter the USB budget of Board interface
+timing, which the report computes for every routed run.
 
 Resets
 ======
 
-Power-on reset is the board reset pin combined with PLL lock. Its release
+Power-on reset is the board reset pin combined with the lock of the core
+PLL. Its release
 passes a 25 MHz flop and then a core flop in npu_fpga_top, so it ends in a
 core cycle that is followed by a register clock edge. From there
 ``reset_control`` (instance ``subsystem.resets``) asserts every domain reset
@@ -184,7 +247,7 @@ domain.
    * - ``usb_reset``
      - usb
      - ``rst_usb_n``
-     - power-on, USB clock watchdog
+     - power-on, USB clock watchdog, usb_clock_ready low
    * - ``usb_power_on``
      - usb
      - reset of the USB activity toggle
@@ -199,6 +262,34 @@ sequence with the controller's quiesce and quiet levels. The watchdog counts
 register cycles without a change of the USB activity toggle and holds the
 usb reset after 16 of them, until the toggle moves again.
 
+The usb reset is also asserted while the subsystem's usb_clock_ready input
+is low, which npu_fpga_top drives from the USB PLL's LOCK. Silicon ties the
+input high or takes it from the pad cell of its clock. The assertion is
+asynchronous, and the release passes the same two-stage synchronizer, so
+the usb domain leaves reset on the second usb clock edge after LOCK rises.
+The watchdog rule stays as it is, but in the FPGA the usb clock keeps
+running from the idle VCO when CLKOUT stops, so there the lock is what
+resets the usb domain on a cable pull.
+
+.. list-table:: Resets of the usb domain in the FPGA
+   :header-rows: 1
+
+   * - Event
+     - Assertion
+     - Release
+   * - power-on
+     - with the power-on reset
+     - two usb edges after the power-on release, once LOCK is high
+   * - cable pulled, CLKOUT stops
+     - when LOCK falls, within three CLKOUT periods
+     - two usb edges after LOCK rises again
+   * - CLKOUT jumps in phase or frequency
+     - when LOCK falls, at the next CLKOUT edge
+     - two usb edges after LOCK rises again
+   * - usb clock stopped for 16 register cycles (silicon)
+     - by the watchdog, 16.75 to 19 register cycles after the last edge
+     - within 10 register cycles of the restart
+
 Every dual-clock FIFO takes the resets of both of its sides. Either reset
 clears both pointers and their synchronized copies, and both ports stay not
 ready until both sides are out of reset. The host interface bridges these
@@ -208,10 +299,53 @@ reset states between its three domains with its own two-stage synchronizers
 At power-on the domains leave reset in this order: the divider and the core
 in the same core cycle, the register domain at the next register edge, then
 the SDRAM and usb domains within two cycles of their own clocks, the usb
-domain only while the USB clock runs. The SDRAM controller then initializes
+domain only once the USB PLL has locked. The SDRAM controller then initializes
 the SDRAM, and STATUS shows SDRAM ready when it is done.
 
 A reset assertion is never timed against a clock edge. Each one is safe
 because every flop it reaches is released through the synchronizer of its
 own domain, and every port whose logic it resets stays not ready until the
-release, as the testbench checks with its reset assertions.
+release, as the testbench checks with its reset assertions. The place-and-
+route report lists the path from the USB PLL's LOCK to the usb reset
+synchronizer with the power-on reset, as an asynchronous assertion from the
+pins and PLL locks.
+
+PLL model
+=========
+
+Simulation uses the model tb/fpga_models/EHXPLLL.sv for both PLLs. It
+places the output edges on a grid of sixteenths of a VCO period, anchored on
+the last divided reference edge, so the feedback output rises with CLKI and
+every other output keeps its coarse and fine phase to it. The model gives no
+delay to the clock network, and the buffer model DCCA passes its input
+through, so in simulation the usb clock rises exactly 2.5 ns after CLKOUT.
+
+.. list-table:: PLL model behaviour
+   :header-rows: 1
+
+   * - Reference
+     - Outputs
+     - LOCK
+   * - none yet, or lost
+     - run from the VCO at 400 MHz, the bottom of its range, with their
+       phase settings; on a loss they carry on from their phase at that
+       moment
+     - low
+   * - period steady within 0.1 % for 4 periods
+     - follow the reference in frequency and phase
+     - low
+   * - steady for 1.28 us and at least 32 periods
+     - as above
+     - high
+   * - no edge for two periods, or one period off by more than 0.1 %
+     - run on from the VCO at 400 MHz
+     - falls at once
+
+The lock time is far shorter than a real PLL's, so that a cable pull and the
+relock fit in a short case. The outputs run before the first lock because
+they would in the device, and because the usb domain must take its reset
+from a clock edge before the FIFO chip model first checks the pins, 16.67 ns
+after time zero. make fpga-clock-test checks the usb clock's period and
+phase, the lock loss on a stopped and on a moved CLKOUT, the usb reset
+held by the lock alone while the clock runs from the idle VCO, and its
+release on the second usb edge after the relock.

@@ -21,7 +21,7 @@ Structure
      - Role
    * - ``dut``
      - ``npu_fpga_top``
-     - the design with its PLL, I/O cells and the subsystem ``subsystem``
+     - the design with its two PLLs, I/O cells and the subsystem ``subsystem``
    * - ``usb``
      - ``usb_fifo_host``
      - FIFO chip seen from its pins, the drifting 60 MHz clock, and the host
@@ -524,11 +524,16 @@ two-stage synchronizers of ``reset_control``.
    * - ``reset_usb_tb``
      - ``reset_control`` and ``host_interface`` with a FIFO chip model; the
        USB clock stopped six times, inside a register read command or its
-       answer, until the watchdog resets the usb domain
-     - a session start queued before the clock returns is taken with the
-       same latency from the first edge out of reset as from an idle edge,
-       the session answer and a STATUS read follow, and the host access count
-       rises by one or two
+       answer, until the watchdog resets the usb domain; then
+       usb_clock_ready dropped six times at the same points, four times with
+       the clock running and twice with it stopped and restarted before
+       usb_clock_ready returns
+     - a session start queued before the release is taken with the same
+       latency from the first edge out of reset as from an idle edge, the
+       session answer and a STATUS read follow, and the host access count
+       rises by one or two; the usb reset falls with usb_clock_ready, holds
+       while it is low even after the watchdog lets go, and is released on
+       the second usb edge after it rises
    * - ``reset_divider_tb``
      - ``clock_divider`` with both wrapper sets; its reset alone, 20 times at
        random times, released as at power-on

@@ -14,6 +14,7 @@ USB_BANK = 3
 RESET_BANK = 2
 OSCILLATOR_FUNCTION = "ULC_GPLL0T_IN"
 USB_CLOCK_FUNCTION = "PCLKT3_0"
+CORNER_NAMES = {"ULC": "upper left", "URC": "upper right", "LLC": "lower left", "LRC": "lower right"}
 
 CLOCKS = {"oscillator_clk": 25, "usb_clkout": 60}
 
@@ -65,22 +66,33 @@ def read_ports(top_file):
     return ports
 
 
-def read_pll(top_file):
+def read_pll(top_file, instance, reference_port):
     text = Path(top_file).read_text()
-    block = re.search(r"EHXPLLL\s*#\((.*?)\)\s*pll\s*\(", text, re.S)
+    block = re.search(r"((?:\(\*[^*]*\*\)\s*)*)EHXPLLL\s*#\(((?:(?!EHXPLLL).)*?)\)\s*"
+                      + instance + r"\s*\(", text, re.S)
     if block is None:
-        raise PlanError(f"{top_file}: EHXPLLL instance 'pll' not found")
-    settings = dict(re.findall(r"\.(\w+)\s*\(\s*\"?(\w+)\"?\s*\)", block.group(1)))
+        raise PlanError(f"{top_file}: EHXPLLL instance '{instance}' not found")
+    attributes = dict(re.findall(r"\(\*\s*(\w+)\s*=\s*\"([^\"]*)\"\s*\*\)", block.group(1)))
+    settings = dict(re.findall(r"\.(\w+)\s*\(\s*\"?(\w+)\"?\s*\)", block.group(2)))
     try:
-        reference = CLOCKS["oscillator_clk"] / int(settings["CLKI_DIV"])
+        reference = CLOCKS[reference_port] / int(settings["CLKI_DIV"])
         feedback = settings["FEEDBK_PATH"]
         vco = reference * int(settings["CLKFB_DIV"]) * int(settings[f"{feedback}_DIV"])
         outputs = [(name, int(settings[f"{name}_DIV"]), vco / int(settings[f"{name}_DIV"]))
                    for name in ("CLKOP", "CLKOS", "CLKOS2", "CLKOS3")
                    if settings.get(f"{name}_ENABLE") == "ENABLED"]
     except (KeyError, ValueError) as error:
-        raise PlanError(f"{top_file}: PLL setting missing or malformed: {error}") from error
-    return settings, vco, outputs
+        raise PlanError(f"{top_file}: PLL setting of {instance} missing or malformed: {error}") from error
+    return settings, vco, outputs, attributes
+
+
+def phase_ns(pll, name):
+    # lag of an output behind the feedback output
+    settings, vco, _, _ = pll
+    feedback = settings["FEEDBK_PATH"]
+    steps = ((int(settings[f"{name}_CPHASE"]) + int(settings[f"{name}_FPHASE"]) / 8)
+             - (int(settings[f"{feedback}_CPHASE"]) + int(settings[f"{feedback}_FPHASE"]) / 8))
+    return steps * 1000.0 / vco
 
 
 def port_bits(ports, name):
@@ -245,7 +257,7 @@ def write_lpf(ports, assignment, path):
 
 
 def check_pll(pll):
-    settings, vco, outputs = pll
+    settings, vco, outputs, _ = pll
     errors = []
     if not 400.0 <= vco <= 800.0:
         errors.append(f"VCO at {vco:.1f} MHz, outside 400 to 800 MHz")
@@ -265,7 +277,37 @@ PLL_USES = {"CLKOP": "clk_sdram, SDRAM controller",
             "CLKOS3": "clk_sdram_forward, forwarded SDRAM clock"}
 
 
-def write_rst(ports, assignment, pll, path):
+def usb_pll_corner(pins):
+    # the PLL at the corner of the USB bank, known by its own input pin
+    corners = {pin["function"][:3] for pin in pins.values()
+               if pin["bank"] == USB_BANK and pin["function"].endswith("_GPLL0T_IN")}
+    if len(corners) != 1:
+        raise PlanError(f"bank {USB_BANK} has the inputs of {len(corners)} PLLs, one expected")
+    return corners.pop()
+
+
+def check_usb_pll(pll, corner):
+    settings, vco, outputs, attributes = pll
+    errors = []
+    if not 400.0 <= vco <= 800.0:
+        errors.append(f"USB PLL VCO at {vco:.1f} MHz, outside 400 to 800 MHz")
+    frequencies = {name: frequency for name, _, frequency in outputs}
+    if frequencies != USB_PLL_FREQUENCIES:
+        errors.append(f"USB PLL outputs {frequencies}, {USB_PLL_FREQUENCIES} expected")
+    if settings.get("FEEDBK_PATH") != "CLKOP":
+        errors.append("USB PLL not fed back from CLKOP")
+    bel = attributes.get("BEL", "")
+    if not bel.endswith(f"/EHXPLL_{corner[:2]}"):
+        errors.append(f"USB PLL placed at '{bel}', not at the {CORNER_NAMES[corner]} PLL of bank {USB_BANK}")
+    return errors
+
+
+USB_PLL_FREQUENCIES = {"CLKOP": 60.0, "CLKOS": 60.0}
+USB_PLL_USES = {"CLKOP": "clk_usb_feedback, CLKFB only",
+                "CLKOS": "clk_usb, USB port and the usb side of the host FIFOs"}
+
+
+def write_rst(ports, assignment, pll, usb_pll, corner, path):
     rows = []
     for bit in sorted(assignment, key=lambda bit: (not bit.endswith("clk") and bit != "usb_clkout",
                                                   bit_order(bit))):
@@ -302,11 +344,14 @@ def write_rst(ports, assignment, pll, path):
         "",
         f"The 25 MHz oscillator enters on {assignment['oscillator_clk']['pin']}, the "
         f"{OSCILLATOR_FUNCTION} input of the upper left PLL,",
-        "which is the PLL that the image uses. The USB FIFO clock enters on "
+        "which makes the SDRAM, core and register clocks. The USB FIFO clock enters on "
         f"{assignment['usb_clkout']['pin']},",
-        f"the {USB_CLOCK_FUNCTION} primary clock pin of bank {USB_BANK}, and the rest of the FIFO takes the",
-        "plain pins of that bank nearest to it. The board reset is on bank "
-        f"{RESET_BANK}.",
+        f"the {USB_CLOCK_FUNCTION} primary clock pin of bank {USB_BANK}. The pin has a dedicated path to the "
+        "reference",
+        f"input of the {CORNER_NAMES[corner]} PLL, the one at the corner of bank {USB_BANK}, which makes the usb "
+        "clock.",
+        "The rest of the FIFO takes the plain pins of the bank nearest to the clock pin.",
+        f"The board reset is on bank {RESET_BANK}.",
         "",
         ".. list-table:: Clock constraints",
         "   :header-rows: 1",
@@ -316,10 +361,10 @@ def write_rst(ports, assignment, pll, path):
     ]
     for name, frequency in CLOCKS.items():
         text += [f"   * - {name}", f"     - {frequency} MHz"]
-    settings, vco, outputs = pll
+    settings, vco, outputs, _ = pll
     text += [
         "",
-        f"The PLL divides the reference by {settings['CLKI_DIV']} and runs its VCO at "
+        f"The upper left PLL divides the reference by {settings['CLKI_DIV']} and runs its VCO at "
         f"{vco:.0f} MHz, with {settings['FEEDBK_PATH']}",
         f"fed back through a divider of {settings['CLKFB_DIV']}. CLKOP, CLKOS and CLKOS2 have "
         "the same coarse",
@@ -337,6 +382,28 @@ def write_rst(ports, assignment, pll, path):
     for name, divider, frequency in outputs:
         text += [f"   * - {name}", f"     - {divider}", f"     - {frequency:.0f} MHz",
                  f"     - {PLL_USES[name]}"]
+    settings, vco, outputs, attributes = usb_pll
+    text += [
+        "",
+        f"The {CORNER_NAMES[corner]} PLL ({attributes['BEL']}) divides the USB clock by "
+        f"{settings['CLKI_DIV']} and runs its",
+        f"VCO at {vco:.0f} MHz. {settings['FEEDBK_PATH']} returns to CLKFB through a buffer of the "
+        "primary clock network,",
+        f"and CLKOS lags it by {phase_ns(usb_pll, 'CLKOS'):.3f} ns, the phase that the USB budget of "
+        "Board interface timing",
+        "derives.",
+        "",
+        ".. list-table:: USB PLL outputs",
+        "   :header-rows: 1",
+        "",
+        "   * - Output",
+        "     - Divider",
+        "     - Frequency",
+        "     - Use",
+    ]
+    for name, divider, frequency in outputs:
+        text += [f"   * - {name}", f"     - {divider}", f"     - {frequency:.0f} MHz",
+                 f"     - {USB_PLL_USES[name]}"]
     text += ["", "Pin assignment", "==============", "", rule, row_text(header), rule]
     text += [row_text(row) for row in rows]
     text += [rule, ""]
@@ -354,9 +421,12 @@ def main():
 
     try:
         ports = read_ports(arguments.top)
-        assignment = plan(ports, read_pins())
-        pll = read_pll(arguments.top)
-        errors = check(ports, assignment) + check_pll(pll)
+        pins = read_pins()
+        assignment = plan(ports, pins)
+        pll = read_pll(arguments.top, "pll", "oscillator_clk")
+        usb_pll = read_pll(arguments.top, "usb_pll", "usb_clkout")
+        corner = usb_pll_corner(pins)
+        errors = check(ports, assignment) + check_pll(pll) + check_usb_pll(usb_pll, corner)
     except (PlanError, OSError, KeyError, ValueError) as error:
         print(f"pin_plan: {error}", file=sys.stderr)
         return 1
@@ -369,7 +439,7 @@ def main():
         scratch = Path(arguments.lpf).parent
         lpf_new, rst_new = scratch / ".npu.lpf.check", scratch / ".pins.rst.check"
         write_lpf(ports, assignment, lpf_new)
-        write_rst(ports, assignment, pll, rst_new)
+        write_rst(ports, assignment, pll, usb_pll, corner, rst_new)
         stale = [name for name, new in ((arguments.lpf, lpf_new), (arguments.rst, rst_new))
                  if not Path(name).exists() or Path(name).read_text() != new.read_text()]
         lpf_new.unlink()
@@ -381,7 +451,7 @@ def main():
         return 0
 
     write_lpf(ports, assignment, arguments.lpf)
-    write_rst(ports, assignment, pll, arguments.rst)
+    write_rst(ports, assignment, pll, usb_pll, corner, arguments.rst)
     print(f"pin_plan: {len(assignment)} pins written to {arguments.lpf} and {arguments.rst}")
     return 0
 

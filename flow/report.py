@@ -86,7 +86,8 @@ def log_fmax(path):
 # Clock domains by the last part of their clock net name. The register clock
 # is the PLL output that the divider passes through unchanged on the FPGA.
 DOMAIN_OF_CLOCK = {"clk_core": "core", "clk_register_source": "register", "clk_register": "register",
-                   "clk_sdram": "sdram", "clk_sdram_forward": "sdram forward", "clk_usb": "usb", "clk": "clk"}
+                   "clk_sdram": "sdram", "clk_sdram_forward": "sdram forward", "clk_usb": "usb",
+                   "clk_usb_feedback": "usb feedback", "clk": "clk"}
 PHASE_FAMILY = {"core", "register"}
 DATA_PORTS_EXCLUDED = {"LSR", "CLK"}
 
@@ -154,7 +155,7 @@ ROW_TITLES = {
     "phase": "register and core, qualified by the phase signal",
     "reset": "reset release, two-stage synchronizer per domain",
     "fifo reset": "FIFO reset of either side, synchronized release",
-    "power-on": "power-on reset assertion from the pins",
+    "power-on": "reset assertion from the pins and PLL locks",
     "pins": "I/O pins, budgeted in the interface timing",
 }
 
@@ -162,7 +163,7 @@ ROW_TITLES = {
 UNTIMED_REASONS = {
     "reset": "assertion is asynchronous and needs no edge; release is resampled by two flops",
     "fifo reset": "assertion is asynchronous; each side leaves reset through its own two flops",
-    "power-on": "asynchronous assertion from the board reset and PLL lock",
+    "power-on": "asynchronous assertion from the board reset and the PLL locks",
     "pins": "timed against the SDRAM and USB interface budgets, not here",
 }
 
@@ -181,18 +182,25 @@ CLOCK_TO_OUTPUT = {"TRELLIS_FF": 0.378}
 HOLD_ROWS = ("phase", "level")
 
 # USB FIFO figures of Board interface timing, all assumed, as (least,
-# greatest): period T, high time t_hi, chip clock to output t_cq, flight time
-# t_fl, pad to I/O register t_in, and I/O register setup t_su and hold t_h.
-# The routed clock delay to the I/O registers leaves out the buffers of the
-# primary clock network, which the timing database does not give, so it is
-# a least figure. The greatest figure stays the assumed t_ck of that budget.
-USB_FIGURES = {"T": (16.67, 16.67), "t_hi": (7.5, 9.17), "t_cq": (0.0, 9.0), "t_fl": (0.4, 0.5),
-               "t_in": (0.5, 1.0), "t_su": (0.3, 0.3), "t_h": (0.3, 0.3)}
-USB_CLOCK_DELAY_ASSUMED = 4.5
+# greatest): period T, chip clock to output t_cq, chip setup t_s and hold
+# t_hd, chip OE# to data t_oe, flight time t_fl, I/O register clock to pad
+# t_co and to high impedance t_off, pad to I/O register t_in, I/O register
+# setup t_su and hold t_h, and the high time t_hi of the PLL's usb clock.
+USB_FIGURES = {"T": (16.67, 16.67), "t_cq": (0.0, 9.0), "t_s": (7.5, 7.5), "t_hd": (0.0, 0.0),
+               "t_oe": (0.0, 9.0), "t_fl": (0.4, 0.5), "t_co": (1.5, 3.0), "t_off": (0.0, 4.0),
+               "t_in": (0.5, 1.0), "t_su": (0.3, 0.3), "t_h": (0.3, 0.3), "t_hi": (7.5, 9.17)}
+# Phase error of the usb clock at the I/O registers beyond the routed
+# delays: the PLL's static phase offset and jitter (t_spo) and the phase
+# error between two PLL outputs at their loads (t_pll), both assumed.
+USB_PHASE_ERROR = 0.3 + 0.2
+# The routed delay from H25 to the PLL's reference input counts 50 ps for
+# each pip of its dedicated route, so the greatest figure is assumed.
+USB_REFERENCE_ASSUMED = 2.0
 
-# Least low time of the USB FIFO clock, t_lo of Board interface timing
-# (assumed). A PLL output is low for half its period.
-LOW_TIME = {"usb": 7.5}
+# Least low time of the usb clock, T less the greatest t_hi of Board
+# interface timing (assumed). Every other clock is taken as low for half its
+# period.
+LOW_TIME = {"usb": round(USB_FIGURES["T"][0] - USB_FIGURES["t_hi"][1], 2)}
 # Greatest delays of the logic arcs of a slice by mode, and the clock to
 # output of an I/O register as nextpnr takes it, above the database's 0.419 ns.
 LOGIC_DELAY = {
@@ -513,31 +521,74 @@ def clock_arrival(clocks, domain, cell, port):
 
 
 def report_usb_budget(clocks, netlist):
-    # The falling-edge capture of RXF#, TXE# and D, Board interface timing,
-    # with the routed clock delay to the USB I/O registers as the least t_ck.
-    # The budget is printed for that document and is no fault of the routed
-    # image, whose verdict covers the paths inside the device.
+    # Board interface timing of the USB FIFO. The usb clock is CLKOS of a PLL
+    # whose CLKOP returns to CLKFB through the clock network, so its edge at
+    # the I/O registers follows CLKOUT at the pad by the reference path, plus
+    # the delay to the registers less the delay back to CLKFB, plus the phase
+    # of CLKOS. RXF#, TXE# and D are sampled on its falling edge and every
+    # output leaves on its rising edge.
+    source = clocks["usb"].get("source") or ""
+    pll, _, output = source.partition(".")
+    if netlist.kind(pll) != "EHXPLLL" or output != "CLKOS":
+        raise ReportError(f"the usb clock comes from {source or 'no source'}, not from a PLL's CLKOS")
+    feedback = clocks.get("usb feedback")
+    if feedback is None or feedback.get("source") != f"{pll}.CLKOP":
+        raise ReportError(f"{pll}.CLKOP does not return to CLKFB through the clock network")
+    cell = netlist.cells[pll]
+    settings = {name: parameter(cell, name) for name in
+                ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOS_DIV", "CLKOP_CPHASE", "CLKOP_FPHASE",
+                 "CLKOS_CPHASE", "CLKOS_FPHASE")}
+    if (str(cell.get("parameters", {}).get("FEEDBK_PATH", "")).strip() != "CLKOP" or None in settings.values()
+            or settings["CLKI_DIV"] != 1 or settings["CLKFB_DIV"] != 1
+            or settings["CLKOS_DIV"] != settings["CLKOP_DIV"]):
+        raise ReportError(f"{pll}: settings {settings} are not a 1:1 PLL fed back from CLKOP")
+    figure = USB_FIGURES
+    period = figure["T"][0]
+    phase = ((settings["CLKOS_CPHASE"] + settings["CLKOS_FPHASE"] / 8)
+             - (settings["CLKOP_CPHASE"] + settings["CLKOP_FPHASE"] / 8)) * period / settings["CLKOP_DIV"]
+
+    reference = (clocks["usb"].get("reference") or {}).get("delay")
+    if reference is None:
+        raise ReportError(f"route_delays.json has no reference path into {pll}.CLKI from a pad")
+    reference = (reference[0], max(reference[1], USB_REFERENCE_ASSUMED))
+    back = feedback["sinks"].get(pll, {}).get("CLKFB")
+    if back is None:
+        raise ReportError(f"no routed delay of the usb feedback clock to {pll}.CLKFB")
     registers = []
-    for name, cell in sorted(netlist.cells.items()):
-        bits = cell["connections"].get("CLK", [])
-        if cell["type"] == "IOLOGIC" and bits and bits[0] in netlist.net_of_bit:
+    for name, each in sorted(netlist.cells.items()):
+        bits = each["connections"].get("CLK", [])
+        if each["type"] == "IOLOGIC" and bits and bits[0] in netlist.net_of_bit:
             if domain_of_event("posedge " + netlist.net_of_bit[bits[0]]) == "usb":
                 registers.append(name)
     if not registers:
         raise ReportError("no I/O register on the USB clock")
     delays = [clock_arrival(clocks, "usb", name, "CLK") for name in registers]
-    least, greatest = min(delay[0] for delay in delays), max(delay[1] for delay in delays)
-    figure = USB_FIGURES
-    clock_delay = (least, max(greatest, USB_CLOCK_DELAY_ASSUMED))
-    setup = ((figure["t_fl"][0] + clock_delay[0] + figure["t_hi"][0])
-             - (figure["t_cq"][1] + figure["t_fl"][1] + figure["t_in"][1]) - figure["t_su"][1])
-    hold = ((figure["T"][0] + figure["t_fl"][0] + figure["t_in"][0])
-            - (figure["t_fl"][1] + clock_delay[1] + figure["t_hi"][1]) - figure["t_h"][1])
-    print(f"usb clock, pad to {len(registers)} I/O registers: {least:.3f} to {greatest:.3f} ns routed")
-    print(f"usb input budget, falling edge: setup {setup:.2f} ns with t_ck {clock_delay[0]:.2f} ns routed, "
-          f"hold {hold:.2f} ns with t_ck {clock_delay[1]:.2f} ns")
-    if min(setup, hold) < 0:
-        print("usb input budget does not close, see Board interface timing")
+    out = (min(delay[0] for delay in delays), max(delay[1] for delay in delays))
+
+    # usb clock edge at the I/O registers after the CLKOUT edge at the chip
+    edge = (figure["t_fl"][0] + reference[0] + out[0] - back[1] + phase - USB_PHASE_ERROR,
+            figure["t_fl"][1] + reference[1] + out[1] - back[0] + phase + USB_PHASE_ERROR)
+    margins = {
+        "input setup": edge[0] + figure["t_hi"][0]
+                       - (figure["t_cq"][1] + figure["t_fl"][1] + figure["t_in"][1]) - figure["t_su"][1],
+        "input hold": (period + figure["t_cq"][0] + figure["t_fl"][0] + figure["t_in"][0])
+                      - (edge[1] + figure["t_hi"][1]) - figure["t_h"][1],
+        "output setup": period - (edge[1] + figure["t_co"][1] + figure["t_fl"][1]) - figure["t_s"][0],
+        "output hold": (edge[0] + figure["t_co"][0] + figure["t_fl"][0]) - figure["t_hd"][1],
+        "write to read turnaround": (period + edge[0] + figure["t_co"][0] + figure["t_fl"][0])
+                                    - (edge[1] + figure["t_off"][1] + figure["t_fl"][1]),
+        "read to write turnaround": (period + edge[0] + figure["t_co"][0])
+                                    - (edge[1] + figure["t_co"][1] + 2 * figure["t_fl"][1] + figure["t_oe"][1]),
+    }
+    print(f"usb clock from {source}, phase {phase:.3f} ns after CLKOP, fed back through {feedback['buffer']}")
+    print(f"usb reference path {reference[0]:.3f} ns routed, {reference[1]:.3f} ns greatest; to "
+          f"{len(registers)} I/O registers {out[0]:.3f} to {out[1]:.3f} ns; back to CLKFB {back[0]:.3f} to "
+          f"{back[1]:.3f} ns")
+    print(f"usb clock at the I/O registers {edge[0]:.2f} to {edge[1]:.2f} ns after CLKOUT at the chip "
+          f"(phase error {USB_PHASE_ERROR:.2f} ns assumed)")
+    for check, margin in margins.items():
+        print(f"usb budget {check:26} {margin:6.2f} ns")
+    return [f"usb budget, {check} {margin:.2f} ns" for check, margin in margins.items() if margin < 0]
 
 
 def capture_clock_port(netlist, name, port):
@@ -992,7 +1043,7 @@ def check_pnr(folder, synth=None, verbose=True):
     clocks = read_clock_trees(folder)
     failed += report_crossings(folder, report, netlist, clocks)
     failed += report_falling_edge(folder, report, netlist)
-    report_usb_budget(clocks, netlist)
+    failed += report_usb_budget(clocks, netlist)
     if verbose:
         table = log_utilisation(folder / "pnr.log")
         print_device_table(table)

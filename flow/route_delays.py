@@ -157,13 +157,26 @@ for net_name in sorted(global_nets):
     net = ctx.nets[net_name]
     buffer = net.driver.cell
     feed = buffer.ports["CLKI"].net
-    entry = {"buffer": buffer.name, "feed": None, "source": None, "pad": None, "sinks": {}, "missing": 0}
+    entry = {"buffer": buffer.name, "feed": None, "source": None, "pad": None, "reference": None, "sinks": {},
+             "missing": 0}
     clocks[net_name] = entry
     if feed is None or feed.driver.cell is None:
         entry["missing"] = len(net.users)
         continue
     entry["feed"] = feed.name
     entry["source"] = f"{feed.driver.cell.name}.{feed.driver.port}"
+
+    # a PLL's reference from a pad, the pad buffer and the route to CLKI
+    if feed.driver.cell.type == "EHXPLLL":
+        reference = feed.driver.cell.ports["CLKI"].net
+        route = delays.get(feed.driver.cell.name, {}).get("CLKI")
+        if route is not None and reference is not None and reference.driver.cell is not None \
+                and reference.driver.cell.type == "TRELLIS_IO":
+            pad = pad_delay(reference.driver.cell)
+            if pad is not None:
+                entry["reference"] = {"pad": reference.driver.cell.name,
+                                      "delay": [round(pad[0] + route[0], 4), round(pad[1] + route[1], 4)]}
+
     offset = (0.0, 0.0)
     if feed.driver.cell.type == "TRELLIS_IO":
         offset = pad_delay(feed.driver.cell)

@@ -93,6 +93,81 @@ module npu_fpga_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
+  // usb clock
+  // A second PLL locks to the FIFO chip's CLKOUT and makes the usb clock,
+  // CLKOS, 2.5 ns (one and a half VCO periods) after CLKOP. CLKOP returns to
+  // CLKFB through its own buffer on the primary clock network, so the PLL
+  // takes out the network delay that CLKOS also sees, and the phase puts the
+  // falling edge that samples RXF#, TXE# and D where the board interface
+  // budget leaves both directions their margin.
+  logic clk_usb, usb_feedback_source, clk_usb_feedback, usb_pll_locked;
+
+  // The lower right PLL is the one whose reference input has a dedicated
+  // path from H25. nextpnr would otherwise take the upper right one as the
+  // nearer and reach it through the fabric.
+  /* verilator lint_off PINCONNECTEMPTY */
+  (* BEL = "X124/Y94/EHXPLL_LR" *)
+  (* FREQUENCY_PIN_CLKI = "60" *)
+  (* FREQUENCY_PIN_CLKOP = "60" *)
+  (* FREQUENCY_PIN_CLKOS = "60" *)
+  (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
+  (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA       ("DISABLED"),
+    .INTFB_WAKE       ("DISABLED"),
+    .STDBY_ENABLE     ("DISABLED"),
+    .DPHASE_SOURCE    ("DISABLED"),
+    .OUTDIVIDER_MUXA  ("DIVA"),
+    .OUTDIVIDER_MUXB  ("DIVB"),
+    .OUTDIVIDER_MUXC  ("DIVC"),
+    .OUTDIVIDER_MUXD  ("DIVD"),
+    .CLKI_DIV         (1),
+    .CLKFB_DIV        (1),
+    .FEEDBK_PATH      ("CLKOP"),
+    .CLKOP_ENABLE     ("ENABLED"),
+    .CLKOP_DIV        (10),
+    .CLKOP_CPHASE     (4),
+    .CLKOP_FPHASE     (0),
+    .CLKOS_ENABLE     ("ENABLED"),
+    .CLKOS_DIV        (10),
+    .CLKOS_CPHASE     (5),
+    .CLKOS_FPHASE     (4),
+    .CLKOS2_ENABLE    ("DISABLED"),
+    .CLKOS3_ENABLE    ("DISABLED")
+  ) usb_pll (
+    .CLKI         (usb_clkout),
+    .CLKFB        (clk_usb_feedback),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (usb_feedback_source),
+    .CLKOS        (clk_usb),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (usb_pll_locked),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
+  // nextpnr keeps a feedback input off the clock network that it builds, so
+  // the buffer is instantiated here
+  DCCA usb_feedback_buffer (
+    .CLKI (usb_feedback_source),
+    .CE   (1'b1),
+    .CLKO (clk_usb_feedback)
+  );
+
   // power-on reset
   // The release is taken through a 25 MHz flop and then a core flop, so it
   // ends in a core cycle that is followed by a register clock edge. The two
@@ -149,8 +224,9 @@ module npu_fpga_top (
     .clk_core,
     .clk_sdram,
     .clk_register_source,
-    .clk_usb (usb_clkout),
+    .clk_usb,
     .rst_por_n,
+    .usb_clock_ready (usb_pll_locked),
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm,
     .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in,

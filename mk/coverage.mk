@@ -47,7 +47,7 @@ coverage-report:
 NETLIST_BUILD    := $(COVERAGE_BUILD)/netlist
 NETLIST_CASE     ?= tests/cases/odd_5x7
 NETLIST_CELLS    := $(shell yosys-config --datdir)/ecp5/cells_sim.v
-NETLIST_MODELS   := tb/fpga_models/DP16KD.sv tb/fpga_models/EHXPLLL.sv tb/fpga_models/ODDRX1F.sv \
+NETLIST_MODELS   := tb/fpga_models/DP16KD.sv tb/fpga_models/EHXPLLL.sv tb/fpga_models/DCCA.sv tb/fpga_models/ODDRX1F.sv \
                     tb/netlist/MULT18X18D.sv tb/netlist/TRELLIS_IO.sv
 NETLIST_OPTIMIZE ?= -O1
 NETLIST_CXX      ?= -O0

@@ -7,6 +7,11 @@ module npu_subsystem
   input  logic        clk_usb,
   input  logic        rst_por_n,
 
+  // Low holds the usb domain in reset, asynchronously. The FPGA drives it
+  // from the lock of the PLL that makes the USB clock, and silicon ties it
+  // high or takes it from the clock pad cell.
+  input  logic        usb_clock_ready,
+
   output logic        sdram_cke,
   output logic        sdram_cs_n,
   output logic        sdram_ras_n,
@@ -46,7 +51,7 @@ module npu_subsystem
   );
 
   reset_control resets (
-    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n,
+    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready,
     .core_reset_request, .sdram_reset_request,
     .drain_request, .drained,
     .sdram_quiesce, .sdram_quiet,

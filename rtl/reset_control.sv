@@ -4,6 +4,7 @@ module reset_control (
   input  logic clk_sdram,
   input  logic clk_usb,
   input  logic rst_por_n,
+  input  logic usb_clock_ready,
 
   // soft reset requests, register domain, held until seen
   input  logic core_reset_request,
@@ -51,7 +52,7 @@ module reset_control (
   );
 
   control_reset_synchronizer usb_reset (
-    .clk (clk_usb), .rst_n (rst_por_n && !usb_stopped), .rst_sync_n (rst_usb_n)
+    .clk (clk_usb), .rst_n (rst_por_n && !usb_stopped && usb_clock_ready), .rst_sync_n (rst_usb_n)
   );
 
   // core soft reset, sequenced in the register domain

@@ -67,7 +67,12 @@ module EHXPLLL #(
   // the other outputs keep their coarse and fine phase offsets to it.
   localparam int STEPS = 16;
   localparam int START_EDGES = 4;
-  localparam int LOCK_EDGES = 32;
+
+  // Lock comes once the divided reference has been steady for 1.28 us and
+  // at least 32 periods, far sooner than in a real PLL, so that a cable pull
+  // and its relock fit in a short case.
+  localparam int  LOCK_EDGES = 32;
+  localparam real LOCK_TIME = 1280.0;
 
   localparam int FEEDBACK =
     (FEEDBK_PATH == "CLKOS"  || FEEDBK_PATH == "INT_OS")  ? 1 :
@@ -157,7 +162,7 @@ module EHXPLLL #(
         running = 1'b1;
       if (stable_edges == START_EDGES)
         check_ranges();
-      if (stable_edges >= LOCK_EDGES)
+      if (stable_edges >= LOCK_EDGES && stable_edges >= $ceil(LOCK_TIME / reference_period - 0.001))
         LOCK = 1'b1;
     end
     if (!in_reset)
@@ -210,19 +215,26 @@ module EHXPLLL #(
     return step + (position < half ? half - position : span - position);
   endfunction
 
+  // Without a steady reference the VCO sits at the bottom of its range and
+  // the outputs keep running from it, unlocked. When the reference goes,
+  // the outputs carry on from their phase at that moment. When it has been
+  // steady for a few periods, they jump to its phase and frequency.
+  localparam real IDLE_VCO = 400.0;
+
   initial begin
+    realtime step_time, target;
+    longint  step, next_step, candidate;
+
     clocks = '0;
+    next_step = -1;
     forever begin
-      realtime step_time, target;
-      longint  step, next_step, candidate;
-
-      if (!running) begin
-        clocks = '0;
-        wait (running);
+      if (running) begin
+        step_time = reference_period / (real'(VCO_PER_REFERENCE) * STEPS);
+        step = longint'(($realtime - anchor) / step_time + 0.5);
+      end else begin
+        step_time = 1000.0 / (IDLE_VCO * STEPS);
+        step = next_step;
       end
-
-      step_time = reference_period / (real'(VCO_PER_REFERENCE) * STEPS);
-      step = longint'(($realtime - anchor) / step_time + 0.5);
       for (int index = 0; index < 4; index++)
         clocks[index] = level(index, step);
 
@@ -233,7 +245,10 @@ module EHXPLLL #(
           if (candidate < next_step)
             next_step = candidate;
         end
-      target = anchor + real'(next_step) * step_time;
+      if (running)
+        target = anchor + real'(next_step) * step_time;
+      else
+        target = $realtime + real'(next_step - step) * step_time;
       /* verilator lint_off ZERODLY */
       #(target - $realtime);
       /* verilator lint_on ZERODLY */

@@ -22,7 +22,19 @@ module fpga_clock_tb;
   );
 
   always #20 oscillator_clk = ~oscillator_clk;
-  always #8.333 usb_clkout = ~usb_clkout;
+
+  // the FIFO chip's clock, stopped while the cable is out or moved once
+  bit      usb_running = 1'b1;
+  realtime usb_jump = 0.0;
+
+  always begin
+    #8.333;
+    if (usb_jump > 0.0) begin
+      #(usb_jump);
+      usb_jump = 0.0;
+    end
+    usb_clkout = usb_running ? ~usb_clkout : 1'b0;
+  end
 
   int passed = 0, failed = 0;
 
@@ -52,6 +64,22 @@ module fpga_clock_tb;
   end
   always @(posedge oscillator_clk)
     oscillator_rise = $realtime;
+
+  realtime usb_rise = 0.0, usb_period = 0.0, clkout_rise = 0.0;
+  longint  usb_edges = 0;
+  always @(posedge top.clk_usb) begin
+    usb_period = $realtime - usb_rise;
+    usb_rise = $realtime;
+    usb_edges++;
+  end
+  always @(posedge usb_clkout)
+    clkout_rise = $realtime;
+
+  // the usb events must leave every other domain alone
+  bit usb_section = 1'b0;
+  int power_on_drops = 0;
+  always @(negedge top.rst_por_n)
+    if (usb_section) power_on_drops++;
 
   // the power-on release must end in a core cycle followed by a register edge
   realtime release_time = -1.0, divider_release_time = -1.0;
@@ -112,6 +140,62 @@ module fpga_clock_tb;
     expect_true(divider_release_time != register_rise - 40.0 * $floor((register_rise - divider_release_time) / 40.0 + 0.5),
                 "divider release after board reset not on a register edge");
 
+    // usb clock, 2.5 ns after CLKOUT
+    usb_section = 1'b1;
+    expect_true(top.usb_pll_locked === 1'b1, "usb pll locked");
+    expect_true(top.subsystem.rst_usb_n === 1'b1, "usb domain out of reset");
+    repeat (4) @(posedge top.clk_usb);
+    #1;
+    expect_true(usb_period > 16.665 && usb_period < 16.667, "usb clock period 16.666 ns");
+    expect_true(usb_rise - clkout_rise > 2.499 && usb_rise - clkout_rise < 2.501,
+                "usb clock rises 2.5 ns after CLKOUT");
+
+    // Cable pulled: lock and usb reset drop together and the core runs on.
+    // The usb clock keeps running from the idle VCO, so the watchdog sees
+    // no stop and only the lock holds the usb domain in reset.
+    begin
+      realtime stopped, restarted, locked;
+      longint  lock_edge;
+
+      @(posedge usb_clkout);
+      #3 usb_running = 1'b0;
+      stopped = $realtime;
+      wait (top.usb_pll_locked !== 1'b1);
+      expect_true($realtime - stopped < 60.0, "usb lock lost within three periods of the stop");
+      #0.1 expect_true(top.subsystem.rst_usb_n === 1'b0, "usb reset asserted as the lock falls");
+      #3000;
+      expect_true(usb_period > 24.99 && usb_period < 25.01, "usb clock runs at 40 MHz from the idle VCO");
+      expect_true(top.subsystem.resets.usb_stopped === 1'b0 && top.subsystem.rst_usb_n === 1'b0,
+                  "usb reset held by the lock alone while the clock is out");
+
+      // the pll follows the clock again some periods before it locks
+      usb_running = 1'b1;
+      restarted = $realtime;
+      #400;
+      expect_true(usb_period > 16.665 && usb_period < 16.667 && top.usb_pll_locked === 1'b0
+                  && top.subsystem.rst_usb_n === 1'b0, "usb reset held until lock with the clock back");
+      wait (top.usb_pll_locked === 1'b1);
+      locked = $realtime;
+      lock_edge = usb_edges;
+      expect_true(locked - restarted > 1280.0, "usb lock returns no sooner than 1.28 us after the clock");
+      wait (top.subsystem.rst_usb_n === 1'b1);
+      expect_true(usb_edges - lock_edge == 2, "usb reset released on the second usb edge after lock");
+      repeat (4) @(posedge top.clk_usb);
+      #1 expect_true(usb_rise - clkout_rise > 2.499 && usb_rise - clkout_rise < 2.501,
+                     "usb clock phase after relock");
+
+      // a clock that moves drops the lock as well
+      usb_jump = 5.0;
+      wait (top.usb_pll_locked !== 1'b1);
+      #0.1 expect_true(top.subsystem.rst_usb_n === 1'b0, "usb reset asserted when the clock moves");
+      wait (top.subsystem.rst_usb_n === 1'b1);
+      repeat (4) @(posedge top.clk_usb);
+      #1 expect_true(usb_rise - clkout_rise > 2.499 && usb_rise - clkout_rise < 2.501,
+                     "usb clock phase after the move");
+      expect_true(power_on_drops == 0 && top.rst_por_n === 1'b1, "power-on reset untouched by the usb clock");
+    end
+    usb_section = 1'b0;
+
     // losing the reference drops the lock
     #500;
     force oscillator_clk = 1'b0;
@@ -129,7 +213,7 @@ module fpga_clock_tb;
   end
 
   initial begin
-    #50000 $fatal(1, "fpga clock check timed out");
+    #100000 $fatal(1, "fpga clock check timed out");
   end
 
 endmodule

@@ -43,6 +43,7 @@ def main():
     parser.add_argument("output", help="include file for the shim")
     parser.add_argument("--top", default="npu_fpga_top")
     parser.add_argument("--instance", default="image")
+    parser.add_argument("--pll", default="pll", help="instance of the PLL that makes the core clocks")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
@@ -68,7 +69,7 @@ def main():
     found = {}
     try:
         for cell_name, cell in sorted(module["cells"].items()):
-            if cell["type"] == "EHXPLLL":
+            if cell["type"] == "EHXPLLL" and cell_name == args.pll:
                 for pin, probe in PLL_PINS.items():
                     lines.append("assign %s = %s;" % (probe, reference(cell["connections"][pin][0], names, args.instance)))
                     found[probe] = cell_name
@@ -88,8 +89,8 @@ def main():
 
     expected = set(PLL_PINS.values()) | {"%s[%d]" % (probe, i) for probe, width in BUSES.values() for i in range(width)}
     missing = sorted(expected - set(found))
-    if missing or len([c for c in module["cells"].values() if c["type"] == "EHXPLLL"]) != 1:
-        print("netlist_probes.py: no cell found for %s" % ", ".join(missing or ["the single pll"]))
+    if missing:
+        print("netlist_probes.py: no cell found for %s" % ", ".join(missing))
         return 1
     lines += ["assign %s[%d] = ~%s;" % pad for pad in sorted(pads)]
     with open(args.output, "w") as handle:

@@ -32,6 +32,7 @@ module reset_bridge_tb;
   logic drain_request, drained, sdram_quiesce, sdram_quiet;
   logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
   logic core_in_reset, sdram_in_reset;
+  logic usb_clock_ready = 1'b1;
 
   reset_control resets (.*);
 

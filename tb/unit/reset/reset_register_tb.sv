@@ -33,6 +33,7 @@ module reset_register_tb;
   logic drain_request, drained = 1'b0, sdram_quiesce, sdram_quiet = 1'b0;
   logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
   logic core_in_reset, sdram_in_reset;
+  logic usb_clock_ready = 1'b1;
 
   clock_divider divider (
     .clk (clk_core), .clk_source (clk_register_source), .rst_n (rst_divider_n),

@@ -23,6 +23,7 @@ module reset_usb_tb;
   end
 
   logic power_good_n = 1'b0;
+  logic usb_clock_ready = 1'b1;
   logic rst_por_n;
 
   always_ff @(posedge clk_core or negedge power_good_n)
@@ -35,7 +36,7 @@ module reset_usb_tb;
   logic core_in_reset, sdram_in_reset;
 
   reset_control resets (
-    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n,
+    .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready,
     .core_reset_request (1'b0), .sdram_reset_request (1'b0),
     .drain_request, .drained, .sdram_quiesce, .sdram_quiet,
     .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
@@ -255,6 +256,72 @@ module reset_usb_tb;
         fail($sformatf("%s: host access count went from %0d to %0d", what, previous, count));
       previous = count;
       $display("%t %s: session and STATUS read right after the clock returned, count %0d", $realtime, what, count);
+    end
+
+    // The clock's PLL loses lock with the clock running, and in the last two
+    // rounds with the clock stopped as well, where the lock returns later
+    // than the clock and the watchdog has already let go.
+    for (int round = 0; round < 6; round++) begin
+      longint ready_edge, release_edge;
+      bit     stop_clock;
+      string  what;
+      what = $sformatf("usb clock not ready, round %0d", round);
+      stop_clock = round >= 4;
+
+      send('{8'h02, 8'h0C, 8'h00});
+      repeat (round < 3 ? round + 1 : 6 + 2 * round) @(posedge clk_usb);
+      #(draw(8) + 0.5);
+      usb_clock_ready = 1'b0;
+      #0.1;
+      if (rst_usb_n !== 1'b0)
+        fail($sformatf("%s: usb reset not asserted with the ready input", what));
+      if (stop_clock)
+        usb_running = 1'b0;
+      to_device.delete();
+      from_device.delete();
+      usb_rxf_n = 1'b1;
+      usb_txe_n = 1'b1;
+
+      // held while not ready, whether the clock runs or not
+      repeat (40 + draw(40)) begin
+        @(posedge clk_register);
+        if (rst_usb_n !== 1'b0)
+          fail($sformatf("%s: usb reset released while not ready", what));
+      end
+      if (stop_clock) begin
+        #(2000 + draw(1000));
+        usb_running = 1'b1;
+        repeat (20) begin
+          @(posedge clk_register);
+          if (rst_usb_n !== 1'b0)
+            fail($sformatf("%s: usb reset released with the clock back but not ready", what));
+        end
+        if (resets.usb_stopped !== 1'b0)
+          fail($sformatf("%s: watchdog still holds the usb reset with the clock back", what));
+      end
+
+      // the host queues a session start and a STATUS read before the release
+      send('{8'hA5, 8'h01, 8'h02, 8'h0C, 8'h00});
+      oe_edge = -1;
+      @(posedge clk_usb);
+      #(draw(8) + 0.5);
+      usb_clock_ready = 1'b1;
+      ready_edge = usb_edges;
+      @(posedge rst_usb_n);
+      release_edge = usb_edges;
+      if (release_edge - ready_edge != 2)
+        fail($sformatf("%s: usb reset released on usb edge %0d after ready, expected 2", what,
+                       release_edge - ready_edge));
+      while (oe_edge < 0) @(posedge clk_usb);
+      if (oe_edge - (release_edge + 1) != normal_latency)
+        fail($sformatf("%s: OE# low %0d edges after the first edge out of reset, %0d while idle",
+                       what, oe_edge - (release_edge + 1), normal_latency));
+      expect_session(what);
+      expect_status(what, count);
+      if (count != previous + 1 && count != previous + 2)
+        fail($sformatf("%s: host access count went from %0d to %0d", what, previous, count));
+      previous = count;
+      $display("%t %s: session and STATUS read right after the release, count %0d", $realtime, what, count);
     end
 
     $display("reset_usb: %0d errors", errors);

@@ -1,0 +1,11 @@
+`timescale 1ns / 1ps
+
+module DCCA (
+  input  logic CLKI,
+  input  logic CE,
+  output logic CLKO
+);
+
+  assign CLKO = CLKI & CE;
+
+endmodule
