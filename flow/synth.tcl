@@ -17,10 +17,24 @@ flatten -scopename
 # synthesize
 # Tristate enables are inverted into the pad cells here, so an enable flop
 # that holds the inverted sense reaches the I/O register with no LUT between.
+set options [list -nowidelut -top $top]
 if {$::env(FPGA_CONTEXT) eq "top"} {
-  synth_ecp5 -nowidelut -iopad -top $top
+  lappend options -iopad
+}
+
+# ABC's &mfs step aborts on some netlists (an assertion in Abc_LitIsCompl),
+# and abc9 then only warns. The make rule looks for that warning and runs
+# again with FPGA_ABC_NOMFS set, which maps the LUTs with the default script
+# less &mfs.
+if {[info exists ::env(FPGA_ABC_NOMFS)]} {
+  synth_ecp5 {*}$options -run :map_luts
+  check -latchonly -assert
+  techmap -map +/lattice/latches_map.v
+  abc9 -W 300 -script "+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v;&ps"
+  clean
+  synth_ecp5 {*}$options -run map_cells:
 } else {
-  synth_ecp5 -nowidelut -top $top
+  synth_ecp5 {*}$options
 }
 
 # write

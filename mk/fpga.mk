@@ -4,7 +4,7 @@ FPGA_BUILD   := $(BUILD)/fpga
 FPGA_RTL     ?= $(RTL_PACKAGE) $(RTL_UNITS) $(sort $(wildcard rtl/wrappers/fpga/*.sv))
 FPGA_TOP_RTL := fpga/npu_fpga_top.sv
 FPGA_LPF     := fpga/npu.lpf
-FPGA_MODELS  := tb/fpga_models/EHXPLLL.sv tb/fpga_models/ODDRX1F.sv tb/fpga_models/DP16KD.sv
+FPGA_MODELS  := tb/fpga_models/EHXPLLL.sv tb/fpga_models/DCCA.sv tb/fpga_models/ODDRX1F.sv tb/fpga_models/DP16KD.sv
 FPGA_DEVICE  := --85k --package CABGA554 --speed 7
 FPGA_SEEDS   ?= 1 2 3 4
 SEED         ?= 1
@@ -29,6 +29,7 @@ fpga-lint:
 	done
 	$(FPGA_LINT) -Wno-BLKSEQ -Wno-WIDTHEXPAND -Wno-UNUSEDPARAM --top-module EHXPLLL tb/fpga_models/EHXPLLL.sv
 	$(FPGA_LINT) -Wno-UNUSEDPARAM --top-module ODDRX1F tb/fpga_models/ODDRX1F.sv
+	$(FPGA_LINT) --top-module DCCA tb/fpga_models/DCCA.sv
 	mkdir -p $(FPGA_BUILD)
 	$(FPGA_LINT) -Wno-fatal --timescale 1ns/1ps --top-module npu_fpga_top \
 	  $(FPGA_RTL) $(FPGA_TOP_RTL) $(FPGA_MODELS) > $(FPGA_BUILD)/lint-top.log 2>&1 || true
@@ -72,6 +73,13 @@ $(FPGA_SYNTH)/netlist.json:
 	FPGA_SOURCES="$(FPGA_RTL) $(FPGA_TOP_RTL)" \
 	  $(FPGA_TIME) $(FPGA_SYNTH).partial/seconds \
 	  yosys -q -l $(FPGA_SYNTH).partial/synth.log -c flow/synth.tcl
+	if grep -q "^Warning: ABC: execution of command .* failed" $(FPGA_SYNTH).partial/synth.log; then \
+	  mv $(FPGA_SYNTH).partial/synth.log $(FPGA_SYNTH).partial/synth-abc-aborted.log; \
+	  FPGA_TOP=npu_fpga_top FPGA_CONTEXT=top FPGA_OUTPUT=$(FPGA_SYNTH).partial FPGA_ABC_NOMFS=1 \
+	  FPGA_SOURCES="$(FPGA_RTL) $(FPGA_TOP_RTL)" \
+	    yosys -q -l $(FPGA_SYNTH).partial/synth.log -c flow/synth.tcl; \
+	fi
+	! grep -q "^Warning: ABC: execution of command .* failed" $(FPGA_SYNTH).partial/synth.log
 	mv $(FPGA_SYNTH).partial $(FPGA_SYNTH)
 
 fpga-synth: $(FPGA_SYNTH)/netlist.json
