@@ -239,11 +239,13 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
        STALL_LIMITER; after a rate increase the bucket may not be full at
        the next start.
      - moderate
-     - The bucket rule uses the lowest setting used so far, and a case that
-       compares the counters of a layer with a counter clear or LIMITER write
-       after its start fails as not predicted.
-     - tb/run_cases.py refuses such a layer; seen on odd_5x7 with a
-       LIMITER write and with a counter clear inserted after the start
+     - The bench records the counter clear, the LIMITER setting that the
+       bridge uses, the abort and the core reset, and the schedule model
+       predicts the counters of such layers from the record; the bucket at
+       the start follows the recorded settings.
+     - stress kind limiter_clear and every abort and reset kind compare all
+       counters; make counter-fault plants a model with the clear or the
+       abort one cycle late, and both fail
      - covered
    * - R10
      - The host channel may request a write whose beats sit in the usb to
@@ -318,9 +320,9 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - One 4x4 tile is held twice in the lane word against the V' of two
        output channels, so a group covers six channels, the 81-byte record
        holds two and the weight traffic halves.
-     - target_7x7 layers in both modes at full length, F(2,3) within 60 %
-       of the F(4,3) cycles
-     - open
+     - target_7x7_modes at full length, F(2,3) 51.9 % of the F(4,3)
+       cycles (runs/026-f23-mode)
+     - covered
    * - F2
      - A two-entry skid buffer on a handshake registered at both ends loses
        two words, or halves the rate, when the receiver drops ready, because
@@ -347,16 +349,18 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - serious
      - One cycle bar, 29,268 cycles for the resident 28x28 layer of 64 to 8
        channels.
-     - target_28x28_f23 at full length
-     - open
+     - target_28x28_f23_resident at full length, 25,219 cycles
+       (runs/026-f23-mode)
+     - covered
    * - F5
      - The tile count of F(2,3) is not twice that of F(4,3) for every OH,
        so a fixed ratio misleads the choice of mode.
      - minor
      - The specification gives the lane cycles and weight bytes of both
        modes per layer shape.
-     - LANE0_BUSY to LANE2_BUSY equal to the shape on every F(2,3) case
-     - open
+     - LANE0_BUSY to LANE2_BUSY equal to the shape and the schedule
+       model on every F(2,3) case (make tb-test)
+     - covered
    * - F6
      - Registering both ends of a link adds two cycles each way, and a
        signal bound for the register domain must still change at the end of
@@ -372,8 +376,9 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - minor
      - Growth is measured against the last commit before the F(2,3) logic,
        and the figure against the first release is given too.
-     - make fpga-unit-size
-     - open
+     - make fpga-unit-size against e144632, which is also the first
+       release (runs/026-f23-mode)
+     - covered
    * - F8
      - Signs and scales moved into the weights can make the two copies of a
        slot differ and change the output shift.
@@ -382,8 +387,8 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
        every slot and the weight factor once; the output transform is 576
        times the convolution in both modes, so the division is shared.
      - model tests against the F(2,3) formula and every bound; every tap
-       of the F(2,3) cases
-     - open
+       of the F(2,3) cases (make model-test, make tb-test)
+     - covered
    * - F9
      - An output burst held in boundary registers is seen neither as output
        DMA activity nor in the bridge count, so done can come early.

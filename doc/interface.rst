@@ -197,7 +197,8 @@ Registers
        counting
    * - LIMITER write
      - the new rate applies from the next core cycle after the write; the
-       bucket keeps its content up to 256 bytes
+       bucket keeps its content, up to 256 bytes or, while an engine request
+       waits, 512 bytes
    * - counter read
      - returns a value sampled in one core cycle during the access; the
        value of each counter is consistent, the set of counters is not

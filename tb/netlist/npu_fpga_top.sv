@@ -103,8 +103,11 @@ module netlist_subsystem
   logic [3:0]            read_valid = '0;
   logic [3:0]            write_valid = '0;
   logic [3:0]            write_ready = '0;
+  logic                  rst_core_n = 1'b1;
+  logic                  rst_register_n = 1'b1;
 
   netlist_memory_readiness memory ();
+  netlist_control_events control ();
   netlist_front_taps front ();
   netlist_back_taps back ();
 
@@ -112,7 +115,14 @@ endmodule
 
 // taps, not kept by synthesis
 module netlist_memory_readiness;
-  logic command_fifo_ready = 1'b1;
+  logic       command_fifo_ready = 1'b1;
+  logic [7:0] limiter_rate = 8'h50;
+  logic [1:0] ready_sync = 2'b11;
+endmodule
+
+module netlist_control_events;
+  logic abort_request = 1'b0;
+  logic clear_counters = 1'b0;
 endmodule
 
 module netlist_front_taps;
