@@ -30,7 +30,7 @@ if {[info exists ::env(FPGA_ABC_NOMFS)]} {
   synth_ecp5 {*}$options -run :map_luts
   check -latchonly -assert
   techmap -map +/lattice/latches_map.v
-  abc9 -W 300 -script "+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v;&ps"
+  abc9 -maxlut 4 -W 300 -script "+&scorr;&sweep;&dc2;&dch,-f,-r;&ps;&if,-W,300,-v;&ps"
   clean
   synth_ecp5 {*}$options -run map_cells:
 } else {

@@ -155,8 +155,9 @@ module output_unit
   // F(2,3) keeps columns 0 and 3 of a row result, as x = 0 and 1 of
   // elements 4h + 2y + x, so places 1 and 2 of each row take them
   assign row_value[0*SUM_BITS +: SUM_BITS] = row_out[0*SUM_BITS +: SUM_BITS];
-  assign row_value[1*SUM_BITS +: SUM_BITS] = row_out[(f23 ? 3 : 1)*SUM_BITS +: SUM_BITS];
-  assign row_value[2*SUM_BITS +: SUM_BITS] = row_out[(f23 ? 0 : 2)*SUM_BITS +: SUM_BITS];
+  // A variable part-select index here is built as a multiplier and a shifter.
+  assign row_value[1*SUM_BITS +: SUM_BITS] = f23 ? row_out[3*SUM_BITS +: SUM_BITS] : row_out[1*SUM_BITS +: SUM_BITS];
+  assign row_value[2*SUM_BITS +: SUM_BITS] = f23 ? row_out[0*SUM_BITS +: SUM_BITS] : row_out[2*SUM_BITS +: SUM_BITS];
   assign row_value[3*SUM_BITS +: SUM_BITS] = row_out[3*SUM_BITS +: SUM_BITS];
 
   // sequencing
