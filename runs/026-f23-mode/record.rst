@@ -11,9 +11,9 @@ F(4,3) and the exact division is shared. The tile buffer copies the 16 values
 into the 16 slots of the second half, and each lane computes two output
 channels.
 
-The full-length layers ran with ``make model-target-cases tb-target`` in a
-clone of 968723c, FPGA wrappers, every tap and counter compared with the
-model. The 7x7 pair runs both modes on the same data with 2 groups per pass,
+The full-length layers ran with ``make model-target-cases tb-target`` in
+clones of 968723c and bbd0c42, with the same cycles, FPGA wrappers, every tap
+and counter compared with the model. The 7x7 pair runs both modes on the same data with 2 groups per pass,
 which leaves two of its four slots free for the next groups. With 4 groups per
 pass, the slot count, no group can load during a pass; a run of the model's
 generator at that setting during development gave 175,300 against 281,262
@@ -55,7 +55,7 @@ cycles, a ratio of 0.623, which misses the bar.
 The 56x56 layer is 1,143 cycles shorter than at release 1.0 because the
 limiter no longer loses its gain while a burst waits (Limiter, Counter timing).
 
-Unit growth was measured with ``make fpga-unit-size`` at 968723c against
+Unit growth was measured with ``make fpga-unit-size`` at bbd0c42 against
 the figures of e144632, the last commit before the F(2,3) logic and the
 commit of release 1.0, so the two baselines are the same figures. Each unit
 is synthesized alone with synth_ecp5 -nowidelut.
@@ -64,7 +64,7 @@ is synthesized alone with synth_ecp5 -nowidelut.
 
    unit                               LUT4                  CCU2C         LUT4 and carry             TRELLIS_FF  result
    input_transform     544 of    544   +0.0 %    806 of    806   +0.0 %   2156 of   2156   +0.0 %    852 of    852   +0.0 %  within 10 %
-   output_unit        3136 of   2940   +6.7 %    449 of    427   +5.2 %   4034 of   3794   +6.3 %   3008 of   2986   +0.7 %  within 10 %
+   output_unit        3134 of   2940   +6.6 %    450 of    427   +5.4 %   4034 of   3794   +6.3 %   3008 of   2986   +0.7 %  within 10 %
    tile_buffer        1092 of    580  +88.3 %      0 of      0   +0.0 %   1092 of    580  +88.3 %    579 of    579   +0.0 %  reported
 
 The output unit's figure includes a change to its F(4,3) requantization,
@@ -78,14 +78,25 @@ from rows 3 and 4 into the column gather, and about 85 select the row results
 in the order of the S tap. The tile buffer grew by 512 LUT4, one select per
 copied bit of the even and the odd word.
 
-The whole image at 968723c synthesizes to 47,598 LUT4 (42,515 at release 1.0),
-33,961 flops, 141 block RAMs and 116 multipliers (114). The units synthesized
-alone account for about 2,100 LUT4 of the growth; the rest appears only in the
-flattened image and was not traced to its source, nor were the two extra
-multipliers.
+The whole image at 968723c synthesized to 47,598 LUT4 (42,515 at release
+1.0) and 116 multipliers (114). A trace of the flattened netlist by the flops
+and RAMs that each LUT feeds found 2,603 LUT4 and both extra multipliers in
+two lines of the output unit, whose variable part-select index
+(f23 ? 3 : 1) times 40 synthesis built as a multiplier and a shifter per
+unit. Those lines are now two 2:1 selects (bbd0c42; the two forms were shown
+equal with a SAT proof in yosys), and the image synthesizes to 44,826 LUT4,
+33,865 flops, 141 block RAMs and 114 multipliers, with ABC's &mfs step no
+longer aborting. Of the remaining 2,311 LUT4 above the release, the fetch's
+spread order takes about 640 net, the tile buffer copy 508, the output units
+about 626, the output DMA about 412, the sequencer 101 and the parameter
+store 61. The unit figures above are those of the units alone, where the
+multiplier did not appear.
 
-``make coverage`` in the same clone covered 2,984 of 3,023 lines of rtl/
-(98.7 %) over every short and stress case, against 90 %. The 19 lines of the
+``make coverage`` at bbd0c42 covered 2,986 of 3,025 lines of rtl/ (98.7 %)
+over every short and stress case, against 90 %. At bbd0c42 the 48 short
+cases and 35 stress cases passed with both wrapper sets, with identical
+core-domain traces (make tb-test, tb-test-behavioral, tb-compare), and the
+synthesized netlist ran odd_5x7 with no unknown output (make netlist-smoke). The 19 lines of the
 tile buffer's copy table are a constant function that elaboration evaluates,
 so they are never reported as hit.
 
