@@ -949,6 +949,59 @@ when all channels are in. The lanes read channel c of a half with
 tile_read_enable, and the data appears two cycles later. They pulse
 tile_consumed when they no longer need the half.
 
+Unit boundaries
+---------------
+
+The floorplan places the units apart, so every core signal between two units
+is registered where it leaves one unit and again where it enters the other,
+with nothing but wiring between the two registers. An event or status
+signal therefore arrives two cycles after the cycle it describes. A start,
+abort or configuration arrives two cycles after the control block decides
+it.
+
+A valid-ready link between two units is a boundary_link. The sender may
+transfer a word in any cycle in which it holds a credit, and the word waits
+in the receiver's buffer of 8 entries until the receiver takes it. The
+table gives the cycles of one transfer taken at once.
+
+.. list-table:: Boundary link timing
+   :header-rows: 1
+
+   * - Cycle
+     - Sender side
+     - Receiver side
+   * - t
+     - in_valid and in_ready, one credit spent
+     -
+   * - t + 1
+     - leaving register holds the word
+     -
+   * - t + 2
+     -
+     - entering register holds the word
+   * - t + 3
+     -
+     - out_valid, the word at the buffer head, taken with out_ready
+   * - t + 4
+     -
+     - credit pulse in the leaving register
+   * - t + 5
+     - credit pulse in the entering register
+     -
+   * - t + 6
+     - the credit can be spent again
+     -
+
+A credit is away for 6 cycles when the receiver takes every word at once,
+so 8 entries keep one transfer per cycle with a receiver that never stalls,
+and no word is lost under any stall, because a word is sent only against a
+free entry. A receiver_clear empties the buffer and its registers, and a
+sender_clear restores the 8 credits and empties the sender's registers. The
+two clears must overlap as the four boundary registers do: sender_clear is
+receiver_clear delayed by two cycles, and receiver_clear lasts at least four
+cycles. A word in flight is then either dropped by the receiver's clear or
+never sent.
+
 Throughput budgets
 ==================
 
