@@ -18,7 +18,7 @@ fpga_hash   = $(shell (printf '%s\n' $(1) $(2); cat $(1)) | sha256sum | cut -c1-
 FPGA_TOOLS := $(shell (yosys -V; nextpnr-ecp5 --version; ecppack --help) 2>&1 | sha256sum | cut -c1-16)
 
 .PHONY: fpga-lint fpga-wrapper-test fpga-wrapper-netlist-test fpga-clock-test fpga-pins fpga-pins-check \
-        fpga-synth fpga-pack fpga-route fpga-pnr fpga-seeds fpga-hold-check fpga-unit fpga-units fpga-test
+        fpga-synth fpga-pack fpga-route fpga-pnr fpga-paths fpga-seeds fpga-hold-check fpga-unit fpga-units fpga-test
 
 # wrappers and models
 FPGA_LINT = verilator --lint-only -Wall --timing
@@ -142,6 +142,10 @@ fpga-pnr: $(FPGA_PNR)/status
 	$(call fpga_pictures,$(FPGA_PNR))
 	$(PYTHON) flow/report.py pnr $(FPGA_PNR) --synth $(FPGA_SYNTH)
 	ecppack --compress $(FPGA_PNR)/npu.config $(FPGA_PNR)/npu.bit
+
+# the ten worst core paths of the committed seed and their routing share
+fpga-paths: $(FPGA_PNR)/status
+	$(PYTHON) flow/path_report.py $(FPGA_PNR)
 
 # The seeds run side by side, one nextpnr each. The image passes when the
 # committed seed and at least one other meet every clock, hold and crossing.
