@@ -252,8 +252,9 @@ Resets
    * - Reset
      - Outcome
    * - core soft reset during a layer
-     - the bridge completes every accepted burst (their read data is
-       discarded), then the core domain resets; the layer ends without done,
+     - the bridge completes every granted burst (their read data is
+       discarded), then the core domain resets with the requests and beats
+       still in the links toward the bridge; the layer ends without done,
        STATUS shows busy cleared, the residency record is cleared, the
        register block keeps the shadows, LIMITER and SCRATCH
    * - core soft reset during a host SDRAM command
@@ -265,11 +266,16 @@ Resets
        arrives does not affect the command
    * - SDRAM soft reset during a layer
      - the controller finishes its burst, precharges, deselects and resets;
-       queued bursts complete with an error and the layer ends with code
-       0x0A; SDRAM ready returns after the initialization
+       queued bursts complete with an error, requests and beats in the links
+       toward the bridge are dropped, and a DMA channel that had a burst open
+       ends it with an error once the bridge's flush is over, so the layer
+       ends with code 0x0A; a layer whose channels had no burst open runs on
+       and its next bursts wait for SDRAM ready; SDRAM ready returns after the
+       initialization
    * - SDRAM soft reset during a host SDRAM command
-     - the command ends with status 1; an SDRAM command sent while SDRAM
-       ready is low waits until it is high
+     - the command ends with status 1, a read with zeros in place of the
+       beats of a burst dropped in its link; an SDRAM command sent while
+       SDRAM ready is low waits until it is high
    * - any reset, first access after it ends
      - accepted in the cycle that the table First access after a reset gives
 
@@ -300,14 +306,18 @@ logic behind it is in reset. The table gives the first access for each port.
        is read after it
    * - bridge channel
      - core soft reset
-     - a request presented in the first core cycle after the core leaves
-       reset is accepted at the end of the third, when the write sides of
-       the bridge FIFOs have left their own reset, SDRAM ready being set
+     - a request that a channel presents in the first core cycle after the
+       core leaves reset is accepted by its link at the end of the fifth,
+       two cycles after the write sides of the bridge FIFOs have left their
+       own reset, and the bridge grants it at the end of the eighth at the
+       earliest, SDRAM ready being set
    * - bridge channel
      - power-on, SDRAM soft reset
-     - no request is accepted while SDRAM ready is low, and a request waiting
-       for it is accepted at the end of the first core cycle with SDRAM ready
-       set
+     - a channel's link accepts no request while the link clear lasts, seen
+       two cycles late at the channel, and a request it accepted in the two
+       cycles before is dropped; no request is granted while SDRAM ready is
+       low, and a request waiting at the head of its link is granted at the
+       end of the first core cycle with SDRAM ready set
    * - register bus
      - power-on
      - an access presented in the first register cycle after the register

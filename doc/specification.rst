@@ -385,8 +385,12 @@ Bridge channels
 ===============
 
 Four DMA channels share the SDRAM through the speed bridge: input (0),
-weights (1), output (2) and host (3). A channel port in the core domain
-carries requests, write data, read data and completions.
+weights (1), output (2) and host (3). The bridge sits with the SDRAM
+controller at the left edge of the die and the channels away from it, so
+each channel sends its requests and write beats to the bridge through
+boundary links (see Unit boundaries) and receives read data and
+completions through registers. A channel port in the core domain carries
+requests, write data, read data and completions.
 
 .. list-table:: Bridge channel port
    :header-rows: 1
@@ -395,22 +399,22 @@ carries requests, write data, read data and completions.
      - Direction
      - Meaning
    * - request_valid, request_ready
-     - to bridge, from bridge
+     - to the request link, from it
      - handshake of one burst request
    * - request.write
-     - to bridge
+     - to the request link
      - burst direction
    * - request.address
-     - to bridge
+     - to the request link
      - byte address, a multiple of 8
    * - request.beats
-     - to bridge
+     - to the request link
      - number of 64-bit beats minus one, at most 31 (256 bytes)
    * - request.bytes
-     - to bridge
+     - to the request link
      - bytes charged to the limiter, 1 to 256
    * - write_valid, write_ready, write_data, write_mask
-     - to bridge, from bridge
+     - to the write link, from it
      - write beats, byte 0 in bits 7:0, mask bit n enables byte n
    * - read_valid, read_data, read_last
      - from bridge
@@ -418,14 +422,29 @@ carries requests, write data, read data and completions.
    * - done_valid, done_error
      - from bridge
      - one completion per request, in request order
+   * - link_clear
+     - from bridge
+     - the links toward the bridge are being cleared
 
-A channel offers the beats of a write burst after its request is accepted
-and in request order. A channel issues a read request only when it can take
-every beat of the burst on consecutive cycles. A write is complete when the
-controller has issued its last SDRAM write command. A read is complete with
-its last beat. A burst cut short by an SDRAM soft reset completes with
-done_error set, and a read burst so ended still delivers all its beats, as
-zeros.
+A request is accepted when the channel's request link takes it, which the
+link does in any cycle in which it holds a credit. The bridge grants the
+request later, from the head of the link's buffer. A channel counts a burst
+as requested from its acceptance, for its return-buffer room, its open
+bursts and the beats it owes. A channel offers the beats of a write burst
+after its request is accepted and in request order, on its write link, and
+the beats wait at the bridge until the write is granted. A channel issues a
+read request only when it can take every beat of the burst on consecutive
+cycles.
+
+The bridge drives read_valid, read_data, read_last, done_valid and
+done_error from flops, and each channel registers them again where they
+enter, so a channel sees a read beat or a completion one cycle after the
+bridge's port shows it. A write is complete when the controller has issued
+its last SDRAM write command. A read is complete with its last beat. A
+burst cut short by an SDRAM soft reset completes with done_error set, and a
+read burst so ended still delivers all its beats, as zeros. done_error is
+high in every cycle that follows a cycle of the bridge's flush (see
+Limiter), with or without a completion.
 
 The bridge grants one request a cycle with fixed priority: output, input,
 weights, host. The limiter is a token bucket in 1/16 byte units that gains the
@@ -438,6 +457,43 @@ traffic asks for more than the setting therefore moves the setting, with or
 without host traffic. The host channel is not metered and has the lowest
 priority, so it uses what the limiter leaves. A setting of zero disables the
 limiter.
+
+The request links of the four channels and the write links of the output
+and host channels end at the bridge's command and write-data FIFOs. While
+the core side of either FIFO is in reset, the bridge holds link_clear high.
+It clears the receiving ends of these links at once, and their sending ends
+and the channels see it two cycles later. Every request and write beat in
+the links is dropped, and the write in the bridge's issue stage takes no
+further beat, so no word in them reaches the SDRAM after the reset. A
+channel handles the clear as follows:
+
+* it drops the write beats that it still owes from the first cycle in which
+  it sees link_clear,
+* it offers no request from the next cycle up to the first cycle after the
+  clear in which done_error is low, and in that cycle ends every burst still
+  open as a burst with an error,
+* when a burst was open in a cycle in which it saw link_clear, it offers no
+  further request until the layer is aborted or the next layer starts.
+
+A clear that an SDRAM soft reset causes starts with the fall of SDRAM ready,
+and the bridge's flush begins two cycles later (see Limiter). When
+done_error is low after the clear, every burst that the bridge granted has
+therefore completed, and the bursts still open were dropped in the links.
+An SDRAM soft reset while SDRAM ready is still low after an earlier one
+finds nothing granted since that one's flush, and a clear that a core soft
+reset or power-on causes finds the channels in reset with the bridge. A
+layer in which a channel had a burst open ends with code 0x0A, either from a
+completion with an error or from the channel's own ending of its dropped
+bursts. A channel with no burst open
+goes on, and its next request waits at the bridge for SDRAM ready. The host
+channel ends a dropped read by delivering its beats as zeros, and its
+command ends with status 1.
+
+The core side of each bridge FIFO stays in reset for at least 10 core
+cycles. Every reset that reaches it (power-on, core soft reset, SDRAM soft
+reset) is held for at least 4 register cycles, which are 8 core cycles, and
+its release then passes the FIFO's two-stage synchronizer. The clear
+therefore lasts longer than the 4 cycles that a boundary link needs.
 
 Layer descriptor
 ================
@@ -689,9 +745,9 @@ an SDRAM write therefore sees the written data. Every completed command adds
 one to the host access count in STATUS.
 
 The host channel requests an SDRAM write burst only when every beat of the
-burst is in its own buffer in the core domain. A burst once requested is
-therefore written whole, even when its request waits behind engine traffic
-while the usb domain is reset.
+burst is in its own buffer in the core domain. A burst once accepted by the
+host channel's request link is therefore written whole, even when its
+request waits behind engine traffic while the usb domain is reset.
 
 On a session start the device drops any partly received command and every
 response not yet sent, and answers 0xA5 0x01. An access already handed to
@@ -782,16 +838,21 @@ both pointers and their synchronized copies, and both of its ports stay not
 ready until both sides are out of reset.
 
 The core soft reset is a request. The bridge stops granting new bursts,
-completes every burst it has accepted and discards their read data, and only
-then the core domain and the core side of the bridge FIFOs are reset. A layer
-in progress ends, its output is incomplete and the residency record is
-cleared. The register block and its descriptor shadows keep their contents.
+completes every burst it has granted and discards their read data, and only
+then the core domain and the core side of the bridge FIFOs are reset.
+Requests and beats still in the links toward the bridge are reset with the
+channels that sent them. A layer in progress ends, its output is incomplete
+and the residency record is cleared. The register block and its descriptor
+shadows keep their contents.
 
 The SDRAM soft reset is also a request. The controller finishes the burst in
 progress, precharges all banks, drives deselect and then resets with its
-domain. Bursts still queued complete with an error, so a running layer ends
-with code 0x0A. The controller then initializes the SDRAM again and SDRAM
-ready returns.
+domain. Bursts still queued complete with an error. The links toward the
+bridge are cleared while the core side of the bridge FIFOs is in reset, and
+a channel ends the bursts that the clear dropped with an error (see Bridge
+channels). A running layer in which a channel had a burst open therefore
+ends with code 0x0A. The controller then initializes the SDRAM again and
+SDRAM ready returns.
 
 When the USB clock stops for more than 16 register cycles, a watchdog in the
 register domain resets the usb domain. An SDRAM burst of a host command is
@@ -1002,6 +1063,53 @@ receiver_clear delayed by two cycles, and receiver_clear lasts at least four
 cycles. A word in flight is then either dropped by the receiver's clear or
 never sent.
 
+The links below carry the bridge channels. Each is a boundary_link of 8
+entries, instantiated in npu_subsystem under its name. A request word is a
+bridge request (write, address, beats, bytes, 41 bits) and a beat word is
+the byte mask above the 64 data bits. The receiving ends are cleared by
+link_clear of the memory system (see Bridge channels). The sending ends, and
+the DMA and host channels with them, see link_clear two cycles later through
+two registers in npu_subsystem, one for the path out of the memory system
+and one for each sending unit. These registers are high while the core is in
+reset, so no channel sends before the bridge side is out of reset.
+
+.. list-table:: Bridge channel links
+   :header-rows: 1
+
+   * - Instance
+     - Sender
+     - Receiver
+     - Word
+   * - input_request_link
+     - input DMA (front_end)
+     - bridge, channel 0
+     - request, 41 bits
+   * - weight_request_link
+     - weight DMA (back_end)
+     - bridge, channel 1
+     - request, 41 bits
+   * - output_request_link
+     - output DMA (back_end)
+     - bridge, channel 2
+     - request, 41 bits
+   * - host_request_link
+     - host channel (host_interface)
+     - bridge, channel 3
+     - request, 41 bits
+   * - output_write_link
+     - output DMA (back_end)
+     - bridge, channel 2
+     - write beat, 72 bits
+   * - host_write_link
+     - host channel (host_interface)
+     - bridge, channel 3
+     - write beat, 72 bits
+
+The bridge's returns to the channels (read_valid, read_data, read_last,
+done_valid, done_error) need no link, because they have no back-pressure.
+They leave the memory system from flops and enter each channel's unit
+through another register.
+
 Throughput budgets
 ==================
 
@@ -1135,19 +1243,25 @@ and the result is seen from t + 1.
    * - Event
      - Cycle in which
    * - grant
-     - request_valid and request_ready are both high on a channel
+     - request_valid and request_ready are both high on a channel at the
+       memory system's ports, where the bridge takes the head of the
+       channel's request link
    * - read beat
-     - read_valid is high on a channel
+     - read_valid is high on a channel at the memory system's ports
    * - write beat
-     - write_valid and write_ready are both high on a channel
+     - write_valid and write_ready are both high on a channel at the memory
+       system's ports
    * - completion
-     - done_valid is high on a channel, with done_error
+     - done_valid is high on a channel at the memory system's ports, with
+       done_error
    * - queue
      - the bridge's command queue toward the SDRAM controller changes between
        having room and being full
    * - SDRAM ready
      - the bridge's first synchronizer stage of the SDRAM controller's
        initialized flag changes
+   * - link clear
+     - the memory system's link_clear changes
    * - LIMITER
      - the setting that the bridge uses changes from the reset value 0x50 or
        from the setting before
@@ -1170,49 +1284,80 @@ A counter clear in cycle c, with c at or after S, leaves the counts of the
 cycles from c + 1 to E, and none when c is E or later. A core reset after S
 sets every counter to zero, and they stay zero until the next start.
 
-The bridge must be empty at S, and the limiter bucket full. The bucket is
+The bridge and the links must be empty at S, no link clear may fall in the
+6 cycles up to S, and the limiter bucket must be full. The bucket is
 taken as empty after the last engine grant before S, and as full after a core
 reset or in a cycle with a setting of zero. In every other cycle it gains the
 setting in force then, and it is full at S when that gain reaches 4,096 by
-S. A grant to a channel that offers no request or offers another address or
-length, and a beat or completion with no request open, contradict the
-schedule, and no counter is predicted for such a layer.
+S. A grant of a request that is not at the head of the channel's link, or of
+another direction, address, length or byte count, a write beat taken before
+it reaches the bridge, a beat or completion with no request open, and a link
+clear of fewer than 4 cycles contradict the schedule, and no counter is
+predicted for such a layer.
 
-An abort taken by the sequencer in cycle a, at or after S, or the first
-completion with an error on an engine channel in cycle c stops the layer's
-work in cycle L = a + 1 or L = c + 2, whichever comes first, unless the layer
-has ended before L. In cycle L every unit works as in any other cycle, and its events count.
+An abort taken by the sequencer in cycle a, at or after S, the first
+completion with an error on an engine channel in cycle c, or the first cycle
+w in which an engine channel ends its open bursts after a link clear stops
+the layer's work in cycle L = a + 1, L = c + 3 or L = w + 2, whichever comes
+first, unless the layer has ended before L. In cycle L every unit works as in any other cycle, and its events count.
 From L + 1 on, the fetch, the lanes, the output units and the three engine
 DMA channels start nothing and offer no request, the read pipeline counts no
 tile, no tile_written pulse follows, and the transforms count no pair in L or
-later. Bursts granted up to L still return. The input and weight DMA drop
-their read beats, and the output DMA sends the beats owed to its granted
+later. Bursts accepted by their links up to L still return. The input and weight DMA drop
+their read beats, and the output DMA sends the beats owed to its accepted
 requests with no byte enabled. The output DMA then pulses done in the cycle
-after the first one from L + 1 in which every owed beat has been taken, every
-output completion has returned and the weight DMA has no request open. From
+after the first one from L + 1 in which every owed beat has been sent, every
+output completion has reached it and the weight DMA has no request open. From
 L + 1 the fetch counts as idle at once, and the input DMA once it expects no
 beat and has no burst open. E follows from these as for any other layer, and a
 done pulse before L remains the layer's first.
+
+Links
+-----
+
+A channel's request or write beat is accepted in a cycle in which the
+channel offers it and its link holds a credit. A link holds 8 credits. An
+accepted word is at the head of the link's buffer from the third cycle after
+its acceptance, and the bridge can grant or take it from then. The credit of
+a word that the bridge takes in cycle g can be spent again from g + 3. A
+channel sees the read beats and completions of cycle t in cycle t + 1, and
+the done_error level of cycle t, which is the bridge's flush in t - 1, in
+t + 1.
+
+A link clear recorded from cycle c0 to cycle c1 empties the receiving ends
+in each of those cycles, so it drops every word that the bridge has not
+taken before c0 and every word accepted in c0 or c0 + 1. The channels accept
+nothing from c0 + 2 to c1 + 2 and hold 8 credits again from c1 + 3, and the
+write in the bridge's issue stage takes no beat after c0. A channel's bursts
+are open from their acceptance until their completion reaches the channel.
+A channel that has a burst open in a cycle from c0 + 2 to c1 + 2 offers no
+request from the next cycle until the layer is aborted. Every channel offers
+no request from c0 + 3 to the write-off cycle w, the first cycle after
+c1 + 2 in which the done_error that it sees is low. In w it counts its open
+bursts as ended, and when there were any the layer stops as the stop rule
+above gives. The output DMA drops the beats it owes in every cycle from
+c0 + 2 to c1 + 2. The input DMA counts its burst write-off as no beat
+expected and no burst open.
 
 Input DMA
 ---------
 
 Rows are loaded in the order of the loop nest, every row of a column block
 once per pass, or once in all when the map fits. The DMA spends 14 cycles on
-the geometry of a block, from S + 1 and from the cycle after the grant that
-completes the last row of a block when another block or pass follows. A row
+the geometry of a block, from S + 1 and from the cycle after the acceptance
+that completes the last row of a block when another block or pass follows. A row
 is then issued in a cycle in which its number, counted over the layer from
 zero, is below the rows released by the fetch plus R and the row queue holds
 fewer than 4 rows. Its bursts cover the row from its start address rounded
 down to 8 bytes, 32 beats at most each.
 
 A burst is offered from the cycle after one in which the DMA is at that
-burst, offers nothing, and the beats expected from granted bursts plus the
+burst, offers nothing, and the beats expected from accepted bursts plus the
 beats in its burst buffer plus the burst come to 64 or fewer. It stays
-offered until granted, so the first burst of a row is offered two cycles
-after the row is issued and each later one two cycles after the grant
-before it. A read beat enters the burst buffer in the cycle after it
-returns.
+offered until its link accepts it, so the first burst of a row is offered
+two cycles after the row is issued and each later one two cycles after the
+acceptance before it. A read beat enters the burst buffer in the cycle after
+the DMA sees it, two cycles after the bridge's read beat event.
 
 A row's beats become available in the cycle after the row leaves the row
 queue, which it does in a cycle when no earlier row has beats left to
@@ -1311,7 +1456,7 @@ cycle in which every output unit is ahead of the DMA's tile count, and its
 pixels follow in row-major order, 16 pixels of a tile or 4 of an F(2,3)
 block. A pixel takes one cycle, and a pixel outside the output map moves on
 to the next one. For a pixel inside it, the request is offered from the next
-cycle until granted, and then each group of the pass is read in a cycle in
+cycle until its link accepts it, and then each group of the pass is read in a cycle in
 which the 4-beat queue and a read in flight hold fewer than 4 beats. In
 F(2,3) each group is read twice in this way, half 0 and then half 1. A read
 adds up to 3 bytes to the packer in the next cycle, which pushes a beat when
@@ -1320,25 +1465,28 @@ F(2,3) the read of half 0 adds no byte and the read of half 1 adds the up to
 6 bytes of the group. The cycle after the last read is followed by a flush
 cycle, which pushes a partial beat when the queue has room and is repeated
 otherwise, and then by the next pixel. Beats leave the queue as the write
-beats of the run, and the queue offers a beat only while a granted burst owes
-one. After the last pixel the DMA pulses done in the cycle after the first
-one in which every beat has been taken, every output completion has returned
-and the weight DMA has no request open.
+beats of the run into the write link, in a cycle in which an accepted burst
+owes a beat and the link holds a credit, and the queue offers a beat only
+while an accepted burst owes one. After the last pixel the DMA pulses done
+in the cycle after the first one in which every owed beat has been sent,
+every output completion has reached the DMA and the weight DMA has no
+request open.
 
 The run of a pixel is the pass's channels of that pixel, and its request
 covers them in beats from the pixel's address rounded down to 8 bytes. A run
 of more than 32 beats is requested as a burst of 32 beats, which carries 256
 bytes less the address's offset within 8 bytes, and then a burst of the
-remaining beats and bytes. The reads follow the first grant, and the first 32
-beats that the packer pushes are those of the first burst. The second request
-is offered from the cycle after the first grant until granted, while the
-reads go on, and its beats wait in the queue until it is granted. The bridge
-takes no request while a granted write waits for a beat other than the one
-taken in that cycle (see Limiter), so the second grant comes at the earliest
-in the cycle that takes the last beat of the first burst. The cycle after the
-last read is repeated as long as the second request is offered in it, and
-only then is it followed by the flush cycle. An abort drops a second request
-that has not been granted. Only F(2,3) layers have such runs.
+remaining beats and bytes. The reads follow the first acceptance, and the
+first 32 beats that the packer pushes are those of the first burst. The
+second request is offered from the cycle after the first acceptance until
+its link accepts it, while the reads go on, and its beats wait in the queue
+until then. The bridge takes no request while a granted write waits for a
+beat other than the one taken in that cycle (see Limiter), so the second
+grant comes at the earliest in the cycle that takes the last beat of the
+first burst. The cycle after the last read is repeated as long as the second
+request is offered in it, and only then is it followed by the flush cycle.
+An abort drops a second request that its link has not accepted. Only F(2,3)
+layers have such runs.
 
 Weight DMA
 ----------
@@ -1349,10 +1497,12 @@ the stream's start rounded down to 8 bytes, and one parameter burst. The
 parameter burst has one beat per active lane, and in F(2,3) one beat per
 channel of the group, that is min(6, C_out - 6g). A burst is offered in
 every cycle in which the group's slot is free (the group's number minus the
-slots released is below S) and the beats reserved by granted bursts and not
-yet moved out of the burst buffer, plus the burst, come to 64 or fewer.
+slots released is below S) and the beats reserved by accepted bursts and not
+yet moved out of the burst buffer, plus the burst, come to 64 or fewer, and
+it is accepted in such a cycle when its link holds a credit.
 
-A read beat enters the 64-beat burst buffer in the cycle after it returns. A
+A read beat enters the 64-beat burst buffer in the cycle after the DMA sees
+it, two cycles after the bridge's read beat event. A
 word moves from the buffer to a 4-word queue in a cycle in which the queue
 and a word in flight, less a word leaving, hold fewer than 4, and it counts
 in the queue from the second cycle after the move. After a setup cycle the
@@ -1372,11 +1522,12 @@ Limiter
 
 The bucket gains the LIMITER setting, in 1/16 bytes, every cycle and pays 16
 times the bytes of an engine grant in its cycle. After the gain and the
-payment it holds at most 8,191 in a cycle in which an engine request is
-offered, and at most 4,096 in any other cycle. A setting of zero holds it at
-4,096 and lets every request pass. The bridge considers the output, input and
-weight requests in that order and holds back all three when the first one
-offered does not fit the bucket. A cycle counts in STALL_LIMITER when the
+payment it holds at most 8,191 in a cycle in which an engine request is at
+the head of its link, and at most 4,096 in any other cycle. A setting of
+zero holds it at 4,096 and lets every request pass. The bridge considers the
+output, input and weight requests at the heads of their links in that order
+and holds back all three when the first one present does not fit the
+bucket. A cycle counts in STALL_LIMITER when the
 cycle before it had an engine request held by the bucket alone, that is, the
 bridge would otherwise have taken a request:
 
@@ -1395,10 +1546,13 @@ When the SDRAM ready event falls in cycle f, the bridge flushes from f + 2 to
 the first cycle in which no request is outstanding. Every request still open
 ends with a completion with an error, a read after all its beats. A read beat
 or write completion in a cycle that follows a flushing cycle returns no
-credit, and the credits are 64 again from the cycle after the flush.
+credit, and the credits are 64 again from the cycle after the flush. A write
+in the issue stage in a cycle of a link clear is complete from the next
+cycle, and the flush ends it as any other.
 
-The bridge channel ports show neither the command queue nor the readiness of
-the SDRAM side, so the bench records both (the queue and SDRAM ready events).
+The bridge channel ports show neither the command queue, the readiness of
+the SDRAM side nor the link clear, so the bench records them (the queue,
+SDRAM ready and link clear events).
 
 .. list-table:: Counter conditions, every cycle from S to E
    :header-rows: 1

@@ -41,8 +41,9 @@ The tap checker reads the tap ports of ``front_end`` and ``back_end``
 (``dut.subsystem.front.tap_u_*``, ``dut.subsystem.back.tap_{v,y,s,q,o}_*``).
 The contention checks read the output enables ``sdram_dq_oe`` and
 ``usb_data_oe`` at the subsystem's ports. The core-domain trace reads the
-bridge channel signals of ``npu_subsystem`` and the ready output of the
-bridge's command queue (``memory.command_fifo_ready``), which the counter
+bridge channel signals of ``npu_subsystem`` at the memory system's ports,
+the ready output of the bridge's command queue (``memory.command_fifo_ready``)
+and the bridge's link clear (``memory.link_clear``), which the counter
 comparison needs. Nothing else inside the design is referenced.
 
 Clocks and reset
@@ -561,7 +562,7 @@ FPGA and the behavioral wrapper sets must give identical traces.
    * - ``CYCLE start``, ``CYCLE done``
      - ``layer_start``, ``layer_done``
    * - ``CYCLE request C write W address A beats B bytes N``
-     - a request accepted on bridge channel C
+     - a request granted on bridge channel C
    * - ``CYCLE complete C error E``
      - a completion on bridge channel C
    * - ``CYCLE read C``
@@ -574,6 +575,9 @@ FPGA and the behavioral wrapper sets must give identical traces.
    * - ``CYCLE sdram R``
      - the bridge's first synchronizer stage of the SDRAM controller's
        initialized flag is R from this cycle on
+   * - ``CYCLE links R``
+     - the links toward the bridge are cleared (R = 1) or not (R = 0) from
+       this cycle on
    * - ``CYCLE limiter V``
      - the bridge uses the LIMITER setting V from this cycle on; only a change
        from the reset value 0x50 or from the setting traced before, made

@@ -15,6 +15,11 @@ BUCKET_FULL = 4096
 BUCKET_LIMIT = 8191
 RETURN_CREDITS = 64
 OUTSTANDING_LIMIT = 16
+LINK_DEPTH = 8
+LINK_LATENCY = 3
+CREDIT_LATENCY = 3
+SENDER_CLEAR_DELAY = 2
+LINK_CLEAR_CYCLES = 4
 INPUT_BUFFER_BEATS = 64
 INPUT_ROW_QUEUE = 4
 INPUT_SETUP_CYCLES = 14
@@ -68,6 +73,7 @@ class Record:
     resets: list = field(default_factory=list)
     limiters: list = field(default_factory=list)
     sdram: list = field(default_factory=list)
+    links: list = field(default_factory=list)
 
 
 def changes(events, name):
@@ -88,6 +94,7 @@ class Timeline:
         self.queue_changes, self.queue_ready_after = [], []
         self.rate_changes, self.rates = [], []
         self.sdram_changes, self.sdram_ready_after = [], []
+        self.link_changes, self.link_clear_after = [], []
         self.aborts = set()
         if record is None:
             return
@@ -96,6 +103,10 @@ class Timeline:
         self.queue_changes, self.queue_ready_after = changes(record.queue, "command queue")
         self.rate_changes, self.rates = changes(record.limiters, "LIMITER")
         self.sdram_changes, self.sdram_ready_after = changes(record.sdram, "SDRAM ready")
+        self.link_changes, self.link_clear_after = changes(record.links, "link clear")
+        for begin, end in zip(self.link_changes, self.link_changes[1:]):
+            if self.link_clear(begin) and end - begin < LINK_CLEAR_CYCLES:
+                raise ScheduleError("cycle %d: a link clear of %d cycles" % (begin, end - begin))
         for channel in range(4):
             for request in record.requests[channel]:
                 self.grants[channel][request.cycle] = request
@@ -113,6 +124,11 @@ class Timeline:
     def sdram_ready(self, t):
         index = bisect.bisect_right(self.sdram_changes, t)
         return True if index == 0 else self.sdram_ready_after[index - 1]
+
+    def link_clear(self, t):
+        # the receiving ends of the links are cleared in cycle t
+        index = bisect.bisect_right(self.link_changes, t)
+        return False if index == 0 else self.link_clear_after[index - 1]
 
     def rate(self, t, default=None):
         """LIMITER as the bridge sees it in cycle t, or the default when the record has no setting."""
@@ -165,11 +181,85 @@ def read_record(lines):
                 record.limiters.append((cycle, int(words[2])))
             elif kind == "sdram" and len(words) == 3 and words[2] in ("0", "1"):
                 record.sdram.append((cycle, words[2] == "1"))
+            elif kind == "links" and len(words) == 3 and words[2] in ("0", "1"):
+                record.links.append((cycle, words[2] == "1"))
             else:
                 raise ValueError
         except (ValueError, IndexError, KeyError):
             raise ScheduleError("record line %d cannot be parsed: %s" % (number, line.strip()[:80]))
     return record
+
+
+class Link:
+    """A boundary link from a channel to the bridge: the sender's credits and the words on their way
+    to the receiver's buffer, each with the cycle from which it is at the buffer head."""
+
+    def __init__(self, timeline, channel, kind):
+        self.timeline = timeline
+        self.channel = channel
+        self.kind = kind
+        self.words = deque()
+        self.credits = LINK_DEPTH
+        self.returns = deque()
+
+    def tick(self, t):
+        # credits of the words taken three cycles back; a clear empties the receiving end at once and
+        # restores the credits at the sending end two cycles later
+        while self.returns and self.returns[0] <= t:
+            self.returns.popleft()
+            self.credits += 1
+        if self.timeline.link_clear(t):
+            self.words.clear()
+        if self.timeline.link_clear(t - SENDER_CLEAR_DELAY):
+            self.credits = LINK_DEPTH
+            self.returns.clear()
+
+    def ready(self, t):
+        return self.credits > 0 and not self.timeline.link_clear(t - SENDER_CLEAR_DELAY)
+
+    def send(self, t, word):
+        if not self.ready(t):
+            raise ScheduleError("cycle %d: channel %d sent a %s without a credit" % (t, self.channel, self.kind))
+        self.credits -= 1
+        self.words.append((t + LINK_LATENCY, word))
+
+    def head(self, t):
+        return self.words[0][1] if self.words and self.words[0][0] <= t else None
+
+    def take(self, t):
+        if self.head(t) is None:
+            raise ScheduleError("cycle %d: channel %d %s taken before it reached the bridge"
+                                % (t, self.channel, self.kind))
+        self.returns.append(t + CREDIT_LATENCY)
+        return self.words.popleft()[1]
+
+
+class Flush:
+    """A channel's view of a link clear: no request from the clear until the bridge's flush, seen as
+    done_error two cycles late, is over, and a channel with a burst open at the clear offers nothing more
+    until the layer is aborted. The bursts still open at the end were dropped and are written off."""
+
+    def __init__(self):
+        self.cleared = False
+        self.lost = False
+        self.bridge = None
+
+    def step(self, t, timeline, traffic_open):
+        """Returns True when the channel writes off its open bursts in cycle t."""
+        clear = timeline.link_clear(t - SENDER_CLEAR_DELAY)
+        written_off = self.cleared and not clear and not self.bridge.done_error(t)
+        if clear:
+            self.cleared = True
+        elif written_off:
+            self.cleared = False
+        if clear and traffic_open:
+            self.lost = True
+        if written_off and traffic_open:
+            self.bridge.lost.add(t)
+        return written_off
+
+    def blocked(self):
+        return self.cleared or self.lost
 
 
 def bank_mask(bank):
@@ -211,9 +301,11 @@ def beat_writes(row_phase, first_pair, pairs, in_pairs):
 class InputDma:
     def __init__(self, config, start, timeline):
         desc = config.desc
-        self.grants = timeline.grants[CHANNEL_INPUT]
+        self.timeline = timeline
         self.reads = timeline.reads[CHANNEL_INPUT]
         self.completions = timeline.completions[CHANNEL_INPUT]
+        self.link = Link(timeline, CHANNEL_INPUT, "request")
+        self.flush = Flush()
         self.in_pairs = config.in_pairs
         self.row_slots = config.row_slots
 
@@ -254,7 +346,8 @@ class InputDma:
         self.aborted = False
 
     def abort(self):
-        # bursts already granted still return, and their beats are dropped
+        # bursts already accepted still return, and their beats are dropped
+        self.flush.lost = False
         self.aborted = True
         self.state = "idle"
         self.request_valid = False
@@ -282,22 +375,20 @@ class InputDma:
     def burst(self):
         return min(MAX_BURST_BEATS, self.beats_left)
 
-    def offer(self):
-        if not self.request_valid:
-            return None
-        return Offer(8 * self.burst(), False, self.burst(), self.address)
-
     def step(self, t, rows_released):
-        granted = t in self.grants
-        if granted and not self.request_valid:
-            raise ScheduleError("cycle %d: input burst granted but none requested" % t)
-        read = t in self.reads
+        # returns reach the channel a cycle after the bridge's ports, through the entering register
+        read = (t - 1) in self.reads
+        done = (t - 1) in self.completions
         if read and self.beats_expected == 0:
             raise ScheduleError("cycle %d: input beat returned but none expected" % t)
-        if self.aborted:
-            self.beats_expected -= int(read)
-            self.requests_open -= int(t in self.completions)
-            return
+        traffic_open = self.beats_expected != 0 or self.requests_open != 0
+        accepted = self.request_valid and not self.flush.blocked() and self.link.ready(t)
+        written_off = self.flush.step(t, self.timeline, traffic_open)
+        if self.aborted or written_off:
+            self.beats_expected = 0 if written_off else self.beats_expected - int(read)
+            self.requests_open = 0 if written_off else self.requests_open - int(done)
+            if self.aborted:
+                return
 
         # decisions on the state at the start of the cycle
         stage_clears = len(self.stage) <= 1
@@ -346,11 +437,8 @@ class InputDma:
             self.state = "burst"
         elif self.state == "burst":
             beats = self.burst()
-            if granted:
-                request = self.grants[t]
-                if (request.address, request.beats + 1, request.bytes) != (self.address, beats, 8 * beats):
-                    raise ScheduleError("cycle %d: input burst 0x%x of %d beats granted, 0x%x of %d expected"
-                                        % (t, request.address, request.beats + 1, self.address, beats))
+            if accepted:
+                self.link.send(t, Offer(8 * beats, False, beats, self.address))
                 self.request_valid = False
                 self.beats_expected += beats
                 self.requests_open += 1
@@ -367,8 +455,9 @@ class InputDma:
                         self.state = "row"
             elif not self.request_valid and room:
                 self.request_valid = True
-        self.beats_expected -= int(read)
-        self.requests_open -= int(t in self.completions)
+        if not written_off:
+            self.beats_expected -= int(read)
+            self.requests_open -= int(done)
 
 
 class Fetch:
@@ -521,9 +610,11 @@ class WeightDma:
     def __init__(self, config, start, timeline):
         desc = config.desc
         self.config = config
-        self.grants = timeline.grants[CHANNEL_WEIGHT]
+        self.timeline = timeline
         self.reads = timeline.reads[CHANNEL_WEIGHT]
         self.completions = timeline.completions[CHANNEL_WEIGHT]
+        self.link = Link(timeline, CHANNEL_WEIGHT, "request")
+        self.flush = Flush()
         self.running = not desc.weights_resident
         self.groups = config.groups
         self.slots = config.slots
@@ -552,7 +643,8 @@ class WeightDma:
         self.channel = 0
 
     def abort(self):
-        # granted bursts still complete, and their beats are dropped
+        # accepted bursts still complete, and their beats are dropped
+        self.flush.lost = False
         self.running = False
         self.request_state = "idle"
         self.consume_state = "idle"
@@ -584,9 +676,7 @@ class WeightDma:
         slot_free = (self.request_group - groups_released) % 256 < self.slots
         return slot_free and self.reserved + self.burst() <= WEIGHT_BUFFER_BEATS
 
-    def offer(self, groups_released):
-        if not self.request_valid(groups_released):
-            return None
+    def offer(self):
         if self.request_state == "parameters":
             address = self.parameter_address(self.request_group)
         else:
@@ -595,10 +685,11 @@ class WeightDma:
 
     def step(self, t, groups_released):
         desc = self.config.desc
-        granted = t in self.grants
-        valid = self.request_valid(groups_released)
-        if granted and not valid:
-            raise ScheduleError("cycle %d: weight burst granted but none requested" % t)
+        accepted = (self.request_valid(groups_released) and not self.flush.blocked()
+                    and self.link.ready(t))
+        written_off = self.flush.step(t, self.timeline, self.outstanding != 0)
+        read = (t - 1) in self.reads
+        done = (t - 1) in self.completions
 
         # consumer
         take_word = take_byte = take_parameter = False
@@ -655,7 +746,7 @@ class WeightDma:
 
         self.queue_words += int(self.pending) - int(pop)
         self.pending = buffer_read
-        self.buffer_words += int(t in self.reads and self.running) - int(buffer_read)
+        self.buffer_words += int(read and self.running) - int(buffer_read)
         self.reserved -= int(buffer_read)
         if loaded:
             self.groups_loaded += 1
@@ -670,16 +761,9 @@ class WeightDma:
                 self.request_state = "weights"
                 self.request_address = stream & ~7
                 self.beats_left = ((stream & 7) + size + 7) >> 3
-        elif granted:
+        elif accepted:
             beats = self.burst()
-            request = self.grants[t]
-            if self.request_state == "parameters":
-                address = self.parameter_address(self.request_group)
-            else:
-                address = self.request_address
-            if (request.address, request.beats + 1) != (address, beats):
-                raise ScheduleError("cycle %d: weight burst 0x%x of %d beats granted, 0x%x of %d expected"
-                                    % (t, request.address, request.beats + 1, address, beats))
+            self.link.send(t, self.offer())
             self.reserved += beats
             if self.request_state == "weights":
                 self.request_address += 8 * beats
@@ -689,7 +773,7 @@ class WeightDma:
             else:
                 self.request_state = "setup"
                 self.request_group += 1
-        self.outstanding += int(granted) - int(t in self.completions)
+        self.outstanding = 0 if written_off else self.outstanding + int(accepted) - int(done)
 
     def idle(self):
         return self.outstanding == 0
@@ -819,9 +903,11 @@ class OutputDma:
     def __init__(self, config, timeline):
         desc = config.desc
         self.config = config
-        self.grants = timeline.grants[CHANNEL_OUTPUT]
-        self.pops = timeline.beats[CHANNEL_OUTPUT]
+        self.timeline = timeline
         self.completions = timeline.completions[CHANNEL_OUTPUT]
+        self.link = Link(timeline, CHANNEL_OUTPUT, "request")
+        self.write_link = Link(timeline, CHANNEL_OUTPUT, "write beat")
+        self.flush = Flush()
         self.state = "wait"
         self.tiles = []
         for pass_index in range(config.passes):
@@ -849,7 +935,8 @@ class OutputDma:
         self.aborting = False
 
     def abort(self):
-        # the beats owed to granted requests still go out, with no byte enabled
+        # the beats owed to accepted requests still go out, with no byte enabled
+        self.flush.lost = False
         self.state = "finish"
         self.aborting = True
         self.requests = []
@@ -874,7 +961,7 @@ class OutputDma:
 
     def pixel_requests(self, address):
         # a run of more than 32 beats goes as a burst of 32 beats and a burst of the rest, the second
-        # offered from the cycle after the first grant while the reads go on
+        # offered from the cycle after the first is accepted while the reads go on
         offset = address & 7
         beats = (offset + self.run_bytes - 1 >> 3) + 1
         if beats <= MAX_BURST_BEATS:
@@ -883,27 +970,22 @@ class OutputDma:
         return [Offer(first, True, MAX_BURST_BEATS, address - offset),
                 Offer(self.run_bytes - first, True, beats - MAX_BURST_BEATS, address - offset + 8 * MAX_BURST_BEATS)]
 
-    def offer(self):
-        return self.requests[0] if self.requests else None
-
     def step(self, t, units, weight_idle):
-        granted = t in self.grants
         offered = bool(self.requests)
-        if granted and not offered:
-            raise ScheduleError("cycle %d: output burst granted but none requested" % t)
-        pop = t in self.pops
-        if pop and (self.owed == 0 if self.aborting else self.fifo == 0):
-            raise ScheduleError("cycle %d: output beat taken from an empty queue" % t)
+        accepted = offered and not self.flush.blocked() and self.link.ready(t)
+        written_off = self.flush.step(t, self.timeline, self.outstanding != 0)
+        clear = self.timeline.link_clear(t - SENDER_CLEAR_DELAY)
+        done = (t - 1) in self.completions
 
-        # the first grant of a run starts the reads, and a second one only adds its beats
-        if granted:
-            request = self.grants[t]
+        # a beat is sent while a burst owes one, from the queue or, after an abort, with no byte enabled
+        pop = self.owed != 0 and (self.aborting or self.fifo != 0) and self.write_link.ready(t)
+        if pop:
+            self.write_link.send(t, self.aborting)
+
+        # the first acceptance of a run starts the reads, and a second one only adds its beats
+        if accepted:
             wanted = self.requests.pop(0)
-            granted_burst = (request.address, request.beats + 1, request.bytes)
-            if granted_burst != (wanted.address, wanted.beats, wanted.bytes):
-                raise ScheduleError("cycle %d: output burst 0x%x of %d beats and %d bytes granted, 0x%x of %d "
-                                    "and %d expected" % (t, request.address, request.beats + 1, request.bytes,
-                                                         wanted.address, wanted.beats, wanted.bytes))
+            self.link.send(t, wanted)
             self.owed += wanted.beats
             self.outstanding += 1
 
@@ -935,7 +1017,7 @@ class OutputDma:
             else:
                 step_pixel = True
         elif state == "request":
-            if granted:
+            if accepted:
                 self.state = "read"
         elif state == "read":
             if self.fifo + int(self.read_flight) < OUTPUT_FIFO_BEATS:
@@ -983,8 +1065,8 @@ class OutputDma:
 
         if not self.aborting:
             self.fifo += int(push) - int(pop)
-        self.owed -= int(pop)
-        self.outstanding -= int(t in self.completions)
+        self.owed = 0 if clear else self.owed - int(pop)
+        self.outstanding = 0 if written_off else self.outstanding - int(done)
 
 
 class Bridge:
@@ -999,6 +1081,27 @@ class Bridge:
         self.outstanding = 0
         self.issue_write = None
         self.flushing = False
+        self.flush_history = deque([False] * 3, maxlen=3)
+        self.links = {}
+        self.write_links = {}
+        self.lost = set()
+
+    def attach(self, start, *channels):
+        """Takes the links of the engine channels, which must be out of any clear at the start."""
+        if any(self.timeline.link_clear(t) for t in range(start - 2 * LINK_LATENCY, start + 1)):
+            raise ScheduleError("cycle %d: the links are cleared at the start" % start)
+        for channel in channels:
+            channel.flush.bridge = self
+            self.links[channel.link.channel] = channel.link
+            if hasattr(channel, "write_link"):
+                self.write_links[channel.write_link.channel] = channel.write_link
+
+    def heads(self, t):
+        return {channel: link.head(t) for channel, link in self.links.items()}
+
+    def done_error(self, t):
+        # the flush level leaves the bridge from a flop and enters the channel through another
+        return self.flush_history[0]
 
     def returns(self, t):
         # every read beat and every write completion returns a credit, usable from its own cycle
@@ -1027,12 +1130,17 @@ class Bridge:
         """Returns True when an engine request is held by the limiter alone in cycle t."""
         timeline = self.timeline
         count = self.outstanding
+        self.flush_history.append(self.flushing)
+        for link in list(self.links.values()) + list(self.write_links.values()):
+            link.tick(t)
 
         # the issue stage holds a write until its last beat is taken
         writer = self.issue_write
         for channel in range(4):
             if t in timeline.beats[channel] and (writer is None or writer[0] != channel):
                 raise ScheduleError("cycle %d: write beat on channel %d with no write waiting" % (t, channel))
+            if t in timeline.beats[channel] and channel in self.write_links:
+                self.write_links[channel].take(t)
         issue_busy = False
         if writer is not None:
             channel, left = writer
@@ -1066,6 +1174,14 @@ class Bridge:
                 paid = 16 * request.bytes
             if issue_busy:
                 raise ScheduleError("cycle %d: request granted while a write waits for its beats" % t)
+            if channel in self.links:
+                head = self.links[channel].take(t)
+                if (request.write, request.address, request.beats + 1, request.bytes) != \
+                        (head.write, head.address, head.beats, head.bytes):
+                    raise ScheduleError("cycle %d: channel %d granted 0x%x of %d beats and %d bytes, its link "
+                                        "holds 0x%x of %d and %d" % (t, channel, request.address, request.beats + 1,
+                                                                     request.bytes, head.address, head.beats,
+                                                                     head.bytes))
             self.credits -= 1 if request.write else request.beats + 1
             self.outstanding += 1
             self.open[channel].append([request, 0])
@@ -1088,6 +1204,10 @@ class Bridge:
         falling = timeline.sdram_ready(t - 2) and not timeline.sdram_ready(t - 1)
         self.flushing = (self.flushing or falling) and not (self.flushing and count == 0)
         self.outstanding -= completions
+
+        # a clear ends the write in the issue stage, whose beats the cleared link held
+        if timeline.link_clear(t):
+            self.issue_write = None
         return held
 
 
@@ -1143,6 +1263,7 @@ def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memo
     units = [OutputUnit(lane, desc.f23) for lane in range(3)]
     output = OutputDma(config, timeline)
     bridge = Bridge(timeline, timeline.rate(start, limiter))
+    bridge.attach(start, input_dma, weights, output)
     odd_pairs = config.desc.in_channels // 2
 
     counts = dict.fromkeys(COUNTER_NAMES, 0)
@@ -1160,22 +1281,19 @@ def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memo
         if t > start + limit:
             raise ScheduleError("no layer end within %d cycles of the start" % limit)
 
-        # an abort, or an engine burst that ended in error, reaches the units two cycles later
-        if aborted is None and ((t - 1) in timeline.aborts
-                                or any((channel, t - 2) in timeline.errors for channel in ENGINE_CHANNELS)):
+        # an abort reaches the units two cycles later, an engine burst that ended in error three cycles
+        # after its completion at the bridge, and bursts written off after a link clear two cycles later
+        if aborted is None and ((t - 1) in timeline.aborts or (t - 2) in bridge.lost
+                                or any((channel, t - 3) in timeline.errors for channel in ENGINE_CHANNELS)):
             aborted = t
         aborting = aborted == t
         live = t >= counted
 
         # values every unit sees at the start of the cycle
         bridge.rate = timeline.rate(t, limiter)
-        offers = {
-            CHANNEL_INPUT: input_dma.offer(),
-            CHANNEL_WEIGHT: weights.offer(lanes.groups_released),
-            CHANNEL_OUTPUT: output.offer(),
-        }
+        offers = bridge.heads(t)
         if memory is not None:
-            memory.respond(t, timeline, offers, output.fifo, bridge)
+            memory.respond(t, timeline, offers, output.write_link.head(t) is not None, bridge)
         claim = input_dma.claim
         rows_loaded = input_dma.rows_loaded
         rows_released = fetch.rows_released

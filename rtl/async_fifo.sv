@@ -7,6 +7,7 @@ module async_fifo #(
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
+  output logic             write_in_reset,
 
   input  logic             read_clk,
   input  logic             read_rst_n,
@@ -65,6 +66,7 @@ module async_fifo #(
 
   assign full = (write_gray ^ read_gray_synced) == FULL_DIFFERENCE;
   assign write_ready = write_local_n & ~full;
+  assign write_in_reset = ~write_local_n;
   assign push = write_valid & write_ready;
   assign write_binary_next = write_binary + POINTER_BITS'(1);
 

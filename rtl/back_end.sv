@@ -34,6 +34,7 @@ module back_end
   output logic [7:0]              output_write_mask,
   input  logic                    output_done_valid,
   input  logic                    output_done_error,
+  input  logic                    link_clear,
 
   // tile buffer read port
   output logic                    tile_read_enable,
@@ -67,8 +68,31 @@ module back_end
   output logic [LANE_COUNT-1:0][16*8-1:0] tap_o_value
 );
 
+  // bridge returns, registered where they enter
+  logic        weight_read_entered, weight_done_entered, weight_error_entered;
+  logic        output_done_entered, output_error_entered;
+  logic [63:0] weight_data_entered;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      weight_read_entered  <= 1'b0;
+      weight_done_entered  <= 1'b0;
+      weight_error_entered <= 1'b0;
+      output_done_entered  <= 1'b0;
+      output_error_entered <= 1'b0;
+    end else begin
+      weight_read_entered  <= weight_read_valid;
+      weight_done_entered  <= weight_done_valid;
+      weight_error_entered <= weight_done_error;
+      output_done_entered  <= output_done_valid;
+      output_error_entered <= output_done_error;
+    end
+
+  always_ff @(posedge clk) weight_data_entered <= weight_read_data;
+
   // weight DMA
   logic [7:0]                             groups_loaded, groups_released;
+  logic                                   weight_bursts_lost, output_bursts_lost;
   logic                                   weight_idle;
   logic [LANE_COUNT-1:0]                  weight_write_enable;
   logic [8:0]                             weight_write_address;
@@ -84,9 +108,12 @@ module back_end
     .request_valid           (weight_request_valid),
     .request_ready           (weight_request_ready),
     .request                 (weight_request),
-    .read_valid              (weight_read_valid),
-    .read_data               (weight_read_data),
-    .done_valid              (weight_done_valid),
+    .read_valid              (weight_read_entered),
+    .read_data               (weight_data_entered),
+    .done_valid              (weight_done_entered),
+    .done_error              (weight_error_entered),
+    .link_clear,
+    .bursts_lost             (weight_bursts_lost),
     .write_enable            (weight_write_enable),
     .write_address           (weight_write_address),
     .write_data              (weight_write_data),
@@ -226,13 +253,17 @@ module back_end
     .write_ready       (output_write_ready),
     .write_data        (output_write_data),
     .write_mask        (output_write_mask),
-    .done_valid        (output_done_valid)
+    .done_valid        (output_done_entered),
+    .done_error        (output_error_entered),
+    .link_clear,
+    .bursts_lost       (output_bursts_lost)
   );
 
-  // completions with an error on either channel
+  // completions with an error on either channel, and bursts lost to a link clear
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) memory_error <= 1'b0;
-    else memory_error <= (weight_done_valid && weight_done_error) || (output_done_valid && output_done_error);
+    else memory_error <= (weight_done_entered && weight_error_entered) || (output_done_entered && output_error_entered)
+                         || weight_bursts_lost || output_bursts_lost;
   end
 
 endmodule

@@ -20,6 +20,7 @@ module front_end
   input  logic                    read_last,
   input  logic                    done_valid,
   input  logic                    done_error,
+  input  logic                    link_clear,
 
   // tile buffer read port, data two cycles after enable
   input  logic                    tile_read_enable,
@@ -51,11 +52,29 @@ module front_end
   logic unused_read_last;
   assign unused_read_last = read_last;
 
+  // bridge returns, registered where they enter
+  logic        entered_read_valid, entered_done_valid, entered_done_error;
+  logic [63:0] entered_read_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      entered_read_valid <= 1'b0;
+      entered_done_valid <= 1'b0;
+      entered_done_error <= 1'b0;
+    end else begin
+      entered_read_valid <= read_valid;
+      entered_done_valid <= done_valid;
+      entered_done_error <= done_error;
+    end
+
+  always_ff @(posedge clk) entered_read_data <= read_data;
+
   input_dma dma (
     .clk, .rst_n, .layer_start, .layer_abort, .config_in,
     .dma_idle_next, .memory_error,
     .request_valid, .request_ready, .request,
-    .read_valid, .read_data, .done_valid, .done_error,
+    .read_valid (entered_read_valid), .read_data (entered_read_data),
+    .done_valid (entered_done_valid), .done_error (entered_done_error), .link_clear,
     .rows_released, .rows_loaded,
     .write_enable, .write_address, .write_data
   );

@@ -40,7 +40,8 @@ module host_interface
   input  logic [63:0]             read_data,
   input  logic                    read_last,
   input  logic                    done_valid,
-  input  logic                    done_error
+  input  logic                    done_error,
+  input  logic                    link_clear
 );
 
   localparam int RESULT_DEPTH_LOG2 = 6;
@@ -48,6 +49,9 @@ module host_interface
   // read bursts end with their completion, so the last-beat flag is not needed
   logic unused_read_last;
   assign unused_read_last = read_last;
+
+  // reset states of the fifo write sides, which nothing here needs
+  logic [3:0] unused_fifo_in_reset;
 
   // domain states seen from the other side
   logic core_ready_usb, usb_ready_register, usb_ready_core;
@@ -118,7 +122,7 @@ module host_interface
   async_fifo #(.WIDTH(50), .DEPTH_LOG2(2)) request_fifo (
     .write_clk (clk_usb), .write_rst_n (rst_usb_n),
     .write_valid (request_push_valid), .write_ready (request_push_ready),
-    .write_data (request_push_entry),
+    .write_data (request_push_entry), .write_in_reset (unused_fifo_in_reset[0]),
     .read_clk (clk_register), .read_rst_n (rst_register_n),
     .read_valid (request_pop_valid), .read_ready (request_pop_ready),
     .read_data (request_pop_entry)
@@ -127,7 +131,7 @@ module host_interface
   async_fifo #(.WIDTH(32), .DEPTH_LOG2(2)) response_fifo (
     .write_clk (clk_register), .write_rst_n (rst_register_n),
     .write_valid (response_push_valid), .write_ready (response_push_ready),
-    .write_data (response_push_data),
+    .write_data (response_push_data), .write_in_reset (unused_fifo_in_reset[1]),
     .read_clk (clk_usb), .read_rst_n (rst_usb_n),
     .read_valid (response_pop_valid), .read_ready (response_pop_ready),
     .read_data (response_pop_data)
@@ -151,7 +155,7 @@ module host_interface
   async_fifo #(.WIDTH(65), .DEPTH_LOG2(5)) command_fifo (
     .write_clk (clk_usb), .write_rst_n (rst_usb_n),
     .write_valid (command_push_valid), .write_ready (command_push_ready),
-    .write_data (command_push_entry),
+    .write_data (command_push_entry), .write_in_reset (unused_fifo_in_reset[2]),
     .read_clk (clk_core), .read_rst_n (rst_core_n),
     .read_valid (command_pop_valid), .read_ready (command_pop_ready),
     .read_data (command_pop_entry)
@@ -160,11 +164,28 @@ module host_interface
   async_fifo #(.WIDTH(65), .DEPTH_LOG2(RESULT_DEPTH_LOG2)) result_fifo (
     .write_clk (clk_core), .write_rst_n (rst_core_n),
     .write_valid (result_push_valid), .write_ready (result_push_ready),
-    .write_data (result_push_entry),
+    .write_data (result_push_entry), .write_in_reset (unused_fifo_in_reset[3]),
     .read_clk (clk_usb), .read_rst_n (rst_usb_n),
     .read_valid (result_pop_valid), .read_ready (result_pop_ready),
     .read_data (result_pop_entry)
   );
+
+  // bridge returns, registered where they enter
+  logic        read_valid_entered, done_valid_entered, done_error_entered;
+  logic [63:0] read_data_entered;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      read_valid_entered <= 1'b0;
+      done_valid_entered <= 1'b0;
+      done_error_entered <= 1'b0;
+    end else begin
+      read_valid_entered <= read_valid;
+      done_valid_entered <= done_valid;
+      done_error_entered <= done_error;
+    end
+
+  always_ff @(posedge clk_core) read_data_entered <= read_data;
 
   // core domain
   host_memory_channel memory_channel (
@@ -177,7 +198,8 @@ module host_interface
     .result_ready  (result_push_ready),
     .request_valid, .request_ready, .request,
     .write_valid, .write_ready, .write_data, .write_mask,
-    .read_valid, .read_data, .done_valid, .done_error
+    .read_valid (read_valid_entered), .read_data (read_data_entered),
+    .done_valid (done_valid_entered), .done_error (done_error_entered), .link_clear
   );
 
 endmodule

@@ -20,6 +20,10 @@ module memory_system
   output logic [3:0]              done_valid,
   output logic                    done_error,
 
+  // clear of the boundary links toward the bridge, high while the core side
+  // of the command or write-data fifo is in reset
+  output logic                    link_clear,
+
   // limiter, bytes per core cycle in 4.4 fixed point, zero disables
   input  logic [7:0]              limiter_rate,
   output logic                    stall_limiter,
@@ -248,7 +252,9 @@ module memory_system
     end else begin
       issue_open <= grant ? !request[winner].write : !issue_valid || data_complete;
       if (beat_accept) issue_count <= issue_count + 5'd1;
-      if (data_complete) issue_data_done <= 1'b1;
+
+      // the rest of the write's beats were in the cleared link or are never sent
+      if (data_complete || link_clear) issue_data_done <= 1'b1;
       if (issue_leave) issue_valid <= 1'b0;
       if (grant) begin
         issue_valid     <= 1'b1;
@@ -374,46 +380,57 @@ module memory_system
   logic [63:0] return_data_sdram;
   /* verilator lint_off UNUSEDSIGNAL */
   logic        return_ready_sdram;
+  logic        return_fifo_in_reset;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic command_fifo_in_reset;
+  logic write_fifo_in_reset;
+
+  // Both fifos leave reset on their own synchronizers, so the links stay
+  // clear until the later one is ready.
+  assign link_clear = command_fifo_in_reset | write_fifo_in_reset;
+
   async_fifo #(.WIDTH(29), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
-    .write_clk   (clk_core),
-    .write_rst_n (rst_core_n),
-    .write_valid (command_push),
-    .write_ready (command_fifo_ready),
-    .write_data  (command_word),
-    .read_clk    (clk_sdram),
-    .read_rst_n  (rst_sdram_n),
-    .read_valid  (command_valid_sdram),
-    .read_ready  (command_ready_sdram),
-    .read_data   (command_sdram)
+    .write_clk      (clk_core),
+    .write_rst_n    (rst_core_n),
+    .write_valid    (command_push),
+    .write_ready    (command_fifo_ready),
+    .write_data     (command_word),
+    .write_in_reset (command_fifo_in_reset),
+    .read_clk       (clk_sdram),
+    .read_rst_n     (rst_sdram_n),
+    .read_valid     (command_valid_sdram),
+    .read_ready     (command_ready_sdram),
+    .read_data      (command_sdram)
   );
 
   async_fifo #(.WIDTH(72), .DEPTH_LOG2(WRITE_DEPTH_LOG2)) write_fifo (
-    .write_clk   (clk_core),
-    .write_rst_n (rst_core_n),
-    .write_valid (write_fifo_push),
-    .write_ready (write_fifo_ready),
-    .write_data  (write_fifo_word),
-    .read_clk    (clk_sdram),
-    .read_rst_n  (rst_sdram_n),
-    .read_valid  (write_valid_sdram),
-    .read_ready  (write_ready_sdram),
-    .read_data   (write_sdram)
+    .write_clk      (clk_core),
+    .write_rst_n    (rst_core_n),
+    .write_valid    (write_fifo_push),
+    .write_ready    (write_fifo_ready),
+    .write_data     (write_fifo_word),
+    .write_in_reset (write_fifo_in_reset),
+    .read_clk       (clk_sdram),
+    .read_rst_n     (rst_sdram_n),
+    .read_valid     (write_valid_sdram),
+    .read_ready     (write_ready_sdram),
+    .read_data      (write_sdram)
   );
 
   // credits keep this fifo from filling, so its ready is not needed
   async_fifo #(.WIDTH(64), .DEPTH_LOG2(RETURN_DEPTH_LOG2)) return_fifo (
-    .write_clk   (clk_sdram),
-    .write_rst_n (rst_sdram_n),
-    .write_valid (return_valid_sdram),
-    .write_ready (return_ready_sdram),
-    .write_data  (return_data_sdram),
-    .read_clk    (clk_core),
-    .read_rst_n  (rst_core_n),
-    .read_valid  (return_fifo_valid),
-    .read_ready  (return_fifo_pop),
-    .read_data   (return_fifo_data)
+    .write_clk      (clk_sdram),
+    .write_rst_n    (rst_sdram_n),
+    .write_valid    (return_valid_sdram),
+    .write_ready    (return_ready_sdram),
+    .write_data     (return_data_sdram),
+    .write_in_reset (return_fifo_in_reset),
+    .read_clk       (clk_core),
+    .read_rst_n     (rst_core_n),
+    .read_valid     (return_fifo_valid),
+    .read_ready     (return_fifo_pop),
+    .read_data      (return_fifo_data)
   );
 
   sdram_controller controller (

@@ -59,7 +59,7 @@ module npu_subsystem
     .core_in_reset, .sdram_in_reset
   );
 
-  // bridge channels
+  // bridge channels at the memory system
   logic [3:0]            request_valid, request_ready;
   bridge_request_t [3:0] request;
   logic [3:0]            write_valid, write_ready;
@@ -77,6 +77,24 @@ module npu_subsystem
   assign write_valid[CHANNEL_WEIGHT] = 1'b0;
   assign write_data[CHANNEL_WEIGHT]  = '0;
   assign write_mask[CHANNEL_WEIGHT]  = '0;
+
+  // bridge channels at the DMA channels
+  logic            input_request_valid, input_request_ready;
+  bridge_request_t input_request;
+  logic            weight_request_valid, weight_request_ready;
+  bridge_request_t weight_request;
+  logic            output_request_valid, output_request_ready;
+  bridge_request_t output_request;
+  logic            host_request_valid, host_request_ready;
+  bridge_request_t host_request;
+  logic            output_write_valid, output_write_ready;
+  logic [63:0]     output_write_data;
+  logic [7:0]      output_write_mask;
+  logic            host_write_valid, host_write_ready;
+  logic [63:0]     host_write_data;
+  logic [7:0]      host_write_mask;
+  logic            link_clear, link_clear_leaving;
+  logic            front_link_clear, back_link_clear, host_link_clear;
 
   // register bus
   logic        register_valid, register_ready, register_write;
@@ -130,17 +148,18 @@ module npu_subsystem
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,
     .clk_core, .rst_core_n,
-    .request_valid (request_valid[CHANNEL_HOST]),
-    .request_ready (request_ready[CHANNEL_HOST]),
-    .request       (request[CHANNEL_HOST]),
-    .write_valid   (write_valid[CHANNEL_HOST]),
-    .write_ready   (write_ready[CHANNEL_HOST]),
-    .write_data    (write_data[CHANNEL_HOST]),
-    .write_mask    (write_mask[CHANNEL_HOST]),
+    .request_valid (host_request_valid),
+    .request_ready (host_request_ready),
+    .request       (host_request),
+    .write_valid   (host_write_valid),
+    .write_ready   (host_write_ready),
+    .write_data    (host_write_data),
+    .write_mask    (host_write_mask),
     .read_valid    (read_valid[CHANNEL_HOST]),
     .read_data, .read_last,
     .done_valid    (done_valid[CHANNEL_HOST]),
-    .done_error
+    .done_error,
+    .link_clear    (host_link_clear)
   );
 
   control_block control (
@@ -161,13 +180,14 @@ module npu_subsystem
     .clk (clk_core), .rst_n (rst_core_n),
     .layer_start, .layer_abort, .config_in (layer_config),
     .front_idle, .memory_error (front_memory_error),
-    .request_valid (request_valid[CHANNEL_INPUT]),
-    .request_ready (request_ready[CHANNEL_INPUT]),
-    .request       (request[CHANNEL_INPUT]),
+    .request_valid (input_request_valid),
+    .request_ready (input_request_ready),
+    .request       (input_request),
     .read_valid    (read_valid[CHANNEL_INPUT]),
     .read_data, .read_last,
     .done_valid    (done_valid[CHANNEL_INPUT]),
     .done_error,
+    .link_clear    (front_link_clear),
     .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_read_data,
     .tile_written, .tile_consumed,
     .transform_busy, .stall_bank, .stall_row,
@@ -178,23 +198,24 @@ module npu_subsystem
     .clk (clk_core), .rst_n (rst_core_n),
     .layer_start, .layer_abort, .config_in (layer_config),
     .layer_done, .memory_error (back_memory_error),
-    .weight_request_valid (request_valid[CHANNEL_WEIGHT]),
-    .weight_request_ready (request_ready[CHANNEL_WEIGHT]),
-    .weight_request       (request[CHANNEL_WEIGHT]),
+    .weight_request_valid (weight_request_valid),
+    .weight_request_ready (weight_request_ready),
+    .weight_request       (weight_request),
     .weight_read_valid    (read_valid[CHANNEL_WEIGHT]),
     .weight_read_data     (read_data),
     .weight_read_last     (read_last),
     .weight_done_valid    (done_valid[CHANNEL_WEIGHT]),
     .weight_done_error    (done_error),
-    .output_request_valid (request_valid[CHANNEL_OUTPUT]),
-    .output_request_ready (request_ready[CHANNEL_OUTPUT]),
-    .output_request       (request[CHANNEL_OUTPUT]),
-    .output_write_valid   (write_valid[CHANNEL_OUTPUT]),
-    .output_write_ready   (write_ready[CHANNEL_OUTPUT]),
-    .output_write_data    (write_data[CHANNEL_OUTPUT]),
-    .output_write_mask    (write_mask[CHANNEL_OUTPUT]),
+    .output_request_valid (output_request_valid),
+    .output_request_ready (output_request_ready),
+    .output_request       (output_request),
+    .output_write_valid   (output_write_valid),
+    .output_write_ready   (output_write_ready),
+    .output_write_data    (output_write_data),
+    .output_write_mask    (output_write_mask),
     .output_done_valid    (done_valid[CHANNEL_OUTPUT]),
     .output_done_error    (done_error),
+    .link_clear           (back_link_clear),
     .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_read_data,
     .tile_written, .tile_consumed,
     .lane_busy, .stall_weight, .stall_tile, .stall_output, .tile_finished, .pass_start,
@@ -207,12 +228,117 @@ module npu_subsystem
     .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
     .request_valid, .request_ready, .request,
     .write_valid, .write_ready, .write_data, .write_mask,
-    .read_valid, .read_data, .read_last, .done_valid, .done_error,
+    .read_valid, .read_data, .read_last, .done_valid, .done_error, .link_clear,
     .limiter_rate, .stall_limiter, .grant_valid, .grant_channel,
     .drain_request, .drained,
     .sdram_reset_request (sdram_quiesce), .sdram_quiet, .sdram_ready,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in
+  );
+
+
+  // Links from the channels to the bridge. The memory system clears their
+  // receiving ends while the core side of a bridge fifo is in reset, and each
+  // sending end sees the clear two cycles later through a leaving and an
+  // entering register. The registers reset to clear, so no channel sends
+  // before the bridge side is out of reset.
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      link_clear_leaving <= 1'b1;
+      front_link_clear   <= 1'b1;
+      back_link_clear    <= 1'b1;
+      host_link_clear    <= 1'b1;
+    end else begin
+      link_clear_leaving <= link_clear;
+      front_link_clear   <= link_clear_leaving;
+      back_link_clear    <= link_clear_leaving;
+      host_link_clear    <= link_clear_leaving;
+    end
+
+  localparam int REQUEST_BITS = $bits(bridge_request_t);
+
+  boundary_link #(.WIDTH(REQUEST_BITS)) input_request_link (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sender_clear   (front_link_clear),
+    .in_valid       (input_request_valid),
+    .in_ready       (input_request_ready),
+    .in_data        (input_request),
+    .receiver_clear (link_clear),
+    .out_valid      (request_valid[CHANNEL_INPUT]),
+    .out_ready      (request_ready[CHANNEL_INPUT]),
+    .out_data       (request[CHANNEL_INPUT])
+  );
+
+  boundary_link #(.WIDTH(REQUEST_BITS)) weight_request_link (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sender_clear   (back_link_clear),
+    .in_valid       (weight_request_valid),
+    .in_ready       (weight_request_ready),
+    .in_data        (weight_request),
+    .receiver_clear (link_clear),
+    .out_valid      (request_valid[CHANNEL_WEIGHT]),
+    .out_ready      (request_ready[CHANNEL_WEIGHT]),
+    .out_data       (request[CHANNEL_WEIGHT])
+  );
+
+  boundary_link #(.WIDTH(REQUEST_BITS)) output_request_link (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sender_clear   (back_link_clear),
+    .in_valid       (output_request_valid),
+    .in_ready       (output_request_ready),
+    .in_data        (output_request),
+    .receiver_clear (link_clear),
+    .out_valid      (request_valid[CHANNEL_OUTPUT]),
+    .out_ready      (request_ready[CHANNEL_OUTPUT]),
+    .out_data       (request[CHANNEL_OUTPUT])
+  );
+
+  boundary_link #(.WIDTH(REQUEST_BITS)) host_request_link (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sender_clear   (host_link_clear),
+    .in_valid       (host_request_valid),
+    .in_ready       (host_request_ready),
+    .in_data        (host_request),
+    .receiver_clear (link_clear),
+    .out_valid      (request_valid[CHANNEL_HOST]),
+    .out_ready      (request_ready[CHANNEL_HOST]),
+    .out_data       (request[CHANNEL_HOST])
+  );
+
+  // write beats, mask above data
+  logic [71:0] output_write_word, host_write_word;
+
+  assign {write_mask[CHANNEL_OUTPUT], write_data[CHANNEL_OUTPUT]} = output_write_word;
+  assign {write_mask[CHANNEL_HOST], write_data[CHANNEL_HOST]}     = host_write_word;
+
+  boundary_link #(.WIDTH(72)) output_write_link (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sender_clear   (back_link_clear),
+    .in_valid       (output_write_valid),
+    .in_ready       (output_write_ready),
+    .in_data        ({output_write_mask, output_write_data}),
+    .receiver_clear (link_clear),
+    .out_valid      (write_valid[CHANNEL_OUTPUT]),
+    .out_ready      (write_ready[CHANNEL_OUTPUT]),
+    .out_data       (output_write_word)
+  );
+
+  boundary_link #(.WIDTH(72)) host_write_link (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .sender_clear   (host_link_clear),
+    .in_valid       (host_write_valid),
+    .in_ready       (host_write_ready),
+    .in_data        ({host_write_mask, host_write_data}),
+    .receiver_clear (link_clear),
+    .out_valid      (write_valid[CHANNEL_HOST]),
+    .out_ready      (write_ready[CHANNEL_HOST]),
+    .out_data       (host_write_word)
   );
 
 endmodule

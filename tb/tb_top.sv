@@ -83,6 +83,7 @@ module tb_top;
   logic   command_queue_ready = 1'b1;
   logic   core_reset_seen = 1'bx;
   logic   sdram_ready_seen = 1'bx;
+  logic   link_clear_seen = 1'b0;
   logic [7:0] limiter_seen = 8'h50;
 
   always @(posedge `SUBSYSTEM.clk_core) begin
@@ -107,6 +108,10 @@ module tb_top;
       if (`SUBSYSTEM.memory.command_fifo_ready !== command_queue_ready)
         $fdisplay(trace_file, "%0d queue %0d", core_cycle, `SUBSYSTEM.memory.command_fifo_ready);
       command_queue_ready = `SUBSYSTEM.memory.command_fifo_ready;
+      if (!$isunknown(`SUBSYSTEM.memory.link_clear) && `SUBSYSTEM.memory.link_clear !== link_clear_seen) begin
+        $fdisplay(trace_file, "%0d links %0d", core_cycle, `SUBSYSTEM.memory.link_clear);
+        link_clear_seen = `SUBSYSTEM.memory.link_clear;
+      end
 
       // register-side events that end or reshape a layer, and the bridge's view of the SDRAM side
       if (`SUBSYSTEM.control.clear_counters === 1'b1)

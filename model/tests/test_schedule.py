@@ -9,8 +9,8 @@ from model.counters import (COUNTER_CYCLES, COUNTER_LANE_BUSY, COUNTER_STALL_BAN
                             shape_counters)
 from model.descriptor import Descriptor, derive
 from model.schedule import (BUCKET_FULL, BUCKET_LIMIT, CHANNEL_HOST, CHANNEL_INPUT, CHANNEL_OUTPUT,
-                            CHANNEL_WEIGHT, Bridge, Offer, OutputDma, Record, Request, ScheduleError, Timeline,
-                            WeightDma, beat_writes, bucket_full_at, predict, read_record)
+                            CHANNEL_WEIGHT, Bridge, Link, Offer, OutputDma, Record, Request, ScheduleError,
+                            Timeline, WeightDma, beat_writes, bucket_full_at, predict, read_record)
 from model.script import parse
 from model.tests.test_counters import BASE
 
@@ -165,12 +165,12 @@ def test_resident_layer_has_no_bank_stall():
 
 
 def test_grant_without_request_fails():
-    # the weight DMA spends the cycle after the start on its setup, so it offers nothing then
+    # the weight DMA spends the cycle after the start on its setup, so its link holds nothing then
     desc = small()
     _, record = run(desc)
     lines = trace_lines(record)
     lines.insert(1, "%d request 1 write 0 address 0010000 beats 31 bytes 256" % (START + 1))
-    with pytest.raises(ScheduleError, match="weight burst granted but none requested"):
+    with pytest.raises(ScheduleError, match="channel 1 request taken before it reached the bridge"):
         predict(desc, read_record(lines), START, limiter=0x50)
 
 
@@ -281,12 +281,14 @@ def test_abort_after_the_end_is_ignored():
     assert aborted.aborted is None and aborted.counters == full.counters
 
 
-def test_engine_burst_ending_in_error_aborts_two_cycles_later():
+def test_engine_burst_ending_in_error_aborts_three_cycles_later():
+    # the completion enters the channel a cycle after the bridge's port, and the channel's error flop
+    # reaches the sequencer a cycle later
     desc = small(in_channels=16)
     full, _ = run(desc)
     failed, record = run(desc, error_at=(CHANNEL_WEIGHT, 3))
     (channel, cycle), = record.errors
-    assert channel == CHANNEL_WEIGHT and failed.aborted == cycle + 2
+    assert channel == CHANNEL_WEIGHT and failed.aborted == cycle + 3
     assert failed.counters[COUNTER_CYCLES] < full.counters[COUNTER_CYCLES]
 
 
@@ -416,3 +418,55 @@ def test_f23_row_release_sets_the_ring_stalls(monkeypatch, release):
     wrong, _ = run(desc)
     for index in (COUNTER_CYCLES, COUNTER_STALL_TILE, COUNTER_STALL_DMA):
         assert wrong.counters[index] != right.counters[index], index
+
+
+def test_link_holds_eight_words_and_returns_credits_three_cycles_after_a_take():
+    link = Link(Timeline(), CHANNEL_INPUT, "request")
+    for t in range(10, 18):
+        link.tick(t)
+        assert link.ready(t)
+        link.send(t, t)
+    link.tick(18)
+    assert not link.ready(18)
+    assert link.head(12) is None and link.head(13) == 10
+    link.tick(20)
+    assert link.take(20) == 10
+    for t in (21, 22):
+        link.tick(t)
+        assert not link.ready(t)
+    link.tick(23)
+    assert link.ready(23)
+
+
+def test_grant_before_the_word_reaches_the_bridge_fails():
+    # the stand-in grants the first input burst as soon as it is at the head of its link
+    desc = small()
+    _, record = run(desc)
+    first = record.requests[CHANNEL_INPUT][0]
+    lines = trace_lines(record)
+    line = "%d request 0 write 0 address %07x beats %d bytes %d" % (first.cycle, first.address, first.beats,
+                                                                   first.bytes)
+    lines[lines.index(line)] = line.replace(str(first.cycle), str(first.cycle - 1), 1)
+    with pytest.raises(ScheduleError, match="channel 0 request taken before it reached the bridge"):
+        predict(desc, read_record(sorted(lines, key=lambda line: int(line.split()[0]))), START, limiter=0x50)
+
+
+def test_grant_of_another_burst_than_the_link_holds_fails():
+    desc = small()
+    _, record = run(desc)
+    first = record.requests[CHANNEL_WEIGHT][0]
+    lines = trace_lines(record)
+    line = "%d request 1 write 0 address %07x beats %d bytes %d" % (first.cycle, first.address, first.beats,
+                                                                   first.bytes)
+    lines[lines.index(line)] = line.replace("address %07x" % first.address, "address %07x" % (first.address + 8))
+    with pytest.raises(ScheduleError, match="channel 1 granted 0x10008 of 32 beats and 256 bytes, its link holds"):
+        predict(desc, read_record(lines), START, limiter=0x50)
+
+
+def test_link_clear_rules():
+    assert Timeline(read_record(["10 links 1", "14 links 0"])).link_clear(13)
+    with pytest.raises(ScheduleError, match="a link clear of 3 cycles"):
+        Timeline(read_record(["10 links 1", "13 links 0"]))
+    with pytest.raises(ScheduleError, match="the links are cleared at the start"):
+        predict(small(), read_record(["%d links 1" % (START - 9), "%d links 0" % (START - 4)]), START,
+                limiter=0x50)

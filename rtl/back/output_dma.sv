@@ -28,7 +28,10 @@ module output_dma
   input  logic                        write_ready,
   output logic [63:0]                 write_data,
   output logic [7:0]                  write_mask,
-  input  logic                        done_valid
+  input  logic                        done_valid,
+  input  logic                        done_error,
+  input  logic                        link_clear,
+  output logic                        bursts_lost
 );
 
   typedef enum logic [2:0] {IDLE, WAIT_TILE, PIXEL, REQUEST, READ, DRAIN, FLUSH, FINISH} state_t;
@@ -108,19 +111,46 @@ module output_dma
 
   // one request per pixel run
   // The offer and its beat count are flops loaded as the state enters REQUEST,
-  // so the bridge's arbitration starts from registers. The pixel address and
-  // run length do not move while the request waits.
+  // so the link's leaving register is loaded from flops. The pixel address
+  // and run length do not move while the request waits.
   logic [ADDRESS_BITS-1:0] request_address;
   logic [4:0]              request_beats;
   logic [8:0]              request_bytes;
   logic                    request_split;
+  logic                    request_offer;
+  logic                    accept;
+
+  // link clear
+  // A clear drops the requests and beats in the links, so the owed beats go
+  // too, and no request is offered until the bridge's flush is over. The
+  // bursts still open then are written off as ended in error. A channel that
+  // had a burst open at the clear offers no more until the layer is aborted,
+  // because its queued beats may belong to the pixel whose request was dropped.
+  logic cleared, lost, written_off;
+
+  assign written_off   = cleared && !link_clear && !done_error;
+  assign bursts_lost   = written_off && outstanding != '0;
+  assign request_valid = request_offer && !cleared && !lost;
+  assign accept        = request_valid && request_ready;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cleared <= 1'b0;
+      lost    <= 1'b0;
+    end else begin
+      if (link_clear) cleared <= 1'b1;
+      else if (written_off) cleared <= 1'b0;
+      if (layer_start || layer_abort) lost <= 1'b0;
+      else if (link_clear && outstanding != '0) lost <= 1'b1;
+    end
+
   logic [9:0]              run_end;
   logic                    run_long;
 
   // An F(2,3) run can pass 32 beats. It is then written as a burst of 32
-  // beats and a burst of the rest. The reads start after the first grant and
-  // the second request waits beside them, because the bridge takes no request
-  // while a granted write waits for its beats.
+  // beats and a burst of the rest. The reads start once the link accepts the
+  // first request and the second one waits beside them, because the bridge
+  // takes no request while a granted write waits for its beats.
   assign run_end  = 10'(pixel_address[2:0]) + 10'(run_bytes) - 10'd1;
   assign run_long = (run_end[9:8] != 2'd0);
 
@@ -226,20 +256,20 @@ module output_dma
       read_half          <= 1'b0;
       tiles_written      <= '0;
       layer_done         <= 1'b0;
-      request_valid      <= 1'b0;
+      request_offer      <= 1'b0;
       request_address    <= '0;
       request_beats      <= '0;
       request_bytes      <= '0;
       request_split      <= 1'b0;
     end else begin
       layer_done <= 1'b0;
-      if (request_valid && request_ready) request_valid <= 1'b0;
+      if (accept) request_offer <= 1'b0;
       if (layer_abort) begin
         state         <= FINISH;
         aborting      <= 1'b1;
-        request_valid <= 1'b0;
+        request_offer <= 1'b0;
       end else if (layer_start) begin
-        request_valid      <= 1'b0;
+        request_offer      <= 1'b0;
         state              <= WAIT_TILE;
         aborting           <= 1'b0;
         tiles_written      <= '0;
@@ -278,7 +308,7 @@ module output_dma
               state           <= REQUEST;
               group_index     <= '0;
               read_half       <= 1'b0;
-              request_valid   <= 1'b1;
+              request_offer   <= 1'b1;
               request_address <= {pixel_address[ADDRESS_BITS-1:3], 3'b0};
               request_split   <= run_long;
               request_beats   <= run_long ? 5'd31 : run_end[7:3];
@@ -286,10 +316,10 @@ module output_dma
             end
           end
           REQUEST: begin
-            if (request_ready) begin
+            if (accept) begin
               state <= READ;
               if (request_split) begin
-                request_valid   <= 1'b1;
+                request_offer   <= 1'b1;
                 request_address <= request_address + ADDRESS_BITS'(256);
                 request_split   <= 1'b0;
                 request_beats   <= run_end[7:3];
@@ -308,7 +338,7 @@ module output_dma
           end
           // A second request still waiting holds the pixel here, so the next
           // pixel's request cannot replace it.
-          DRAIN: if (!request_valid) state <= FLUSH;
+          DRAIN: if (!request_offer) state <= FLUSH;
           FLUSH: if (pack_fill == '0 || fifo_room) state <= PIXEL;
           FINISH: begin
             if (beats_owed == '0 && outstanding == '0 && weight_idle) begin
@@ -367,15 +397,15 @@ module output_dma
 
   // beat FIFO
   // after an abort the owed beats of accepted requests still go out, with no byte enabled, so the bridge never waits
-  // Beats of a second burst can be queued before its grant, so only owed beats
-  // are offered. The owed count is compared ahead of its flop, which keeps the
-  // compare off the bridge's grant path.
+  // Beats of a second burst can be queued before its link accepts it, so only
+  // owed beats are offered. The owed count is compared ahead of its flop,
+  // which keeps the compare off the link's ready path.
   assign pop         = write_valid && write_ready && !aborting;
   assign write_valid = beats_owing && (aborting || fifo_count != '0);
   assign write_data  = aborting ? '0 : fifo[fifo_head][63:0];
   assign write_mask  = aborting ? '0 : fifo[fifo_head][71:64];
 
-  assign beats_owed_next = beats_owed + ((request_valid && request_ready) ? 10'(request.beats) + 10'd1 : 10'd0) -
+  assign beats_owed_next = beats_owed + (accept ? 10'(request.beats) + 10'd1 : 10'd0) -
                            10'(write_valid && write_ready);
 
   always_ff @(posedge clk) begin
@@ -400,9 +430,9 @@ module output_dma
         if (pop) fifo_head <= fifo_head + 2'd1;
         fifo_count <= fifo_count + 3'(push) - 3'(pop);
       end
-      beats_owed  <= beats_owed_next;
-      beats_owing <= (beats_owed_next != '0);
-      outstanding <= outstanding + 10'(request_valid && request_ready) - 10'(done_valid);
+      beats_owed  <= link_clear ? '0 : beats_owed_next;
+      beats_owing <= !link_clear && beats_owed_next != '0;
+      outstanding <= written_off ? '0 : outstanding + 10'(accept) - 10'(done_valid);
     end
   end
 

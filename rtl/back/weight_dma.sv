@@ -21,6 +21,9 @@ module weight_dma
   input  logic                        read_valid,
   input  logic [63:0]                 read_data,
   input  logic                        done_valid,
+  input  logic                        done_error,
+  input  logic                        link_clear,
+  output logic                        bursts_lost,
 
   // weight buffer and parameter store writes
   output logic [LANE_COUNT-1:0]       write_enable,
@@ -100,7 +103,28 @@ module weight_dma
   assign room        = (8'(reserved) + 8'(burst_beats) + 8'd1) <= 8'(1 << BUFFER_LOG2);
   assign stream_end  = 18'(request_stream[2:0]) + 18'(stream_bytes(request_remaining, record_bytes)) + 18'd7;
 
-  assign request_valid   = running && slot_free && room &&
+  // link clear
+  // A clear drops the requests in the link. No request is offered until the
+  // bridge's flush is over, and the bursts still open then are written off as
+  // ended in error. A channel that had a burst open at the clear offers no
+  // more until the layer is aborted.
+  logic cleared, lost, written_off;
+
+  assign written_off = cleared && !link_clear && !done_error;
+  assign bursts_lost = written_off && outstanding != '0;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cleared <= 1'b0;
+      lost    <= 1'b0;
+    end else begin
+      if (link_clear) cleared <= 1'b1;
+      else if (written_off) cleared <= 1'b0;
+      if (layer_start || layer_abort) lost <= 1'b0;
+      else if (link_clear && outstanding != '0) lost <= 1'b1;
+    end
+
+  assign request_valid   = running && slot_free && room && !cleared && !lost &&
                            (request_state == REQUEST_WEIGHTS || request_state == REQUEST_PARAMETERS);
   assign request.write   = 1'b0;
   assign request.address = (request_state == REQUEST_PARAMETERS) ? request_parameters : request_address;
@@ -252,7 +276,7 @@ module weight_dma
       queue_head           <= '0;
       queue_count          <= '0;
     end else begin
-      outstanding <= outstanding + 10'(request_valid && request_ready) - 10'(done_valid);
+      outstanding <= written_off ? '0 : outstanding + 10'(request_valid && request_ready) - 10'(done_valid);
       if (layer_start || layer_abort) begin
         buffer_write_pointer <= '0;
         buffer_read_pointer  <= '0;

@@ -18,6 +18,7 @@ module input_dma
   input  logic [63:0]                  read_data,
   input  logic                         done_valid,
   input  logic                         done_error,
+  input  logic                         link_clear,
 
   // row accounting with the fetch, counted over the layer
   input  logic [31:0]                  rows_released,
@@ -104,8 +105,31 @@ module input_dma
   logic [31:0] row_limit;
 
   // The last-burst flag and the row flags below are flops loaded on entry to
-  // ISSUE_BURST, so the bridge's grant meets only flops in this module.
+  // ISSUE_BURST, so the link's ready meets only flops in this module.
   logic row_done, last_row, last_block, last_pass, last_slot, last_burst;
+
+  // link clear
+  // A clear drops the requests in the link. No request is offered until the
+  // bridge's flush is over, and the bursts still open then are written off as
+  // ended in error. A channel that had a burst open at the clear offers no
+  // more until the layer is aborted.
+  logic request_offer;
+  logic cleared, lost, written_off, traffic_open;
+
+  assign traffic_open  = (beats_expected != 8'd0) || (requests_open != 8'd0);
+  assign written_off   = cleared && !link_clear && !done_error;
+  assign request_valid = request_offer && !cleared && !lost;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      cleared <= 1'b0;
+      lost    <= 1'b0;
+    end else begin
+      if (link_clear) cleared <= 1'b1;
+      else if (written_off) cleared <= 1'b0;
+      if (layer_start || layer_abort) lost <= 1'b0;
+      else if (link_clear && traffic_open) lost <= 1'b1;
+    end
 
   always_comb begin
     burst_beats = last_burst ? beats_left[5:0] : 6'd32;
@@ -142,7 +166,7 @@ module input_dma
       multiplicand   <= '0;
       product_first  <= '0;
       product_width  <= '0;
-      request_valid  <= 1'b0;
+      request_offer  <= 1'b0;
       request        <= '0;
       last_row       <= 1'b0;
       last_block     <= 1'b0;
@@ -151,9 +175,9 @@ module input_dma
       last_burst     <= 1'b0;
     end else if (layer_abort) begin
       issue_state   <= ISSUE_IDLE;
-      request_valid <= 1'b0;
+      request_offer <= 1'b0;
     end else begin
-      if (accept) request_valid <= 1'b0;
+      if (accept) request_offer <= 1'b0;
 
       case (issue_state)
         ISSUE_IDLE: begin
@@ -210,8 +234,8 @@ module input_dma
         end
 
         ISSUE_BURST: begin
-          if (!request_valid && buffer_room) begin
-            request_valid   <= 1'b1;
+          if (!request_offer && buffer_room) begin
+            request_offer   <= 1'b1;
             request.write   <= 1'b0;
             request.address <= burst_address;
             request.beats   <= 5'(burst_beats - 6'd1);
@@ -259,7 +283,7 @@ module input_dma
                       && !layer_abort;
 
   // traffic accounting survives an abort so that late beats are dropped
-  // sums with and without an accept side by side, the grant selects last
+  // sums with and without an accept side by side, the link's ready selects last
   logic [7:0] beats_expected_next, requests_open_next;
   logic [7:0] expected_held, expected_taken, open_held, open_taken;
   logic       traffic_idle_held, traffic_idle_taken, traffic_idle_next;
@@ -273,7 +297,7 @@ module input_dma
     traffic_idle_taken  = (expected_taken == 8'd0) && (open_taken == 8'd0);
     beats_expected_next = accept ? expected_taken : expected_held;
     requests_open_next  = accept ? open_taken : open_held;
-    traffic_idle_next   = accept ? traffic_idle_taken : traffic_idle_held;
+    traffic_idle_next   = written_off || (accept ? traffic_idle_taken : traffic_idle_held);
     beat_kept           = read_valid && (beats_dropped == 8'd0) && !layer_abort;
   end
 
@@ -286,11 +310,18 @@ module input_dma
     end else begin
       beats_expected <= beats_expected_next;
       requests_open  <= requests_open_next;
-      memory_error   <= done_valid & done_error;
+      memory_error   <= (done_valid & done_error) | (written_off & traffic_open);
       if (layer_abort)
         beats_dropped <= beats_expected_next;
       else if (read_valid && beats_dropped != 8'd0)
         beats_dropped <= beats_dropped - 8'd1;
+
+      // the flush is over, so nothing open will return
+      if (written_off) begin
+        beats_expected <= '0;
+        requests_open  <= '0;
+        beats_dropped  <= '0;
+      end
     end
   end
 
@@ -585,8 +616,8 @@ module input_dma
   always_comb begin
     issue_idle_next   = (issue_state == ISSUE_IDLE && !(layer_start && !desc.input_resident))
                         || (issue_state == ISSUE_BURST && row_done && last_row && last_block && last_pass);
-    request_idle_next = !(request_valid && !accept)
-                        && !(issue_state == ISSUE_BURST && !request_valid && buffer_room);
+    request_idle_next = !(request_offer && !accept)
+                        && !(issue_state == ISSUE_BURST && !request_offer && buffer_room);
     stream_idle_next  = (buffer_count_next == '0) && (queue_count_next == 3'd0) && (beat_write == 4'd0)
                         && ((x_moving ? x_lane_valid : beat_left) == 4'd0)
                         && !x_filling && (x_moving || !x_valid)

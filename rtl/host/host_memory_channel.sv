@@ -24,7 +24,8 @@ module host_memory_channel
   input  logic            read_valid,
   input  logic [63:0]     read_data,
   input  logic            done_valid,
-  input  logic            done_error
+  input  logic            done_error,
+  input  logic            link_clear
 );
 
   typedef enum logic [2:0] {
@@ -44,6 +45,14 @@ module host_memory_channel
   logic       done_seen;
   logic       error_seen;
 
+  // A link clear drops the request and beats still in the links. The channel
+  // drops the rest of a write's beats at once, offers no request until the
+  // bridge's flush is over, and then ends a burst that has not completed with
+  // an error. A read so ended delivers its missing beats as zeros.
+  logic       cleared, written_off, zero_fill;
+
+  assign written_off = cleared && !link_clear && !done_error;
+
   logic [5:0] command_beats;
   logic command_pop, command_is_burst, command_abort;
   logic buffer_write, buffer_read, beat_sent;
@@ -57,7 +66,7 @@ module host_memory_channel
   assign command_beats    = {1'b0, command_entry[30:26]} + 6'd1;
 
   assign beat_sent   = write_valid & write_ready;
-  assign buffer_read = (state == STATE_SEND) & (read_pointer != beats) & (~beat_ready | beat_sent);
+  assign buffer_read = (state == STATE_SEND) & (read_pointer != beats) & (~beat_ready | beat_sent) & ~link_clear;
 
   sram_two_port #(.WIDTH(64), .DEPTH_LOG2(5)) buffer (
     .clk           (clk),
@@ -77,14 +86,15 @@ module host_memory_channel
     result_valid = 1'b0;
     result_entry = {1'b0, read_data};
     if (state == STATE_RECEIVE) begin
-      result_valid = read_valid & ~abandon;
+      result_valid = (read_valid | zero_fill) & ~abandon;
+      if (zero_fill) result_entry = '0;
     end else if (state == STATE_FINISH) begin
       result_valid = ~abandon;
       result_entry = {1'b1, 63'd0, error_seen};
     end
   end
 
-  assign request_valid = state == STATE_REQUEST;
+  assign request_valid = (state == STATE_REQUEST) & ~cleared;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -97,7 +107,14 @@ module host_memory_channel
       done_seen    <= 1'b0;
       error_seen   <= 1'b0;
       request      <= '0;
+      cleared      <= 1'b0;
+      zero_fill    <= 1'b0;
     end else begin
+      if (link_clear)
+        cleared <= 1'b1;
+      else if (written_off)
+        cleared <= 1'b0;
+
       if (~usb_ready)
         abandon <= 1'b1;
 
@@ -111,6 +128,27 @@ module host_memory_channel
       if ((state == STATE_SEND || state == STATE_RECEIVE) && done_valid) begin
         done_seen  <= 1'b1;
         error_seen <= done_error;
+      end
+
+      // link clear
+      if (state == STATE_SEND && link_clear) begin
+        read_pointer <= beats;
+        beat_ready   <= 1'b0;
+      end
+      if (written_off && !done_seen) begin
+        if (state == STATE_SEND) begin
+          done_seen  <= 1'b1;
+          error_seen <= 1'b1;
+        end
+        if (state == STATE_RECEIVE)
+          zero_fill <= 1'b1;
+      end
+      if (state == STATE_RECEIVE && (read_valid || zero_fill))
+        read_pointer <= read_pointer + 6'd1;
+      if (zero_fill && read_pointer + 6'd1 == beats) begin
+        zero_fill  <= 1'b0;
+        done_seen  <= 1'b1;
+        error_seen <= 1'b1;
       end
 
       unique case (state)
@@ -134,7 +172,7 @@ module host_memory_channel
         end
 
         STATE_REQUEST:
-          if (request_ready) begin
+          if (request_valid & request_ready) begin
             read_pointer <= '0;
             done_seen    <= 1'b0;
             error_seen   <= 1'b0;

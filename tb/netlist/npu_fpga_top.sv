@@ -116,6 +116,7 @@ endmodule
 // taps, not kept by synthesis
 module netlist_memory_readiness;
   logic       command_fifo_ready = 1'b1;
+  logic       link_clear = 1'b0;
   logic [7:0] limiter_rate = 8'h50;
   logic [1:0] ready_sync = 2'b11;
 endmodule

@@ -21,6 +21,7 @@ module back_tb;
   logic                    output_write_valid, output_write_ready, output_done_valid, output_done_error;
   logic [63:0]             output_write_data;
   logic [7:0]              output_write_mask;
+  logic                    link_clear = 1'b0;
   logic                    tile_read_enable, tile_read_half, tile_written, tile_consumed;
   logic [9:0]              tile_read_channel;
   logic [TILE_WORD_BITS-1:0] tile_read_data;

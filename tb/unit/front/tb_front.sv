@@ -17,6 +17,7 @@ module tb_front;
   logic                      request_valid, request_ready = 1'b0;
   bridge_request_t           request;
   logic                      read_valid = 1'b0, read_last = 1'b0, done_valid = 1'b0, done_error = 1'b0;
+  logic                      link_clear = 1'b0;
   logic [63:0]               read_data = '0;
   logic                      tile_read_enable = 1'b0, tile_read_half = 1'b0;
   logic [9:0]                tile_read_channel = '0;

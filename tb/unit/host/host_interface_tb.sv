@@ -48,6 +48,7 @@ module host_interface_tb;
   logic [63:0]     write_data, read_data;
   logic [7:0]      write_mask;
   logic            read_valid, read_last, done_valid, done_error;
+  logic            link_clear = 1'b0;
 
   host_interface dut (.*);
 

@@ -47,7 +47,7 @@ module host_io_top
     .request_valid, .request_ready (1'b1), .request,
     .write_valid, .write_ready (1'b1), .write_data, .write_mask,
     .read_valid (1'b0), .read_data (64'd0), .read_last (1'b0),
-    .done_valid (request_valid), .done_error (1'b0)
+    .done_valid (request_valid), .done_error (1'b0), .link_clear (1'b0)
   );
 
   assign sdram_clk = ^{host_access_count, write_data, write_mask, write_valid, request, register_write};

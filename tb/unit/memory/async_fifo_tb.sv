@@ -10,6 +10,7 @@ module async_fifo_tb;
   logic read_rst_n = 1'b0;
   logic write_valid = 1'b0;
   logic write_ready;
+  logic write_in_reset;
   logic [WIDTH-1:0] write_data;
   logic read_valid;
   logic read_ready = 1'b0;

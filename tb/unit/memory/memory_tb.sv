@@ -28,6 +28,7 @@ module memory_tb;
   logic                  read_last;
   logic [3:0]            done_valid;
   logic                  done_error;
+  logic                  link_clear;
   logic [7:0]            limiter_rate = '0;
   logic                  stall_limiter;
   logic                  grant_valid;
@@ -177,6 +178,8 @@ module memory_tb;
 
   // drain and reset bookkeeping
   bit     draining = 0;
+  int     clear_cycles = 0;
+  int     clears = 0;
   longint drain_cycle = 0;
   longint sdram_reset_cycle = -1;
 
@@ -256,9 +259,30 @@ module memory_tb;
     if (!done_error) bytes_done += txn_bytes[id];
   endtask
 
+  // the resets are asserted asynchronously, so their clear is checked between edges
+  always @(negedge clk_core)
+    if ((!rst_core_n || !rst_sdram_n) && !link_clear) fail("links not cleared while a bridge fifo is in reset");
+
   // observe on the core edge, then drive the next values
   always @(posedge clk_core) begin
     core_cycle++;
+
+    // The links are cleared while a bridge fifo's core side is in reset, for
+    // at least four cycles. The write in the issue stage then takes no more
+    // beats, because the channel's link has dropped them, so the channels drop
+    // the beats they still owe.
+    if (link_clear && (request_ready != 0 || write_ready != 0)) fail("transfer taken while the links are cleared");
+    if (link_clear) begin
+      if (clear_cycles == 0) clears++;
+      clear_cycles++;
+      for (int c = 0; c < 4; c++) begin
+        write_queue[c].delete();
+        write_beat[c] = 0;
+      end
+    end else begin
+      if (clear_cycles != 0 && clear_cycles < 4) fail($sformatf("link clear of %0d cycles", clear_cycles));
+      clear_cycles = 0;
+    end
     if (!rst_core_n) begin
       if (request_ready != 0) fail("request accepted in core reset");
       if (write_ready != 0) fail("write beat accepted in core reset");
@@ -623,6 +647,8 @@ module memory_tb;
              chip.reads, chip.writes, chip.activates, chip.refreshes, chip.longest_refresh_gap,
              chip.initializations);
     if (chip.initializations != 2) fail("expected two initializations");
+    $display("link clears: %0d", clears);
+    if (clears != 3) fail("expected a link clear at power-on, the sdram reset and the core reset");
     errors += chip.errors;
     $display("memory_tb: %0d completions, %0d errors", completions[0] + completions[1] + completions[2]
              + completions[3], errors);

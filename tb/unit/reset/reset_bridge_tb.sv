@@ -55,6 +55,7 @@ module reset_bridge_tb;
   logic                  read_last;
   logic [3:0]            done_valid;
   logic                  done_error;
+  logic                  link_clear;
   logic [7:0]            limiter_rate = 8'h50;
   logic                  stall_limiter, grant_valid;
   logic [1:0]            grant_channel;
@@ -70,7 +71,7 @@ module reset_bridge_tb;
     .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
     .request_valid, .request_ready, .request,
     .write_valid, .write_ready, .write_data, .write_mask,
-    .read_valid, .read_data, .read_last, .done_valid, .done_error,
+    .read_valid, .read_data, .read_last, .done_valid, .done_error, .link_clear,
     .limiter_rate, .stall_limiter, .grant_valid, .grant_channel,
     .drain_request, .drained,
     .sdram_reset_request (sdram_quiesce), .sdram_quiet, .sdram_ready,
@@ -191,8 +192,9 @@ module reset_bridge_tb;
       expected[i] = known[i] ? reference[address + i] : 8'h00;
     end
 
+    // a link clear drops the beats not yet taken, and the burst completes with an error
     if (write)
-      for (int beat = 0; beat < beats; beat++) begin
+      for (int beat = 0; beat < beats && !link_clear; beat++) begin
         int taken = beats_taken[c];
         write_data[c] = pattern(address + 8 * beat, salt);
         write_mask[c] = 8'hFF;
@@ -200,7 +202,7 @@ module reset_bridge_tb;
         do begin
           @(posedge clk_core);
           #0.5;
-        end while (beats_taken[c] == taken && rst_core_n);
+        end while (beats_taken[c] == taken && rst_core_n && !link_clear);
         write_valid[c] = 1'b0;
         if (!rst_core_n) begin
           busy[c] = 1'b0;

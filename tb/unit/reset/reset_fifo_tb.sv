@@ -16,7 +16,7 @@ module reset_fifo_tb;
   control_reset_synchronizer write_reset_sync (.clk (write_clk), .rst_n (!write_reset), .rst_sync_n (write_rst_n));
   control_reset_synchronizer read_reset_sync (.clk (read_clk), .rst_n (!read_reset), .rst_sync_n (read_rst_n));
 
-  logic             write_valid = 1'b0, write_ready;
+  logic             write_valid = 1'b0, write_ready, write_in_reset;
   logic [WIDTH-1:0] write_data = '0;
   logic             read_valid, read_ready = 1'b0;
   logic [WIDTH-1:0] read_data;

@@ -100,7 +100,7 @@ module reset_usb_tb;
     .request_valid, .request_ready (1'b0), .request,
     .write_valid, .write_ready (1'b0), .write_data, .write_mask,
     .read_valid (1'b0), .read_data ('0), .read_last (1'b0),
-    .done_valid (1'b0), .done_error (1'b0)
+    .done_valid (1'b0), .done_error (1'b0), .link_clear (1'b0)
   );
 
   int errors = 0;
