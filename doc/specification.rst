@@ -265,11 +265,19 @@ in the slots of half 0 and that of its second channel in the slots of half
      - (4, 2)
      - (4, 3)
 
-A slot (r, c) of the word is element 6r + c, as in F(4,3). Half 1 is placed
-so that the output unit can gather each of its columns j, as positions P(i)
-of a 6-element vector, from row P(i) of the sums or from rows 3 and 4 in
-column j, with no other source than those the F(4,3) column gather uses for
-rows 3 and 4.
+A slot (r, c) of the word is element 6r + c, as in F(4,3). The output unit
+reads the lane's holding register at ten fixed elements only. It gathers the
+columns of the word, or in F(2,3) of one half, in six column cycles, and in
+each of them the register turns every row by one place, element 6r + c
+taking element 6r + (c + 1) mod 6. In column cycle n element 6r therefore
+holds column n of row r, and after the sixth cycle the register is back in
+place for half 1. F(4,3) and half 0 take column n from the elements 6r in
+cycle n. Half 1 is placed so that its column j, which the row transform
+takes at position P(j), comes in cycle j from fixed elements. Positions 0
+and 2 of the column take elements 18 and 24 (rows 3 and 4) in cycles 0 and 1
+and elements 1 and 13 in cycles 2 and 3, and positions 1 and 5 take elements
+9 and 33 in cycles 0 and 1 and elements 18 and 24 in cycles 2 and 3. Cycles 4
+and 5 of half 1 give the zeros at positions 3 and 4.
 
 Processing follows the loop nest of F(4,3), with 2x2 output blocks and
 groups of six channels. The output unit transforms half 0 and then half 1,
@@ -1292,7 +1300,9 @@ The read pipeline pulses tile_consumed 2 cycles after the issue of the last
 input channel of a tile's last group, and counts the tile 4 cycles after it.
 The slot of a group is released 4 cycles after the group's last input
 channel has issued on the last tile of the pass. The three holding registers
-are full from 5 cycles after the issue of a group's last input channel.
+are full from 5 cycles after the issue of a group's last input channel. The
+Y tap of an active lane is valid in the first of those cycles, before the
+output unit turns the register.
 
 An output unit takes its holding register in a cycle in which it is idle,
 the register is full and not being released, and the unit is less than two

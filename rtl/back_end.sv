@@ -168,26 +168,26 @@ module back_end
   logic [LANE_COUNT-1:0][7:0]             bank_read_data;
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : slice
-    logic                   gated_clk, gated_enable;
+    logic                   rotate;
     logic [36*SUM_BITS-1:0] sums;
-
-    clock_gate gate (
-      .clk,
-      .enable       (lane_enable[l]),
-      .gated_clk,
-      .gated_enable
-    );
+    logic [6*SUM_BITS-1:0]  head;
 
     lane multiplier (
-      .clk          (gated_clk),
-      .enable       (gated_enable),
+      .clk,
+      .enable       (lane_enable[l]),
       .tile_data    (tile_read_data),
       .weight_data  (buffer_read_data[l]),
       .accumulate, .first, .last,
+      .rotate,
       .sums
     );
 
     assign tap_y_value[l] = sums;
+
+    // the output unit reads the holding register at fixed places only
+    for (genvar i = 0; i < 6; i++) begin : row
+      assign head[i*SUM_BITS +: SUM_BITS] = sums[6*i*SUM_BITS +: SUM_BITS];
+    end
 
     output_unit unit (
       .clk, .rst_n, .layer_start, .layer_abort,
@@ -197,7 +197,10 @@ module back_end
       .hold_group,
       .hold_tile_last,
       .hold_parameters   (hold_parameters[l]),
-      .hold_sums         (sums),
+      .hold_head         (head),
+      .hold_neighbor     ({sums[13*SUM_BITS +: SUM_BITS], sums[1*SUM_BITS +: SUM_BITS]}),
+      .hold_opposite     ({sums[33*SUM_BITS +: SUM_BITS], sums[9*SUM_BITS +: SUM_BITS]}),
+      .hold_rotate       (rotate),
       .hold_take         (hold_take[l]),
       .hold_second       (hold_second[l]),
       .tiles_written,

@@ -13,7 +13,10 @@ module output_unit
   input  logic [5:0]                 hold_group,
   input  logic                       hold_tile_last,
   input  logic [53:0]                hold_parameters,
-  input  logic [36*SUM_BITS-1:0]     hold_sums,
+  input  logic [6*SUM_BITS-1:0]      hold_head,
+  input  logic [2*SUM_BITS-1:0]      hold_neighbor,
+  input  logic [2*SUM_BITS-1:0]      hold_opposite,
+  output logic                       hold_rotate,
   output logic                       hold_take,
   output logic                       hold_second,
 
@@ -62,8 +65,8 @@ module output_unit
   logic [3:0]  element;
   logic        drain;
   logic        second, early;
-  logic [5:0]  own_even, own_odd, own_low;
-  logic [1:0]  cross_even, cross_odd;
+  logic        own_even, own_odd, own_low, neighbor_even, opposite_odd, cross_even, cross_odd;
+  logic [2:0]  label;
   logic [5:0]  group;
   logic        tile_last;
   logic        half;
@@ -83,70 +86,77 @@ module output_unit
   assign space = (tiles_done - tiles_written) != 2'd2;
 
   // column plan
-  // Rows 0 and 2 of the gather take their own row of one column, rows 1 and 5
-  // theirs of another, and rows 3 and 4 theirs of a third. In the F(2,3) pass
-  // over half 1, rows 0 and 2 or rows 1 and 5 instead take the values of rows
-  // 3 and 4 in column c, the sources the F(4,3) gather has for rows 3 and 4.
+  // The holding register turns each row by one place per column step. In
+  // step n the head of a row holds its column n, the neighbor after the head
+  // column n + 1 and the opposite place column n + 3. F(4,3) and half 0 read
+  // the heads. Half 1 reads rows 3 and 4 at their heads in steps 0 to 3, the
+  // opposite places of rows 1 and 5 in steps 0 and 1 and the neighbors of
+  // rows 0 and 2 in steps 2 and 3. Its partial column 5 therefore comes in
+  // step 3 and the zero columns 3 and 4 in steps 4 and 5.
   typedef struct packed {
-    logic [5:0] own_even, own_odd, own_low;
-    logic [1:0] cross_even, cross_odd;
+    logic       own_even, own_odd, own_low, neighbor_even, opposite_odd, cross_even, cross_odd;
+    logic [2:0] label;
   } plan_t;
 
-  function automatic plan_t gather_plan(input logic [2:0] next, input logic half_1, input logic mode);
+  function automatic plan_t gather_plan(input logic [2:0] step, input logic half_1, input logic mode);
     plan_t plan;
-    logic [5:0] one_hot;
     plan = '0;
-    one_hot = (next < 3'd6) ? 6'(1) << next : '0;
+    plan.label = step;
     if (!mode) begin
-      plan.own_even = one_hot;
-      plan.own_odd  = one_hot;
-      plan.own_low  = one_hot;
+      plan.own_even = (step < 3'd6);
+      plan.own_odd  = (step < 3'd6);
+      plan.own_low  = (step < 3'd6);
     end else if (!half_1) begin
-      plan.own_even = one_hot & 6'b100111;
-      plan.own_odd  = one_hot & 6'b100111;
+      plan.own_even = (step < 3'd3) || (step == 3'd5);
+      plan.own_odd  = (step < 3'd3) || (step == 3'd5);
     end else begin
-      case (next)
-        3'd0: begin plan.own_odd  = 6'b001000; plan.cross_even = 2'b01; end
-        3'd1: begin plan.own_odd  = 6'b010000; plan.cross_even = 2'b10; end
-        3'd2: begin plan.own_even = 6'b001000; plan.cross_odd  = 2'b01; end
-        3'd5: begin plan.own_even = 6'b010000; plan.cross_odd  = 2'b10; end
+      case (step)
+        3'd0, 3'd1: begin plan.opposite_odd  = 1'b1; plan.cross_even = 1'b1; end
+        3'd2:       begin plan.neighbor_even = 1'b1; plan.cross_odd  = 1'b1; end
+        3'd3:       begin plan.neighbor_even = 1'b1; plan.cross_odd  = 1'b1; plan.label = 3'd5; end
+        3'd4:       plan.label = 3'd3;
+        3'd5:       plan.label = 3'd4;
         default: ;
       endcase
     end
     return plan;
   endfunction
 
-  function automatic sum_t sum_at(input int i, input int j);
-    return hold_sums[(6*i + j)*SUM_BITS +: SUM_BITS];
+  function automatic sum_t head(input int i);
+    return hold_head[i*SUM_BITS +: SUM_BITS];
   endfunction
 
   // column pass reads the holding register, row pass the first partial row
   always_comb begin
     column_in = '0;
-    for (int j = 0; j < 6; j++) begin
-      for (int i = 0; i < 6; i++) begin
-        if ((i == 3 || i == 4) ? own_low[j] : (i == 1 || i == 5) ? own_odd[j] : own_even[j])
-          column_in[i*SUM_BITS +: SUM_BITS] |= sum_at(i, j);
-      end
+    for (int i = 0; i < 6; i++) begin
+      if ((i == 3 || i == 4) ? own_low : (i == 1 || i == 5) ? own_odd : own_even)
+        column_in[i*SUM_BITS +: SUM_BITS] = head(i);
     end
-    for (int c = 0; c < 2; c++) begin
-      if (cross_even[c]) begin
-        column_in[0*SUM_BITS +: SUM_BITS] |= sum_at(3, c);
-        column_in[2*SUM_BITS +: SUM_BITS] |= sum_at(4, c);
-      end
-      if (cross_odd[c]) begin
-        column_in[1*SUM_BITS +: SUM_BITS] |= sum_at(3, c + 2);
-        column_in[5*SUM_BITS +: SUM_BITS] |= sum_at(4, c + 2);
-      end
+    if (neighbor_even) begin
+      column_in[0*SUM_BITS +: SUM_BITS] |= hold_neighbor[0*SUM_BITS +: SUM_BITS];
+      column_in[2*SUM_BITS +: SUM_BITS] |= hold_neighbor[1*SUM_BITS +: SUM_BITS];
+    end
+    if (opposite_odd) begin
+      column_in[1*SUM_BITS +: SUM_BITS] |= hold_opposite[0*SUM_BITS +: SUM_BITS];
+      column_in[5*SUM_BITS +: SUM_BITS] |= hold_opposite[1*SUM_BITS +: SUM_BITS];
+    end
+    if (cross_even) begin
+      column_in[0*SUM_BITS +: SUM_BITS] |= head(3);
+      column_in[2*SUM_BITS +: SUM_BITS] |= head(4);
+    end
+    if (cross_odd) begin
+      column_in[1*SUM_BITS +: SUM_BITS] |= head(3);
+      column_in[5*SUM_BITS +: SUM_BITS] |= head(4);
     end
     for (int k = 0; k < 6; k++) row_in[k*SUM_BITS +: SUM_BITS] = partial[k];
   end
 
-  // The column gather spans the whole lane, so it is registered before the
-  // adders and the column pass takes one more cycle.
+  // The places read span the whole lane, so the gather is registered before
+  // the adders and the column pass takes one more cycle.
   always_ff @(posedge clk) begin
     column_held       <= column_in;
-    column_held_index <= column;
+    column_held_index <= label;
   end
 
   assign column_out = inverse_row(column_held);
@@ -168,28 +178,41 @@ module output_unit
   assign issue = ((state == SERIAL) && !drain) || early;
 
   // next column and pass, which the gather plan follows
+  // Six turns a pass put the holding register back in place for the second
+  // F(2,3) pass.
   logic [2:0] column_next;
   logic       second_next;
+  logic       rotate_next;
 
   always_comb begin
     column_next = column;
     second_next = second;
+    rotate_next = 1'b0;
     if (!(layer_abort || layer_start)) begin
       if (state == IDLE && hold_full && !hold_take && space && hold_active) begin
         column_next = '0;
         second_next = 1'b0;
+        rotate_next = 1'b1;
       end else if (state == COLUMNS) begin
         column_next = column + 3'd1;
+        rotate_next = (column < 3'd5);
       end else if (state == ROWS && row == 2'd3 && f23 && !second) begin
         column_next = '0;
         second_next = 1'b1;
+        rotate_next = 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) {own_even, own_odd, own_low, cross_even, cross_odd} <= '0;
-    else {own_even, own_odd, own_low, cross_even, cross_odd} <= gather_plan(column_next, second_next, f23);
+    if (!rst_n) begin
+      {own_even, own_odd, own_low, neighbor_even, opposite_odd, cross_even, cross_odd, label} <= '0;
+      hold_rotate <= 1'b0;
+    end else begin
+      {own_even, own_odd, own_low, neighbor_even, opposite_odd, cross_even, cross_odd, label} <=
+        gather_plan(column_next, second_next, f23);
+      hold_rotate <= rotate_next;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
