@@ -1513,3 +1513,34 @@ In an F(2,3) layer the _u, _v and _y lines keep their format, the _u word
 being the tile buffer word with both halves. An _s, _q or _o line holds
 eight elements, element 4h + 2y + x being pixel (y, x) of the block for the
 lane's channel of half h, and the testbench compares those eight.
+
+Boundary link tests
+-------------------
+
+The boundary links are tested alone and in place. The link bench drives one
+boundary_link at each width that npu_subsystem instantiates and compares it
+in every cycle with the timing of Unit boundaries: a word sent in cycle t is
+at the buffer head from t + 3, and a word taken in cycle p returns its credit
+for spending in p + 3. It follows that in_ready is high in every cycle t
+without sender_clear unless the receiver held a word back (out_valid high,
+out_ready low) in cycle t - 3, so the link keeps one transfer per cycle
+whenever the receiver has not stalled one round trip before. The bench checks
+this rule under random bursts and receiver stalls of one to eight cycles,
+checks that no word is lost, repeated, changed or reordered, and applies the
+two clears with the buffer full and with words and credits in flight. After
+the clears no earlier word may come out, and the sender must again hold
+exactly 8 credits.
+
+In the top-level testbench the head of each link between a DMA channel and
+the bridge can be hidden from the bridge for random windows of one to eight
+cycles while the link holds words, which holds the pop inside the link too.
+Every such case, on an F(4,3) and an F(2,3) layer with host writes and reads
+through the host links, must match its taps, its output image and every
+counter of the schedule model, which takes the grants at the bridge side.
+The one-sided reset cases hold the output write beats until the link's buffer
+is full and then apply an SDRAM soft reset, and separately a core soft reset
+that also finds the host write link full. The layer that follows must write
+its exact output image. Assertions bound to every link check that its credits
+never exceed its entries, that no word enters a full buffer and that a head
+held back stays until it is taken, and that the link holds and takes no word
+while the FIFO port behind it is in reset.

@@ -43,7 +43,9 @@ The contention checks read the output enables ``sdram_dq_oe`` and
 ``usb_data_oe`` at the subsystem's ports. The core-domain trace reads the
 bridge channel signals of ``npu_subsystem`` and the ready output of the
 bridge's command queue (``memory.command_fifo_ready``), which the counter
-comparison needs. Nothing else inside the design is referenced.
+comparison needs. The link stalls force ``out_valid`` of the six boundary
+links between the DMA channels and the bridge and read their word count and
+``receiver_clear``. Nothing else inside the design is referenced.
 
 Clocks and reset
 ================
@@ -303,6 +305,20 @@ The lines below add stress and status steps for the review cases.
    * - partial_write ADDRESS BEATS BYTES
      - an SDRAM write command for BEATS beats followed by only BYTES of its
        payload, without waiting for an answer
+   * - hide LINK RATE
+     - from now on, in each cycle in which the boundary link LINK holds a
+       word and no window runs, start a window of 1 to 8 cycles with
+       probability 1/RATE in which its head is hidden from the bridge; 0
+       stops the windows and any hold
+   * - hold LINK CYCLES|clear
+     - hide the head of LINK for CYCLES core cycles, or until LINK is next
+       cleared or reset
+   * - link_wait LINK WORDS CYCLES
+     - wait until the buffer of LINK holds at least WORDS words, failing
+       after CYCLES core cycles
+   * - link_held LINK WORDS
+     - the buffer of LINK must have held at least WORDS words in the cycle
+       before its last clear or core reset
 
 After an abandoned command the script goes on with its next line, which is
 normally ``session``. A line that cannot be parsed, a missing file or an
@@ -387,6 +403,70 @@ Every layer that an abort, a reset or an error cuts short is followed by a
 ``counters`` line, so its counters are compared like those of any other
 layer. After a core soft reset or a board reset they read zero.
 
+Boundary link stalls
+====================
+
+The six boundary links between the DMA channels and the bridge
+(``input_request_link``, ``weight_request_link``, ``output_request_link``,
+``host_request_link``, ``output_write_link`` and ``host_write_link`` in
+``npu_subsystem``) can be stalled in place. The testbench forces a link's
+``out_valid`` low 1 ns after a core clock edge and releases it 1 ns after a
+later one, so the bridge sees the head hidden for whole cycles. The forced
+value also reaches the link's own pop, so the words stay in its buffer and
+the sender runs out of credits as it would behind a stalled receiver. A
+window starts only while the link holds a word, and the next one starts at
+the earliest one cycle after it ends. The windows come from the testbench's
+own generator, one per link, so both wrapper sets see the same ones.
+
+The core-domain trace records grants, beats and completions at the bridge
+side of the links, and every stall with a ``hide`` line, so the schedule
+model sees the delayed grants and the hidden heads, and every counter must
+still equal it. At the end of a case the testbench prints, for
+every link that was stalled, cleared or reset, its windows by length, its
+hidden cycles, the most words its buffer held, and its clears and core
+resets. A link that a ``hide`` line named but that never held a word while
+the line was in force fails the case.
+
+``tb/stress_cases.py --links`` derives the cases below from a generated
+case, and ``make tb-test`` derives them from ``cin64`` (F(4,3)) and
+``f23_cin64_cout13`` (F(2,3)). A ``hide`` case names its link before the
+first image load, so a stalled host link carries every image written and
+every ``check`` read of the case.
+
+.. list-table:: Derived link cases
+   :header-rows: 1
+
+   * - Case
+     - Steps
+   * - ``_hide_input_request``, ``_hide_weight_request``,
+       ``_hide_output_request``, ``_hide_host_request``,
+       ``_hide_output_write``, ``_hide_host_write``
+     - ``hide`` the link with RATE 3, then the whole case, whose taps,
+       counters and output image must match
+   * - ``_sdram_reset_full``
+     - start, wait for the first output request, hold ``output_write_link``
+       until its next clear, wait until its buffer holds 8 beats, then a
+       ``cut sdram write`` line with a 64-beat host write; the link must
+       have held 8 beats at its clear; the interrupted layer waited for,
+       SDRAM ready polled, the output area filled again, then the layer
+   * - ``_core_reset_full``
+     - start, wait for the first output request, hold ``output_write_link``
+       for 3,000 cycles, wait until its buffer holds 8 beats, then a ``cut
+       core write`` line with a 64-beat host write that must end with status
+       1; the core reset waits for the held burst, so the host write fills
+       ``host_write_link`` meanwhile, and both links must have held 8 words
+       at the core reset; STATUS polled, the output area filled again, then
+       the layer
+
+In both reset cases the following layer must write its output image exactly,
+so no beat that waited in a link before the reset reaches SDRAM. The device
+takes a command only after the one before it has completed, so a host write
+can be in the links at a reset written over USB only behind that reset. Under
+an SDRAM soft reset it therefore arrives after the clear, while the bridge
+flushes and waits for SDRAM ready. Under a core soft reset it arrives while
+the bridge drains, which waits for the held output burst, and it is in its
+links with their buffers full when the reset comes.
+
 Reset assertions
 ================
 
@@ -431,11 +511,49 @@ so the case fails. Icarus cannot bind, so the four-state run leaves them out.
      - CKE is low, the command is neither deselect nor NOP, or a DQ driver is
        enabled at the falling edge after a rising edge with the sdram domain
        in reset
+   * - ``link_clear_in_port_reset``
+     - each boundary link to the bridge, in ``npu_subsystem``
+     - ``receiver_clear`` is low while the core port of the bridge FIFOs is
+       in reset, that is, while the core or the sdram reset is asserted or
+       fewer than two core edges have passed since both were released
+   * - ``link_word_in_port_reset``
+     - each boundary link to the bridge
+     - from the second cycle of that reset, the buffer holds a word or its
+       head is taken
+   * - ``link_ready_in_port_reset``
+     - each boundary link to the bridge
+     - from the third cycle of that reset, when the sender's clear has
+       arrived, ``in_ready`` is high
+   * - ``link_word_after_port_reset``
+     - each boundary link to the bridge
+     - in the second cycle after that reset, when both clears have ended, a
+       word is in a boundary register or the buffer, a credit pulse is on its
+       way back, or the sender holds other than 8 credits
 
 The SDRAM pin registers reset synchronously, so a command launched before
 the reset arrived completes and is not checked. Flops without a reset value
 are random in Verilator until the first clock edge that sees a reset, so each
-checker starts one edge after that.
+checker starts one edge after that, and the link checkers, which look three
+cycles back, four edges after it.
+
+Every ``boundary_link`` carries three further assertions, which hold in any
+cycle out of its reset.
+
+.. list-table:: Link assertions
+   :header-rows: 1
+
+   * - Assertion
+     - Fires when
+   * - ``link_credits_above_depth``
+     - the sender holds more credits than the buffer has entries
+   * - ``link_word_at_full_buffer``
+     - a word enters the buffer while it holds 8 words and no
+       ``receiver_clear`` drops it
+   * - ``link_head_unstable``
+     - a head that was held back (``out_valid`` high, ``out_ready`` and
+       ``receiver_clear`` low) leaves the buffer, or shows another word when
+       it is next visible, before it is taken or cleared; a link stall that
+       hides it does not end the hold
 
 ``make reset-assertion-faults`` copies rtl/ once for each fault below,
 changes one line, builds the named bench on the copy and passes only if every
@@ -545,6 +663,141 @@ two-stage synchronizers of ``reset_control``.
 line per run, and fails if any run fails. The first-access outcomes that the
 benches check are those of the table First access after a reset in the
 interface manual.
+
+Boundary link bench
+===================
+
+``tb/unit/boundary/boundary_link_tb.sv`` drives one ``boundary_link`` from
+both ends and checks it against the rules of the specification's Boundary
+link tests in every cycle. ``make boundary-test`` elaborates
+``npu_subsystem`` with ``verilator --json-only``, takes the width of every
+link instance from it, fails if it finds none or a link of other than 8
+entries, and runs the bench at each width with three seeds. Words carry a
+serial number in their low 32 bits and a pattern derived from it above, so
+every bit of the width is compared. The link assertions are bound in as in
+the top-level testbench.
+
+.. list-table:: Link bench phases
+   :header-rows: 1
+
+   * - Phase
+     - Traffic
+   * - stream
+     - 1,000 cycles of offers with a receiver that never stalls, all of them
+       accepted
+   * - random
+     - 40 rounds of 1,000 cycles of random bursts, with receiver stalls of 1
+       to 8 cycles starting in one cycle of ten and longer ones now and then,
+       each round drained
+   * - clears
+     - 400 clears, each after random traffic, a stall of up to 15 cycles
+       with the sender offering and up to 6 cycles of draining, so the
+       buffer is full or words and credits are on their way; the clears last
+       4 to 8 cycles, the sender offers in half of their cycles, and after
+       half of them the receiver stalls while 8 words must be accepted
+   * - resets
+     - 40 resets asserted and released between edges in random traffic,
+       each followed by the 8-word credit count
+   * - end
+     - 2,000 cycles of random traffic, then a drain
+
+.. list-table:: Link bench checks
+   :header-rows: 1
+
+   * - Check
+     - Error when
+   * - ``data``
+     - a word taken is no word the sender sent
+   * - ``order``
+     - a word is taken with none expected, or another word was expected
+   * - ``stale``
+     - a word sent before a clear or reset is taken after it
+   * - ``lost``
+     - a drain ends with a word not taken or a credit not returned
+   * - ``valid``
+     - ``out_valid`` differs from a word at the head from 3 cycles after it
+       was sent
+   * - ``ready``
+     - ``in_ready`` differs from a credit held, counting each credit back 3
+       cycles after its word was taken
+   * - ``throughput``
+     - ``in_ready`` is low though the receiver held no word back 3 cycles
+       before, or the stream refuses an offer
+   * - ``clear_ready``
+     - ``in_ready`` is high during ``sender_clear``
+   * - ``clear_valid``
+     - ``out_valid`` is high after the first cycle of ``receiver_clear``
+       before any word was sent again
+   * - ``credits``
+     - after a clear or reset, with the receiver stalled, other than 8
+       words are accepted
+   * - ``coverage``
+     - fewer than 20 stalls of any length from 1 to 8 cycles held a word back
+       while the sender offered, the buffer was full in fewer than 100
+       cycles, or fewer than 10 clears found the buffer full, a word in the
+       leaving or the entering register, a credit in either register, or
+       words and credits both on their way
+
+``make boundary-faults`` changes a copy of the link in each way below,
+builds the bench on it at 41 bits and runs it with the assertions allowed to
+go on after they fire. It passes only if the bench fails on every copy with
+each named check reporting.
+
+.. list-table:: Planted link faults
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``buffer_four_entries``
+     - buffer pointers wrap after 4 entries, count and credits stay at 8
+     - ``order``
+   * - ``link_four_entries``
+     - 4 entries and 4 credits
+     - ``throughput``, ``ready``, ``coverage``
+   * - ``credits_start_at_nine``
+     - 9 credits out of reset
+     - ``ready``, ``order``, ``link_credits_above_depth``
+   * - ``credit_one_cycle_late``
+     - one more register on the credit's way back
+     - ``throughput``, ``ready``
+   * - ``credit_at_arrival``
+     - a credit returned when a word enters the buffer
+     - ``link_word_at_full_buffer``
+   * - ``head_moves_while_held``
+     - the read pointer moves while the head is held back
+     - ``order``, ``link_head_unstable``
+   * - ``head_hidden``
+     - the last word in the buffer is not shown
+     - ``valid``, ``lost``
+   * - ``top_bit_dropped``
+     - the entering register loses the top data bit
+     - ``data``
+   * - ``receiver_clear_keeps_entering``
+     - ``receiver_clear`` leaves the entering register
+     - ``stale``
+   * - ``sender_clear_keeps_leaving``
+     - ``sender_clear`` leaves the leaving register
+     - ``stale``
+   * - ``receiver_clear_keeps_count``
+     - ``receiver_clear`` leaves the word count
+     - ``clear_valid``
+   * - ``ready_in_sender_clear``
+     - ``in_ready`` ignores ``sender_clear``
+     - ``clear_ready``
+   * - ``sender_clear_keeps_credits``
+     - ``sender_clear`` leaves the credit count
+     - ``credits``
+
+``make link-assertion-faults`` builds the top-level testbench on copies of
+the RTL in which ``output_write_link`` is not cleared by the FIFO port reset,
+or the sending ends of the back end's links never see the clear, and runs
+``cin64_sdram_reset_full`` on them. The first copy must stop on
+``link_clear_in_port_reset``, ``link_word_in_port_reset`` and
+``link_word_after_port_reset``, and the second on
+``link_ready_in_port_reset``. The first copy is also built without the
+assertions, and both ``_sdram_reset_full`` cases must fail on it, so the
+cases catch the fault on their own.
 
 Core-domain trace
 =================
@@ -670,6 +923,13 @@ listed case that passes, so the list stays true.
      - the reset benches of tb/unit/reset
    * - ``reset-assertion-faults``
      - each reset assertion against its planted fault
+   * - ``boundary-test``
+     - the boundary link bench at every width of the design
+   * - ``boundary-faults``
+     - the boundary link bench against its planted faults
+   * - ``link-assertion-faults``
+     - the link port-in-reset assertions and the one-sided reset cases
+       against copies of the RTL with uncleared links
 
 ``TB_CASES`` selects case folders and ``TB_TRACE=1`` builds with waveform
 support, which ``+trace`` then turns on.

@@ -6,12 +6,12 @@ lint:
 	$(VERILATOR_LINT) --top-module npu_subsystem $(RTL_PACKAGE) $(RTL_UNITS) $(sort $(wildcard rtl/wrappers/fpga/*.sv))
 	$(VERILATOR_LINT) --top-module npu_subsystem $(RTL_PACKAGE) $(RTL_UNITS) $(sort $(wildcard rtl/wrappers/behavioral/*.sv))
 
-unit-test: front-test back-test memory-test host-test control-test reset-test
+unit-test: front-test back-test memory-test host-test control-test reset-test boundary-test
 
 test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack faults
 
 full: test model-target-cases tb-test-behavioral tb-compare tb-icarus tb-target coverage netlist-smoke \
-  counter-fault reset-assertion-faults fpga-seeds
+  counter-fault reset-assertion-faults boundary-faults link-assertion-faults fpga-seeds
 
 # planted faults: each row of tests/faults.tsv in its own copy of the project
 .PHONY: faults fault-check-rtl fault-check-constraints

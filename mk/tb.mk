@@ -24,7 +24,8 @@ TB_VARIANT = $(WRAPPERS)$(if $(filter 1,$(TB_TRACE)),_trace)
 
 tb-build: $(TB_BUILD)/$(TB_VARIANT)/tb_top
 
-$(TB_BUILD)/$(TB_VARIANT)/tb_top: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES) $(TB_ASSERTIONS) tb/case_script.svh mk/tb.mk
+$(TB_BUILD)/$(TB_VARIANT)/tb_top: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES) $(TB_ASSERTIONS) tb/case_script.svh \
+  tb/link_stalls.svh mk/tb.mk
 	mkdir -p $(TB_BUILD)/$(TB_VARIANT)
 	$(TB_VERILATOR) --top-module tb_top -Mdir $(TB_BUILD)/$(TB_VARIANT)/obj -o ../tb_top \
 	  $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES) $(TB_ASSERTIONS) > $(TB_BUILD)/$(TB_VARIANT)/build.log 2>&1 \
@@ -42,11 +43,15 @@ tb-selftest: $(TB_BUILD)/selftest/tb_selftest
 
 # cable pulls, long pauses and soft resets around the first layer of three generated cases
 TB_STRESS_SOURCES := tests/cases/cin64 tests/cases/odd_5x7 tests/cases/f23_cin64_cout13
+
+# boundary link stalls and one-sided resets with full link buffers, one F(4,3) and one F(2,3) layer
+TB_LINK_SOURCES := tests/cases/cin64 tests/cases/f23_cin64_cout13
 TB_ALL_CASES       = $(or $(TB_CASES),tests/cases/*/ $(TB_BUILD)/stress/*/)
 
 tb-stress-cases:
 	rm -rf $(TB_BUILD)/stress
 	$(PYTHON) tb/stress_cases.py --out $(TB_BUILD)/stress $(TB_STRESS_SOURCES) > /dev/null
+	$(PYTHON) tb/stress_cases.py --links --out $(TB_BUILD)/stress $(TB_LINK_SOURCES) > /dev/null
 
 tb-test: tb-selftest tb-stress-cases
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs $(TB_JOBS) $(TB_ALL_CASES)
@@ -73,7 +78,7 @@ counter-fault: tb-stress-cases
 	  --interrupted $(COUNTER_FAULT_INTERRUPTED)
 
 # four-state run of the smoke script: no unknown control output after reset
-tb-icarus: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES)
+tb-icarus: $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES) tb/case_script.svh tb/link_stalls.svh
 	mkdir -p $(TB_BUILD)/icarus
 	iverilog -g2012 -s tb_top -Itb -o $(TB_BUILD)/icarus/tb_top.vvp \
 	  $(RTL_FILES) $(TB_FPGA_FILES) $(TB_FILES)

@@ -606,6 +606,20 @@ task automatic run_line();
           usb.put_data(8'(i));
       end
     end
+    else if (kind == "hide" || kind == "hold" || kind == "link_wait" || kind == "link_held") begin
+`ifdef CASE_LINKS
+      if (kind == "hide" && (count != 3 || !ok[2])) script_fail("usage: hide LINK RATE");
+      else if (kind == "hold" && (count != 3 || !(ok[2] || words[2] == "clear"))) script_fail("usage: hold LINK CYCLES|clear");
+      else if (kind == "link_wait" && (count != 4 || !ok[2] || !ok[3])) script_fail("usage: link_wait LINK WORDS CYCLES");
+      else if (kind == "link_held" && (count != 3 || !ok[2])) script_fail("usage: link_held LINK WORDS");
+      else if (kind == "hide") link_hide(words[1], int'(n[2]));
+      else if (kind == "hold") link_hold(words[1], words[2] == "clear" ? 0 : (n[2] > 0 ? n[2] : 1));
+      else if (kind == "link_wait") link_wait(words[1], int'(n[2]), n[3]);
+      else link_held(words[1], int'(n[2]));
+`else
+      script_fail($sformatf("%s needs the boundary links of the design", kind));
+`endif
+    end
     else script_fail($sformatf("unknown line kind '%s'", kind));
 endtask
 

@@ -58,6 +58,23 @@ STRESS_F23 = {
               "and match",
 }
 
+LINKS = ["input_request_link", "weight_request_link", "output_request_link", "host_request_link",
+         "output_write_link", "host_write_link"]
+
+# With --links, each source gets these in place of the kinds above. A stalled
+# host link carries every image load and every check of the case.
+STRESS_LINKS = dict(
+    [("hide_" + link[:-len("_link")], "the head of %s hidden for 1 to 8 cycles at random while it holds words, "
+      "from the first image load to the last check" % link) for link in LINKS]
+    + [("sdram_reset_full", "output write beats held in their link until the SDRAM soft reset clears it with its "
+                            "buffer full, a host SDRAM write right behind the reset, then the layer"),
+       ("core_reset_full", "output write beats held in their link until its buffer is full, a core soft reset with "
+                           "a host SDRAM write behind it that fills the host write link while the reset waits for "
+                           "the held burst, then the layer")])
+
+# a window starts in one cycle of three in which the link holds a word
+HIDE_RATE = 3
+
 # host traffic of the stress cases goes to the top megabyte, which no generated case uses
 SCRATCH = "0x3f00000"
 MODE_F23 = 1 << 18
@@ -152,10 +169,30 @@ def derive_f23(kind, setup, taps, fills, memories, cycles, results, sizes=None):
     return body + layer(taps, long_wait, results)
 
 
+def derive_links(kind, setup, taps, fills, memories, cycles, results, sizes=None):
+    long_wait = 3 * cycles + 200000
+    if kind.startswith("hide_"):
+        return ["hide %s_link %d" % (kind[len("hide_"):], HIDE_RATE)] + setup + layer(taps, long_wait, results)
+
+    # the beats pile up behind the output DMA's first burst, which waits for them at the bridge
+    body = list(setup) + ["start", "link_wait output_request_link 1 %d" % long_wait]
+    if kind == "sdram_reset_full":
+        body += ["hold output_write_link clear", "link_wait output_write_link 8 5000",
+                 "cut sdram write %s 64 any" % SCRATCH, "link_held output_write_link 8",
+                 "wait %d" % long_wait, "ready 40000", "counters"] + fills
+    elif kind == "core_reset_full":
+        # the core reset waits for the held burst, so the host write reaches its links first
+        body += ["hold output_write_link 3000", "link_wait output_write_link 8 2500",
+                 "cut core write %s 64 1" % SCRATCH, "link_held output_write_link 8", "link_held host_write_link 8",
+                 "until 0x00C 0 0x8 2000", "counters"] + fills
+    return body + layer(taps, long_wait, results)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", nargs="+", help="generated case folders")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--links", action="store_true", help="derive the boundary link cases only")
     args = parser.parse_args()
     out = Path(args.out)
     for source in map(Path, args.source):
@@ -163,14 +200,15 @@ def main():
         lines = [line for line in lines if line]
         parts = split_first_layer(lines)
         f23 = is_f23(parts[0])
-        for kind, text in (STRESS_F23 if f23 else STRESS).items():
+        kinds = STRESS_LINKS if args.links else STRESS_F23 if f23 else STRESS
+        for kind, text in kinds.items():
             folder = out / ("%s_%s" % (source.name, kind))
             if folder.exists():
                 shutil.rmtree(folder)
             shutil.copytree(source, folder)
             sizes = {line.split()[1]: 8 * len((source / line.split()[1]).read_text().split())
                      for line in parts[3]}
-            body = (derive_f23 if f23 else derive)(kind, *parts, sizes=sizes)
+            body = (derive_links if args.links else derive_f23 if f23 else derive)(kind, *parts, sizes=sizes)
             (folder / "case.txt").write_text("# %s, derived from %s\n" % (text, source.name) + "\n".join(body) + "\n")
             print(folder)
     return 0

@@ -71,11 +71,14 @@ module tb_top;
   // counter reads are stamped with the core cycle of the trace
   `define CASE_CORE_CYCLE tb_top.core_cycle
   `define CASE_BOARD_RESET board_reset_n
+  `define CASE_LINKS
   `include "case_script.svh"
 
   // core-domain trace, compared between the two wrapper sets
   int     trace_file = 0;
   longint core_cycle = 0;
+
+  `include "link_stalls.svh"
 
   // The bridge's command queue toward the SDRAM side and its view of the
   // SDRAM side's readiness are the parts of its readiness that the channel
@@ -228,7 +231,7 @@ module tb_top;
 
     run_case(folder, ready_cycles, failures);
 
-    failures += unknown_outputs;
+    failures += unknown_outputs + link_report();
     if (trace_file != 0)
       $fclose(trace_file);
     $display("tb: %0d core cycles, %0d unknown outputs", core_cycle, unknown_outputs);
