@@ -1270,6 +1270,9 @@ and the result is seen from t + 1.
        initialized flag changes
    * - link clear
      - the memory system's link_clear changes
+   * - link stall
+     - the testbench hides the head of a link from the bridge, or shows it
+       again
    * - LIMITER
      - the setting that the bridge uses changes from the reset value 0x50 or
        from the setting before
@@ -1326,7 +1329,8 @@ Links
 A channel's request or write beat is accepted in a cycle in which the
 channel offers it and its link holds a credit. A link holds 8 credits. An
 accepted word is at the head of the link's buffer from the third cycle after
-its acceptance, and the bridge can grant or take it from then. The credit of
+its acceptance, and the bridge can grant or take it from then. A head that
+the testbench hides is not at the bridge in the cycles of the stall. The credit of
 a word that the bridge takes in cycle g can be spent again from g + 3. A
 channel sees the read beats and completions of cycle t in cycle t + 1, and
 the done_error level of cycle t, which is the bridge's flush in t - 1, in

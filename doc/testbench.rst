@@ -831,6 +831,10 @@ FPGA and the behavioral wrapper sets must give identical traces.
    * - ``CYCLE links R``
      - the links toward the bridge are cleared (R = 1) or not (R = 0) from
        this cycle on
+   * - ``CYCLE hide K C H``
+     - the testbench hides (H = 1) or shows (H = 0) the head of the request
+       link (K = ``request``) or write beat link (K = ``write``) of bridge
+       channel C from this cycle on
    * - ``CYCLE limiter V``
      - the bridge uses the LIMITER setting V from this cycle on; only a change
        from the reset value 0x50 or from the setting traced before, made

@@ -74,6 +74,7 @@ class Record:
     limiters: list = field(default_factory=list)
     sdram: list = field(default_factory=list)
     links: list = field(default_factory=list)
+    hides: dict = field(default_factory=dict)
 
 
 def changes(events, name):
@@ -95,6 +96,7 @@ class Timeline:
         self.rate_changes, self.rates = [], []
         self.sdram_changes, self.sdram_ready_after = [], []
         self.link_changes, self.link_clear_after = [], []
+        self.hide_changes = {}
         self.aborts = set()
         if record is None:
             return
@@ -104,6 +106,8 @@ class Timeline:
         self.rate_changes, self.rates = changes(record.limiters, "LIMITER")
         self.sdram_changes, self.sdram_ready_after = changes(record.sdram, "SDRAM ready")
         self.link_changes, self.link_clear_after = changes(record.links, "link clear")
+        for link, events in record.hides.items():
+            self.hide_changes[link] = changes(events, "link stall")
         for begin, end in zip(self.link_changes, self.link_changes[1:]):
             if self.link_clear(begin) and end - begin < LINK_CLEAR_CYCLES:
                 raise ScheduleError("cycle %d: a link clear of %d cycles" % (begin, end - begin))
@@ -129,6 +133,12 @@ class Timeline:
         # the receiving ends of the links are cleared in cycle t
         index = bisect.bisect_right(self.link_changes, t)
         return False if index == 0 else self.link_clear_after[index - 1]
+
+    def hidden(self, kind, channel, t):
+        # the testbench hides the head of the link from the bridge in cycle t
+        cycles, hidden_after = self.hide_changes.get((kind, channel), ([], []))
+        index = bisect.bisect_right(cycles, t)
+        return False if index == 0 else hidden_after[index - 1]
 
     def rate(self, t, default=None):
         """LIMITER as the bridge sees it in cycle t, or the default when the record has no setting."""
@@ -183,6 +193,9 @@ def read_record(lines):
                 record.sdram.append((cycle, words[2] == "1"))
             elif kind == "links" and len(words) == 3 and words[2] in ("0", "1"):
                 record.links.append((cycle, words[2] == "1"))
+            elif kind == "hide" and len(words) == 5 and words[2] in ("request", "write") and words[4] in ("0", "1"):
+                link = ("request" if words[2] == "request" else "write beat", int(words[3]))
+                record.hides.setdefault(link, []).append((cycle, words[4] == "1"))
             else:
                 raise ValueError
         except (ValueError, IndexError, KeyError):
@@ -224,6 +237,8 @@ class Link:
         self.words.append((t + LINK_LATENCY, word))
 
     def head(self, t):
+        if self.timeline.hidden(self.kind, self.channel, t):
+            return None
         return self.words[0][1] if self.words and self.words[0][0] <= t else None
 
     def take(self, t):

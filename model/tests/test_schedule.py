@@ -463,6 +463,26 @@ def test_grant_of_another_burst_than_the_link_holds_fails():
         predict(desc, read_record(lines), START, limiter=0x50)
 
 
+def test_head_hidden_by_the_testbench_is_not_at_the_bridge():
+    timeline = Timeline(read_record(["20 hide request 0 1", "23 hide request 0 0", "30 hide write 2 1"]))
+    link = Link(timeline, CHANNEL_INPUT, "request")
+    link.tick(10)
+    link.send(10, "word")
+    assert link.head(13) == "word" and link.head(19) == "word"
+    assert all(link.head(t) is None for t in (20, 21, 22))
+    assert link.head(23) == "word"
+    assert timeline.hidden("write beat", CHANNEL_OUTPUT, 31) and not timeline.hidden("request", CHANNEL_OUTPUT, 31)
+
+
+def test_grant_while_the_head_is_hidden_fails():
+    desc = small()
+    _, record = run(desc)
+    first = record.requests[CHANNEL_INPUT][0]
+    lines = trace_lines(record) + ["%d hide request 0 1" % first.cycle, "%d hide request 0 0" % (first.cycle + 1)]
+    with pytest.raises(ScheduleError, match="channel 0 request taken before it reached the bridge"):
+        predict(desc, read_record(sorted(lines, key=lambda line: int(line.split()[0]))), START, limiter=0x50)
+
+
 def test_link_clear_rules():
     assert Timeline(read_record(["10 links 1", "14 links 0"])).link_clear(13)
     with pytest.raises(ScheduleError, match="a link clear of 3 cycles"):
