@@ -946,8 +946,35 @@ The subsystem is split into these units. Their ports are given in the RTL.
 Between front_end and back_end the tile buffer has two halves. The fetch
 fills half t mod 2 for the t-th tile of the layer and pulses tile_written
 when all channels are in. The lanes read channel c of a half with
-tile_read_enable, and the data appears two cycles later. They pulse
-tile_consumed when they no longer need the half.
+tile_read_enable, and the data appears at the ports three cycles later. They
+pulse tile_consumed when they no longer need the half, at the earliest with
+the enable of their last read, since both take the same path into the front
+end. Every signal of the tile buffer port is registered at both units, as
+Unit boundaries requires, by the registers below.
+
+.. list-table:: Tile buffer port registers
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Leaving register
+     - Entering register
+   * - tile_read_enable, tile_read_half, tile_read_channel
+     - back_end, front_end
+     - lane control
+     - tile buffer, before the RAM read
+   * - tile_read_data
+     - front_end, back_end
+     - tile buffer, after the RAM read
+     - tile word register of each lane
+   * - tile_written
+     - front_end, back_end
+     - tile buffer
+     - lane control
+   * - tile_consumed
+     - back_end, front_end
+     - lane control
+     - front_end, in front of the fetch
 
 Unit boundaries
 ---------------
@@ -1247,16 +1274,17 @@ and, when the map does not fit, of each pass before it. With y the first
 input row of the tile row before, the last row is min(H, 6 - top) - 1 for
 the first tile row of a block and min(y + 9, H - 1) for a later one. A half
 is taken when a tile starts and freed in the cycle after the lanes' tile
-consumed pulse. When the map does not fit, the fetch releases the rows
-below min(y + 4, H) at each tile row change and every row of the block at
-its end.
+consumed pulse reaches the fetch. When the map does not fit, the fetch
+releases the rows below min(y + 4, H) at each tile row change and every row
+of the block at its end.
 
 A started tile reads 2 ceil(C_in / 2) half windows, one a cycle from the
 cycle after the start. A read is repeated in a cycle in which the DMA takes
 the port B of a bank that the read needs. Port B reads window rows 4 and 5,
 so a read is never repeated when both rows lie outside the map. The tile
 buffer pulses tile_written 5 cycles after the tile's last read, and the
-transforms count each pair 2 cycles after its second half-window read.
+pulse reaches the lanes 6 cycles after that read. The transforms count each
+pair 2 cycles after its second half-window read.
 
 In F(2,3) the fetch sets up a column block and moves the row slots for 5
 cycles, or 4 with top padding, as in F(4,3). After the last tile of a tile
@@ -1271,9 +1299,9 @@ F(4,3).
 
 A started F(2,3) tile reads ceil(C_in / 2) windows, one a cycle from the
 cycle after the start, each the whole 4x4 window of one channel pair on port
-A. A read is never repeated, so STALL_BANK stays zero in F(2,3). The tile
-buffer pulses tile_written 5 cycles after the tile's last read, and the
-transforms count each pair 2 cycles after its read.
+A. A read is never repeated, so STALL_BANK stays zero in F(2,3). The
+tile_written pulse reaches the lanes 6 cycles after the tile's last read, as
+in F(4,3), and the transforms count each pair 2 cycles after its read.
 
 Lanes and output units
 ----------------------
@@ -1282,17 +1310,18 @@ The lanes run from S + 1 until the last input channel of the layer has
 issued. They issue one input channel of the current group in a cycle in
 which the group is loaded (its number is below the groups loaded), a tile is
 pending, and, for the last input channel of the group, all three holding
-registers are empty and no last input channel is in the 4-stage read
+registers are empty and no last input channel is in the 6-stage read
 pipeline. A tile is pending from the cycle after the tile_written pulse
-until the issue of the last input channel of its last group. Lane l is active
-in group g when its channel 3g + l is below C_out, and in F(2,3) when its
-first channel 6g + 2l is.
+reaches the lanes until the issue of the last input channel of its last
+group. Lane l is active in group g when its channel 3g + l is below C_out,
+and in F(2,3) when its first channel 6g + 2l is.
 
-The read pipeline pulses tile_consumed 2 cycles after the issue of the last
-input channel of a tile's last group, and counts the tile 4 cycles after it.
-The slot of a group is released 4 cycles after the group's last input
-channel has issued on the last tile of the pass. The three holding registers
-are full from 5 cycles after the issue of a group's last input channel.
+The tile_consumed pulse reaches the fetch 2 cycles after the issue of the
+last input channel of a tile's last group, and the read pipeline counts the
+tile 6 cycles after that issue. The slot of a group is released 4 cycles
+after the group's last input channel has issued on the last tile of the
+pass. The three holding registers are full from 7 cycles after the issue of
+a group's last input channel.
 
 An output unit takes its holding register in a cycle in which it is idle,
 the register is full and not being released, and the unit is less than two

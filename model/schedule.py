@@ -22,7 +22,8 @@ WEIGHT_BUFFER_BEATS = 64
 WEIGHT_QUEUE_WORDS = 4
 RECORD_WORDS = 10
 OUTPUT_FIFO_BEATS = 4
-TILE_WRITTEN_DELAY = 5
+TILE_WRITTEN_DELAY = 6
+READ_STAGES = 6
 FRONT_DRAIN_CYCLES = 4
 UNIT_TAKE_DELAY = 7
 UNIT_BUSY_CYCLES = 39
@@ -708,7 +709,7 @@ class Lanes:
         self.channel = 0
         self.tile = 0
         self.tiles_pending = 0
-        self.pipeline = deque([None] * 4)
+        self.pipeline = deque([None] * READ_STAGES)
         self.hold_full = 0
         self.hold_active = 0
         self.hold_tile_end = False
@@ -716,7 +717,7 @@ class Lanes:
 
     def abort(self):
         self.running = False
-        self.pipeline = deque([None] * 4)
+        self.pipeline = deque([None] * READ_STAGES)
         self.hold_full = 0
         self.tiles_pending = 0
 
@@ -728,7 +729,7 @@ class Lanes:
         group = self.pass_first + self.group_index
         last_channel = self.channel == self.in_channels - 1
         last_group = self.group_index + 1 == self.pass_groups
-        stage1, stage2, stage3, stage4 = self.pipeline
+        stage3, stage6 = self.pipeline[2], self.pipeline[5]
         slot_loaded = group < groups_loaded
         tile_ready = self.tiles_pending != 0
         in_flight = any(stage is not None and stage[0] for stage in self.pipeline)
@@ -737,15 +738,15 @@ class Lanes:
         stall_weight = self.running and not slot_loaded
         stall_tile = self.running and slot_loaded and not tile_ready
         stall_output = self.running and slot_loaded and tile_ready and not hold_ready
-        finished = stage4 is not None and stage4[1]
+        finished = stage6 is not None and stage6[1]
         active = self.active(group)
 
         if stage3 is not None and stage3[2]:
             self.groups_released += 1
-        if stage4 is not None and stage4[0]:
+        if stage6 is not None and stage6[0]:
             self.hold_full = 7
-            self.hold_active = stage4[3]
-            self.hold_tile_end = stage4[1]
+            self.hold_active = stage6[3]
+            self.hold_tile_end = stage6[1]
         else:
             self.hold_full &= ~takes
         self.pipeline.pop()
@@ -776,6 +777,7 @@ class Lanes:
         return (active if issue else 0), stall_weight, stall_tile, stall_output, finished
 
     def consumed(self):
+        # the pulse leaves the lanes and enters the fetch through a flop each
         stage2 = self.pipeline[1]
         return stage2 is not None and stage2[1]
 

@@ -21,7 +21,7 @@ module front_end
   input  logic                    done_valid,
   input  logic                    done_error,
 
-  // tile buffer read port, data two cycles after enable
+  // tile buffer read port, data three cycles after enable
   input  logic                    tile_read_enable,
   input  logic                    tile_read_half,
   input  logic [9:0]              tile_read_channel,
@@ -71,12 +71,19 @@ module front_end
   logic [287:0] window_even, window_odd;
   logic [7:0]   window_pair;
 
+  // lanes' consumed pulse as it enters
+  logic consumed;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) consumed <= 1'b0;
+    else consumed <= tile_consumed & ~layer_abort;
+  end
+
   tile_fetch fetch (
     .clk, .rst_n, .layer_start, .layer_abort, .config_in, .fetch_idle_next,
     .rows_loaded, .rows_released,
     .write_claim (write_enable),
     .read_a_enable, .read_a_address, .read_b_enable, .read_b_address, .a_data, .b_data,
-    .tile_consumed,
+    .tile_consumed (consumed),
     .window_valid, .window_even, .window_odd, .window_odd_real,
     .window_pair, .window_half, .window_last,
     .stall_bank, .stall_row

@@ -59,6 +59,7 @@ module lane_control
     logic [LANE_COUNT-1:0] active;
     logic [5:0]            slot;
     logic [5:0]            group;
+    logic [8:0]            address;
   } stage_t;
 
   logic       running, pass_fresh;
@@ -71,6 +72,7 @@ module lane_control
   logic [9:0] channel;
   logic       half;
   logic [1:0] tiles_pending;
+  logic       tile_arrived;
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic [9:0] tile_x, tile_y;
@@ -84,7 +86,7 @@ module lane_control
   logic [7:0] next_pass_first;
   logic [7:0] groups_left;
 
-  stage_t s0, s1, s2, s3, s4;
+  stage_t s0, s1, s2, s3, s4, s5, s6;
   /* verilator lint_on UNUSEDSIGNAL */
   logic   last_in_flight;
 
@@ -104,8 +106,8 @@ module lane_control
   assign next_base = (7'(slot) + 7'd1 == config_in.slots) ? '0 : slot_base + config_in.desc.in_channels[8:0];
 
   // issue conditions
-  assign last_in_flight = (s1.valid && s1.last) || (s2.valid && s2.last) ||
-                          (s3.valid && s3.last) || (s4.valid && s4.last);
+  assign last_in_flight = (s1.valid && s1.last) || (s2.valid && s2.last) || (s3.valid && s3.last) ||
+                          (s4.valid && s4.last) || (s5.valid && s5.last) || (s6.valid && s6.last);
   assign slot_loaded = (group < groups_loaded);
   assign tile_ready  = (tiles_pending != 2'd0);
   assign hold_ready  = !last_channel || (hold_full == '0 && !last_in_flight);
@@ -116,10 +118,6 @@ module lane_control
   assign stall_output = running && slot_loaded && tile_ready && !hold_ready;
   assign lane_busy    = issue ? active : '0;
   assign pass_start   = issue && pass_fresh;
-
-  assign tile_read_enable  = issue;
-  assign tile_read_half    = half;
-  assign tile_read_channel = channel;
 
   tile_walker walker (
     .clk, .rst_n,
@@ -212,7 +210,24 @@ module lane_control
     end else if (layer_start || layer_abort) begin
       tiles_pending <= '0;
     end else begin
-      tiles_pending <= tiles_pending + 2'(tile_written) - 2'(issue && last_channel && last_group);
+      tiles_pending <= tiles_pending + 2'(tile_arrived) - 2'(issue && last_channel && last_group);
+    end
+  end
+
+  // tile buffer port, registered at this unit's edge both ways
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_read_enable  <= 1'b0;
+      tile_read_half    <= 1'b0;
+      tile_read_channel <= '0;
+      tile_consumed     <= 1'b0;
+      tile_arrived      <= 1'b0;
+    end else begin
+      tile_read_enable  <= issue && !layer_abort;
+      tile_read_half    <= half;
+      tile_read_channel <= channel;
+      tile_consumed     <= issue && last_channel && last_group && !layer_abort;
+      tile_arrived      <= tile_written && !layer_abort;
     end
   end
 
@@ -225,6 +240,7 @@ module lane_control
   assign s0.active       = active;
   assign s0.slot         = slot;
   assign s0.group        = group_index;
+  assign s0.address      = slot_base + channel[8:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -232,37 +248,46 @@ module lane_control
       s2 <= '0;
       s3 <= '0;
       s4 <= '0;
-      weight_read_address <= '0;
+      s5 <= '0;
+      s6 <= '0;
     end else if (layer_abort) begin
       s1 <= '0;
       s2 <= '0;
       s3 <= '0;
       s4 <= '0;
+      s5 <= '0;
+      s6 <= '0;
     end else begin
       s1 <= s0;
       s2 <= s1;
       s3 <= s2;
       s4 <= s3;
-      if (issue) weight_read_address <= slot_base + channel[8:0];
+      s5 <= s4;
+      s6 <= s5;
     end
   end
 
-  assign weight_read_enable     = s1.valid;
-  assign tile_consumed          = s2.valid && s2.tile_end;
-  assign parameter_read_enable  = (s3.valid && s3.last) || second_read;
-  assign parameter_read_address = {second_read ? s4.slot : s3.slot, second_read};
+  // The tile word reaches the lanes 4 cycles after the issue, so the weight
+  // read waits until s3 and the lanes work from s4 to s6.
+  assign weight_read_enable     = s3.valid;
+  assign weight_read_address    = s3.address;
+  assign parameter_read_enable  = (s5.valid && s5.last) || second_read;
+  assign parameter_read_address = {second_read ? s6.slot : s5.slot, second_read};
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : gate
-    assign lane_enable[l] = (s2.valid && s2.active[l]) || (s3.valid && s3.active[l]) ||
-                            (s4.valid && s4.active[l]);
+    assign lane_enable[l] = (s4.valid && s4.active[l]) || (s5.valid && s5.active[l]) ||
+                            (s6.valid && s6.active[l]);
   end
 
-  assign accumulate    = s4.valid;
-  assign first         = s4.first;
-  assign last          = s4.last;
-  assign tile_finished = s4.valid && s4.tile_end;
+  assign accumulate    = s6.valid;
+  assign first         = s6.first;
+  assign last          = s6.last;
+  assign tile_finished = s6.valid && s6.tile_end;
 
-  // slots whose group has finished its last tile
+  // Slots whose group has finished its last tile. The release comes in the
+  // cycle of the slot's last weight read, and its parameters are read two and
+  // three cycles later, which is safe because a new group's parameters follow
+  // all of its records through the bridge.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) groups_released <= '0;
     else if (layer_start) groups_released <= '0;
@@ -276,7 +301,7 @@ module lane_control
   // In F(2,3) the second channel's parameters are read a cycle after the
   // first. The store's output holds them until the units ask for them,
   // because no other read comes before every holding register is released.
-  assign second_read = config_in.desc.f23 && s4.valid && s4.last;
+  assign second_read = config_in.desc.f23 && s6.valid && s6.last;
 
   // holding registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -296,13 +321,13 @@ module lane_control
       for (int l = 0; l < LANE_COUNT; l++) begin
         if (hold_second[l]) hold_parameters[l] <= parameter_read_data[l];
       end
-      if (s4.valid && s4.last) begin
+      if (s6.valid && s6.last) begin
         hold_full       <= '1;
-        hold_active     <= s4.active;
-        hold_group      <= s4.group;
-        hold_tile_last  <= s4.tile_end;
+        hold_active     <= s6.active;
+        hold_group      <= s6.group;
+        hold_tile_last  <= s6.tile_end;
         hold_parameters <= parameter_read_data;
-        tap_y_valid     <= s4.active;
+        tap_y_valid     <= s6.active;
       end
     end
   end

@@ -33,10 +33,26 @@ module tile_buffer
   logic       read_pending, read_odd;
   logic [SLICES-1:0][35:0] even_data, odd_data;
 
+  // read request as it enters from the lanes
+  logic       request_enable, request_half;
+  logic [8:0] request_channel;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_enable  <= 1'b0;
+      request_half    <= 1'b0;
+      request_channel <= '0;
+    end else begin
+      request_enable  <= read_enable & ~flush;
+      request_half    <= read_half;
+      request_channel <= read_channel[8:0];
+    end
+  end
+
   assign write_address  = {write_half, write_pair};
-  assign read_address   = {read_half, read_channel[8:1]};
-  assign read_select[0] = read_enable & ~read_channel[0];
-  assign read_select[1] = read_enable &  read_channel[0];
+  assign read_address   = {request_half, request_channel[8:1]};
+  assign read_select[0] = request_enable & ~request_channel[0];
+  assign read_select[1] = request_enable &  request_channel[0];
 
   // F(2,3) copies the 16 values of half 0 into the slots of half 1, slot
   // (r, c) being element 6r + c. In that mode the transform leaves these
@@ -97,7 +113,7 @@ module tile_buffer
     );
   end
 
-  // output register, data two cycles after the enable
+  // read data and tile_written leave the unit from these flops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_pending <= 1'b0;
@@ -105,8 +121,8 @@ module tile_buffer
       read_data    <= '0;
       tile_written <= 1'b0;
     end else begin
-      read_pending <= read_enable;
-      read_odd     <= read_channel[0];
+      read_pending <= request_enable;
+      read_odd     <= request_channel[0];
       if (read_pending) read_data <= read_odd ? odd_data : even_data;
       tile_written <= write_valid & write_last & ~flush;
     end

@@ -92,12 +92,15 @@ module back_tb;
   int   cycle_in_layer;
   int   tiles_total;
 
-  // tile buffer model, data two cycles after the read enable
+  // tile buffer model: the request and the consumed pulse enter through a
+  // register, and the data leaves through one, three cycles after the enable
   logic [TILE_WORD_BITS-1:0] half_data [2][512];
   logic                      half_full [2];
   int                        tile_write_index, tile_consume_index, write_wait;
-  logic                      read_valid_1, read_valid_2;
-  logic [TILE_WORD_BITS-1:0] read_word_1, read_word_2;
+  logic                      request_enable, request_half, consumed;
+  logic [9:0]                request_channel;
+  logic                      read_valid_2, read_valid_3;
+  logic [TILE_WORD_BITS-1:0] read_word_2, read_word_3;
 
   always @(posedge clk) begin
     tile_written <= 1'b0;
@@ -121,25 +124,29 @@ module back_tb;
           write_wait <= write_wait - 1;
         end
       end
-      if (tile_consumed) begin
+      if (consumed) begin
         if (!half_full[tile_consume_index % 2]) fail("tile_consumed for a half that holds no tile");
         half_full[tile_consume_index % 2] <= 1'b0;
         tile_consume_index <= tile_consume_index + 1;
       end
     end
-    if (tile_read_enable) begin
-      if (!layer_running || !half_full[tile_read_half]) fail("tile read of a half that holds no tile");
-      if (32'(tile_read_channel) >= field("in_channels")) fail("tile read of a channel beyond C_in");
+    if (request_enable) begin
+      if (!layer_running || !half_full[request_half]) fail("tile read of a half that holds no tile");
+      if (32'(request_channel) >= field("in_channels")) fail("tile read of a channel beyond C_in");
     end
-    read_valid_1 <= tile_read_enable;
-    read_word_1  <= half_data[tile_read_half][tile_read_channel];
-    read_valid_2 <= read_valid_1;
-    read_word_2  <= read_word_1;
+    request_enable  <= tile_read_enable;
+    request_half    <= tile_read_half;
+    request_channel <= tile_read_channel;
+    consumed        <= tile_consumed;
+    read_valid_2    <= request_enable;
+    read_word_2     <= half_data[request_half][request_channel];
+    read_valid_3    <= read_valid_2;
+    read_word_3     <= read_word_2;
   end
 
   always_comb begin
-    tile_read_data = read_word_2;
-    if (!read_valid_2) begin
+    tile_read_data = read_word_3;
+    if (!read_valid_3) begin
       for (int k = 0; k < 18; k++) tile_read_data[32*k +: 32] = 32'hDEAD_BEEF;
     end
   end

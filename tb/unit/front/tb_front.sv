@@ -212,7 +212,9 @@ module tb_front;
     if (layer_abort) request_abort_seen = 1'b1;
   end
 
-  // back end: reads each written tile, then frees its half
+  // back end: reads each written tile, then frees its half. Its request and
+  // consumed pulse leave from flops, as the lane control's do, so the pulse
+  // can come with the last read, and the data arrives three cycles later.
   int     tiles_written, tiles_consumed;
   int     read_tile = -1, read_next, read_count, checks_due, consume_wait;
   int     arrival_channel[$], arrival_tile[$];
@@ -248,14 +250,15 @@ module tb_front;
         tile_read_enable  <= 1'b1;
         tile_read_half    <= 1'(read_tile % 2);
         tile_read_channel <= 10'(channel);
-        arrival_cycle.push_back(cycle + 3);
+        arrival_cycle.push_back(cycle + 4);
         arrival_tile.push_back(read_tile);
         arrival_channel.push_back(channel);
         checks_due++;
         if (partial_read != 0) read_next = (channel == 0 && 2 * pairs - 1 > 0) ? 2 * pairs - 1 : -1;
         else read_next = (channel + 1 < 2 * pairs) ? channel + 1 : -1;
-        if (read_next < 0) consume_wait = consume_delay + 3;
-      end else if (read_tile >= 0 && read_next < 0) begin
+        if (read_next < 0) consume_wait = consume_delay;
+      end
+      if (read_tile >= 0 && read_next < 0) begin
         if (consume_wait == 0) begin
           tile_consumed <= 1'b1;
           tiles_consumed++;
