@@ -107,8 +107,10 @@ STRIP checks. The divider takes the same number of cycles for every divisor,
 so the start latency does not depend on the mode.
 
 * An accepted start asserts layer_start for one core cycle, at the same
-  edge loads config_out, clears the counters and starts counting. config_out
-  holds until the next accepted start.
+  edge loads config_out and clears the counters. config_out holds until the
+  next accepted start. Both are registered again where they enter the front
+  and back ends, which see them in the next cycle, and counting starts with
+  that cycle.
 * A refused start sets STATUS done, error and the code in the same cycle.
   It raises no layer_start, leaves config_out unchanged and clears the
   residency record.
@@ -129,20 +131,35 @@ STATUS bit 0 (busy) is set while a start is checked or a layer runs.
 Layer end and abort
 ===================
 
-A layer ends in the first core cycle in which layer_done has been seen
-(in that cycle or earlier in the layer) and front_idle is high. At the end
-of that cycle STATUS busy clears, done is set, and error and the code give
-the layer's result. Both inputs are flops in their units. front_idle is
-loaded with the idle state of the next cycle, so it is high in exactly the
-cycles in which the front end holds no work.
+Every input of the core side that comes from another unit (layer_done,
+front_idle, front_memory_error, back_memory_error, output_issued,
+output_completed and the events of the counters and the trace) is
+registered as it enters the block, and the sequencer and the counters work
+on these copies. A signal high at the port in one cycle is seen by the
+sequencer in the next.
 
-A memory_error pulse or an abort (CONTROL bit 1) during a layer asserts
-layer_abort for one core cycle, the cycle after the error was seen. Only the
-first error of a layer does so, and its code (0x0A for memory_error, 0x0B
-for an abort) is the layer's result. When memory_error and an abort are seen
-in one cycle the code is 0x0A. layer_abort is not asserted when the error is
-seen in the layer's last cycle, but the code still applies. The layer then
-ends as above, after the back end's layer_done and front_idle.
+The sequencer counts output_issued pulses up and output_completed pulses
+down, from zero at each accepted start. A layer ends in the first core cycle
+in which layer_done has been seen (in that cycle or earlier in the layer),
+front_idle is high and the count, with the pulses of that cycle, is zero. At
+the end of that cycle STATUS busy clears, done is set, and error and the
+code give the layer's result. All inputs are flops in their units.
+front_idle is loaded with the idle state of the next cycle, so it is high in
+exactly the cycles in which the front end holds no work. output_completed
+is the memory system's done_valid of the output channel, and output_issued
+a flop of the back end's output request handshake, so a burst held in
+boundary registers or buffers after the output DMA has pulsed layer_done
+still keeps the layer running.
+
+A memory_error pulse (from the front or the back end) or an abort (CONTROL
+bit 1) during a layer asserts layer_abort for one core cycle, the cycle
+after the sequencer has seen the error. Only the first error of a layer
+does so, and its code (0x0A for memory_error, 0x0B for an abort) is the
+layer's result. When memory_error and an abort are seen in one cycle the
+code is 0x0A. layer_abort is not asserted when the error is seen in the
+layer's last cycle, but the code still applies. The layer then ends as
+above, after the back end's layer_done, front_idle and the completion of
+every issued output burst.
 
 An abort with no layer running has no effect except clearing the residency
 record. memory_error outside a layer is ignored.
@@ -184,12 +201,13 @@ Counters
 ========
 
 The engine events leave the front and back ends from flops, so each is high
-at the block one cycle after the engine cycle it describes. The memory
-system's events are registered there one stage earlier and describe the
-cycle in which they are high at the block. The block registers its own side
-of the counters and the trace (the layer state, the counter and trace
-clears, the sequencer's trace events) and the memory system's events once
-more, so the counters and the trace work on every event in its engine cycle.
+at the block's port one cycle after the engine cycle it describes, and in
+its entering register one cycle later. The memory system's events are
+registered there one stage earlier and describe the cycle in which they are
+high at the port. The block delays its own side of the counters and the
+trace (the layer state, the counter and trace clears, the sequencer's trace
+events) and the memory system's events to match, so the counters and the
+trace work on every event in its engine cycle.
 
 .. list-table:: Event inputs
    :header-rows: 1
@@ -198,15 +216,17 @@ more, so the counters and the trace work on every event in its engine cycle.
      - Engine cycle
    * - lane_busy, transform_busy, tile_finished, pass_start, stall_bank,
        stall_weight, stall_tile, stall_output, stall_row
-     - the cycle before the one in which the input is high
+     - the cycle before the one in which the input is high at the port
    * - stall_limiter, grant_valid, grant_channel
-     - the cycle in which the input is high
+     - the cycle in which the input is high at the port
 
 The thirteen counters of the specification are 32 bits wide and wrap. A
 counter increases for every engine cycle in which a layer runs and its input
-is high. The counting window starts with the cycle in which layer_start is
-asserted and ends with the layer's last cycle, so CYCLES is the length of
-the layer including both. Counters hold their value outside the window.
+is high. The counting window starts with the cycle after the one in which
+layer_start is asserted, when the front and back ends see it, and ends with
+the layer's last engine cycle, the one before the sequencer ends the layer,
+so CYCLES is the length of the layer including both. Counters hold their
+value outside the window.
 
 .. list-table:: Counter inputs
    :header-rows: 1
@@ -227,12 +247,13 @@ the layer including both. Counters hold their value outside the window.
 
 All counters are set to zero by an accepted start, by CONTROL bit 2 and by
 a core reset. A clear by CONTROL takes effect at the phase edge E1 after its
-write, and an increment due for the cycle before that edge is lost. A read
-returns the count held in the core cycle that ends at E2, which covers the
-engine cycles that end two or more core edges before E2. The counters hold
-their final values from the second cycle after the layer's last cycle,
-which is the earliest cycle in which the read data can show STATUS done, so
-a read that follows a read of STATUS done returns the final counts.
+write. The counts of the engine cycles after E1 are kept, and those of the
+engine cycle that ends at E1 and before are lost. A read returns the count
+held in the core cycle that ends at E2, which covers the engine cycles that
+end three or more core edges before E2. The counters hold their final
+values from the third cycle after the layer's last engine cycle, which is
+the earliest cycle in which the read data can show STATUS done, so a read
+that follows a read of STATUS done returns the final counts.
 
 Trace
 =====
@@ -266,11 +287,11 @@ records. A record is read as two registers.
    * - 0x01
      - layer start
      - passes in 23:16, groups in 15:8, blocks (low 8 bits) in 7:0
-     - the cycle in which layer_start is asserted
+     - the first cycle of the counting window, the one after layer_start
    * - 0x02
      - layer done
      - result code
-     - the cycle after the layer's last cycle
+     - the cycle after the layer's last engine cycle
    * - 0x03
      - layer error in a running layer
      - 0x0A or 0x0B
@@ -305,8 +326,8 @@ The stall causes c are 0 bank, 1 weight, 2 tile, 3 output, 4 DMA (input
 row) and 5 limiter, in counter order. Events 0x04 to 0x20 are recorded only
 for engine cycles in which a layer runs, so every stall begin inside a layer
 has its end record. The done timestamp of a layer minus its start timestamp
-equals its CYCLES count. The timestamp counter reads all ones in the first
-cycle after a core reset, because every event reaches the FIFO one cycle
+equals its CYCLES count. The timestamp counter reads 0xFFFFFFFE in the first
+cycle after a core reset, because every event reaches the trace two cycles
 after its engine cycle. Each record therefore carries the engine cycle of
 its event, counted from the end of the reset.
 
@@ -445,8 +466,9 @@ caught by the check aimed at it.
        record across a mode change, weights held by the G of the layer's
        mode, MODE written while a layer runs
    * - layer end
-     - memory_error in either core cycle of a register cycle, abort, end
-       delayed by front_idle
+     - memory_error from either end in either core cycle of a register
+       cycle, abort, end delayed by front_idle, end delayed by output bursts
+       still open at layer_done to the cycle after the last completion
    * - counters
      - every counter against the driven inputs in their engine cycles, no
        counting outside a layer, the lane identity, clear in mid-layer at

@@ -638,11 +638,13 @@ The lane counters obey CYCLES = LANE0_BUSY + STALL_WEIGHT + STALL_TILE +
 STALL_OUTPUT + D, where D is the start-up and drain time of the layer.
 
 Every event that the counters and the trace take from the engine leaves its
-unit from a flop and reaches the control block one core cycle after the
-cycle in which it happened. The control block delays its own side by the
-same cycle, so the counts are those of the layer's own cycles, and a trace
-timestamp is the core cycle in which the event happened, with no offset.
-STATUS done is never read before the counters hold their final values.
+unit from a flop and enters the control block through a second flop, two
+core cycles after the cycle in which it happened. The control block delays
+its own side (the counting window, the clears, the sequencer's trace events
+and the memory system's events) by the same two cycles, so the counts are
+those of the layer's own cycles, and a trace timestamp is the core cycle in
+which the event happened, with no offset. STATUS done is never read before
+the counters hold their final values.
 
 Host protocol
 =============
@@ -775,6 +777,14 @@ loads only in a phase cycle, and the core samples register-domain signals
 only in a phase cycle, so these paths are single core cycles. In the FPGA the
 phase is a register-domain toggle sampled by the core. The divider has its
 own reset, from power-on only.
+
+The values that the register domain reads from the core side (STATUS busy,
+done, error and code, RESIDENCY, TRACE_STATUS, the counters and the trace)
+pass the control block's read data flop, which loads only in a phase cycle.
+The boundary registers of the signals behind them sit before that flop, so
+their latency moves the values by whole core cycles and never off the phase.
+SDRAM ready and the bridge's drained flag are levels that reach the register
+domain through two-stage synchronizers and need no phase.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its domain. A dual-clock FIFO reset on either side resets
@@ -958,6 +968,57 @@ with nothing but wiring between the two registers. An event or status
 signal therefore arrives two cycles after the cycle it describes. A start,
 abort or configuration arrives two cycles after the control block decides
 it.
+
+.. list-table:: Entering registers of the control block's links
+   :header-rows: 1
+
+   * - Signals
+     - From, to
+     - Entering register
+   * - lane_busy, transform_busy, tile_finished, pass_start, the stall
+       events, front_idle, layer_done, memory_error, output_issued
+     - front or back end, control block
+     - control block
+   * - stall_limiter, grant_valid, grant_channel, done_valid of the output
+       channel
+     - memory system, control block
+     - control block
+   * - layer_start, layer_abort, layer configuration
+     - control block, front and back end
+     - subsystem, one copy for each end
+   * - limiter setting
+     - control block, memory system
+     - subsystem
+   * - drain request
+     - reset control, memory system
+     - subsystem
+   * - SDRAM ready, drained
+     - memory system, register domain of the control block or the reset
+       control
+     - first flop of the two-stage synchronizer
+
+The configuration passes the same two registers as layer_start, so each end
+sees a start together with its own layer's configuration. The register bus,
+the soft reset requests, the reset status bits and the host access count
+run in the register domain between the control block, the reset control
+and the host interface. They change at most once in a register cycle of
+40 ns and take no boundary registers.
+
+A burst that the output DMA has issued can wait in boundary registers and
+buffers where neither the output DMA's done pulse nor the bridge shows it.
+The back end therefore pulses output_issued for every burst that its output
+port issues, and the control block counts these pulses and the completions
+of the output channel at the bridge. Besides the output DMA's done pulse and
+front_idle, the sequencer waits until the completed bursts equal the issued
+ones before it ends a layer, and Counter timing gives the cycle of the end.
+In a layer that runs to its end the count is
+the one that the layer shape gives: one burst for every output pixel of
+every pass, and a second one for a pixel whose run passes 32 beats (see
+Output DMA). After an abort or a completion with an error the rule is the
+same. The output DMA issues no further burst, every burst that it has
+issued completes at the bridge with or without an error, and the layer ends
+once the last of them has completed and the output DMA has pulsed done. A
+burst that never completes keeps the layer busy until a core soft reset.
 
 A valid-ready link between two units is a boundary_link. The sender may
 transfer a word in any cycle in which it holds a credit, and the word waits
@@ -1159,12 +1220,17 @@ and the result is seen from t + 1.
    * - core reset
      - the core reset is asserted
 
-The counters count from the cycle S of the layer_start pulse to the cycle E
-of the layer end, both included. Every unit leaves idle at the end of S. E is
-the first cycle at or after the output DMA's first done pulse of the layer in
-which the front end is idle, that is, the input DMA holds no row, burst, beat
-or bank write and the last read of the fetch lies more than 4 cycles back. A
-read is a half window in F(4,3) and a whole window in F(2,3).
+The counters count from the cycle S in which the layer_start pulse reaches
+the front and back ends to the cycle E of the layer end, both included.
+The pulse leaves the sequencer in S - 1. Every unit leaves idle at the end of
+S. E is the first cycle at or after the output DMA's first done pulse of the
+layer in which the front end is idle, that is, the input DMA holds no row,
+burst, beat or bank write and the last read of the fetch lies more than 4
+cycles back, and in which every output burst that the output DMA issued
+before E has completed on the bridge in E or earlier. A read is a half
+window in F(4,3) and a whole window in F(2,3). The output DMA issues a burst
+in the cycle of its grant. The sequencer takes the end in E + 1, and STATUS
+shows done from E + 2.
 
 A counter clear in cycle c, with c at or after S, leaves the counts of the
 cycles from c + 1 to E, and none when c is E or later. A core reset after S
@@ -1178,10 +1244,12 @@ S. A grant to a channel that offers no request or offers another address or
 length, and a beat or completion with no request open, contradict the
 schedule, and no counter is predicted for such a layer.
 
-An abort taken by the sequencer in cycle a, at or after S, or the first
-completion with an error on an engine channel in cycle c stops the layer's
-work in cycle L = a + 1 or L = c + 2, whichever comes first, unless the layer
-has ended before L. In cycle L every unit works as in any other cycle, and its events count.
+The sequencer takes an abort from S - 1 on. An abort taken in cycle a, or the
+first completion with an error on an engine channel in cycle c, stops the
+layer's work in cycle L = a + 2 or L = c + 4, whichever comes first, unless
+the layer has ended before L. The error leaves its DMA in c + 1 and enters
+the control block in c + 2, and the sequencer sends layer_abort in c + 3.
+In cycle L every unit works as in any other cycle, and its events count.
 From L + 1 on, the fetch, the lanes, the output units and the three engine
 DMA channels start nothing and offer no request, the read pipeline counts no
 tile, no tile_written pulse follows, and the transforms count no pair in L or

@@ -43,7 +43,9 @@ The contention checks read the output enables ``sdram_dq_oe`` and
 ``usb_data_oe`` at the subsystem's ports. The core-domain trace reads the
 bridge channel signals of ``npu_subsystem`` and the ready output of the
 bridge's command queue (``memory.command_fifo_ready``), which the counter
-comparison needs. Nothing else inside the design is referenced.
+comparison needs. The layer end check reads the output request handshake of
+``back_end``, the memory system's completions and the sequencer's running
+flag (``control.running``). Nothing else inside the design is referenced.
 
 Clocks and reset
 ================
@@ -559,7 +561,8 @@ FPGA and the behavioral wrapper sets must give identical traces.
    * - Line
      - Event
    * - ``CYCLE start``, ``CYCLE done``
-     - ``layer_start``, ``layer_done``
+     - ``layer_start`` as it enters the front end, ``layer_done`` as it
+       leaves the back end
    * - ``CYCLE request C write W address A beats B bytes N``
      - a request accepted on bridge channel C
    * - ``CYCLE complete C error E``
@@ -604,6 +607,16 @@ line 31: model 437, read 0`` in its log. A missing trace, a line of it that
 cannot be parsed, fewer counter reads than ``counters`` lines and a record
 that contradicts the schedule fail the case too. The ``counter`` lines of the
 shape counters are checked by the bench as before.
+
+Every run also checks the end of each layer against its output bursts.
+From each start, seen where layer_start enters the front end, the bench
+counts the requests taken at the output request port of ``back_end`` and the
+completions of the output channel at the memory system. When the
+sequencer's running flag falls outside a core reset, the two counts must be
+equal and the last completion must lie at least two cycles back, one cycle
+for the control block's entering register and one for the sequencer's end.
+Otherwise the run prints ``tb ERROR: layer ended in core cycle ...`` and the
+case fails.
 
 A ``rate`` line prints ``rate CYCLE CHANNEL``. After the run,
 ``tb/run_cases.py`` adds the bytes of the engine grants from the last layer

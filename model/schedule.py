@@ -1149,6 +1149,8 @@ def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memo
     transforms = deque()
     limiter_held = False
     aborted = None
+    # output bursts issued before the cycle, less those completed up to it; the bridge is empty at the start
+    bursts_open = 0
 
     # the start cycle itself is counted, and every unit leaves idle at its end
     counts[0] += int(start >= counted)
@@ -1160,9 +1162,10 @@ def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memo
         if t > start + limit:
             raise ScheduleError("no layer end within %d cycles of the start" % limit)
 
-        # an abort, or an engine burst that ended in error, reaches the units two cycles later
-        if aborted is None and ((t - 1) in timeline.aborts
-                                or any((channel, t - 2) in timeline.errors for channel in ENGINE_CHANNELS)):
+        # an abort reaches the units two cycles after the sequencer takes it, and an engine burst that
+        # ended in error four cycles after its completion
+        if aborted is None and ((t - 2) in timeline.aborts
+                                or any((channel, t - 4) in timeline.errors for channel in ENGINE_CHANNELS)):
             aborted = t
         aborting = aborted == t
         live = t >= counted
@@ -1186,8 +1189,9 @@ def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memo
         weight_idle = weights.idle()
         consumed = lanes.consumed()
         tile_written = bool(fetch.tiles_written) and fetch.tiles_written[0] == t
+        bursts_open -= int(t in timeline.completions[CHANNEL_OUTPUT])
         end = (output.done_at is not None and t >= output.done_at and input_dma.idle()
-               and fetch.idle(t))
+               and fetch.idle(t) and bursts_open == 0)
 
         counts[0] += int(live)
         counts[12] += int(limiter_held and live)
@@ -1231,4 +1235,5 @@ def predict(desc, record, start, limiter=None, read=None, limit=50_000_000, memo
             counts[11] += int(stall_row)
         if end:
             return Prediction(counts, t, output.done_at, aborted if aborted is not None and aborted <= t else None)
+        bursts_open += int(t in timeline.grants[CHANNEL_OUTPUT])
         t += 1

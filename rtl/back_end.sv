@@ -50,6 +50,7 @@ module back_end
   output logic                    stall_output,
   output logic                    tile_finished,
   output logic                    pass_start,
+  output logic                    output_issued,
 
   // taps
   output logic                    tap_v_valid,
@@ -150,6 +151,7 @@ module back_end
       stall_output  <= 1'b0;
       tile_finished <= 1'b0;
       pass_start    <= 1'b0;
+      output_issued <= 1'b0;
     end else begin
       lane_busy     <= lane_busy_now;
       stall_weight  <= stall_weight_now;
@@ -157,6 +159,7 @@ module back_end
       stall_output  <= stall_output_now;
       tile_finished <= tile_finished_now;
       pass_start    <= pass_start_now;
+      output_issued <= output_request_valid && output_request_ready;
     end
   end
 

@@ -23,7 +23,10 @@ module control_block
   output layer_config_t           config_out,
   input  logic                    layer_done,
   input  logic                    front_idle,
-  input  logic                    memory_error,
+  input  logic                    front_memory_error,
+  input  logic                    back_memory_error,
+  input  logic                    output_issued,
+  input  logic                    output_completed,
 
   // soft resets and status, register domain requests
   output logic                    core_reset_request,
@@ -77,43 +80,102 @@ module control_block
   assign clear_counters = register_phase && command_clear_counters;
   assign clear_trace    = register_phase && command_clear_trace;
 
+  // Every core input from another unit is registered again as it enters, so
+  // only wiring lies between the two units. An engine event reaches the
+  // counters two cycles after its engine cycle.
+  logic                  done_entered, front_idle_entered;
+  logic                  front_error_entered, back_error_entered;
+  logic                  issued_entered, completed_entered;
+  logic [LANE_COUNT-1:0] lane_busy_entered;
+  logic [1:0]            transform_busy_entered;
+  logic                  tile_finished_entered, pass_start_entered;
+  logic [4:0]            engine_stall_entered;
+  logic                  limiter_stall_entered, grant_entered;
+  logic [1:0]            grant_channel_entered;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      done_entered           <= 1'b0;
+      front_idle_entered     <= 1'b1;
+      front_error_entered    <= 1'b0;
+      back_error_entered     <= 1'b0;
+      issued_entered         <= 1'b0;
+      completed_entered      <= 1'b0;
+      lane_busy_entered      <= '0;
+      transform_busy_entered <= '0;
+      tile_finished_entered  <= 1'b0;
+      pass_start_entered     <= 1'b0;
+      engine_stall_entered   <= '0;
+      limiter_stall_entered  <= 1'b0;
+      grant_entered          <= 1'b0;
+      grant_channel_entered  <= '0;
+    end else begin
+      done_entered           <= layer_done;
+      front_idle_entered     <= front_idle;
+      front_error_entered    <= front_memory_error;
+      back_error_entered     <= back_memory_error;
+      issued_entered         <= output_issued;
+      completed_entered      <= output_completed;
+      lane_busy_entered      <= lane_busy;
+      transform_busy_entered <= transform_busy;
+      tile_finished_entered  <= tile_finished;
+      pass_start_entered     <= pass_start;
+      engine_stall_entered   <= {stall_row, stall_output, stall_tile, stall_weight, stall_bank};
+      limiter_stall_entered  <= stall_limiter;
+      grant_entered          <= grant_valid;
+      grant_channel_entered  <= grant_channel;
+    end
+
   // sequencer
   logic       checking, launching, running;
   logic       status_done, status_error;
   logic [7:0] status_code;
   logic       input_held, weights_held;
-  logic       event_launch, event_end, event_error, event_refused;
+  logic       event_end, event_error, event_refused;
   logic [7:0] event_end_code, event_error_code, event_refused_code;
 
   layer_sequencer sequencer (
     .clk (clk_core), .rst_n (rst_core_n),
     .start_request, .abort_request, .shadow,
-    .layer_start, .layer_abort, .config_out, .layer_done, .front_idle, .memory_error,
+    .layer_start, .layer_abort, .config_out,
+    .layer_done (done_entered), .front_idle (front_idle_entered),
+    .memory_error (front_error_entered || back_error_entered),
+    .output_issued (issued_entered), .output_completed (completed_entered),
     .checking, .launching, .running, .status_done, .status_error, .status_code,
     .input_held, .weights_held,
-    .event_launch, .event_end, .event_end_code, .event_error, .event_error_code,
+    .event_end, .event_end_code, .event_error, .event_error_code,
     .event_refused, .event_refused_code
   );
 
-  // The engine's events leave its units from flops, one cycle after the cycle
-  // they describe. What the counters and the trace take from the sequencer,
-  // the register domain and the memory system is delayed here by the same
-  // cycle, so counts and timestamps are those of the engine cycle.
-  logic       counting, counter_clear, trace_clear;
-  logic       launch_event, end_event, error_event, refused_event;
+  // The front and back ends see a start two cycles after the sequencer decides
+  // it, and their events come back two cycles after their engine cycle. The
+  // counting window, the clears, the memory system's events and the
+  // sequencer's trace events are delayed here to match, so counts and
+  // timestamps are those of the engine cycle.
+  logic [1:0] running_late;
+  logic       counting, clear_late, counter_clear, trace_clear_late, trace_clear;
+  logic       launch_event;
+  logic [1:0] error_late, refused_late;
+  logic [7:0] error_code_late, refused_code_late;
+  logic       end_event;
   logic [7:0] end_event_code, error_event_code, refused_event_code;
   logic       limiter_stall, grant_event;
   logic [1:0] grant_event_channel;
 
   always_ff @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
+      running_late        <= '0;
       counting            <= 1'b0;
+      clear_late          <= 1'b0;
       counter_clear       <= 1'b0;
+      trace_clear_late    <= 1'b0;
       trace_clear         <= 1'b0;
       launch_event        <= 1'b0;
+      error_late          <= '0;
+      refused_late        <= '0;
+      error_code_late     <= '0;
+      refused_code_late   <= '0;
       end_event           <= 1'b0;
-      error_event         <= 1'b0;
-      refused_event       <= 1'b0;
       end_event_code      <= '0;
       error_event_code    <= '0;
       refused_event_code  <= '0;
@@ -121,19 +183,27 @@ module control_block
       grant_event         <= 1'b0;
       grant_event_channel <= '0;
     end else begin
-      counting            <= running;
-      counter_clear       <= clear_counters || launching;
-      trace_clear         <= clear_trace;
-      launch_event        <= event_launch;
+      running_late        <= {running_late[0], running};
+      counting            <= running && running_late[1];
+      clear_late          <= clear_counters;
+      counter_clear       <= clear_late || launching;
+      trace_clear_late    <= clear_trace;
+      trace_clear         <= trace_clear_late;
+      // The start record is taken from the first counting cycle rather than
+      // from a copy of layer_start, which synthesis would merge with the
+      // boundary registers of the start.
+      launch_event        <= running && running_late[1] && !counting;
+      error_late          <= {error_late[0], event_error};
+      refused_late        <= {refused_late[0], event_refused};
+      error_code_late     <= event_error_code;
+      refused_code_late   <= event_refused_code;
       end_event           <= event_end;
-      error_event         <= event_error;
-      refused_event       <= event_refused;
       end_event_code      <= event_end_code;
-      error_event_code    <= event_error_code;
-      refused_event_code  <= event_refused_code;
-      limiter_stall       <= stall_limiter;
-      grant_event         <= grant_valid;
-      grant_event_channel <= grant_channel;
+      error_event_code    <= error_code_late;
+      refused_event_code  <= refused_code_late;
+      limiter_stall       <= limiter_stall_entered;
+      grant_event         <= grant_entered;
+      grant_event_channel <= grant_channel_entered;
     end
 
   // counters
@@ -142,12 +212,13 @@ module control_block
   logic [3:0]  counter_select;
   logic [31:0] counter_value;
 
-  assign stall = {limiter_stall, stall_row, stall_output, stall_tile, stall_weight, stall_bank};
+  assign stall = {limiter_stall, engine_stall_entered};
 
   event_counters counters (
     .clk (clk_core), .rst_n (rst_core_n),
     .clear (counter_clear),
-    .running (counting), .lane_busy, .transform_busy, .tile_finished, .stall,
+    .running (counting), .lane_busy (lane_busy_entered), .transform_busy (transform_busy_entered),
+    .tile_finished (tile_finished_entered), .stall,
     .select (counter_select), .value (counter_value)
   );
 
@@ -166,9 +237,9 @@ module control_block
     .layer_launch (launch_event),
     .layer_launch_data ({config_out.passes, config_out.groups, config_out.blocks[7:0]}),
     .layer_end (end_event), .layer_end_code (end_event_code),
-    .layer_error (error_event), .layer_error_code (error_event_code),
-    .start_refused (refused_event), .start_refused_code (refused_event_code),
-    .pass_start, .tile_finished, .stall,
+    .layer_error (error_late[1]), .layer_error_code (error_event_code),
+    .start_refused (refused_late[1]), .start_refused_code (refused_event_code),
+    .pass_start (pass_start_entered), .tile_finished (tile_finished_entered), .stall,
     .grant_valid (grant_event), .grant_channel (grant_event_channel),
     .read_enable (trace_read), .read_record (read_address[12:3]), .read_data (trace_data),
     .records_written, .events_dropped

@@ -97,6 +97,52 @@ module npu_subsystem
   logic [1:0]            transform_busy;
   logic                  tile_finished, pass_start;
   logic                  stall_bank, stall_weight, stall_tile, stall_output, stall_row;
+  logic                  output_issued;
+
+  // Starts, aborts, the configuration, the limiter setting and the drain
+  // request leave their units from flops and are registered again here, where
+  // they enter the front end, the back end and the memory system. The
+  // configuration takes the same two registers as the start, so each end sees
+  // a start together with its own layer's configuration.
+  logic          front_start, front_abort, back_start, back_abort;
+  layer_config_t front_config, back_config;
+  logic [7:0]    memory_limiter_rate;
+  logic          memory_drain_request;
+
+  // The keep stops synthesis from merging the front and back copies, which
+  // are placed at their own ends.
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      front_start  <= 1'b0;
+      front_abort  <= 1'b0;
+      front_config <= '0;
+    end else begin
+      front_start  <= layer_start;
+      front_abort  <= layer_abort;
+      front_config <= layer_config;
+    end
+
+  (* keep *)
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      back_start  <= 1'b0;
+      back_abort  <= 1'b0;
+      back_config <= '0;
+    end else begin
+      back_start  <= layer_start;
+      back_abort  <= layer_abort;
+      back_config <= layer_config;
+    end
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) begin
+      memory_limiter_rate  <= LIMITER_RESET;
+      memory_drain_request <= 1'b0;
+    end else begin
+      memory_limiter_rate  <= limiter_rate;
+      memory_drain_request <= drain_request;
+    end
 
   // tile buffer link
   logic                      tile_read_enable, tile_read_half;
@@ -149,7 +195,8 @@ module npu_subsystem
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,
     .layer_start, .layer_abort, .config_out (layer_config), .layer_done,
-    .front_idle, .memory_error (front_memory_error | back_memory_error),
+    .front_idle, .front_memory_error, .back_memory_error,
+    .output_issued, .output_completed (done_valid[CHANNEL_OUTPUT]),
     .core_reset_request, .sdram_reset_request, .core_in_reset, .sdram_in_reset,
     .sdram_ready, .limiter_rate,
     .lane_busy, .transform_busy, .tile_finished, .pass_start,
@@ -159,7 +206,7 @@ module npu_subsystem
 
   front_end front (
     .clk (clk_core), .rst_n (rst_core_n),
-    .layer_start, .layer_abort, .config_in (layer_config),
+    .layer_start (front_start), .layer_abort (front_abort), .config_in (front_config),
     .front_idle, .memory_error (front_memory_error),
     .request_valid (request_valid[CHANNEL_INPUT]),
     .request_ready (request_ready[CHANNEL_INPUT]),
@@ -176,7 +223,7 @@ module npu_subsystem
 
   back_end back (
     .clk (clk_core), .rst_n (rst_core_n),
-    .layer_start, .layer_abort, .config_in (layer_config),
+    .layer_start (back_start), .layer_abort (back_abort), .config_in (back_config),
     .layer_done, .memory_error (back_memory_error),
     .weight_request_valid (request_valid[CHANNEL_WEIGHT]),
     .weight_request_ready (request_ready[CHANNEL_WEIGHT]),
@@ -198,6 +245,7 @@ module npu_subsystem
     .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_read_data,
     .tile_written, .tile_consumed,
     .lane_busy, .stall_weight, .stall_tile, .stall_output, .tile_finished, .pass_start,
+    .output_issued,
     .tap_v_valid, .tap_v_group, .tap_v_lane, .tap_v_channel, .tap_v_value,
     .tap_y_valid, .tap_y_value, .tap_s_valid, .tap_s_value,
     .tap_q_valid, .tap_q_value, .tap_o_valid, .tap_o_value
@@ -208,8 +256,8 @@ module npu_subsystem
     .request_valid, .request_ready, .request,
     .write_valid, .write_ready, .write_data, .write_mask,
     .read_valid, .read_data, .read_last, .done_valid, .done_error,
-    .limiter_rate, .stall_limiter, .grant_valid, .grant_channel,
-    .drain_request, .drained,
+    .limiter_rate (memory_limiter_rate), .stall_limiter, .grant_valid, .grant_channel,
+    .drain_request (memory_drain_request), .drained,
     .sdram_reset_request (sdram_quiesce), .sdram_quiet, .sdram_ready,
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,
     .sdram_ba, .sdram_a, .sdram_dqm, .sdram_dq_out, .sdram_dq_oe, .sdram_dq_in

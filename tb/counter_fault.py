@@ -17,7 +17,7 @@ PLANTED = "{stall[5] | stall[1], stall[4:2], 1'b0, stall[0], tile_finished, tran
 
 # model faults: the abort reaches the units a cycle late, the clear drops one cycle too many
 MODEL_FAULTS = [
-    ("abort", "(t - 1) in timeline.aborts", "(t - 2) in timeline.aborts"),
+    ("abort", "(t - 2) in timeline.aborts", "(t - 3) in timeline.aborts"),
     ("clear", "[clear + 1 for clear in clears]", "[clear + 2 for clear in clears]"),
 ]
 

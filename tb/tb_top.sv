@@ -84,11 +84,12 @@ module tb_top;
   logic   core_reset_seen = 1'bx;
   logic   sdram_ready_seen = 1'bx;
   logic [7:0] limiter_seen = 8'h50;
+  logic       register_running = 1'b0;
 
   always @(posedge `SUBSYSTEM.clk_core) begin
     core_cycle++;
     if (trace_file != 0) begin
-      if (`SUBSYSTEM.layer_start === 1'b1)
+      if (`SUBSYSTEM.front.layer_start === 1'b1)
         $fdisplay(trace_file, "%0d start", core_cycle);
       if (`SUBSYSTEM.layer_done === 1'b1)
         $fdisplay(trace_file, "%0d done", core_cycle);
@@ -116,12 +117,14 @@ module tb_top;
       if (`SUBSYSTEM.rst_core_n === 1'b0 && core_reset_seen !== 1'b0)
         $fdisplay(trace_file, "%0d reset", core_cycle);
       core_reset_seen = `SUBSYSTEM.rst_core_n;
-      // The setting is traced from its reset value on, and only while the register domain is out of
-      // reset, because before that the core can sample a register flop that has not yet seen its reset.
-      if (`SUBSYSTEM.rst_register_n === 1'b1 && `SUBSYSTEM.memory.limiter_rate !== limiter_seen) begin
+      // The setting is traced from its reset value on, and only from the cycle after the register
+      // domain leaves reset, because before that the core can sample a register flop that has not yet
+      // seen its reset, and the bridge takes the setting one cycle after the control block.
+      if (register_running && `SUBSYSTEM.memory.limiter_rate !== limiter_seen) begin
         $fdisplay(trace_file, "%0d limiter %0d", core_cycle, `SUBSYSTEM.memory.limiter_rate);
         limiter_seen = `SUBSYSTEM.memory.limiter_rate;
       end
+      register_running = `SUBSYSTEM.rst_register_n === 1'b1;
       if (`SUBSYSTEM.memory.ready_sync[0] !== sdram_ready_seen)
         $fdisplay(trace_file, "%0d sdram %0d", core_cycle, `SUBSYSTEM.memory.ready_sync[0]);
       sdram_ready_seen = `SUBSYSTEM.memory.ready_sync[0];
@@ -142,6 +145,35 @@ module tb_top;
           $fdisplay(trace_file, "%0d o %0d %h", core_cycle, lane, `SUBSYSTEM.back.tap_o_value[lane]);
       end
     end
+  end
+
+  // A layer must not end before every output burst that the output DMA has
+  // issued has completed at the bridge and that completion has entered the
+  // control block, one cycle later, so the sequencer ends it no earlier than
+  // that cycle and its busy flag falls one cycle after.
+  int     output_issued = 0, output_completed = 0, early_ends = 0;
+  longint end_check_cycle = 0, last_output_completion = 0;
+  logic   layer_running = 1'b0;
+
+  always @(posedge `SUBSYSTEM.clk_core) begin
+    end_check_cycle++;
+    if (`SUBSYSTEM.rst_core_n !== 1'b1 || `SUBSYSTEM.front.layer_start === 1'b1) begin
+      output_issued    = 0;
+      output_completed = 0;
+    end
+    if (`SUBSYSTEM.back.output_request_valid === 1'b1 && `SUBSYSTEM.back.output_request_ready === 1'b1)
+      output_issued++;
+    if (`SUBSYSTEM.memory.done_valid[CHANNEL_OUTPUT] === 1'b1) begin
+      output_completed++;
+      last_output_completion = end_check_cycle;
+    end
+    if (layer_running && `SUBSYSTEM.control.running === 1'b0 && `SUBSYSTEM.rst_core_n === 1'b1
+        && (output_completed != output_issued || end_check_cycle < last_output_completion + 2)) begin
+      early_ends++;
+      $display("%t tb ERROR: layer ended in core cycle %0d with %0d of %0d output bursts completed, the last in cycle %0d",
+               $realtime, end_check_cycle - 1, output_completed, output_issued, last_output_completion);
+    end
+    layer_running = `SUBSYSTEM.control.running === 1'b1 && `SUBSYSTEM.rst_core_n === 1'b1;
   end
 
   // unknown control outputs after reset, four-state runs only
@@ -228,7 +260,7 @@ module tb_top;
 
     run_case(folder, ready_cycles, failures);
 
-    failures += unknown_outputs;
+    failures += unknown_outputs + early_ends;
     if (trace_file != 0)
       $fclose(trace_file);
     $display("tb: %0d core cycles, %0d unknown outputs", core_cycle, unknown_outputs);

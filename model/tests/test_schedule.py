@@ -266,7 +266,7 @@ def test_abort_stops_the_layer(delay):
     record = Record(aborts=[START + delay])
     aborted, recorded = run(desc, record=record)
     counters = aborted.counters
-    assert aborted.aborted == START + delay + 1
+    assert aborted.aborted == START + delay + 2
     assert counters[COUNTER_CYCLES] == aborted.end - START + 1
     assert counters[COUNTER_LANE_BUSY[0]] < full.counters[COUNTER_LANE_BUSY[0]]
     assert counters[COUNTER_CYCLES] < full.counters[COUNTER_CYCLES]
@@ -281,13 +281,46 @@ def test_abort_after_the_end_is_ignored():
     assert aborted.aborted is None and aborted.counters == full.counters
 
 
-def test_engine_burst_ending_in_error_aborts_two_cycles_later():
+def test_engine_burst_ending_in_error_aborts_four_cycles_later():
     desc = small(in_channels=16)
     full, _ = run(desc)
     failed, record = run(desc, error_at=(CHANNEL_WEIGHT, 3))
     (channel, cycle), = record.errors
-    assert channel == CHANNEL_WEIGHT and failed.aborted == cycle + 2
+    assert channel == CHANNEL_WEIGHT and failed.aborted == cycle + 4
     assert failed.counters[COUNTER_CYCLES] < full.counters[COUNTER_CYCLES]
+
+
+def test_abort_before_the_start_is_taken_one_cycle_early():
+    # the sequencer runs from the cycle before the ends see the start
+    desc = small()
+    full, _ = run(desc)
+    taken, _ = run(desc, record=Record(aborts=[START - 1]))
+    assert taken.aborted == START + 1 and taken.counters[COUNTER_CYCLES] < full.counters[COUNTER_CYCLES]
+    ignored, _ = run(desc, record=Record(aborts=[START - 2]))
+    assert ignored.aborted is None and ignored.counters == full.counters
+
+
+@pytest.mark.parametrize("f23", [False, True])
+def test_end_waits_for_every_output_completion(monkeypatch, f23):
+    # An output DMA that reports done once its beats are sent, without waiting for its completions,
+    # must not end the layer before the last output completion.
+    desc = small(f23=f23)
+    right, record = run(desc, write_latency=40)
+    lines = trace_lines(record)
+    last = max(record.completions[CHANNEL_OUTPUT])
+    assert right.done > last + 1
+
+    step = schedule.OutputDma.step
+
+    def done_when_sent(self, t, units, weight_idle):
+        step(self, t, units, weight_idle)
+        if self.state == "finish" and self.owed == 0 and self.done_at is None:
+            self.done_at = t + 1
+
+    monkeypatch.setattr(schedule.OutputDma, "step", done_when_sent)
+    early = predict(desc, read_record(lines), START, limiter=0x50)
+    assert early.done < last
+    assert early.end == last
 
 
 def bridge_at(record, rate=0x50):

@@ -15,6 +15,8 @@ module layer_sequencer
   input  logic          layer_done,
   input  logic          front_idle,
   input  logic          memory_error,
+  input  logic          output_issued,
+  input  logic          output_completed,
 
   // status
   output logic          checking,
@@ -27,7 +29,6 @@ module layer_sequencer
   output logic          weights_held,
 
   // trace events, one-cycle pulses
-  output logic          event_launch,
   output logic          event_end,
   output logic [7:0]    event_end_code,
   output logic          event_error,
@@ -291,14 +292,20 @@ module layer_sequencer
   logic       deciding, launch, done_seen, layer_end;
   logic [7:0] error_pending, error_now_code, end_code;
   logic       error_now;
+  logic [7:0] bursts_open, bursts_open_next;
 
   assign deciding = step == STEP_DECIDE;
   assign launch   = deciding && result == ERROR_NONE;
   assign launching = launch;
 
+  // An output burst can wait in boundary registers and buffers, where neither
+  // the output DMA's done nor the bridge shows it. The layer therefore also
+  // waits until every burst the output DMA issued has completed at the bridge.
+  assign bursts_open_next = bursts_open + 8'(output_issued) - 8'(output_completed);
+
   assign error_now      = running && (memory_error || abort_request);
   assign error_now_code = memory_error ? ERROR_MEMORY : ERROR_ABORTED;
-  assign layer_end      = running && (done_seen || layer_done) && front_idle;
+  assign layer_end      = running && (done_seen || layer_done) && front_idle && bursts_open_next == '0;
 
   always_comb begin
     end_code = error_pending;
@@ -334,17 +341,20 @@ module layer_sequencer
       running       <= 1'b0;
       done_seen     <= 1'b0;
       error_pending <= ERROR_NONE;
+      bursts_open   <= '0;
       layer_start   <= 1'b0;
       layer_abort   <= 1'b0;
       config_out    <= '0;
     end else begin
       layer_start <= 1'b0;
       layer_abort <= 1'b0;
+      bursts_open <= bursts_open_next;
 
       if (launch) begin
         running       <= 1'b1;
         done_seen     <= 1'b0;
         error_pending <= ERROR_NONE;
+        bursts_open   <= '0;
         layer_start   <= 1'b1;
         config_out    <= next_config;
       end
@@ -414,7 +424,6 @@ module layer_sequencer
   // trace events
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      event_launch       <= 1'b0;
       event_end          <= 1'b0;
       event_end_code     <= '0;
       event_error        <= 1'b0;
@@ -422,7 +431,6 @@ module layer_sequencer
       event_refused      <= 1'b0;
       event_refused_code <= '0;
     end else begin
-      event_launch       <= launch;
       event_end          <= layer_end;
       event_end_code     <= end_code;
       event_error        <= error_now && error_pending == ERROR_NONE;

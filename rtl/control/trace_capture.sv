@@ -85,9 +85,9 @@ module trace_capture (
   // engine state behind the events
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      // Every input arrives one cycle after the cycle it describes, so the
-      // count starts one below zero and stamps each event with its own cycle.
-      timestamp      <= '1;
+      // Every input arrives two cycles after the cycle it describes, so the
+      // count starts two below zero and stamps each event with its own cycle.
+      timestamp      <= 32'hFFFF_FFFE;
       pass_index     <= '0;
       tile_index     <= '0;
       stall_previous <= '0;

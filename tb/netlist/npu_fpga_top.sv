@@ -116,11 +116,13 @@ endmodule
 // taps, not kept by synthesis
 module netlist_memory_readiness;
   logic       command_fifo_ready = 1'b1;
+  logic [3:0] done_valid = '0;
   logic [7:0] limiter_rate = 8'h50;
   logic [1:0] ready_sync = 2'b11;
 endmodule
 
 module netlist_control_events;
+  logic running = 1'b0;
   logic abort_request = 1'b0;
   logic clear_counters = 1'b0;
 endmodule
@@ -128,6 +130,7 @@ endmodule
 module netlist_front_taps;
   import npu_pkg::*;
 
+  logic                      layer_start = 1'b0;
   logic                      tap_u_valid = 1'b0;
   logic [9:0]                tap_u_channel = '0;
   logic [TILE_WORD_BITS-1:0] tap_u_even = '0;
@@ -137,6 +140,8 @@ endmodule
 module netlist_back_taps;
   import npu_pkg::*;
 
+  logic                                   output_request_valid = 1'b0;
+  logic                                   output_request_ready = 1'b0;
   logic                                   tap_v_valid = 1'b0;
   logic [7:0]                             tap_v_group = '0;
   logic [1:0]                             tap_v_lane = '0;

@@ -26,6 +26,7 @@ module back_tb;
   logic [TILE_WORD_BITS-1:0] tile_read_data;
   logic [LANE_COUNT-1:0]   lane_busy;
   logic                    stall_weight, stall_tile, stall_output, tile_finished, pass_start;
+  logic                    output_issued;
   logic                    tap_v_valid;
   logic [7:0]              tap_v_group;
   logic [1:0]              tap_v_lane;
@@ -298,6 +299,14 @@ module back_tb;
     end else if (layer_done || lane_busy != '0 || tile_read_enable) begin
       fail("activity outside a layer");
     end
+  end
+
+  // output_issued follows the output request handshake by one cycle
+  logic output_handshake = 1'b0;
+
+  always @(posedge clk) begin
+    if (output_issued !== output_handshake) fail("output_issued does not follow the output request handshake");
+    output_handshake <= output_request_valid && output_request_ready;
   end
 
   task automatic step();

@@ -62,7 +62,8 @@ module control_tb;
   logic [15:0] host_access_count = 16'hA5C3;
 
   logic                  layer_start, layer_abort, layer_done, front_idle;
-  logic                  memory_error = 1'b0;
+  logic                  front_memory_error = 1'b0, back_memory_error = 1'b0;
+  logic                  output_issued, output_completed;
   layer_config_t         config_out;
   logic [7:0]            limiter_rate;
   logic [LANE_COUNT-1:0] lane_busy = '0;
@@ -78,7 +79,8 @@ module control_tb;
     .register_valid, .register_ready, .register_write, .register_address,
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,
-    .layer_start, .layer_abort, .config_out, .layer_done, .front_idle, .memory_error,
+    .layer_start, .layer_abort, .config_out, .layer_done, .front_idle,
+    .front_memory_error, .back_memory_error, .output_issued, .output_completed,
     .core_reset_request, .sdram_reset_request, .core_in_reset, .sdram_in_reset,
     .sdram_ready, .limiter_rate,
     .lane_busy, .transform_busy, .tile_finished, .pass_start,
@@ -116,22 +118,44 @@ module control_tb;
     log_file = $fopen(name, "w");
   end
 
-  // fake back end and front end
-  int unsigned done_delay = 30, abort_delay = 6, front_lag = 0;
+  // Fake back end and front end. The back end issues an output burst in every
+  // eighth cycle of its count and completes each one completion_delay cycles
+  // later. It pulses layer_done once no burst is open, or with bursts still
+  // open when early_done is set, as a burst held in boundary buffers would be.
+  int unsigned done_delay = 30, abort_delay = 6, front_lag = 0, completion_delay = 5;
   int unsigned back_count, front_count;
   bit          back_active, front_waiting;
-  bit          back_hold = 1'b0;
+  bit          back_hold = 1'b0, early_done = 1'b0;
+  int unsigned completions_due[$];
+  int unsigned bursts_issued = 0, bursts_completed = 0, last_completion = 0;
 
   always @(posedge clk_core or negedge rst_core_n)
     if (!rst_core_n) begin
-      back_active   <= 1'b0;
-      back_count    <= 0;
-      front_waiting <= 1'b0;
-      front_count   <= 0;
-      layer_done    <= 1'b0;
-      front_idle    <= 1'b1;
+      back_active      <= 1'b0;
+      back_count       <= 0;
+      front_waiting    <= 1'b0;
+      front_count      <= 0;
+      layer_done       <= 1'b0;
+      front_idle       <= 1'b1;
+      output_issued    <= 1'b0;
+      output_completed <= 1'b0;
+      completions_due.delete();
     end else begin
-      layer_done <= 1'b0;
+      layer_done       <= 1'b0;
+      output_issued    <= 1'b0;
+      output_completed <= 1'b0;
+      if (completions_due.size() != 0 && completions_due[0] == core_cycle) begin
+        void'(completions_due.pop_front());
+        output_completed <= 1'b1;
+        bursts_completed++;
+        last_completion = core_cycle + 1;
+      end
+      if (back_active && !back_hold && back_count % 8 == 1) begin
+        completions_due.push_back(core_cycle + completion_delay);
+        output_issued <= 1'b1;
+        bursts_issued++;
+      end
+
       if (layer_start) begin
         back_active <= 1'b1;
         back_count  <= done_delay;
@@ -139,7 +163,7 @@ module control_tb;
       end else if (back_active) begin
         if (layer_abort && back_count > abort_delay)
           back_count <= abort_delay;
-        else if (back_count == 0 && !back_hold) begin
+        else if (back_count == 0 && !back_hold && (early_done || completions_due.size() == 0)) begin
           layer_done    <= 1'b1;
           back_active   <= 1'b0;
           front_waiting <= 1'b1;
@@ -157,6 +181,13 @@ module control_tb;
           front_count <= front_count - 1;
       end
     end
+
+  // the cycle in which the sequencer ends a layer
+  int unsigned sequencer_end = 0;
+
+  always @(posedge clk_core)
+    if (control.sequencer.layer_end)
+      sequencer_end = core_cycle;
 
   // fake bridge drain, core domain
   int unsigned drain_delay = 37, drain_count;
@@ -591,11 +622,18 @@ module control_tb;
   endfunction
 
   // The engine inputs are registered in their units, so those sampled at an
-  // edge describe the cycle before it. The model settles that cycle at the
-  // edge, with the layer state, launch, end and memory events it saved there.
-  bit         running_before = 1'b0, launch_before = 1'b0, end_before = 1'b0;
-  logic       limiter_before = 1'b0, grant_before = 1'b0;
-  logic [1:0] channel_before = '0;
+  // edge describe the engine cycle before it, and the memory events the cycle
+  // in which they are high. The front and back ends would see layer_start one
+  // cycle after it leaves the sequencer, so the layer's first engine cycle is
+  // the one after layer_start. The model settles each engine cycle at the edge
+  // that ends the cycle after it, with the window and the memory events it
+  // saved there. The end follows from layer_done, front_idle and the output
+  // bursts as they reach the block.
+  bit          start_before = 1'b0, first_before = 1'b0, window_before = 1'b0, end_before = 1'b0;
+  bit          in_window = 1'b0;
+  int          bursts_model = 0;
+  logic        limiter_before = 1'b0, grant_before = 1'b0;
+  logic [1:0]  channel_before = '0;
 
   always @(posedge clk_core) begin
     logic [12:0] inputs;
@@ -603,10 +641,10 @@ module control_tb;
     bit          end_now;
     stall_now = {limiter_before, stall_row, stall_output, stall_tile, stall_weight, stall_bank};
     inputs    = {stall_now, tile_finished, transform_busy, lane_busy, 1'b1};
-    if (record_engine && launch_before)
+    if (record_engine && first_before)
       expected_events.push_back('{core_cycle - 1, 8'h01,
                                   {config_out.passes, config_out.groups, config_out.blocks[7:0]}});
-    if (running_before) begin
+    if (window_before) begin
       for (int n = 0; n < 13; n++)
         if (inputs[n])
           expected_count[n]++;
@@ -614,39 +652,48 @@ module control_tb;
         idle_cycles++;
     end
     if (record_engine) begin
-      if (running_before && pass_start)
+      if (window_before && pass_start)
         expected_events.push_back('{core_cycle - 1, 8'h04, 24'(pass_number++)});
-      if (running_before && tile_finished)
+      if (window_before && tile_finished)
         expected_events.push_back('{core_cycle - 1, 8'h05, 24'(tile_number++)});
       for (int cause = 0; cause < 6; cause++) begin
         bit level;
-        level = running_before && stall_now[cause];
+        level = window_before && stall_now[cause];
         if (level != stall_seen[cause])
           expected_events.push_back('{core_cycle - 1, (level ? 8'h10 : 8'h18) + 8'(cause), 24'd0});
         stall_seen[cause] = level;
       end
-      if (running_before && grant_before)
+      if (window_before && grant_before)
         expected_events.push_back('{core_cycle - 1, 8'h20, 24'(channel_before)});
       if (end_before)
         expected_events.push_back('{core_cycle, 8'h02, 24'd0});
     end
 
-    // the cycle that ends at this edge, settled at the next one
+    // the engine cycle that ends at this edge, settled at the next one
     if (!rst_core_n) begin
       running_model = 1'b0;
       done_model    = 1'b0;
+      in_window     = 1'b0;
+      bursts_model  = 0;
     end
-    launch_before = layer_start && rst_core_n;
-    if (launch_before)
+    first_before = start_before && rst_core_n;
+    if (first_before)
+      in_window = 1'b1;
+    window_before = in_window;
+    start_before = layer_start && rst_core_n;
+    if (start_before) begin
       running_model = 1'b1;
-    running_before = running_model;
-    end_now = running_model && (done_model || layer_done) && front_idle;
+      bursts_model  = 0;
+    end
+    bursts_model += int'(output_issued) - int'(output_completed);
+    end_now = running_model && (done_model || layer_done) && front_idle && bursts_model == 0;
     if (running_model && layer_done)
       done_model = 1'b1;
     end_before = end_now;
     if (end_now) begin
       running_model = 1'b0;
       done_model    = 1'b0;
+      in_window     = 1'b0;
       end_cycle     = core_cycle;
     end
     limiter_before = stall_limiter;
@@ -713,14 +760,16 @@ module control_tb;
   endtask
 
   // one-cycle core event in the phase cycle or in the other core cycle
-  localparam int EVENT_MEMORY_ERROR = 0;
-  localparam int EVENT_TILE         = 1;
-  localparam int EVENT_PASS         = 2;
-  localparam int EVENT_GRANT        = 3;
+  localparam int EVENT_FRONT_ERROR = 0;
+  localparam int EVENT_TILE        = 1;
+  localparam int EVENT_PASS        = 2;
+  localparam int EVENT_GRANT       = 3;
+  localparam int EVENT_BACK_ERROR  = 4;
 
   task automatic set_event(int which, logic value);
     case (which)
-      EVENT_MEMORY_ERROR: memory_error  = value;
+      EVENT_FRONT_ERROR:  front_memory_error = value;
+      EVENT_BACK_ERROR:   back_memory_error  = value;
       EVENT_TILE:         tile_finished = value;
       EVENT_PASS:         pass_start    = value;
       default:            grant_valid   = value;
@@ -1069,7 +1118,7 @@ module control_tb;
       start_layer();
       register_cycles(50);
       if (n < 2)
-        pulse_in_phase(EVENT_MEMORY_ERROR, n[0]);
+        pulse_in_phase(n == 0 ? EVENT_FRONT_ERROR : EVENT_BACK_ERROR, n[0]);
       else
         write_register(REG_CONTROL, 32'h1 << CONTROL_ABORT);
       core_cycles(2);
@@ -1096,6 +1145,35 @@ module control_tb;
     write_register(REG_CONTROL, 32'h1 << CONTROL_ABORT);
     record = '{default: '0};
     expect_residency("an abort with no layer clears the record");
+
+    // output bursts still open at layer_done hold the end until the last
+    // completion has entered the block
+    section = "layer end";
+    early_done       = 1'b1;
+    completion_delay = 150;
+    done_delay       = 40;
+    write_descriptor(d);
+    start_layer();
+    @(posedge layer_done);
+    check(bursts_completed < bursts_issued, "output bursts open when layer_done rises");
+    read_value(REG_STATUS, status);
+    check(status[0] && !status[1], "busy while output bursts are open after layer_done");
+    wait_done(status);
+    check(status[2:0] == 3'b010, $sformatf("layer with late completions ends without error, STATUS %h",
+                                           status));
+    check(bursts_completed == bursts_issued, "every output burst completed at the end");
+    check(sequencer_end == last_completion + 1,
+          $sformatf("layer ends in core cycle %0d, the cycle after the last output completion %0d",
+                    sequencer_end, last_completion));
+    read_value(REG_COUNTER_BASE, value);
+    check(value == last_completion - start_cycle,
+          $sformatf("CYCLES %0d runs to the last output completion, expected %0d", value,
+                    last_completion - start_cycle));
+    record = record_after(d);
+    expect_residency("layer with late completions sets the record");
+    early_done       = 1'b0;
+    completion_delay = 5;
+    done_delay       = 30;
 
     // counters
     section = "counters";
