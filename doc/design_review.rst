@@ -330,8 +330,14 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - serious
      - Credits in the sender or a receiving buffer sized to the four-cycle
        round trip, its depth in the specification.
-     - receiver stalls of one to eight cycles on every registered link
-     - open
+     - make boundary-test, every link width against the Unit boundaries
+       timing with receiver stalls of one to eight cycles in mid-burst and
+       one transfer per cycle unless a word was held back three cycles
+       before; make boundary-faults, 13 of 13 planted link faults caught;
+       the _hide_ cases stall each of the six bridge links in place on an
+       F(4,3) and an F(2,3) layer, taps, images and counters equal to the
+       model (make tb-test)
+     - covered
    * - F3
      - Words held in boundary registers in front of a dual-clock FIFO
        survive a one-sided reset and enter the FIFO first after it, which
@@ -339,9 +345,13 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - serious
      - Boundary registers and buffers in front of a dual-clock FIFO port are
        cleared with that port's reset status.
-     - each one-sided reset with the buffers full, then a correct layer;
-       port-in-reset assertions on the buffers
-     - open
+     - _sdram_reset_full and _core_reset_full on an F(4,3) and an F(2,3)
+       layer with the output write link (and under the core reset the host
+       write link) holding 8 words, then a layer with its exact output
+       image; port-in-reset assertions on the six bridge links; make
+       link-assertion-faults catches an uncleared link with the assertions
+       and, without them, in both SDRAM cases
+     - covered
    * - F4
      - The F(2,3) figure was stated three ways (lanes issuing, per lane,
        multipliers busy), and the last cannot be met with 32 of 36 slots in
@@ -368,8 +378,12 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - minor
      - Two cycles each way in the counter timing, with the phase qualifier
        delayed with the signal.
-     - counters equal to the schedule model on every case
-     - open
+     - counters equal to the schedule model on every case with every link
+       registered (make tb-test, both wrapper sets); the register domain
+       reads core values only through the read-data flop, which loads in
+       phase cycles, and the level signals sdram_ready and drained through
+       two-stage synchronizers
+     - covered
    * - F7
      - Growth measured against the first release would count registers
        added for closure against the mode.
@@ -393,7 +407,12 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - An output burst held in boundary registers is seen neither as output
        DMA activity nor in the bridge count, so done can come early.
      - minor
-     - Done waits until the completed output bursts equal the count that the
-       layer shape gives.
-     - cases with the output channel stalled at the end of a layer
-     - open
+     - Done waits until the output DMA has issued its last burst and the
+       output bursts completed on the bridge equal those it issued, a count
+       that the layer shape gives.
+     - the layer-end assertion of the pin-level bench (every output request
+       taken at the back end completed before the layer ends) on every case,
+       seen to fail on a sequencer that ends on the output DMA's done alone;
+       the _hide_ cases stall the output request and write links at the
+       layer end; the control bench's layer-end section
+     - covered

@@ -158,17 +158,22 @@ module tb_top;
   // A layer must not end before every output burst that the output DMA has
   // issued has completed at the bridge and that completion has entered the
   // control block, one cycle later, so the sequencer ends it no earlier than
-  // that cycle and its busy flag falls one cycle after.
+  // that cycle and its busy flag falls one cycle after. A link clear drops the
+  // bursts in the links, which never complete, so a layer with a clear is held
+  // only to the completions that came.
   int     output_issued = 0, output_completed = 0, early_ends = 0;
   longint end_check_cycle = 0, last_output_completion = 0;
-  logic   layer_running = 1'b0;
+  logic   layer_running = 1'b0, link_cleared = 1'b0;
 
   always @(posedge `SUBSYSTEM.clk_core) begin
     end_check_cycle++;
     if (`SUBSYSTEM.rst_core_n !== 1'b1 || `SUBSYSTEM.front.layer_start === 1'b1) begin
       output_issued    = 0;
       output_completed = 0;
+      link_cleared     = 1'b0;
     end
+    if (`SUBSYSTEM.memory.link_clear === 1'b1)
+      link_cleared = 1'b1;
     if (`SUBSYSTEM.back.output_request_valid === 1'b1 && `SUBSYSTEM.back.output_request_ready === 1'b1)
       output_issued++;
     if (`SUBSYSTEM.memory.done_valid[CHANNEL_OUTPUT] === 1'b1) begin
@@ -176,7 +181,8 @@ module tb_top;
       last_output_completion = end_check_cycle;
     end
     if (layer_running && `SUBSYSTEM.control.running === 1'b0 && `SUBSYSTEM.rst_core_n === 1'b1
-        && (output_completed != output_issued || end_check_cycle < last_output_completion + 2)) begin
+        && ((link_cleared ? output_completed > output_issued : output_completed != output_issued)
+            || end_check_cycle < last_output_completion + 2)) begin
       early_ends++;
       $display("%t tb ERROR: layer ended in core cycle %0d with %0d of %0d output bursts completed, the last in cycle %0d",
                $realtime, end_check_cycle - 1, output_completed, output_issued, last_output_completion);

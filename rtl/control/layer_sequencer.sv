@@ -299,13 +299,17 @@ module layer_sequencer
   assign launching = launch;
 
   // An output burst can wait in boundary registers and buffers, where neither
-  // the output DMA's done nor the bridge shows it. The layer therefore also
+  // the output DMA's done nor the bridge shows it. A layer therefore also
   // waits until every burst the output DMA issued has completed at the bridge.
+  // A layer ended by an abort or an error does not, because a link clear can
+  // drop a burst that never completes, and the DMA's done then already waits
+  // for every burst that was not dropped.
   assign bursts_open_next = bursts_open + 8'(output_issued) - 8'(output_completed);
 
   assign error_now      = running && (memory_error || abort_request);
   assign error_now_code = memory_error ? ERROR_MEMORY : ERROR_ABORTED;
-  assign layer_end      = running && (done_seen || layer_done) && front_idle && bursts_open_next == '0;
+  assign layer_end      = running && (done_seen || layer_done) && front_idle
+                          && (bursts_open_next == '0 || error_pending != ERROR_NONE);
 
   always_comb begin
     end_code = error_pending;
