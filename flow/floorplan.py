@@ -166,3 +166,29 @@ if held != SDRAM_SYNCHRONIZERS:
     raise RuntimeError(f"floorplan: sdram synchronizer flops {dict(held)}, expected {SDRAM_SYNCHRONIZERS}")
 print(f"floorplan: {sum(held.values())} sdram synchronizer flops held in columns {sdram_box[0]} to {sdram_box[2]}, "
       f"rows {sdram_box[1]} to {sdram_box[3]}")
+
+# The receiving ends of the links from the DMA channels settle half way
+# between the channels and the bridge, so the bridge's arbitration, which
+# reads the four buffer heads and pops one of them in the same cycle, crosses
+# the die twice. A region beside the bridge holds the receiving flops and
+# buffers of every bridge link, found by the names that synthesis gives them
+# after the receiver's registers, and the arbitration follows them.
+BRIDGE_LINKS = ("input_request_link", "weight_request_link", "output_request_link", "host_request_link",
+                "output_write_link", "host_write_link")
+RECEIVER_NAMES = ("enter_data", "enter_valid", "head_data", "head_valid", "buffer", "read_pointer",
+                  "write_pointer", "stored", "credit_leave")
+receiver_cell = re.compile(r"subsystem\.(%s)\.(%s)(?![a-z])" % ("|".join(BRIDGE_LINKS), "|".join(RECEIVER_NAMES)))
+
+bridge_box = (left, ram_rows[1] - 12, left + 32, ram_rows[1] + 14)
+ctx.createRectangularRegion("bridge_links", *bridge_box)
+receivers = collections.Counter()
+for name, cell in cells.items():
+    found = receiver_cell.match(name)
+    if found and cell.type in ("TRELLIS_FF", "TRELLIS_COMB", "TRELLIS_RAMW"):
+        ctx.constrainCellToRegion(name, "bridge_links")
+        receivers[found.group(1)] += 1
+missing = [link for link in BRIDGE_LINKS if receivers[link] == 0]
+if missing:
+    raise RuntimeError(f"floorplan: no receiving cells found for {missing}")
+print(f"floorplan: {sum(receivers.values())} receiving cells of the bridge links held in columns "
+      f"{bridge_box[0]} to {bridge_box[2]}, rows {bridge_box[1]} to {bridge_box[3]}: {dict(receivers)}")
