@@ -5,8 +5,9 @@ Floorplan
 The image is placed by the static placer of nextpnr around a floorplan that
 binds every multiplier and block RAM of the engine and the interfaces to a
 site before placement, and holds the four flops of the SDRAM clock's reset
-and quiesce synchronizers in a region beside the SDRAM logic. No other logic
-is constrained. The placer treats bound cells as fixed from its first
+and quiesce synchronizers in a region beside the SDRAM logic and the
+receiving ends of the bridge links in a region beside the bridge. No other
+logic is constrained. The placer treats bound cells as fixed from its first
 iteration, so the logic of each unit gathers around its own multipliers and
 RAMs. flow/floorplan.py applies the floorplan as the pre-place script of
 ``make fpga-pnr`` and ``make fpga-seeds``.
@@ -103,7 +104,10 @@ multipliers sit among that logic. That lifted the core clock on two seeds
 of four and left one unrouted, with its overuse at lane 0's unit (run 022).
 With the retimed output unit and bridge it met every clock on the committed
 seed, where the units on the middle pair missed the core clock by 0.06 ns
-(run 024), but two other seeds did not route around lane 2's unit.
+(run 024), but two other seeds did not route around lane 2's unit. With
+the F(2,3) mode no seed routed (run 028) until the output unit read its
+holding register at ten fixed elements of a register that turns, in place
+of a select over all 1,440 bits (run 029).
 
 The interface FIFO RAMs at the row ends pull the SDRAM logic to the left
 edge and the host interface to the right edge, next to their pins. Region
@@ -147,3 +151,34 @@ legaliser of the static placer sharply, so new constraints should bind hard
 blocks where possible. A change to the names of the multipliers or RAMs in
 the RTL stops the script with the pattern that no longer matches. A change
 to the SDRAM synchronizer instances stops it with the counts it found.
+
+Bridge link region
+==================
+
+The bridge arbitrates among the heads of the four request links and pops
+one of them in the same cycle, so the receiving end of each link belongs
+beside the bridge. Left to the placer, the receiving ends settled half way
+between the DMA channels and the bridge, near column 75, and the worst core
+paths crossed the die twice, from a link head to the grant near column 28
+and back to the pop, with about 17 ns of routing (run 030). A region in
+columns 2 to 34, rows 34 to 60, holds the receiving registers and buffers
+of the six bridge links, and the arbitration follows them.
+
+.. list-table:: Cells held in the bridge link region
+   :header-rows: 1
+
+   * - Links
+     - Registers
+   * - input_request_link, weight_request_link, output_request_link,
+       host_request_link, output_write_link, host_write_link
+     - enter_data, enter_valid, head_data, head_valid, buffer,
+       read_pointer, write_pointer, stored, credit_leave
+
+The cells are chosen by the names that synthesis gives them after those
+registers, because the sending and receiving ends of a link share one
+instance path. The script stops if it finds no receiving cell of a link,
+and prints the count of each (1,438 cells in run 030). With the region the
+placer's core estimate rose from 37.5 to 39.8 MHz to 47.5 to 51.9 MHz on the
+same netlist, and two seeds of four met every clock. The region also fills
+the area around the write FIFO, where one seed missed the SDRAM clock by
+0.02 ns on a block RAM read.
