@@ -111,6 +111,21 @@ module netlist_subsystem
   netlist_front_taps front ();
   netlist_back_taps back ();
 
+  netlist_link input_request_link ();
+  netlist_link weight_request_link ();
+  netlist_link output_request_link ();
+  netlist_link host_request_link ();
+  netlist_link output_write_link ();
+  netlist_link host_write_link ();
+
+endmodule
+
+// The links keep no names in the image. A stall window forced on one of these
+// reaches nothing, and a case that needs a held link cannot run on the image.
+module netlist_link;
+  logic [3:0] count = '0;
+  logic       receiver_clear = 1'b0;
+  logic       out_valid = 1'b0;
 endmodule
 
 // taps, not kept by synthesis
