@@ -119,3 +119,13 @@ the fetch, and 85.2 % routing over the ten worst (160.260 of 188.156 ns).
 
 Not run in this run: the units alone (runs/031-units-alone-links, at the
 same RTL) and the unit size comparison (make fpga-unit-size at 61777af).
+
+The congestion report of seed 4 (``python3 flow/congestion.py`` on its
+routed folder, after the run) puts the overuse at the control block::
+
+   congestion: router2 pass 83 of 141, 77 overused wires, least 77 at pass 83
+   congestion: 80% of the overuse lies in columns 80 to 97, rows 64 to 76
+   congestion: overuse by unit placed on the tile: control 64%, front 18%, back 14%, resets 1%
+   congestion:  11.7%  subsystem.control.shadow*
+   congestion:   6.5%  subsystem.front.fetch.gathered_LUT*_Z_*_D*
+   congestion:   3.9%  subsystem.register_write_data*
