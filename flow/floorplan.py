@@ -192,3 +192,22 @@ if missing:
     raise RuntimeError(f"floorplan: no receiving cells found for {missing}")
 print(f"floorplan: {sum(receivers.values())} receiving cells of the bridge links held in columns "
       f"{bridge_box[0]} to {bridge_box[2]}, rows {bridge_box[1]} to {bridge_box[3]}: {dict(receivers)}")
+
+# The control block otherwise settles between the host interface and the
+# trace RAMs, across the band of lane 2's weight banks, where its descriptor
+# registers and the weight read buses meet and the router leaves its last
+# overuse. A region below that band holds the flops of the control block,
+# found by the instance path on each flop, and its logic follows them.
+bottom = max(y for y, _, _, _ in sites["TRELLIS_COMB"])
+control_box = (right - 32, ram_rows[2] + 4, right, bottom)
+ctx.createRectangularRegion("control", *control_box)
+control_flops = 0
+for name, cell in cells.items():
+    scope = scope_of(cell)
+    if cell.type == "TRELLIS_FF" and scope and (scope + ".").startswith("subsystem.control."):
+        ctx.constrainCellToRegion(name, "control")
+        control_flops += 1
+if control_flops < 2000:
+    raise RuntimeError(f"floorplan: {control_flops} control block flops found, expected more than 2,000")
+print(f"floorplan: {control_flops} control block flops held in columns {control_box[0]} to {control_box[2]}, "
+      f"rows {control_box[1]} to {control_box[3]}")
