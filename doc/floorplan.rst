@@ -5,8 +5,9 @@ Floorplan
 The image is placed by the static placer of nextpnr around a floorplan that
 binds every multiplier and block RAM of the engine and the interfaces to a
 site before placement, and holds the four flops of the SDRAM clock's reset
-and quiesce synchronizers in a region beside the SDRAM logic and the
-receiving ends of the bridge links in a region beside the bridge. No other
+and quiesce synchronizers in a region beside the SDRAM logic, the
+receiving ends of the bridge links in a region beside the bridge, and the
+flops of the control block in a region below lane 2's weight banks. No other
 logic is constrained. The placer treats bound cells as fixed from its first
 iteration, so the logic of each unit gathers around its own multipliers and
 RAMs. flow/floorplan.py applies the floorplan as the pre-place script of
@@ -146,9 +147,10 @@ name and clock net and took 78 flops at one commit where 4 were meant
 Changing the floorplan
 ======================
 
-Binding more logic than the four synchronizer flops to regions slows the
-legaliser of the static placer sharply, so new constraints should bind hard
-blocks where possible. A change to the names of the multipliers or RAMs in
+Regions on the interface logic left the legaliser of the static placer
+running for more than ten minutes (run 002); the bridge and control regions,
+of 1,438 cells and 2,469 flops, placed in the usual time. New constraints
+should still bind hard blocks where possible. A change to the names of the multipliers or RAMs in
 the RTL stops the script with the pattern that no longer matches. A change
 to the SDRAM synchronizer instances stops it with the counts it found.
 
@@ -182,3 +184,31 @@ placer's core estimate rose from 37.5 to 39.8 MHz to 47.5 to 51.9 MHz on the
 same netlist, and two seeds of four met every clock. The region also fills
 the area around the write FIFO, where one seed missed the SDRAM clock by
 0.02 ns on a block RAM read.
+
+Control block region
+====================
+
+The control block talks to the host interface above lane 2 and keeps its
+trace RAMs in row 82. Left to the placer, its descriptor registers (the
+shadow registers of the register domain and the sequencer's working copy)
+settled between the two, in columns 83 to 99, rows 65 to 76, among lane 2's
+weight banks in row 70, whose read and write buses use the same wires. At
+router passes 20 and 30 of the three routed seeds of release 1.1 the block's
+tiles held 22 to 37 % of the overuse with 7 % of the logic, and seed 4 never
+cleared its last 77 overused wires there (run 032). A region in columns 92 to 124, rows 74 to 93, below the
+weight banks and beside the trace RAMs, holds the block's flops.
+
+.. list-table:: Flops held in the control block region
+   :header-rows: 1
+
+   * - Instance
+     - Flops
+   * - subsystem.control and every instance below it (registers, sequencer,
+       counters, trace)
+     - 2,469 at b77464a
+
+The flops are chosen by the instance path in their ``scopename`` attribute,
+as for the SDRAM reset region, and the block's logic follows them. The
+script stops if it finds fewer than 2,000. With the region all four seeds of
+the release 1.1 netlist routed, and seeds 3 and 4 met every clock (run 033).
+

@@ -7,9 +7,9 @@ FPGA_LPF     := fpga/npu.lpf
 FPGA_MODELS  := tb/fpga_models/EHXPLLL.sv tb/fpga_models/DCCA.sv tb/fpga_models/ODDRX1F.sv tb/fpga_models/DP16KD.sv
 FPGA_DEVICE  := --85k --package CABGA554 --speed 7
 FPGA_SEEDS   ?= 1 2 3 4
-# The committed seed is 2. Seed 1, committed until the boundary links, misses
-# the SDRAM clock by 0.02 ns with them.
-SEED         ?= 2
+# The committed seed is 3. With the control block region seeds 3 and 4 meet
+# every clock and seed 2, committed before it, misses the core clock.
+SEED         ?= 3
 FPGA_ROUTER  ?= router2
 FPGA_TIME     = /usr/bin/time -f %e -o
 
