@@ -951,6 +951,10 @@ listed case that passes, so the list stays true.
    * - ``link-assertion-faults``
      - the link port-in-reset assertions and the one-sided reset cases
        against copies of the RTL with uncleared links
+   * - ``front-faults``, ``back-faults``
+     - the front and back end benches of tb/unit, each against the copies
+       of its unit's RTL in its list of planted faults; an entry whose line
+       the RTL no longer has counts as missed
 
 ``TB_CASES`` selects case folders and ``TB_TRACE=1`` builds with waveform
 support, which ``+trace`` then turns on.
