@@ -20,7 +20,8 @@ fpga_hash   = $(shell (printf '%s\n' $(1) $(2); cat $(1)) | sha256sum | cut -c1-
 FPGA_TOOLS := $(shell (yosys -V; nextpnr-ecp5 --version; ecppack --help) 2>&1 | sha256sum | cut -c1-16)
 
 .PHONY: fpga-lint fpga-wrapper-test fpga-wrapper-netlist-test fpga-clock-test fpga-pins fpga-pins-check \
-        fpga-synth fpga-pack fpga-route fpga-pnr fpga-paths fpga-seeds fpga-hold-check fpga-unit fpga-units fpga-test
+        fpga-synth fpga-pack fpga-route fpga-pnr fpga-paths fpga-seeds fpga-hold-check fpga-unit fpga-unit-route \
+        fpga-units fpga-test
 
 # wrappers and models
 FPGA_LINT = verilator --lint-only -Wall --timing
@@ -194,8 +195,10 @@ fpga_unit_clocks = $(or $(FPGA_UNIT_CLOCKS_$(1)),clk:67)
 # with no logic to spread, so that unit is placed by HeAP.
 FPGA_UNIT_PLACER_weight_buffer := heap
 fpga_unit_placer = $(or $(FPGA_UNIT_PLACER_$(1)),static)
-fpga_unit_folder = $(FPGA_BUILD)/units/$(1)-$(call fpga_hash,$(FPGA_RTL) flow/synth.tcl flow/synth_unit.tcl,$(1) $(call fpga_unit_clocks,$(1)) $(call fpga_unit_placer,$(1)) $(SEED) $(FPGA_UNIT_LIMIT) $(FPGA_TOOLS))
+fpga_unit_folder_seed = $(FPGA_BUILD)/units/$(1)-$(call fpga_hash,$(FPGA_RTL) flow/synth.tcl flow/synth_unit.tcl,$(1) $(call fpga_unit_clocks,$(1)) $(call fpga_unit_placer,$(1)) $(2) $(FPGA_UNIT_LIMIT) $(FPGA_TOOLS))
+fpga_unit_folder = $(call fpga_unit_folder_seed,$(1),$(SEED))
 FPGA_UNIT        := $(call fpga_unit_folder,$(UNIT))
+fpga_unit_folder_of = $(call fpga_unit_folder_seed,$(basename $(1)),$(subst .,,$(suffix $(1))))
 
 $(FPGA_UNIT)/status:
 	rm -rf $(FPGA_UNIT).partial
@@ -216,12 +219,20 @@ $(FPGA_UNIT)/status:
 fpga-unit: $(FPGA_UNIT)/status
 	$(PYTHON) flow/report.py ooc $(FPGA_UNIT) --clocks "$(call fpga_unit_clocks,$(UNIT))"
 
+fpga-unit-route: $(FPGA_UNIT)/status
+
+# fpga-unit-UNIT routes a unit on SEED, fpga-unit-UNIT.N on seed N
 fpga-unit-%:
-	$(MAKE) --no-print-directory $(call fpga_unit_folder,$*)/status UNIT=$*
+	$(MAKE) --no-print-directory fpga-unit-route UNIT=$(firstword $(subst ., ,$*)) \
+	  SEED=$(or $(word 2,$(subst ., ,$*)),$(SEED))
+
+# every unit on each of three seeds
+FPGA_UNIT_SEEDS ?= 1 2 3
+fpga_unit_runs   = $(foreach seed,$(FPGA_UNIT_SEEDS),$(addsuffix .$(seed),$(FPGA_UNITS)))
 
 fpga-units:
-	$(MAKE) --no-print-directory -k -j $(FPGA_UNIT_JOBS) $(addprefix fpga-unit-,$(FPGA_UNITS)) || true
-	$(PYTHON) flow/report.py units $(foreach unit,$(FPGA_UNITS),$(unit)=$(call fpga_unit_folder,$(unit)):"$(call fpga_unit_clocks,$(unit))")
+	$(MAKE) --no-print-directory -k -j $(FPGA_UNIT_JOBS) $(addprefix fpga-unit-,$(fpga_unit_runs)) || true
+	$(PYTHON) flow/report.py units $(foreach run,$(fpga_unit_runs),$(run)=$(call fpga_unit_folder_of,$(run)):"$(call fpga_unit_clocks,$(basename $(run)))")
 
 fpga-test: fpga-lint fpga-wrapper-test fpga-wrapper-netlist-test fpga-pins-check fpga-clock-test fpga-hold-check
 
