@@ -154,6 +154,20 @@ its second, rows 0 to 3 on port A and rows 4 and 5 on port B, so every bank
 port serves at most one read per cycle. DMA writes use port B and win over
 the fetch, which then repeats the cycle.
 
+The fetch reads the input DMA's state from flops. The DMA decodes the banks
+that it writes in the next cycle into a mask as its write stage loads, and
+the fetch repeats a read when that mask meets the read's port B banks. The
+DMA also gives the loaded row count of the next cycle, and the fetch
+registers its comparison with the tile's last row. The fetch's loop flags
+(last pair, tile, row, block and pass), the last row of the next tile row,
+the rows released there and the window row that continues the ring at a
+block end are registered comparisons as well. None of this moves a cycle of
+the timing that Counter timing gives. The unit testbench checks in every
+cycle that the mask equals the decode of the write stage, in every read
+cycle that the flags and counts equal their comparisons, and in every
+waiting cycle that the registered row comparison equals the comparison of
+the loaded row count.
+
 Rows are loaded in the order of the loop nest, every input row of the block
 once per pass and block, into slots 0, 1, ..., R - 1, 0, ... in turn. The
 fetch releases a row once no later tile of the same pass and block needs it,

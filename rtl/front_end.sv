@@ -43,7 +43,7 @@ module front_end
 );
 
   logic                        dma_idle_next, fetch_idle_next;
-  logic [31:0]                 rows_loaded, rows_released;
+  logic [31:0]                 rows_loaded_next, rows_released;
   logic [BANK_COUNT-1:0]       write_enable, read_a_enable, read_b_enable;
   logic [BANK_COUNT-1:0][10:0] write_address, read_a_address, read_b_address;
   logic [BANK_COUNT-1:0][15:0] write_data, a_data, b_data;
@@ -75,7 +75,7 @@ module front_end
     .request_valid, .request_ready, .request,
     .read_valid (entered_read_valid), .read_data (entered_read_data),
     .done_valid (entered_done_valid), .done_error (entered_done_error), .link_clear,
-    .rows_released, .rows_loaded,
+    .rows_released, .rows_loaded_next,
     .write_enable, .write_address, .write_data
   );
 
@@ -99,7 +99,7 @@ module front_end
 
   tile_fetch fetch (
     .clk, .rst_n, .layer_start, .layer_abort, .config_in, .fetch_idle_next,
-    .rows_loaded, .rows_released,
+    .rows_loaded_next, .rows_released,
     .write_claim (write_enable),
     .read_a_enable, .read_a_address, .read_b_enable, .read_b_address, .a_data, .b_data,
     .tile_consumed (consumed),

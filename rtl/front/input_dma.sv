@@ -22,7 +22,7 @@ module input_dma
 
   // row accounting with the fetch, counted over the layer
   input  logic [31:0]                  rows_released,
-  output logic [31:0]                  rows_loaded,
+  output logic [31:0]                  rows_loaded_next,
 
   // bank writes for the next cycle
   output logic [BANK_COUNT-1:0]        write_enable,
@@ -481,9 +481,30 @@ module input_dma
 
   logic [3:0]       claim_valid;
   logic [3:0][3:0]  claim_bank;
+
+  // The bank write mask is decoded as the claims load, so the fetch's
+  // conflict check reads it from flops.
+  logic [BANK_COUNT-1:0] claim_mask, claim_mask_next;
+
+  always_comb begin
+    claim_mask_next = '0;
+    for (int lane = 0; lane < 4; lane++)
+      if (beat_write[lane]) claim_mask_next[beat_bank[lane]] = 1'b1;
+  end
+
   logic [3:0][10:0] claim_address;
   logic [3:0][15:0] claim_data;
   logic             claim_row_end;
+  logic [31:0]      rows_loaded;
+
+  // loaded rows, also given to the fetch as the count of the next cycle
+  always_comb begin
+    rows_loaded_next = rows_loaded;
+    if (layer_start && !layer_abort)
+      rows_loaded_next = desc.input_resident ? 32'(desc.height) : 32'd0;
+    else if (claim_row_end && !layer_abort)
+      rows_loaded_next = rows_loaded + 32'd1;
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -511,6 +532,7 @@ module input_dma
       beat_clear        <= 1'b1;
       claim_valid       <= '0;
       claim_bank        <= '0;
+      claim_mask        <= '0;
       claim_address     <= '0;
       claim_data        <= '0;
       claim_row_end     <= 1'b0;
@@ -525,6 +547,7 @@ module input_dma
       beat_pending  <= '0;
       beat_clear    <= 1'b1;
       claim_valid   <= '0;
+      claim_mask    <= '0;
       claim_row_end <= 1'b0;
       queue_head    <= '0;
       queue_tail    <= '0;
@@ -576,6 +599,7 @@ module input_dma
 
       claim_valid   <= beat_write;
       claim_bank    <= beat_bank;
+      claim_mask    <= claim_mask_next;
       claim_address <= beat_address;
       claim_data    <= beat_data;
       claim_row_end <= beat_row_end && (beat_pending != 4'd0) && beat_clear;
@@ -587,22 +611,18 @@ module input_dma
       if (queue_pop) queue_head <= queue_head + 2'd1;
       queue_count <= queue_count_next;
 
-      if (layer_start)
-        rows_loaded <= desc.input_resident ? 32'(desc.height) : 32'd0;
-      else if (claim_row_end)
-        rows_loaded <= rows_loaded + 32'd1;
+      rows_loaded <= rows_loaded_next;
     end
   end
 
   // bank writes, at most one pair per bank
   always_comb begin
-    write_enable  = '0;
+    write_enable  = claim_mask;
     write_address = '0;
     write_data    = '0;
     for (int lane = 0; lane < 4; lane++) begin
       for (int bank = 0; bank < BANK_COUNT; bank++) begin
         if (claim_valid[lane] && claim_bank[lane] == 4'(bank)) begin
-          write_enable[bank]  = 1'b1;
           write_address[bank] = write_address[bank] | claim_address[lane];
           write_data[bank]    = write_data[bank] | claim_data[lane];
         end

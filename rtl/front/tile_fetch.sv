@@ -10,7 +10,7 @@ module tile_fetch
   output logic                         fetch_idle_next,
 
   // row accounting with the input DMA, counted over the layer
-  input  logic [31:0]                  rows_loaded,
+  input  logic [31:0]                  rows_loaded_next,
   output logic [31:0]                  rows_released,
 
   // bank ports; DMA writes of the next cycle take port B
@@ -103,12 +103,6 @@ module tile_fetch
   logic last_pair, last_tile, last_row, last_block, last_pass, rows_ok, half_free;
   logic signed [13:0] row_end_index;
   always_comb begin
-    last_pair     = (10'(pair) == config_in.in_pairs - 10'd1);
-    last_tile     = (tile_column == block_tiles - 10'd1);
-    last_row      = (tile_row == config_in.tiles_y - 10'd1);
-    last_block    = (block == config_in.blocks - 10'd1);
-    last_pass     = (passes_left == 8'd1);
-    rows_ok       = rows_loaded > need_row;
     half_free     = halves_used != 2'd2;
     row_end_index = height - row_y;
   end
@@ -206,6 +200,40 @@ module tile_fetch
     end
   end
 
+  // The loop flags, the next row counts and the block end's window row are
+  // registered comparisons. Their operands are never loaded in the cycle
+  // before a read cycle, so in every read cycle the flops equal the
+  // comparisons. rows_ok compares the DMA's row count of the next cycle, and
+  // need_row is never loaded in the cycle before a waiting cycle, the only
+  // cycles that read rows_ok.
+  logic [31:0] need_next, release_next;
+  logic        end_in_window;
+  logic [2:0]  end_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_ok       <= 1'b0;
+      last_tile     <= 1'b0;
+      last_row      <= 1'b0;
+      last_block    <= 1'b0;
+      last_pass     <= 1'b0;
+      need_next     <= '0;
+      release_next  <= '0;
+      end_in_window <= 1'b0;
+      end_row       <= '0;
+    end else begin
+      rows_ok       <= rows_loaded_next > need_row;
+      last_tile     <= tile_column == block_tiles - 10'd1;
+      last_row      <= tile_row == config_in.tiles_y - 10'd1;
+      last_block    <= block == config_in.blocks - 10'd1;
+      last_pass     <= passes_left == 8'd1;
+      need_next     <= block_base + {18'd0, next_need};
+      release_next  <= block_base + {18'd0, row_release};
+      end_in_window <= row_end_index <= 14'sd5;
+      end_row       <= 3'(row_end_index);
+    end
+  end
+
   logic [8:0]  step_slot;
   logic [10:0] step_base;
   assign {step_slot, step_base} = ring_step(row_slot[5], row_base[5], config_in.row_slots,
@@ -230,6 +258,7 @@ module tile_fetch
       word_low      <= '0;
       word_high     <= '0;
       pair          <= '0;
+      last_pair     <= 1'b0;
       phase         <= 1'b0;
       row_valid     <= '0;
       column_valid  <= '0;
@@ -303,6 +332,7 @@ module tile_fetch
           if (start_tile) begin
             state     <= FETCH_RUN;
             pair      <= '0;
+            last_pair <= config_in.in_pairs == 10'd1;
             phase     <= f23;
             word_low  <= column_word;
             word_high <= column_word + quad_words;
@@ -312,62 +342,65 @@ module tile_fetch
         end
 
         FETCH_RUN: begin
-          if (issue && !phase) begin
-            phase     <= 1'b1;
-            word_low  <= word_low + quad_words;
-            word_high <= word_high + quad_words;
-          end else if (issue && !last_pair) begin
-            phase     <= f23;
-            pair      <= pair + 8'd1;
-            word_low  <= column_word + {1'b0, 8'(pair + 8'd1) >> 4, 2'b00};
-            word_high <= column_word + {1'b0, 8'(pair + 8'd1) >> 4, 2'b00} + quad_words;
-          end else if (issue && !last_tile) begin
-            state        <= FETCH_WAIT;
-            tile_column  <= tile_column + 10'd1;
-            column_x     <= column_x + tile_step;
-            column_valid <= span_valid(column_x + tile_step, width);
-            column_word  <= column_word + ((f23 && !column_phase[1]) ? 11'd0 : quad_words);
-            column_phase <= column_phase + {f23, 1'b0};
-          end else if (issue && !last_row) begin
-            state        <= FETCH_SHIFT;
-            shift_count  <= f23 ? 3'd2 : 3'd4;
-            tile_column  <= '0;
-            column_x     <= block_x;
-            column_valid <= span_valid(block_x, width);
-            column_word  <= block_word;
-            column_phase <= (block == 10'd0 && left) ? 2'd3 : 2'd0;
-            tile_row     <= tile_row + 10'd1;
-            row_y        <= row_y + tile_step;
-            row_valid    <= row_span(row_y + tile_step, height, f23);
-            row_phase    <= row_phase + {f23, 1'b0};
-            need_row     <= block_base + {18'd0, next_need};
-            if (!fits) rows_released <= block_base + {18'd0, row_release};
-          end else if (issue) begin
-            if (!fits) begin
-              rows_released <= block_base + 32'(desc.height);
-              block_base    <= block_base + 32'(desc.height);
-              // the window already holds the next block's first rows; ring order continues
-              if (row_end_index <= 14'sd5) begin
-                cursor_slot <= row_slot[3'(row_end_index)];
-                cursor_base <= row_base[3'(row_end_index)];
-              end else begin
-                cursor_slot <= step_slot;
-                cursor_base <= step_base;
-              end
-            end
-            if (!last_block) begin
-              state      <= FETCH_BLOCK;
-              block      <= block + 10'd1;
-              block_x    <= block_x + block_columns;
-              tiles_left <= tiles_left - config_in.block_tiles;
-            end else if (!last_pass) begin
-              state       <= FETCH_BLOCK;
-              passes_left <= passes_left - 8'd1;
-              block       <= '0;
-              block_x     <= -$signed({13'd0, desc.pad[2]});
-              tiles_left  <= config_in.tiles_x;
+          if (issue) begin
+            if (!phase) begin
+              phase     <= 1'b1;
+              word_low  <= word_low + quad_words;
+              word_high <= word_high + quad_words;
+            end else if (!last_pair) begin
+              phase     <= f23;
+              pair      <= pair + 8'd1;
+              last_pair <= 10'(pair) == config_in.in_pairs - 10'd2;
+              word_low  <= column_word + {1'b0, 8'(pair + 8'd1) >> 4, 2'b00};
+              word_high <= column_word + {1'b0, 8'(pair + 8'd1) >> 4, 2'b00} + quad_words;
+            end else if (!last_tile) begin
+              state        <= FETCH_WAIT;
+              tile_column  <= tile_column + 10'd1;
+              column_x     <= column_x + tile_step;
+              column_valid <= span_valid(column_x + tile_step, width);
+              column_word  <= column_word + ((f23 && !column_phase[1]) ? 11'd0 : quad_words);
+              column_phase <= column_phase + {f23, 1'b0};
+            end else if (!last_row) begin
+              state        <= FETCH_SHIFT;
+              shift_count  <= f23 ? 3'd2 : 3'd4;
+              tile_column  <= '0;
+              column_x     <= block_x;
+              column_valid <= span_valid(block_x, width);
+              column_word  <= block_word;
+              column_phase <= (block == 10'd0 && left) ? 2'd3 : 2'd0;
+              tile_row     <= tile_row + 10'd1;
+              row_y        <= row_y + tile_step;
+              row_valid    <= row_span(row_y + tile_step, height, f23);
+              row_phase    <= row_phase + {f23, 1'b0};
+              need_row     <= need_next;
+              if (!fits) rows_released <= release_next;
             end else begin
-              state <= FETCH_IDLE;
+              if (!fits) begin
+                rows_released <= block_base + 32'(desc.height);
+                block_base    <= block_base + 32'(desc.height);
+                // the window already holds the next block's first rows; ring order continues
+                if (end_in_window) begin
+                  cursor_slot <= row_slot[end_row];
+                  cursor_base <= row_base[end_row];
+                end else begin
+                  cursor_slot <= step_slot;
+                  cursor_base <= step_base;
+                end
+              end
+              if (!last_block) begin
+                state      <= FETCH_BLOCK;
+                block      <= block + 10'd1;
+                block_x    <= block_x + block_columns;
+                tiles_left <= tiles_left - config_in.block_tiles;
+              end else if (!last_pass) begin
+                state       <= FETCH_BLOCK;
+                passes_left <= passes_left - 8'd1;
+                block       <= '0;
+                block_x     <= -$signed({13'd0, desc.pad[2]});
+                tiles_left  <= config_in.tiles_x;
+              end else begin
+                state <= FETCH_IDLE;
+              end
             end
           end
         end

@@ -118,8 +118,8 @@ module tb_front;
                          release_value[releases_seen]));
         releases_seen++;
       end
-      if (cycle > start_cycle && dut.rows_loaded > dut.rows_released + 32'(config_in.row_slots))
-        fail($sformatf("%0d rows loaded with %0d released and %0d slots", dut.rows_loaded,
+      if (cycle > start_cycle && dut.dma.rows_loaded > dut.rows_released + 32'(config_in.row_slots))
+        fail($sformatf("%0d rows loaded with %0d released and %0d slots", dut.dma.rows_loaded,
                        dut.rows_released, config_in.row_slots));
     end
     last_released = dut.rows_released;
@@ -128,6 +128,48 @@ module tb_front;
   // F(2,3) reads the whole window on port A
   always @(posedge clk) begin
     if (layer_running && config_in.desc.f23 && dut.read_b_enable != '0) fail("port B read in F(2,3)");
+  end
+
+  // The DMA's bank write mask and the fetch's registered loop flags stand for
+  // decodes and comparisons of other flops. The mask must equal its decode in
+  // every cycle, the flags their comparisons in every read cycle and rows_ok
+  // its comparison in every waiting cycle.
+  int register_mismatches = 0;
+  always @(posedge clk) begin
+    logic [BANK_COUNT-1:0] decoded;
+    string                 wrong;
+    decoded = '0;
+    for (int lane = 0; lane < 4; lane++)
+      if (dut.dma.claim_valid[lane]) decoded[dut.dma.claim_bank[lane]] = 1'b1;
+    wrong = "";
+    if (dut.dma.claim_mask !== decoded) wrong = {wrong, " claim_mask"};
+    if (rst_n && dut.fetch.state == dut.fetch.FETCH_RUN) begin
+      if (dut.fetch.last_pair !== (10'(dut.fetch.pair) == config_in.in_pairs - 10'd1))
+        wrong = {wrong, " last_pair"};
+      if (dut.fetch.last_tile !== (dut.fetch.tile_column == dut.fetch.block_tiles - 10'd1))
+        wrong = {wrong, " last_tile"};
+      if (dut.fetch.last_row !== (dut.fetch.tile_row == config_in.tiles_y - 10'd1))
+        wrong = {wrong, " last_row"};
+      if (dut.fetch.last_block !== (dut.fetch.block == config_in.blocks - 10'd1))
+        wrong = {wrong, " last_block"};
+      if (dut.fetch.last_pass !== (dut.fetch.passes_left == 8'd1))
+        wrong = {wrong, " last_pass"};
+      if (dut.fetch.need_next !== dut.fetch.block_base + {18'd0, dut.fetch.next_need})
+        wrong = {wrong, " need_next"};
+      if (dut.fetch.release_next !== dut.fetch.block_base + {18'd0, dut.fetch.row_release})
+        wrong = {wrong, " release_next"};
+      if (dut.fetch.end_in_window !== (dut.fetch.row_end_index <= 14'sd5))
+        wrong = {wrong, " end_in_window"};
+      if (dut.fetch.end_row !== 3'(dut.fetch.row_end_index))
+        wrong = {wrong, " end_row"};
+    end
+    if (rst_n && dut.fetch.state == dut.fetch.FETCH_WAIT
+        && dut.fetch.rows_ok !== (dut.dma.rows_loaded > dut.fetch.need_row))
+      wrong = {wrong, " rows_ok"};
+    if (rst_n && wrong != "") begin
+      register_mismatches++;
+      if (register_mismatches <= 5) fail($sformatf("registered copy differs:%s", wrong));
+    end
   end
 
   // bridge channel 0
