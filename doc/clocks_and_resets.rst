@@ -256,11 +256,13 @@ domain.
 The soft resets and the watchdog run in the register domain. A core soft
 reset first asks the bridge to drain, through a level synchronizer into the
 core domain, waits for the drained level to come back, then holds the core
-reset for four register cycles and allows two more for its release before
-STATUS shows the core out of reset. The SDRAM soft reset follows the same
-sequence with the controller's quiesce and quiet levels. The watchdog counts
-register cycles without a change of the USB activity toggle and holds the
-usb reset after 16 of them, until the toggle moves again.
+reset for four register cycles. STATUS shows the core out of reset only when
+the core reset tree reports its release (Core reset tree). The SDRAM soft
+reset follows the same sequence with the controller's quiesce and quiet
+levels and allows two register cycles for its release before STATUS shows
+the SDRAM domain out of reset. The watchdog counts register cycles without
+a change of the USB activity toggle and holds the usb reset after 16 of
+them, until the toggle moves again.
 
 The usb reset is also asserted while the subsystem's usb_clock_ready input
 is low, which npu_fpga_top drives from the USB PLL's LOCK. Silicon ties the
@@ -297,10 +299,153 @@ reset states between its three domains with its own two-stage synchronizers
 (``host_ready_sync``).
 
 At power-on the domains leave reset in this order: the divider and the core
-in the same core cycle, the register domain at the next register edge, then
-the SDRAM and usb domains within two cycles of their own clocks, the usb
+reset synchronizer in the same core cycle, the register domain at the next
+register edge, the core flops behind the reset tree one core cycle later,
+then the SDRAM and usb domains within two cycles of their own clocks, the usb
 domain only once the USB PLL has locked. The SDRAM controller then initializes
 the SDRAM, and STATUS shows SDRAM ready when it is done.
+
+Core reset tree
+---------------
+
+The core reset synchronizer drives no core flop of the engine itself. Its
+output goes to one first-level register in each region of the floorplan,
+and each of these drives one or more second-level registers, which drive
+the reset inputs of their region. Every branch has both levels, also where
+one register could reach all the reset inputs of its region, so every flop
+behind the tree leaves reset in the same core cycle. Each register of the tree is cleared
+asynchronously by the one before it and loads a one on the clock, so the
+assertion still reaches every core flop at once.
+
+Each branch is an instance ``reset_branch`` of ``core_reset_branch`` inside
+the hierarchy of its region, so the floorplan takes its registers with the
+region by instance path. All registers of the tree load the same constant
+under the same kind of reset, so synthesis would merge them into one flop
+per level. The keep attribute on each register's process prevents that.
+
+.. list-table:: Branches of the core reset tree
+   :header-rows: 1
+
+   * - Region
+     - Branch
+     - Second-level registers, and what each resets
+   * - lane N (N = 0, 1, 2)
+     - ``subsystem.back.slice[N].reset_branch``
+     - one: the lane's output unit; the lane and its weight banks have no
+       flop with a reset
+   * - front end
+     - ``subsystem.front.reset_branch``
+     - four: the input DMA with the registers where the bridge returns
+       enter; the tile fetch with the register of the lanes' consumed
+       pulse; the feature banks; the input transforms, the pair tags, the
+       front end's idle and event flops and the boundary registers that
+       enter the front end
+   * - tile buffer
+     - ``subsystem.front.buffer.reset_branch``
+     - one: the tile buffer
+   * - back end control
+     - ``subsystem.back.reset_branch``
+     - two: the lane control with the back end's event flops and the
+       boundary registers that enter the back end; the weight and output
+       DMA with the registers where the bridge returns enter and the memory
+       error flag
+   * - memory system, core side
+     - ``subsystem.memory.reset_branch``
+     - one: the bridge, the core sides of the bridge FIFOs, the six bridge
+       links and the boundary registers of the limiter setting, the drain
+       request and the leaving link clear
+   * - host interface, core side
+     - ``subsystem.host.reset_branch``
+     - one: the host memory channel, the core sides of the command and
+       result FIFOs, the core's view of the usb domain, the registers where
+       the bridge returns enter and the link clear that enters the host
+       interface
+   * - control block
+     - ``subsystem.control.reset_branch``
+     - two: the layer sequencer; the counters, the trace and the block's
+       entering, delay and read port flops
+
+The boundary registers of the subsystem level take the branch of the unit
+that they enter, which the unit exports (``rst_entry_n`` of the front end,
+back end and host interface, ``rst_bridge_n`` of the memory system), and the
+link clear that leaves the memory system takes the memory system's branch.
+The reset control's own core flops, the drain request synchronizer and the
+release flag below, take the synchronizer output directly.
+
+``make reset-tree`` checks the synthesized image: the synchronizer output
+reaches only the nine first-level registers and the reset control's three
+core flops, each branch keeps its first-level register and all its
+second-level registers, a first-level register resets nothing but its own
+second level and release flag, and no second-level register drives more
+than 1,500 reset inputs. It lists every second-level register with its
+reset inputs by instance path.
+
+Each branch returns a release flag, a flop that loads the AND of its
+second-level outputs and is cleared with its first level. The reset control
+registers the AND of the nine flags in the core domain and passes it to the
+register domain through a two-stage synchronizer. The soft-reset sequencer
+clears the core-in-reset bit of STATUS only when that copy is high. The flag
+falls at once with the reset's assertion, so the copy is low within two
+register cycles, inside the hold of four, and the bit can only be cleared by
+the release that follows the hold. At power-on the register domain starts
+with the core in reset and waits for the flag in the same way.
+
+.. list-table:: Release of the core reset
+   :header-rows: 1
+
+   * - Event
+     - Core soft reset, from the register edge that ends the hold
+     - Power-on, from the core edge that releases rst_por_n
+   * - synchronizer output rises
+     - second core edge
+     - second core edge
+   * - every core flop behind the tree leaves reset
+     - fourth core edge
+     - fourth core edge
+   * - STATUS shows the core out of reset
+     - sixth register edge
+     - fourth register edge after the register domain leaves reset
+
+Every port timing that the interface manual counts from the core's release
+is counted from the second level of the tree.
+
+Flops without reset
+-------------------
+
+A flop that silicon does not need to reset has no reset where its value is
+never read before it has been written. The groups below hold only data.
+Every control, valid, pointer, count and state flop beside them keeps its
+reset.
+
+.. list-table:: Flops without reset
+   :header-rows: 1
+
+   * - Flops
+     - Why none is read before it is written
+   * - input transforms: the held 6x6 window and the transformed tile
+       (``held``, ``tile_out``)
+     - each is loaded in the cycle of its valid flag and passed on only
+       under that flag, and the tile buffer writes a transformed tile only
+       under the pair tags, which follow the same valids
+   * - tile buffer: the read data register (``read_data``)
+     - it is loaded at the end of the cycle after each read, and a lane
+       loads the word only in the three cycles that follow for the same
+       read
+   * - output units: the requantization bias, scale and shift
+     - they are loaded when the unit takes the holding register, and for
+       the second F(2,3) channel before its first element, and no element
+       is issued, written to the output bank or shown on a tap before that
+   * - trace capture: the staged record and the four FIFO records (the
+       timestamp, the event data, pass and tile indices, stall levels and
+       grant channel of each entry)
+     - a record is loaded in the same cycle as its valid bits, which keep
+       their reset, and it is read only while the FIFO holds the entry
+
+The whole short and stress regression also runs with a random value in
+every flop and memory at time zero (``make tb-test-random``), and every tap
+and counter must still match, so a flop without reset that is read before
+it is written fails it. The four-state run (``make tb-icarus``) must still
+show no unknown control output.
 
 A reset assertion is never timed against a clock edge. Each one is safe
 because every flop it reaches is released through the synchronizer of its

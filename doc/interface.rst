@@ -280,8 +280,9 @@ Resets
      - accepted in the cycle that the table First access after a reset gives
 
 A register access arriving while the core is in reset completes. Registers
-held in the core domain (counters, trace, STATUS busy) read as zero, and a
-start is refused with code 0x09 until the core is out of reset.
+held in the core domain (counters, trace, STATUS busy) read as zero until
+STATUS shows the core out of reset, and a start is refused with code 0x09
+until the core is out of reset.
 
 A board reset resets every domain. A layer in progress is lost, every
 register returns to its reset value, the residency record is cleared, and
@@ -292,6 +293,9 @@ for SDRAM ready and loads its images and registers again.
 
 No port accepts a transfer, strobes or drives a pin while the
 logic behind it is in reset. The table gives the first access for each port.
+The core leaves reset when the second level of its reset tree releases, two
+core cycles after the core reset synchronizer, and STATUS shows it out of
+reset later still (Clock and reset plan, Core reset tree).
 
 .. list-table:: First access after a reset
    :header-rows: 1
@@ -308,9 +312,10 @@ logic behind it is in reset. The table gives the first access for each port.
      - core soft reset
      - a request that a channel presents in the first core cycle after the
        core leaves reset is accepted by its link at the end of the fifth,
-       two cycles after the write sides of the bridge FIFOs have left their
-       own reset, and the bridge grants it at the end of the eighth at the
-       earliest, SDRAM ready being set
+       the seventh after the synchronizer releases, two cycles after the
+       write sides of the bridge FIFOs have left their own reset, and the
+       bridge grants it at the end of the eighth at the earliest, SDRAM
+       ready being set
    * - bridge channel
      - power-on, SDRAM soft reset
      - a channel's link accepts no request while the link clear lasts, seen
@@ -327,7 +332,8 @@ logic behind it is in reset. The table gives the first access for each port.
      - core soft reset
      - the bus is not reset; a read of a core-domain register in the first
        register cycle after the core leaves reset is accepted at once and
-       returns the reset value
+       returns zero, as every such read does until STATUS shows the core out
+       of reset
    * - USB pins
      - loss of the USB clock
      - RD# and WR# stay high and D is not driven during the reset; a byte

@@ -847,11 +847,15 @@ done, error and code, RESIDENCY, TRACE_STATUS, the counters and the trace)
 pass the control block's read data flop, which loads only in a phase cycle.
 The boundary registers of the signals behind them sit before that flop, so
 their latency moves the values by whole core cycles and never off the phase.
-SDRAM ready and the bridge's drained flag are levels that reach the register
-domain through two-stage synchronizers and need no phase.
+SDRAM ready, the bridge's drained flag and the release flag of the core reset
+tree are levels that reach the register domain through two-stage
+synchronizers and need no phase.
 
 Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its domain. A dual-clock FIFO reset on either side resets
+synchronizer in its domain. The core reset then passes a tree of two register
+levels, one branch per region, and every core flop leaves reset two core
+cycles after the synchronizer (Clock and reset plan, Core reset tree). A
+dual-clock FIFO reset on either side resets
 both pointers and their synchronized copies, and both of its ports stay not
 ready until both sides are out of reset.
 
@@ -914,7 +918,8 @@ Clock crossings
      - every signal
      - synchronous, qualified by the phase signal
    * - register and core, each other
-     - core drain request and drained; register copy of SDRAM ready
+     - core drain request and drained; release flag of the core reset tree;
+       register copy of SDRAM ready
      - two-stage synchronizer of a level, in addition to the phase
    * - usb, register
      - USB clock activity

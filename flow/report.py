@@ -115,6 +115,7 @@ LEVEL_SYNCHRONIZERS = {
     "subsystem.resets.toggle_to_register": ("usb", "register", "subsystem.resets", "USB clock activity toggle"),
     "subsystem.resets.drain_to_core": ("register", "core", "subsystem.resets", "core drain request"),
     "subsystem.resets.drained_to_register": ("core", "register", "subsystem.memory", "core drained"),
+    "subsystem.resets.released_to_register": ("core", "register", "subsystem.resets", "core reset tree released"),
 }
 
 # Reset crossings by receiving instance and launching clock: the capturing
@@ -134,7 +135,7 @@ RESET_CROSSINGS = {
     ("subsystem.resets.sdram_reset", "register"): ("sdram", "subsystem.resets", "SDRAM soft reset hold", 2),
     ("subsystem.resets.usb_reset", "register"): ("usb", "subsystem.resets", "USB watchdog reset", 2),
     ("subsystem.divider", "core"): ("register", "subsystem.resets.divider_reset", "divider reset", 1),
-    ("subsystem.host.core_seen_by_usb", "core"): ("usb", "subsystem.resets.core_reset",
+    ("subsystem.host.core_seen_by_usb", "core"): ("usb", "subsystem.host.reset_branch",
                                                   "core side out of reset", None),
     ("subsystem.host.usb_seen_by_register", "usb"): ("register", "subsystem.resets.usb_reset",
                                                      "usb side out of reset", None),
@@ -145,9 +146,11 @@ RESET_CROSSINGS = {
 # the power-on reset is asserted from the board reset pin and the PLL lock
 BOARD_RESET = "board_reset_n"
 
-# a FIFO side is reset from the other side's reset synchronizer
-DOMAIN_RESET = {"core": "subsystem.resets.core_reset", "register": "subsystem.resets.register_reset",
-                "sdram": "subsystem.resets.sdram_reset", "usb": "subsystem.resets.usb_reset"}
+# A FIFO side is reset from the other side's reset synchronizer, or where the
+# other side is the core, from the core reset tree's branch of the FIFO's unit.
+DOMAIN_RESET = {"register": "subsystem.resets.register_reset", "sdram": "subsystem.resets.sdram_reset",
+                "usb": "subsystem.resets.usb_reset"}
+CORE_BRANCH = {"subsystem.memory": "subsystem.memory.reset_branch", "subsystem.host": "subsystem.host.reset_branch"}
 
 ROW_TITLES = {
     "gray": "Gray pointer bits of the dual-clock FIFOs",
@@ -405,7 +408,8 @@ def classify(endpoint, netlist, periods):
             expected_capture, source, title, _ = RESET_CROSSINGS[(scope, launch)]
             if capture == expected_capture and sources == {source}:
                 return "reset", f"{scope}, {title}", None, None if one_source else "from more than one flop"
-        if scope in FIFOS and {launch, capture} == set(FIFOS[scope][:2]) and sources == {DOMAIN_RESET[launch]}:
+        if scope in FIFOS and {launch, capture} == set(FIFOS[scope][:2]) and sources == {
+                CORE_BRANCH[scope.rsplit(".", 1)[0]] if launch == "core" else DOMAIN_RESET[launch]}:
             return "fifo reset", scope, None, None if one_source else "from more than one flop"
 
     if scope in LEVEL_SYNCHRONIZERS and port not in DATA_PORTS_EXCLUDED:

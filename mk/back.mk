@@ -1,6 +1,6 @@
 BACK_BUILD    := $(BUILD)/back
 BACK_WRAPPERS ?= rtl/wrappers/behavioral
-BACK_RTL      := rtl/npu_pkg.sv $(sort $(wildcard rtl/back/*.sv)) rtl/back_end.sv
+BACK_RTL      := rtl/npu_pkg.sv rtl/core_reset_branch.sv $(sort $(wildcard rtl/back/*.sv)) rtl/back_end.sv
 BACK_MODELS   := $(BACK_WRAPPERS)/sram_two_port.sv $(BACK_WRAPPERS)/clock_gate.sv
 BACK_CASES    ?= $(shell $(PYTHON) tb/unit/back/back_model.py list)
 BACK_SIM      := $(BACK_BUILD)/sim/Vback_tb

@@ -10,8 +10,9 @@ unit-test: front-test back-test memory-test host-test control-test reset-test bo
 
 test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack faults
 
-full: test model-target-cases tb-test-behavioral tb-compare tb-icarus tb-target coverage netlist-smoke \
-  counter-fault reset-assertion-faults boundary-faults link-assertion-faults front-faults back-faults fpga-seeds
+full: test model-target-cases tb-test-random tb-test-behavioral tb-compare tb-icarus tb-target coverage netlist-smoke \
+  counter-fault reset-assertion-faults reset-tree boundary-faults link-assertion-faults front-faults back-faults \
+  fpga-seeds
 
 # planted faults: each row of tests/faults.tsv in its own copy of the project
 .PHONY: faults fault-check-rtl fault-check-constraints

@@ -1,5 +1,5 @@
 CONTROL_BUILD := $(BUILD)/control
-CONTROL_RTL   := rtl/npu_pkg.sv rtl/control_block.sv rtl/reset_control.sv \
+CONTROL_RTL   := rtl/npu_pkg.sv rtl/control_block.sv rtl/core_reset_branch.sv rtl/reset_control.sv \
                  $(sort $(wildcard rtl/control/*.sv))
 CONTROL_TB    := tb/unit/control/control_reference.sv tb/unit/control/control_tb.sv
 CONTROL_SEED  ?= 1

@@ -2,7 +2,7 @@
 
 FRONT_BUILD    := $(BUILD)/front
 FRONT_WRAPPERS ?= rtl/wrappers/behavioral
-FRONT_RTL      := rtl/npu_pkg.sv $(sort $(wildcard rtl/front/*.sv)) rtl/front_end.sv
+FRONT_RTL      := rtl/npu_pkg.sv rtl/core_reset_branch.sv $(sort $(wildcard rtl/front/*.sv)) rtl/front_end.sv
 FRONT_MEMORIES  = $(FRONT_WRAPPERS)/sram_two_port.sv $(FRONT_WRAPPERS)/sram_dual_port.sv
 FRONT_SIM      ?= $(FRONT_BUILD)/sim/tb_front
 FRONT_SEED     ?= 1

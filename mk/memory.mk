@@ -1,5 +1,5 @@
 MEMORY_BUILD   := $(BUILD)/memory
-MEMORY_RTL     := rtl/npu_pkg.sv rtl/async_fifo.sv rtl/memory/sdram_controller.sv rtl/memory_system.sv
+MEMORY_RTL     := rtl/npu_pkg.sv rtl/async_fifo.sv rtl/core_reset_branch.sv rtl/memory/sdram_controller.sv rtl/memory_system.sv
 MEMORY_BENCH   := tb/unit/memory/sdram_model.sv tb/unit/memory/memory_tb.sv
 MEMORY_SEEDS   ?= 1 2 3
 MEMORY_PNR_SEEDS ?= 1 2 3 4

@@ -16,8 +16,8 @@ TB_VERILATOR = verilator --binary --timing -O3 --x-assign unique --x-initial uni
   -Wno-fatal -Wno-WIDTH -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-MULTIDRIVEN -Itb \
   $(if $(filter 1,$(TB_TRACE)),--trace-fst -DTB_TRACE)
 
-.PHONY: tb-build tb-selftest tb-stress-cases tb-test tb-test-behavioral tb-compare tb-icarus tb-target \
-  counter-fault
+.PHONY: tb-build tb-selftest tb-stress-cases tb-test tb-test-random tb-test-behavioral tb-compare tb-icarus \
+  tb-target counter-fault
 
 # a waveform build goes to its own folder, so the runner never picks it up
 TB_VARIANT = $(WRAPPERS)$(if $(filter 1,$(TB_TRACE)),_trace)
@@ -55,6 +55,15 @@ tb-stress-cases:
 
 tb-test: tb-selftest tb-stress-cases
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs $(TB_JOBS) $(TB_ALL_CASES)
+
+# The same cases with a random value in every flop and memory at time zero, so
+# a flop without reset that is read before it is written changes a tap or a
+# counter. The build already takes --x-initial unique.
+TB_RANDOM_SEED ?= 1
+
+tb-test-random: tb-stress-cases
+	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs $(TB_JOBS) --label fpga_random \
+	  --plusarg +verilator+rand+reset+2 --plusarg +verilator+seed+$(TB_RANDOM_SEED) $(TB_ALL_CASES)
 
 tb-test-behavioral: tb-stress-cases
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers behavioral --jobs $(TB_JOBS) $(TB_ALL_CASES)

@@ -4,6 +4,10 @@ module back_end
   input  logic                    clk,
   input  logic                    rst_n,
 
+  // core reset tree, the entering registers' branch and the release flag
+  output logic                    rst_entry_n,
+  output logic                    reset_released,
+
   // layer control
   input  logic                    layer_start,
   input  logic                    layer_abort,
@@ -69,13 +73,27 @@ module back_end
   output logic [LANE_COUNT-1:0][16*8-1:0] tap_o_value
 );
 
+  // core reset branch of the back end control: lane control with the rest, and
+  // the two DMA channels; each lane has a branch of its own in its slice
+  logic                  rst_control_n, rst_dma_n, control_released;
+  logic [LANE_COUNT-1:0] lane_released;
+
+  core_reset_branch #(.SPLIT(2)) reset_branch (
+    .clk, .rst_n,
+    .rst_split_n ({rst_dma_n, rst_control_n}),
+    .released    (control_released)
+  );
+
+  assign rst_entry_n    = rst_control_n;
+  assign reset_released = control_released && &lane_released;
+
   // bridge returns, registered where they enter
   logic        weight_read_entered, weight_done_entered, weight_error_entered;
   logic        output_done_entered, output_error_entered;
   logic [63:0] weight_data_entered;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_dma_n)
+    if (!rst_dma_n) begin
       weight_read_entered  <= 1'b0;
       weight_done_entered  <= 1'b0;
       weight_error_entered <= 1'b0;
@@ -103,7 +121,7 @@ module back_end
   logic [53:0]                            parameter_write_data;
 
   weight_dma weights (
-    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .clk, .rst_n (rst_dma_n), .layer_start, .layer_abort, .config_in,
     .idle                    (weight_idle),
     .groups_loaded, .groups_released,
     .request_valid           (weight_request_valid),
@@ -156,7 +174,7 @@ module back_end
   logic [LANE_COUNT-1:0][53:0]            hold_parameters;
 
   lane_control control (
-    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .clk, .rst_n (rst_control_n), .layer_start, .layer_abort, .config_in,
     .groups_loaded, .groups_released,
     .tile_read_enable, .tile_read_half, .tile_read_channel, .tile_written, .tile_consumed,
     .weight_read_enable (buffer_read_enable), .weight_read_address (buffer_read_address),
@@ -170,8 +188,8 @@ module back_end
 
   // The events leave the back end from flops, one cycle after the cycle they
   // describe, so no path to the control block carries logic at both ends.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_control_n) begin
+    if (!rst_control_n) begin
       lane_busy     <= '0;
       stall_weight  <= 1'b0;
       stall_tile    <= 1'b0;
@@ -201,6 +219,9 @@ module back_end
     logic                   rotate;
     logic [36*SUM_BITS-1:0] sums;
     logic [6*SUM_BITS-1:0]  head;
+    logic                   rst_lane_n;
+
+    core_reset_branch reset_branch (.clk, .rst_n, .rst_split_n (rst_lane_n), .released (lane_released[l]));
 
     lane multiplier (
       .clk,
@@ -220,7 +241,7 @@ module back_end
     end
 
     output_unit unit (
-      .clk, .rst_n, .layer_start, .layer_abort,
+      .clk, .rst_n (rst_lane_n), .layer_start, .layer_abort,
       .f23               (config_in.desc.f23),
       .hold_full         (hold_full[l]),
       .hold_active       (hold_active[l]),
@@ -248,7 +269,7 @@ module back_end
 
   // output DMA
   output_dma writer (
-    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .clk, .rst_n (rst_dma_n), .layer_start, .layer_abort, .config_in,
     .weight_idle, .layer_done,
     .unit_tiles, .tiles_written,
     .bank_read_enable, .bank_read_address, .bank_read_data,
@@ -266,8 +287,8 @@ module back_end
   );
 
   // completions with an error on either channel, and bursts lost to a link clear
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) memory_error <= 1'b0;
+  always_ff @(posedge clk or negedge rst_dma_n) begin
+    if (!rst_dma_n) memory_error <= 1'b0;
     else memory_error <= (weight_done_entered && weight_error_entered) || (output_done_entered && output_error_entered)
                          || weight_bursts_lost || output_bursts_lost;
   end

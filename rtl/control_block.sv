@@ -3,6 +3,7 @@ module control_block
 (
   input  logic                    clk_core,
   input  logic                    rst_core_n,
+  output logic                    reset_released,
   input  logic                    register_phase,
   input  logic                    clk_register,
   input  logic                    rst_register_n,
@@ -51,6 +52,15 @@ module control_block
   input  logic [1:0]              grant_channel
 );
 
+  // core reset branch: the sequencer, and the counters and trace with the rest
+  logic rst_sequencer_n, rst_events_n;
+
+  core_reset_branch #(.SPLIT(2)) reset_branch (
+    .clk (clk_core), .rst_n (rst_core_n),
+    .rst_split_n ({rst_events_n, rst_sequencer_n}),
+    .released    (reset_released)
+  );
+
   // register domain
   descriptor_t shadow;
   logic [7:0]  limiter;
@@ -93,8 +103,8 @@ module control_block
   logic                  limiter_stall_entered, grant_entered;
   logic [1:0]            grant_channel_entered;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_events_n)
+    if (!rst_events_n) begin
       done_entered           <= 1'b0;
       front_idle_entered     <= 1'b1;
       front_error_entered    <= 1'b0;
@@ -135,7 +145,7 @@ module control_block
   logic [7:0] event_end_code, event_error_code, event_refused_code;
 
   layer_sequencer sequencer (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_sequencer_n),
     .start_request, .abort_request, .shadow,
     .layer_start, .layer_abort, .config_out,
     .layer_done (done_entered), .front_idle (front_idle_entered),
@@ -162,8 +172,8 @@ module control_block
   logic       limiter_stall, grant_event;
   logic [1:0] grant_event_channel;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_events_n)
+    if (!rst_events_n) begin
       running_late        <= '0;
       counting            <= 1'b0;
       clear_late          <= 1'b0;
@@ -215,7 +225,7 @@ module control_block
   assign stall = {limiter_stall, engine_stall_entered};
 
   event_counters counters (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_events_n),
     .clear (counter_clear),
     .running (counting), .lane_busy (lane_busy_entered), .transform_busy (transform_busy_entered),
     .tile_finished (tile_finished_entered), .stall,
@@ -233,7 +243,7 @@ module control_block
   assign trace_read   = read_pending && trace_window;
 
   trace_capture trace (
-    .clk (clk_core), .rst_n (rst_core_n), .clear (trace_clear), .running (counting),
+    .clk (clk_core), .rst_n (rst_events_n), .clear (trace_clear), .running (counting),
     .layer_launch (launch_event),
     .layer_launch_data ({config_out.passes, config_out.groups, config_out.blocks[7:0]}),
     .layer_end (end_event), .layer_end_code (end_event_code),
@@ -268,8 +278,8 @@ module control_block
   end
 
   // core flops bound for the register domain load only in a phase cycle
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_events_n)
+    if (!rst_events_n) begin
       read_pending   <= 1'b0;
       read_address   <= '0;
       core_read_data <= '0;

@@ -4,6 +4,10 @@ module front_end
   input  logic                    clk,
   input  logic                    rst_n,
 
+  // core reset tree, the entering registers' branch and the release flag
+  output logic                    rst_entry_n,
+  output logic                    reset_released,
+
   // layer control
   input  logic                    layer_start,
   input  logic                    layer_abort,
@@ -42,6 +46,19 @@ module front_end
   output logic [TILE_WORD_BITS-1:0] tap_u_odd
 );
 
+  // core reset branch: input DMA, fetch, banks, and the rest with the transforms
+  logic rst_dma_n, rst_fetch_n, rst_banks_n, rst_local_n;
+  logic front_released, buffer_released;
+
+  core_reset_branch #(.SPLIT(4)) reset_branch (
+    .clk, .rst_n,
+    .rst_split_n ({rst_local_n, rst_banks_n, rst_fetch_n, rst_dma_n}),
+    .released    (front_released)
+  );
+
+  assign rst_entry_n    = rst_local_n;
+  assign reset_released = front_released && buffer_released;
+
   logic                        dma_idle_next, fetch_idle_next;
   logic [31:0]                 rows_loaded, rows_released;
   logic [BANK_COUNT-1:0]       write_enable, read_a_enable, read_b_enable;
@@ -56,8 +73,8 @@ module front_end
   logic        entered_read_valid, entered_done_valid, entered_done_error;
   logic [63:0] entered_read_data;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_dma_n)
+    if (!rst_dma_n) begin
       entered_read_valid <= 1'b0;
       entered_done_valid <= 1'b0;
       entered_done_error <= 1'b0;
@@ -70,7 +87,7 @@ module front_end
   always_ff @(posedge clk) entered_read_data <= read_data;
 
   input_dma dma (
-    .clk, .rst_n, .layer_start, .layer_abort, .config_in,
+    .clk, .rst_n (rst_dma_n), .layer_start, .layer_abort, .config_in,
     .dma_idle_next, .memory_error,
     .request_valid, .request_ready, .request,
     .read_valid (entered_read_valid), .read_data (entered_read_data),
@@ -80,7 +97,7 @@ module front_end
   );
 
   feature_banks banks (
-    .clk, .rst_n,
+    .clk, .rst_n (rst_banks_n),
     .read_a_enable, .read_a_address, .read_b_enable, .read_b_address,
     .write_enable, .write_address, .write_data,
     .a_data, .b_data
@@ -92,13 +109,13 @@ module front_end
 
   // lanes' consumed pulse as it enters
   logic consumed;
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) consumed <= 1'b0;
+  always_ff @(posedge clk or negedge rst_fetch_n) begin
+    if (!rst_fetch_n) consumed <= 1'b0;
     else consumed <= tile_consumed & ~layer_abort;
   end
 
   tile_fetch fetch (
-    .clk, .rst_n, .layer_start, .layer_abort, .config_in, .fetch_idle_next,
+    .clk, .rst_n (rst_fetch_n), .layer_start, .layer_abort, .config_in, .fetch_idle_next,
     .rows_loaded, .rows_released,
     .write_claim (write_enable),
     .read_a_enable, .read_a_address, .read_b_enable, .read_b_address, .a_data, .b_data,
@@ -113,12 +130,12 @@ module front_end
   logic [TILE_WORD_BITS-1:0] even_tile, odd_tile;
 
   input_transform even_transform (
-    .clk, .rst_n, .in_valid (window_valid), .tile_in (window_even),
+    .clk, .rst_n (rst_local_n), .in_valid (window_valid), .tile_in (window_even),
     .out_valid (even_valid), .tile_out (even_tile)
   );
 
   input_transform odd_transform (
-    .clk, .rst_n, .in_valid (window_valid), .tile_in (window_odd),
+    .clk, .rst_n (rst_local_n), .in_valid (window_valid), .tile_in (window_odd),
     .out_valid (odd_valid), .tile_out (odd_tile)
   );
 
@@ -127,8 +144,8 @@ module front_end
   logic [1:0][7:0]  tag_pair;
   logic [1:0]       tag_half, tag_last;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       tag_valid <= '0;
       tag_pair  <= '0;
       tag_half  <= '0;
@@ -147,7 +164,7 @@ module front_end
   logic [TILE_WORD_BITS-1:0] stored_even, stored_odd;
 
   tile_buffer buffer (
-    .clk, .rst_n, .flush (layer_abort), .f23 (config_in.desc.f23),
+    .clk, .rst_n, .released (buffer_released), .flush (layer_abort), .f23 (config_in.desc.f23),
     .write_valid (tag_valid[1]), .write_half (tag_half[1]), .write_pair (tag_pair[1]),
     .write_last (tag_last[1]), .write_even (even_tile), .write_odd (odd_tile),
     .stored_even, .stored_odd, .tile_written,
@@ -166,8 +183,8 @@ module front_end
   logic tags_idle_next;
   assign tags_idle_next = layer_abort || (!tag_valid[0] && !window_valid);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_local_n) begin
+    if (!rst_local_n) begin
       front_idle     <= 1'b1;
       transform_busy <= '0;
     end else begin

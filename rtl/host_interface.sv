@@ -29,6 +29,8 @@ module host_interface
   // bridge channel 3, core domain
   input  logic                    clk_core,
   input  logic                    rst_core_n,
+  output logic                    rst_entry_n,
+  output logic                    reset_released,
   output logic                    request_valid,
   input  logic                    request_ready,
   output bridge_request_t         request,
@@ -53,11 +55,20 @@ module host_interface
   // reset states of the fifo write sides, which nothing here needs
   logic [3:0] unused_fifo_in_reset;
 
+  // core reset branch of the core side
+  logic rst_side_n;
+
+  core_reset_branch reset_branch (
+    .clk (clk_core), .rst_n (rst_core_n), .rst_split_n (rst_side_n), .released (reset_released)
+  );
+
+  assign rst_entry_n = rst_side_n;
+
   // domain states seen from the other side
   logic core_ready_usb, usb_ready_register, usb_ready_core;
 
   host_ready_sync core_seen_by_usb (
-    .clk (clk_usb), .both_rst_n (rst_core_n & rst_usb_n), .ready (core_ready_usb)
+    .clk (clk_usb), .both_rst_n (rst_side_n & rst_usb_n), .ready (core_ready_usb)
   );
 
   host_ready_sync usb_seen_by_register (
@@ -65,7 +76,7 @@ module host_interface
   );
 
   host_ready_sync usb_seen_by_core (
-    .clk (clk_core), .both_rst_n (rst_usb_n & rst_core_n), .ready (usb_ready_core)
+    .clk (clk_core), .both_rst_n (rst_usb_n & rst_side_n), .ready (usb_ready_core)
   );
 
   // usb domain
@@ -156,13 +167,13 @@ module host_interface
     .write_clk (clk_usb), .write_rst_n (rst_usb_n),
     .write_valid (command_push_valid), .write_ready (command_push_ready),
     .write_data (command_push_entry), .write_in_reset (unused_fifo_in_reset[2]),
-    .read_clk (clk_core), .read_rst_n (rst_core_n),
+    .read_clk (clk_core), .read_rst_n (rst_side_n),
     .read_valid (command_pop_valid), .read_ready (command_pop_ready),
     .read_data (command_pop_entry)
   );
 
   async_fifo #(.WIDTH(65), .DEPTH_LOG2(RESULT_DEPTH_LOG2)) result_fifo (
-    .write_clk (clk_core), .write_rst_n (rst_core_n),
+    .write_clk (clk_core), .write_rst_n (rst_side_n),
     .write_valid (result_push_valid), .write_ready (result_push_ready),
     .write_data (result_push_entry), .write_in_reset (unused_fifo_in_reset[3]),
     .read_clk (clk_usb), .read_rst_n (rst_usb_n),
@@ -174,8 +185,8 @@ module host_interface
   logic        read_valid_entered, done_valid_entered, done_error_entered;
   logic [63:0] read_data_entered;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_side_n)
+    if (!rst_side_n) begin
       read_valid_entered <= 1'b0;
       done_valid_entered <= 1'b0;
       done_error_entered <= 1'b0;
@@ -189,7 +200,7 @@ module host_interface
 
   // core domain
   host_memory_channel memory_channel (
-    .clk (clk_core), .rst_n (rst_core_n), .usb_ready (usb_ready_core),
+    .clk (clk_core), .rst_n (rst_side_n), .usb_ready (usb_ready_core),
     .command_valid (command_pop_valid),
     .command_entry (command_pop_entry),
     .command_ready (command_pop_ready),

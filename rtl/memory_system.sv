@@ -3,6 +3,10 @@ module memory_system
 (
   input  logic                    clk_core,
   input  logic                    rst_core_n,
+
+  // core reset tree, the branch of the core side and the links, and the release flag
+  output logic                    rst_bridge_n,
+  output logic                    reset_released,
   input  logic                    clk_sdram,
   input  logic                    rst_sdram_n,
 
@@ -53,6 +57,11 @@ module memory_system
   input  logic [31:0]             sdram_dq_in
 );
 
+  // core reset branch
+  core_reset_branch reset_branch (
+    .clk (clk_core), .rst_n (rst_core_n), .rst_split_n (rst_bridge_n), .released (reset_released)
+  );
+
   localparam int COMMAND_DEPTH_LOG2     = 2;
   localparam int WRITE_DEPTH_LOG2       = 6;
   localparam int RETURN_DEPTH_LOG2      = 6;
@@ -79,8 +88,8 @@ module memory_system
   logic       ready_core;
   logic       ready_previous;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) begin
       ready_sync     <= '0;
       ready_previous <= 1'b0;
     end else begin
@@ -203,8 +212,8 @@ module memory_system
                                          : bucket_refill >= {1'b0, BUCKET_FULL};
   assign bucket_top     = engine_pending ? BUCKET_LIMIT : BUCKET_FULL;
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) begin
       bucket        <= BUCKET_FULL;
       stall_limiter <= 1'b0;
       grant_valid   <= 1'b0;
@@ -239,8 +248,8 @@ module memory_system
     write_ready[issue_channel] = issue_valid && issue_write && !issue_data_done && beat_path_open;
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) begin
       issue_valid     <= 1'b0;
       issue_channel   <= '0;
       issue_write     <= 1'b0;
@@ -324,8 +333,8 @@ module memory_system
   always_ff @(posedge clk_core)
     if (grant) outstanding[outstanding_tail] <= {winner, request[winner].write, request[winner].beats};
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) begin
       outstanding_head  <= '0;
       outstanding_tail  <= '0;
       outstanding_count <= '0;
@@ -351,8 +360,8 @@ module memory_system
     end
 
   // channel completions, dropped while draining
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) begin
       read_valid <= '0;
       read_last  <= 1'b0;
       done_valid <= '0;
@@ -392,7 +401,7 @@ module memory_system
 
   async_fifo #(.WIDTH(29), .DEPTH_LOG2(COMMAND_DEPTH_LOG2)) command_fifo (
     .write_clk      (clk_core),
-    .write_rst_n    (rst_core_n),
+    .write_rst_n    (rst_bridge_n),
     .write_valid    (command_push),
     .write_ready    (command_fifo_ready),
     .write_data     (command_word),
@@ -406,7 +415,7 @@ module memory_system
 
   async_fifo #(.WIDTH(72), .DEPTH_LOG2(WRITE_DEPTH_LOG2)) write_fifo (
     .write_clk      (clk_core),
-    .write_rst_n    (rst_core_n),
+    .write_rst_n    (rst_bridge_n),
     .write_valid    (write_fifo_push),
     .write_ready    (write_fifo_ready),
     .write_data     (write_fifo_word),
@@ -427,7 +436,7 @@ module memory_system
     .write_data     (return_data_sdram),
     .write_in_reset (return_fifo_in_reset),
     .read_clk       (clk_core),
-    .read_rst_n     (rst_core_n),
+    .read_rst_n     (rst_bridge_n),
     .read_valid     (return_fifo_valid),
     .read_ready     (return_fifo_pop),
     .read_data      (return_fifo_data)

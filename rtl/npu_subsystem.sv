@@ -42,6 +42,17 @@ module npu_subsystem
   logic drain_request, drained, sdram_quiesce, sdram_quiet;
   logic core_in_reset, sdram_in_reset;
 
+  // Core reset tree. The synchronizer drives one branch in each unit, and
+  // each unit returns its release flag. A boundary register here takes the
+  // branch of the unit that it enters, and the bridge links take that of the
+  // memory system.
+  logic rst_front_entry_n, rst_back_entry_n, rst_host_entry_n, rst_bridge_n;
+  logic front_released, back_released, memory_released, host_released, control_released;
+  logic core_released;
+
+  assign core_released = front_released && back_released && memory_released && host_released
+                         && control_released;
+
   clock_divider divider (
     .clk          (clk_core),
     .clk_source   (clk_register_source),
@@ -53,7 +64,7 @@ module npu_subsystem
   reset_control resets (
     .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready,
     .core_reset_request, .sdram_reset_request,
-    .drain_request, .drained,
+    .drain_request, .drained, .core_released,
     .sdram_quiesce, .sdram_quiet,
     .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
     .core_in_reset, .sdram_in_reset
@@ -130,8 +141,8 @@ module npu_subsystem
   // The keep stops synthesis from merging the front and back copies, which
   // are placed at their own ends.
   (* keep *)
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_front_entry_n)
+    if (!rst_front_entry_n) begin
       front_start  <= 1'b0;
       front_abort  <= 1'b0;
       front_config <= '0;
@@ -142,8 +153,8 @@ module npu_subsystem
     end
 
   (* keep *)
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_back_entry_n)
+    if (!rst_back_entry_n) begin
       back_start  <= 1'b0;
       back_abort  <= 1'b0;
       back_config <= '0;
@@ -153,8 +164,8 @@ module npu_subsystem
       back_config <= layer_config;
     end
 
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) begin
       memory_limiter_rate  <= LIMITER_RESET;
       memory_drain_request <= 1'b0;
     end else begin
@@ -193,7 +204,7 @@ module npu_subsystem
     .register_valid, .register_ready, .register_write, .register_address,
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,
-    .clk_core, .rst_core_n,
+    .clk_core, .rst_core_n, .rst_entry_n (rst_host_entry_n), .reset_released (host_released),
     .request_valid (host_request_valid),
     .request_ready (host_request_ready),
     .request       (host_request),
@@ -209,7 +220,8 @@ module npu_subsystem
   );
 
   control_block control (
-    .clk_core, .rst_core_n, .register_phase, .clk_register, .rst_register_n,
+    .clk_core, .rst_core_n, .reset_released (control_released),
+    .register_phase, .clk_register, .rst_register_n,
     .register_valid, .register_ready, .register_write, .register_address,
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,
@@ -224,7 +236,7 @@ module npu_subsystem
   );
 
   front_end front (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_core_n), .rst_entry_n (rst_front_entry_n), .reset_released (front_released),
     .layer_start (front_start), .layer_abort (front_abort), .config_in (front_config),
     .front_idle, .memory_error (front_memory_error),
     .request_valid (input_request_valid),
@@ -242,7 +254,7 @@ module npu_subsystem
   );
 
   back_end back (
-    .clk (clk_core), .rst_n (rst_core_n),
+    .clk (clk_core), .rst_n (rst_core_n), .rst_entry_n (rst_back_entry_n), .reset_released (back_released),
     .layer_start (back_start), .layer_abort (back_abort), .config_in (back_config),
     .layer_done, .memory_error (back_memory_error),
     .weight_request_valid (weight_request_valid),
@@ -273,7 +285,8 @@ module npu_subsystem
   );
 
   memory_system memory (
-    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
+    .clk_core, .rst_core_n, .rst_bridge_n, .reset_released (memory_released),
+    .clk_sdram, .rst_sdram_n,
     .request_valid, .request_ready, .request,
     .write_valid, .write_ready, .write_data, .write_mask,
     .read_valid, .read_data, .read_last, .done_valid, .done_error, .link_clear,
@@ -290,24 +303,27 @@ module npu_subsystem
   // sending end sees the clear two cycles later through a leaving and an
   // entering register. The registers reset to clear, so no channel sends
   // before the bridge side is out of reset.
-  always_ff @(posedge clk_core or negedge rst_core_n)
-    if (!rst_core_n) begin
-      link_clear_leaving <= 1'b1;
-      front_link_clear   <= 1'b1;
-      back_link_clear    <= 1'b1;
-      host_link_clear    <= 1'b1;
-    end else begin
-      link_clear_leaving <= link_clear;
-      front_link_clear   <= link_clear_leaving;
-      back_link_clear    <= link_clear_leaving;
-      host_link_clear    <= link_clear_leaving;
-    end
+  always_ff @(posedge clk_core or negedge rst_bridge_n)
+    if (!rst_bridge_n) link_clear_leaving <= 1'b1;
+    else               link_clear_leaving <= link_clear;
+
+  always_ff @(posedge clk_core or negedge rst_front_entry_n)
+    if (!rst_front_entry_n) front_link_clear   <= 1'b1;
+    else                    front_link_clear   <= link_clear_leaving;
+
+  always_ff @(posedge clk_core or negedge rst_back_entry_n)
+    if (!rst_back_entry_n) back_link_clear    <= 1'b1;
+    else                   back_link_clear    <= link_clear_leaving;
+
+  always_ff @(posedge clk_core or negedge rst_host_entry_n)
+    if (!rst_host_entry_n) host_link_clear    <= 1'b1;
+    else                   host_link_clear    <= link_clear_leaving;
 
   localparam int REQUEST_BITS = $bits(bridge_request_t);
 
   boundary_link #(.WIDTH(REQUEST_BITS)) input_request_link (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_bridge_n),
     .sender_clear   (front_link_clear),
     .in_valid       (input_request_valid),
     .in_ready       (input_request_ready),
@@ -320,7 +336,7 @@ module npu_subsystem
 
   boundary_link #(.WIDTH(REQUEST_BITS)) weight_request_link (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_bridge_n),
     .sender_clear   (back_link_clear),
     .in_valid       (weight_request_valid),
     .in_ready       (weight_request_ready),
@@ -333,7 +349,7 @@ module npu_subsystem
 
   boundary_link #(.WIDTH(REQUEST_BITS)) output_request_link (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_bridge_n),
     .sender_clear   (back_link_clear),
     .in_valid       (output_request_valid),
     .in_ready       (output_request_ready),
@@ -346,7 +362,7 @@ module npu_subsystem
 
   boundary_link #(.WIDTH(REQUEST_BITS)) host_request_link (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_bridge_n),
     .sender_clear   (host_link_clear),
     .in_valid       (host_request_valid),
     .in_ready       (host_request_ready),
@@ -365,7 +381,7 @@ module npu_subsystem
 
   boundary_link #(.WIDTH(72)) output_write_link (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_bridge_n),
     .sender_clear   (back_link_clear),
     .in_valid       (output_write_valid),
     .in_ready       (output_write_ready),
@@ -378,7 +394,7 @@ module npu_subsystem
 
   boundary_link #(.WIDTH(72)) host_write_link (
     .clk            (clk_core),
-    .rst_n          (rst_core_n),
+    .rst_n          (rst_bridge_n),
     .sender_clear   (host_link_clear),
     .in_valid       (host_write_valid),
     .in_ready       (host_write_ready),

@@ -14,6 +14,9 @@ module reset_control (
   output logic drain_request,
   input  logic drained,
 
+  // high once every branch of the core reset tree has released, core domain
+  input  logic core_released,
+
   // sdram soft reset handshake with the controller, sdram domain
   output logic sdram_quiesce,
   input  logic sdram_quiet,
@@ -27,7 +30,7 @@ module reset_control (
   output logic sdram_in_reset
 );
 
-  // register cycles a soft reset is held, and cycles allowed for its release
+  // register cycles a soft reset is held, and cycles allowed for the sdram release
   localparam logic [2:0] HOLD_CYCLES    = 3'd4;
   localparam logic [2:0] RELEASE_CYCLES = 3'd2;
   localparam logic [4:0] USB_TIMEOUT    = 5'd16;
@@ -75,13 +78,27 @@ module reset_control (
     .clk (clk_register), .rst_n (rst_register_n), .in (drained), .out (drained_sync)
   );
 
+  // The flag falls with the synchronizer output, asynchronously, and its
+  // register copy is low within two register cycles, inside the hold. So the
+  // copy that ends SOFT_RELEASE is always that of the release that follows.
+  logic tree_released, released_sync;
+
+  always_ff @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) tree_released <= 1'b0;
+    else             tree_released <= core_released;
+
+  control_bit_synchronizer released_to_register (
+    .clk (clk_register), .rst_n (rst_register_n), .in (tree_released), .out (released_sync)
+  );
+
+  // power-on starts in SOFT_RELEASE, so STATUS shows the core in reset until the tree releases
   always_ff @(posedge clk_register or negedge rst_register_n)
     if (!rst_register_n) begin
-      core_state    <= SOFT_IDLE;
+      core_state    <= SOFT_RELEASE;
       core_count    <= '0;
       core_drain    <= 1'b0;
       core_hold     <= 1'b0;
-      core_in_reset <= 1'b0;
+      core_in_reset <= 1'b1;
     end else
       case (core_state)
         SOFT_IDLE:
@@ -102,16 +119,13 @@ module reset_control (
           if (core_count == 3'd1) begin
             core_state <= SOFT_RELEASE;
             core_hold  <= 1'b0;
-            core_count <= RELEASE_CYCLES;
           end
         end
-        SOFT_RELEASE: begin
-          core_count <= core_count - 3'd1;
-          if (core_count == 3'd1) begin
+        SOFT_RELEASE:
+          if (released_sync) begin
             core_state    <= SOFT_IDLE;
             core_in_reset <= 1'b0;
           end
-        end
       endcase
 
   // sdram soft reset

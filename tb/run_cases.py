@@ -234,6 +234,7 @@ def main():
     parser.add_argument("--backdoor", action="store_true", help="load and check memory through the backdoor")
     parser.add_argument("--compare", action="store_true", help="compare the traces of the two wrapper sets")
     parser.add_argument("--plusarg", action="append", default=[], help="extra simulator argument")
+    parser.add_argument("--label", help="folder of the runs under tb/runs, by default named after the wrappers")
     args = parser.parse_args()
 
     if args.cases:
@@ -265,7 +266,7 @@ def main():
     extra = list(args.plusarg) + (["+backdoor"] if args.backdoor else [])
 
     # runs with extra arguments keep their logs apart from the traces that tb-compare reads
-    label = args.wrappers + ("_custom" if extra else "")
+    label = args.label or args.wrappers + ("_custom" if extra else "")
     results = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         futures = {pool.submit(run_case, binary, case, runs / label / case.name, args.timeout, extra): case

@@ -45,9 +45,16 @@ module tb_top;
     .device_drive (`SUBSYSTEM.usb_data_oe)
   );
 
+  // Flops are random until the power-on reset reaches them, which matters
+  // when every flop starts random, so a start counts only after that.
+  bit core_reset_reached = 1'b0;
+
+  always @(posedge `SUBSYSTEM.clk_core)
+    if (`SUBSYSTEM.rst_core_n === 1'b0) core_reset_reached <= 1'b1;
+
   tap_checker taps (
     .clk         (`SUBSYSTEM.clk_core),
-    .layer_start (`SUBSYSTEM.layer_start),
+    .layer_start (`SUBSYSTEM.layer_start && core_reset_reached),
     .layer_f23   (`SUBSYSTEM.layer_config.desc.f23),
     .u_valid     (`SUBSYSTEM.front.tap_u_valid),
     .u_channel   (`SUBSYSTEM.front.tap_u_channel),

@@ -230,9 +230,6 @@ module output_unit
       group       <= '0;
       tile_last   <= 1'b0;
       half        <= 1'b0;
-      bias        <= '0;
-      scale       <= '0;
-      shift       <= '0;
       tap_s_valid <= 1'b0;
       column_held_valid <= 1'b0;
     end else if (layer_abort || layer_start) begin
@@ -275,9 +272,6 @@ module output_unit
               hold_second <= f23;
               group       <= hold_group;
               tile_last   <= hold_tile_last;
-              bias        <= hold_parameters[31:0];
-              scale       <= hold_parameters[47:32];
-              shift       <= hold_parameters[53:48];
             end
           end
         end
@@ -310,12 +304,7 @@ module output_unit
 
             // The second channel's parameters replace the first ones only once
             // the last result of half 0 has been shifted.
-            if (f23 && element == 4'd4) begin
-              hold_take <= 1'b1;
-              bias      <= hold_parameters[31:0];
-              scale     <= hold_parameters[47:32];
-              shift     <= hold_parameters[53:48];
-            end
+            if (f23 && element == 4'd4) hold_take <= 1'b1;
           end else if (issued_valid == '0) begin
             state <= IDLE;
             drain <= 1'b0;
@@ -328,6 +317,22 @@ module output_unit
       endcase
     end
   end
+
+  // Requantization parameters, taken with the holding register and for the
+  // second F(2,3) channel. They are loaded before the first element of their
+  // tile is issued and read only behind it, so they need no reset.
+  logic parameters_take;
+
+  assign parameters_take = !(layer_abort || layer_start)
+                           && ((state == IDLE && hold_full && !hold_take && space && hold_active)
+                               || (state == SERIAL && !drain && f23 && element == 4'd4));
+
+  always_ff @(posedge clk)
+    if (parameters_take) begin
+      bias  <= hold_parameters[31:0];
+      scale <= hold_parameters[47:32];
+      shift <= hold_parameters[53:48];
+    end
 
   // intermediate and final transform registers
   // The partial rows move up one place per row cycle, so the row pass always

@@ -41,10 +41,10 @@ module trace_capture (
   localparam logic [7:0] CODE_STALL_END   = 8'h18;
   localparam logic [7:0] CODE_DMA_GRANT   = 8'h20;
 
-  // one FIFO entry holds every event of one core cycle
+  // One FIFO entry holds every event of one core cycle. The valid bits are
+  // kept apart from the record, because only they are reset.
   typedef struct packed {
     logic [31:0]        timestamp;
-    logic [SOURCES-1:0] valid;
     logic [23:0]        launch_data;
     logic [7:0]         end_code;
     logic [7:0]         error_code;
@@ -53,13 +53,13 @@ module trace_capture (
     logic [23:0]        tile_index;
     logic [5:0]         stall_level;
     logic [1:0]         channel;
-  } entry_t;
+  } record_t;
 
   logic [31:0] timestamp;
   logic [7:0]  pass_index;
   logic [23:0] tile_index;
   logic [5:0]  stall_level, stall_previous, stall_change;
-  entry_t      incoming;
+  record_t     incoming;
   logic [SOURCES-1:0] incoming_valid;
 
   assign stall_level  = stall & {6{running}};
@@ -71,7 +71,6 @@ module trace_capture (
 
   always_comb begin
     incoming.timestamp    = timestamp;
-    incoming.valid        = incoming_valid;
     incoming.launch_data  = layer_launch_data;
     incoming.end_code     = layer_end_code;
     incoming.error_code   = layer_error_code;
@@ -109,36 +108,40 @@ module trace_capture (
   // The entry is registered before the FIFO, so the inputs from across the die
   // meet a gate or two before a flop. The FIFO, its counts and its clear work
   // one cycle later, on an entry stamped as it arrived.
-  entry_t staged;
-  logic   staged_clear;
+  record_t            staged;
+  logic [SOURCES-1:0] staged_valid;
+  logic               staged_clear;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      staged       <= '0;
+      staged_valid <= '0;
       staged_clear <= 1'b0;
     end else begin
-      staged       <= incoming;
+      staged_valid <= incoming_valid;
       staged_clear <= clear;
     end
 
+  // A record is read only under its valid bits, written in the same cycle,
+  // so the records of the stage and the FIFO need no reset.
+  always_ff @(posedge clk) staged <= incoming;
+
   // event fifo
-  entry_t [DEPTH-1:0]       fifo;
+  record_t [DEPTH-1:0]      fifo;
+  logic [DEPTH-1:0][SOURCES-1:0] fifo_valid;
   logic [1:0]               head, tail;
   logic [2:0]               fill;
   logic                     push, pop, full;
   logic [SOURCES-1:0]       served, remaining, pick;
   logic [$clog2(SOURCES+1)-1:0] staged_count;
-  entry_t                   current;
+  record_t                  current;
+  logic [SOURCES-1:0]       current_valid;
   logic [5:0]               current_stall_level;
 
   assign full    = fill == 3'(DEPTH);
   assign current = fifo[head];
+  assign current_valid = fifo_valid[head];
   assign current_stall_level = current.stall_level;
-  assign push    = |staged.valid && !full;
-
-  logic [SOURCES-1:0] staged_valid;
-
-  assign staged_valid = staged.valid;
+  assign push    = |staged_valid && !full;
 
   always_comb begin
     staged_count = '0;
@@ -152,7 +155,7 @@ module trace_capture (
   logic [7:0] record_code;
   logic [23:0] record_data;
 
-  assign remaining   = fill != 3'd0 ? current.valid & ~served : '0;
+  assign remaining   = fill != 3'd0 ? current_valid & ~served : '0;
   assign pick        = remaining & (~remaining + 13'd1);
   assign drain_valid = |remaining;
   assign write_record = records_written[9:0];
@@ -195,7 +198,7 @@ module trace_capture (
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      fifo            <= '0;
+      fifo_valid      <= '0;
       head            <= '0;
       tail            <= '0;
       fill            <= '0;
@@ -211,9 +214,9 @@ module trace_capture (
       events_dropped  <= '0;
     end else begin
       if (push) begin
-        fifo[tail] <= staged;
-        tail       <= tail + 2'd1;
-      end else if (full && |staged.valid) begin
+        fifo_valid[tail] <= staged_valid;
+        tail             <= tail + 2'd1;
+      end else if (full && |staged_valid) begin
         if (events_dropped > 16'hFFFF - 16'(staged_count))
           events_dropped <= 16'hFFFF;
         else
@@ -229,6 +232,9 @@ module trace_capture (
         head <= head + 2'd1;
       fill <= fill + 3'(push) - 3'(pop);
     end
+
+  always_ff @(posedge clk)
+    if (push && !staged_clear) fifo[tail] <= staged;
 
   sram_two_port #(.WIDTH(64), .DEPTH_LOG2(10)) records (
     .clk,

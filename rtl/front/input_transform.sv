@@ -10,15 +10,15 @@ module input_transform (
   logic               held_valid;
   logic [5:0][5:0][7:0] held;
 
+  // The tile registers are loaded with their valid and read only behind it,
+  // so only the valids are reset.
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      held_valid <= 1'b0;
-      held       <= '0;
-    end else begin
-      held_valid <= in_valid;
-      if (in_valid) held <= tile_in;
-    end
+    if (!rst_n) held_valid <= 1'b0;
+    else        held_valid <= in_valid;
   end
+
+  always_ff @(posedge clk)
+    if (in_valid) held <= tile_in;
 
   // columns first (BT d), then rows ((BT d) B)
   logic [5:0][5:0][11:0] partial;
@@ -39,13 +39,11 @@ module input_transform (
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      tile_out  <= '0;
-    end else begin
-      out_valid <= held_valid;
-      if (held_valid) tile_out <= result;
-    end
+    if (!rst_n) out_valid <= 1'b0;
+    else        out_valid <= held_valid;
   end
+
+  always_ff @(posedge clk)
+    if (held_valid) tile_out <= result;
 
 endmodule

@@ -3,6 +3,7 @@ module tile_buffer
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  output logic                      released,
   input  logic                      flush,
   input  logic                      f23,
 
@@ -26,6 +27,11 @@ module tile_buffer
 
   localparam int SLICES = TILE_WORD_BITS / 36;
 
+  // core reset branch of the tile buffer region
+  logic rst_buffer_n;
+
+  core_reset_branch reset_branch (.clk, .rst_n, .rst_split_n (rst_buffer_n), .released);
+
   logic [8:0] write_address, read_address;
   logic       unused_channel;
   assign unused_channel = read_channel[9];
@@ -37,8 +43,8 @@ module tile_buffer
   logic       request_enable, request_half;
   logic [8:0] request_channel;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_buffer_n) begin
+    if (!rst_buffer_n) begin
       request_enable  <= 1'b0;
       request_half    <= 1'b0;
       request_channel <= '0;
@@ -114,18 +120,20 @@ module tile_buffer
   end
 
   // read data and tile_written leave the unit from these flops
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge rst_buffer_n) begin
+    if (!rst_buffer_n) begin
       read_pending <= 1'b0;
       read_odd     <= 1'b0;
-      read_data    <= '0;
       tile_written <= 1'b0;
     end else begin
       read_pending <= request_enable;
       read_odd     <= request_channel[0];
-      if (read_pending) read_data <= read_odd ? odd_data : even_data;
       tile_written <= write_valid & write_last & ~flush;
     end
   end
+
+  // The lanes load the word only once a read has written it, so it needs no reset.
+  always_ff @(posedge clk)
+    if (read_pending) read_data <= read_odd ? odd_data : even_data;
 
 endmodule

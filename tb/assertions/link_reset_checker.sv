@@ -1,4 +1,6 @@
-module link_reset_checker (
+module link_reset_checker #(
+  parameter int TREE_DEPTH = 2
+) (
   input logic       clk_core,
   input logic       rst_core_n,
   input logic       rst_sdram_n,
@@ -16,12 +18,19 @@ module link_reset_checker (
 
   // The core port of the fifos behind the link is in reset from either raw
   // reset until two core edges after both are released, as the fifo itself
-  // derives it. in_reset[k] is that status k + 1 cycles back.
-  logic       both_rst_n;
-  logic [1:0] released;
-  logic [3:0] in_reset;
+  // derives it. The raw core reset there is the bridge's branch of the core
+  // reset tree, TREE_DEPTH core edges behind the synchronizer output seen
+  // here. in_reset[k] is the port status k + 1 cycles back.
+  logic [TREE_DEPTH-1:0] tree;
+  logic                  both_rst_n;
+  logic [1:0]            released;
+  logic [3:0]            in_reset;
 
-  assign both_rst_n = rst_core_n & rst_sdram_n;
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) tree <= '0;
+    else             tree <= {tree[TREE_DEPTH-2:0], 1'b1};
+
+  assign both_rst_n = tree[TREE_DEPTH-1] & rst_sdram_n;
 
   always @(posedge clk_core or negedge both_rst_n)
     if (!both_rst_n) released <= '0;

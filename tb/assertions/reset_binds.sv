@@ -4,7 +4,17 @@ bind async_fifo fifo_reset_checker reset_checker (
 
 bind memory_system bridge_reset_checker reset_checker (
   .clk_core, .rst_core_n, .rst_sdram_n, .sdram_initialized (initialized),
-  .request_valid, .request_ready, .write_valid, .write_ready, .read_valid, .done_valid
+  .request_valid, .request_ready, .write_valid, .write_ready, .read_valid, .done_valid,
+  .command_fifo_ready, .write_fifo_ready, .return_fifo_valid
+);
+
+bind host_interface host_core_reset_checker core_reset_checker (
+  .clk_core, .rst_core_n, .command_valid (command_pop_valid), .result_ready (result_push_ready),
+  .usb_ready_core, .request_valid, .write_valid
+);
+
+bind reset_control core_release_checker release_checker (
+  .clk_core, .rst_core_n, .core_released, .core_in_reset
 );
 
 bind control_block register_bus_checker reset_checker (

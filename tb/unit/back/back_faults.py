@@ -208,7 +208,7 @@ def main():
         directory = os.path.join(build, name)
         shutil.rmtree(directory, ignore_errors=True)
         os.makedirs(os.path.join(directory, "rtl", "back"))
-        sources = ["rtl/npu_pkg.sv", "rtl/back_end.sv"] + \
+        sources = ["rtl/npu_pkg.sv", "rtl/core_reset_branch.sv", "rtl/back_end.sv"] + \
                   sorted(os.path.join("rtl/back", f) for f in os.listdir(os.path.join(ROOT, "rtl/back")))
         copies = []
         for source in sources:

@@ -39,6 +39,8 @@ module back_tb;
   logic [LANE_COUNT-1:0][16*32-1:0]       tap_q_value;
   logic [LANE_COUNT-1:0][16*8-1:0]        tap_o_value;
 
+  logic rst_entry_n, reset_released;
+
   back_end dut (.*);
 
   // case data

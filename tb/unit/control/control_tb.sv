@@ -37,7 +37,8 @@ module control_tb;
 
   // units under test
   logic clk_register, register_phase;
-  logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
+  logic rst_divider_n, rst_synchronizer_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
+  logic core_released;
   logic core_reset_request, sdram_reset_request;
   logic drain_request, drained, sdram_quiesce, sdram_quiet;
   logic core_in_reset, sdram_in_reset, sdram_ready;
@@ -50,10 +51,19 @@ module control_tb;
   reset_control resets (
     .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready (1'b1),
     .core_reset_request, .sdram_reset_request,
-    .drain_request, .drained, .sdram_quiesce, .sdram_quiet,
-    .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
+    .drain_request, .drained, .core_released, .sdram_quiesce, .sdram_quiet,
+    .rst_divider_n, .rst_core_n (rst_synchronizer_n), .rst_register_n, .rst_sdram_n, .rst_usb_n,
     .core_in_reset, .sdram_in_reset
   );
+
+  // the control block leaves reset two core cycles after the synchronizer, through its reset branch
+  logic [1:0] tree_release;
+
+  always @(posedge clk_core or negedge rst_synchronizer_n)
+    if (!rst_synchronizer_n) tree_release <= '0;
+    else                     tree_release <= {tree_release[0], 1'b1};
+
+  assign rst_core_n = tree_release[1];
 
   logic        register_valid = 1'b0, register_ready, register_write = 1'b0;
   logic [15:0] register_address = '0;
@@ -75,7 +85,8 @@ module control_tb;
   logic [1:0]            grant_channel = '0;
 
   control_block control (
-    .clk_core, .rst_core_n, .register_phase, .clk_register, .rst_register_n,
+    .clk_core, .rst_core_n (rst_synchronizer_n), .reset_released (core_released),
+    .register_phase, .clk_register, .rst_register_n,
     .register_valid, .register_ready, .register_write, .register_address,
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,

@@ -232,7 +232,8 @@ def run(command, log):
 
 
 def build(source, wrappers, directory):
-    rtl = [source / "rtl/npu_pkg.sv", source / "rtl/control_block.sv", source / "rtl/reset_control.sv"]
+    rtl = [source / "rtl/npu_pkg.sv", source / "rtl/control_block.sv", source / "rtl/core_reset_branch.sv",
+           source / "rtl/reset_control.sv"]
     rtl += sorted((source / "rtl/control").glob("*.sv"))
     rtl += sorted((source / "rtl/wrappers" / wrappers).glob("*.sv"))
     tb = [ROOT / "tb/unit/control/control_reference.sv", ROOT / "tb/unit/control/control_tb.sv"]
@@ -263,7 +264,7 @@ def main():
         source = directory / "source"
         for folder in ("rtl/control", "rtl/wrappers/behavioral"):
             shutil.copytree(ROOT / folder, source / folder)
-        for file in ("rtl/npu_pkg.sv", "rtl/control_block.sv", "rtl/reset_control.sv"):
+        for file in ("rtl/npu_pkg.sv", "rtl/control_block.sv", "rtl/core_reset_branch.sv", "rtl/reset_control.sv"):
             shutil.copy(ROOT / file, source / file)
         text = (source / path).read_text()
         if text.count(original) != 1:

@@ -136,8 +136,8 @@ FAULTS = [
      ("resident layer took", "cycles apart")),
 ]
 
-SOURCES = ["rtl/npu_pkg.sv", *sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/front").glob("*.sv")),
-           "rtl/front_end.sv"]
+SOURCES = ["rtl/npu_pkg.sv", "rtl/core_reset_branch.sv",
+           *sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/front").glob("*.sv")), "rtl/front_end.sv"]
 
 
 def build(folder, wrappers, changes=None):

@@ -29,6 +29,8 @@ module tb_front;
   logic [9:0]                tap_u_channel;
   logic [TILE_WORD_BITS-1:0] tap_u_even, tap_u_odd;
 
+  logic                      rst_entry_n, reset_released;
+
   front_end dut (.*);
 
   // session data

@@ -50,6 +50,8 @@ module host_interface_tb;
   logic            read_valid, read_last, done_valid, done_error;
   logic            link_clear = 1'b0;
 
+  logic            rst_entry_n, reset_released;
+
   host_interface dut (.*);
 
   usb_fifo_chip chip (

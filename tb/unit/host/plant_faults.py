@@ -14,6 +14,7 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 RTL = [
     "rtl/npu_pkg.sv",
     "rtl/async_fifo.sv",
+    "rtl/core_reset_branch.sv",
     "rtl/host/host_command_engine.sv",
     "rtl/host/host_memory_channel.sv",
     "rtl/host/host_ready_sync.sv",

@@ -46,6 +46,8 @@ module memory_tb;
   logic [31:0]           sdram_dq_oe;
   logic [31:0]           sdram_dq_in = '0;
 
+  logic                  rst_bridge_n, reset_released;
+
   memory_system dut (.*);
 
   // The SDRAM runs on the forwarded clock, inverted and 2.708 ns late, and the

@@ -162,7 +162,7 @@ FAULTS = [
      "assign fetch      = ~empty;", "fifo", "expected"),
 ]
 
-MEMORY_SOURCES = ["rtl/npu_pkg.sv", FIFO, CONTROLLER, BRIDGE, "rtl/wrappers/behavioral/sram_dual_clock.sv",
+MEMORY_SOURCES = ["rtl/npu_pkg.sv", "rtl/core_reset_branch.sv", FIFO, CONTROLLER, BRIDGE, "rtl/wrappers/behavioral/sram_dual_clock.sv",
                   "tb/unit/memory/sdram_model.sv", "tb/unit/memory/memory_tb.sv"]
 FIFO_SOURCES = [FIFO, "rtl/wrappers/behavioral/sram_dual_clock.sv", "tb/unit/memory/async_fifo_tb.sv"]
 

@@ -33,8 +33,19 @@ module reset_bridge_tb;
   logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
   logic core_in_reset, sdram_in_reset;
   logic usb_clock_ready = 1'b1;
+  logic core_released;
 
   reset_control resets (.*);
+
+  // the bridge leaves reset through its branch of the core reset tree, two core edges after the synchronizer
+  logic [1:0] tree_release;
+  logic       rst_tree_n;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) tree_release <= '0;
+    else             tree_release <= {tree_release[0], 1'b1};
+
+  assign rst_tree_n = tree_release[1];
 
   // the register block holds a soft reset request until the reset is reported
   always @(posedge clk_register) begin
@@ -68,7 +79,7 @@ module reset_bridge_tb;
   wire  [31:0]           sdram_dq;
 
   memory_system dut (
-    .clk_core, .rst_core_n, .clk_sdram, .rst_sdram_n,
+    .clk_core, .rst_core_n, .rst_bridge_n (), .reset_released (core_released), .clk_sdram, .rst_sdram_n,
     .request_valid, .request_ready, .request,
     .write_valid, .write_ready, .write_data, .write_mask,
     .read_valid, .read_data, .read_last, .done_valid, .done_error, .link_clear,
@@ -335,8 +346,8 @@ module reset_bridge_tb;
       request[CHANNEL_OUTPUT] = '{write: 1'b1, address: ADDRESS_BITS'(32'h0020_0000 + 32'h100 * (2 + round)),
                                   beats: 5'd3, bytes: 9'd32};
       request_valid[CHANNEL_OUTPUT] = 1'b1;
-      // the command fifo's write side leaves its own reset two core edges later
-      @(posedge rst_core_n);
+      // the command fifo's write side leaves its own reset two core edges after the tree
+      @(posedge rst_tree_n);
       #0.5 release_edge = core_edges + 1 + FIFO_RESET_EDGES;
       first_access($sformatf("core soft reset, round %0d", round), CHANNEL_OUTPUT, release_edge, 2 + round);
 

@@ -34,6 +34,7 @@ module reset_register_tb;
   logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
   logic core_in_reset, sdram_in_reset;
   logic usb_clock_ready = 1'b1;
+  logic core_released;
 
   clock_divider divider (
     .clk (clk_core), .clk_source (clk_register_source), .rst_n (rst_divider_n),
@@ -41,6 +42,16 @@ module reset_register_tb;
   );
 
   reset_control resets (.*);
+
+  // the control block leaves reset through its branch of the core reset tree, two core edges after the synchronizer
+  logic [1:0] tree_release;
+  logic       rst_tree_n;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) tree_release <= '0;
+    else             tree_release <= {tree_release[0], 1'b1};
+
+  assign rst_tree_n = tree_release[1];
 
   // the bridge reports drained 40 core cycles after the request, as with bursts in flight
   int drain_wait = 0;
@@ -62,7 +73,7 @@ module reset_register_tb;
   logic [7:0]            limiter_rate;
 
   control_block control (
-    .clk_core, .rst_core_n, .register_phase, .clk_register, .rst_register_n,
+    .clk_core, .rst_core_n, .reset_released (core_released), .register_phase, .clk_register, .rst_register_n,
     .register_valid, .register_ready, .register_write, .register_address,
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count (16'h1234),
@@ -231,7 +242,7 @@ module reset_register_tb;
         expect_read("during core soft reset", REG_STATUS, 32'h0000_0008, 32'h0000_FF0F);
       end else begin
         // first register cycle after the core leaves reset, reading a core-domain register
-        @(posedge rst_core_n);
+        @(posedge rst_tree_n);
         @(posedge clk_register);
         #0.5;
         first_cycle_read($sformatf("core soft reset, round %0d", round), REG_RESIDENCY, 32'd0);

@@ -34,11 +34,12 @@ module reset_usb_tb;
   logic drain_request, drained = 1'b0, sdram_quiesce, sdram_quiet = 1'b0;
   logic rst_divider_n, rst_core_n, rst_register_n, rst_sdram_n, rst_usb_n;
   logic core_in_reset, sdram_in_reset;
+  logic core_released;
 
   reset_control resets (
     .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready,
     .core_reset_request (1'b0), .sdram_reset_request (1'b0),
-    .drain_request, .drained, .sdram_quiesce, .sdram_quiet,
+    .drain_request, .drained, .core_released, .sdram_quiesce, .sdram_quiet,
     .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
     .core_in_reset, .sdram_in_reset
   );
@@ -96,7 +97,7 @@ module reset_usb_tb;
     .register_valid, .register_ready, .register_write, .register_address,
     .register_write_data, .register_response_valid, .register_read_data,
     .host_access_count,
-    .clk_core, .rst_core_n,
+    .clk_core, .rst_core_n, .rst_entry_n (), .reset_released (core_released),
     .request_valid, .request_ready (1'b0), .request,
     .write_valid, .write_ready (1'b0), .write_data, .write_mask,
     .read_valid (1'b0), .read_data ('0), .read_last (1'b0),

@@ -25,8 +25,9 @@ BENCHES = {
 }
 
 # Each fault makes one port accept or drive while the logic behind it is in
-# reset. The text is replaced in a copy of rtl/, and the named bench must stop
-# on the named assertion.
+# reset, or lets STATUS show the core out of reset too early. The text is
+# replaced in a copy of rtl/, and the named bench must stop on the named
+# assertion.
 FAULTS = [
     ("fifo_write_ready", "rtl/async_fifo.sv",
      "assign write_ready = write_local_n & ~full;",
@@ -56,6 +57,22 @@ FAULTS = [
      "      cke_q     <= 1'b1;\n      command_q <= COMMAND_DESELECT;",
      "      cke_q     <= 1'b0;\n      command_q <= COMMAND_DESELECT;",
      "bridge", "sdram_pins_in_reset"),
+    ("bridge_branch_one_level_short", "rtl/memory_system.sv",
+     ".rst_n (rst_core_n), .rst_split_n (rst_bridge_n), .released (reset_released)\n  );\n",
+     ".rst_n (rst_core_n), .rst_split_n (), .released (reset_released)\n  );\n"
+     "  always_ff @(posedge clk_core or negedge rst_core_n)\n"
+     "    if (!rst_core_n) rst_bridge_n <= 1'b0;\n    else rst_bridge_n <= 1'b1;\n",
+     "bridge", "bridge_fifo_port_before_release"),
+    ("host_branch_one_level_short", "rtl/host_interface.sv",
+     ".rst_n (rst_core_n), .rst_split_n (rst_side_n), .released (reset_released)\n  );\n",
+     ".rst_n (rst_core_n), .rst_split_n (), .released (reset_released)\n  );\n"
+     "  always_ff @(posedge clk_core or negedge rst_core_n)\n"
+     "    if (!rst_core_n) rst_side_n <= 1'b0;\n    else rst_side_n <= 1'b1;\n",
+     "usb", "host_port_before_release"),
+    ("status_before_tree_release", "rtl/reset_control.sv",
+     "          if (released_sync) begin",
+     "          if (1'b1) begin",
+     "register", "core_in_reset_before_release"),
 ]
 
 
