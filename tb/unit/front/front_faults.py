@@ -149,8 +149,8 @@ FAULTS = [
      "need_next     <= block_base + {18'd0, next_need} - 32'd1;", "registered copy differs"),
 ]
 
-SOURCES = ["rtl/npu_pkg.sv", *sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/front").glob("*.sv")),
-           "rtl/front_end.sv"]
+SOURCES = ["rtl/npu_pkg.sv", "rtl/core_reset_branch.sv",
+           *sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/front").glob("*.sv")), "rtl/front_end.sv"]
 
 
 def build(folder, wrappers, changes=None):
