@@ -298,11 +298,12 @@ The lines below add stress and status steps for the review cases.
        it when BYTES more bytes have crossed the USB pins, which lands inside
        the next command. The command in progress is abandoned as after a
        cable pull.
-   * - cut core|sdram write|read ADDRESS BEATS 0|1|any
+   * - cut core|sdram write|read ADDRESS BEATS 0|1|any [ZEROS FILL]
      - register write of CONTROL with the core or SDRAM soft reset bit and an
        SDRAM write or read of BEATS beats at ADDRESS sent right behind it, so
        that the command runs into the reset; the command's status byte must
-       be the one given
+       be the one given, and a read given ZEROS and FILL must return ZEROS
+       beats of zeros and then beats of the byte FILL
    * - send BYTE ...
      - up to seven bytes sent as they are, without waiting for an answer
    * - partial_write ADDRESS BEATS BYTES
@@ -330,12 +331,14 @@ unknown line kind is an error.
 Stress cases
 ============
 
-``tb/stress_cases.py`` derives 14 stress cases from a generated case by
+``tb/stress_cases.py`` derives 16 stress cases from a generated case by
 wrapping its first layer in the lines above. The derived cases reuse the
 generator's images and tap files unchanged, so the layer that finally runs
 must match the model exactly. ``make tb-test`` derives them from ``cin64``
 and ``odd_5x7`` into ``build/tb/stress`` and runs them with the generated
-cases.
+cases. The F(2,3) case ``f23_cin64_cout13`` gets five kinds of its own
+instead (abort, core, SDRAM and board reset, cable pulled), each followed by
+a register read at once.
 
 .. list-table:: Derived stress cases
    :header-rows: 1
@@ -375,6 +378,15 @@ cases.
        host SDRAM write, whose status is not checked, the interrupted layer
        waited for, SDRAM ready polled, the output area filled again, then the
        layer
+   * - ``_sdram_reset_read``
+     - 512 bytes of 0x5A written, start, the input, weight and output
+       request links held until their next clear, a weight request waiting,
+       host pauses off, the weight link released 6 core cycles after the
+       next line starts, ``host_request_link`` held until its next clear, then
+       a ``cut sdram`` line with a 64-beat host SDRAM read of the 0x5A bytes,
+       which must return 32 beats of zeros, 32 beats of 0x5A and status 1;
+       the interrupted layer waited for, SDRAM ready polled, the output area
+       filled again, then the layer
    * - ``_sdram_reset_twice``
      - start, SDRAM soft reset 100 core cycles later and again 2,000 core
        cycles after it, inside the power-up wait of the controller, SDRAM
@@ -389,6 +401,10 @@ cases.
      - start, LIMITER written with 3.0, the counters cleared and LIMITER
        written with 5.0 while the layer runs, then the layer must finish and
        match, with every counter compared but no shape counter
+   * - ``_busy_start``
+     - start, a second start 100 core cycles later, after which STATUS must
+       show busy, error and code 0x09 with done clear, then the layer must
+       finish and match
    * - ``_session_cut``
      - an unknown command byte, a read of ID, a session start 100 bytes into
        the payload of an SDRAM write and another behind a register read, a
@@ -401,6 +417,19 @@ burst was queued at the reset, so its status is not checked.
 
 The error code of the layer cut by the SDRAM soft reset is not checked,
 because it is MEMORY only when a burst was queued at the reset.
+
+In ``_sdram_reset_read`` the host channel must deliver a read burst that the
+link clear dropped as zeros. The device takes the read only after the
+CONTROL write has been answered, so the read's request reaches its link
+about 27 core cycles after the write is accepted, while an idle controller
+lets the clear begin 12 cycles after it. The released weight burst keeps the
+controller busy for about 33 cycles, so the clear comes after the request
+and drops it from the link, or as the link takes it. The hold on
+``host_request_link`` keeps the bridge from granting the request first. A
+scan of the release time with the RTL of release 1.2 found the first burst
+dropped, from both source cases, for a release 0 to 14 core cycles after the
+line starts. Outside that range the read returns the fill with status 0, and
+the case fails on the status and the data.
 
 Every layer that an abort, a reset or an error cuts short is followed by a
 ``counters`` line, so its counters are compared like those of any other
@@ -802,6 +831,82 @@ or the sending ends of the back end's links never see the clear, and runs
 assertions, and both ``_sdram_reset_full`` cases must fail on it, so the
 cases catch the fault on their own.
 
+Host interface bench
+====================
+
+The unit bench of tb/unit/host drives ``host_interface`` alone, with a FIFO
+chip model (``usb_fifo_chip``) at its USB pins and a register slave and a
+bridge channel model behind it. It sends commands as a host would and checks
+every answer, register access and SDRAM beat. Its phases cover registers,
+SDRAM commands of 1 to 512 beats, pipelined commands, long host pauses,
+session starts inside commands and answers, burst errors, cable pulls at
+every step of an access and core soft resets. ``make host-test`` runs it
+with seeds 1 to 3 and fails unless every run ends with ``PASS``.
+
+The chip model changes its outputs at its clock edge and pauses TXE# and
+RXF# at random. The phases below work the FIFO pins clock by clock, with the
+random pauses off unless stated.
+
+.. list-table:: FIFO pin phases of the host interface bench
+   :header-rows: 1
+
+   * - Phase
+     - Stimulus
+     - Check
+   * - flags at every byte
+     - TXE# raised for one clock at byte k of the 78-byte answer to a 9-beat
+       SDRAM read, one read for each k; then RXF# raised for one clock at
+       byte k of an 83-byte SDRAM write command, one write for each k; each
+       stream holds four escape pairs, two of them back to back
+     - every raise meets a strobe, and a TXE# raise meets byte k on D; the
+       answer crosses the pins exactly as encoded, with no byte lost or
+       repeated; each write is answered with status 0 and reaches the bridge
+       model whole
+   * - write rate
+     - a 512-beat read with the host taking every byte, first with TXE# low
+       throughout, then with random TXE# pauses
+     - at least 0.99 bytes per clock with TXE# low, from the first to the
+       last byte of the answer
+   * - one-edge pauses
+     - TXE# or RXF# high for one clock at each of 120 offsets from the start
+       of a command, and every second to seventh clock at each phase
+     - every answer and every write, as in the other phases
+
+A raised flag goes high 1 ns after the edge at which the device drives the
+strobe for byte k and falls 1 ns after the next edge. That edge therefore
+finds the byte refused (TXE#) or not yet there (RXF#), and the device must
+move it at a later edge. The chip may change its flags up to 9 ns after its
+edge, so the raise is one that a chip can make. With the RTL of release 1.2
+the three seeds moved 0.996 to 0.997 bytes per clock with TXE# low
+throughout, and 0.997 to 0.999 per clock with TXE# low under pauses.
+
+``make host-faults`` builds the bench on a copy of the RTL for each fault of
+tb/unit/host/plant_faults.py and runs seed 1. It fails if a copy passes or if
+a check of its list never fires. The faults below are caught by the phases
+of the table above.
+
+.. list-table:: Planted faults of the FIFO pin phases
+   :header-rows: 1
+
+   * - Fault
+     - Change
+     - Caught by
+   * - ``repeat_after_txe_rise``
+     - a byte counts as taken only when both TXE# samples are low, so a byte
+       after a one-clock raise is sent twice
+     - flags at every byte (TXE#), write rate
+   * - ``byte_under_rxf_high``
+     - a byte is taken on RD# alone, whatever RXF# was
+     - flags at every byte (RXF# and TXE#)
+   * - ``write_gap_every_burst``
+     - the port leaves the write direction after 64 bytes with nothing to
+       read, which costs a clock in 64
+     - write rate (0.981 and 0.958 bytes per clock)
+   * - ``no_resend``, ``txe_one_byte_late``
+     - a refused byte is not offered again, or the byte after it is chosen
+       from the TXE# sample one clock late
+     - flags at every byte (TXE#), one-edge pauses
+
 Core-domain trace
 =================
 
@@ -1041,12 +1146,15 @@ Coverage and netlist runs
 =========================
 
 ``make coverage`` builds the testbench with line coverage of the RTL alone,
-runs every short and stress case with its own coverage file, merges them and
-fails when the line coverage of rtl/ is below 90 %, or when a coverage file
-is missing or cannot be read. The wrappers and the FPGA top are reported
-apart. With the RTL of commit 20de123 and the cases of this change, the 53
-cases covered 2,687 of the 2,707 lines of rtl/ (99.3 %), against 2,644 of
-2,697 (98.0 %) for the 34 cases at commit adab795. The lines still missed are
+runs every generated case and every derived stress case but the link cases,
+each with its own coverage file, merges them and fails when the line
+coverage of rtl/ is below 90 %, or when a coverage file is missing or cannot
+be read. The wrappers and the FPGA top are reported apart. With the RTL of
+release 1.2, the 85 cases (48 generated, 37 derived) covered 3,234 of the
+3,277 lines of rtl/ (98.7 %). The release 1.2 run, 83 cases without the two
+``_sdram_reset_read`` cases, covered 3,230. The four lines that these cases
+add are those of host_memory_channel.sv that deliver a read burst dropped by
+a link clear as zeros (144 and 149 to 151). The lines still missed are
 listed below.
 
 .. list-table:: Lines not covered
@@ -1055,11 +1163,11 @@ listed below.
    * - File and lines
      - Behaviour
      - Reason
-   * - trace_capture.sv 196 to 199
+   * - trace_capture.sv 217 to 220
      - events dropped with the trace FIFO full
      - no short layer has more than four consecutive core cycles that each
        carry more events than the drain writes
-   * - sdram_controller.sv 373 to 382
+   * - sdram_controller.sv 401 to 410
      - the controller leaving its quiet state
      - the reset block asserts the SDRAM reset in the register cycle that
        withdraws the request, so the controller is reset before it can see
@@ -1067,9 +1175,19 @@ listed below.
    * - host_register_master.sv 76 to 78
      - an answer in the cycle the access is accepted
      - the register block answers three register cycles after accepting
-   * - host_register_master.sv 95, host_memory_channel.sv 161,
-       host_command_engine.sv 456, host_usb_port.sv 296, input_dma.sv 241,
-       tile_fetch.sv 314
+   * - host_memory_channel.sv 135, 136, 140 and 141
+     - a link clear while a host write burst sends its beats, and the burst
+       ended with an error
+     - the channel requests a write burst only once all its beats are in its
+       buffer, and a write sent behind an SDRAM soft reset has its first
+       beats in the buffer after the clear in every case
+   * - tile_buffer.sv 61 to 79
+     - the F(2,3) copy table
+     - a function evaluated for a local parameter at elaboration, never run
+       in simulation
+   * - host_register_master.sv 95, host_memory_channel.sv 199,
+       host_command_engine.sv 456, host_usb_port.sv 298, input_dma.sv 277,
+       tile_fetch.sv 375
      - the default branch of a state machine
      - every state is listed, so the branch is unreachable
 

@@ -371,13 +371,16 @@ task automatic send_command_bytes(input logic [7:0] opcode, input logic [31:0] a
 endtask
 
 // A soft reset written on CONTROL with an SDRAM command queued right behind
-// it, so that the command runs into the reset.
+// it, so that the command runs into the reset. A read given zero_beats
+// must return that many beats of zeros and then beats of the fill byte.
 task automatic line_cut(input string reset, input string kind, input longint address, input longint beats,
-                        input int expected_status);
+                        input int expected_status, input int zero_beats = -1, input logic [7:0] fill = 8'h00);
   logic [31:0] control;
   logic [7:0]  data;
+  logic [7:0]  want;
   bit          ok;
   int          status;
+  int          mismatches;
   control = reset == "core" ? 32'h100 : 32'h200;
   usb.put(8'h01);
   usb.put_data(CONTROL_OFFSET[7:0]);
@@ -391,8 +394,16 @@ task automatic line_cut(input string reset, input string kind, input longint add
   usb.expect_byte("cut: CONTROL write", 8'h81, ok);
   if (ok)
     usb.expect_byte($sformatf("cut: SDRAM %s", kind), kind == "write" ? 8'h83 : 8'h84, ok);
-  for (int i = 0; i < 8 * beats && ok && kind == "read"; i++)
+  mismatches = 0;
+  for (int i = 0; i < 8 * beats && ok && kind == "read"; i++) begin
     usb.get_data(data, ok);
+    want = i / 8 < zero_beats ? 8'h00 : fill;
+    if (ok && zero_beats >= 0 && data !== want) begin
+      mismatches++;
+      if (mismatches <= 20)
+        $display("%t cut: byte %0d of beat %0d is 0x%h, expected 0x%h", $realtime, i % 8, i / 8, data, want);
+    end
+  end
   if (ok)
     usb.get_data(data, ok);
   if (!ok) begin
@@ -403,6 +414,11 @@ task automatic line_cut(input string reset, input string kind, input longint add
   $display("%t cut: SDRAM %s behind a %s soft reset ended with status %0d", $realtime, kind, reset, status);
   if (expected_status >= 0 && status != expected_status)
     script_fail($sformatf("cut: status %0d, expected %0d", status, expected_status));
+  if (mismatches > 0)
+    script_fail($sformatf("cut: %0d bytes differ from %0d zero beats and then 0x%h", mismatches, zero_beats, fill));
+  else if (zero_beats >= 0)
+    $display("%t cut: %0d zero beats and then %0d beats of 0x%h as expected", $realtime, zero_beats,
+             beats - zero_beats, fill);
 endtask
 
 task automatic run_line();
@@ -585,9 +601,13 @@ task automatic run_line();
       else line_board_reset(n[1], count == 3 ? n[2] : 0);
     end
     else if (kind == "cut") begin
-      if (count != 6 || (words[1] != "core" && words[1] != "sdram") || (words[2] != "write" && words[2] != "read")
-          || !ok[3] || !ok[4] || n[4] < 1 || n[4] > 512 || (words[5] != "any" && !(ok[5] && n[5] <= 1)))
-        script_fail("usage: cut core|sdram write|read ADDRESS BEATS 0|1|any");
+      if ((count != 6 && count != 8) || (words[1] != "core" && words[1] != "sdram")
+          || (words[2] != "write" && words[2] != "read")
+          || !ok[3] || !ok[4] || n[4] < 1 || n[4] > 512 || (words[5] != "any" && !(ok[5] && n[5] <= 1))
+          || (count == 8 && (words[2] != "read" || !ok[6] || !ok[7] || n[6] > n[4] || n[7] > 255)))
+        script_fail("usage: cut core|sdram write|read ADDRESS BEATS 0|1|any [ZEROS FILL]");
+      else if (count == 8)
+        line_cut(words[1], words[2], n[3], n[4], words[5] == "any" ? -1 : int'(n[5]), int'(n[6]), n[7][7:0]);
       else line_cut(words[1], words[2], n[3], n[4], words[5] == "any" ? -1 : int'(n[5]));
     end
     else if (kind == "send") begin

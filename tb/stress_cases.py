@@ -38,6 +38,8 @@ STRESS = {
     "core_reset_write": "core soft reset in mid-layer with a host SDRAM write queued behind it, then the layer",
     "core_reset_read": "core soft reset in mid-layer with a host SDRAM read queued behind it, then the layer",
     "sdram_reset_write": "SDRAM soft reset in mid-layer with a host SDRAM write queued behind it, then the layer",
+    "sdram_reset_read": "SDRAM soft reset in mid-layer with a host SDRAM read queued behind it, whose first burst "
+                        "the link clear drops, then the layer",
     "sdram_reset_twice": "a second SDRAM soft reset while the controller initializes, then the layer",
     "unplug_traffic": "cable pulled inside a host SDRAM write while the layer runs, which must finish and match",
     "abort": "abort in mid-layer, then the layer",
@@ -79,6 +81,13 @@ HIDE_RATE = 3
 SCRATCH = "0x3f00000"
 MODE_F23 = 1 << 18
 
+# core cycles that the weight request stays held once the cut read's line starts; at release 1.2 the
+# read's first burst is dropped in its link for 0 to 14 with either source
+READ_CUT_RELEASE = 6
+
+# the USB model's own pause rate, restored after the cut read
+HOST_PAUSE_RATE = 48
+
 
 def derive(kind, setup, taps, fills, memories, cycles, results, sizes=None):
     long_wait = 3 * cycles + 200000
@@ -119,6 +128,19 @@ def derive(kind, setup, taps, fills, memories, cycles, results, sizes=None):
         # a burst queued at the reset ends in error, one sent later waits for SDRAM ready
         body += ["start", "idle 100", "cut sdram write %s 64 any" % SCRATCH, "wait %d" % long_wait,
                  "ready 40000", "counters"] + fills
+        body += layer(taps, long_wait, results)
+    elif kind == "sdram_reset_read":
+        # The host read reaches its link 27 core cycles after the CONTROL write is accepted, and an idle
+        # controller has the links cleared after 12. One weight burst released just before the write keeps
+        # the controller busy past the read's arrival, and the bridge never sees the read's first burst,
+        # which the clear drops, so its 32 beats come back as zeros and the second burst returns the fill.
+        # Host pauses are off around the write so that it lands at a known distance from the release.
+        body += ["fill %s 512 0x5a" % SCRATCH, "start"]
+        body += ["hold %s_request_link clear" % name for name in ("input", "weight", "output")]
+        body += ["link_wait weight_request_link 1 2000", "pauses 0", "idle 200",
+                 "hold weight_request_link %d" % READ_CUT_RELEASE, "hold host_request_link clear",
+                 "cut sdram read %s 64 1 32 0x5a" % SCRATCH, "pauses %d" % HOST_PAUSE_RATE,
+                 "wait %d" % long_wait, "ready 40000", "counters"] + fills
         body += layer(taps, long_wait, results)
     elif kind == "sdram_reset_twice":
         # the second request lands in the 5,000 core cycles of the power-up wait

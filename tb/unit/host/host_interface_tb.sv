@@ -860,8 +860,8 @@ module host_interface_tb;
       $display("write rate %s: %0d bytes in %0d clocks, %0d with TXE# low, %.3f per clock, %.3f per clock with TXE# low",
                variant == 0 ? "without pauses" : "with pauses", rate_bytes, rate_last - rate_first + 1,
                rate_open_last - rate_open_first + 1, per_clock, per_open_clock);
-      if (per_open_clock < 0.95)
-        fail($sformatf("write rate %.3f per clock with TXE# low, expected 0.95 or more", per_open_clock));
+      if (per_open_clock < 0.99)
+        fail($sformatf("write rate %.3f per clock with TXE# low, expected 0.99 or more", per_open_clock));
     end
     chip.txe_pause_percent = saved_txe_percent;
     chip.rxf_pause_percent = saved_rxf_percent;
@@ -955,6 +955,120 @@ module host_interface_tb;
     status_check("after one-edge pauses");
     $display("one-edge pauses: %0d bytes refused, %0d reads missed", chip.short_txe_refusals,
              chip.short_rxf_misses);
+  endtask
+
+  // bytes as they cross the pins, 0xA5 sent as a pair
+  function automatic void encode(ref logic [7:0] stream [$], input logic [7:0] value);
+    stream.push_back(value);
+    if (value == 8'hA5) stream.push_back(8'h00);
+  endfunction
+
+  // escape pairs at fixed places, two of them back to back, so that every
+  // payload of a sweep has the same length on the pins
+  function automatic void make_sweep_payload(int beats);
+    make_payload(beats, 0);
+    foreach (payload[i])
+      if (payload[i] == 8'hA5) payload[i] = 8'h5A;
+    payload[0] = 8'hA5;
+    payload[11] = 8'hA5;
+    payload[12] = 8'hA5;
+    payload[8 * beats - 1] = 8'hA5;
+  endfunction
+
+  // TXE# raised for one edge at each byte of a read answer in turn, and
+  // RXF# at each byte of a write command, with no other pause. The answer
+  // must cross the pins exactly as encoded, and the write must land whole.
+  // A session start first puts host and device in step, and a sweep stops
+  // at its first failure, which would otherwise repeat.
+  task automatic test_raise_at_every_byte();
+    int address, beats, raises, answer_bytes, failures_before;
+    int saved_txe_percent, saved_rxf_percent, saved_drain, saved_minimum;
+    logic [7:0] stream [$];
+    string what;
+    saved_txe_percent = chip.txe_pause_percent;
+    saved_rxf_percent = chip.rxf_pause_percent;
+    saved_drain = chip.drain_percent;
+    saved_minimum = chip.txe_pause_minimum;
+    chip.txe_pause_percent = 0;
+    chip.rxf_pause_percent = 0;
+    chip.drain_percent = 100;
+    chip.txe_pause_minimum = 1;
+    directed_pauses = 1'b1;
+    address = 32'h00B0_0040;
+    beats = 9;
+    session_start();
+
+    // answer to the host, taken from the pins and not through the decoder
+    make_sweep_payload(beats);
+    memory_write(address, beats);
+    stream.delete();
+    stream.push_back(8'h84);
+    for (int i = 0; i < 8 * beats; i++) encode(stream, payload[i]);
+    stream.push_back(8'h00);
+    answer_bytes = stream.size();
+    failures_before = failures;
+    for (int k = 0; k < stream.size() && failures == failures_before; k++) begin
+      what = $sformatf("TXE# raised at byte %0d of the answer", k);
+      raises = chip.txe_raises;
+      chip.host_record.delete();
+      chip.txe_stream = 0;
+      chip.txe_raise_at = k;
+      chip.recording = 1'b1;
+      send_memory_header(8'h04, address, beats);
+      for (int t = 0; t < 2000 && chip.host_record.size() < stream.size(); t++) wait_usb(1);
+      wait_usb(20);
+      chip.recording = 1'b0;
+      chip.txe_raise_at = -1;
+      chip.received.delete();
+      completed++;
+      if (chip.txe_raises == raises)
+        fail($sformatf("%s: met no strobe", what));
+      else if (chip.txe_raise_byte != stream[k])
+        fail($sformatf("%s: met byte 0x%02h, expected 0x%02h", what, chip.txe_raise_byte, stream[k]));
+      if (chip.host_record.size() != stream.size())
+        fail($sformatf("%s: %0d bytes crossed the pins, expected %0d", what, chip.host_record.size(),
+                       stream.size()));
+      for (int i = 0; i < chip.host_record.size() && i < stream.size(); i++)
+        if (chip.host_record[i] != stream[i]) begin
+          fail($sformatf("%s: byte %0d crossed as 0x%02h, expected 0x%02h", what, i, chip.host_record[i],
+                         stream[i]));
+          break;
+        end
+    end
+
+    // command to the device
+    failures_before = failures;
+    for (int k = 0; k == 0 || (k < stream.size() && failures == failures_before); k++) begin
+      make_sweep_payload(beats);
+      stream.delete();
+      stream.push_back(8'h03);
+      for (int i = 0; i < 4; i++) encode(stream, 8'(address >> (8 * i)));
+      encode(stream, 8'(beats - 1));
+      encode(stream, 8'((beats - 1) >> 8));
+      for (int i = 0; i < 8 * beats; i++) encode(stream, payload[i]);
+      what = $sformatf("RXF# raised at byte %0d of the command", k);
+      raises = chip.rxf_raises;
+      chip.rxf_stream = 0;
+      chip.rxf_raise_at = k;
+      foreach (stream[i]) send_raw(stream[i]);
+      expect_token(8'h83, $sformatf("%s: answer", what));
+      expect_token(0, $sformatf("%s: status", what));
+      completed++;
+      chip.rxf_raise_at = -1;
+      if (chip.rxf_raises == raises)
+        fail($sformatf("%s: met no strobe", what));
+      apply_reference(address, beats);
+      check_memory(address, beats, what);
+    end
+
+    $display("flags raised at every byte: TXE# met %0d of %0d answer bytes, RXF# %0d of %0d command bytes",
+             chip.txe_raises, answer_bytes, chip.rxf_raises, stream.size());
+    chip.txe_pause_percent = saved_txe_percent;
+    chip.rxf_pause_percent = saved_rxf_percent;
+    chip.drain_percent = saved_drain;
+    chip.txe_pause_minimum = saved_minimum;
+    directed_pauses = 1'b0;
+    status_check("after flags raised at every byte");
   endtask
 
   // the cable is pulled at every step of one access
@@ -1175,6 +1289,8 @@ module host_interface_tb;
     completed = 0;
     $display("%t registers", $realtime);
     test_registers();
+    $display("%t flags raised at every byte", $realtime);
+    test_raise_at_every_byte();
     $display("%t memory", $realtime);
     test_memory();
     $display("%t pipeline", $realtime);

@@ -76,7 +76,7 @@ FAULTS = [
     ("request_address", [(CHANNEL, "request.address <= command_entry[25:0];",
                           "request.address <= command_entry[25:0] | 26'd4;")]),
     ("early_beat", [(CHANNEL, "assign write_valid = beat_ready;", "assign write_valid = beat_ready | buffer_write;")]),
-    ("late_beats", [(CHANNEL, "(~beat_ready | beat_sent);", "(beat_ready & beat_sent);")]),
+    ("late_beats", [(CHANNEL, "(~beat_ready | beat_sent) & ~link_clear;", "(beat_ready & beat_sent) & ~link_clear;")]),
     ("unstable_request", [(MASTER, "      if (~usb_ready)\n        answer_lost <= 1'b1;",
                            "      if (~usb_ready)\n        answer_lost <= 1'b1;\n"
                            "      register_write_data <= register_write_data + {31'd0, state == STATE_REQUEST};")]),
@@ -132,6 +132,12 @@ FAULTS = [
                                  "      end else if (serial_push) begin\n")]),
     ("no_zero_fill", [(ENGINE, "assign read_finished  = (transfer_left == 13'd0) & (serial_left == 4'd0) &",
                        "assign read_finished  = ((transfer_left == 13'd0) | memory_failed) & (serial_left == 4'd0) &")]),
+    ("repeat_after_txe_rise", [(PORT, "assign taken          = write_strobe & ~txe_n_pin;",
+                                "assign taken          = write_strobe & ~txe_n_pin & ~txe_n_q;")]),
+    ("byte_under_rxf_high", [(PORT, "assign byte_arrived = read_strobe_seen & ~rxf_n_q;",
+                              "assign byte_arrived = read_strobe_seen;")]),
+    ("write_gap_every_burst", [(PORT, "leave_write = receive_wanted & (~send_available | txe_n_q | (burst_count == 6'(BURST_LIMIT)));",
+                                "leave_write = (receive_wanted & (~send_available | txe_n_q)) | (burst_count == 6'(BURST_LIMIT));")]),
     ("reset_in_header_fails", [(ENGINE, "if (~core_ready & (state == STATE_WRITE_DATA ||",
                                 "if (~core_ready & (state == STATE_HEADER || state == STATE_WRITE_DATA ||"),
                                (ENGINE, "              memory_failed <= ~core_ready;",
@@ -150,8 +156,8 @@ FAULTS = [
                               "          if (current.address % 64 >= 32) memory[current.address + beat_index] = write_data;")]),
     ("chip_never_pauses", [("tb/unit/host/usb_fifo_chip.sv", "int txe_pause_percent = 2;", "int txe_pause_percent = 0;"),
                            ("tb/unit/host/usb_fifo_chip.sv", "int tx_capacity       = 64;", "int tx_capacity       = 1000000;")]),
-    ("chip_rxf_stuck_low", [("tb/unit/host/usb_fifo_chip.sv", "rxf_n     <= to_device.size() == 0 || rxf_pause_left > 0 ||",
-                             "rxf_n     <= rxf_pause_left > 0 ||")]),
+    ("chip_rxf_stuck_low", [("tb/unit/host/usb_fifo_chip.sv", "rxf_level <= to_device.size() == 0 || rxf_pause_left > 0 ||",
+                             "rxf_level <= rxf_pause_left > 0 ||")]),
 ]
 
 # every check of the testbench and the models, as it appears in the log
@@ -214,6 +220,8 @@ CHECKS = [
     r"FAIL: .*: beat \d+ cut after \d+ of its bytes",
     r"FAIL: .*: byte \d+ after the lost beats is 0x[0-9a-f]+, expected zero",
     r"FAIL: .*: no beat lost to the reset",
+    r"FAIL: TXE# raised at byte \d+ of the answer: ",
+    r"FAIL: RXF# raised at byte \d+ of the command: ",
 ]
 
 

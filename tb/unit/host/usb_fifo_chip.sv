@@ -37,6 +37,24 @@ module usb_fifo_chip (
   // single-edge pauses that met a strobe
   int short_txe_refusals, short_rxf_misses;
 
+  // A flag raised at byte k of a stream goes high just after the edge at
+  // which the device strobes for that byte, and only until the next edge,
+  // so the byte meets the flag at exactly one edge and must move at a later
+  // one. The chip may change its flags up to 9 ns after its edge.
+  int         txe_raise_at = -1, rxf_raise_at = -1;
+  int         txe_stream, rxf_stream;
+  int         txe_raises, rxf_raises;
+  logic [7:0] txe_raise_byte;
+  logic       txe_level, rxf_level;
+  logic       txe_raise, rxf_raise;
+
+  assign txe_n = txe_level | txe_raise;
+  assign rxf_n = rxf_level | rxf_raise;
+
+  // bytes that crossed the pins toward the host while recording
+  bit         recording;
+  logic [7:0] host_record [$];
+
   int errors;
   int bytes_in, bytes_out;
 
@@ -46,8 +64,10 @@ module usb_fifo_chip (
   logic [7:0] head_byte, noise;
 
   initial begin
-    rxf_n     = 1'b1;
-    txe_n     = 1'b1;
+    rxf_level = 1'b1;
+    txe_level = 1'b1;
+    rxf_raise = 1'b0;
+    txe_raise = 1'b0;
     oe_n_last = 1'b1;
     head_byte = 8'h00;
     noise     = 8'h00;
@@ -93,11 +113,14 @@ module usb_fifo_chip (
       else begin
         escape_taken = to_device.pop_front() == 8'hA5;
         bytes_in++;
+        rxf_stream++;
       end
     end
     if (!wr_n && !txe_n) begin
       to_host.push_back(data_from_device);
       bytes_out++;
+      txe_stream++;
+      if (recording) host_record.push_back(data_from_device);
     end
     oe_n_last = oe_n;
 
@@ -117,15 +140,33 @@ module usb_fifo_chip (
     else if ($urandom_range(999) < 10 * txe_pause_percent) txe_pause_left = 1 + $urandom_range(8);
     if (txe_n) txe_high_edges++;
     else       txe_high_edges = 0;
-    txe_n <= (to_host.size() >= tx_capacity) || txe_pause_left > 0 || (txe_n && txe_high_edges < txe_pause_minimum)
-             || pulse(edge_count + 1, txe_period, txe_phase, txe_single);
+    txe_level <= (to_host.size() >= tx_capacity) || txe_pause_left > 0 || (txe_n && txe_high_edges < txe_pause_minimum)
+                 || pulse(edge_count + 1, txe_period, txe_phase, txe_single);
 
     if (rxf_pause_left > 0) rxf_pause_left--;
     else if ($urandom_range(999) < 10 * rxf_pause_percent) rxf_pause_left = 1 + $urandom_range(5);
-    rxf_n     <= to_device.size() == 0 || rxf_pause_left > 0 || pulse(edge_count + 1, rxf_period, rxf_phase, rxf_single)
+    rxf_level <= to_device.size() == 0 || rxf_pause_left > 0 || pulse(edge_count + 1, rxf_period, rxf_phase, rxf_single)
                  || (rxf_pause_after_escape && escape_taken);
     head_byte <= to_device.size() != 0 ? to_device[0] : 8'($urandom);
     noise     <= 8'($urandom);
+  end
+
+  // the strobes seen here are those the device launched at this edge
+  always @(posedge clk) begin
+    #1;
+    txe_raise = 1'b0;
+    rxf_raise = 1'b0;
+    if (txe_raise_at >= 0 && txe_stream == txe_raise_at && !wr_n && !txe_level) begin
+      txe_raise      = 1'b1;
+      txe_raise_at   = -1;
+      txe_raise_byte = data_from_device;
+      txe_raises++;
+    end
+    if (rxf_raise_at >= 0 && rxf_stream == rxf_raise_at && !rd_n && !rxf_level) begin
+      rxf_raise    = 1'b1;
+      rxf_raise_at = -1;
+      rxf_raises++;
+    end
   end
 
 endmodule
