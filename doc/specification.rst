@@ -1206,6 +1206,58 @@ done_valid, done_error) need no link, because they have no back-pressure.
 They leave the memory system from flops and enter each channel's unit
 through another register.
 
+Lane controls
+-------------
+
+The lane control issues one input channel a cycle into a read pipeline of
+stages s0 to s6. The weight banks read in s3, the tile word and the weight
+word reach the lanes in s4, and the lanes multiply and accumulate from s4 to
+s6. The three lanes lie in bands of their own across the die, so no flop
+of the lane control drives more than one lane. Each lane takes its own copy
+of every control of the pipeline, and the copies of a control are the same
+function of the same inputs. A copy leaves the lane control from a flop of
+its own, loaded one stage ahead, and enters through a register inside the
+lane's hierarchy. The lane therefore sees in every cycle the value that the
+table gives. Copies are cleared with the pipeline by a reset or an abort.
+
+.. list-table:: Lane control copies
+   :header-rows: 1
+
+   * - Control
+     - Value seen in the lane
+     - Entering register
+   * - lane enable
+     - s4, s5 or s6 valid with the lane active
+     - lane, one for each row of six elements
+   * - accumulate, first, last
+     - valid, first and last of s6
+     - lane, one for each row of six elements
+   * - weight bank read enable and address
+     - s3 valid, and the bank address of its channel
+     - weight_read_port of the lane in the weight buffer
+   * - parameter store read enable and address
+     - s5 valid and last, or in F(2,3) s6 valid and last for the second
+       channel
+     - weight_read_port of the lane in the weight buffer
+   * - hold_group, hold_tile_last
+     - group and tile end of s6, loaded when s6 is valid and last in a
+       cycle without a start or abort
+     - output unit
+
+The copy for the second parameter read takes the F(2,3) bit two cycles
+before the read. The configuration changes only with a start, and the
+pipeline is then empty, so the bit taken equals the bit in the cycle of the
+read. hold_full, hold_active and hold_parameters come from one flop for
+each lane and take no copy.
+
+The loops with the output DMA keep their timing. The output banks are read
+with one address from the output DMA, and an output unit takes its holding
+register only while its tile count is less than two tiles ahead of
+tiles_written. Both follow the write link's credits in the same cycle, so
+neither is copied or delayed. The weight DMA's write bus, the start, the
+abort and the F(2,3) bit also reach every lane and are not copies of the
+pipeline.
+
 Throughput budgets
 ==================
 

@@ -6,7 +6,7 @@ BACK_CASES    ?= $(shell $(PYTHON) tb/unit/back/back_model.py list)
 BACK_SIM      := $(BACK_BUILD)/sim/Vback_tb
 BACK_SEED     ?= 1
 
-.PHONY: back-lint back-test back-timing back-faults
+.PHONY: back-lint back-test back-timing back-faults back-copies
 
 back-lint:
 	verilator --lint-only -Wall tb/unit/back/lint.vlt $(BACK_RTL) $(BACK_MODELS) --top-module back_end
@@ -46,3 +46,11 @@ back-timing:
 # each planted fault must make the bench fail with its own message
 back-faults:
 	$(PYTHON) tb/unit/back/back_faults.py $(BACK_BUILD)/faults --wrappers $(BACK_WRAPPERS)
+
+# no flop of the lane control reaches more than one lane in the synthesized back end
+back-copies:
+	rm -rf $(BACK_BUILD)/copies
+	mkdir -p $(BACK_BUILD)/copies
+	FPGA_TOP=back_end FPGA_CONTEXT=unit FPGA_OUTPUT=$(BACK_BUILD)/copies FPGA_SOURCES="$(FPGA_RTL)" \
+	  yosys -q -l $(BACK_BUILD)/copies/synth.log -c flow/synth_unit.tcl
+	$(PYTHON) tb/unit/back/lane_copies.py $(BACK_BUILD)/copies/netlist.json --top back_end --back ""

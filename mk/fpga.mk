@@ -181,8 +181,8 @@ fpga-hold-check:
 # Each unit is synthesized alone and routed without i/o cells or global
 # clocks, every clock constrained at its aim. The units run side by side and
 # flow/report.py writes one table of them.
-FPGA_UNITS     ?= lane front_end back_end weight_dma weight_buffer output_unit output_dma \
-                  memory_system control_block host_interface
+FPGA_UNITS     ?= lane front_end back_end weight_dma weight_buffer weight_buffer_timing output_unit \
+                  output_dma memory_system control_block host_interface
 FPGA_UNIT_JOBS ?= 6
 UNIT           ?= lane
 FPGA_UNIT_LIMIT ?= 1800
@@ -190,17 +190,22 @@ FPGA_UNIT_CLOCKS_memory_system  := clk_core:67 clk_sdram:133
 FPGA_UNIT_CLOCKS_control_block  := clk_core:67 clk_register:33
 FPGA_UNIT_CLOCKS_host_interface := clk_core:67 clk_register:33 clk_usb:80
 fpga_unit_clocks = $(or $(FPGA_UNIT_CLOCKS_$(1)),clk:67)
-# The static placer never finishes on the weight buffer alone, which is RAMs
-# with no logic to spread, so that unit is placed by HeAP.
+# The static placer never finishes on the weight buffer, which is RAMs with
+# little logic to spread, alone or in its timing wrapper, so both are placed
+# by HeAP.
 FPGA_UNIT_PLACER_weight_buffer := heap
+FPGA_UNIT_PLACER_weight_buffer_timing := heap
 fpga_unit_placer = $(or $(FPGA_UNIT_PLACER_$(1)),static)
-fpga_unit_folder = $(FPGA_BUILD)/units/$(1)-$(call fpga_hash,$(FPGA_RTL) flow/synth.tcl flow/synth_unit.tcl,$(1) $(call fpga_unit_clocks,$(1)) $(call fpga_unit_placer,$(1)) $(SEED) $(FPGA_UNIT_LIMIT) $(FPGA_TOOLS))
+# The weight buffer's RAM outputs leave it unregistered, so it is timed again
+# inside a wrapper that registers its inputs and its words as the lanes do.
+FPGA_UNIT_SOURCES_weight_buffer_timing := tb/unit/back/weight_buffer_timing.sv
+fpga_unit_folder = $(FPGA_BUILD)/units/$(1)-$(call fpga_hash,$(FPGA_RTL) $(FPGA_UNIT_SOURCES_$(1)) flow/synth.tcl flow/synth_unit.tcl,$(1) $(call fpga_unit_clocks,$(1)) $(call fpga_unit_placer,$(1)) $(SEED) $(FPGA_UNIT_LIMIT) $(FPGA_TOOLS))
 FPGA_UNIT        := $(call fpga_unit_folder,$(UNIT))
 
 $(FPGA_UNIT)/status:
 	rm -rf $(FPGA_UNIT).partial
 	mkdir -p $(FPGA_UNIT).partial
-	FPGA_TOP=$(UNIT) FPGA_CONTEXT=unit FPGA_OUTPUT=$(FPGA_UNIT).partial FPGA_SOURCES="$(FPGA_RTL)" \
+	FPGA_TOP=$(UNIT) FPGA_CONTEXT=unit FPGA_OUTPUT=$(FPGA_UNIT).partial FPGA_SOURCES="$(FPGA_RTL) $(FPGA_UNIT_SOURCES_$(UNIT))" \
 	  yosys -q -l $(FPGA_UNIT).partial/synth.log -c flow/synth_unit.tcl
 	for clock in $(call fpga_unit_clocks,$(UNIT)); do \
 	  echo "ctx.addClock(\"$${clock%:*}\", $${clock#*:})"; \

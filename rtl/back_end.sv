@@ -125,15 +125,15 @@ module back_end
   assign tap_v_value = weight_write_data;
 
   // weight buffer and parameter store
-  logic                                   buffer_read_enable;
-  logic [8:0]                             buffer_read_address;
+  logic [LANE_COUNT-1:0]                  buffer_read_enable;
+  logic [LANE_COUNT-1:0][8:0]             buffer_read_address;
   logic [LANE_COUNT-1:0][WEIGHT_WORD_BITS-1:0] buffer_read_data;
-  logic                                   parameter_read_enable;
-  logic [6:0]                             parameter_read_address;
+  logic [LANE_COUNT-1:0]                  parameter_read_enable;
+  logic [LANE_COUNT-1:0][6:0]             parameter_read_address;
   logic [LANE_COUNT-1:0][53:0]            parameter_read_data;
 
   weight_buffer buffer (
-    .clk,
+    .clk, .rst_n, .layer_abort,
     .write_enable            (weight_write_enable),
     .write_address           (weight_write_address),
     .write_data              (weight_write_data),
@@ -148,11 +148,10 @@ module back_end
   logic [LANE_COUNT-1:0]                  lane_busy_now;
   logic                                   stall_weight_now, stall_tile_now, stall_output_now;
   logic                                   tile_finished_now, pass_start_now;
-  logic [LANE_COUNT-1:0]                  lane_enable;
-  logic                                   accumulate, first, last;
+  logic [LANE_COUNT-1:0]                  lane_enable, accumulate, first, last;
   logic [LANE_COUNT-1:0]                  hold_full, hold_active, hold_take, hold_second;
-  logic [5:0]                             hold_group;
-  logic                                   hold_tile_last;
+  logic [LANE_COUNT-1:0]                  hold_load, hold_load_tile_last;
+  logic [LANE_COUNT-1:0][5:0]             hold_load_group;
   logic [LANE_COUNT-1:0][53:0]            hold_parameters;
 
   lane_control control (
@@ -162,7 +161,8 @@ module back_end
     .weight_read_enable (buffer_read_enable), .weight_read_address (buffer_read_address),
     .parameter_read_enable, .parameter_read_address, .parameter_read_data,
     .lane_enable, .accumulate, .first, .last,
-    .hold_full, .hold_active, .hold_group, .hold_tile_last, .hold_parameters, .hold_take, .hold_second,
+    .hold_full, .hold_active, .hold_load, .hold_load_group, .hold_load_tile_last, .hold_parameters,
+    .hold_take, .hold_second,
     .lane_busy (lane_busy_now), .stall_weight (stall_weight_now), .stall_tile (stall_tile_now),
     .stall_output (stall_output_now), .tile_finished (tile_finished_now), .pass_start (pass_start_now),
     .tap_y_valid
@@ -203,11 +203,13 @@ module back_end
     logic [6*SUM_BITS-1:0]  head;
 
     lane multiplier (
-      .clk,
+      .clk, .rst_n, .layer_abort,
       .enable       (lane_enable[l]),
       .tile_data    (tile_read_data),
       .weight_data  (buffer_read_data[l]),
-      .accumulate, .first, .last,
+      .accumulate   (accumulate[l]),
+      .first        (first[l]),
+      .last         (last[l]),
       .rotate,
       .sums
     );
@@ -224,8 +226,9 @@ module back_end
       .f23               (config_in.desc.f23),
       .hold_full         (hold_full[l]),
       .hold_active       (hold_active[l]),
-      .hold_group,
-      .hold_tile_last,
+      .hold_load         (hold_load[l]),
+      .hold_load_group   (hold_load_group[l]),
+      .hold_load_tile_last (hold_load_tile_last[l]),
       .hold_parameters   (hold_parameters[l]),
       .hold_head         (head),
       .hold_neighbor     ({sums[13*SUM_BITS +: SUM_BITS], sums[1*SUM_BITS +: SUM_BITS]}),

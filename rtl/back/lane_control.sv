@@ -19,24 +19,25 @@ module lane_control
   input  logic                        tile_written,
   output logic                        tile_consumed,
 
-  // weight buffer and parameter store
-  output logic                        weight_read_enable,
-  output logic [8:0]                  weight_read_address,
-  output logic                        parameter_read_enable,
-  output logic [6:0]                  parameter_read_address,
+  // weight buffer and parameter store, one copy per lane
+  output logic [LANE_COUNT-1:0]       weight_read_enable,
+  output logic [LANE_COUNT-1:0][8:0]  weight_read_address,
+  output logic [LANE_COUNT-1:0]       parameter_read_enable,
+  output logic [LANE_COUNT-1:0][6:0]  parameter_read_address,
   input  logic [LANE_COUNT-1:0][53:0] parameter_read_data,
 
-  // lanes
+  // lanes, one copy per lane
   output logic [LANE_COUNT-1:0]       lane_enable,
-  output logic                        accumulate,
-  output logic                        first,
-  output logic                        last,
+  output logic [LANE_COUNT-1:0]       accumulate,
+  output logic [LANE_COUNT-1:0]       first,
+  output logic [LANE_COUNT-1:0]       last,
 
   // holding registers
   output logic [LANE_COUNT-1:0]       hold_full,
   output logic [LANE_COUNT-1:0]       hold_active,
-  output logic [5:0]                  hold_group,
-  output logic                        hold_tile_last,
+  output logic [LANE_COUNT-1:0]       hold_load,
+  output logic [LANE_COUNT-1:0][5:0]  hold_load_group,
+  output logic [LANE_COUNT-1:0]       hold_load_tile_last,
   output logic [LANE_COUNT-1:0][53:0] hold_parameters,
   input  logic [LANE_COUNT-1:0]       hold_take, hold_second,
 
@@ -59,7 +60,6 @@ module lane_control
     logic [LANE_COUNT-1:0] active;
     logic [5:0]            slot;
     logic [5:0]            group;
-    logic [8:0]            address;
   } stage_t;
 
   logic       running, pass_fresh;
@@ -79,7 +79,7 @@ module lane_control
   logic       last_column, last_row, last_block;
 
   logic       last_channel, last_group, last_tile, last_pass;
-  logic       slot_loaded, tile_ready, hold_ready, issue, second_read;
+  logic       slot_loaded, tile_ready, hold_ready, issue;
   logic [LANE_COUNT-1:0] active;
   logic [5:0] next_slot;
   logic [8:0] next_base;
@@ -88,6 +88,7 @@ module lane_control
 
   stage_t s0, s1, s2, s3, s4, s5, s6;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0] issue_address, read_address;
   logic   last_in_flight;
 
   // loop position
@@ -240,49 +241,104 @@ module lane_control
   assign s0.active       = active;
   assign s0.slot         = slot;
   assign s0.group        = group_index;
-  assign s0.address      = slot_base + channel[8:0];
+  assign issue_address   = slot_base + channel[8:0];
 
+  // The bank address is needed in s1 only, where the lane copies take it.
+  // The keep stops synthesis from replacing a stage by a lane copy that loads
+  // the same value, which would feed the pipeline from a flop of one lane.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1 <= '0;
-      s2 <= '0;
-      s3 <= '0;
-      s4 <= '0;
-      s5 <= '0;
-      s6 <= '0;
+      s1           <= '0;
+      read_address <= '0;
+      s2           <= '0;
+      s3           <= '0;
+      s4           <= '0;
+      s5           <= '0;
+      s6           <= '0;
     end else if (layer_abort) begin
-      s1 <= '0;
-      s2 <= '0;
-      s3 <= '0;
-      s4 <= '0;
-      s5 <= '0;
-      s6 <= '0;
+      s1           <= '0;
+      read_address <= '0;
+      s2           <= '0;
+      s3           <= '0;
+      s4           <= '0;
+      s5           <= '0;
+      s6           <= '0;
     end else begin
-      s1 <= s0;
-      s2 <= s1;
-      s3 <= s2;
-      s4 <= s3;
-      s5 <= s4;
-      s6 <= s5;
+      s1           <= s0;
+      read_address <= issue_address;
+      s2           <= s1;
+      s3           <= s2;
+      s4           <= s3;
+      s5           <= s4;
+      s6           <= s5;
     end
   end
 
-  // The tile word reaches the lanes 4 cycles after the issue, so the weight
-  // read waits until s3 and the lanes work from s4 to s6.
-  assign weight_read_enable     = s3.valid;
-  assign weight_read_address    = s3.address;
-  assign parameter_read_enable  = (s5.valid && s5.last) || second_read;
-  assign parameter_read_address = {second_read ? s6.slot : s5.slot, second_read};
+  assign tile_finished = s6.valid && s6.tile_end;
+
+  // per-lane copies
+  // The tile word reaches the lanes 4 cycles after the issue, so the banks
+  // read in s3 and the lanes work from s4 to s6. Every control that reaches
+  // more than one lane leaves here from one flop per lane and enters the lane
+  // through another, so each copy loads a stage ahead and is cleared with the
+  // read pipeline. The keep stops synthesis from merging the copies.
+  logic [LANE_COUNT-1:0] enable_ahead;
+  logic                  second_ahead;
 
   for (genvar l = 0; l < LANE_COUNT; l++) begin : gate
-    assign lane_enable[l] = (s4.valid && s4.active[l]) || (s5.valid && s5.active[l]) ||
-                            (s6.valid && s6.active[l]);
+    assign enable_ahead[l] = (s2.valid && s2.active[l]) || (s3.valid && s3.active[l]) ||
+                             (s4.valid && s4.active[l]);
   end
 
-  assign accumulate    = s6.valid;
-  assign first         = s6.first;
-  assign last          = s6.last;
-  assign tile_finished = s6.valid && s6.tile_end;
+  // In F(2,3) the second channel's parameters are read a cycle after the
+  // first. The mode is taken two cycles before that read, which is safe
+  // because the configuration changes only with a start, and no channel is
+  // in the read pipeline then.
+  assign second_ahead = config_in.desc.f23 && s4.valid && s4.last;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_enable            <= '0;
+      accumulate             <= '0;
+      first                  <= '0;
+      last                   <= '0;
+      weight_read_enable     <= '0;
+      weight_read_address    <= '0;
+      parameter_read_enable  <= '0;
+      parameter_read_address <= '0;
+      hold_load              <= '0;
+      hold_load_group        <= '0;
+      hold_load_tile_last    <= '0;
+    end else if (layer_abort) begin
+      lane_enable            <= '0;
+      accumulate             <= '0;
+      first                  <= '0;
+      last                   <= '0;
+      weight_read_enable     <= '0;
+      weight_read_address    <= '0;
+      parameter_read_enable  <= '0;
+      parameter_read_address <= '0;
+      hold_load              <= '0;
+      hold_load_group        <= '0;
+      hold_load_tile_last    <= '0;
+    end else begin
+      for (int l = 0; l < LANE_COUNT; l++) begin
+        lane_enable[l]            <= enable_ahead[l];
+        accumulate[l]             <= s4.valid;
+        first[l]                  <= s4.first;
+        last[l]                   <= s4.last;
+        weight_read_enable[l]     <= s1.valid;
+        weight_read_address[l]    <= read_address;
+        parameter_read_enable[l]  <= (s3.valid && s3.last) || second_ahead;
+        parameter_read_address[l] <= {second_ahead ? s4.slot : s3.slot, second_ahead};
+        hold_load[l]              <= s5.valid && s5.last;
+        hold_load_group[l]        <= s5.group;
+        hold_load_tile_last[l]    <= s5.tile_end;
+      end
+    end
+  end
 
   // Slots whose group has finished its last tile. The release comes in the
   // cycle of the slot's last weight read, and its parameters are read two and
@@ -298,18 +354,14 @@ module lane_control
   assign lanes = config_in.desc.f23 ? 10'((11'(config_in.desc.out_channels) + 11'd1) >> 1) :
                                       config_in.desc.out_channels;
 
-  // In F(2,3) the second channel's parameters are read a cycle after the
-  // first. The store's output holds them until the units ask for them,
-  // because no other read comes before every holding register is released.
-  assign second_read = config_in.desc.f23 && s6.valid && s6.last;
-
+  // The parameter store's output holds the second channel's parameters until
+  // the units ask for them, because no other read comes before every holding
+  // register is released.
   // holding registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hold_full       <= '0;
       hold_active     <= '0;
-      hold_group      <= '0;
-      hold_tile_last  <= 1'b0;
       hold_parameters <= '0;
       tap_y_valid     <= '0;
     end else if (layer_abort || layer_start) begin
@@ -324,8 +376,6 @@ module lane_control
       if (s6.valid && s6.last) begin
         hold_full       <= '1;
         hold_active     <= s6.active;
-        hold_group      <= s6.group;
-        hold_tile_last  <= s6.tile_end;
         hold_parameters <= parameter_read_data;
         tap_y_valid     <= s6.active;
       end

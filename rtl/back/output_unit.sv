@@ -10,8 +10,9 @@ module output_unit
   // holding register of the lane
   input  logic                       hold_full,
   input  logic                       hold_active,
-  input  logic [5:0]                 hold_group,
-  input  logic                       hold_tile_last,
+  input  logic                       hold_load,
+  input  logic [5:0]                 hold_load_group,
+  input  logic                       hold_load_tile_last,
   input  logic [53:0]                hold_parameters,
   input  logic [6*SUM_BITS-1:0]      hold_head,
   input  logic [2*SUM_BITS-1:0]      hold_neighbor,
@@ -39,6 +40,20 @@ module output_unit
 );
 
   typedef logic [SUM_BITS-1:0] sum_t;
+
+  // group and tile end of the holding register, entering from the lane control
+  logic [5:0] hold_group;
+  logic       hold_tile_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_group     <= '0;
+      hold_tile_last <= 1'b0;
+    end else if (hold_load && !(layer_abort || layer_start)) begin
+      hold_group     <= hold_load_group;
+      hold_tile_last <= hold_load_tile_last;
+    end
+  end
 
   // one dimension of AT Y A, modulo 2^40
   /* verilator lint_off UNUSEDSIGNAL */

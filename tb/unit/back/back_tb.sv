@@ -317,6 +317,67 @@ module back_tb;
     output_handshake <= output_request_valid && output_request_ready;
   end
 
+  // lane copies
+  // Every copy of a lane control, as it enters its lane, must equal in every
+  // cycle the signal of the read pipeline that it stands for.
+  logic [5:0] hold_group_expected;
+  logic       hold_tile_last_expected;
+  logic [8:0] address_s2, address_s3;
+
+  // the bank address of s1 carried on to s3
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n || layer_abort) begin
+      address_s2 <= '0;
+      address_s3 <= '0;
+    end else begin
+      address_s2 <= dut.control.read_address;
+      address_s3 <= address_s2;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_group_expected     <= '0;
+      hold_tile_last_expected <= 1'b0;
+    end else if (!(layer_abort || layer_start) && dut.control.s6.valid && dut.control.s6.last) begin
+      hold_group_expected     <= dut.control.s6.group;
+      hold_tile_last_expected <= dut.control.s6.tile_end;
+    end
+  end
+
+  for (genvar l = 0; l < LANE_COUNT; l++) begin : copy_check
+    logic       enable_expected, second_expected;
+    logic [6:0] parameter_address_expected;
+
+    assign enable_expected = (dut.control.s4.valid && dut.control.s4.active[l]) ||
+                             (dut.control.s5.valid && dut.control.s5.active[l]) ||
+                             (dut.control.s6.valid && dut.control.s6.active[l]);
+    assign second_expected = dut.config_in.desc.f23 && dut.control.s6.valid && dut.control.s6.last;
+    assign parameter_address_expected = {second_expected ? dut.control.s6.slot : dut.control.s5.slot,
+                                         second_expected};
+
+    always @(negedge clk) begin
+      if (dut.slice[l].multiplier.row_enable != {6{enable_expected}})
+        fail($sformatf("lane copy: enable of lane %0d", l));
+      if (dut.slice[l].multiplier.row_accumulate != {6{dut.control.s6.valid}})
+        fail($sformatf("lane copy: accumulate of lane %0d", l));
+      if (dut.slice[l].multiplier.row_first != {6{dut.control.s6.first}})
+        fail($sformatf("lane copy: first of lane %0d", l));
+      if (dut.slice[l].multiplier.row_last != {6{dut.control.s6.last}})
+        fail($sformatf("lane copy: last of lane %0d", l));
+      if (dut.buffer.lane[l].read_port.read_enable_entered != dut.control.s3.valid ||
+          dut.buffer.lane[l].read_port.read_address_entered != address_s3)
+        fail($sformatf("lane copy: weight read of lane %0d", l));
+      if (dut.buffer.lane[l].read_port.parameter_read_enable_entered !=
+            ((dut.control.s5.valid && dut.control.s5.last) || second_expected) ||
+          dut.buffer.lane[l].read_port.parameter_read_address_entered != parameter_address_expected)
+        fail($sformatf("lane copy: parameter read of lane %0d", l));
+      if (dut.slice[l].unit.hold_group != hold_group_expected ||
+          dut.slice[l].unit.hold_tile_last != hold_tile_last_expected)
+        fail($sformatf("lane copy: holding register group of lane %0d", l));
+    end
+  end
+
   task automatic step();
     @(posedge clk);
     #1;
