@@ -2,8 +2,8 @@
 Clock and reset plan
 =====================
 
-The FPGA image has six clock nets from two PLLs. Four come from the upper
-left PLL, the core PLL, fed by the 25 MHz board oscillator. The other two
+The FPGA image has seven clock nets from two PLLs. Four come from the upper
+left PLL, the core PLL, fed by the 25 MHz board oscillator. The other three
 come from the lower right PLL, the USB PLL, which locks to the 60 MHz clock
 that the USB FIFO chip drives. The behaviour of each clock domain and of each reset is given in the
 specification (Clocks and resets). This document gives how the FPGA image
@@ -38,9 +38,14 @@ Clocks
      - 25 MHz
      - register block, through the clock divider wrapper
    * - ``clk_usb``
-     - USB PLL CLKOS, 2.5 ns after CLKOP
+     - USB PLL CLKOS, 2.083 ns after CLKOP
      - 60 MHz
-     - USB port, usb side of the host FIFOs, USB I/O registers
+     - USB port, usb side of the host FIFOs, USB output I/O registers
+   * - ``clk_usb_capture``
+     - USB PLL CLKOS2, 11.875 ns after CLKOP
+     - 60 MHz
+     - only the USB port's samples of RXF# and TXE# in I/O registers and of
+       D in slice flops
    * - ``clk_usb_feedback``
      - USB PLL CLKOP, through the clock buffer ``usb_feedback_buffer``
      - 60 MHz
@@ -69,17 +74,20 @@ enable.
 The FIFO chip's CLKOUT enters on H25 and reaches the USB PLL's reference
 input by a dedicated path. CLKOP returns to CLKFB through a buffer of the
 primary clock network, so the PLL takes out the network delay that CLKOS
-also sees, and CLKOS lags CLKOP by the phase that Board interface timing
-derives for the USB budget. nextpnr would place the PLL at the upper right,
-which it finds nearer to H25 but can reach only through the fabric, so
-npu_fpga_top places it at the lower right by its BEL attribute. nextpnr also
-keeps a feedback input off the clock network that it builds for a net, so
-the feedback buffer is instantiated in npu_fpga_top.
+and CLKOS2 also see, and they lag CLKOP by the phases that Board interface
+timing derives for the USB budget. CLKOS launches the port's outputs and
+runs the usb domain. CLKOS2 samples the port's inputs between two CLKOS
+edges, where silicon samples them on the falling edge of its usb clock.
+nextpnr would place the PLL at the upper right, which it finds nearer to H25
+but can reach only through the fabric, so npu_fpga_top places it at the
+lower right by its BEL attribute. nextpnr also keeps a feedback input off
+the clock network that it builds for a net, so the feedback buffer is
+instantiated in npu_fpga_top.
 
 While the cable is pulled CLKOUT stops and the USB PLL loses lock. The usb
-clock then runs on from the PLL's idle VCO, unrelated to the chip. Nothing
-but the usb domain runs on it, and the lock holds that domain in reset, so
-the rest of the image never waits on it.
+and capture clocks then run on from the PLL's idle VCO, unrelated to the
+chip. Nothing but the usb domain runs on them, and the lock holds that
+domain in reset, so the rest of the image never waits on it.
 
 Clock delays after routing
 ==========================
@@ -162,7 +170,7 @@ without a PLL. With the USB PLL the usb clock starts at a PLL output like
 the others, and the report also reads the feedback clock and the reference
 path of the PLL.
 
-.. list-table:: USB PLL delays, seed 1 (ns from the source)
+.. list-table:: USB PLL delays, seed 3 (ns from the source)
    :header-rows: 1
 
    * - Clock
@@ -171,19 +179,31 @@ path of the PLL.
      - Least
      - Greatest
      - Path
-   * - ``clk_usb``, the 13 USB I/O registers
+   * - ``clk_usb``, the 11 USB output I/O registers
      - USB PLL CLKOS
-     - 13
+     - 11
      - 0.450
      - 0.450
      - three pips to its DCC on the right edge, two to the quadrant clock,
        one each at the spine and the tap, then two in the I/O tile
    * - ``clk_usb``, every pin
      - USB PLL CLKOS
-     - 753
+     - 751
      - 0.400
      - 0.486
      - as above
+   * - ``clk_usb_capture``, the RXF# and TXE# I/O registers
+     - USB PLL CLKOS2
+     - 2
+     - 0.450
+     - 0.450
+     - as ``clk_usb``
+   * - ``clk_usb_capture``, the eight D sample flops
+     - USB PLL CLKOS2
+     - 8
+     - 0.477
+     - 0.486
+     - as ``clk_usb``, then two or three pips in the tile
    * - ``clk_usb_feedback``
      - USB PLL CLKOP
      - 1
@@ -197,18 +217,20 @@ path of the PLL.
      - 1.305
      - pad buffer, then five pips of the dedicated route to CLKI
 
-These figures come from the place-and-route run of seed 1 on the RTL of
-e240bdf with the USB PLL. The core, register and SDRAM clocks gave the same
-delays as in release 1.0.
+These figures come from the place-and-route run of seed 3 of the image with
+the capture clock (runs/036-usb-capture-launch). The core, register and
+SDRAM clocks gave the same delays as in release 1.0.
 
 Two checks use the figures. The report adds the clock skew of each register
 and core path to its hold bound, as the specification gives it (Clock
-crossings). On seeds 1 and 4 every such path ends on a slice flop, where the
-capturing clock is at most 0.009 ns later than the launching clock, and the
-least margin is 0.23 ns on seed 1 and 0.35 ns on seed 4. The delays of the
-usb clock to the USB I/O registers, of its feedback clock to CLKFB and of
-the reference path into the USB PLL enter the USB budget of Board interface
-timing, which the report computes for every routed run.
+crossings). On seed 3 of the run above every such path ends on a slice
+flop, where the capturing clock is 0.009 ns later than the launching clock,
+and the least margin is 0.23 ns from register to core and 0.84 ns from core
+to register. The delays of the usb and capture clocks to the USB port's
+registers, of the feedback clock to CLKFB and of the reference path into the
+USB PLL enter the USB budget of Board interface timing, and the delays of
+both clocks bound the paths from the pin samples to the usb clock there. The
+report computes both for every routed run.
 
 Resets
 ======
@@ -271,6 +293,10 @@ The watchdog rule stays as it is, but in the FPGA the usb clock keeps
 running from the idle VCO when CLKOUT stops, so there the lock is what
 resets the usb domain on a cable pull.
 
+The USB port's samples of RXF#, TXE# and D on the capture clock take no
+reset, since no sample from before a release is read (Board interface
+timing, Capture to launch).
+
 .. list-table:: Resets of the usb domain in the FPGA
    :header-rows: 1
 
@@ -318,7 +344,8 @@ places the output edges on a grid of sixteenths of a VCO period, anchored on
 the last divided reference edge, so the feedback output rises with CLKI and
 every other output keeps its coarse and fine phase to it. The model gives no
 delay to the clock network, and the buffer model DCCA passes its input
-through, so in simulation the usb clock rises exactly 2.5 ns after CLKOUT.
+through, so in simulation the usb clock rises exactly 2.083 ns and the
+capture clock 11.875 ns after CLKOUT.
 
 .. list-table:: PLL model behaviour
    :header-rows: 1
@@ -345,7 +372,8 @@ The lock time is far shorter than a real PLL's, so that a cable pull and the
 relock fit in a short case. The outputs run before the first lock because
 they would in the device, and because the usb domain must take its reset
 from a clock edge before the FIFO chip model first checks the pins, 16.67 ns
-after time zero. make fpga-clock-test checks the usb clock's period and
-phase, the lock loss on a stopped and on a moved CLKOUT, the usb reset
+after time zero. make fpga-clock-test checks the period of the usb and
+capture clocks and their lags behind CLKOUT after the lock, the relock and
+the move, the lock loss on a stopped and on a moved CLKOUT, the usb reset
 held by the lock alone while the clock runs from the idle VCO, and its
 release on the second usb edge after the relock.

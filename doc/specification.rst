@@ -767,8 +767,13 @@ before the answer.
 
 The device side of the FIFO follows the FT245 synchronous mode. The device
 drives its pins from the rising edge of the 60 MHz clock and samples RXF#,
-TXE# and D on the falling edge, as the timing budget in Board interface
-timing requires. RXF# and D enter the port logic on the next rising edge.
+TXE# and D on the rising edge of the subsystem input clk_usb_capture, which
+falls between two edges of the usb clock. Silicon drives clk_usb_capture
+with the usb clock inverted, so it samples on the falling edge. The FPGA
+drives it from a second output of its USB PLL, because no single clock
+edge half a period from the launch leaves both input and output setup the
+margin that the timing budget in Board interface timing asks. RXF# and D
+enter the port logic on the next rising edge of the usb clock.
 The TXE# sample tells the port, before it chooses the next byte, whether the
 chip takes the byte now on the pins, so the port offers a refused byte again
 on the next edge and otherwise the byte after it. While it writes, the
@@ -883,6 +888,11 @@ low, with the same asynchronous assertion and synchronized release. The FPGA
 drives it from the lock of the PLL that makes the usb clock from the chip's
 clock, and silicon ties it high or drives it from the pad cell of that clock.
 
+The USB port's samples of RXF#, TXE# and D on clk_usb_capture have no reset.
+A sample is read only at the next usb clock edge, and every flop that reads
+it is in reset until the usb clock edge that releases the domain, so no
+sample from before the release is used.
+
 Clock crossings
 ---------------
 
@@ -944,6 +954,10 @@ Clock crossings
    * - host interface domains, each other
      - both sides out of reset
      - asynchronous assertion, two-stage synchronizer on release
+   * - usb capture, usb, in the FPGA
+     - samples of RXF#, TXE# and D
+     - two outputs of the USB PLL, timed against the distance between their
+       phases
 
 The place-and-route report matches every crossing of the routed netlist to a
 row of this table by the instance paths of both the flop that launches it and
@@ -984,12 +998,12 @@ the constraint file. The timing budget of the SDRAM pins is given in SDRAM
 interface timing, and those of the USB FIFO pins, the board reset and the
 oscillator in Board interface timing.
 
-The constraint file gives the USB clock at its own 60 MHz. RXF#, TXE# and D
-are captured in I/O registers on the falling edge, and nextpnr times an I/O
-register as if it were clocked on the rising edge, so it allows the paths
-from these registers into rising-edge logic a whole period. The
-place-and-route report checks them itself against the low time of the clock,
-t_lo of Board interface timing, and fails the run if one is longer.
+The constraint file gives the USB clock at its own 60 MHz, and the PLL
+settings give its capture clock the same frequency. nextpnr relates no two
+PLL outputs, so it leaves the paths from the samples on the capture clock to
+the usb clock untimed. The place-and-route report times each of them itself
+against the distance from a capture edge to the next usb clock edge (Board
+interface timing, Capture to launch), and fails the run if one is longer.
 
 Unit ports
 ==========

@@ -211,3 +211,28 @@ if control_flops < 2000:
     raise RuntimeError(f"floorplan: {control_flops} control block flops found, expected more than 2,000")
 print(f"floorplan: {control_flops} control block flops held in columns {control_box[0]} to {control_box[2]}, "
       f"rows {control_box[1]} to {control_box[3]}")
+
+# The slice flops that sample D on the USB capture clock sit in the four
+# columns beside the data pads. The routed path from a pad to its flop enters
+# the USB budget, and unplaced the flops settled up to eight columns away
+# among the port logic. They are found as the flops that the data pads drive.
+usb_pads = {name: cell for name, cell in cells.items()
+            if cell.type == "TRELLIS_IO" and name.startswith("usb_data_")}
+pad_sites = [re.fullmatch(r"X\d+/Y(\d+)/PIO[A-D]", str(cell.attrs["BEL"]) if "BEL" in cell.attrs else "")
+             for cell in usb_pads.values()]
+if len(usb_pads) != 8 or None in pad_sites:
+    raise RuntimeError(f"floorplan: {len(usb_pads)} usb data pads, {pad_sites.count(None)} without a site")
+pad_rows = [int(site.group(1)) for site in pad_sites]
+usb_box = (right - 3, min(pad_rows) - 1, right, max(pad_rows) + 1)
+ctx.createRectangularRegion("usb_samples", *usb_box)
+samples = set()
+for pad in usb_pads.values():
+    net = pad.ports["O"].net
+    for user in (net.users if net is not None else []):
+        if user.cell.type == "TRELLIS_FF":
+            ctx.constrainCellToRegion(user.cell.name, "usb_samples")
+            samples.add(user.cell.name)
+if len(samples) != 8:
+    raise RuntimeError(f"floorplan: {len(samples)} usb data sample flops found, expected 8")
+print(f"floorplan: {len(samples)} usb data sample flops held in columns {usb_box[0]} to {usb_box[2]}, "
+      f"rows {usb_box[1]} to {usb_box[3]}")

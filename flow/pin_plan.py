@@ -302,9 +302,10 @@ def check_usb_pll(pll, corner):
     return errors
 
 
-USB_PLL_FREQUENCIES = {"CLKOP": 60.0, "CLKOS": 60.0}
+USB_PLL_FREQUENCIES = {"CLKOP": 60.0, "CLKOS": 60.0, "CLKOS2": 60.0}
 USB_PLL_USES = {"CLKOP": "clk_usb_feedback, CLKFB only",
-                "CLKOS": "clk_usb, USB port and the usb side of the host FIFOs"}
+                "CLKOS": "clk_usb, USB port, its output registers and the usb side of the host FIFOs",
+                "CLKOS2": "clk_usb_capture, samples of RXF#, TXE# and D"}
 
 
 def write_rst(ports, assignment, pll, usb_pll, corner, path):
@@ -389,9 +390,9 @@ def write_rst(ports, assignment, pll, usb_pll, corner, path):
         f"{settings['CLKI_DIV']} and runs its",
         f"VCO at {vco:.0f} MHz. {settings['FEEDBK_PATH']} returns to CLKFB through a buffer of the "
         "primary clock network,",
-        f"and CLKOS lags it by {phase_ns(usb_pll, 'CLKOS'):.3f} ns, the phase that the USB budget of "
-        "Board interface timing",
-        "derives.",
+        f"and CLKOS and CLKOS2 lag it by {phase_ns(usb_pll, 'CLKOS'):.3f} and {phase_ns(usb_pll, 'CLKOS2'):.3f} ns, "
+        "the phases that the USB",
+        "budget of Board interface timing derives.",
         "",
         ".. list-table:: USB PLL outputs",
         "   :header-rows: 1",

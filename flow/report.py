@@ -87,7 +87,7 @@ def log_fmax(path):
 # is the PLL output that the divider passes through unchanged on the FPGA.
 DOMAIN_OF_CLOCK = {"clk_core": "core", "clk_register_source": "register", "clk_register": "register",
                    "clk_sdram": "sdram", "clk_sdram_forward": "sdram forward", "clk_usb": "usb",
-                   "clk_usb_feedback": "usb feedback", "clk": "clk"}
+                   "clk_usb_capture": "usb capture", "clk_usb_feedback": "usb feedback", "clk": "clk"}
 PHASE_FAMILY = {"core", "register"}
 DATA_PORTS_EXCLUDED = {"LSR", "CLK"}
 
@@ -157,6 +157,7 @@ ROW_TITLES = {
     "fifo reset": "FIFO reset of either side, synchronized release",
     "power-on": "reset assertion from the pins and PLL locks",
     "pins": "I/O pins, budgeted in the interface timing",
+    "usb phases": "usb capture and usb clocks, two outputs of one PLL",
 }
 
 # why a row without a bound is safe
@@ -165,6 +166,7 @@ UNTIMED_REASONS = {
     "fifo reset": "assertion is asynchronous; each side leaves reset through its own two flops",
     "power-on": "asynchronous assertion from the board reset and the PLL locks",
     "pins": "timed against the SDRAM and USB interface budgets, not here",
+    "usb phases": "timed below with the USB budget, against the distance between the two phases",
 }
 
 # Hold between the register and core clocks, which nextpnr does not relate.
@@ -184,25 +186,32 @@ HOLD_ROWS = ("phase", "level")
 # USB FIFO figures of Board interface timing, all assumed, as (least,
 # greatest): period T, chip clock to output t_cq, chip setup t_s and hold
 # t_hd, chip OE# to data t_oe, flight time t_fl, I/O register clock to pad
-# t_co and to high impedance t_off, pad to I/O register t_in, I/O register
-# setup t_su and hold t_h, and the high time t_hi of the PLL's usb clock.
+# t_co and to high impedance t_off, pad to I/O register t_in, and I/O
+# register setup t_su and hold t_h.
 USB_FIGURES = {"T": (16.67, 16.67), "t_cq": (0.0, 9.0), "t_s": (7.5, 7.5), "t_hd": (0.0, 0.0),
                "t_oe": (0.0, 9.0), "t_fl": (0.4, 0.5), "t_co": (1.5, 3.0), "t_off": (0.0, 4.0),
-               "t_in": (0.5, 1.0), "t_su": (0.3, 0.3), "t_h": (0.3, 0.3), "t_hi": (7.5, 9.17)}
-# Phase error of the usb clock at the I/O registers beyond the routed
-# delays: the PLL's static phase offset and jitter (t_spo) and the phase
-# error between two PLL outputs at their loads (t_pll), both assumed.
+               "t_in": (0.5, 1.0), "t_su": (0.3, 0.3), "t_h": (0.3, 0.3)}
+# Pad to the fabric for D, which is sampled in a slice flop: the least of
+# t_in and the greatest PAD to PADDI of LVCMOS33 in the Trellis timing
+# database of speed grade 7 (0.956 to 1.055 ns).
+USB_PAD_TO_FABRIC = (0.5, 1.055)
+# Phase error of a usb clock at its loads beyond the routed delays: the
+# PLL's static phase offset and jitter (t_spo) and the phase error between
+# two PLL outputs at their loads (t_pll), both assumed. Between the capture
+# and the usb clock only t_pll applies, because both follow one loop.
 USB_PHASE_ERROR = 0.3 + 0.2
+USB_OUTPUT_ERROR = 0.2
 # The routed delay from H25 to the PLL's reference input counts 50 ps for
 # each pip of its dedicated route, so the greatest figure is assumed.
 USB_REFERENCE_ASSUMED = 2.0
+# Every setup and hold figure of the budget keeps this much.
+USB_MARGIN = 0.5
+# the PLL output of each usb clock
+USB_OUTPUTS = {"usb": "CLKOS", "usb capture": "CLKOS2"}
 
-# Least low time of the usb clock, T less the greatest t_hi of Board
-# interface timing (assumed). Every other clock is taken as low for half its
-# period.
-LOW_TIME = {"usb": round(USB_FIGURES["T"][0] - USB_FIGURES["t_hi"][1], 2)}
-# Greatest delays of the logic arcs of a slice by mode, and the clock to
-# output of an I/O register as nextpnr takes it, above the database's 0.419 ns.
+# Greatest delays of the logic arcs of a slice by mode, from the same
+# database, and the greatest clock to output of a slice flop and of an I/O
+# register, the latter as nextpnr takes it, above the database's 0.419 ns.
 LOGIC_DELAY = {
     "LOGIC": {**{(pin, "F"): 0.208 for pin in "ABCD"}, **{(pin, "OFX"): 0.354 for pin in "ABCD"},
               ("FXA", "OFX"): 0.209, ("FXB", "OFX"): 0.211, ("M", "OFX"): 0.225},
@@ -210,7 +219,7 @@ LOGIC_DELAY = {
              ("FCI", "F"): 0.412, ("FCI", "FCO"): 0.063},
     "DPRAM": {(pin, "F"): 0.208 for pin in "ABCD"},
 }
-FALLING_CLOCK_TO_OUTPUT = 0.5
+LATEST_CLOCK_TO_OUTPUT = {"TRELLIS_FF": 0.46, "IOLOGIC": 0.5}
 
 
 def domain_of_event(event):
@@ -421,6 +430,9 @@ def classify(endpoint, netlist, periods):
     if {launch, capture} == PHASE_FAMILY and port != "LSR":
         return "phase", f"{launch} to {capture}", min(periods["core"], periods["register"]), None
 
+    if (launch, capture) == ("usb capture", "usb") and port != "LSR":
+        return "usb phases", "pin samples to the usb clock", None, None
+
     return None
 
 
@@ -520,33 +532,120 @@ def clock_arrival(clocks, domain, cell, port):
     return delay
 
 
-def report_usb_budget(clocks, netlist):
-    # Board interface timing of the USB FIFO. The usb clock is CLKOS of a PLL
-    # whose CLKOP returns to CLKFB through the clock network, so its edge at
-    # the I/O registers follows CLKOUT at the pad by the reference path, plus
-    # the delay to the registers less the delay back to CLKFB, plus the phase
-    # of CLKOS. RXF#, TXE# and D are sampled on its falling edge and every
-    # output leaves on its rising edge.
-    source = clocks["usb"].get("source") or ""
-    pll, _, output = source.partition(".")
-    if netlist.kind(pll) != "EHXPLLL" or output != "CLKOS":
-        raise ReportError(f"the usb clock comes from {source or 'no source'}, not from a PLL's CLKOS")
+def usb_pll_phases(clocks, netlist):
+    # The usb and capture clocks are two outputs of the PLL whose CLKOP
+    # returns to CLKFB through the clock network. Each output's lag behind
+    # CLKOP is taken from the PLL settings, within one period.
+    pll = None
+    for domain, output in USB_OUTPUTS.items():
+        source = (clocks.get(domain) or {}).get("source") or ""
+        name, _, pin = source.partition(".")
+        if netlist.kind(name) != "EHXPLLL" or pin != output or pll not in (None, name):
+            raise ReportError(f"the {domain} clock comes from {source or 'no source'}, not from {output} of the "
+                              f"PLL of the usb clocks")
+        pll = name
     feedback = clocks.get("usb feedback")
     if feedback is None or feedback.get("source") != f"{pll}.CLKOP":
         raise ReportError(f"{pll}.CLKOP does not return to CLKFB through the clock network")
     cell = netlist.cells[pll]
-    settings = {name: parameter(cell, name) for name in
-                ("CLKI_DIV", "CLKFB_DIV", "CLKOP_DIV", "CLKOS_DIV", "CLKOP_CPHASE", "CLKOP_FPHASE",
-                 "CLKOS_CPHASE", "CLKOS_FPHASE")}
+    names = ["CLKI_DIV", "CLKFB_DIV"] + [f"{output}_{setting}" for output in ("CLKOP", *USB_OUTPUTS.values())
+                                         for setting in ("DIV", "CPHASE", "FPHASE")]
+    settings = {name: parameter(cell, name) for name in names}
+    dividers = {settings[f"{output}_DIV"] for output in ("CLKOP", *USB_OUTPUTS.values())}
     if (str(cell.get("parameters", {}).get("FEEDBK_PATH", "")).strip() != "CLKOP" or None in settings.values()
-            or settings["CLKI_DIV"] != 1 or settings["CLKFB_DIV"] != 1
-            or settings["CLKOS_DIV"] != settings["CLKOP_DIV"]):
+            or settings["CLKI_DIV"] != 1 or settings["CLKFB_DIV"] != 1 or len(dividers) != 1):
         raise ReportError(f"{pll}: settings {settings} are not a 1:1 PLL fed back from CLKOP")
+    period = USB_FIGURES["T"][0]
+
+    def lag(output):
+        steps = ((settings[f"{output}_CPHASE"] + settings[f"{output}_FPHASE"] / 8)
+                 - (settings["CLKOP_CPHASE"] + settings["CLKOP_FPHASE"] / 8))
+        return (steps * period / settings["CLKOP_DIV"]) % period
+
+    return pll, feedback, {domain: lag(output) for domain, output in USB_OUTPUTS.items()}
+
+
+def clock_of(netlist, name):
+    bits = netlist.cells[name]["connections"].get("CLK", [])
+    if not bits or bits[0] not in netlist.net_of_bit:
+        return None
+    return domain_of_event("posedge " + netlist.net_of_bit[bits[0]])
+
+
+def pad_of(netlist, bits):
+    # the pad cell that drives a bit, or None
+    driver = netlist.driver.get(bits[0]) if bits else None
+    if driver is None or netlist.kind(driver[0]) != "TRELLIS_IO" or driver[1] != "O":
+        return None
+    return driver[0]
+
+
+def port_of_pad(pad):
+    return pad.split("_TRELLIS_IO")[0]
+
+
+def has_reset(netlist, name):
+    # the packer ties an unused set/reset input of a used cell to ground
+    bits = netlist.cells[name]["connections"].get("LSR", [])
+    return bool(bits) and netlist.net_of_bit.get(bits[0]) != "$PACKER_GND_NET"
+
+
+def usb_registers(netlist):
+    # The I/O registers on each usb clock and the slice flops that sample D.
+    # The budget covers this arrangement only: rising edges, RXF# and TXE# in
+    # I/O registers on the capture clock, every output in an I/O register on
+    # the usb clock, and each D pin read by one capture flop straight from its
+    # pad. The samples have no reset, whose release would be a path from the
+    # usb clock that this report does not time.
+    launch, capture, data = [], [], {}
+    for name, cell in sorted(netlist.cells.items()):
+        domain = clock_of(netlist, name) if cell["type"] in ("IOLOGIC", "TRELLIS_FF") else None
+        if domain not in USB_OUTPUTS:
+            continue
+        if cell["type"] == "IOLOGIC":
+            parameters = cell.get("parameters", {})
+            if "INV" in (parameters.get("CLKIMUX"), parameters.get("CLKOMUX")):
+                raise ReportError(f"{name}: I/O register on the falling edge of the {domain} clock")
+            sampling = bool(cell["connections"].get("INFF"))
+            driving = any(cell["connections"].get(port) for port in ("TXDATA0", "TSDATA0"))
+            if domain == "usb" and (sampling or not driving):
+                raise ReportError(f"{name}: I/O register on the usb clock that does not only drive its pin")
+            if domain == "usb capture" and (driving or not sampling):
+                raise ReportError(f"{name}: I/O register on the capture clock that does not only sample its pin")
+            if domain == "usb capture" and has_reset(netlist, name):
+                raise ReportError(f"{name}: pin sample with a reset")
+            (launch if domain == "usb" else capture).append(name)
+        elif domain == "usb capture":
+            ports = [port for port in ("DI", "M") if cell["connections"].get(port)]
+            pad = pad_of(netlist, cell["connections"][ports[0]]) if len(ports) == 1 else None
+            if pad is None or port_of_pad(pad) != "usb_data":
+                raise ReportError(f"{name}: flop on the capture clock that does not sample a D pin")
+            if pad in data:
+                raise ReportError(f"{pad} is sampled by {data[pad][0]} and {name}")
+            if has_reset(netlist, name):
+                raise ReportError(f"{name}: pin sample with a reset")
+            data[pad] = (name, ports[0])
+    sampled = sorted(port_of_pad(pad_of(netlist, netlist.cells[name]["connections"].get("PADDI", [])) or name)
+                     for name in capture)
+    if sampled != ["usb_rxf_n", "usb_txe_n"]:
+        raise ReportError(f"I/O registers on the capture clock sample {sampled}, not usb_rxf_n and usb_txe_n")
+    pads = sorted(name for name, cell in netlist.cells.items()
+                  if cell["type"] == "TRELLIS_IO" and port_of_pad(name) == "usb_data")
+    if not launch or not pads or sorted(data) != pads:
+        raise ReportError(f"D pins sampled by capture flops: {sorted(data)}; usb data pads: {pads}")
+    return launch, capture, data
+
+
+def report_usb_budget(report, clocks, netlist, sinks):
+    # Board interface timing of the USB FIFO. Each usb clock is an output of
+    # a PLL whose CLKOP returns to CLKFB through the clock network, so its
+    # edge at a register follows CLKOUT at the pad by the reference path,
+    # plus the delay to the register less the delay back to CLKFB, plus the
+    # lag of its output. Every figure is measured from a CLKOUT edge at the
+    # chip pin.
+    pll, feedback, phase = usb_pll_phases(clocks, netlist)
     figure = USB_FIGURES
     period = figure["T"][0]
-    phase = ((settings["CLKOS_CPHASE"] + settings["CLKOS_FPHASE"] / 8)
-             - (settings["CLKOP_CPHASE"] + settings["CLKOP_FPHASE"] / 8)) * period / settings["CLKOP_DIV"]
-
     reference = (clocks["usb"].get("reference") or {}).get("delay")
     if reference is None:
         raise ReportError(f"route_delays.json has no reference path into {pll}.CLKI from a pad")
@@ -554,41 +653,67 @@ def report_usb_budget(clocks, netlist):
     back = feedback["sinks"].get(pll, {}).get("CLKFB")
     if back is None:
         raise ReportError(f"no routed delay of the usb feedback clock to {pll}.CLKFB")
-    registers = []
-    for name, each in sorted(netlist.cells.items()):
-        bits = each["connections"].get("CLK", [])
-        if each["type"] == "IOLOGIC" and bits and bits[0] in netlist.net_of_bit:
-            if domain_of_event("posedge " + netlist.net_of_bit[bits[0]]) == "usb":
-                registers.append(name)
-    if not registers:
-        raise ReportError("no I/O register on the USB clock")
-    delays = [clock_arrival(clocks, "usb", name, "CLK") for name in registers]
-    out = (min(delay[0] for delay in delays), max(delay[1] for delay in delays))
+    launch, capture, data = usb_registers(netlist)
 
-    # usb clock edge at the I/O registers after the CLKOUT edge at the chip
-    edge = (figure["t_fl"][0] + reference[0] + out[0] - back[1] + phase - USB_PHASE_ERROR,
-            figure["t_fl"][1] + reference[1] + out[1] - back[0] + phase + USB_PHASE_ERROR)
+    def spread(domain, names):
+        delays = [clock_arrival(clocks, domain, name, "CLK") for name in names]
+        return min(delay[0] for delay in delays), max(delay[1] for delay in delays)
+
+    def edge(out, lag):
+        return (figure["t_fl"][0] + reference[0] + out[0] - back[1] + lag - USB_PHASE_ERROR,
+                figure["t_fl"][1] + reference[1] + out[1] - back[0] + lag + USB_PHASE_ERROR)
+
+    out_launch, out_capture = spread("usb", launch), spread("usb capture", capture)
+    launch_edge = edge(out_launch, phase["usb"])
+    capture_edge = edge(out_capture, phase["usb capture"])
+    setup, hold = flop_setup(report), HOLD_TIME["TRELLIS_FF"]
+
+    # D at its capture flops, the pad buffer and the routed path added
+    data_setup, data_hold = [], []
+    for pad, (name, port) in sorted(data.items()):
+        route = sinks.get(name, {}).get(port)
+        if route is None:
+            raise ReportError(f"route_delays.json has no delay for {name}.{port}")
+        flop_edge = edge(spread("usb capture", [name]), phase["usb capture"])
+        data_setup.append((flop_edge[0] - (figure["t_cq"][1] + figure["t_fl"][1] + USB_PAD_TO_FABRIC[1] + route[1])
+                           - setup, pad, route))
+        data_hold.append(((period + figure["t_cq"][0] + figure["t_fl"][0] + USB_PAD_TO_FABRIC[0] + route[0])
+                          - flop_edge[1] - hold, pad, route))
+    data_setup.sort()
+    data_hold.sort()
+
     margins = {
-        "input setup": edge[0] + figure["t_hi"][0]
-                       - (figure["t_cq"][1] + figure["t_fl"][1] + figure["t_in"][1]) - figure["t_su"][1],
-        "input hold": (period + figure["t_cq"][0] + figure["t_fl"][0] + figure["t_in"][0])
-                      - (edge[1] + figure["t_hi"][1]) - figure["t_h"][1],
-        "output setup": period - (edge[1] + figure["t_co"][1] + figure["t_fl"][1]) - figure["t_s"][0],
-        "output hold": (edge[0] + figure["t_co"][0] + figure["t_fl"][0]) - figure["t_hd"][1],
-        "write to read turnaround": (period + edge[0] + figure["t_co"][0] + figure["t_fl"][0])
-                                    - (edge[1] + figure["t_off"][1] + figure["t_fl"][1]),
-        "read to write turnaround": (period + edge[0] + figure["t_co"][0])
-                                    - (edge[1] + figure["t_co"][1] + 2 * figure["t_fl"][1] + figure["t_oe"][1]),
+        "output setup at the chip": period - (launch_edge[1] + figure["t_co"][1] + figure["t_fl"][1]) - figure["t_s"][0],
+        "output hold at the chip": (launch_edge[0] + figure["t_co"][0] + figure["t_fl"][0]) - figure["t_hd"][1],
+        "RXF# and TXE# setup": capture_edge[0] - (figure["t_cq"][1] + figure["t_fl"][1] + figure["t_in"][1])
+                               - figure["t_su"][1],
+        "RXF# and TXE# hold": (period + figure["t_cq"][0] + figure["t_fl"][0] + figure["t_in"][0])
+                              - capture_edge[1] - figure["t_h"][1],
+        "D setup": data_setup[0][0],
+        "D hold": data_hold[0][0],
+        "write to read turnaround": (period + launch_edge[0] + figure["t_co"][0] + figure["t_fl"][0])
+                                    - (launch_edge[1] + figure["t_off"][1] + figure["t_fl"][1]),
+        "read to write turnaround": (period + launch_edge[0] + figure["t_co"][0])
+                                    - (launch_edge[1] + figure["t_co"][1] + 2 * figure["t_fl"][1] + figure["t_oe"][1]),
     }
-    print(f"usb clock from {source}, phase {phase:.3f} ns after CLKOP, fed back through {feedback['buffer']}")
-    print(f"usb reference path {reference[0]:.3f} ns routed, {reference[1]:.3f} ns greatest; to "
-          f"{len(registers)} I/O registers {out[0]:.3f} to {out[1]:.3f} ns; back to CLKFB {back[0]:.3f} to "
-          f"{back[1]:.3f} ns")
-    print(f"usb clock at the I/O registers {edge[0]:.2f} to {edge[1]:.2f} ns after CLKOUT at the chip "
+    print(f"usb clocks from {pll}: usb clock CLKOS {phase['usb']:.3f} ns and capture clock CLKOS2 "
+          f"{phase['usb capture']:.3f} ns after CLKOP, fed back through {feedback['buffer']}")
+    print(f"usb reference path {reference[0]:.3f} ns routed, {reference[1]:.3f} ns greatest; back to CLKFB "
+          f"{back[0]:.3f} to {back[1]:.3f} ns; usb clock to {len(launch)} I/O registers {out_launch[0]:.3f} to "
+          f"{out_launch[1]:.3f} ns; capture clock to {len(capture)} I/O registers {out_capture[0]:.3f} to "
+          f"{out_capture[1]:.3f} ns")
+    print(f"usb clock at its I/O registers {launch_edge[0]:.2f} to {launch_edge[1]:.2f} ns, capture clock at "
+          f"RXF# and TXE# {capture_edge[0]:.2f} to {capture_edge[1]:.2f} ns after CLKOUT at the chip "
           f"(phase error {USB_PHASE_ERROR:.2f} ns assumed)")
+    for margin, pad, route in data_setup[:1] + data_hold[:1]:
+        print(f"usb D path {pad}: pad to fabric {USB_PAD_TO_FABRIC[0]:.3f} to {USB_PAD_TO_FABRIC[1]:.3f} ns, "
+              f"routed {route[0]:.3f} to {route[1]:.3f} ns to {data[pad][0]}")
+    print(f"usb D routed to its capture flops {min(s[2][0] for s in data_setup):.3f} to "
+          f"{max(s[2][1] for s in data_setup):.3f} ns")
     for check, margin in margins.items():
         print(f"usb budget {check:26} {margin:6.2f} ns")
-    return [f"usb budget, {check} {margin:.2f} ns" for check, margin in margins.items() if margin < 0]
+    return [f"usb budget, {check} {margin:.2f} ns" for check, margin in margins.items() if margin < USB_MARGIN], \
+        (launch, capture, data, phase)
 
 
 def capture_clock_port(netlist, name, port):
@@ -655,9 +780,10 @@ def logic_delay(netlist, name, input_port, output_port):
     return table.get((input_port, output_port), max(max(arcs.values()) for arcs in LOGIC_DELAY.values()))
 
 
-def longest_paths(netlist, sinks, name, port, endpoints):
-    # the latest arrival from one register output at each endpoint behind it,
-    # with the greatest delay of every route and logic arc
+def longest_paths(netlist, sinks, name, port, endpoints, start):
+    # the latest arrival from one register output, leaving it at start, at
+    # each endpoint behind it, with the greatest delay of every route and
+    # logic arc
     cone, order, stack = set(), [], [(name, port)]
     while stack:
         cell, output = stack.pop()
@@ -674,7 +800,7 @@ def longest_paths(netlist, sinks, name, port, endpoints):
                             stack.append((user, next_output))
     # longest path in the cone, a graph without loops, by repeated relaxation
     # in the order found, which converges within the depth of the cone
-    arrival = {(name, port): FALLING_CLOCK_TO_OUTPUT}
+    arrival = {(name, port): start}
     reached = {}
     for _ in range(len(order)):
         changed = False
@@ -706,48 +832,68 @@ def longest_paths(netlist, sinks, name, port, endpoints):
     return reached
 
 
-def report_falling_edge(folder, report, netlist):
-    # Paths from the falling-edge input registers of the I/O cells to the
-    # rising-edge logic behind them. nextpnr times an I/O register as if it
-    # were clocked on the rising edge, which gives these paths a whole period,
-    # so they are timed here from each register alone against the low time
-    # of its clock.
-    endpoints = set()
-    for net in section(report, "detailed_net_timings", "report.json"):
-        for endpoint in net["endpoints"]:
-            endpoints.add((endpoint["cell"], endpoint["port"]))
-    sinks = section(load_json(folder / "route_delays.json"), "sinks", folder / "route_delays.json")
+def report_usb_phases(folder, report, netlist, clocks, sinks, registers, crossings):
+    # Paths from the pin samples to the usb clock, which nextpnr leaves
+    # untimed. A sample taken on a capture edge must settle at its usb clock
+    # flops by the next usb clock edge. Each path runs from the latest capture
+    # clock at its start to the earliest usb clock at its end, with the
+    # greatest delay of every route and logic arc, and less the phase error
+    # t_pll between the two outputs.
+    _, capture, data, phase = registers
+    forward = (phase["usb"] - phase["usb capture"]) % USB_FIGURES["T"][0]
+    endpoints = {(endpoint["cell"], endpoint["port"]) for net in section(report, "detailed_net_timings", "report.json")
+                 for endpoint in net["endpoints"]}
     setup = flop_setup(report)
-    low_time = {domain_of_event("posedge " + clock): 500.0 / float(entry["constraint"])
-                for clock, entry in section(report, "fmax", "report.json").items()}
-    low_time.update(LOW_TIME)
-    registers, failed, longest = [], [], {}
-    for name, cell in sorted(netlist.cells.items()):
-        if cell["type"] != "IOLOGIC":
-            continue
-        if cell.get("parameters", {}).get("CLKOMUX") == "INV":
-            raise ReportError(f"{name}: falling-edge output register, which this report does not check")
-        if cell.get("parameters", {}).get("CLKIMUX") == "INV" and cell["connections"].get("INFF"):
-            registers.append(name)
-    for name in registers:
-        domain = netlist.launch_domain(name, "INFF")
-        if domain not in low_time:
-            raise ReportError(f"{name}: falling-edge register on the {domain} clock, which has no low time")
-        reached = longest_paths(netlist, sinks, name, "INFF", endpoints)
+    samples = [(name, "INFF") for name in capture] + [(name, "Q") for name, _ in data.values()]
+    results, timed, longest = [], set(), 0.0
+    for name, port in samples:
+        clock = clock_arrival(clocks, "usb capture", name, "CLK")[1]
+        start = clock + LATEST_CLOCK_TO_OUTPUT[netlist.kind(name)]
+        reached = longest_paths(netlist, sinks, name, port, endpoints, start)
         if not reached:
-            raise ReportError(f"{name}: falling-edge register reaches no timed endpoint")
-        for (user, port), arrival in reached.items():
-            delay = arrival + setup
-            longest[name] = max(longest.get(name, (0.0, None)), (delay, f"{user}.{port}"))
-            if delay > low_time[domain]:
-                failed.append(f"{name} -> {user}.{port} {delay:.2f} ns over {low_time[domain]:.2f} ns")
-    print(f"falling-edge input registers: {len(registers)} (setup {setup:.2f} ns added)")
-    for name, (delay, endpoint) in sorted(longest.items(), key=lambda item: -item[1][0])[:5]:
-        bound = low_time[netlist.launch_domain(name, "INFF")]
-        print(f"falling edge {delay:5.2f} ns, bound {bound:.2f} ns: {name} -> {endpoint}")
+            raise ReportError(f"{name}: pin sample reaches no timed endpoint")
+        for (user, user_port), arrival in reached.items():
+            if launch_of_capture(netlist, user, user_port) != "usb":
+                raise ReportError(f"{name} reaches {user}.{user_port}, which is not on the usb clock")
+            end = clock_arrival(clocks, "usb", user, capture_clock_port(netlist, user, user_port))[0]
+            required = forward + end - USB_OUTPUT_ERROR - setup
+            results.append((required - arrival, arrival, required, f"{name} -> {user}.{user_port}"))
+            timed.add((user, user_port))
+            longest = max(longest, arrival - clock)
+
+    # nextpnr's own critical path between the two clocks, which takes the
+    # greatest delay of every arc as well, bounds the walk above from below
+    critical = [path for path in section(report, "critical_paths", "report.json")
+                if domain_of_event(path.get("from", "<async>")) == "usb capture"
+                and domain_of_event(path.get("to", "<async>")) == "usb"]
+    if len(critical) != 1:
+        raise ReportError(f"report.json has {len(critical)} critical paths from the capture clock to the usb clock")
+    nextpnr = sum(segment["delay"] for segment in critical[0]["path"] if segment["type"] != "setup")
+    if longest < nextpnr - 0.01:
+        raise ReportError(f"longest path from a pin sample {longest:.2f} ns, under nextpnr's {nextpnr:.2f} ns")
+
+    failed = [f"{path} {arrival:.2f} ns over {required:.2f} ns" for _, arrival, required, path in results
+              if arrival > required]
+    for endpoint in crossings:
+        if (endpoint["cell"], endpoint["port"]) not in timed:
+            failed.append(f"crossing {endpoint['driver']} -> {endpoint['cell']}.{endpoint['port']} not timed here")
+    results.sort()
+    print(f"usb capture to usb clock: capture edge {forward:.3f} ns before the next usb edge, t_pll "
+          f"{USB_OUTPUT_ERROR:.2f} ns assumed, setup {setup:.2f} ns; {len(samples)} pin samples reach "
+          f"{len(results)} endpoints; longest path {longest:.2f} ns, nextpnr's {nextpnr:.2f} ns")
+    for slack, arrival, required, path in results[:5]:
+        print(f"usb phases {arrival:6.2f} ns, required {required:6.2f} ns, slack {slack:5.2f} ns: {path}")
     for fault in failed[:20]:
-        print(f"falling-edge fault: {fault}")
-    return [f"falling-edge paths ({len(failed)} over the low time)"] if failed else []
+        print(f"usb phase fault: {fault}")
+    return [f"pin samples to the usb clock ({len(failed)} faults)"] if failed else []
+
+
+def launch_of_capture(netlist, name, port):
+    # the clock domain that samples an input of a sequential cell
+    bits = netlist.cells[name]["connections"].get(capture_clock_port(netlist, name, port), [])
+    if not bits or bits[0] not in netlist.net_of_bit:
+        return None
+    return domain_of_event("posedge " + netlist.net_of_bit[bits[0]])
 
 
 def report_crossings(folder, report, netlist, clocks):
@@ -763,7 +909,7 @@ def report_crossings(folder, report, netlist, clocks):
             unmatched.append(endpoint)
             continue
         row, name, bound, fault = found
-        delay = None if endpoint["delay"] is None else endpoint["delay"][1] + setup
+        delay = None if endpoint["delay"] is None or row == "usb phases" else endpoint["delay"][1] + setup
         if row == "phase":
             # phase paths are bounded by the longest path of the pair
             pair = (endpoint["launch"], endpoint["capture"])
@@ -814,7 +960,8 @@ def report_crossings(folder, report, netlist, clocks):
     for fault in failed[:40]:
         print(f"crossing fault: {fault}")
     faults = [f"crossings ({len(failed)} faults)"] if failed else []
-    return faults + report_phase_hold(folder, held, netlist, clocks)
+    usb_phases = [entry[0] for key, entries in rows.items() if key[0] == "usb phases" for entry in entries]
+    return faults + report_phase_hold(folder, held, netlist, clocks), usb_phases
 
 
 def flop_setup(report):
@@ -1041,9 +1188,12 @@ def check_pnr(folder, synth=None, verbose=True):
     failed += report_hold(folder)
     netlist = Netlist(folder / "routed.json")
     clocks = read_clock_trees(folder)
-    failed += report_crossings(folder, report, netlist, clocks)
-    failed += report_falling_edge(folder, report, netlist)
-    failed += report_usb_budget(clocks, netlist)
+    crossing_faults, usb_phases = report_crossings(folder, report, netlist, clocks)
+    failed += crossing_faults
+    sinks = section(load_json(folder / "route_delays.json"), "sinks", folder / "route_delays.json")
+    budget_faults, usb_registers_found = report_usb_budget(report, clocks, netlist, sinks)
+    failed += budget_faults
+    failed += report_usb_phases(folder, report, netlist, clocks, sinks, usb_registers_found, usb_phases)
     if verbose:
         table = log_utilisation(folder / "pnr.log")
         print_device_table(table)

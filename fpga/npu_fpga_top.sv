@@ -93,14 +93,16 @@ module npu_fpga_top (
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
-  // usb clock
-  // A second PLL locks to the FIFO chip's CLKOUT and makes the usb clock,
-  // CLKOS, 2.5 ns (one and a half VCO periods) after CLKOP. CLKOP returns to
-  // CLKFB through its own buffer on the primary clock network, so the PLL
-  // takes out the network delay that CLKOS also sees, and the phase puts the
-  // falling edge that samples RXF#, TXE# and D where the board interface
-  // budget leaves both directions their margin.
-  logic clk_usb, usb_feedback_source, clk_usb_feedback, usb_pll_locked;
+  // usb clocks
+  // A second PLL locks to the FIFO chip's CLKOUT. CLKOP returns to CLKFB
+  // through its own buffer on the primary clock network, so the PLL takes out
+  // the network delay that its other outputs also see. CLKOS, the usb clock,
+  // lags CLKOP by one and a quarter VCO periods (2.083 ns) and launches every
+  // output, the latest phase that leaves the chip's setup its margin. CLKOS2,
+  // the capture clock, lags CLKOP by seven and one eighth VCO periods
+  // (11.875 ns) and samples RXF#, TXE# and D, early in their window by as
+  // much as the routed path of D allows. Board interface timing derives both.
+  logic clk_usb, clk_usb_capture, usb_feedback_source, clk_usb_feedback, usb_pll_locked;
 
   // The lower right PLL is the one whose reference input has a dedicated
   // path from H25. nextpnr would otherwise take the upper right one as the
@@ -110,6 +112,7 @@ module npu_fpga_top (
   (* FREQUENCY_PIN_CLKI = "60" *)
   (* FREQUENCY_PIN_CLKOP = "60" *)
   (* FREQUENCY_PIN_CLKOS = "60" *)
+  (* FREQUENCY_PIN_CLKOS2 = "60" *)
   (* ICP_CURRENT = "12" *) (* LPF_RESISTOR = "8" *)
   (* MFG_ENABLE_FILTEROPAMP = "1" *) (* MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
@@ -131,8 +134,11 @@ module npu_fpga_top (
     .CLKOS_ENABLE     ("ENABLED"),
     .CLKOS_DIV        (10),
     .CLKOS_CPHASE     (5),
-    .CLKOS_FPHASE     (4),
-    .CLKOS2_ENABLE    ("DISABLED"),
+    .CLKOS_FPHASE     (2),
+    .CLKOS2_ENABLE    ("ENABLED"),
+    .CLKOS2_DIV       (10),
+    .CLKOS2_CPHASE    (11),
+    .CLKOS2_FPHASE    (1),
     .CLKOS3_ENABLE    ("DISABLED")
   ) usb_pll (
     .CLKI         (usb_clkout),
@@ -151,7 +157,7 @@ module npu_fpga_top (
     .ENCLKOS3     (1'b0),
     .CLKOP        (usb_feedback_source),
     .CLKOS        (clk_usb),
-    .CLKOS2       (),
+    .CLKOS2       (clk_usb_capture),
     .CLKOS3       (),
     .LOCK         (usb_pll_locked),
     .INTLOCK      (),
@@ -225,6 +231,7 @@ module npu_fpga_top (
     .clk_sdram,
     .clk_register_source,
     .clk_usb,
+    .clk_usb_capture,
     .rst_por_n,
     .usb_clock_ready (usb_pll_locked),
     .sdram_cke, .sdram_cs_n, .sdram_ras_n, .sdram_cas_n, .sdram_we_n,

@@ -1,8 +1,9 @@
 module host_interface
   import npu_pkg::*;
 (
-  // usb fifo pins, usb domain
+  // usb fifo pins, usb domain, sampled on clk_usb_capture
   input  logic                    clk_usb,
+  input  logic                    clk_usb_capture,
   input  logic                    rst_usb_n,
   input  logic [7:0]              usb_data_in,
   output logic [7:0]              usb_data_out,
@@ -75,7 +76,7 @@ module host_interface
   logic [7:0]  transmit_data;
 
   host_usb_port port (
-    .clk (clk_usb), .rst_n (rst_usb_n),
+    .clk (clk_usb), .clk_capture (clk_usb_capture), .rst_n (rst_usb_n),
     .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .receive_valid, .receive_data, .receive_ready, .session_start,

@@ -7,6 +7,11 @@ module npu_subsystem
   input  logic        clk_usb,
   input  logic        rst_por_n,
 
+  // Samples the USB FIFO pins between two edges of clk_usb. Silicon drives
+  // it with clk_usb inverted, and the FPGA with a second output of the PLL
+  // that makes clk_usb.
+  input  logic        clk_usb_capture,
+
   // Low holds the usb domain in reset, asynchronously. The FPGA drives it
   // from the lock of the PLL that makes the USB clock, and silicon ties it
   // high or takes it from the clock pad cell.
@@ -186,7 +191,7 @@ module npu_subsystem
   /* verilator lint_on UNUSEDSIGNAL */
 
   host_interface host (
-    .clk_usb, .rst_usb_n,
+    .clk_usb, .clk_usb_capture, .rst_usb_n,
     .usb_data_in, .usb_data_out, .usb_data_oe,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .clk_register, .rst_register_n,

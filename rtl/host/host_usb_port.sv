@@ -1,5 +1,6 @@
 module host_usb_port (
   input  logic       clk,
+  input  logic       clk_capture,
   input  logic       rst_n,
 
   // fifo chip pins
@@ -32,10 +33,14 @@ module host_usb_port (
   localparam int BURST_LIMIT = 63;
 
   // i/o cell registers
-  // Inputs are sampled on the falling edge. The chip may change its outputs
-  // right at its clock edge, and the clock reaches these flops nanoseconds
-  // after the pin, so a rising-edge sample could already hold the next value.
-  (* syn_useioff *) logic [7:0] data_in_pin;
+  // Inputs are sampled on the rising edge of clk_capture, which falls between
+  // two edges of clk. The chip may change its outputs right at its clock
+  // edge, and the clock reaches these flops nanoseconds after the pin, so a
+  // sample on clk could already hold the next value. Silicon drives
+  // clk_capture with clk inverted. The D sample has no syn_useioff, because
+  // its i/o cell has one clock and that one belongs to the output and release
+  // registers on clk.
+  logic [7:0]                   data_in_pin;
   (* syn_useioff *) logic       rxf_n_pin;
   (* syn_useioff *) logic       txe_n_pin;
   (* syn_useioff *) logic [7:0] data_out_q;
@@ -58,7 +63,7 @@ module host_usb_port (
   logic read_strobe, write_strobe;
   logic read_strobe_seen;
 
-  // input samples moved to the rising edge
+  // input samples moved to clk
   logic [7:0] data_in_q;
   logic       rxf_n_q, txe_n_q;
 
@@ -143,11 +148,11 @@ module host_usb_port (
     if (receive_push) receive_entries[receive_tail] <= receive_push_data;
 
   // transmit ring
-  // The TXE# sample of the falling edge tells whether the chip takes the byte
-  // on the pins at the next rising edge, so the byte after it is chosen
-  // knowing the outcome. The rising-edge copy comes one byte late, and a byte
-  // after a refused one would be taken first whenever TXE# rises for a single
-  // clock. Only the last select below waits for the falling-edge sample.
+  // The TXE# sample on clk_capture tells whether the chip takes the byte on
+  // the pins at the next edge of clk, so the byte after it is chosen knowing
+  // the outcome. The copy on clk comes one byte late, and a byte after a
+  // refused one would be taken first whenever TXE# rises for a single clock.
+  // Only the last select below waits for the sample on clk_capture.
   logic [8:0] transmit_entries [TRANSMIT_DEPTH];
   logic [3:0] transmit_tail;
   logic [3:0] head_index, next_index;
@@ -209,7 +214,8 @@ module host_usb_port (
   // direction control
   // The control is worked out twice, for the head byte staying on the pins
   // and for the byte after it, and the TXE# sample picks one. The keep holds
-  // the two results apart, so the sample meets one select in its half clock.
+  // the two results apart, so the sample meets one select in the time from
+  // its edge of clk_capture to the next edge of clk.
   typedef struct packed {
     mode_t      mode;
     logic [5:0] burst_count;
@@ -335,16 +341,17 @@ module host_usb_port (
       else        data_release_q[i] <= ~control.drive;
   end
 
-  always_ff @(negedge clk or negedge rst_n)
-    if (!rst_n) begin
-      data_in_pin <= '0;
-      rxf_n_pin   <= 1'b1;
-      txe_n_pin   <= 1'b1;
-    end else begin
-      data_in_pin <= usb_data_in;
-      rxf_n_pin   <= usb_rxf_n;
-      txe_n_pin   <= usb_txe_n;
-    end
+  // The pin samples have no reset. A sample is rewritten at every edge of
+  // clk_capture and read only at the next edge of clk, and every flop that
+  // reads it is in reset until the edge of clk that releases the domain, so
+  // no sample from before the release is used. A reset of the samples would
+  // have to be released in the time from an edge of clk to the next edge of
+  // clk_capture, across the whole usb reset net.
+  always_ff @(posedge clk_capture) begin
+    data_in_pin <= usb_data_in;
+    rxf_n_pin   <= usb_rxf_n;
+    txe_n_pin   <= usb_txe_n;
+  end
 
   // pins and their fabric copies
   always_ff @(posedge clk or negedge rst_n)

@@ -66,14 +66,35 @@ module fpga_clock_tb;
     oscillator_rise = $realtime;
 
   realtime usb_rise = 0.0, usb_period = 0.0, clkout_rise = 0.0;
+  realtime capture_rise = 0.0, capture_period = 0.0;
   longint  usb_edges = 0;
   always @(posedge top.clk_usb) begin
     usb_period = $realtime - usb_rise;
     usb_rise = $realtime;
     usb_edges++;
   end
+  always @(posedge top.clk_usb_capture) begin
+    capture_period = $realtime - capture_rise;
+    capture_rise = $realtime;
+  end
   always @(posedge usb_clkout)
     clkout_rise = $realtime;
+
+  // lags of the usb and capture clocks behind CLKOUT, 1.25 and 7.125 VCO periods
+  localparam realtime USB_LAG = 2.0833, CAPTURE_LAG = 11.875;
+
+  function automatic logic near(realtime value, realtime expected);
+    return value > expected - 0.002 && value < expected + 0.002;
+  endfunction
+
+  // one capture edge after each usb edge, at its lag
+  task automatic check_usb_phases(input string when);
+    @(posedge top.clk_usb);
+    #0.001 expect_true(near(usb_rise - clkout_rise, USB_LAG), {"usb clock lag ", when});
+    @(posedge top.clk_usb_capture);
+    #0.001 expect_true(near(capture_rise - clkout_rise, CAPTURE_LAG) && near(capture_rise - usb_rise,
+                       CAPTURE_LAG - USB_LAG), {"capture clock lag ", when});
+  endtask
 
   // the usb events must leave every other domain alone
   bit usb_section = 1'b0;
@@ -140,15 +161,15 @@ module fpga_clock_tb;
     expect_true(divider_release_time != register_rise - 40.0 * $floor((register_rise - divider_release_time) / 40.0 + 0.5),
                 "divider release after board reset not on a register edge");
 
-    // usb clock, 2.5 ns after CLKOUT
+    // usb and capture clocks at their lags behind CLKOUT
     usb_section = 1'b1;
     expect_true(top.usb_pll_locked === 1'b1, "usb pll locked");
     expect_true(top.subsystem.rst_usb_n === 1'b1, "usb domain out of reset");
     repeat (4) @(posedge top.clk_usb);
     #1;
     expect_true(usb_period > 16.665 && usb_period < 16.667, "usb clock period 16.666 ns");
-    expect_true(usb_rise - clkout_rise > 2.499 && usb_rise - clkout_rise < 2.501,
-                "usb clock rises 2.5 ns after CLKOUT");
+    expect_true(capture_period > 16.665 && capture_period < 16.667, "capture clock period 16.666 ns");
+    check_usb_phases("after lock");
 
     // Cable pulled: lock and usb reset drop together and the core runs on.
     // The usb clock keeps running from the idle VCO, so the watchdog sees
@@ -181,8 +202,7 @@ module fpga_clock_tb;
       wait (top.subsystem.rst_usb_n === 1'b1);
       expect_true(usb_edges - lock_edge == 2, "usb reset released on the second usb edge after lock");
       repeat (4) @(posedge top.clk_usb);
-      #1 expect_true(usb_rise - clkout_rise > 2.499 && usb_rise - clkout_rise < 2.501,
-                     "usb clock phase after relock");
+      check_usb_phases("after relock");
 
       // a clock that moves drops the lock as well
       usb_jump = 5.0;
@@ -190,8 +210,7 @@ module fpga_clock_tb;
       #0.1 expect_true(top.subsystem.rst_usb_n === 1'b0, "usb reset asserted when the clock moves");
       wait (top.subsystem.rst_usb_n === 1'b1);
       repeat (4) @(posedge top.clk_usb);
-      #1 expect_true(usb_rise - clkout_rise > 2.499 && usb_rise - clkout_rise < 2.501,
-                     "usb clock phase after the move");
+      check_usb_phases("after the move");
       expect_true(power_on_drops == 0 && top.rst_por_n === 1'b1, "power-on reset untouched by the usb clock");
     end
     usb_section = 1'b0;

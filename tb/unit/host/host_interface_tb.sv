@@ -22,6 +22,10 @@ module host_interface_tb;
     if (usb_running || clk_usb) clk_usb = ~clk_usb;
   end
 
+  // pins sampled on the falling edge, as in silicon
+  logic clk_usb_capture;
+  assign clk_usb_capture = ~clk_usb;
+
   // resets fall after time zero so that asynchronous resets see an edge
   logic rst_core_n = 1'b1;
   logic rst_register_n = 1'b1;

@@ -35,7 +35,7 @@ module host_io_top
   end
 
   host_interface host (
-    .clk_usb (usb_clkout), .rst_usb_n (rst_n),
+    .clk_usb (usb_clkout), .clk_usb_capture (~usb_clkout), .rst_usb_n (rst_n),
     .usb_data_in (usb_data), .usb_data_out, .usb_data_oe,
     .usb_rxf_n, .usb_txe_n, .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .clk_register, .rst_register_n (rst_n),

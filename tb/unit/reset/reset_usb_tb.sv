@@ -89,7 +89,7 @@ module reset_usb_tb;
   logic [7:0]      write_mask;
 
   host_interface dut (
-    .clk_usb, .rst_usb_n,
+    .clk_usb, .clk_usb_capture (~clk_usb), .rst_usb_n,
     .usb_data_in, .usb_data_out, .usb_data_oe, .usb_rxf_n, .usb_txe_n,
     .usb_rd_n, .usb_wr_n, .usb_oe_n, .usb_siwu_n,
     .clk_register, .rst_register_n,
