@@ -140,7 +140,7 @@ is below 0.5 ns.
      - 0.27
 
 The routed figures are those of seed 3 of the image with the capture clock
-(runs/036-usb-capture-launch), and the report prints them for every run.
+(runs/037-usb-capture-launch), and the report prints them for every run.
 
 Clock edges
 ~~~~~~~~~~~

@@ -218,7 +218,7 @@ path of the PLL.
      - pad buffer, then five pips of the dedicated route to CLKI
 
 These figures come from the place-and-route run of seed 3 of the image with
-the capture clock (runs/036-usb-capture-launch). The core, register and
+the capture clock (runs/037-usb-capture-launch). The core, register and
 SDRAM clocks gave the same delays as in release 1.0.
 
 Two checks use the figures. The report adds the clock skew of each register
