@@ -8,7 +8,8 @@ and a second reading of the plan added R1 to R5. The changes to the SDRAM
 capture, the USB input capture, the event timing, the counter model, the
 first access after each reset and the crossing list were reviewed the same
 way from the documents alone, which added R6 to R15. The F(2,3) mode and the
-closure plan that followed the first release added F1 to F9. Each row gives the failing
+closure plan that followed the first release added F1 to F9, and the plan for
+margin on every seed and the USB capture and launch phases added G1 to G6. Each row gives the failing
 case, its severity, the fix now in the specification, and the test or run
 that covers it. A finding whose cover has not yet run or has not passed is marked open.
 
@@ -416,3 +417,66 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
        the _hide_ cases stall the output request and write links at the
        layer end; the control bench's layer-end section
      - covered
+   * - G1
+     - Each bidirectional D pin has one clock in its I/O cell, so its input
+       register cannot take the capture phase while its output and
+       tristate registers take the launch phase.
+     - serious
+     - Only RXF# and TXE# are captured in I/O registers on the capture
+       clock. D keeps its output and tristate registers on the usb clock
+       and is sampled in slice flops on the capture clock, each D path's
+       routed delay taken into the budget (Board interface timing).
+     - flow/report.py computes the USB budget from the routed delays of
+       every seed and fails a figure below 0.5 ns, seen to fail on doctored
+       copies of a routed run (runs/037-usb-capture-launch)
+     - covered
+   * - G2
+     - With both phases centred the TXE# sample reaches the launch
+       registers in about 4.3 ns, and a replayed write byte would reach the
+       host after a later one.
+     - serious
+     - The capture phase sits at the early end of its window and the
+       launch phase at the late end, each with 0.5 ns. A byte is never
+       offered again.
+     - the host bench raises TXE# and RXF# at each byte of a burst in turn
+       and checks every byte at the pins (make host-test); the report times
+       every path from a pin sample to the usb clock on every routed seed
+     - covered
+   * - G3
+     - The output bank read address and the tile count that lets an output
+       unit take its holding register close a loop with the output DMA in
+       one cycle, so an early per-lane copy of them would move the
+       output-unit stalls and the layer end.
+     - serious
+     - Only the issue pipeline's controls take per-lane copies. The loop
+       signals keep their timing.
+     - every counter equal to the schedule model on every case, the
+       link-stall cases of both modes included (make tb-test); the back end
+       bench compares every copy with its pipeline stage in every cycle
+     - covered
+   * - G4
+     - One reset register for the back end would still reach all three
+       lanes.
+     - minor
+     - Each lane has its own branch of the reset tree, and a region with
+       more than about 1,500 reset inputs is split at the second level.
+     - make reset-tree on the synthesized netlist, seen to fail on a netlist
+       whose branches synthesis merged (runs/036-core-reset-tree)
+     - covered
+   * - G5
+     - Removing resets on the evidence of one short four-state run misses
+       the F(2,3) mode, partial tiles and mid-layer soft resets.
+     - minor
+     - The short and stress regression also runs with random initial values
+       in every flop.
+     - make tb-test-random, seen to fail on a copy whose bridge pointer lost
+       its reset (runs/036-core-reset-tree)
+     - covered
+   * - G6
+     - A rule that no core net reaches more than one lane region would
+       forbid the weight write bus.
+     - minor
+     - A flow check lists every such net with its routed delay and fails on
+       one that the floorplan manual does not name.
+     - make fpga-seeds runs the check on every routed seed
+     - open
