@@ -186,7 +186,7 @@ FPGA_UNITS     ?= lane front_end back_end weight_dma weight_buffer weight_buffer
                   output_dma memory_system control_block host_interface
 FPGA_UNIT_JOBS ?= 6
 UNIT           ?= lane
-FPGA_UNIT_LIMIT ?= 1800
+FPGA_UNIT_LIMIT ?= 3600
 FPGA_UNIT_CLOCKS_memory_system  := clk_core:67 clk_sdram:133
 FPGA_UNIT_CLOCKS_control_block  := clk_core:67 clk_register:33
 FPGA_UNIT_CLOCKS_host_interface := clk_core:67 clk_register:33 clk_usb:80
