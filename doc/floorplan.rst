@@ -6,9 +6,9 @@ The image is placed by the static placer of nextpnr around a floorplan that
 binds every multiplier and block RAM of the engine and the interfaces to a
 site before placement, and holds the four flops of the SDRAM clock's reset
 and quiesce synchronizers in a region beside the SDRAM logic, the
-receiving ends of the bridge links in a region beside the bridge, and the
-flops of the control block in a region below lane 2's weight banks. No other
-logic is constrained. The placer treats bound cells as fixed from its first
+receiving ends of the bridge links in a region beside the bridge, the
+flops of the control block in a region below lane 2's weight banks and the
+USB data samples beside their pads. No other logic is constrained. The placer treats bound cells as fixed from its first
 iteration, so the logic of each unit gathers around its own multipliers and
 RAMs. flow/floorplan.py applies the floorplan as the pre-place script of
 ``make fpga-pnr`` and ``make fpga-seeds``.
@@ -16,10 +16,11 @@ RAMs. flow/floorplan.py applies the floorplan as the pre-place script of
 .. image:: floorplan.png
    :alt: placement of the image by unit
 
-The picture shows which unit holds most cells of each tile after placement:
-back end blue, front end orange, memory system green, host interface
-yellow, control block pink, reset control red. It comes from the routed
-image of seed 1 in run 024, at the RTL of 0b3146c.
+The picture shows which unit holds most cells of each tile after placement,
+with the lanes apart from their output units and the tile buffer and the
+back end's control apart from the front and back ends; its legend names
+them. It comes from the placement of seed 3 in run 039, at the RTL of
+3f758fe.
 
 Device grid
 ===========
@@ -212,3 +213,15 @@ as for the SDRAM reset region, and the block's logic follows them. The
 script stops if it finds fewer than 2,000. With the region all four seeds of
 the release 1.1 netlist routed, and seeds 3 and 4 met every clock (run 033).
 
+
+USB data sample region
+======================
+
+Each D pin is sampled in a slice flop on the USB capture clock, because the
+pin's I/O cell keeps its output and release registers on the usb clock
+(Board interface timing). The routed path from the pad to that flop enters
+the USB budget, and left to the placer the flops settled up to eight columns
+from the pads among the port logic. A region of the four columns beside the
+data pads, one row above and below them, holds the eight flops, found as the
+flops that the data pads drive. The script stops unless it finds exactly
+eight. On seeds 1, 3 and 4 of run 039 the D paths route in 0.57 to 1.37 ns.
