@@ -1154,7 +1154,9 @@ release 1.2, the 85 cases (48 generated, 37 derived) covered 3,234 of the
 3,277 lines of rtl/ (98.7 %). The release 1.2 run, 83 cases without the two
 ``_sdram_reset_read`` cases, covered 3,230. The four lines that these cases
 add are those of host_memory_channel.sv that deliver a read burst dropped by
-a link clear as zeros (144 and 149 to 151). The lines still missed are
+a link clear as zeros (144 and 149 to 151). At 3f758fe, with the per-lane
+controls, the reset tree and the USB capture clock, the same 85 cases
+covered 3,341 of 3,384 lines (98.7 %). The lines still missed there are
 listed below.
 
 .. list-table:: Lines not covered
@@ -1163,7 +1165,7 @@ listed below.
    * - File and lines
      - Behaviour
      - Reason
-   * - trace_capture.sv 217 to 220
+   * - trace_capture.sv 220 to 223
      - events dropped with the trace FIFO full
      - no short layer has more than four consecutive core cycles that each
        carry more events than the drain writes
@@ -1181,13 +1183,12 @@ listed below.
      - the channel requests a write burst only once all its beats are in its
        buffer, and a write sent behind an SDRAM soft reset has its first
        beats in the buffer after the clear in every case
-   * - tile_buffer.sv 61 to 79
+   * - tile_buffer.sv 67 to 85
      - the F(2,3) copy table
      - a function evaluated for a local parameter at elaboration, never run
        in simulation
    * - host_register_master.sv 95, host_memory_channel.sv 199,
-       host_command_engine.sv 456, host_usb_port.sv 298, input_dma.sv 277,
-       tile_fetch.sv 375
+       host_command_engine.sv 456, host_usb_port.sv 304, tile_fetch.sv 408
      - the default branch of a state machine
      - every state is listed, so the branch is unreachable
 
