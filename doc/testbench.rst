@@ -951,10 +951,18 @@ listed case that passes, so the list stays true.
    * - ``link-assertion-faults``
      - the link port-in-reset assertions and the one-sided reset cases
        against copies of the RTL with uncleared links
-   * - ``front-faults``, ``back-faults``
-     - the front and back end benches of tb/unit, each against the copies
-       of its unit's RTL in its list of planted faults; an entry whose line
-       the RTL no longer has counts as missed
+   * - ``front-faults``, ``back-faults``, ``control-faults``,
+       ``memory-faults``
+     - the front end, back end, control block and memory system benches of
+       tb/unit, each against the copies of its unit's RTL in its list of
+       planted faults. A copy must fail on the check its entry names, and an
+       entry whose line the RTL no longer has counts as missed. The two
+       memory entries marked equivalent change nothing the bench can see and
+       must pass.
+   * - ``host-faults``
+     - the host interface bench against the copies of the RTL and of the
+       bench's models in its list of planted faults. Every copy must fail,
+       and every check of the list must fire at least once.
 
 ``TB_CASES`` selects case folders and ``TB_TRACE=1`` builds with waveform
 support, which ``+trace`` then turns on.

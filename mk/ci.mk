@@ -12,7 +12,7 @@ test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack f
 
 full: test model-target-cases tb-test-random tb-test-behavioral tb-compare tb-icarus tb-target coverage netlist-smoke \
   counter-fault reset-assertion-faults reset-tree boundary-faults link-assertion-faults front-faults back-faults \
-  fpga-seeds
+  control-faults host-faults memory-faults fpga-seeds
 
 # planted faults: each row of tests/faults.tsv in its own copy of the project
 .PHONY: faults fault-check-rtl fault-check-constraints

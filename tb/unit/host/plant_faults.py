@@ -77,7 +77,7 @@ FAULTS = [
     ("request_address", [(CHANNEL, "request.address <= command_entry[25:0];",
                           "request.address <= command_entry[25:0] | 26'd4;")]),
     ("early_beat", [(CHANNEL, "assign write_valid = beat_ready;", "assign write_valid = beat_ready | buffer_write;")]),
-    ("late_beats", [(CHANNEL, "(~beat_ready | beat_sent);", "(beat_ready & beat_sent);")]),
+    ("late_beats", [(CHANNEL, "(~beat_ready | beat_sent) & ~link_clear;", "(beat_ready & beat_sent) & ~link_clear;")]),
     ("unstable_request", [(MASTER, "      if (~usb_ready)\n        answer_lost <= 1'b1;",
                            "      if (~usb_ready)\n        answer_lost <= 1'b1;\n"
                            "      register_write_data <= register_write_data + {31'd0, state == STATE_REQUEST};")]),

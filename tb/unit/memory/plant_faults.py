@@ -95,8 +95,11 @@ FAULTS = [
      "memory", None),
     ("limiter rate", BRIDGE, "{1'b0, bucket} + 14'(limiter_rate)", "{1'b0, bucket} + 14'(limiter_rate[7:4])",
      "memory", None),
+    # while an engine request waits the bucket fills to BUCKET_LIMIT, so a low
+    # BUCKET_FULL delays only the first burst after an idle spell, which the
+    # bench's bucket model sees as a stall no request explains
     ("bucket full", BRIDGE, "BUCKET_FULL    = 13'd4096;", "BUCKET_FULL    = 13'd4080;", "memory",
-     "slows unlimited traffic"),
+     "stall_limiter without a limited request"),
     ("host starved", BRIDGE, "end else if (request_valid[CHANNEL_HOST]) begin\n      winner_valid = 1'b1;",
      "end else if (request_valid[CHANNEL_HOST] && !engine_pending) begin\n      winner_valid = 1'b1;",
      "memory", "host starved under the limiter"),
