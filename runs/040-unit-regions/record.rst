@@ -3,7 +3,9 @@ Unit regions
 
 A floorplan that gives every unit a region was tried on the release 1.2
 netlist and on the netlist of 3f758fe. change.patch is its ``git diff``
-against 3f758fe: flow/floorplan.py holds the flops of each unit in its
+against 3f758fe, and release-1.2-netlist.patch the later version of the same
+scripts against release 1.2 (2cdbb8c), with the tile buffer RAMs in row 70
+and lane 2's weight banks in row 46. flow/floorplan.py holds the flops of each unit in its
 region by instance path (``scopename``, or the instance path in the cell
 name for flops that synthesis left without one) and stops when a region's
 count differs from the unit's count in the synthesized netlist, which
@@ -119,8 +121,23 @@ the weight DMA's state (10.485 ns), the back end control's reset branch
      648   1944  0,1,2   7.861  subsystem.back.weights (record)
      576   1728  0,1,2   7.358  subsystem.front.buffer (read_data)
 
-Not run: the region fills from the placed design, and a planted failure of
-each new check on this netlist.
+On the release 1.2 netlist the later version routed seeds 1 and 3 (52.95
+and 47.47 MHz, seed 3 missing the core clock on lane 2's output unit,
+``partial`` to ``transformed``, 21.07 ns with 18.18 ns of routing); seeds 2
+and 4 were stopped at 2,400 s with 14,402 and 9,190 overused wires. Every
+region's fill from the placed design was below 80 %, the tile buffer rows
+the fullest at 77 to 79 %. Seven layouts were routed, and in every one the
+last overuse lay on lane 2's output unit.
+
+Each new check was seen to fail: the flop count check stopped nextpnr on a
+region table without the name fallback (lane 2 held 6,079 of 7,526 flops),
+on a count raised by one flop, on the old bridge name patterns (593 of 628
+receiving flops), on a table without the host interface and on a link
+process whose registers could not be read; the lane net check failed on all
+four routed seeds of release 1.2 with the lane control's stage registers
+unnamed, ``s6.first`` among them (4,320 adder inputs, 16.08 ns on seed 1);
+the report failed a seed whose tile buffer sites were cut to 1,500 (95.9 %
+fill) and refused a seed without a lane net result.
 
 .. image:: placement.png
    :alt: placement of seed 1 at 3f758fe with the unit regions outlined
