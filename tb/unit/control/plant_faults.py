@@ -281,6 +281,9 @@ def main():
         output = (directory / "run.log").read_text()
         failures = [line for line in output.splitlines() if line.startswith("FAIL")]
         differ = log.is_file() and log.read_text() != reference.read_text()
+        for path in directory.iterdir():
+            if path.is_file() and path.suffix != ".log":
+                path.unlink()
         if differ:
             failures.append("logs differ from the fpga-wrapper run")
         detected = status != 0 or differ

@@ -254,6 +254,7 @@ def run_fault(build, name, edits):
                            stdout=log, stderr=subprocess.STDOUT, timeout=900)
     except subprocess.TimeoutExpired:
         pass
+    shutil.rmtree(work / "sim")
     return name, run_log.read_text(errors="replace"), None
 
 

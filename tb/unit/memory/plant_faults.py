@@ -231,6 +231,9 @@ def main():
             text = text.replace(line, replacement)
         (work / path).write_text(text)
         passed, output = bench(kind, work)
+        shutil.rmtree(work / "obj", ignore_errors=True)
+        for binary in work.glob("fifo[0-9]"):
+            binary.unlink()
         outputs[name] = output
         kinds[name] = kind.split("+")[0]
         messages = sorted({line.split(": ", 1)[1].split(" at ")[0][:60] for line in output.splitlines()
