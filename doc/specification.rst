@@ -1344,8 +1344,10 @@ Target layer 1
 --------------
 
 The layer has 56x56 pixels with padding 1, 64 input and 64 output channels.
-There are 196 tiles, 22 groups (the last one with one active lane) and
-S = 8 slots. With 6 groups per pass the passes hold 6, 6, 6 and 4 groups.
+With the limiter at 5 bytes per cycle it must finish within 380,000 core
+cycles, as counted by CYCLES. There are 196 tiles, 22 groups (the last one
+with one active lane) and S = 8 slots. With 6 groups per pass the passes hold
+6, 6, 6 and 4 groups.
 
 .. list-table:: Layer 1, pass by pass, limiter at 5 bytes per cycle
    :header-rows: 1
@@ -1385,29 +1387,29 @@ One group of three lanes is 15,552 bytes and takes 3,110 cycles at 5 bytes
 per cycle, the last group 5,184 bytes and 1,037 cycles. Each pass prefetches
 the two groups whose slots are free before it ends. The lanes need 275,968
 cycles and the weight stalls add 47,693, so the layer needs about 323,700
-cycles before the first rows, the pass changes and the drain, against the
-limit of 380,000. The input DMA has priority over the weights and runs up
-to 18 rows ahead, so it takes the bridge first at each pass start. At the
-layer start 18 rows (64,512 bytes, 12,902 cycles) go before group 0, and at
-each later pass start the rows freed by the block end (17,920 bytes, 3,584
-cycles) go before the pass's groups. The weight stalls then add up to
-71,300 cycles, and the layer needs about 347,000 cycles, still within the
-limit. Inside a pass the
-bridge carries 3.83 bytes per cycle in the six-group passes and 4.63 in the
-last, both below the limiter's 5, so host traffic is kept out of this run.
+cycles before the first rows, the pass changes and the drain. The input DMA
+has priority over the weights and runs up to 18 rows ahead, so it takes the
+bridge first at each pass start. At the layer start 18 rows (64,512 bytes,
+12,902 cycles) go before group 0, and at each later pass start the rows freed
+by the block end (17,920 bytes, 3,584 cycles) go before the pass's groups.
+The weight stalls then add up to 71,300 cycles, and the layer needs about
+347,000 cycles, still within the limit. Inside a pass the bridge carries 3.83
+bytes per cycle in the six-group passes and 4.63 in the last, both below the
+limiter's 5, so host traffic is kept out of this run.
 
 Target layer 2
 --------------
 
 The layer has 28x28 pixels with padding 1, 64 input and 8 output channels,
-and runs with its input and weights resident. It has 49 tiles and 3 groups
-in one pass, so 9,408 lane cycles with 8 of 9 lanes active. Multiplier busy is
-the sum of the three lane busy counters times 36, divided by 108 times
-CYCLES. At 80 percent the layer must end within 10,453 cycles, which leaves
-1,045 cycles for the first tile's fetch, the tile changes and the drain. The
-fetch supplies one tile-channel per cycle and the lanes take one every three,
-so the fetch of a tile (64 cycles) hides behind the lanes' 192 cycles on the
-tile before.
+and runs with its input and weights resident. Its multipliers must be at
+least 80 percent busy, where multiplier busy is the sum of the three lane
+busy counters times 36, divided by 108 times CYCLES. The layer has 49 tiles
+and 3 groups in one pass, so 9,408 lane cycles with 8 of 9 lanes active and
+lane busy counters that sum to 25,088. It must therefore end within 10,453
+cycles, which leaves 1,045 cycles for the first tile's fetch, the tile
+changes and the drain. The fetch supplies one tile-channel per cycle and the
+lanes take one every three, so the fetch of a tile (64 cycles) hides behind
+the lanes' 192 cycles on the tile before.
 
 Counter timing
 ==============

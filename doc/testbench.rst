@@ -1041,7 +1041,12 @@ listed case that passes, so the list stays true.
      - four-state Icarus run of ``tb/smoke``, failing on any unknown control
        output of the subsystem after reset
    * - ``tb-target``
-     - the generator's full-length layers, memory through the backdoor
+     - the generator's full-length layers, memory through the backdoor. It
+       then fails when CYCLES of target_56x56 exceeds the limit of
+       Specification, Target layer 1, when the multiplier busy of the
+       resident layer of target_28x28_resident is below the floor of
+       Specification, Target layer 2, or when the F(2,3) cycles of
+       target_7x7_modes exceed their bar against F(4,3).
    * - ``counter-fault``
      - the counter comparison against a copy of the RTL with a planted
        counter fault

@@ -72,10 +72,15 @@ tb-compare:
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --compare $(TB_ALL_CASES)
 
 # full-length layers from the generator, memory loaded through the backdoor, either wrapper set
+TB_TARGET_RUNS = $(BUILD)/tb/runs/$(WRAPPERS)_custom
+
 tb-target:
+	rm -f $(TB_TARGET_RUNS)/target_*/log.txt
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers $(WRAPPERS) --jobs 1 --backdoor --timeout 20000 \
 	  --known none $(sort $(wildcard $(BUILD)/model/cases/target_*))
-	$(PYTHON) -m model.script --cycle-ratio $(BUILD)/tb/runs/$(WRAPPERS)_custom/target_7x7_modes/log.txt
+	$(PYTHON) -m model.script --layer-cycles $(TB_TARGET_RUNS)/target_56x56/log.txt \
+	  --multiplier-busy $(TB_TARGET_RUNS)/target_28x28_resident/log.txt \
+	  --cycle-ratio $(TB_TARGET_RUNS)/target_7x7_modes/log.txt
 
 # a copy of the rtl that charges the weight-slot wait to the limiter must fail the counter comparison,
 # and so must copies of the model that mistime an abort or a counter clear

@@ -15,6 +15,10 @@ SDRAM_BYTES = 64 << 20
 # design figure of the 7x7 layer of 128 to 128 channels: F(2,3) cycles over F(4,3) cycles
 MODE_CYCLE_RATIO = 0.60
 
+# limits of the specification's Target layer 1 and Target layer 2
+LAYER1_CYCLE_LIMIT = 380_000
+LAYER2_BUSY_FLOOR = 0.80
+
 # command, argument kinds: f file, n number
 COMMANDS = {
     "memory": "fn",
@@ -231,14 +235,77 @@ def check_cycle_ratio(path):
     return ratio <= MODE_CYCLE_RATIO
 
 
+def recorded(log, name):
+    lines = [line.split() for line in log.splitlines()]
+    values = [words[2] for words in lines if len(words) == 3 and words[:2] == ["record", name]]
+    try:
+        return [int(value) for value in values]
+    except ValueError:
+        raise ScriptError(f"record {name} is not a number: {values}") from None
+
+
+def read_log(path):
+    try:
+        with open(path) as file:
+            return file.read()
+    except OSError as error:
+        raise ScriptError(error) from None
+
+
+def check_layer_cycles(path):
+    try:
+        cycles = recorded(read_log(path), "CYCLES")
+        if len(cycles) != 1:
+            raise ScriptError(f"expected CYCLES of one layer, the run recorded {cycles}")
+    except ScriptError as error:
+        print(f"{path}: {error}")
+        return False
+    met = cycles[0] <= LAYER1_CYCLE_LIMIT
+    print(f"{path}: 56x56 layer {cycles[0]} cycles, limit {LAYER1_CYCLE_LIMIT} {'met' if met else 'missed'}")
+    return met
+
+
+def multiplier_busy(log):
+    # the second layer runs with its input and weights resident
+    names = ["CYCLES", "LANE0_BUSY", "LANE1_BUSY", "LANE2_BUSY"]
+    counts = {name: recorded(log, name) for name in names}
+    if any(len(values) != 2 for values in counts.values()) or not counts["CYCLES"][1]:
+        raise ScriptError(f"expected {', '.join(names)} of two layers, the run recorded {counts}")
+    cycles = counts["CYCLES"][1]
+    lanes = [counts[name][1] for name in names[1:]]
+    return 36 * sum(lanes) / (108 * cycles), cycles, lanes
+
+
+def check_multiplier_busy(path):
+    try:
+        busy, cycles, lanes = multiplier_busy(read_log(path))
+    except ScriptError as error:
+        print(f"{path}: {error}")
+        return False
+    met = busy >= LAYER2_BUSY_FLOOR
+    print(f"{path}: resident 28x28 layer multipliers {100 * busy:.2f} % busy (lanes {lanes[0]}, "
+          f"{lanes[1]} and {lanes[2]} in {cycles} cycles), floor {100 * LAYER2_BUSY_FLOOR:g} % "
+          f"{'met' if met else 'missed'}")
+    return met
+
+
 def main():
     parser = argparse.ArgumentParser(description="Replay case scripts on the model.")
     parser.add_argument("cases", nargs="*", help="case folders")
+    parser.add_argument("--layer-cycles", metavar="LOG",
+                        help="testbench log of the 56x56 layer, judged against its cycle limit")
+    parser.add_argument("--multiplier-busy", metavar="LOG",
+                        help="testbench log of the 28x28 layer run again resident, judged against "
+                             "its busy floor")
     parser.add_argument("--cycle-ratio", metavar="LOG",
                         help="testbench log of the 7x7 layer in both modes, judged against its bar")
     args = parser.parse_args()
-    if args.cycle_ratio:
-        sys.exit(0 if check_cycle_ratio(args.cycle_ratio) and not args.cases else 1)
+    checks = [(check, path) for check, path in [(check_layer_cycles, args.layer_cycles),
+                                                (check_multiplier_busy, args.multiplier_busy),
+                                                (check_cycle_ratio, args.cycle_ratio)] if path]
+    if checks:
+        results = [check(path) for check, path in checks]
+        sys.exit(0 if all(results) and not args.cases else 1)
 
     failed = 0
     for directory in args.cases:

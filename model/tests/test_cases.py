@@ -8,7 +8,8 @@ import pytest
 
 from model.counters import shape_counters
 from model.descriptor import Descriptor, derive
-from model.script import Replay, ScriptError, check_cycle_ratio, parse
+from model.script import (Replay, ScriptError, check_cycle_ratio, check_layer_cycles, check_multiplier_busy,
+                          parse)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 COMMITTED = os.path.join(ROOT, "tests", "cases")
@@ -232,6 +233,53 @@ def test_cycle_ratio_needs_both_layers(tmp_path, text):
     log.write_text(text)
     assert check_cycle_ratio(str(log)) is False
     assert check_cycle_ratio(str(tmp_path / "missing.txt")) is False
+
+
+@pytest.mark.parametrize("cycles, passed", [(344_808, True), (380_000, True), (380_001, False),
+                                            (1_400_000, False)])
+def test_layer_cycle_limit(tmp_path, cycles, passed):
+    log = tmp_path / "log.txt"
+    log.write_text(f"record CYCLES {cycles}\nrecord LANE0_BUSY 5\nCASE PASS\n")
+    assert check_layer_cycles(str(log)) is passed
+
+
+@pytest.mark.parametrize("text", ["CASE PASS\n", "record CYCLES 100\nrecord CYCLES 100\n",
+                                  "record CYCLES x\n"])
+def test_layer_cycle_limit_needs_one_layer(tmp_path, text):
+    log = tmp_path / "log.txt"
+    log.write_text(text)
+    assert check_layer_cycles(str(log)) is False
+    assert check_layer_cycles(str(tmp_path / "missing.txt")) is False
+
+
+def resident_log(cycles, lanes, first=(20_000, 9408, 9408, 6272)):
+    lines = []
+    for values in (first, (cycles, *lanes)):
+        lines += [f"record {name} {value}" for name, value in
+                  zip(["CYCLES", "LANE0_BUSY", "LANE1_BUSY", "LANE2_BUSY"], values)]
+    return "\n".join(lines + ["CASE PASS", ""])
+
+
+# the second layer alone is judged, and 25,088 busy lane cycles reach 80 % at 10,453.3 cycles
+@pytest.mark.parametrize("cycles, lanes, passed", [(9_659, (9408, 9408, 6272), True),
+                                                   (10_453, (9408, 9408, 6272), True),
+                                                   (10_454, (9408, 9408, 6272), False),
+                                                   (10_000, (8000, 8000, 8000), True),
+                                                   (9_659, (1882, 1882, 1254), False)])
+def test_multiplier_busy_floor(tmp_path, cycles, lanes, passed):
+    log = tmp_path / "log.txt"
+    log.write_text(resident_log(cycles, lanes))
+    assert check_multiplier_busy(str(log)) is passed
+
+
+def test_multiplier_busy_needs_the_resident_layer(tmp_path):
+    log = tmp_path / "log.txt"
+    complete = resident_log(9_659, (9408, 9408, 6272))
+    for text in [complete.replace("record LANE2_BUSY 6272\n", "", 1), "\n".join(complete.splitlines()[:4]),
+                 resident_log(0, (9408, 9408, 6272)), ""]:
+        log.write_text(text)
+        assert check_multiplier_busy(str(log)) is False
+    assert check_multiplier_busy(str(tmp_path / "missing.txt")) is False
 
 
 def f23_lane_counts(config):
