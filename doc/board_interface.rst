@@ -324,7 +324,10 @@ byte offered while TXE# is low, so a replay cannot keep order: with b0, b1
 and b2 offered on three edges and TXE# high at the edge of b1 only, b2 is
 taken and a resent b1 arrives after it. The TXE# sample of each capture edge
 tells the port whether the chip takes the byte on the pins at the next usb
-clock edge, and the port offers that byte again or the byte after it.
+clock edge. After a taken byte the port offers the byte after it. The port
+offers a refused byte again on the next edge, or, when RXF# is low, can turn
+to read first and then offers the refused byte as the first byte of its next
+write.
 
 Bus turnaround
 ~~~~~~~~~~~~~~
@@ -377,6 +380,34 @@ device. The rest of the image runs on through all of this.
 The lock time of a real PLL is far longer than the 1.28 us of the
 testbench's PLL model (Clock and reset plan, PLL model). A longer lock only
 delays the release of the usb domain, because nothing else waits for it.
+
+From the last edge of CLKOUT until LOCK falls, the usb and capture clocks run
+on and the port goes on sampling the FIFO pins. The port takes a byte at
+every edge at which it holds RD# low and samples RXF# low, whether or not
+the chip sends one. A byte so taken can complete a command that the stop cut
+short, such as a register write that lacks its last data bytes or an SDRAM
+write burst that lacks its last bytes, and the register write or the burst
+is then carried out. The port therefore assumes the levels of the table
+below until LOCK falls. The testbench's PLL model drops LOCK two to three
+CLKOUT periods after the last edge, and its FIFO chip model raises RXF# and
+TXE# as its clock stops. A real PLL can take longer to drop LOCK.
+
+.. list-table:: FIFO chip pins from the stop of CLKOUT until LOCK falls (assumed)
+   :header-rows: 1
+
+   * - Pin
+     - Level
+     - Effect of another level
+   * - RXF#
+     - high, held by the FIFO chip or by the board
+     - the port takes bytes that the chip never sent
+   * - TXE#
+     - any
+     - a low level lets the port count bytes of a response as taken, which
+       the stop loses anyway
+   * - D
+     - any
+     - none, because the port takes D only with RXF# low
 
 Board reset
 -----------

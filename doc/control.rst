@@ -50,8 +50,8 @@ offset, and offsets 0x134 to 0x1FFC, read as zero and ignore writes.
 
 STATUS bit 5 (SDRAM ready) is taken from the SDRAM domain through a
 two-stage synchronizer and lags the controller by up to three register
-cycles. STATUS bits 31:16 show the host access count as the host interface
-delivers it.
+cycles. STATUS bits 31:16 hold the host access count. A STATUS read returns
+the count of every command completed before it, not counting itself.
 
 Crossing between the register and core domains
 -----------------------------------------------
@@ -196,6 +196,12 @@ keeps no mode.
    * - core reset, power-on or soft
      - cleared
      - cleared
+   * - SDRAM soft reset, unless it ends a running layer with code 0x0A
+     - unchanged
+     - unchanged
+
+An SDRAM soft reset touches neither the feature banks nor the weight buffer,
+so the rows and groups that they hold stay valid.
 
 Counters
 ========
@@ -277,7 +283,11 @@ records. A record is read as two registers.
      - 31:8
      - event data
 
-.. list-table:: Event codes, in write order within one core cycle
+The records of one core cycle are written in the order of the table below.
+Stall records of one cycle follow in cause order, each the begin or the end
+of its cause.
+
+.. list-table:: Event codes
    :header-rows: 1
 
    * - Code

@@ -78,8 +78,9 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
      - A weights-resident start after a layer that wrapped the slot ring
        computes with the wrong groups and raises no error.
      - serious
-     - Residency record, cleared on any reset, abort or error; a mismatching
-       resident start is refused with code 0x08.
+     - Residency record, cleared by a core reset or power-on, an abort, a
+       refused start or an error; a mismatching resident start is refused
+       with code 0x08.
      - case resident_sequence, three mismatching resident starts refused
        with 0x08
      - covered

@@ -281,8 +281,9 @@ Resets
 
 A register access arriving while the core is in reset completes. Registers
 held in the core domain (counters, trace, STATUS busy) read as zero until
-STATUS shows the core out of reset, and a start is refused with code 0x09
-until the core is out of reset.
+STATUS shows the core out of reset, and a CONTROL start, abort or clear
+written while STATUS bit 3 is set can be lost, so a driver waits for the bit
+to clear.
 
 A board reset resets every domain. A layer in progress is lost, every
 register returns to its reset value, the residency record is cleared, and
@@ -337,9 +338,9 @@ reset later still (Clock and reset plan, Core reset tree).
    * - USB pins
      - loss of the USB clock
      - RD# and WR# stay high and D is not driven during the reset; a byte
-       waiting in the FIFO chip at the release is taken with the same latency,
-       counted from the first clock edge after the release, as a byte that
-       arrives while the port is idle
+       waiting in the FIFO chip at the release is taken as one whose RXF#
+       fell at the usb clock edge that releases the domain (the second after
+       usb_clock_ready rises or the watchdog removes its reset)
    * - SDRAM pins
      - power-on, SDRAM soft reset
      - from the first clock edge in reset CKE is high, the command is deselect
@@ -357,7 +358,8 @@ When the USB clock stops for more than 16 register cycles the usb domain is
 held in reset until the clock returns. The table gives the outcome at each
 step of an access. In every case the register bus and a running layer go on
 unaffected, and after the clock returns a session start and a STATUS read
-work without reconfiguring the device.
+work without reconfiguring the device. In the FPGA image these outcomes rely
+on the FIFO pin levels assumed in Board interface timing, USB PLL lock.
 
 .. list-table:: Cable pulled during an access
    :header-rows: 1

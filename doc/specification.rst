@@ -401,7 +401,11 @@ of the 100 MHz clock. The SDRAM clock is a second PLL output of the same
 frequency, 2.708 ns late, inverted in an output DDR cell, so the SDRAM samples
 them half a cycle and 2.708 ns later. Read data is captured in the I/O cells
 on the rising edge of the 100 MHz clock four cycles after the read command
-left its register, and enters the controller on the next rising edge.
+left its register, and enters the controller on the next rising edge. The
+subsystem input sdram_dq_in is the output of that capture register, so in
+silicon as in the FPGA image it must come from a register that captures DQ
+on the rising edge of clk_sdram four cycles after the read command left its
+register.
 
 Bridge channels
 ===============
@@ -575,14 +579,15 @@ mode, so a weights-resident start in the other mode is refused. The input
 record does not keep the mode, because the feature banks hold the same rows
 in both modes. An
 input-resident start must match the input record in every kept field, and a
-weights-resident start the weights record. Any reset, abort or error clears
-the record.
+weights-resident start the weights record. A core reset or power-on, an
+abort, a refused start or an error clears the record. An SDRAM soft reset
+clears it only through the error of a layer that it ends.
 
 Register map
 ============
 
-Registers are 32 bits wide at byte offsets. Unlisted offsets read as zero and
-ignore writes.
+Registers are 32 bits wide at byte offsets. Unlisted offsets, and bits
+outside a register's fields, read as zero and ignore writes.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -603,7 +608,8 @@ ignore writes.
      - CONTROL
      - W
      - bit 0 start, 1 abort, 2 clear counters, 3 clear trace, 8 core soft
-       reset, 9 SDRAM soft reset; bits act when written as one
+       reset, 9 SDRAM soft reset; bits act when written as one, and the
+       register reads as zero
    * - 0x00C
      - STATUS
      - R
@@ -789,10 +795,12 @@ edge half a period from the launch leaves both input and output setup the
 margin that the timing budget in Board interface timing asks. RXF# and D
 enter the port logic on the next rising edge of the usb clock.
 The TXE# sample tells the port, before it chooses the next byte, whether the
-chip takes the byte now on the pins, so the port offers a refused byte again
-on the next edge and otherwise the byte after it. While it writes, the
-device therefore gives a byte on every clock with TXE# low, and no TXE#
-pattern can drop, repeat or reorder a byte.
+chip takes the byte now on the pins. After a taken byte the port offers the
+byte after it. The port offers a refused byte again on the next edge, or,
+when RXF# is low, can turn to read first and then offers the refused byte as
+the first byte of its next write. While it writes, the device therefore
+gives a byte on every clock with TXE# low, and no TXE# pattern can drop,
+repeat or reorder a byte.
 
 .. list-table:: USB FIFO pins
    :header-rows: 1
