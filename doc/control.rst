@@ -111,15 +111,19 @@ so the start latency does not depend on the mode.
   next accepted start. Both are registered again where they enter the front
   and back ends, which see them in the next cycle, and counting starts with
   that cycle.
-* A refused start sets STATUS done, error and the code in the same cycle.
-  It raises no layer_start, leaves config_out unchanged and clears the
-  residency record.
+* A refused start sets STATUS error and the code in the same cycle, and
+  done unless the code is BUSY. It raises no layer_start, leaves config_out
+  unchanged and clears the residency record.
 
-While a layer runs, a start goes through the same checks. The BUSY check is
-last, so a start that fails an earlier check reports that check's code. A
-refusal while a layer runs sets done, error and the code while busy stays
-set. The running layer is not disturbed, and its own end overwrites done,
-error and the code.
+A start is judged in the cycle in which its outcome takes effect. It is
+refused with BUSY when a layer runs in that cycle, and the layer's own end
+then sets done, error and the code, also when it ends in that cycle.
+Otherwise it is taken, and a taken start clears done, error and the code in
+its launch cycle, so STATUS never shows busy and done together for a taken
+start. The BUSY check is last, so a start that fails an earlier check while
+a layer runs reports that check's code. Such a refusal sets done, error and
+the code while busy stays set, and the layer's own end then sets them as
+after a BUSY refusal. The running layer is not disturbed.
 
 register_ready stays low while a start is checked, so no second start, abort
 or descriptor write can reach the sequencer before the outcome. The request
@@ -168,8 +172,10 @@ Residency record
 ================
 
 The record and its two RESIDENCY flags are set and cleared as follows. A
-resident start is checked against the record, and an input-resident start
-must also fit the banks in one block with H <= R. G is the group count of
+resident start is checked against the record as it stands in the cycle in
+which the start is judged, so a layer that ends while the start is checked
+has already set or cleared it. An input-resident start must also fit the
+banks in one block with H <= R. G is the group count of
 the layer's own mode. The weights record keeps the F(2,3) bit of the
 layer's copied descriptor, so it never matches a start in the other mode,
 and a MODE write while the layer runs does not change it. The input record
@@ -196,6 +202,10 @@ keeps no mode.
    * - core reset, power-on or soft
      - cleared
      - cleared
+
+When a layer ends in the cycle in which a start is refused, the end acts
+after the refusal, as it would one cycle later. A layer that ends with code
+0 then sets the record, and one that ends with an error leaves it cleared.
 
 Counters
 ========
@@ -299,7 +309,7 @@ records. A record is read as two registers.
    * - 0x03
      - start refused
      - error code 0x01 to 0x09
-     - the cycle in which STATUS first shows the refusal
+     - the cycle after the one in which the start is judged
    * - 0x04
      - pass start
      - pass number within the layer, from 0

@@ -83,13 +83,13 @@ readable at any time, also while a layer runs.
 Start and completion
 --------------------
 
-A start is taken in the core cycle after the register write completes. Busy
-is set and done, error and the code are cleared in that cycle, or the start
-is refused and done, error and the code are set at once (done is not set by
-a BUSY refusal, see below). Done is set when
-the last output write of the layer has been issued by the SDRAM controller,
-so an SDRAM read sent after done is seen returns the layer's output. Done and
-the code stay until the next start.
+The core samples a start in the core cycle after the register write
+completes. Busy is set and done, error and the code are cleared in that
+cycle. The start is then checked. A taken start runs the layer. A refused
+start sets error and the code, and done too unless the code is BUSY (see
+below). Done is set when the last output write of the layer has been issued
+by the SDRAM controller, so an SDRAM read sent after done is seen returns
+the layer's output. Done and the code stay until the next start.
 
 F(2,3) layers
 -------------
@@ -186,9 +186,12 @@ Registers
      - changes the shadow only; the running layer keeps the copy made at its
        start, and the next start takes the new value
    * - CONTROL start
-     - refused; the error bit and code 0x09 are set while the layer runs on,
-       done stays clear, and the layer's own result replaces them when it
-       ends
+     - a start is judged in the cycle in which its outcome takes effect. It
+       is refused with BUSY when a layer runs in that cycle, and the layer's
+       own end then sets done, error and the code, also when it ends in that
+       cycle. Otherwise it is taken, and a taken start clears done, error and
+       the code in its launch cycle. A BUSY refusal sets the error bit and
+       code 0x09 and leaves done clear while the layer runs on
    * - CONTROL abort
      - the layer stops issuing work, waits for every accepted burst, and
        ends with code 0x0B; abort while idle has no effect

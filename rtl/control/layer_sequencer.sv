@@ -158,8 +158,10 @@ module layer_sequencer
     logic                    f23;
   } weights_record_t;
 
-  input_record_t   input_record, input_key;
-  weights_record_t weights_record, weights_key;
+  input_record_t   input_record, input_key, input_record_end;
+  weights_record_t weights_record, weights_key, weights_record_end;
+  logic            input_held_end, weights_held_end;
+  logic            input_matches, weights_matches;
   logic            input_fits;
   logic [11:0]     size_limit;
   logic [8:0]      strip_rows;
@@ -169,8 +171,8 @@ module layer_sequencer
                         work.f23};
   assign input_fits  = blocks == 11'd1 && {5'd0, work.height} <= 17'(row_slots);
 
-  assign input_mismatch   = work.input_resident && !(input_held && input_record == input_key && input_fits);
-  assign weights_mismatch = work.weights_resident && !(weights_held && weights_record == weights_key);
+  assign input_mismatch   = work.input_resident && !(input_matches && input_fits);
+  assign weights_mismatch = work.weights_resident && !weights_matches;
 
   // The F(2,3) limit keeps ceil(OW / 2) and ceil(OH / 2) within the 10-bit
   // tile counts of the configuration.
@@ -196,8 +198,6 @@ module layer_sequencer
       check_code = ERROR_ALIGNMENT;
     else if (input_mismatch || weights_mismatch)
       check_code = ERROR_RESIDENCY;
-    else if (running)
-      check_code = ERROR_BUSY;
     else
       check_code = ERROR_NONE;
   end
@@ -275,7 +275,8 @@ module layer_sequencer
             step   <= STEP_CHECK;
           end
 
-        // the code is registered to keep the checks off the launch fan-out
+        // The code is registered to keep the checks off the launch fan-out.
+        // BUSY is judged from running in the decide cycle.
         STEP_CHECK: begin
           result <= check_code;
           step   <= STEP_DECIDE;
@@ -288,15 +289,21 @@ module layer_sequencer
 
   assign checking = step != STEP_IDLE;
 
+  // outcome of a start
+  logic       deciding, launch, refused;
+  logic [7:0] refusal_code;
+
+  assign deciding     = step == STEP_DECIDE;
+  assign launch       = deciding && result == ERROR_NONE && !running;
+  assign refused      = deciding && (result != ERROR_NONE || running);
+  assign refusal_code = result != ERROR_NONE ? result : ERROR_BUSY;
+  assign launching    = launch;
+
   // layer run
-  logic       deciding, launch, done_seen, layer_end;
+  logic       done_seen, layer_end;
   logic [7:0] error_pending, error_now_code, end_code;
   logic       error_now;
   logic [7:0] bursts_open, bursts_open_next;
-
-  assign deciding = step == STEP_DECIDE;
-  assign launch   = deciding && result == ERROR_NONE;
-  assign launching = launch;
 
   // An output burst can wait in boundary registers and buffers, where neither
   // the output DMA's done nor the bridge shows it. A layer therefore also
@@ -375,6 +382,32 @@ module layer_sequencer
       end
     end
 
+  // record left by a layer that ends with code 0
+  assign input_held_end     = config_out.input_fits;
+  assign weights_held_end   = config_out.groups <= 8'(config_out.slots);
+  assign input_record_end   = {config_out.desc.in_base, config_out.desc.in_pitch,
+                               config_out.desc.width, config_out.desc.height,
+                               config_out.desc.in_channels};
+  assign weights_record_end = {config_out.desc.weight_base, config_out.desc.param_base,
+                               config_out.desc.in_channels, config_out.desc.out_channels,
+                               config_out.desc.f23};
+
+  // A layer that ends in the check cycle changes the record after the check,
+  // so the check reads the record as it stands in the decide cycle. The two
+  // compares keep layer_end off the compare trees.
+  always_comb begin
+    input_matches   = input_held && input_record == input_key;
+    weights_matches = weights_held && weights_record == weights_key;
+    if (error_now || abort_request) begin
+      input_matches   = 1'b0;
+      weights_matches = 1'b0;
+    end
+    if (layer_end) begin
+      input_matches   = end_code == ERROR_NONE && input_held_end && input_record_end == input_key;
+      weights_matches = end_code == ERROR_NONE && weights_held_end && weights_record_end == weights_key;
+    end
+  end
+
   // status and residency record
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -386,42 +419,39 @@ module layer_sequencer
       input_record   <= '0;
       weights_record <= '0;
     end else begin
-      if (start_request && step == STEP_IDLE) begin
+      if ((start_request && step == STEP_IDLE) || launch) begin
         status_done  <= 1'b0;
         status_error <= 1'b0;
         status_code  <= ERROR_NONE;
       end
 
+      // A refusal reports done at once, but a start refused because a layer
+      // runs must not, since done then still means the running layer's output
+      // is in memory.
+      if (refused) begin
+        if (refusal_code != ERROR_BUSY)
+          status_done <= 1'b1;
+        status_error <= 1'b1;
+        status_code  <= refusal_code;
+      end
+
+      if (refused || error_now || abort_request) begin
+        input_held   <= 1'b0;
+        weights_held <= 1'b0;
+      end
+
+      // A layer that ends in the decide cycle acts after the refusal, as it
+      // would one cycle later, so its result and record stand.
       if (layer_end) begin
         status_done  <= 1'b1;
         status_error <= end_code != ERROR_NONE;
         status_code  <= end_code;
+        input_held   <= end_code == ERROR_NONE && input_held_end;
+        weights_held <= end_code == ERROR_NONE && weights_held_end;
         if (end_code == ERROR_NONE) begin
-          input_held     <= config_out.input_fits;
-          weights_held   <= config_out.groups <= 8'(config_out.slots);
-          input_record   <= {config_out.desc.in_base, config_out.desc.in_pitch,
-                              config_out.desc.width, config_out.desc.height,
-                              config_out.desc.in_channels};
-          weights_record <= {config_out.desc.weight_base, config_out.desc.param_base,
-                              config_out.desc.in_channels, config_out.desc.out_channels,
-                              config_out.desc.f23};
+          input_record   <= input_record_end;
+          weights_record <= weights_record_end;
         end
-      end
-
-      // A refusal reports done at once, but a start refused because a layer
-      // runs must not, since done then still means the running layer's output
-      // is in memory.
-      if (deciding && result != ERROR_NONE) begin
-        if (result != ERROR_BUSY)
-          status_done <= 1'b1;
-        status_error <= 1'b1;
-        status_code  <= result;
-      end
-
-      if ((deciding && result != ERROR_NONE) || error_now || abort_request
-          || (layer_end && end_code != ERROR_NONE)) begin
-        input_held   <= 1'b0;
-        weights_held <= 1'b0;
       end
     end
 
@@ -439,8 +469,8 @@ module layer_sequencer
       event_end_code     <= end_code;
       event_error        <= error_now && error_pending == ERROR_NONE;
       event_error_code   <= error_now_code;
-      event_refused      <= deciding && result != ERROR_NONE;
-      event_refused_code <= result;
+      event_refused      <= refused;
+      event_refused_code <= refusal_code;
     end
 
 endmodule
