@@ -352,7 +352,8 @@ USB PLL lock
 
 The USB PLL's LOCK drives the subsystem's usb_clock_ready input. While it is
 low the usb domain is held in reset, asserted at once and released on the
-second usb clock edge after LOCK rises, as every domain reset is. LOCK falls
+18th usb clock edge after LOCK rises, after its synchronizer and a hold of 16
+usb cycles (Clock and reset plan). LOCK falls
 when CLKOUT stops, as it does when the cable is pulled, and when CLKOUT jumps
 in phase or frequency. Without a reference the VCO runs on near the bottom
 of its range, so the usb clock keeps running, the watchdog sees no stop and

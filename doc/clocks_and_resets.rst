@@ -268,7 +268,7 @@ domain.
      - power-on, SDRAM soft reset hold
    * - ``usb_reset``
      - usb
-     - ``rst_usb_n``
+     - ``rst_usb_n``, held 16 usb cycles more
      - power-on, USB clock watchdog, usb_clock_ready low
    * - ``usb_power_on``
      - usb
@@ -289,8 +289,11 @@ them, until the toggle moves again.
 The usb reset is also asserted while the subsystem's usb_clock_ready input
 is low, which npu_fpga_top drives from the USB PLL's LOCK. Silicon ties the
 input high or takes it from the pad cell of its clock. The assertion is
-asynchronous, and the release passes the same two-stage synchronizer, so
-the usb domain leaves reset on the second usb clock edge after LOCK rises.
+asynchronous, and the release passes the same two-stage synchronizer and
+then a count of 16 usb cycles, so the usb domain leaves reset on the 18th usb
+clock edge after LOCK rises. The count keeps every usb reset at least 267 ns
+long, longer than three register cycles, so the register and core sides of
+the host FIFOs always see it (Specification, Clock crossings).
 The watchdog rule stays as it is, but in the FPGA the usb clock keeps
 running from the idle VCO when CLKOUT stops, so there the lock is what
 resets the usb domain on a cable pull.
@@ -307,28 +310,35 @@ timing, Capture to launch).
      - Release
    * - power-on
      - with the power-on reset
-     - two usb edges after the power-on release, once LOCK is high
+     - 18 usb edges after the power-on release, once LOCK is high
    * - cable pulled, CLKOUT stops
      - when LOCK falls, within three CLKOUT periods
-     - two usb edges after LOCK rises again
+     - 18 usb edges after LOCK rises again
    * - CLKOUT jumps in phase or frequency
      - when LOCK falls, at the next CLKOUT edge
-     - two usb edges after LOCK rises again
+     - 18 usb edges after LOCK rises again
    * - usb clock stopped for 16 register cycles (silicon)
      - by the watchdog, 16.75 to 19 register cycles after the last edge
-     - within 10 register cycles of the restart
+     - within 14 register cycles of the restart
 
-Every dual-clock FIFO takes the resets of both of its sides. Either reset
-clears both pointers and their synchronized copies, and both ports stay not
-ready until both sides are out of reset. The host interface bridges these
-reset states between its three domains with its own two-stage synchronizers
-(``host_ready_sync``).
+Every dual-clock FIFO takes the resets of both of its sides. Each side is
+reset at once by its own domain's reset, and it takes the other side's reset
+as the input of a two-stage synchronizer in its own clock
+(``control_bit_synchronizer``, instances ``write_reset`` and ``read_reset``),
+so it enters reset two or three of its clock edges after the other side and
+leaves reset two edges after both are released. Either reset therefore clears
+both pointers and their synchronized copies, and a port is not ready while
+its side is in reset. The write pointer crosses through three stages and the
+read pointer through two (Specification, Clock crossings). The host
+interface passes the reset state of each domain to the others through
+synchronizers of the same kind (``core_seen_by_usb``,
+``usb_seen_by_register``, ``usb_seen_by_core``).
 
 At power-on the domains leave reset in this order: the divider and the core
 reset synchronizer in the same core cycle, the register domain at the next
 register edge, the core flops behind the reset tree one core cycle later,
-then the SDRAM and usb domains within two cycles of their own clocks, the usb
-domain only once the USB PLL has locked. The SDRAM controller then initializes
+then the SDRAM domain within two cycles of its clock and the usb domain
+within 18, the usb domain only once the USB PLL has locked. The SDRAM controller then initializes
 the SDRAM, and STATUS shows SDRAM ready when it is done.
 
 Core reset tree

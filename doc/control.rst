@@ -426,10 +426,10 @@ lost to aliasing. It has its own power-on reset and keeps toggling while the
 usb domain is in reset. Its copy passes a two-stage synchronizer into the
 register domain, where a counter counts register cycles without a change.
 After 16 such cycles the usb reset is asserted asynchronously. The first
-change seen afterwards removes the assertion, and rst_usb_n is released by
-its synchronizer two USB edges later. With the clock stopped the reset is
+change seen afterwards removes the assertion, and rst_usb_n is released 18
+USB edges later, by its synchronizer and a hold of 16 USB cycles. With the clock stopped the reset is
 asserted between 16.75 and 19 register cycles after the last USB edge, and
-after a restart it is released within 10 register cycles.
+after a restart it is released within 14 register cycles.
 
 Verification
 ============

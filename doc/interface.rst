@@ -307,7 +307,10 @@ reset later still (Clock and reset plan, Core reset tree).
      - either side's reset
      - the side is ready in the cycle after the second edge of its own clock
        at which both sides are out of reset; nothing written before the reset
-       is read after it
+       is read after it. A side enters reset at once with its own domain and
+       at the second edge of its own clock that samples the other side's
+       reset, and an entry that it takes before then is discarded with the
+       FIFO, as if it had come before the reset
    * - bridge channel
      - core soft reset
      - a request that a channel presents in the first core cycle after the
@@ -322,7 +325,7 @@ reset later still (Clock and reset plan, Core reset tree).
        two cycles late at the channel, and a request it accepted in the two
        cycles before is dropped; no request is granted while SDRAM ready is
        low, and a request waiting at the head of its link is granted at the
-       end of the first core cycle with SDRAM ready set
+       end of the second core cycle with SDRAM ready set
    * - register bus
      - power-on
      - an access presented in the first register cycle after the register

@@ -497,8 +497,9 @@ channel handles the clear as follows:
 * when a burst was open in a cycle in which it saw link_clear, it offers no
   further request until the layer is aborted or the next layer starts.
 
-A clear that an SDRAM soft reset causes starts with the fall of SDRAM ready,
-and the bridge's flush begins two cycles later (see Limiter). When
+A clear that an SDRAM soft reset causes starts in the cycle in which the
+bridge's SDRAM ready falls, and the bridge's flush begins one cycle later (see
+Limiter). When
 done_error is low after the clear, every burst that the bridge granted has
 therefore completed, and the bursts still open were dropped in the links.
 An SDRAM soft reset while SDRAM ready is still low after an earlier one
@@ -511,10 +512,11 @@ goes on, and its next request waits at the bridge for SDRAM ready. The host
 channel ends a dropped read by delivering its beats as zeros, and its
 command ends with status 1.
 
-The core side of each bridge FIFO stays in reset for at least 10 core
-cycles. Every reset that reaches it (power-on, core soft reset, SDRAM soft
-reset) is held for at least 4 register cycles, which are 8 core cycles, and
-its release then passes the FIFO's two-stage synchronizer. The clear
+The core side of each bridge FIFO stays in reset for at least 8 core cycles.
+Every reset that reaches it (power-on, core soft reset, SDRAM soft reset) is
+held for at least 4 register cycles, which are 8 core cycles. The core reset
+takes effect at once and the SDRAM reset through the FIFO's two-stage
+synchronizer, and the release passes that synchronizer too. The clear
 therefore lasts longer than the 4 cycles that a boundary link needs.
 
 Layer descriptor
@@ -874,9 +876,11 @@ Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its domain. The core reset then passes a tree of two register
 levels, one branch per region, and every core flop leaves reset two core
 cycles after the synchronizer (Clock and reset plan, Core reset tree). A
-dual-clock FIFO reset on either side resets
-both pointers and their synchronized copies, and both of its ports stay not
-ready until both sides are out of reset.
+reset on either side of a dual-clock FIFO resets the whole FIFO. Each side
+enters reset at once with its own domain's reset and, through a two-stage
+synchronizer in its own clock, with the other side's, and it leaves reset two
+of its own clock edges after both are released. A port is not ready while its
+side is in reset (see Clock crossings).
 
 The core soft reset is a request. The bridge stops granting new bursts,
 completes every burst it has granted and discards their read data, and only
@@ -905,6 +909,8 @@ The subsystem input usb_clock_ready holds the usb domain in reset while it is
 low, with the same asynchronous assertion and synchronized release. The FPGA
 drives it from the lock of the PLL that makes the usb clock from the chip's
 clock, and silicon ties it high or drives it from the pad cell of that clock.
+The usb reset is held for 16 usb cycles after its synchronizer releases, so it
+lasts at least 267 ns whatever its cause.
 
 The USB port's samples of RXF#, TXE# and D on clk_usb_capture have no reset.
 A sample is read only at the next usb clock edge, and every flop that reads
@@ -969,14 +975,108 @@ Clock crossings
      - synchronous, released by a core flop
    * - each FIFO side, the other side
      - reset
-     - asynchronous assertion, two-stage synchronizer on release
+     - two-stage synchronizer of a level, assertion and release
    * - host interface domains, each other
      - both sides out of reset
-     - asynchronous assertion, two-stage synchronizer on release
+     - two-stage synchronizer of a level, assertion and release
    * - usb capture, usb, in the FPGA
      - samples of RXF#, TXE# and D
      - two outputs of the USB PLL, timed against the distance between their
        phases
+
+The first flop of a synchronizer drives only the second, and only the
+second and later flops drive logic. The bridge therefore takes SDRAM ready
+for its grants from the second stage, and a grant waits one core cycle after
+that stage rises.
+
+A FIFO side is reset at once by its own domain's reset, and the logic of that
+domain is reset with it. It sees the other side's reset only through its own
+two-stage synchronizer, so read_valid, read_data and write_ready change only
+at its own clock edges, and every flop that samples them takes a pop or a
+push whole or not at all. The other side's pointers are zeroed at once by
+that reset, and a metastable first stage can delay this side's reset to its
+third clock edge. The write pointer therefore crosses to the read side
+through three stages, so a zeroed or garbled write pointer is never compared
+before the read side is in reset, and the read side never hands out a stale
+entry. A zeroed read pointer can only hold the write side, or let it take an
+entry that its own reset discards a cycle later, as if the entry had come
+before the reset, so the read pointer crosses through two stages. For the
+same reason an entry that the read side takes in those cycles was written
+before the other side's reset.
+
+This holds when each reset that reaches a FIFO lasts longer than three
+periods of the other side's clock, so that the other side has entered reset
+before the resetting side leaves it. The longest three periods are those of
+the register clock, 120 ns. The core and SDRAM soft resets are held for 4
+register cycles (160 ns), and the usb reset for at least 267 ns. The register
+domain is reset only at power-on, together with every other domain.
+
+.. list-table:: FIFO and reset synchronizers
+   :header-rows: 1
+
+   * - FIFO or synchronizer
+     - Resets that reach it
+     - How each side sees the other's reset
+     - Why its samplers are safe
+   * - host request FIFO, usb to register
+     - usb (power-on, watchdog, usb_clock_ready), register (power-on)
+     - usb side through a usb-clock synchronizer; register side through a
+       register-clock synchronizer
+     - the register master is reset by the register reset only and pops an
+       entry only at a register edge; an entry popped before the register
+       side enters reset was written before the usb reset, so every access
+       is one the host sent, and an access handed to the register block
+       completes
+   * - host response FIFO, register to usb
+     - register, usb
+     - register side through a register-clock synchronizer; usb side through
+       a usb-clock synchronizer
+     - the register master pushes only at a register edge; a response pushed
+       before the register side enters reset is discarded, which drops the
+       answer as after any usb reset; the command engine is reset with the
+       usb side
+   * - host command FIFO, usb to core
+     - usb, core (power-on, core soft reset)
+     - core side through a core-clock synchronizer; usb side through a
+       usb-clock synchronizer
+     - the memory channel is reset by the core reset only and pops a command
+       only at a core edge, so it never loads part of one; a command popped
+       before the core side enters reset was written before the usb reset,
+       and the channel abandons its burst once it sees the usb side down
+   * - host result FIFO, core to usb
+     - core, usb
+     - core side through a core-clock synchronizer; usb side through a
+       usb-clock synchronizer
+     - the command engine pops only results written before the core reset;
+       a result pushed before the core side enters reset is discarded, and
+       the command that waits for it is abandoned
+   * - bridge command and write-data FIFOs, core to SDRAM
+     - core (power-on, core soft reset), SDRAM (power-on, SDRAM soft reset)
+     - core side through a core-clock synchronizer; SDRAM side through an
+       SDRAM-clock synchronizer
+     - a core soft reset follows the drain, so both FIFOs are empty; the
+       controller is reset with the SDRAM side; a command or beat that the
+       bridge pushes before its side enters reset is discarded, its request
+       stays outstanding and the flush ends it with an error, and the link
+       clear starts with that reset
+   * - bridge return FIFO, SDRAM to core
+     - SDRAM, core
+     - SDRAM side through an SDRAM-clock synchronizer; core side through a
+       core-clock synchronizer
+     - the bridge pops only beats written before the SDRAM reset; a core
+       soft reset follows the drain, so the FIFO is empty and the controller
+       pushes nothing
+   * - usb_seen_by_register, usb_seen_by_core, core_seen_by_usb
+     - the receiving domain's own reset clears it, the other domain's reset
+       is its input
+     - two-stage synchronizer of the other domain's reset in the receiving
+       clock
+     - the register master, the memory channel and the command engine see
+       the other side go down only at their own clock edges
+   * - SDRAM ready, SDRAM to core
+     - core reset clears it, the controller's initialized flag is its input
+     - two-stage synchronizer in the core clock
+     - the grant, the flush and every push take the second stage
 
 The place-and-route report matches every crossing of the routed netlist to a
 row of this table by the instance paths of both the flop that launches it and
@@ -1440,7 +1540,8 @@ and the result is seen from t + 1.
        having room and being full
    * - SDRAM ready
      - the bridge's first synchronizer stage of the SDRAM controller's
-       initialized flag changes
+       initialized flag changes; the bridge's grants follow the second stage,
+       one cycle later
    * - link clear
      - the memory system's link_clear changes
    * - link stall
@@ -1727,7 +1828,7 @@ bucket. A cycle counts in STALL_LIMITER when the
 cycle before it had an engine request held by the bucket alone, that is, the
 bridge would otherwise have taken a request:
 
-* the SDRAM ready event showed the SDRAM side ready in the cycle before, and
+* the SDRAM ready event showed the SDRAM side ready two cycles before, and
   the bridge was not flushing,
 * fewer than 16 requests were outstanding, each counting from the cycle
   after its grant to the cycle before its completion,

@@ -603,7 +603,7 @@ copy stops on its assertion.
      - ``reset_fifo_tb``, 4 entries
      - ``fifo_write_ready_in_reset``
    * - ``fifo_read_side_reset``
-     - the FIFO read side is reset by its own reset only
+     - the FIFO read side ignores the write side's reset
      - ``reset_fifo_tb``, 4 entries
      - ``fifo_read_valid_in_reset``
    * - ``bridge_ready_in_core_reset``
@@ -646,11 +646,16 @@ two-stage synchronizers of ``reset_control``.
    * - ``reset_fifo_tb``
      - ``async_fifo`` with 4 and 64 entries, the latter with both wrapper
        sets; power-on, then each side's reset alone and both together, 12
-       times at random points of random traffic
-     - no entry written before a reset comes out after it, every entry
-       written after it comes out in order, and an entry offered in the
+       times at random points of random traffic; in every other one-sided
+       round the first synchronizer stage of the side that sees the other's
+       reset is held at one over its first edge, as a metastable stage that
+       resolves late
+     - no entry written before the read side enters reset comes out after
+       it, every entry written after the reset comes out in order,
+       read_valid, read_data and write_ready change only at their own clock
+       edges or under their own side's reset, and an entry offered in the
        first write cycle after the FIFO leaves reset is taken at the end of
-       that cycle and delivered within six read cycles
+       that cycle and delivered within seven read cycles
    * - ``reset_bridge_tb``
      - ``reset_control``, ``memory_system`` and the SDRAM model; power-on,
        then core and SDRAM soft resets three times each with traffic on
@@ -677,13 +682,14 @@ two-stage synchronizers of ``reset_control``.
        answer, until the watchdog resets the usb domain; then
        usb_clock_ready dropped six times at the same points, four times with
        the clock running and twice with it stopped and restarted before
-       usb_clock_ready returns
+       usb_clock_ready returns; last a core soft reset with the usb side up
      - a session start queued before the release is taken with the same
        latency from the first edge out of reset as from an idle edge, the
        session answer and a STATUS read follow, and the host access count
        rises by one or two; the usb reset falls with usb_clock_ready, holds
        while it is low even after the watchdog lets go, and is released on
-       the second usb edge after it rises
+       the 18th usb edge after it rises; after the core soft reset each host
+       side sees the other out of reset again
    * - ``reset_divider_tb``
      - ``clock_divider`` with both wrapper sets; its reset alone, 20 times at
        random times, released as at power-on

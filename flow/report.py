@@ -116,15 +116,56 @@ LEVEL_SYNCHRONIZERS = {
     "subsystem.resets.drain_to_core": ("register", "core", "subsystem.resets", "core drain request"),
     "subsystem.resets.drained_to_register": ("core", "register", "subsystem.memory", "core drained"),
     "subsystem.resets.released_to_register": ("core", "register", "subsystem.resets", "core reset tree released"),
+    "subsystem.host.core_seen_by_usb": ("core", "usb", "subsystem.host.reset_branch", "core side out of reset"),
+    "subsystem.host.usb_seen_by_register": ("usb", "register", "subsystem.resets", "usb side out of reset, register"),
+    "subsystem.host.usb_seen_by_core": ("usb", "core", "subsystem.resets", "usb side out of reset, core"),
 }
+
+# Each side of a dual-clock FIFO takes the other side's reset through its own
+# synchronizer of a level. The other side's reset comes from its domain's
+# reset synchronizer, from the flop that holds the usb reset, or where the
+# other side is the core, from the core reset tree's branch of the FIFO's unit.
+LEVEL_SYNCHRONIZERS.update({
+    "subsystem.memory.command_fifo.write_reset": ("sdram", "core", "subsystem.resets.sdram_reset",
+        "bridge command FIFO, SDRAM reset to the core side"),
+    "subsystem.memory.command_fifo.read_reset": ("core", "sdram", "subsystem.memory.reset_branch",
+        "bridge command FIFO, core reset to the SDRAM side"),
+    "subsystem.memory.write_fifo.write_reset": ("sdram", "core", "subsystem.resets.sdram_reset",
+        "bridge write-data FIFO, SDRAM reset to the core side"),
+    "subsystem.memory.write_fifo.read_reset": ("core", "sdram", "subsystem.memory.reset_branch",
+        "bridge write-data FIFO, core reset to the SDRAM side"),
+    "subsystem.memory.return_fifo.write_reset": ("core", "sdram", "subsystem.memory.reset_branch",
+        "bridge return FIFO, core reset to the SDRAM side"),
+    "subsystem.memory.return_fifo.read_reset": ("sdram", "core", "subsystem.resets.sdram_reset",
+        "bridge return FIFO, SDRAM reset to the core side"),
+    "subsystem.host.request_fifo.write_reset": ("register", "usb", "subsystem.resets.register_reset",
+        "host request FIFO, register reset to the usb side"),
+    "subsystem.host.request_fifo.read_reset": ("usb", "register", "subsystem.resets",
+        "host request FIFO, usb reset to the register side"),
+    "subsystem.host.response_fifo.write_reset": ("usb", "register", "subsystem.resets",
+        "host response FIFO, usb reset to the register side"),
+    "subsystem.host.response_fifo.read_reset": ("register", "usb", "subsystem.resets.register_reset",
+        "host response FIFO, register reset to the usb side"),
+    "subsystem.host.command_fifo.write_reset": ("core", "usb", "subsystem.host.reset_branch",
+        "host command FIFO, core reset to the usb side"),
+    "subsystem.host.command_fifo.read_reset": ("usb", "core", "subsystem.resets",
+        "host command FIFO, usb reset to the core side"),
+    "subsystem.host.result_fifo.write_reset": ("usb", "core", "subsystem.resets",
+        "host result FIFO, usb reset to the core side"),
+    "subsystem.host.result_fifo.read_reset": ("core", "usb", "subsystem.host.reset_branch",
+        "host result FIFO, core reset to the usb side"),
+})
+
+# No FIFO side takes another domain's reset on its clear input, so no crossing
+# belongs to the FIFO reset row.
+DOMAIN_RESET = {}
+CORE_BRANCH = {}
 
 # Reset crossings by receiving instance and launching clock: the capturing
 # clock, the instance of the one flop that may launch the reset, the
 # crossing and the number of flops it resets. The power-on release flop sits
 # at the top level of the image, which has no instance path. The phase toggle
 # of the divider is a register flop reset by the divider's own core reset.
-# Synthesis merges the flops of the host interface's ready synchronizers with
-# the FIFO reset flops of the same clocks, so their count is not fixed.
 POWER_ON = None
 RESET_CROSSINGS = {
     ("subsystem.resets.register_reset", "core"): ("register", POWER_ON, "power-on release", 2),
@@ -135,22 +176,11 @@ RESET_CROSSINGS = {
     ("subsystem.resets.sdram_reset", "register"): ("sdram", "subsystem.resets", "SDRAM soft reset hold", 2),
     ("subsystem.resets.usb_reset", "register"): ("usb", "subsystem.resets", "USB watchdog reset", 2),
     ("subsystem.divider", "core"): ("register", "subsystem.resets.divider_reset", "divider reset", 1),
-    ("subsystem.host.core_seen_by_usb", "core"): ("usb", "subsystem.host.reset_branch",
-                                                  "core side out of reset", None),
-    ("subsystem.host.usb_seen_by_register", "usb"): ("register", "subsystem.resets.usb_reset",
-                                                     "usb side out of reset", None),
-    ("subsystem.host.usb_seen_by_core", "usb"): ("core", "subsystem.resets.usb_reset",
-                                                 "usb side out of reset", None),
 }
 
 # the power-on reset is asserted from the board reset pin and the PLL lock
 BOARD_RESET = "board_reset_n"
 
-# A FIFO side is reset from the other side's reset synchronizer, or where the
-# other side is the core, from the core reset tree's branch of the FIFO's unit.
-DOMAIN_RESET = {"register": "subsystem.resets.register_reset", "sdram": "subsystem.resets.sdram_reset",
-                "usb": "subsystem.resets.usb_reset"}
-CORE_BRANCH = {"subsystem.memory": "subsystem.memory.reset_branch", "subsystem.host": "subsystem.host.reset_branch"}
 
 ROW_TITLES = {
     "gray": "Gray pointer bits of the dual-clock FIFOs",

@@ -1,6 +1,6 @@
 HOST_BUILD      := $(BUILD)/host
 HOST_TB_DIR     := tb/unit/host
-HOST_RTL        := rtl/npu_pkg.sv rtl/async_fifo.sv rtl/core_reset_branch.sv $(sort $(wildcard rtl/host/*.sv)) rtl/host_interface.sv
+HOST_RTL        := rtl/npu_pkg.sv rtl/control/control_bit_synchronizer.sv rtl/async_fifo.sv rtl/core_reset_branch.sv $(sort $(wildcard rtl/host/*.sv)) rtl/host_interface.sv
 HOST_WRAPPERS   := rtl/wrappers/$(WRAPPERS)/sram_two_port.sv rtl/wrappers/$(WRAPPERS)/sram_dual_clock.sv
 HOST_TB         := $(HOST_TB_DIR)/usb_fifo_chip.sv $(HOST_TB_DIR)/register_slave.sv \
                    $(HOST_TB_DIR)/bridge_channel_model.sv $(HOST_TB_DIR)/host_interface_tb.sv

@@ -1,5 +1,5 @@
 MEMORY_BUILD   := $(BUILD)/memory
-MEMORY_RTL     := rtl/npu_pkg.sv rtl/async_fifo.sv rtl/core_reset_branch.sv rtl/memory/sdram_controller.sv rtl/memory_system.sv
+MEMORY_RTL     := rtl/npu_pkg.sv rtl/control/control_bit_synchronizer.sv rtl/async_fifo.sv rtl/core_reset_branch.sv rtl/memory/sdram_controller.sv rtl/memory_system.sv
 MEMORY_BENCH   := tb/unit/memory/sdram_model.sv tb/unit/memory/memory_tb.sv
 MEMORY_SEEDS   ?= 1 2 3
 MEMORY_PNR_SEEDS ?= 1 2 3 4
@@ -14,14 +14,15 @@ memory-lint:
 	  rtl/wrappers/behavioral/sram_dual_clock.sv
 	for depth in 1 2 4 9; do \
 	  verilator --lint-only -Wall --top-module async_fifo -GDEPTH_LOG2=$$depth rtl/async_fifo.sv \
-	    rtl/wrappers/behavioral/sram_dual_clock.sv || exit 1; \
+	    rtl/control/control_bit_synchronizer.sv rtl/wrappers/behavioral/sram_dual_clock.sv || exit 1; \
 	done
 
 memory-fifo-test:
 	mkdir -p $(MEMORY_BUILD)
 	for depth in 2 4; do \
 	  iverilog -g2012 -P async_fifo_tb.DEPTH_LOG2=$$depth -o $(MEMORY_BUILD)/async_fifo_tb_$$depth \
-	    tb/unit/memory/async_fifo_tb.sv rtl/async_fifo.sv rtl/wrappers/behavioral/sram_dual_clock.sv || exit 1; \
+	    tb/unit/memory/async_fifo_tb.sv rtl/async_fifo.sv rtl/control/control_bit_synchronizer.sv \
+	    rtl/wrappers/behavioral/sram_dual_clock.sv || exit 1; \
 	  for seed in $(MEMORY_SEEDS); do \
 	    log=$(MEMORY_BUILD)/async_fifo_$${depth}_$$seed.log; \
 	    vvp -n $(MEMORY_BUILD)/async_fifo_tb_$$depth +seed=$$seed > $$log 2>&1; \

@@ -1175,7 +1175,7 @@ class Bridge:
         if choice is not None and self.rate != 0:
             passing = self.bucket >= 16 * choice.bytes
             accepting = (count < OUTSTANDING_LIMIT and not issue_busy and timeline.queue_ready(t)
-                         and timeline.sdram_ready(t - 1) and not self.flushing)
+                         and timeline.sdram_ready(t - 2) and not self.flushing)
             credit_ok = self.credits >= (1 if choice.write else choice.beats)
             held = not passing and accepting and credit_ok
 

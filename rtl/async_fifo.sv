@@ -24,27 +24,21 @@ module async_fifo #(
   // register storage up to four entries, block ram above
   localparam bit USE_REGISTERS = DEPTH_LOG2 <= 2;
 
-  // A reset on either side resets both sides. Each side leaves reset through
-  // its own two-stage synchronizer once both raw resets are released, so the
-  // local resets are clean flop outputs in their own domains.
-  logic both_rst_n;
-  logic [1:0] write_reset_sync;
-  logic [1:0] read_reset_sync;
+  // Each side is reset at once by its own domain's reset and by the other
+  // side's reset through a two-stage synchronizer in its own clock, so the
+  // other domain's reset reaches this side, and every flop that samples it,
+  // only at a clock edge of this side. A side leaves reset two of its edges
+  // after both resets are released.
   logic write_local_n;
   logic read_local_n;
 
-  assign both_rst_n = write_rst_n & read_rst_n;
+  control_bit_synchronizer write_reset (
+    .clk (write_clk), .rst_n (write_rst_n), .in (read_rst_n), .out (write_local_n)
+  );
 
-  always_ff @(posedge write_clk or negedge both_rst_n)
-    if (!both_rst_n) write_reset_sync <= '0;
-    else             write_reset_sync <= {write_reset_sync[0], 1'b1};
-
-  always_ff @(posedge read_clk or negedge both_rst_n)
-    if (!both_rst_n) read_reset_sync <= '0;
-    else             read_reset_sync <= {read_reset_sync[0], 1'b1};
-
-  assign write_local_n = write_reset_sync[1];
-  assign read_local_n  = read_reset_sync[1];
+  control_bit_synchronizer read_reset (
+    .clk (read_clk), .rst_n (read_rst_n), .in (write_rst_n), .out (read_local_n)
+  );
 
   // pointers
   logic [POINTER_BITS-1:0] write_binary;
@@ -57,13 +51,16 @@ module async_fifo #(
   logic [POINTER_BITS-1:0] read_binary;
   logic [POINTER_BITS-1:0] read_gray;
   logic [POINTER_BITS-1:0] write_gray_meta;
+  logic [POINTER_BITS-1:0] write_gray_middle;
   logic [POINTER_BITS-1:0] write_gray_synced;
   logic [POINTER_BITS-1:0] read_binary_next;
   logic empty;
   logic advance;
 
   // write side
-
+  // A read pointer zeroed by a read side reset can only hold this side or let
+  // it push into a FIFO that its own reset empties a cycle later, so two
+  // stages are enough here.
   assign full = (write_gray ^ read_gray_synced) == FULL_DIFFERENCE;
   assign write_ready = write_local_n & ~full;
   assign write_in_reset = ~write_local_n;
@@ -86,6 +83,11 @@ module async_fifo #(
     end
 
   // read side
+  // The write pointer crosses through three stages, one more than the reset.
+  // A write side reset zeroes the pointer at once, and with a metastable first
+  // stage the read side can take three of its edges to enter reset, so the
+  // zeroed pointer, which would hand out stale entries, must not be compared
+  // before the third edge.
   assign empty = read_gray == write_gray_synced;
   assign read_binary_next = read_binary + POINTER_BITS'(1);
 
@@ -94,10 +96,12 @@ module async_fifo #(
       read_binary       <= '0;
       read_gray         <= '0;
       write_gray_meta   <= '0;
+      write_gray_middle <= '0;
       write_gray_synced <= '0;
     end else begin
       write_gray_meta   <= write_gray;
-      write_gray_synced <= write_gray_meta;
+      write_gray_middle <= write_gray_meta;
+      write_gray_synced <= write_gray_middle;
       if (advance) begin
         read_binary <= read_binary_next;
         read_gray   <= read_binary_next ^ (read_binary_next >> 1);

@@ -65,19 +65,21 @@ module host_interface
 
   assign rst_entry_n = rst_side_n;
 
-  // domain states seen from the other side
+  // The other side's reset reaches each domain through a synchronizer of
+  // that domain, so its logic sees the other side go down only at its own
+  // clock edges.
   logic core_ready_usb, usb_ready_register, usb_ready_core;
 
-  host_ready_sync core_seen_by_usb (
-    .clk (clk_usb), .both_rst_n (rst_side_n & rst_usb_n), .ready (core_ready_usb)
+  control_bit_synchronizer core_seen_by_usb (
+    .clk (clk_usb), .rst_n (rst_usb_n), .in (rst_side_n), .out (core_ready_usb)
   );
 
-  host_ready_sync usb_seen_by_register (
-    .clk (clk_register), .both_rst_n (rst_usb_n & rst_register_n), .ready (usb_ready_register)
+  control_bit_synchronizer usb_seen_by_register (
+    .clk (clk_register), .rst_n (rst_register_n), .in (rst_usb_n), .out (usb_ready_register)
   );
 
-  host_ready_sync usb_seen_by_core (
-    .clk (clk_core), .both_rst_n (rst_usb_n & rst_side_n), .ready (usb_ready_core)
+  control_bit_synchronizer usb_seen_by_core (
+    .clk (clk_core), .rst_n (rst_side_n), .in (rst_usb_n), .out (usb_ready_core)
   );
 
   // usb domain

@@ -79,10 +79,10 @@ module memory_system
   } outstanding_t;
 
   // The controller's initialized flag falls with the sdram reset and stays low
-  // through the power-up wait. Its synchronized copy drops no later than the
-  // fifo core ports leave that reset, and every push waits for it, so nothing
-  // follows the entries the reset threw away. Its falling edge starts the
-  // flush of the outstanding requests.
+  // through the power-up wait. Its synchronized copy drops when the fifo core
+  // ports enter that reset, and every push waits for it, so nothing follows
+  // the entries the reset threw away. Its falling edge starts the flush of the
+  // outstanding requests.
   logic       initialized;
   logic [1:0] ready_sync;
   logic       ready_core;
@@ -347,7 +347,7 @@ module memory_system
       if (grant) outstanding_tail <= outstanding_tail + 1'b1;
       if (head_done) outstanding_head <= outstanding_head + 1'b1;
       outstanding_count <= count_next;
-      accept_open       <= ready_sync[0] && !flushing_next && !full_next;
+      accept_open       <= ready_core && !flushing_next && !full_next;
 
       if (head_done) head_count <= '0;
       else if (head_step) head_count <= head_count + 5'd1;

@@ -36,6 +36,8 @@ module reset_control (
   localparam logic [4:0] USB_TIMEOUT    = 5'd16;
 
   logic core_hold, sdram_hold, usb_stopped;
+  logic usb_released_n;
+  logic [3:0] usb_hold_count;
 
   // reset synchronizers, asserted asynchronously
   control_reset_synchronizer divider_reset (
@@ -55,8 +57,21 @@ module reset_control (
   );
 
   control_reset_synchronizer usb_reset (
-    .clk (clk_usb), .rst_n (rst_por_n && !usb_stopped && usb_clock_ready), .rst_sync_n (rst_usb_n)
+    .clk (clk_usb), .rst_n (rst_por_n && !usb_stopped && usb_clock_ready), .rst_sync_n (usb_released_n)
   );
+
+  // The usb reset is held for 16 usb cycles after its synchronizer releases.
+  // The register and core sides of the host FIFOs see it through their own
+  // synchronizers, and a watchdog pulse of one register cycle would otherwise
+  // end before the slower register side has entered reset.
+  always_ff @(posedge clk_usb or negedge usb_released_n)
+    if (!usb_released_n) begin
+      usb_hold_count <= '0;
+      rst_usb_n      <= 1'b0;
+    end else if (!rst_usb_n) begin
+      usb_hold_count <= usb_hold_count + 4'd1;
+      rst_usb_n      <= &usb_hold_count;
+    end
 
   // core soft reset, sequenced in the register domain
   typedef enum logic [1:0] {

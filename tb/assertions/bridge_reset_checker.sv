@@ -52,9 +52,16 @@ module bridge_reset_checker #(
       $error("reset assertion bridge_fifo_port_before_release: %m command %b, write %b, return %b ready %0d core edges after the core reset synchronizer released",
              command_fifo_ready, write_fifo_ready, return_fifo_valid, $countones(released));
 
-  // a burst waits for SDRAM ready, so none is accepted before the controller is initialized
+  // A burst waits for SDRAM ready, so none is accepted before the controller
+  // is initialized. The bridge sees the sdram side through two core flops, so
+  // a request may still be accepted in the two cycles after it goes down.
+  logic [1:0] sdram_up;
+
   always @(posedge clk_core)
-    if (armed && !core_in_reset && !(rst_sdram_n && sdram_initialized) && |requests)
+    sdram_up <= {sdram_up[0], rst_sdram_n && sdram_initialized};
+
+  always @(posedge clk_core)
+    if (armed && !core_in_reset && !sdram_up[1] && |requests)
       $error("reset assertion bridge_request_while_sdram_down: %m requests %b accepted while the sdram domain is in reset or initializing",
              requests);
 

@@ -7,28 +7,27 @@ module fifo_reset_checker (
   input logic read_valid
 );
 
-  // in reset from either raw reset until two edges of the side's clock after both are released
-  logic       both_rst_n;
+  // In reset at once from the side's own raw reset and from the second edge
+  // of its clock at which the other side's raw reset was sampled low, until two
+  // edges after both are released.
   logic [1:0] write_released, read_released;
 
-  assign both_rst_n = write_rst_n & read_rst_n;
+  always @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) write_released <= '0;
+    else              write_released <= {write_released[0], read_rst_n};
 
-  always @(posedge write_clk or negedge both_rst_n)
-    if (!both_rst_n) write_released <= '0;
-    else             write_released <= {write_released[0], 1'b1};
-
-  always @(posedge read_clk or negedge both_rst_n)
-    if (!both_rst_n) read_released <= '0;
-    else             read_released <= {read_released[0], 1'b1};
+  always @(posedge read_clk or negedge read_rst_n)
+    if (!read_rst_n) read_released <= '0;
+    else             read_released <= {read_released[0], write_rst_n};
 
   // flops are random until the first edge that sees a reset, so checks start after it
   bit write_armed = 1'b0, read_armed = 1'b0;
 
   always @(posedge write_clk)
-    if (!both_rst_n) write_armed <= 1'b1;
+    if (!write_rst_n) write_armed <= 1'b1;
 
   always @(posedge read_clk)
-    if (!both_rst_n) read_armed <= 1'b1;
+    if (!read_rst_n) read_armed <= 1'b1;
 
   always @(posedge write_clk)
     if (write_armed && !write_released[1] && write_ready)

@@ -16,13 +16,14 @@ module link_reset_checker #(
   input logic       out_ready
 );
 
-  // The core port of the fifos behind the link is in reset from either raw
-  // reset until two core edges after both are released, as the fifo itself
+  // The core port of the fifos behind the link is in reset at once from the
+  // raw core reset and from the second core edge that samples the sdram reset
+  // low, until two core edges after both are released, as the fifo itself
   // derives it. The raw core reset there is the bridge's branch of the core
   // reset tree, TREE_DEPTH core edges behind the synchronizer output seen
   // here. in_reset[k] is the port status k + 1 cycles back.
   logic [TREE_DEPTH-1:0] tree;
-  logic                  both_rst_n;
+  logic                  port_rst_n;
   logic [1:0]            released;
   logic [3:0]            in_reset;
 
@@ -30,11 +31,11 @@ module link_reset_checker #(
     if (!rst_core_n) tree <= '0;
     else             tree <= {tree[TREE_DEPTH-2:0], 1'b1};
 
-  assign both_rst_n = tree[TREE_DEPTH-1] & rst_sdram_n;
+  assign port_rst_n = tree[TREE_DEPTH-1];
 
-  always @(posedge clk_core or negedge both_rst_n)
-    if (!both_rst_n) released <= '0;
-    else             released <= {released[0], 1'b1};
+  always @(posedge clk_core or negedge port_rst_n)
+    if (!port_rst_n) released <= '0;
+    else             released <= {released[0], rst_sdram_n};
 
   always @(posedge clk_core)
     in_reset <= {in_reset[2:0], !released[1]};
@@ -45,7 +46,7 @@ module link_reset_checker #(
   bit  armed;
 
   always @(posedge clk_core)
-    if (!both_rst_n && reset_edges < 4) reset_edges <= reset_edges + 1;
+    if (!port_rst_n && reset_edges < 4) reset_edges <= reset_edges + 1;
 
   assign armed = reset_edges >= 4;
 

@@ -1500,7 +1500,7 @@ module control_tb;
     check(rst_usb_n, "usb domain leaves reset when the clock returns");
     check(usb_reset_rise > usb_reset_fall && usb_reset_rise - usb_last_edge < 100,
           "usb reset released on a usb edge");
-    check(usb_reset_rise - usb_restart < 400,
+    check(usb_reset_rise - usb_restart < 560,
           $sformatf("usb reset released %0t after the clock returns", usb_reset_rise - usb_restart));
 
     // bus totals and core-output rules over the whole run

@@ -13,11 +13,11 @@ ROOT = pathlib.Path(__file__).resolve().parents[3]
 
 RTL = [
     "rtl/npu_pkg.sv",
+    "rtl/control/control_bit_synchronizer.sv",
     "rtl/async_fifo.sv",
     "rtl/core_reset_branch.sv",
     "rtl/host/host_command_engine.sv",
     "rtl/host/host_memory_channel.sv",
-    "rtl/host/host_ready_sync.sv",
     "rtl/host/host_register_master.sv",
     "rtl/host/host_usb_port.sv",
     "rtl/host_interface.sv",

@@ -58,12 +58,35 @@ module async_fifo_tb;
     if (!seen) error_seen.push_back(kind);
   endtask
 
-  // a reset on either side empties the fifo
-  always @(negedge write_rst_n or negedge read_rst_n) expected.delete();
+  // Each side is in reset at once from its own reset and from the second of its
+  // edges that samples the other side's reset low. The read side entering
+  // reset empties the fifo. Entries that the write side still takes after
+  // that are lost when the write side enters reset too.
+  logic [1:0] write_side_up, read_side_up;
+
+  always @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) write_side_up <= '0;
+    else              write_side_up <= {write_side_up[0], read_rst_n};
+
+  always @(posedge read_clk or negedge read_rst_n)
+    if (!read_rst_n) read_side_up <= '0;
+    else             read_side_up <= {read_side_up[0], write_rst_n};
+
+  bit write_side_late = 1'b0;
+
+  always @(negedge read_side_up[1]) begin
+    expected.delete();
+    write_side_late = write_side_up[1];
+  end
+
+  always @(negedge write_side_up[1]) begin
+    if (write_side_late) expected.delete();
+    write_side_late = 1'b0;
+  end
 
   // write side driver and checks
   always @(posedge write_clk) begin
-    if ((!write_rst_n || !read_rst_n) && write_ready) fail("write_ready during reset");
+    if (!write_side_up[1] && write_ready) fail("write_ready during reset");
     if (write_valid && write_ready) begin
       expected.push_back(write_data);
       pushed++;
@@ -75,7 +98,7 @@ module async_fifo_tb;
 
   // read side driver and checks
   always @(posedge read_clk) begin
-    if ((!write_rst_n || !read_rst_n) && read_valid) fail("read_valid during reset");
+    if (!read_side_up[1] && read_valid) fail("read_valid during reset");
     if (read_valid && read_ready) begin
       if (expected.size() == 0) fail("read from an empty fifo");
       else begin
@@ -112,12 +135,13 @@ module async_fifo_tb;
       pick_clocks();
       run_phase(300);
 
-      // one-sided reset, asserted off any clock edge
+      // One-sided reset, asserted off any clock edge. It is held for at least
+      // three periods of the other side's clock, as the fifo needs.
       if (phase % 3 == 1) begin
         #((draw(13)) * 1ns + 0.3ns);
         if (phase % 2 == 0) write_rst_n = 1'b0;
         else read_rst_n = 1'b0;
-        #((draw(200)) * 1ns + 5ns);
+        #((draw(200)) * 1ns + 6 * (phase % 2 == 0 ? read_half : write_half) * 1ns + 1ns);
         @(posedge (phase % 2 == 0 ? write_clk : read_clk));
         write_rst_n = 1'b1;
         read_rst_n = 1'b1;

@@ -198,9 +198,15 @@ module memory_tb;
     return -1;
   endfunction
 
+  // A request granted after the sdram reset, before the bridge has seen it,
+  // is flushed with an error like the ones outstanding at the reset.
   task automatic on_grant(int channel);
     int id = presented[channel];
     outstanding[id] = 1;
+    if (!rst_sdram_n) begin
+      txn_may_error[id] = 1;
+      txn_error_after[id] = core_cycle + 3;
+    end
     if (channel == CHANNEL_HOST) host_bytes_granted += txn_bytes[id];
     else engine_bytes_granted += txn_bytes[id];
     if (txn_write[id]) begin
@@ -261,9 +267,16 @@ module memory_tb;
     if (!done_error) bytes_done += txn_bytes[id];
   endtask
 
-  // the resets are asserted asynchronously, so their clear is checked between edges
+  // The core reset clears the links at once and the sdram reset from the
+  // second core edge that samples it, so the clear is checked between edges.
+  logic [1:0] sdram_seen;
+
+  always @(posedge clk_core or negedge rst_core_n)
+    if (!rst_core_n) sdram_seen <= '0;
+    else             sdram_seen <= {sdram_seen[0], rst_sdram_n};
+
   always @(negedge clk_core)
-    if ((!rst_core_n || !rst_sdram_n) && !link_clear) fail("links not cleared while a bridge fifo is in reset");
+    if ((!rst_core_n || !sdram_seen[1]) && !link_clear) fail("links not cleared while a bridge fifo is in reset");
 
   // observe on the core edge, then drive the next values
   always @(posedge clk_core) begin
@@ -298,7 +311,7 @@ module memory_tb;
       automatic int paid = 0;
 
       // grants, priority and limiter
-      if (!rst_sdram_n && request_ready != 0) fail("request accepted in sdram reset");
+      if (!sdram_seen[1] && request_ready != 0) fail("request accepted in sdram reset");
       if (!$onehot0(grants)) fail("two grants in one cycle");
       if (grant_valid !== grant_previous || (grant_previous && grant_channel != 2'(grant_channel_previous)))
         fail("grant trace does not match the handshakes");

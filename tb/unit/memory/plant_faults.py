@@ -144,8 +144,8 @@ FAULTS = [
      "memory", "completed with an error"),
     ("never ready", BRIDGE, "ready_sync     <= {ready_sync[0], initialized};",
      "ready_sync     <= {ready_sync[0], 1'b0};", "memory", "sdram never ready"),
-    ("fifo one-sided reset", FIFO, "assign both_rst_n = write_rst_n & read_rst_n;",
-     "assign both_rst_n = write_rst_n;", "fifo", None),
+    ("fifo one-sided reset", FIFO, ".clk (read_clk), .rst_n (read_rst_n), .in (write_rst_n)",
+     ".clk (read_clk), .rst_n (read_rst_n), .in (1'b1)", "fifo", None),
     ("fifo full", FIFO, "POINTER_BITS'(3) << (POINTER_BITS - 2)", "POINTER_BITS'(1) << (POINTER_BITS - 1)",
      "fifo", None),
     ("fifo shallow", FIFO, "assign fetch      = ~empty & (~ram_valid | ~spare_valid);",
@@ -165,9 +165,9 @@ FAULTS = [
      "assign fetch      = ~empty;", "fifo", "expected"),
 ]
 
-MEMORY_SOURCES = ["rtl/npu_pkg.sv", "rtl/core_reset_branch.sv", FIFO, CONTROLLER, BRIDGE, "rtl/wrappers/behavioral/sram_dual_clock.sv",
-                  "tb/unit/memory/sdram_model.sv", "tb/unit/memory/memory_tb.sv"]
-FIFO_SOURCES = [FIFO, "rtl/wrappers/behavioral/sram_dual_clock.sv", "tb/unit/memory/async_fifo_tb.sv"]
+MEMORY_SOURCES = ["rtl/npu_pkg.sv", "rtl/core_reset_branch.sv", "rtl/control/control_bit_synchronizer.sv", FIFO, CONTROLLER,
+                  BRIDGE, "rtl/wrappers/behavioral/sram_dual_clock.sv", "tb/unit/memory/sdram_model.sv", "tb/unit/memory/memory_tb.sv"]
+FIFO_SOURCES = [FIFO, "rtl/control/control_bit_synchronizer.sv", "rtl/wrappers/behavioral/sram_dual_clock.sv", "tb/unit/memory/async_fifo_tb.sv"]
 
 
 def run(command, cwd, log):

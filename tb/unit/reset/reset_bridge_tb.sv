@@ -298,12 +298,13 @@ module reset_bridge_tb;
              accept_edge[c] - expected_edge + 1);
   endtask
 
-  // The core cycle that ends with the first grant allowed by SDRAM ready. A
-  // request waiting since the release must go in exactly then.
+  // The core cycle that ends with the first grant allowed by SDRAM ready, the
+  // second one in which the bridge's copy is set. A request waiting since the
+  // release must go in exactly then.
   longint ready_edge = 0;
 
   always @(posedge sdram_ready)
-    #0.5 ready_edge = core_edges + 1;
+    #0.5 ready_edge = core_edges + 2;
 
   task automatic ready_access(input string what, input int address, input bit check_data);
     bit completed, error;
@@ -314,7 +315,7 @@ module reset_bridge_tb;
     else if (!completed || error)
       fail($sformatf("%s: read after SDRAM ready did not complete cleanly", what));
     else
-      $display("%t %s: read waiting since the release accepted in the first cycle of SDRAM ready", $realtime, what);
+      $display("%t %s: read waiting since the release accepted in the first cycle that SDRAM ready allows", $realtime, what);
   endtask
 
   initial begin
@@ -346,9 +347,11 @@ module reset_bridge_tb;
       request[CHANNEL_OUTPUT] = '{write: 1'b1, address: ADDRESS_BITS'(32'h0020_0000 + 32'h100 * (2 + round)),
                                   beats: 5'd3, bytes: 9'd32};
       request_valid[CHANNEL_OUTPUT] = 1'b1;
-      // the command fifo's write side leaves its own reset two core edges after the tree
+      // The command fifo's write side leaves its own reset two core edges after
+      // the tree, and the bridge's copy of SDRAM ready with it. A grant waits
+      // one cycle more for that copy.
       @(posedge rst_tree_n);
-      #0.5 release_edge = core_edges + 1 + FIFO_RESET_EDGES;
+      #0.5 release_edge = core_edges + 2 + FIFO_RESET_EDGES;
       first_access($sformatf("core soft reset, round %0d", round), CHANNEL_OUTPUT, release_edge, 2 + round);
 
       // sdram soft reset in mid-traffic, then a read of data written before it,

@@ -80,11 +80,79 @@ module reset_fifo_tb;
     read_ready = random_traffic ? draw(3) != 0 : hold_ready;
   end
 
-  // A reset on either side empties the FIFO, so nothing written before it may come out.
+  // Each side is in reset at once from its own reset and from the second of its
+  // edges that samples the other side's reset low. The read side entering
+  // reset empties the FIFO. Entries that the write side still takes after
+  // that are lost when the write side enters reset too.
+  logic [1:0] write_side_up, read_side_up;
+  bit         write_side_late = 1'b0;
+
+  always @(posedge write_clk or negedge write_rst_n)
+    if (!write_rst_n) write_side_up <= '0;
+    else              write_side_up <= {write_side_up[0], read_rst_n};
+
+  always @(posedge read_clk or negedge read_rst_n)
+    if (!read_rst_n) read_side_up <= '0;
+    else             read_side_up <= {read_side_up[0], write_rst_n};
+
+  always @(negedge read_side_up[1]) begin
+    expected.delete();
+    write_side_late = write_side_up[1];
+  end
+
+  always @(negedge write_side_up[1]) begin
+    if (write_side_late) expected.delete();
+    write_side_late = 1'b0;
+  end
+
+  // The logic of each side samples read_valid, read_data and write_ready, so
+  // they change only at that side's clock edges or under its own reset.
+  realtime write_edge_time = -1.0, read_edge_time = -1.0;
+
+  always @(posedge write_clk) write_edge_time = $realtime;
+  always @(posedge read_clk) read_edge_time = $realtime;
+
+  always @(write_ready)
+    if (write_rst_n && $realtime != write_edge_time)
+      fail($sformatf("write_ready changed to %b between write clock edges", write_ready));
+
+  always @(read_valid)
+    if (read_rst_n && $realtime != read_edge_time)
+      fail($sformatf("read_valid changed to %b between read clock edges", read_valid));
+
+  always @(read_data)
+    if (read_rst_n && read_valid && $realtime != read_edge_time)
+      fail("read_data of a valid entry changed between read clock edges");
+
   task automatic assert_reset(input bit write_side, input bit read_side);
     if (write_side) write_reset = 1'b1;
     if (read_side) read_reset = 1'b1;
-    expected.delete();
+  endtask
+
+  // A metastable first stage can resolve to the old value, so a side can
+  // enter reset one edge later than the synchronizer's two. The first stage
+  // is held at one over the first edge after the other side's reset, and so
+  // are the first stages of the models here and in the reset checker.
+  task automatic late_resolution(input bit write_side);
+    if (write_side) begin
+      force dut.write_reset.first = 1'b1;
+      force write_side_up = 2'b11;
+      force dut.reset_checker.write_released = 2'b11;
+      @(posedge write_clk);
+      #0.1;
+      release dut.write_reset.first;
+      release write_side_up;
+      release dut.reset_checker.write_released;
+    end else begin
+      force dut.read_reset.first = 1'b1;
+      force read_side_up = 2'b11;
+      force dut.reset_checker.read_released = 2'b11;
+      @(posedge read_clk);
+      #0.1;
+      release dut.read_reset.first;
+      release read_side_up;
+      release dut.reset_checker.read_released;
+    end
   endtask
 
   // An entry offered in the exact first write cycle after the FIFO leaves reset
@@ -112,8 +180,8 @@ module reset_fifo_tb;
     read_release_edge = read_edges;
     repeat (8) @(posedge read_clk);
     #2;
-    if (pop_edge < 0 || popped_value !== value || pop_edge > read_release_edge + 6)
-      fail($sformatf("%s: first entry after reset not delivered within six read cycles", what));
+    if (pop_edge < 0 || popped_value !== value || pop_edge > read_release_edge + 7)
+      fail($sformatf("%s: first entry after reset not delivered within seven read cycles", what));
     else
       $display("%t %s: first-cycle entry taken at write edge %0d, delivered %0d read cycles later",
                $realtime, what, push_edge, pop_edge - read_release_edge);
@@ -138,12 +206,23 @@ module reset_fifo_tb;
       read_side  = round % 3 != 0;
       what = write_side && read_side ? "both sides" : write_side ? "write side alone" : "read side alone";
 
-      // reset in mid-traffic, at a time unrelated to either clock
+      // Reset in mid-traffic, at a time unrelated to either clock. In every
+      // other one-sided round the side that sees the other's reset resolves
+      // its first synchronizer stage late, while the reader keeps reading.
       random_traffic = 1'b1;
       #(200 + draw(800) + 0.37 * draw(10));
+      if (write_side != read_side && round % 2 == 0) begin
+        random_traffic = 1'b0;
+        hold_valid = 1'b1;
+        hold_ready = 1'b1;
+      end
       assert_reset(write_side, read_side);
+      if (write_side != read_side && round % 2 == 0)
+        fork
+          late_resolution(read_side);
+        join_none
+      #(70 + draw(120));
       random_traffic = 1'b1;
-      #(30 + draw(120));
       if (write_side) write_reset = 1'b0;
       #(draw(40));
       if (read_side) read_reset = 1'b0;
@@ -156,7 +235,8 @@ module reset_fifo_tb;
       random_traffic = 1'b0;
       hold_valid = 1'b0;
       hold_ready = 1'b1;
-      #400;
+      // long enough to read a full FIFO of 67 entries
+      #1600;
       if (expected.size() != 0)
         fail($sformatf("%s: %0d entries written after the reset never came out", what, expected.size()));
     end

@@ -24,6 +24,7 @@ module reset_usb_tb;
 
   logic power_good_n = 1'b0;
   logic usb_clock_ready = 1'b1;
+  logic core_reset_request = 1'b0;
   logic rst_por_n;
 
   always_ff @(posedge clk_core or negedge power_good_n)
@@ -38,7 +39,7 @@ module reset_usb_tb;
 
   reset_control resets (
     .clk_core, .clk_register, .clk_sdram, .clk_usb, .rst_por_n, .usb_clock_ready,
-    .core_reset_request (1'b0), .sdram_reset_request (1'b0),
+    .core_reset_request, .sdram_reset_request (1'b0),
     .drain_request, .drained, .core_released, .sdram_quiesce, .sdram_quiet,
     .rst_divider_n, .rst_core_n, .rst_register_n, .rst_sdram_n, .rst_usb_n,
     .core_in_reset, .sdram_in_reset
@@ -310,8 +311,8 @@ module reset_usb_tb;
       ready_edge = usb_edges;
       @(posedge rst_usb_n);
       release_edge = usb_edges;
-      if (release_edge - ready_edge != 2)
-        fail($sformatf("%s: usb reset released on usb edge %0d after ready, expected 2", what,
+      if (release_edge - ready_edge != 18)
+        fail($sformatf("%s: usb reset released on usb edge %0d after ready, expected 18", what,
                        release_edge - ready_edge));
       while (oe_edge < 0) @(posedge clk_usb);
       if (oe_edge - (release_edge + 1) != normal_latency)
@@ -324,6 +325,18 @@ module reset_usb_tb;
       previous = count;
       $display("%t %s: session and STATUS read right after the release, count %0d", $realtime, what, count);
     end
+
+    // A core soft reset with the usb side up. The core side of the host FIFOs
+    // and its view of the usb side come back through their own synchronizers.
+    core_reset_request = 1'b1;
+    @(posedge core_in_reset);
+    core_reset_request = 1'b0;
+    @(negedge core_in_reset);
+    repeat (4) @(posedge clk_core);
+    if (dut.usb_ready_core !== 1'b1 || dut.core_ready_usb !== 1'b1)
+      fail("the host sides do not see each other after a core soft reset");
+    else
+      $display("%t core soft reset: the host sides see each other again", $realtime);
 
     $display("reset_usb: %0d errors", errors);
     if (errors == 0) $display("PASS");
