@@ -457,6 +457,13 @@ caught by the check aimed at it.
        either mode against a reference of the checks and of layer_config_t,
        the start latency, BUSY with a running layer, the next valid layer
        after a refusal
+   * - start at the end
+     - a second start whose outcome cycle is swept in steps of one core
+       cycle from 24 cycles before the end of a running layer to 100 after
+       it, every STATUS read from the outcome to the last end against a
+       reference of the outcome cycle, the cycle of layer_start and the
+       record, and a resident start swept from 6 cycles before the end to 6
+       after it on an empty record that only the layer's end fills
    * - residency
      - set, match and mismatch, clearing by refusal, error, abort and reset
    * - F(2,3)

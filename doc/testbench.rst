@@ -270,6 +270,10 @@ The lines below add stress and status steps for the review cases.
    * - until OFFSET VALUE MASK CYCLES
      - register reads until the register equals VALUE in the bits set in
        MASK, failing after CYCLES core cycles
+   * - settle CYCLES
+     - read STATUS until busy is clear, failing on a read that shows busy
+       and done together, on busy clearing without done, or after CYCLES
+       core cycles
    * - ready CYCLES
      - read STATUS until SDRAM ready is set, failing after CYCLES core cycles
    * - idle CYCLES
@@ -434,6 +438,25 @@ the case fails on the status and the data.
 Every layer that an abort, a reset or an error cuts short is followed by a
 ``counters`` line, so its counters are compared like those of any other
 layer. After a core soft reset or a board reset they read zero.
+
+Start sweep
+===========
+
+With ``--sweep``, ``tb/stress_cases.py`` derives ``_start_sweep`` instead,
+and ``make tb-test`` derives it from ``cin6_cout3``, a layer of 8x8 pixels
+and 6 to 3 channels that runs for about 760 core cycles. The case runs the
+layer as generated, turns the host pauses off and then starts the layer 111
+times more, each time with a second start written after an ``idle`` line of
+680 to 790 core cycles, in steps of one. The descriptor is unchanged, so a
+second start can only be taken or refused with BUSY, and each one is
+followed by a ``settle`` line and ``status 0x00``. A refused start must
+leave the layer's own result once the layer ends, and a taken one must keep
+done clear in every read of its run. After the idle line of 680 cycles
+STATUS must read busy, error and code 0x09 with done clear, and after the
+one of 790 cycles busy with done, error and code clear, so a source whose
+end moves out of the swept range fails the case. The outcome of the second
+start meets the layer's end near an idle line of 731 cycles. The output is
+checked once more at the end.
 
 Boundary link stalls
 ====================

@@ -46,12 +46,17 @@ TB_STRESS_SOURCES := tests/cases/cin64 tests/cases/odd_5x7 tests/cases/f23_cin64
 
 # boundary link stalls and one-sided resets with full link buffers, one F(4,3) and one F(2,3) layer
 TB_LINK_SOURCES := tests/cases/cin64 tests/cases/f23_cin64_cout13
+
+# a second start swept across the end of a short layer
+TB_SWEEP_SOURCES := tests/cases/cin6_cout3
+
 TB_ALL_CASES       = $(or $(TB_CASES),tests/cases/*/ $(TB_BUILD)/stress/*/)
 
 tb-stress-cases:
 	rm -rf $(TB_BUILD)/stress
 	$(PYTHON) tb/stress_cases.py --out $(TB_BUILD)/stress $(TB_STRESS_SOURCES) > /dev/null
 	$(PYTHON) tb/stress_cases.py --links --out $(TB_BUILD)/stress $(TB_LINK_SOURCES) > /dev/null
+	$(PYTHON) tb/stress_cases.py --sweep --out $(TB_BUILD)/stress $(TB_SWEEP_SOURCES) > /dev/null
 
 tb-test: tb-selftest tb-stress-cases
 	$(PYTHON) tb/run_cases.py --build $(BUILD) --wrappers fpga --jobs $(TB_JOBS) $(TB_ALL_CASES)

@@ -309,6 +309,8 @@ def short_cases(root):
         descriptor(10, 18, 3, 3, 0x0, 1, 0x0A80000, block=4))
     add("ring_wrap", "rows of 200 words, so ten slots hold a map of 14 rows and the ring wraps",
         descriptor(14, 200, 2, 3, 0xF, 1, 0x0F00000))
+    add("cin6_cout3", "8x8, 6 to 3 channels in one pass, the short layer of the start sweep",
+        descriptor(8, 8, 6, 3, 0xF, 1, 0x1A00000))
     add("limiter_off", "limiter disabled",
         descriptor(12, 12, 8, 6, 0xF, 1, 0x0B00000), limiter=0x00)
     add("limiter_min", "limiter at its smallest step of 1/16 byte per cycle",

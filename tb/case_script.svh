@@ -319,6 +319,41 @@ task automatic line_until(input logic [15:0] offset, input logic [31:0] expected
   end
 endtask
 
+// STATUS polled until busy clears, which must leave done set; busy and done
+// together fail the line
+task automatic line_settle(input longint cycles);
+  logic [31:0] status;
+  bit ok;
+  realtime limit;
+  int reads;
+  int both;
+  limit = $realtime + real'(cycles) * CORE_PERIOD;
+  reads = 0;
+  both = 0;
+  forever begin
+    host_read(STATUS_OFFSET, status, ok);
+    if (!ok)
+      break;
+    reads++;
+    if (status[0] && status[1]) begin
+      both++;
+      if (both == 1)
+        script_fail($sformatf("settle: read %0d shows busy and done together, status 0x%h", reads, status));
+    end
+    if (!status[0]) begin
+      $display("%t settle: busy clear after %0d reads, %0d of them with busy and done, status 0x%h", $realtime, reads,
+               both, status);
+      if (!status[1])
+        script_fail($sformatf("settle: busy clear without done, status 0x%h", status));
+      break;
+    end
+    if ($realtime > limit) begin
+      script_fail($sformatf("settle: busy still set after %0d core cycles, status 0x%h", cycles, status));
+      break;
+    end
+  end
+endtask
+
 task automatic line_read(input logic [15:0] offset, input logic [31:0] expected, input logic [31:0] mask,
                          input string what);
   logic [31:0] value;
@@ -551,6 +586,10 @@ task automatic run_line();
       if (count != 5 || !ok[1] || !ok[2] || !ok[3] || !ok[4])
         script_fail("usage: until OFFSET VALUE MASK CYCLES");
       else line_until(n[1][15:0], n[2][31:0], n[3][31:0], n[4]);
+    end
+    else if (kind == "settle") begin
+      if (count != 2 || !ok[1]) script_fail("usage: settle CYCLES");
+      else line_settle(n[1]);
     end
     else if (kind == "ready") begin
       if (count != 2 || !ok[1]) script_fail("usage: ready CYCLES");

@@ -74,6 +74,18 @@ STRESS_LINKS = dict(
                            "a host SDRAM write behind it that fills the host write link while the reset waits for "
                            "the held burst, then the layer")])
 
+# With --sweep, each source gets this kind in place of the kinds above.
+STRESS_SWEEP = {
+    "start_sweep": "the layer, then the layer again with a second start swept in steps of one core cycle across "
+                   "its end, refused with BUSY before the end and taken after it",
+}
+
+# With host pauses off, the layer of cin6_cout3 ends about 730 idle cycles after the answer to its start. The
+# first offset is refused about 50 cycles before the end and the last is taken while the end is inside its check,
+# and both are checked as such, so a source whose end falls outside the sweep fails.
+SWEEP_FIRST = 680
+SWEEP_LAST = 790
+
 # a window starts in one cycle of three in which the link holds a word
 HIDE_RATE = 3
 
@@ -210,11 +222,26 @@ def derive_links(kind, setup, taps, fills, memories, cycles, results, sizes=None
     return body + layer(taps, long_wait, results)
 
 
+def derive_sweep(kind, setup, taps, fills, memories, cycles, results, sizes=None):
+    # the same descriptor every time, so a start that is refused is refused with BUSY
+    body = list(setup) + layer(taps, cycles, results) + ["pauses 0"]
+    for offset in range(SWEEP_FIRST, SWEEP_LAST + 1):
+        body += ["start", "idle %d" % offset, "start"]
+        if offset == SWEEP_FIRST:
+            body.append("read 0x00C 0x00000905 0x0000FF07")
+        elif offset == SWEEP_LAST:
+            body.append("read 0x00C 0x00000001 0x0000FF07")
+        body += ["settle %d" % (2 * cycles), "status 0x00"]
+    checks = [line for line in results if line.split()[:1] == ["check"]]
+    return body + ["pauses %d" % HOST_PAUSE_RATE] + checks
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("source", nargs="+", help="generated case folders")
     parser.add_argument("--out", required=True)
     parser.add_argument("--links", action="store_true", help="derive the boundary link cases only")
+    parser.add_argument("--sweep", action="store_true", help="derive the start sweep only")
     args = parser.parse_args()
     out = Path(args.out)
     for source in map(Path, args.source):
@@ -222,7 +249,7 @@ def main():
         lines = [line for line in lines if line]
         parts = split_first_layer(lines)
         f23 = is_f23(parts[0])
-        kinds = STRESS_LINKS if args.links else STRESS_F23 if f23 else STRESS
+        kinds = STRESS_LINKS if args.links else STRESS_SWEEP if args.sweep else STRESS_F23 if f23 else STRESS
         for kind, text in kinds.items():
             folder = out / ("%s_%s" % (source.name, kind))
             if folder.exists():
@@ -230,7 +257,8 @@ def main():
             shutil.copytree(source, folder)
             sizes = {line.split()[1]: 8 * len((source / line.split()[1]).read_text().split())
                      for line in parts[3]}
-            body = (derive_links if args.links else derive_f23 if f23 else derive)(kind, *parts, sizes=sizes)
+            derivation = derive_links if args.links else derive_sweep if args.sweep else derive_f23 if f23 else derive
+            body = derivation(kind, *parts, sizes=sizes)
             (folder / "case.txt").write_text("# %s, derived from %s\n" % (text, source.name) + "\n".join(body) + "\n")
             print(folder)
     return 0

@@ -92,6 +92,31 @@ package control_reference;
     return ERROR_NONE;
   endfunction
 
+  // A start is judged in its outcome cycle, against the layer that runs in
+  // that cycle and the record as it stands then. A layer that ends in the
+  // cycle before has set the record and no longer runs, and one that ends in
+  // the outcome cycle itself still runs.
+  function automatic logic [7:0] outcome_code(descriptor_t d, record_t before_end, record_t after_end,
+                                              int unsigned outcome, int unsigned layer_end);
+    if (layer_end < outcome)
+      return check_code(d, after_end, 1'b0);
+    return check_code(d, before_end, 1'b1);
+  endfunction
+
+  // STATUS busy, done and code in core cycle `cycle`, after the outcome of a
+  // start that met a layer ending with code 0 in `layer_end`. A taken start
+  // launches in its outcome cycle and clears done there, and its own layer
+  // ends in `second_end`. A refusal stands until the running layer's own end
+  // replaces it, and one for BUSY leaves done clear.
+  function automatic logic [9:0] status_after_start(logic [7:0] code, int unsigned cycle,
+                                                    int unsigned layer_end, int unsigned second_end);
+    if (code == ERROR_NONE)
+      return {8'd0, cycle > second_end, cycle <= second_end};
+    if (cycle > layer_end)
+      return {8'd0, 1'b1, 1'b0};
+    return {code, code != ERROR_BUSY, 1'b1};
+  endfunction
+
   function automatic record_t record_after(descriptor_t d);
     record_t r;
     shape_t  s;

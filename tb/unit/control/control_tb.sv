@@ -617,6 +617,7 @@ module control_tb;
   bit          running_model = 1'b0, done_model = 1'b0;
   int unsigned expected_count[13];
   int unsigned idle_cycles, end_cycle;
+  int unsigned model_ends[$];
 
   // the stimulus has its own generator, so process order cannot change its sequence
   int unsigned stimulus_random = 32'h2545_F491;
@@ -706,6 +707,8 @@ module control_tb;
       done_model    = 1'b0;
       in_window     = 1'b0;
       end_cycle     = core_cycle;
+      // the sequencer sees the port one cycle later
+      model_ends.push_back(core_cycle + 1);
     end
     limiter_before = stall_limiter;
     grant_before   = grant_valid;
@@ -856,6 +859,122 @@ module control_tb;
     pass_number   = 0;
     tile_number   = 0;
     record_engine = 1'b1;
+  endtask
+
+  // a second start whose outcome cycle is swept across the end of a running layer,
+  // the outcome taking effect in the cycle before layer_start
+  localparam int OUTCOME_LATENCY = START_LATENCY - 1;
+
+  typedef struct {
+    int unsigned cycle;
+    logic [31:0] value;
+  } status_read_t;
+
+  int unsigned sweep_length[int];
+
+  task automatic write_at(input logic [15:0] address, input logic [31:0] data, input int unsigned accept);
+    logic [31:0] unused;
+    #1;
+    while (core_cycle < accept) begin
+      @(posedge clk_core);
+      #1;
+    end
+    access(1'b1, address, data, unused, 1'b0);
+  endtask
+
+  // layer length from layer_start to the sequencer's end, by the end model
+  task automatic measure_length(int delay);
+    logic [31:0] status;
+    done_delay = delay;
+    model_ends.delete();
+    start_layer();
+    wait_done(status);
+    check(model_ends.size() == 1 && sequencer_end == model_ends[0],
+          $sformatf("end model gives cycle %0d, the sequencer ends in %0d",
+                    model_ends.size() ? model_ends[0] : 0, sequencer_end));
+    sweep_length[delay] = model_ends[0] - start_cycle;
+  endtask
+
+  // The running layer is d; the second start writes second. resident clears
+  // the record before the layer, so a resident second start depends on the
+  // record that the layer sets.
+  task automatic start_at_end(descriptor_t d, descriptor_t second, int offset, int delays[2],
+                              bit resident);
+    logic [31:0]  status;
+    status_read_t reads[$];
+    int           delay, starts_before;
+    int unsigned  outcome, accept, layer_end, second_end;
+    logic [7:0]   code;
+    logic [9:0]   expected;
+    record_t      before_end;
+    string        what, first_wrong;
+    int           wrong = 0;
+
+    // the layer length whose end puts the outcome on a register edge
+    delay = delays[0];
+    if ((sweep_length[delays[0]] + offset + 1) % 2 != 0)
+      delay = delays[1];
+    done_delay = delay;
+    if (resident) begin
+      write_register(REG_MODE, {13'd0, d.f23, d.weights_resident, d.input_resident, 1'b0,
+                                d.groups_per_pass, 4'd0, d.pad});
+      write_register(REG_CONTROL, 32'h1 << CONTROL_ABORT);
+      record = '{default: '0};
+    end
+    before_end    = record;
+    starts_before = layer_starts;
+    model_ends.delete();
+    start_layer();
+    layer_end = start_accept + START_LATENCY + sweep_length[delay];
+    outcome   = layer_end + offset;
+    accept    = outcome - OUTCOME_LATENCY;
+    what = $sformatf("%s start %0d cycles from the end", resident ? "resident" : "second", offset);
+    if (resident)
+      write_register(REG_MODE, {13'd0, second.f23, second.weights_resident, second.input_resident,
+                                1'b0, second.groups_per_pass, 4'd0, second.pad});
+    write_at(REG_CONTROL, 32'h1 << CONTROL_START, accept);
+    check(accept_time == accept, $sformatf("%s: accepted in cycle %0d, planned %0d", what,
+                                           accept_time, accept));
+
+    // every STATUS read until the last layer has ended, each returning the
+    // core cycle that ends at its E2
+    do begin
+      read_value(REG_STATUS, status);
+      reads.push_back('{accept_time + 4, status});
+    end while (status[0] && reads.size() < 200);
+
+    // the reference, from the cycles of the end model
+    check(model_ends.size() >= 1 && model_ends[0] == layer_end,
+          $sformatf("%s: layer ends in cycle %0d, planned %0d", what,
+                    model_ends.size() ? model_ends[0] : 0, layer_end));
+    code = outcome_code(second, before_end, record_after(d), outcome, layer_end);
+    if (code == ERROR_NONE) begin
+      check(layer_starts == starts_before + 2 && start_cycle == outcome + 1,
+            $sformatf("%s: taken, layer_start in cycle %0d, expected the cycle after the outcome %0d",
+                      what, start_cycle, outcome));
+      second_end = model_ends.size() == 2 ? model_ends[1] : 0;
+      record = record_after(second);
+    end else begin
+      check(layer_starts == starts_before + 1, $sformatf("%s: refused with %h, no layer_start", what,
+                                                         code));
+      record = record_after(d);
+    end
+    check(model_ends.size() == (code == ERROR_NONE ? 2 : 1),
+          $sformatf("%s: %0d layers ended", what, model_ends.size()));
+    foreach (reads[n]) begin
+      logic [31:0] wanted;
+      expected = status_after_start(code, reads[n].cycle, layer_end, second_end);
+      wanted   = status_word(expected[0], expected[1], expected[9:2], 1'b0, 1'b0);
+      if (reads[n].cycle <= outcome || reads[n].value != wanted) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("read of cycle %0d is %h, expected %h", reads[n].cycle,
+                                  reads[n].value, wanted);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d of %0d STATUS reads differ (outcome in cycle %0d, end %0d), first %s",
+                                what, wrong, reads.size(), outcome, layer_end, first_wrong));
+    expect_residency(what);
   endtask
 
   // sequence
@@ -1185,6 +1304,33 @@ module control_tb;
     early_done       = 1'b0;
     completion_delay = 5;
     done_delay       = 30;
+
+    // a second start swept over the end of a running layer, in steps of one core cycle
+    section = "start at the end";
+    begin
+      int delays[2];
+      descriptor_t resident;
+      d = good_descriptor();
+      d.out_channels = 24; d.groups_per_pass = 8;
+      write_descriptor(d);
+      measure_length(140);
+      for (int delay = 141; delay < 150 && delays[1] == 0; delay++) begin
+        measure_length(delay);
+        if ((sweep_length[delay] + sweep_length[140]) % 2 != 0)
+          delays = '{140, delay};
+      end
+      check(delays[1] != 0, "two layer lengths of either parity");
+      record = record_after(d);
+      for (int offset = -24; offset <= 100; offset++)
+        start_at_end(d, d, offset, delays, 1'b0);
+      resident = d;
+      resident.input_resident   = 1'b1;
+      resident.weights_resident = 1'b1;
+      for (int offset = -6; offset <= 6; offset++)
+        start_at_end(d, resident, offset, delays, 1'b1);
+      write_descriptor(d);
+      done_delay = 30;
+    end
 
     // counters
     section = "counters";

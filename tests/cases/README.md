@@ -19,6 +19,7 @@ The target layers are written into build/model/cases by `make model-target-cases
 | column_blocks_nopad | 11 | 29365 | four column blocks of four output columns, no padding |
 | column_blocks_tall | 11 | 29573 | column blocks without padding whose last tile row ends six rows above the bottom |
 | ring_wrap | 11 | 547494 | rows of 200 words, so ten slots hold a map of 14 rows and the ring wraps |
+| cin6_cout3 | 11 | 21266 | 8x8, 6 to 3 channels in one pass, the short layer of the start sweep |
 | limiter_off | 11 | 83793 | limiter disabled |
 | limiter_min | 11 | 5936 | limiter at its smallest step of 1/16 byte per cycle |
 | limiter_max | 11 | 24436 | limiter at its largest setting, small values |
