@@ -988,6 +988,33 @@ reset crossing must come from exactly one flop. The FIFO storage is no timed
 path, since an entry is written before its pointer starts to cross. Reset
 assertions are asynchronous and are listed without a bound.
 
+The first flop of every synchronizer in the table, whether it samples a
+level, a Gray pointer bit or a reset release, must drive only the second
+flop. Its output has exactly one load, the data input of a flop on the same
+clock, with no logic between. The divider reset of the phase toggle is the
+one reset crossing that ends on no synchronizer, because the toggle is
+cleared and released by a core flop of the same PLL.
+
+A flop must not sample, through logic, a flop or block RAM output of its
+clock that an asynchronous reset of another domain clears, unless that reset
+clears the sampling flop as well. Otherwise the reset, asserted at any phase
+of the sampling clock, can let the flop take part of a pop. The check traces
+each asynchronous reset through logic and reset synchronizer stages to what
+asserts it: a flop that changes by itself, a PLL lock or a pin. The reset of
+a domain is what asserts its reset synchronizer, or for the core what
+asserts the core reset tree, and includes the power-on reset. A reset
+asserted by a register or core flop is taken as synchronous in both of these
+domains, since their clocks are outputs of one PLL with aligned edges. An
+exemption is made only by instance, with its reason, and the report lists
+it.
+
+Both checks run on the synthesized image (``make fpga-crossing-check``, part
+of ``make test``) and in the crossing report of every routed seed.
+``make fpga-crossing-faults`` adds a second load to the first flop of a Gray
+pointer bit in a copy of the netlist, and clears a register flop that other
+register flops sample with the reset of a usb flop in another copy. It
+passes only if each check reports its fault.
+
 The register and core clocks are separate PLL outputs in the FPGA, which
 nextpnr does not relate, so the report bounds the paths between them itself.
 The longest path each way must fit in one core period. The shortest path

@@ -234,11 +234,15 @@ def domain_of_event(event):
     return DOMAIN_OF_CLOCK[clock]
 
 
-class Netlist:
-    """cell types, instance paths, drivers and clocks of the routed netlist"""
+# logic cells of the synthesized netlist, which pass every input on
+SYNTHESIS_LOGIC = ("LUT4", "CCU2C", "PFUMX", "L6MUX21")
 
-    def __init__(self, path):
-        design = load_json(path)
+
+class Netlist:
+    """cell types, instance paths, drivers and clocks of the synthesized or routed netlist"""
+
+    def __init__(self, path, design=None):
+        design = design or load_json(path)
         top = next((module for module in section(design, "modules", path).values()
                     if module.get("attributes", {}).get("top")), None)
         if top is None:
@@ -258,10 +262,22 @@ class Netlist:
                         self.users[bit].append((name, port))
         self.passed = {}
         self.net_of_bit = {}
+        self.top_net_of_bit = {}
+        self.names_of_bit = collections.defaultdict(list)
         for name, net in top.get("netnames", {}).items():
             for bit in net["bits"]:
                 if bit not in self.net_of_bit or name.startswith("$glbnet$"):
                     self.net_of_bit[bit] = name
+                if "." not in name.replace("$glbnet$", ""):
+                    self.top_net_of_bit.setdefault(bit, name)
+        for name, net in top.get("netnames", {}).items():
+            offset = parameter({"parameters": net.get("attributes", {})}, "offset") or 0 if len(net["bits"]) > 1 else None
+            for index, bit in enumerate(net["bits"]):
+                self.names_of_bit[bit].append(name if offset is None else f"{name}[{index + offset}]")
+        self.domains_of_bit = {}
+        self.sources_of_bit = {}
+        self.resolving = set()
+        self.held = {}
 
     def kind(self, name):
         return self.cells[name]["type"] if name in self.cells else None
@@ -296,7 +312,15 @@ class Netlist:
         bits = self.cells[name]["connections"].get(clock_port, [])
         if not bits or bits[0] not in self.net_of_bit:
             raise ReportError(f"{name}: no clock net on {clock_port}")
-        return domain_of_event("posedge " + self.net_of_bit[bits[0]])
+        return self.clock_domain(bits[0])
+
+    def clock_domain(self, bit):
+        # A synthesized clock net carries the port names of every instance
+        # that it enters, so its top-level name decides.
+        name = self.top_net_of_bit.get(bit, self.net_of_bit.get(bit))
+        if name is None:
+            raise ReportError(f"no net name for clock bit {bit}")
+        return domain_of_event("posedge " + name)
 
     def passes(self, name):
         # input ports through which a logic cell passes data to its outputs,
@@ -306,11 +330,14 @@ class Netlist:
             return self.passed[name]
         cell = self.cells[name]
         directions = cell.get("port_directions", {})
-        if cell["type"] not in ("TRELLIS_COMB", "TRELLIS_RAMW", "DCCA", "MULT18X18D") or any(
+        if cell["type"] not in ("TRELLIS_COMB", "TRELLIS_RAMW", "DCCA", "MULT18X18D", "TRELLIS_DPR16X4",
+                                *SYNTHESIS_LOGIC) or any(
                 self.clock_port(name, port) is not None for port, way in directions.items() if way == "output"):
             inputs = None
         elif cell.get("parameters", {}).get("MODE") == "DPRAM":
             inputs = ("A", "B", "C", "D")
+        elif cell["type"] == "TRELLIS_DPR16X4":
+            inputs = ("RAD",)
         else:
             inputs = tuple(port for port, way in directions.items() if way == "input")
         self.passed[name] = inputs
@@ -418,7 +445,7 @@ def classify(endpoint, netlist, periods):
             if capture == expected_capture and sources == {source}:
                 return "reset", f"{scope}, {title}", None, None if one_source else "from more than one flop"
         if scope in FIFOS and {launch, capture} == set(FIFOS[scope][:2]) and sources == {
-                CORE_BRANCH[scope.rsplit(".", 1)[0]] if launch == "core" else DOMAIN_RESET[launch]}:
+                CORE_BRANCH.get(scope.rsplit(".", 1)[0]) if launch == "core" else DOMAIN_RESET.get(launch)}:
             return "fifo reset", scope, None, None if one_source else "from more than one flop"
 
     if scope in LEVEL_SYNCHRONIZERS and port not in DATA_PORTS_EXCLUDED:
@@ -900,6 +927,408 @@ def launch_of_capture(netlist, name, port):
     return domain_of_event("posedge " + netlist.net_of_bit[bits[0]])
 
 
+# first flops of synchronizers and samplers of cleared state
+
+# A reset crossing that ends on a flop other than a synchronizer, with the
+# reason it needs none.
+NOT_SYNCHRONIZERS = {
+    "subsystem.divider": "the phase toggle of the register clock, cleared and released by a core flop of the "
+                         "same PLL",
+}
+
+# Samplers, by instance, of state of an instance that a reset of another
+# domain clears without clearing them, with the reason each is safe.
+RESET_SAMPLER_EXEMPTIONS = {}
+
+# the reset synchronizer of each domain in the reset control
+RESET_SYNCHRONIZERS = {"core": "subsystem.resets.core_reset", "register": "subsystem.resets.register_reset",
+                       "sdram": "subsystem.resets.sdram_reset", "usb": "subsystem.resets.usb_reset"}
+
+# The register and core clocks are outputs of one PLL with aligned edges. A
+# reset asserted by a flop of either clock starts at an edge of both, so
+# within the pair it is a synchronous clear.
+CLOCK_FAMILY = {"core": PHASE_FAMILY, "register": PHASE_FAMILY}
+
+CONSTANT_NETS = {"$PACKER_GND_NET": 0, "$PACKER_VCC_NET": 1}
+SYNTHETIC_NAME = re.compile(r"\$|_(TRELLIS_FF|TRELLIS_IO|LUT4|CCU2C|PFUMX|L6MUX21|DP16KD)")
+
+
+def constant_value(netlist, bit):
+    # the value of a tied input, or None for a signal
+    if isinstance(bit, str):
+        return int(bit) if bit in ("0", "1") else None
+    return CONSTANT_NETS.get(netlist.net_of_bit.get(bit))
+
+
+def data_ports(netlist, name):
+    cell = netlist.cells[name]
+    return [port for port in ("DI", "M", "CE") if cell["connections"].get(port)
+            and constant_value(netlist, cell["connections"][port][0]) is None]
+
+
+def flop_parameter(netlist, name, key):
+    return str(netlist.cells[name].get("parameters", {}).get(key, "")).strip()
+
+
+def reset_bit(netlist, name, port="Q", asynchronous=True):
+    # the reset input that clears one output of a sequential cell, or None
+    cell = netlist.cells[name]
+    kind = cell["type"]
+    if kind == "TRELLIS_FF":
+        ports = ["LSR"] if flop_parameter(netlist, name, "SRMODE") == "ASYNC" or not asynchronous else []
+    elif kind in ("DP16KD", "MULT18X18D"):
+        if asynchronous and flop_parameter(netlist, name, "RESETMODE") != "ASYNC":
+            return None
+        ports = ["RST" + netlist.clock_port(name, port)[-1]]
+    else:
+        return None
+    for port_name in ports:
+        bits = cell["connections"].get(port_name, [])
+        if bits and constant_value(netlist, bits[0]) is None:
+            return bits[0]
+    return None
+
+
+def lut_output(netlist, name, values):
+    # the output of a LUT with the given input values, or None if unknown
+    cell = netlist.cells[name]
+    text = flop_parameter(netlist, name, "INIT" if cell["type"] == "LUT4" else "INITVAL")
+    if cell["type"] == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE", "LOGIC") != "LOGIC":
+        return None
+    if text.startswith("0x"):
+        table = int(text, 16)
+    elif text and set(text) <= {"0", "1"}:
+        table = int(text, 2)
+    else:
+        return None
+    if any(value is None for value in values.values()):
+        return None
+    index = sum(values.get(pin, 0) << position for position, pin in enumerate("ABCD"))
+    return (table >> index) & 1
+
+
+def held_value(netlist, bit, reset, seen=frozenset()):
+    # The value that a bit keeps while the reset net given is released, or
+    # None where it can change by itself. A reset synchronizer stage, the
+    # power-on release flop and a reset tree register load a constant or
+    # what flops on the same reset net hold, so they change only with it.
+    value = constant_value(netlist, bit)
+    if value is not None or bit not in netlist.driver or bit in seen:
+        return value
+    key = (bit, reset)
+    if key in netlist.held:
+        return netlist.held[key]
+    seen = seen | {bit}
+    source, output = netlist.driver[bit]
+    connections = netlist.cells[source]["connections"]
+    kind = netlist.kind(source)
+    value = None
+    if kind == "TRELLIS_FF":
+        inputs = [connections[port] for port in ("DI", "M") if connections.get(port)]
+        if reset_bit(netlist, source) == reset and len(inputs) == 1:
+            value = held_value(netlist, inputs[0][0], reset, seen)
+    elif kind == "LUT4" or (kind == "TRELLIS_COMB" and output == "F"):
+        values = {}
+        for pin in "ABCD":
+            if connections.get(pin):
+                values[pin] = held_value(netlist, connections[pin][0], reset, seen)
+                if values[pin] is None:
+                    break
+        else:
+            value = lut_output(netlist, source, values)
+    netlist.held[key] = value
+    return value
+
+
+def reset_sources(netlist, bit):
+    # Every cell that can move a reset net: a flop that can change by
+    # itself, in its clock domain, a PLL lock or an input pin. The walk
+    # passes logic and, at a flop that only its own reset changes, that
+    # reset. Polarity is not followed, so a source may be listed that only
+    # releases the net.
+    if bit in netlist.sources_of_bit:
+        return netlist.sources_of_bit[bit]
+    if constant_value(netlist, bit) is not None or bit not in netlist.driver:
+        return frozenset()
+    if bit in netlist.resolving:
+        raise ReportError(f"reset loop through {netlist.driver[bit][0]}")
+    netlist.resolving.add(bit)
+    source, port = netlist.driver[bit]
+    kind = netlist.kind(source)
+    found = set()
+    if kind == "TRELLIS_FF":
+        own = reset_bit(netlist, source)
+        if own is not None:
+            found |= reset_sources(netlist, own)
+        inputs = [netlist.cells[source]["connections"][port] for port in ("DI", "M")
+                  if netlist.cells[source]["connections"].get(port)]
+        if own is None or len(inputs) != 1 or held_value(netlist, inputs[0][0], own) is None:
+            found.add(("flop", source, netlist.launch_domain(source, port)))
+    elif kind == "EHXPLLL" and port == "LOCK":
+        found.add(("lock", source, None))
+    elif kind == "TRELLIS_IO":
+        found.add(("pin", port_of_pad(source).split("$")[0], None))
+    elif netlist.passes(source) is not None:
+        for input_port in netlist.passes(source):
+            for input_bit in netlist.cells[source]["connections"].get(input_port, []):
+                found |= reset_sources(netlist, input_bit)
+    else:
+        raise ReportError(f"{source}: a {kind} drives reset logic")
+    netlist.resolving.discard(bit)
+    netlist.sources_of_bit[bit] = frozenset(found)
+    return netlist.sources_of_bit[bit]
+
+
+def signal(netlist, name, port="Q"):
+    # Synthesis names a cell after some net that it touches, so a cell is
+    # shown by the shortest name of its output that synthesis did not make.
+    bits = netlist.cells[name]["connections"].get(port, [])
+    names = [net for net in netlist.names_of_bit.get(bits[0], ()) if not SYNTHETIC_NAME.search(net)] if bits else []
+    return min(names, key=lambda net: (len(net), net)) if names else name
+
+
+def source_text(netlist, source):
+    kind, name, domain = source
+    if kind == "flop":
+        return f"{domain} flop {signal(netlist, name)}"
+    return f"{'PLL lock' if kind == 'lock' else 'pin'} {name}"
+
+
+def netlist_crossings(netlist):
+    # every input of a flop or block RAM that logic reaches from a flop or
+    # pin of another clock, as crossing_endpoints finds them in the routed
+    # report
+    endpoints = []
+    for name, cell in netlist.cells.items():
+        kind = cell["type"]
+        if kind not in ("TRELLIS_FF", "DP16KD"):
+            continue
+        for port, bits in cell["connections"].items():
+            if cell.get("port_directions", {}).get(port) != "input" or port.startswith("CLK"):
+                continue
+            if not bits or bits[0] not in netlist.driver:
+                continue
+            clock_port = capture_clock_port(netlist, name, port)
+            if kind == "DP16KD" and parameter(cell, "DATA_WIDTH_A") == 36 and port.startswith("DIB"):
+                # the 36-bit mode writes both halves of the data on port A
+                clock_port = "CLKA"
+            clock = cell["connections"].get(clock_port, [])
+            if not clock or constant_value(netlist, clock[0]) is not None:
+                continue
+            capture = netlist.clock_domain(clock[0])
+            if cone_domains(netlist, bits[0]) <= {capture}:
+                continue
+            driver, driver_port = netlist.driver[bits[0]]
+            for launch, sources in netlist.launches(name, port).items():
+                if launch != capture:
+                    endpoints.append({"launch": launch, "capture": capture, "cell": name, "port": port,
+                                      "driver": driver, "driver_port": driver_port,
+                                      "net": netlist.net_of_bit.get(bits[0]), "delay": None, "sources": sources})
+    return endpoints
+
+
+def cone_domains(netlist, bit):
+    # the clock domains that reach a bit through logic, "async" for pins
+    memo = netlist.domains_of_bit
+    stack, active = [bit], set()
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = netlist.driver.get(current)
+        if driver is None:
+            memo[current] = frozenset()
+            stack.pop()
+            continue
+        source, port = driver
+        if netlist.clock_port(source, port) is not None:
+            memo[current] = frozenset({netlist.launch_domain(source, port)})
+            stack.pop()
+            continue
+        inputs = netlist.passes(source)
+        if inputs is None:
+            memo[current] = frozenset({"async"})
+            stack.pop()
+            continue
+        bits = [input_bit for input_port in inputs for input_bit in netlist.cells[source]["connections"].get(input_port, [])
+                if input_bit in netlist.driver]
+        pending = [input_bit for input_bit in bits if input_bit not in memo]
+        if pending and current not in active:
+            active.add(current)
+            stack.extend(pending)
+            continue
+        if pending:
+            raise ReportError(f"logic loop through {source}")
+        memo[current] = frozenset().union(*(memo[input_bit] for input_bit in bits))
+        stack.pop()
+    return memo[bit]
+
+
+def synchronizer_first_flops(netlist, rows):
+    # The first flop of every synchronizer of the crossing list, from the
+    # classified crossings by row: the flop that samples a level, a Gray
+    # pointer bit or a reset as data, or the stage of a reset synchronizer
+    # that loads a constant while its reset crosses. A synchronizer with no
+    # first flop fails, since the rule could not be applied to it.
+    first, faults, counts = {}, [], collections.Counter()
+    for (row, name, launch, capture), endpoints in rows.items():
+        if row not in ("level", "gray", "reset", "fifo reset"):
+            continue
+        cells = {endpoint["cell"] for endpoint in endpoints if netlist.kind(endpoint["cell"]) == "TRELLIS_FF"
+                 and (endpoint["port"] != "LSR" or not data_ports(netlist, endpoint["cell"]))}
+        for cell in cells:
+            first.setdefault(cell, (row, name))
+            counts[(row, name.split(",")[0], launch)] += 1
+
+    for scope, (launch, capture, _, title) in LEVEL_SYNCHRONIZERS.items():
+        if counts[("level", scope, launch)] != 1:
+            faults.append(f"{title}: {counts[('level', scope, launch)]} first flops, 1 expected")
+    for scope, (write, read, bits) in FIFOS.items():
+        count = counts[("gray", scope, write)] + counts[("gray", scope, read)]
+        if count != 2 * bits:
+            faults.append(f"{scope}: {count} Gray pointer first flops, {2 * bits} expected")
+    for (scope, launch), (capture, _, title, flops) in RESET_CROSSINGS.items():
+        count = counts[("reset", scope, launch)]
+        if scope in NOT_SYNCHRONIZERS and count:
+            faults.append(f"{scope}, {title}: {count} first flops where no synchronizer is listed")
+        elif scope not in NOT_SYNCHRONIZERS and flops is not None and count != 1:
+            faults.append(f"{scope}, {title}: {count} first flops, 1 expected")
+    return first, counts, faults
+
+
+def check_synchronizer_outputs(netlist, rows):
+    # The first flop of a synchronizer drives only the second: its output
+    # has one load, the data input of a flop of the same clock.
+    first, counts, faults = synchronizer_first_flops(netlist, rows)
+    for cell, (row, name) in sorted(first.items()):
+        loads = netlist.users[netlist.cells[cell]["connections"]["Q"][0]]
+        second = loads[0][0] if len(loads) == 1 else None
+        if (second is None or netlist.kind(second) != "TRELLIS_FF" or loads[0][1] not in ("DI", "M")
+                or netlist.cells[second]["connections"].get("CLK") != netlist.cells[cell]["connections"].get("CLK")
+                or flop_parameter(netlist, second, "CLKMUX") != flop_parameter(netlist, cell, "CLKMUX")):
+            shown = ", ".join(f"{port} of {netlist.kind(load)} {load}" for load, port in sorted(loads)[:4])
+            faults.append(f"{ROW_TITLES[row]}, {name}: first flop {signal(netlist, cell)} drives {len(loads)} "
+                          f"inputs: {shown}{', ...' if len(loads) > 4 else ''}")
+    print(f"synchronizer first flops: {len(first)} checked")
+    for row in ("level", "gray", "reset", "fifo reset"):
+        cells = [cell for cell, (kind, _) in first.items() if kind == row]
+        scopes = {netlist.scope(cell) for cell in cells}
+        print(f"  {ROW_TITLES[row]}: {len(cells)} in {len(scopes)} instances")
+    for scope, reason in NOT_SYNCHRONIZERS.items():
+        print(f"  reset crossing without a synchronizer, {scope}: {reason}")
+    for fault in faults:
+        print(f"synchronizer fault: {fault}")
+    return faults
+
+
+def domain_reset_sources(netlist):
+    # the sources of the reset synchronizer of each domain, which the core
+    # reset tree passes on unchanged
+    scopes = {scope: domain for domain, scope in RESET_SYNCHRONIZERS.items()}
+    own = collections.defaultdict(set)
+    for name, cell in netlist.cells.items():
+        if cell["type"] != "TRELLIS_FF" or netlist.scope(name) not in scopes:
+            continue
+        domain = netlist.launch_domain(name, "Q")
+        if domain != scopes[netlist.scope(name)]:
+            raise ReportError(f"{name}: reset flop of the {scopes[netlist.scope(name)]} domain on the {domain} clock")
+        bit = reset_bit(netlist, name)
+        if bit is not None:
+            own[domain] |= reset_sources(netlist, bit)
+    for domain in RESET_SYNCHRONIZERS:
+        if not own.get(domain):
+            raise ReportError(f"no asynchronous reset found in the {domain} reset synchronizer")
+    return own
+
+
+def instance(netlist, name):
+    # the instance of a cell, from its name where synthesis gave it no scope
+    return netlist.scope(name) or (name.rsplit(".", 1)[0] if "." in name else "top level")
+
+
+def foreign_sources(netlist, own, domain, sources):
+    family = CLOCK_FAMILY.get(domain, {domain})
+    return {source for source in sources if source not in own[domain]
+            and not (source[0] == "flop" and source[2] in family)}
+
+
+def check_reset_samplers(netlist):
+    # A flop must not sample state of its own clock that a reset of another
+    # domain clears asynchronously, unless that reset clears the flop too.
+    own = domain_reset_sources(netlist)
+    sequential = [(name, port) for name, cell in netlist.cells.items()
+                  for port, way in cell.get("port_directions", {}).items()
+                  if way == "output" and cell["type"] in ("TRELLIS_FF", "DP16KD", "MULT18X18D")
+                  and netlist.clock_port(name, port) is not None and cell["connections"].get(port)]
+    cleared, traced = {}, 0
+    for name, port in sequential:
+        bit = reset_bit(netlist, name, port)
+        if bit is None:
+            continue
+        traced += 1
+        domain = netlist.launch_domain(name, port)
+        foreign = foreign_sources(netlist, own, domain, reset_sources(netlist, bit))
+        if foreign:
+            cleared.setdefault(name, (domain, set(), foreign))[1].add(port)
+
+    groups = collections.defaultdict(lambda: (set(), set()))
+    samplers = set()
+    for state, (domain, ports, foreign) in sorted(cleared.items()):
+        family = CLOCK_FAMILY.get(domain, {domain})
+        stack = [bit for port in ports for bit in netlist.cells[state]["connections"][port]]
+        seen = set()
+        while stack:
+            bit = stack.pop()
+            if bit in seen:
+                continue
+            seen.add(bit)
+            for user, user_port in netlist.users[bit]:
+                inputs = netlist.passes(user)
+                if inputs is not None:
+                    if user_port in inputs:
+                        stack.extend(bit for port, way in netlist.cells[user]["port_directions"].items()
+                                     if way == "output" for bit in netlist.cells[user]["connections"].get(port, []))
+                    continue
+                if netlist.kind(user) != "TRELLIS_FF" or user_port not in ("DI", "M", "CE") or user == state:
+                    continue
+                sampler = netlist.launch_domain(user, "Q")
+                if sampler not in family:
+                    continue
+                samplers.add(user)
+                bit_of_reset = reset_bit(netlist, user, asynchronous=False)
+                covered = reset_sources(netlist, bit_of_reset) if bit_of_reset is not None else frozenset()
+                for source in foreign_sources(netlist, own, sampler, foreign) - covered:
+                    key = (instance(netlist, user), instance(netlist, state), source)
+                    groups[key][0].add(user)
+                    groups[key][1].add(state)
+
+    exempt = {key: value for key, value in groups.items() if (key[0], key[1]) in RESET_SAMPLER_EXEMPTIONS}
+    faults = []
+    print(f"asynchronous resets traced to their sources: {traced} outputs; own reset sources by domain: "
+          + ", ".join(f"{domain} {len(sources)}" for domain, sources in sorted(own.items())))
+    print(f"state cleared by a reset of another domain: {len(cleared)} cells; {len(samplers)} flops of the same "
+          f"clock sample it")
+    for (sampler, state, source), (flops, cells) in sorted(groups.items(), key=lambda item: item[0][:2]):
+        shown = sorted({signal(netlist, flop) for flop in flops}, key=lambda text: (len(text), text))
+        sampled = sorted({signal(netlist, cell) for cell in cells}, key=lambda text: (len(text), text))
+        line = (f"{len(flops)} flops of {sampler} ({', '.join(shown[:2])}{', ...' if len(shown) > 2 else ''}) "
+                f"sample {len(cells)} cells of {state} ({', '.join(sampled[:2])}{', ...' if len(sampled) > 2 else ''}) "
+                f"cleared by {source_text(netlist, source)}")
+        if (sampler, state) in RESET_SAMPLER_EXEMPTIONS:
+            print(f"  exempt: {line}; {RESET_SAMPLER_EXEMPTIONS[(sampler, state)]}")
+        else:
+            faults.append(line)
+    for (sampler, state), reason in RESET_SAMPLER_EXEMPTIONS.items():
+        if not any(key[:2] == (sampler, state) for key in exempt):
+            print(f"  exemption {sampler} sampling {state} not used: {reason}")
+    flagged = {flop for key, (flops, _) in groups.items() if key not in exempt for flop in flops}
+    print(f"reset samplers: {len(flagged)} flops sample state cleared by a reset that does not clear them")
+    for fault in faults:
+        print(f"reset sampler fault: {fault}")
+    return faults
+
+
 def report_crossings(folder, report, netlist, clocks):
     periods = {domain_of_event("posedge " + clock): 1000.0 / float(entry["constraint"])
                for clock, entry in section(report, "fmax", "report.json").items()}
@@ -963,9 +1392,38 @@ def report_crossings(folder, report, netlist, clocks):
         failed.append(f"{len(unmatched)} crossings match no row of the crossing list")
     for fault in failed[:40]:
         print(f"crossing fault: {fault}")
+    failed += check_synchronizer_outputs(netlist, {key: [entry[0] for entry in entries] for key, entries in rows.items()})
+    failed += check_reset_samplers(netlist)
     faults = [f"crossings ({len(failed)} faults)"] if failed else []
     usb_phases = [entry[0] for key, entries in rows.items() if key[0] == "usb phases" for entry in entries]
     return faults + report_phase_hold(folder, held, netlist, clocks), usb_phases
+
+
+def netlist_rows(netlist):
+    # the crossings of a netlist by row of the crossing list, and the number
+    # that match no row
+    periods = {domain_of_event("posedge " + clock): 1000.0 / frequency for clock, frequency in IMAGE_CLOCKS.items()}
+    rows = collections.defaultdict(list)
+    unmatched = 0
+    for endpoint in netlist_crossings(netlist):
+        found = classify(endpoint, netlist, periods)
+        if found is None:
+            unmatched += 1
+            continue
+        rows[(found[0], found[1], endpoint["launch"], endpoint["capture"])].append(endpoint)
+    return rows, unmatched
+
+
+def report_netlist_crossings(folder):
+    # the synchronizer and reset sampler checks on the synthesized netlist
+    netlist = Netlist(folder / "netlist.json")
+    rows, unmatched = netlist_rows(netlist)
+    print(f"crossings of {folder / 'netlist.json'}: {sum(map(len, rows.values()))} matched to the crossing list, "
+          f"{unmatched} not matched, which the routed report judges")
+    faults = check_synchronizer_outputs(netlist, rows)
+    faults += check_reset_samplers(netlist)
+    if faults:
+        raise ReportError(f"{len(faults)} crossing faults")
 
 
 def flop_setup(report):
@@ -1322,7 +1780,7 @@ def print_runtime(folder):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("stage", choices=("synth", "pack", "pnr", "seeds", "ooc", "units"))
+    parser.add_argument("stage", choices=("synth", "crossings", "pack", "pnr", "seeds", "ooc", "units"))
     parser.add_argument("folders", nargs="+")
     parser.add_argument("--synth", help="synthesis folder, for the per-unit table")
     parser.add_argument("--committed", help="folder of the committed seed")
@@ -1332,6 +1790,8 @@ def main():
     try:
         if arguments.stage == "synth":
             report_synth(folders[0])
+        elif arguments.stage == "crossings":
+            report_netlist_crossings(folders[0])
         elif arguments.stage == "pack":
             report_pack(folders[0], arguments.synth)
         elif arguments.stage == "pnr":

@@ -8,7 +8,8 @@ lint:
 
 unit-test: front-test back-test memory-test host-test control-test reset-test boundary-test
 
-test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack faults
+test: lint model-test model-cases-check unit-test tb-test fpga-synth fpga-pack fpga-crossing-faults \
+  fpga-crossing-check faults
 
 full: test model-target-cases tb-test-random tb-test-behavioral tb-compare tb-icarus tb-target coverage netlist-smoke \
   counter-fault reset-assertion-faults reset-tree boundary-faults link-assertion-faults front-faults back-faults \

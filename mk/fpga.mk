@@ -21,7 +21,7 @@ FPGA_TOOLS := $(shell (yosys -V; nextpnr-ecp5 --version; ecppack --help) 2>&1 | 
 
 .PHONY: fpga-lint fpga-wrapper-test fpga-wrapper-netlist-test fpga-clock-test fpga-pins fpga-pins-check \
         fpga-synth fpga-pack fpga-route fpga-pnr fpga-paths fpga-seeds fpga-hold-check fpga-unit fpga-unit-route \
-        fpga-units fpga-test
+        fpga-units fpga-test fpga-crossing-check fpga-crossing-faults
 
 # wrappers and models
 FPGA_LINT = verilator --lint-only -Wall --timing
@@ -88,6 +88,16 @@ $(FPGA_SYNTH)/netlist.json:
 fpga-synth: $(FPGA_SYNTH)/netlist.json
 	ln -sfn synth/$(FPGA_SYNTH_HASH) $(FPGA_BUILD)/synth-latest
 	$(PYTHON) flow/report.py synth $(FPGA_SYNTH)
+
+# The synchronizer and reset sampler checks of the crossing list run on the
+# synthesized image, and again on every routed seed in its crossing report.
+# The faults target plants one fault of each kind in a copy of the netlist in
+# memory and passes only if each check reports it.
+fpga-crossing-check: $(FPGA_SYNTH)/netlist.json
+	$(PYTHON) flow/report.py crossings $(FPGA_SYNTH)
+
+fpga-crossing-faults: $(FPGA_SYNTH)/netlist.json
+	$(PYTHON) flow/crossing_faults.py $(FPGA_SYNTH)/netlist.json
 
 # packing for the device, the fit check
 FPGA_PACK_HASH := $(call fpga_hash,$(FPGA_LPF),$(FPGA_SYNTH_HASH) $(FPGA_DEVICE))
