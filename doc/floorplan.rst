@@ -8,10 +8,11 @@ site before placement, and holds the four flops of the SDRAM clock's reset
 and quiesce synchronizers in a region beside the SDRAM logic, the
 receiving ends of the bridge links in a region beside the bridge, the
 flops of the control block in a region below lane 2's weight banks and the
-USB data samples beside their pads. No other logic is constrained. The placer treats bound cells as fixed from its first
-iteration, so the logic of each unit gathers around its own multipliers and
-RAMs. flow/floorplan.py applies the floorplan as the pre-place script of
-``make fpga-pnr`` and ``make fpga-seeds``.
+USB data samples beside their pads. No other logic is constrained. The
+placer treats bound cells as fixed from its first iteration, so the logic
+of each unit gathers around its own multipliers and RAMs. flow/floorplan.py
+applies the floorplan as the pre-place script of ``make fpga-pnr`` and
+``make fpga-seeds``.
 
 .. image:: floorplan.png
    :alt: placement of the image by unit
@@ -19,7 +20,7 @@ RAMs. flow/floorplan.py applies the floorplan as the pre-place script of
 The picture shows which unit holds most cells of each tile after placement,
 with the lanes apart from their output units and the tile buffer and the
 back end's control apart from the front and back ends; its legend names
-them. It comes from the placement of seed 3 in run 039, at the RTL of
+them. It comes from the placement of seed 3 in run 041, at the RTL of
 3f758fe.
 
 Device grid
@@ -43,11 +44,12 @@ Bound sites
    * - lane multipliers, element k of lane l
      - 108
      - multiplier row of lane l (10, 34, 58), element k in the same column in
-       every lane, spread evenly over the row
+       every lane, elements 0 to 17 spread over columns 4 to 50 and 18 to 35
+       over columns 78 to 119
    * - output unit multipliers of lane l
      - 6
-     - the pair a sixth of the row left of the middle for lanes 0 and 2, the
-       pair a sixth of the row right of the middle for lane 1
+     - the middle pair of the row (columns 62 and 63), with the two pairs
+       on either side left free
    * - weight bank m of lanes 0 and 1
      - 36
      - row 22, beside elements 2m and 2m + 1
@@ -75,8 +77,10 @@ Bound sites
      - the right end of row 82
 
 Each cell is found by its netlist name, and the script stops unless each
-name matches exactly one cell and every RAM row has room. The burst buffers
-of the weight DMA and the input DMA, four RAMs, are left to the placer.
+name matches exactly one cell and every RAM row has room. The interface
+FIFO RAMs are bound before the tile buffer, so that they take the end
+sites of their rows. The burst buffers of the weight DMA and the input DMA, four
+RAMs, are left to the placer.
 
 Reasons
 =======
@@ -111,13 +115,42 @@ the F(2,3) mode no seed routed (run 028) until the output unit read its
 holding register at ten fixed elements of a register that turns, in place
 of a select over all 1,440 bits (run 029).
 
+Among evenly spread elements each output unit, 3,100 logic cells and 2,200
+flops, packed at 80 to 99 % of the logic sites round it, where one seed of
+four never cleared the overuse of lane 0's unit (run 039). Each lane now
+leaves the two multiplier pairs on either side of its middle pair free of
+elements, so the output units have about 27 columns without element logic.
+Every layout with those free columns routed on all four seeds it ran. The
+units of lanes 0 and 1 settle in those columns, above row 28. The middle of lane 2's band
+belongs to the front end, which settles there between the tile buffer and
+the feature banks, so lane 2's unit settles left of it, about column 25,
+beside lane 2's left elements and below the bridge region. That spot held
+the most overuse at router pass 10 on most seeds, and on one seed of four
+the router cleared it only with detours of 6 to 8 ns inside the unit, so
+the core clock fell to 38 MHz. With the unit's multipliers and RAMs at the
+left end of its row the unit stayed there and one seed fell to 38 MHz
+again. With them at the right end the unit's logic still stayed near column
+28, so the unit spanned the die, and one seed missed the USB pin sample
+phase by 0.09 ns. Holding the flops of each unit in a region of its free
+columns packed the units instead, and the router stalled with 3,400
+overused wires (run 041).
+
+The router rips up the critical nets as well as the overused ones
+(``--tmg-ripup``). Without it, single nets of the weight write address and
+of the output DMA kept detours of 12 to 19 ns after the overuse had
+cleared, and on the same placements of two seeds the core clock rose from
+48.45 to 54.99 MHz and from 50.34 to 57.15 MHz with it (run 041).
+
 The interface FIFO RAMs at the row ends pull the SDRAM logic to the left
 edge and the host interface to the right edge, next to their pins. Region
 constraints on the interface logic did the same but left the legaliser of the
 static placer running for more than ten minutes (run 002). The trace RAMs at
 the right end of row 82 pull the control block out of the band between the
 tile buffer and lane 2, which was the last congested area of the first bound
-placements (run 006).
+placements (run 006). The interface FIFO RAMs are bound before the tile
+buffer, because it would otherwise take the end sites of row 46
+and leave the SDRAM write FIFO among its slices, where one read of the
+FIFO's RAM routed in 5.55 ns of the 10 ns SDRAM cycle (run 041).
 
 SDRAM reset region
 ==================
@@ -225,3 +258,56 @@ from the pads among the port logic. A region of the four columns beside the
 data pads, one row above and below them, holds the eight flops, found as the
 flops that the data pads drive. The script stops unless it finds exactly
 eight. On seeds 1, 3 and 4 of run 039 the D paths route in 0.57 to 1.37 ns.
+
+
+Lane nets
+=========
+
+Each lane's region is the band of its multiplier row, with its weight
+banks, its holding register and its output unit, and only a few buses of
+the RTL are meant to cross from one lane's region to another's. After
+routing, flow/lane_nets.py lists every core net with loads in more than one
+lane and groups the nets by the registers that drive them through logic.
+``make fpga-pnr`` and ``make fpga-seeds`` run it on each routed seed, and
+flow/report.py fails a seed on a group with a driving register that the
+table below does not name, or when the check left no result.
+
+A load belongs to lane l when its cell belongs to the lane's slice
+(elements, holding register and output unit) or to the lane's weight buffer,
+by the instance path of the cell. Cells that nextpnr adds to carry chains
+have no instance path and take the lane of the cells they drive. A driving
+register is named by its instance path and, where a row gives them, the
+registers of the ``always_ff`` block that loads it, read from the source
+line that synthesis records on the flop.
+
+.. list-table:: Nets with loads in more than one lane
+   :header-rows: 1
+
+   * - Driving instance
+     - Registers
+     - Reason
+   * - ``subsystem.front.buffer``
+     - ``read_data``
+     - The tile word of 576 bits goes to all three lanes, element k of every
+       lane taking the same 16 bits.
+   * - ``subsystem.back.weights``
+     -
+     - The weight DMA writes the weight banks and parameters of every lane
+       over one write bus of address, data and a write enable per lane.
+   * - ``subsystem.back.writer``
+     -
+     - The output DMA reads the three output banks with one address and
+       enable, and sends its count of written tiles to every output unit.
+       These are the loop signals that keep their timing (Design review,
+       G3).
+   * - ``subsystem``
+     - ``back_start``, ``back_abort``, ``back_config``
+     - The layer start, abort and configuration enter the back end through
+       one register, which reaches the abort clear of every lane and the
+       start, abort and F(2,3) mode of every output unit. The configuration
+       holds for the whole layer.
+
+Every other net with loads in two lanes fails the check, whatever its
+routed delay, because it ties the placement of two lanes together. A
+control that must reach several lanes leaves its block from one register
+per lane, and synthesis must not merge those copies.

@@ -60,32 +60,36 @@ class RamRow:
 ram_row = {y: RamRow(y) for y in ram_rows}
 
 # Element k of every lane sits in the same column, so each tile word bit runs
-# straight down from the tile buffer to all three lanes. The output units of
-# lanes 0 and 2 take the multiplier pair a sixth of the row left of the
-# middle, where the output DMA pulls their logic, so that the unit's bank and
-# multipliers sit among that logic. Lane 1's unit takes the pair a sixth of
-# the row right of the middle, so that its logic, which the lane's elements
-# pull up into the rows of lane 0, does not gather in the same columns as
-# lane 0's unit.
+# straight down from the tile buffer to all three lanes. Elements 0 to 17 take
+# the left half of the row and 18 to 35 the right half, and the output unit
+# takes the pair nearest the middle with two free pairs on either side, which
+# keep the element logic out of about 27 columns. Among evenly spread elements
+# the unit's 3,100 logic cells packed at up to 99 % of the sites, where the
+# router left its last overuse. The units of lanes 0 and 1 settle in those
+# columns. Lane 2's unit settles left of them, beside lane 2's left elements,
+# because the front end holds the middle of its band.
 ELEMENTS = 36
+UNIT_GAP = 2
 middle = (left + right) / 2
-sixth = (right - left) / 6
-unit_target = {0: middle - sixth, 1: middle + sixth, 2: middle - sixth}
 element_x = []
 unit_x = {}
 for lane in range(3):
     row = row_sites("MULT18X18D", multiplier_rows[lane])
-    pair = min(range(0, len(row), 2), key=lambda i: abs((row[i][0] + row[i + 1][0]) / 2 - unit_target[lane]))
-    unit_sites = row[pair:pair + 2]
-    element_sites = row[:pair] + row[pair + 2:]
+    pairs = [row[index:index + 2] for index in range(0, len(row), 2)]
+    unit_pair = min(range(len(pairs)), key=lambda i: abs((pairs[i][0][0] + pairs[i][1][0]) / 2 - middle))
+    halves = (sum(pairs[:unit_pair - UNIT_GAP], []), sum(pairs[unit_pair + UNIT_GAP + 1:], []))
     for element in range(ELEMENTS):
-        x, bel = element_sites[round(element * (len(element_sites) - 1) / (ELEMENTS - 1))]
+        half = halves[element * 2 // ELEMENTS]
+        place = element % (ELEMENTS // 2)
+        x, bel = half[round(place * (len(half) - 1) / (ELEMENTS // 2 - 1))]
         bind(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.multiplier\.element\[{element}\]\..*", "MULT18X18D"), bel)
         if lane == 0:
             element_x.append(x)
-    for site, suffix in zip(unit_sites, ("A9", "B9")):
+    for site, suffix in zip(pairs[unit_pair], ("A9", "B9")):
         bind(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.scale_MULT18X18D_{suffix}", "MULT18X18D"), site[1])
-    unit_x[lane] = unit_sites[0][0]
+    unit_x[lane] = pairs[unit_pair][0][0]
+print(f"floorplan: elements in columns {element_x[0]} to {element_x[17]} and {element_x[18]} to {element_x[35]}, "
+      f"output units in column {unit_x[0]}")
 
 # weight bank m beside elements 2m and 2m + 1 of its lane
 weight_row = {0: ram_row[ram_rows[0]], 1: ram_row[ram_rows[0]], 2: ram_row[ram_rows[2]]}
@@ -96,14 +100,26 @@ for bank in range(18):
             cell_named(rf"subsystem\.back\.buffer\.lane\[{lane}\]\.bank\[{bank}\]\.ram\..*", "DP16KD"), target)
 
 # Parameters and output bank beside the output unit. Those of lane 1 take the
-# row below its multipliers. In row 22 they met the banks of lane 0 and pulled
-# both units to one spot, where the router never cleared the overuse.
+# row below its multipliers. In row 22 they would meet those of lane 0 and
+# pull both units to one spot.
 unit_row = {0: weight_row[0], 1: ram_row[ram_rows[1]], 2: weight_row[2]}
 for lane in range(3):
     for name in sorted(hard_blocks):
         if name.startswith(f"subsystem.back.buffer.lane[{lane}].parameters."):
             unit_row[lane].take(name, unit_x[lane])
     unit_row[lane].take(cell_named(rf"subsystem\.back\.slice\[{lane}\]\.unit\.bank\..*", "DP16KD"), unit_x[lane])
+
+# Interface FIFO RAMs go to the row ends beside their pins and pull the
+# interface logic to the edges. Region constraints would do the same, but the
+# static placer spreads without them and its legaliser then takes far too long.
+# They are bound before the tile buffer, which would otherwise take the end
+# sites of row 46 and leave the SDRAM write FIFO among its slices, where one
+# read of its RAM routed in 5.55 ns of the 10 ns SDRAM cycle.
+for name in sorted(hard_blocks):
+    if name.startswith(("subsystem.memory.write_fifo.", "subsystem.memory.return_fifo.")):
+        ram_row[ram_rows[1]].take(name, left)
+    elif name.startswith("subsystem.host.result_fifo."):
+        ram_row[ram_rows[2]].take(name, right)
 
 # tile buffer slice s above the elements of its 36 bits
 for slice_index in range(16):
@@ -118,15 +134,6 @@ bank_names = sorted((name for name in hard_blocks if name.startswith("subsystem.
 pitch = (right - left) / len(row_sites("DP16KD", ram_rows[3]))
 for index, name in enumerate(bank_names):
     ram_row[ram_rows[3]].take(name, middle + (index - len(bank_names) / 2) * pitch)
-
-# Interface FIFO RAMs go to the row ends beside their pins and pull the
-# interface logic to the edges. Region constraints would do the same, but the
-# static placer spreads without them and its legaliser then takes far too long.
-for name in sorted(hard_blocks):
-    if name.startswith(("subsystem.memory.write_fifo.", "subsystem.memory.return_fifo.")):
-        ram_row[ram_rows[1]].take(name, left)
-    elif name.startswith("subsystem.host.result_fifo."):
-        ram_row[ram_rows[2]].take(name, right)
 
 # The trace RAMs go to the right end of the last row. They pull the control
 # block out of the band between the tile buffer and lane 2, which the first

@@ -1174,6 +1174,22 @@ def report_hold(folder, quiet=False):
     return [f"{count} hold violations"] if count else []
 
 
+def report_lane_nets(folder):
+    # the result that flow/lane_nets.py wrote for the routed folder
+    path = folder / "lane_nets.json"
+    result = load_json(path)
+    if "error" in result:
+        raise ReportError(f"lane net check: {result['error']}")
+    groups = section(result, "groups", path)
+    print(f"lane nets: {sum(group['nets'] for group in groups)} nets with loads in more than one lane")
+    for group in groups:
+        mark = "not named: " if group["unnamed"] else ""
+        print(f"lane nets {group['nets']:5d} nets, lanes {','.join(map(str, group['lanes']))}, "
+              f"{group['delay']:6.3f} ns: {mark}{'; '.join(group['sources'])[:120]}")
+    unnamed = [group for group in groups if group["unnamed"]]
+    return [f"lane nets ({len(unnamed)} groups not named in the floorplan manual)"] if unnamed else []
+
+
 # every clock of the image and its target, which the routed report must time
 IMAGE_CLOCKS = {"clk_core": 50.0, "clk_sdram": 100.0, "clk_usb": 60.0, "clk_register_source": 25.0}
 
@@ -1198,6 +1214,7 @@ def check_pnr(folder, synth=None, verbose=True):
     budget_faults, usb_registers_found = report_usb_budget(report, clocks, netlist, sinks)
     failed += budget_faults
     failed += report_usb_phases(folder, report, netlist, clocks, sinks, usb_registers_found, usb_phases)
+    failed += report_lane_nets(folder)
     if verbose:
         table = log_utilisation(folder / "pnr.log")
         print_device_table(table)
@@ -1248,9 +1265,9 @@ def report_seeds(folders, committed, synth):
         print(f"{seed_of(folder):>3}{mark}  {figures}  {verdict}")
     passed = [folder for folder in folders if results[folder][0] == "met"]
     if committed not in passed:
-        raise ReportError(f"committed seed {seed_of(committed)} does not meet timing")
+        raise ReportError(f"committed seed {seed_of(committed)} is not met")
     if len(passed) < 2:
-        raise ReportError("no seed besides the committed one meets timing")
+        raise ReportError("no seed besides the committed one is met")
     print(f"seeds met: {', '.join(seed_of(folder) for folder in passed)}")
 
 

@@ -7,8 +7,8 @@ FPGA_LPF     := fpga/npu.lpf
 FPGA_MODELS  := tb/fpga_models/EHXPLLL.sv tb/fpga_models/DCCA.sv tb/fpga_models/ODDRX1F.sv tb/fpga_models/DP16KD.sv
 FPGA_DEVICE  := --85k --package CABGA554 --speed 7
 FPGA_SEEDS   ?= 1 2 3 4
-# The committed seed is 3. With the control block region seeds 3 and 4 meet
-# every clock and seed 2, committed before it, misses the core clock.
+# The committed seed is 3. With the free columns round the output units and
+# the rip-up of critical nets every seed of 1 to 4 meets every clock.
 SEED         ?= 3
 FPGA_ROUTER  ?= router2
 FPGA_TIME     = /usr/bin/time -f %e -o
@@ -112,7 +112,10 @@ fpga-pack: $(FPGA_PACK)/pack.log
 # limit is stopped and reported as such. Only flow/report.py gives a verdict.
 FPGA_FLOORPLAN   := flow/floorplan.py
 FPGA_ROUTE_LIMIT ?= 2400
-fpga_pnr_options  = $(FPGA_DEVICE) --placer static --router $(FPGA_ROUTER) --seed $(1) \
+# The router rips up and reroutes the critical nets as well as the overused
+# ones. Without it single nets of the weight write bus and the output DMA
+# kept detours of 12 to 19 ns after the overuse had cleared.
+fpga_pnr_options  = $(FPGA_DEVICE) --placer static --router $(FPGA_ROUTER) --tmg-ripup --seed $(1) \
                     --pre-place $(FPGA_FLOORPLAN) --pre-route flow/placement_dump.py \
                     --post-route flow/route_delays.py --detailed-timing-report
 fpga_pnr_folder   = $(FPGA_BUILD)/pnr/seed$(1)-$(call fpga_hash,$(FPGA_LPF) $(FPGA_FLOORPLAN) flow/placement_dump.py flow/route_delays.py,$(FPGA_SYNTH_HASH) $(call fpga_pnr_options,$(1)) $(FPGA_ROUTE_LIMIT))
@@ -141,8 +144,15 @@ fpga-route-%:
 fpga_pictures = $(PYTHON) flow/placement_png.py $(1)/placed.json $(1)/placement.png && \
                 $(PYTHON) flow/congestion.py $(1) $(1)/congestion.png
 
+# The nets with loads in more than one lane are listed for each routed seed,
+# and flow/report.py fails a seed on a net that the floorplan manual does not
+# name. The result of an earlier run is removed first, so a check that stops
+# leaves no result and the report refuses the seed.
+fpga_lane_nets = rm -f $(1)/lane_nets.json && { $(PYTHON) flow/lane_nets.py $(1) > $(1)/lane_nets.txt || true; }
+
 fpga-pnr: $(FPGA_PNR)/status
 	$(call fpga_pictures,$(FPGA_PNR))
+	$(call fpga_lane_nets,$(FPGA_PNR))
 	$(PYTHON) flow/report.py pnr $(FPGA_PNR) --synth $(FPGA_SYNTH)
 	ecppack --compress $(FPGA_PNR)/npu.config $(FPGA_PNR)/npu.bit
 
@@ -156,6 +166,7 @@ fpga-seeds: $(FPGA_SYNTH)/netlist.json
 	$(MAKE) --no-print-directory -k -j $(words $(FPGA_SEEDS)) $(addprefix fpga-route-,$(FPGA_SEEDS)) || true
 	for folder in $(FPGA_PNR_FOLDERS); do \
 	  test ! -f $$folder/status || { $(call fpga_pictures,$$folder); } || echo "no pictures of $$folder"; \
+	  test ! -f $$folder/routed.json || $(call fpga_lane_nets,$$folder); \
 	done
 	$(PYTHON) flow/report.py seeds $(FPGA_PNR_FOLDERS) --committed $(FPGA_PNR) --synth $(FPGA_SYNTH)
 	ecppack --compress $(FPGA_PNR)/npu.config $(FPGA_PNR)/npu.bit
