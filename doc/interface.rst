@@ -345,7 +345,7 @@ reset later still (Clock and reset plan, Core reset tree).
      - loss of the USB clock
      - RD# and WR# stay high and D is not driven during the reset; a byte
        waiting in the FIFO chip at the release is taken as one whose RXF#
-       fell at the usb clock edge that releases the domain (the second after
+       fell at the usb clock edge that releases the domain (the 18th after
        usb_clock_ready rises or the watchdog removes its reset)
    * - SDRAM pins
      - power-on, SDRAM soft reset
