@@ -230,10 +230,15 @@ that covers it. A finding whose cover has not yet run or has not passed is marke
        reads output that is not yet written.
      - moderate
      - A BUSY refusal sets the error bit and code 0x09 but not done; the
-       running layer's own result replaces them at its end.
+       running layer's own result replaces them at its end. A start is
+       judged in the cycle of its outcome, and a taken start clears done in
+       its launch cycle, so a start whose check spans the layer's end never
+       shows busy and done together.
      - stress cases cin64_busy_start and odd_5x7_busy_start read STATUS
        after the refused start (busy, error, 0x09, done clear) and then the
-       layer's own result
+       layer's own result; the control bench's start sweep and the stress
+       case cin6_cout3_start_sweep move the second start across the layer's
+       end one cycle at a time
      - covered
    * - R9
      - A counter clear or a LIMITER write during a layer is not in the
