@@ -274,8 +274,11 @@ table below does not name, or when the check left no result.
 
 A load belongs to lane l when its cell belongs to the lane's slice
 (elements, holding register and output unit) or to the lane's weight buffer,
-by the instance path of the cell. Cells that nextpnr adds to carry chains
-have no instance path and take the lane of the cells they drive. A driving
+by the instance path (scopename) of the cell. A cell without one, such as
+a cell that nextpnr adds to a carry chain or a flop that synthesis merged,
+takes the lane of the cells it drives, and only where those lie in several
+lanes the lane in its name, since synthesis names a cell after a net of its
+cone, which can belong to another lane. A driving
 register is named by its instance path and, where a row gives them, the
 registers of the ``always_ff`` block that loads it, read from the source
 line that synthesis records on the flop.

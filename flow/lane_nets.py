@@ -122,19 +122,22 @@ class Design:
         return name.split("$")[0].rsplit(".", 1)[0] if "." in name else ""
 
     def lane(self, name, depth=0):
+        # Synthesis names a cell without a scopename after a net of its cone,
+        # which can belong to another lane, so such a cell takes the lane of
+        # the cells it drives and falls back to its name.
+        if self.cells[name].get("attributes", {}).get("scopename"):
+            found = LANE.match(self.instance(name) + ".")
+            return int(found.group(1)) if found else None
+        if depth <= 4:
+            for port, bits in self.cells[name]["connections"].items():
+                if self.cells[name]["port_directions"].get(port) != "output":
+                    continue
+                for bit in bits:
+                    lanes = {self.lane(user, depth + 1) for user, _ in self.loads.get(bit, [])} - {None}
+                    if len(lanes) == 1:
+                        return lanes.pop()
         found = LANE.match(self.instance(name) + ".")
-        if found:
-            return int(found.group(1))
-        if not name.startswith("$nextpnr") or depth > 4:
-            return None
-        for port, bits in self.cells[name]["connections"].items():
-            if self.cells[name]["port_directions"].get(port) != "output":
-                continue
-            for bit in bits:
-                lanes = {self.lane(user, depth + 1) for user, _ in self.loads.get(bit, [])} - {None}
-                if len(lanes) == 1:
-                    return lanes.pop()
-        return None
+        return int(found.group(1)) if found else None
 
     def registers(self, name):
         for source in str(self.cells[name].get("attributes", {}).get("src", "")).split("|"):
