@@ -145,6 +145,8 @@ FAULTS = [
                                 "              memory_failed <= ~core_ready | memory_failed;"),
                                (ENGINE, "8'h03, 8'h04: begin header_left <= 3'd6; state <= STATE_HEADER; end",
                                 "8'h03, 8'h04: begin header_left <= 3'd6; state <= STATE_HEADER; memory_failed <= 1'b0; end")]),
+    ("session_answer_repeated", [(ENGINE, "        STATE_SESSION_ANSWER:\n          if (answer_push)\n            state <= STATE_IDLE;",
+                                  "        STATE_SESSION_ANSWER:\n          if (answer_push)\n            state <= STATE_SESSION_DRAIN;")]),
     # faults in the testbench's own inputs, for checks no device fault reaches alone
     ("bridge_ignores_hold", [("tb/unit/host/bridge_channel_model.sv",
                               "request_ready <= $urandom_range(99) < request_percent;",
