@@ -309,6 +309,11 @@ line that synthesis records on the flop.
        one register, which reaches the abort clear of every lane and the
        start, abort and F(2,3) mode of every output unit. The configuration
        holds for the whole layer.
+   * - ``subsystem.resets.core_reset``
+     - ``rst_sync_n``
+     - The core reset synchronizer clears the first register of every
+       branch of the core reset tree, that of each lane among them
+       (Clock and reset plan, Core reset tree).
 
 Every other net with loads in two lanes fails the check, whatever its
 routed delay, because it ties the placement of two lanes together. A

@@ -1733,11 +1733,16 @@ def seed_of(folder):
 
 
 def report_seeds(folders, committed, synth):
-    results = {}
+    # Timing, hold, crossings and the interface budgets decide whether a seed
+    # is met. The lane net check is judged after them, so that a group it does
+    # not know fails the run without hiding the timing verdict of any seed.
+    results, lanes = {}, {}
     for folder in folders:
         try:
             failed = check_pnr(folder, synth if folder == committed else None, verbose=folder == committed)
             fmax = load_json(folder / "report.json")["fmax"]
+            lanes[folder] = [fault for fault in failed if fault.startswith("lane nets")]
+            failed = [fault for fault in failed if not fault.startswith("lane nets")]
             results[folder] = ("met" if not failed else "not met: " + ", ".join(failed), fmax)
         except ReportError as error:
             results[folder] = (str(error), {})
@@ -1750,13 +1755,17 @@ def report_seeds(folders, committed, synth):
         figures = " ".join(f"{fmax[clock]['achieved']:8.2f} of {fmax[clock]['constraint']:6.2f}"
                            if clock in fmax else f"{'':>19}" for clock in clocks)
         mark = "*" if folder == committed else " "
-        print(f"{seed_of(folder):>3}{mark}  {figures}  {verdict}")
+        lane_verdict = "; " + ", ".join(lanes[folder]) if lanes.get(folder) else ""
+        print(f"{seed_of(folder):>3}{mark}  {figures}  {verdict}{lane_verdict}")
     passed = [folder for folder in folders if results[folder][0] == "met"]
     if committed not in passed:
         raise ReportError(f"committed seed {seed_of(committed)} is not met")
     if len(passed) < 2:
         raise ReportError("no seed besides the committed one is met")
     print(f"seeds met: {', '.join(seed_of(folder) for folder in passed)}")
+    unnamed = [seed_of(folder) for folder in folders if lanes.get(folder)]
+    if unnamed:
+        raise ReportError(f"lane net check fails on seeds {', '.join(unnamed)}")
 
 
 def parse_clocks(text):

@@ -7,9 +7,8 @@ FPGA_LPF     := fpga/npu.lpf
 FPGA_MODELS  := tb/fpga_models/EHXPLLL.sv tb/fpga_models/DCCA.sv tb/fpga_models/ODDRX1F.sv tb/fpga_models/DP16KD.sv
 FPGA_DEVICE  := --85k --package CABGA554 --speed 7
 FPGA_SEEDS   ?= 1 2 3 4
-# The committed seed is 3. With the free columns round the output units and
-# the rip-up of critical nets every seed of 1 to 4 meets every clock.
-SEED         ?= 3
+# committed seed
+SEED         ?= 1
 FPGA_ROUTER  ?= router2
 FPGA_TIME     = /usr/bin/time -f %e -o
 
@@ -178,8 +177,8 @@ fpga-seeds: $(FPGA_SYNTH)/netlist.json
 	  test ! -f $$folder/status || { $(call fpga_pictures,$$folder); } || echo "no pictures of $$folder"; \
 	  test ! -f $$folder/routed.json || $(call fpga_lane_nets,$$folder); \
 	done
+	test ! -f $(FPGA_PNR)/npu.config || ecppack --compress $(FPGA_PNR)/npu.config $(FPGA_PNR)/npu.bit
 	$(PYTHON) flow/report.py seeds $(FPGA_PNR_FOLDERS) --committed $(FPGA_PNR) --synth $(FPGA_SYNTH)
-	ecppack --compress $(FPGA_PNR)/npu.config $(FPGA_PNR)/npu.bit
 
 # Hold is checked on a design that has a hold violation: a shift register on
 # a divided clock, which out of context is routed in the fabric with skew. The
