@@ -93,7 +93,7 @@ Lane net check
 With the lane of a cell without a scopename taken from the cells it drives
 (in run 041 it was taken from the cell's name, which counted the reset
 branches and row controls of lanes 0 and 2 in lane 1), the check lists 1,329
-nets in 16 groups on every seed. The core reset synchronizer's net to the
+nets in 15 groups on every seed. The core reset synchronizer's net to the
 first register of every reset branch is now named. Five groups stay unnamed,
 so the check fails on seeds 1, 2 and 4::
 
