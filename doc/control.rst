@@ -346,7 +346,11 @@ The stall causes c are 0 bank, 1 weight, 2 tile, 3 output, 4 DMA (input
 row) and 5 limiter, in counter order. Events 0x04 to 0x20 are recorded only
 for engine cycles in which a layer runs, so every stall begin inside a layer
 has its end record. The done timestamp of a layer minus its start timestamp
-equals its CYCLES count. The timestamp counter reads 0xFFFFFFFE in the first
+equals its CYCLES count. A pass start or tile finished event in the first
+cycle of the counting window would carry the previous layer's count in
+place of 0. The back end never raises pass_start or tile_finished in that
+cycle, because both follow the issue of a tile and the lane control issues
+none in the cycle in which it sees layer_start. The timestamp counter reads 0xFFFFFFFE in the first
 cycle after a core reset, because every event reaches the trace two cycles
 after its engine cycle. Each record therefore carries the engine cycle of
 its event, counted from the end of the reset.

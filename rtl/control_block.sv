@@ -161,7 +161,9 @@ module control_block
   // it, and their events come back two cycles after their engine cycle. The
   // counting window, the clears, the memory system's events and the
   // sequencer's trace events are delayed here to match, so counts and
-  // timestamps are those of the engine cycle.
+  // timestamps are those of the engine cycle. A start can launch in the cycle
+  // after a layer ends, so running can be low for a single cycle between
+  // layers, and the window opens only after three cycles of running.
   logic [1:0] running_late;
   logic       counting, clear_late, counter_clear, trace_clear_late, trace_clear;
   logic       launch_event;
@@ -194,7 +196,7 @@ module control_block
       grant_event_channel <= '0;
     end else begin
       running_late        <= {running_late[0], running};
-      counting            <= running && running_late[1];
+      counting            <= running && running_late[0] && running_late[1];
       clear_late          <= clear_counters;
       counter_clear       <= clear_late || launching;
       trace_clear_late    <= clear_trace;
@@ -202,7 +204,7 @@ module control_block
       // The start record is taken from the first counting cycle rather than
       // from a copy of layer_start, which synthesis would merge with the
       // boundary registers of the start.
-      launch_event        <= running && running_late[1] && !counting;
+      launch_event        <= running && running_late[0] && running_late[1] && !counting;
       error_late          <= {error_late[0], event_error};
       refused_late        <= {refused_late[0], event_refused};
       error_code_late     <= event_error_code;

@@ -612,12 +612,16 @@ module control_tb;
 
   // engine stimulus and its expected counts and events
   bit          stimulus_on = 1'b0;
-  int unsigned stimulus_density = 50;
+  int unsigned stimulus_density = 50, stall_divisor = 4;
   bit          exclusive_lane_mode = 1'b0;
   bit          running_model = 1'b0, done_model = 1'b0;
   int unsigned expected_count[13];
   int unsigned idle_cycles, end_cycle;
   int unsigned model_ends[$];
+
+  // counts of the last layer alone, and the CYCLES of each traced layer
+  int unsigned layer_counts[13];
+  int unsigned layer_lengths[$];
 
   // the stimulus has its own generator, so process order cannot change its sequence
   int unsigned stimulus_random = 32'h2545_F491;
@@ -656,10 +660,19 @@ module control_tb;
     if (record_engine && first_before)
       expected_events.push_back('{core_cycle - 1, 8'h01,
                                   {config_out.passes, config_out.groups, config_out.blocks[7:0]}});
+    // every layer counts and numbers its events from zero
+    if (first_before) begin
+      foreach (layer_counts[n])
+        layer_counts[n] = 0;
+      pass_number = 0;
+      tile_number = 0;
+    end
     if (window_before) begin
       for (int n = 0; n < 13; n++)
-        if (inputs[n])
+        if (inputs[n]) begin
           expected_count[n]++;
+          layer_counts[n]++;
+        end
       if (exclusive_lane_mode && !lane_busy[0] && !stall_weight && !stall_tile && !stall_output)
         idle_cycles++;
     end
@@ -691,6 +704,8 @@ module control_tb;
     first_before = start_before && rst_core_n;
     if (first_before)
       in_window = 1'b1;
+    if (record_engine && window_before && !in_window)
+      layer_lengths.push_back(layer_counts[0]);
     window_before = in_window;
     start_before = layer_start && rst_core_n;
     if (start_before) begin
@@ -724,18 +739,23 @@ module control_tb;
         stall_output = choice == 3;
       end else begin
         lane_busy    = {chance(stimulus_density), chance(stimulus_density), chance(stimulus_density)};
-        stall_weight = chance(stimulus_density / 4);
-        stall_tile   = chance(stimulus_density / 4);
-        stall_output = chance(stimulus_density / 4);
+        stall_weight = chance(stimulus_density / stall_divisor);
+        stall_tile   = chance(stimulus_density / stall_divisor);
+        stall_output = chance(stimulus_density / stall_divisor);
       end
       transform_busy = {chance(stimulus_density), chance(stimulus_density)};
       tile_finished  = chance(stimulus_density / 5);
       pass_start     = chance(stimulus_density / 10);
-      stall_bank     = chance(stimulus_density / 4);
-      stall_row      = chance(stimulus_density / 4);
-      stall_limiter  = chance(stimulus_density / 4);
+      stall_bank     = chance(stimulus_density / stall_divisor);
+      stall_row      = chance(stimulus_density / stall_divisor);
+      stall_limiter  = chance(stimulus_density / stall_divisor);
       grant_valid    = chance(stimulus_density / 3);
       grant_channel  = 2'(next_stimulus());
+      // the back end never starts a pass or finishes a tile in a layer's first engine cycle
+      if (first_before) begin
+        tile_finished = 1'b0;
+        pass_start    = 1'b0;
+      end
     end
   end
 
@@ -761,6 +781,14 @@ module control_tb;
     foreach (expected_count[n])
       expected_count[n] = 0;
     idle_cycles = 0;
+  endtask
+
+  task automatic read_counters(output int unsigned counts[13]);
+    logic [31:0] value;
+    for (int n = 0; n < 13; n++) begin
+      read_value(16'(REG_COUNTER_BASE + 16'(4 * n)), value);
+      counts[n] = value;
+    end
   endtask
 
   task automatic check_counters(string what);
@@ -855,10 +883,31 @@ module control_tb;
   task automatic start_trace_record();
     write_register(REG_CONTROL, 32'h1 << CONTROL_CLEAR_TRACE);
     expected_events.delete();
+    layer_lengths.delete();
     stall_seen    = '0;
     pass_number   = 0;
     tile_number   = 0;
     record_engine = 1'b1;
+  endtask
+
+  // place of a code among the records of one cycle
+  function automatic int event_rank(logic [7:0] code);
+    if (code >= 8'h20)
+      return 11;
+    if (code >= 8'h10)
+      return 5 + int'(code[2:0]);
+    return int'(code) - 1;
+  endfunction
+
+  // adds an event that the engine model does not produce, in trace order
+  task automatic insert_event(expected_event_t entry);
+    int position = 0;
+    while (position < expected_events.size()
+           && (expected_events[position].cycle < entry.cycle
+               || (expected_events[position].cycle == entry.cycle
+                   && event_rank(expected_events[position].code) <= event_rank(entry.code))))
+      position++;
+    expected_events.insert(position, entry);
   endtask
 
   // a second start whose outcome cycle is swept across the end of a running layer,
@@ -909,6 +958,9 @@ module control_tb;
     record_t      before_end;
     string        what, first_wrong;
     int           wrong = 0;
+    int           written, dropped, layers;
+    int unsigned  counts[13], layer_open;
+    bit           opened;
 
     // the layer length whose end puts the outcome on a register edge
     delay = delays[0];
@@ -924,6 +976,8 @@ module control_tb;
     before_end    = record;
     starts_before = layer_starts;
     model_ends.delete();
+    start_trace_record();
+    start_stimulus();
     start_layer();
     layer_end = start_accept + START_LATENCY + sweep_length[delay];
     outcome   = layer_end + offset;
@@ -942,6 +996,8 @@ module control_tb;
       read_value(REG_STATUS, status);
       reads.push_back('{accept_time + 4, status});
     end while (status[0] && reads.size() < 200);
+    stop_stimulus();
+    record_engine = 1'b0;
 
     // the reference, from the cycles of the end model
     check(model_ends.size() >= 1 && model_ends[0] == layer_end,
@@ -975,6 +1031,81 @@ module control_tb;
     check(wrong == 0, $sformatf("%s: %0d of %0d STATUS reads differ (outcome in cycle %0d, end %0d), first %s",
                                 what, wrong, reads.size(), outcome, layer_end, first_wrong));
     expect_residency(what);
+
+    // the trace of the run, with the refusal record of a refused start
+    if (code != ERROR_NONE)
+      insert_event('{outcome + 1, 8'h03, 24'(code)});
+    trace_status(written, dropped);
+    read_trace();
+    check(dropped == 0 && written < 1024,
+          $sformatf("%s: %0d trace records, %0d dropped", what, written, dropped));
+    wrong       = 0;
+    first_wrong = "";
+    for (int n = 0; n < written || n < expected_events.size(); n++) begin
+      string seen, wanted;
+      seen   = n < written ? $sformatf("%0d %h %h", trace_records[n].timestamp, trace_records[n].code,
+                                       trace_records[n].data) : "none";
+      wanted = n < expected_events.size() ? $sformatf("%0d %h %h", expected_events[n].cycle,
+                                                      expected_events[n].code,
+                                                      expected_events[n].data) : "none";
+      if (seen != wanted) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("record %0d is %s, expected %s", n, seen, wanted);
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d of %0d trace records differ from %0d events, first %s", what,
+                                wrong, written, expected_events.size(), first_wrong));
+
+    // each layer in the trace opens with one start record, and its done
+    // timestamp less its start timestamp is its CYCLES
+    read_counters(counts);
+    wrong       = 0;
+    first_wrong = "";
+    layers      = 0;
+    opened      = 1'b0;
+    foreach (trace_records[n]) begin
+      string fault = "";
+      if (trace_records[n].code == 8'h01) begin
+        if (opened)
+          fault = $sformatf("second start record at %0d", trace_records[n].timestamp);
+        else
+          layer_open = trace_records[n].timestamp;
+        opened = 1'b1;
+      end else if (trace_records[n].code == 8'h02) begin
+        int unsigned length, wanted;
+        length = trace_records[n].timestamp - layer_open;
+        wanted = layers < layer_lengths.size() ? layer_lengths[layers] : 0;
+        if (!opened)
+          fault = $sformatf("done record at %0d without a start", trace_records[n].timestamp);
+        else if (length != wanted)
+          fault = $sformatf("layer %0d lasts %0d, CYCLES %0d", layers, length, wanted);
+        else if (layers == layer_lengths.size() - 1 && length != counts[0])
+          fault = $sformatf("layer %0d lasts %0d, counter 0 reads %0d", layers, length, counts[0]);
+        opened = 1'b0;
+        layers++;
+      end
+      if (fault != "") begin
+        if (wrong == 0)
+          first_wrong = fault;
+        wrong++;
+      end
+    end
+    check(wrong == 0 && layers == layer_lengths.size(),
+          $sformatf("%s: %0d faults in %0d traced layers of %0d, first %s", what, wrong, layers,
+                    layer_lengths.size(), first_wrong));
+
+    // counters of the last layer alone
+    wrong       = 0;
+    first_wrong = "";
+    foreach (counts[n])
+      if (counts[n] != layer_counts[n]) begin
+        if (wrong == 0)
+          first_wrong = $sformatf("counter %0d reads %0d, expected %0d", n, counts[n], layer_counts[n]);
+        wrong++;
+      end
+    check(wrong == 0, $sformatf("%s: %0d of 13 counters differ from the last layer's counts, first %s",
+                                what, wrong, first_wrong));
   endtask
 
   // sequence
@@ -1321,6 +1452,12 @@ module control_tb;
       end
       check(delays[1] != 0, "two layer lengths of either parity");
       record = record_after(d);
+
+      // Stalls are held to one percent while pass, tile and grant events stay
+      // in, because bursts of stall records are what fill the trace FIFO and
+      // the comparison needs every event written.
+      stimulus_density = 10;
+      stall_divisor    = 10;
       for (int offset = -24; offset <= 100; offset++)
         start_at_end(d, d, offset, delays, 1'b0);
       resident = d;
@@ -1328,6 +1465,8 @@ module control_tb;
       resident.weights_resident = 1'b1;
       for (int offset = -6; offset <= 6; offset++)
         start_at_end(d, resident, offset, delays, 1'b1);
+      stimulus_density = 50;
+      stall_divisor    = 4;
       write_descriptor(d);
       done_delay = 30;
     end
