@@ -67,4 +67,5 @@ identical. The report ends::
    report: lane net check fails on seeds 1, 3, 4
 
 ecppack packed seed 1 into 1,495,626 bytes. The bitstream was not loaded on
-a device. ``.ci/run`` itself was not run at e11719b.
+a device. ``.ci/run`` passed in 1,158 s in a clean clone of bc1ad2c,
+which adds only this record, run 044 and the README to e11719b.
